@@ -181,3 +181,103 @@ Dispatcher to register file
      - an input beat for engine ``e`` transferred, with its byte count
    * - ``ev_in_stall[1:0]``
      - a beat for engine ``e`` was presented and not taken
+
+Match pipeline to token writer
+------------------------------
+
+Inside ``moco_engine`` the match pipeline hands tokens to
+``moco_token_writer``, which maps them to symbols, writes the token buffer,
+counts symbols, closes blocks and serves the back end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``tw_valid``, ``tw_ready``
+     - handshake
+   * - ``tw_match``
+     - 1 for a match
+   * - ``tw_literal[7:0]``
+     - literal byte
+   * - ``tw_length[8:0]``
+     - match length, 3 to 258
+   * - ``tw_distance[12:0]``
+     - match distance, 1 to 4,096
+   * - ``tw_tile_end``
+     - this token is the last of its tile
+   * - ``tw_tag[7:0]``, ``tw_tile_bytes[16:0]``
+     - the tile's tag, and its length (valid with ``tw_tile_end``)
+
+A block closes after its 1,024th token or at ``tw_tile_end``. While both
+halves are closed and not released, ``tw_ready`` is low.
+
+SRAM wrappers
+-------------
+
+Every macro sits behind a wrapper. Read data is valid in the cycle after a
+read and is unknown otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - macro
+     - ports
+   * - ``moco_sram_256x64``
+     - ``fakeram_256x64``
+     - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[63:0]``, ``rdata[63:0]``
+   * - ``moco_sram_2048x39``
+     - ``fakeram7_2048x39``
+     - ``clk``, ``ce``, ``we``, ``addr[10:0]``, ``wdata[38:0]``, ``rdata[38:0]``
+   * - ``moco_sram_128x64``
+     - ``fakeregfile_128x64``
+     - ``clk``, ``ren``, ``raddr[6:0]``, ``rdata[63:0]``, ``wen``,
+       ``waddr[6:0]``, ``wdata[63:0]``
+
+A single-port read during a write returns the old word. A register-file
+read of the word written in the same cycle also returns the old word.
+Simulation models of the three macros are in ``rtl/sim``.
+
+Reference model
+---------------
+
+The Python model in ``model/`` has these entry points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - result
+   * - ``engine.tokenize(data, candidates, nice, lazy)``
+     - list of blocks, each a list of tokens ``("lit", byte)`` or
+       ``("match", length, distance)``
+   * - ``backend.encode_tile(blocks, tile_bytes)``
+     - ``(stream, raw)``: the bytes sent on ``out_data`` for the tile, in
+       order and ``out_len`` long, and the raw flag
+   * - ``decode.decode(stream)``
+     - the tile's bytes, decoded without the encoder's code
+   * - ``moco_model.compress(data, candidates, nice, lazy)``
+     - ``(stream, raw)``
+
+Test case files
+---------------
+
+Each bench run that sends tiles reads three files from ``tests/cases``,
+all written by ``model/make_cases.py`` and read with ``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content, one hex value a line
+   * - ``NAME_index.hex``
+     - 32-bit words: tile count, candidate limit, nice length, lazy enable,
+       then four words a tile (input length, ``out_len``, ``out_raw``,
+       ``in_tag``)
+   * - ``NAME_in.hex``
+     - input bytes of every tile, concatenated in tile order
+   * - ``NAME_out.hex``
+     - expected output bytes of every tile, concatenated in tile order
+
+Unused bytes of a last output beat are zero.
