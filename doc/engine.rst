@@ -1,0 +1,307 @@
+Match engine
+============
+
+Each ``moco_engine`` turns one tile at a time into LZ77 tokens. Beats of
+16 bytes enter a lookahead buffer in flip-flops and are written at the same
+time into a 4 KB window held in two SRAM banks. Positions are hashed into a
+head table of 1,024 buckets, each bucket's older positions are linked
+through a chain memory, and up to ``cfg_candidates`` candidates are
+compared against the lookahead. A lazy stage defers each match by one
+position and hands tokens to ``moco_token_writer``.
+
+The tokens depend only on the tile's bytes and the configuration sampled
+at its first beat. ``model/engine.py`` implements the policy below and is
+the reference for every test. The compare width ``COMPARE_BYTES`` changes
+only the cycle count.
+
+Policy
+------
+
+Positions ``x`` count from 0 at the first byte of the tile, and ``N`` is
+the tile length (1 to 65,536).
+
+Constants
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+   * - lookahead
+     - 288 bytes (18 rows of 16)
+   * - largest distance ``MAX_DISTANCE``
+     - 4,096 - 288 = 3,808
+   * - match length
+     - 3 to 258
+   * - empty head value
+     - 0xFFFF
+
+Hash
+~~~~
+
+Only a position with three bytes left (``x <= N - 3``) is hashed. With
+bytes ``b0``, ``b1`` and ``b2`` at ``x``, ``x + 1`` and ``x + 2``, the
+10-bit bucket is::
+
+   bucket = {b1[1:0], b0} ^ {b2[3:0], b1[7:2]} ^ {6'b0, b2[7:4]}
+
+Every output bit is the XOR of at most three input bits.
+
+Head table
+~~~~~~~~~~
+
+Bucket ``h`` is lane ``h[1:0]`` (bits ``16*lane+15 : 16*lane``) of
+head-table word ``h[9:2]``. A lane holds the last position inserted into
+the bucket, or 0xFFFF when the bucket is empty. No inserted position
+reaches 0xFFFF, because the last hashed position of the largest tile is
+65,533.
+
+Every bucket is empty at the start of a tile. The engine keeps one
+valid flag per head-table word in flip-flops and clears all 256 flags
+when a tile starts. A word whose flag is clear reads as four empty
+lanes, and its first write-back stores the other three lanes as 0xFFFF
+and sets the flag. The SRAM is never cleared, so power-up contents and
+older tiles cannot reach a lookup.
+
+A lookup of position ``x`` reads the bucket's lane as ``x``'s first
+candidate ``c0``, writes ``x`` into the lane, and writes ``c0`` as the
+chain link of ``x``. This is the only way that a position is inserted.
+
+Chain
+~~~~~
+
+The link of position ``x`` is held in chain word ``x[11:1]``, lane
+``x[0]`` (bits ``[18:0]`` for lane 0 and ``[37:19]`` for lane 1, bit 38
+zero). A link holds the 16-bit head value in its low bits, and its three
+upper bits are zero. Both links of a word are written together, once the
+lookups have moved past that word. A lane whose position was not inserted
+is written as 0xFFFF and is never read, because only inserted positions
+become candidates.
+
+Positions are inserted in increasing order, so a link always points to an
+earlier position or is empty.
+
+Candidates
+~~~~~~~~~~
+
+The walk of position ``v`` takes ``c0`` and then follows links
+(``c1 = link(c0)`` and so on). A candidate ``c`` is valid when its
+distance ``d = v - c`` lies in 1 to ``MAX_DISTANCE``. The walk stops at
+the first invalid candidate, after ``cfg_candidates`` candidates, or
+earlier by the selection rules below. A position with ``v > N - 3`` has
+no candidates.
+
+The length of a candidate is the number of leading bytes with
+``data[c + i] == data[v + i]``, up to ``min(258, N - v)``. Bytes past the
+tile end never count, whatever the window holds there.
+
+Selection without a pending match: the longest candidate wins, and a tie
+goes to the earlier one in walk order. The walk stops after a candidate
+of length ``cfg_nice`` or more. The result is a match when the winner is
+3 bytes or longer.
+
+Selection with a pending match of length ``P``: the first candidate
+longer than ``P`` wins and ends the walk. There is no result when no
+candidate is longer.
+
+Visits and lazy matching
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine visits positions in increasing order, starting at 0. When
+``v`` is visited with no pending match, ``v`` and ``v + 1`` are looked up
+(each only once, and only when hashable) before ``v`` is walked, because
+``v + 1`` is needed whatever ``v``'s walk finds. Then:
+
+- no match: a literal ``data[v]`` is emitted and ``v + 1`` is visited;
+- a match of length ``L`` with ``cfg_lazy`` set and ``L < cfg_nice``:
+  the match is pending and ``v + 1`` is visited with it;
+- any other match: it is emitted and ``v + L`` is visited.
+
+When ``v = p + 1`` is visited with a pending match ``(p, P)``, it is
+walked with the pending rule:
+
+- a result of length ``L`` (``L > P``): a literal ``data[p]`` is emitted.
+  If ``L >= cfg_nice``, the match at ``v`` is emitted and ``v + L`` is
+  visited. Otherwise it becomes the pending match, ``v + 1`` is looked up
+  and visited with it;
+- no result: the match at ``p`` is emitted, ``p + P`` is looked up and
+  visited with no pending match.
+
+Positions inside an emitted match are not inserted, except ``p + 1`` of a
+match at ``p`` that came from a visit without a pending match.
+
+The table below lists every lookup in order for a short example with
+``cfg_lazy`` set (a match of 5 at 10 that loses to a match of 6 at 11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - lookups
+   * - visit 10, no pending
+     - 10, 11
+   * - walk of 10 gives 5, pending
+     - none
+   * - walk of 11 gives 6, pending 11
+     - 12
+   * - walk of 12 gives no result, match at 11 emitted
+     - 17
+   * - visit 17, no pending
+     - 18
+
+Configuration
+~~~~~~~~~~~~~
+
+``cfg_candidates``, ``cfg_nice`` and ``cfg_lazy`` are taken with the first
+beat of a tile and held until its last token. Any 3-bit candidate limit
+and 9-bit nice length give the tokens of the model, and the register file
+keeps them to 1 to 4 and 3 to 258. We recommend 4, 258 and lazy on as
+defaults until the throughput model sets them.
+
+Blocks
+~~~~~~
+
+The token writer closes a block after its 1,024th token and after the
+last token of a tile (``tw_tile_end``).
+
+Pipeline
+--------
+
+The RTL keeps the policy at any input and output timing because every
+step waits for its data. A lookup waits until ``x + 3`` bytes have
+arrived or the tile is complete, and a walk waits until ``v + 258`` bytes
+have arrived or the tile is complete. Nothing in the token sequence
+depends on when a beat arrives or when ``tw_ready`` is high.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``moco_engine_input``
+     - two-beat input buffer, registered ``beat_ready``, configuration
+       stored with each beat
+   * - ``moco_engine_lookahead``
+     - 18 rows of 16 bytes, one read port of ``COMPARE_BYTES`` bytes
+   * - ``moco_window``
+     - even and odd word banks, row writes, aligned reads
+   * - ``moco_compare``
+     - masked byte compare and leading-match count
+   * - ``moco_head``
+     - hash, head-table read, first candidate, write-back and link
+   * - ``moco_chain``
+     - paired link writes and link reads with a forward
+   * - ``moco_engine_walk``
+     - candidate checks, chunked compares and selection
+   * - ``moco_lazy``
+     - visit order, lazy decisions, lookup requests and tokens
+
+Lookahead and window
+~~~~~~~~~~~~~~~~~~~~
+
+A beat is written into the next free lookahead row and, in the same
+cycle, into both window banks at word address ``row[7:0]`` (bytes 0 to 7
+in the even bank, 8 to 15 in the odd bank). A row is freed when the
+current visit and every queued lookup have moved past it. Because at most
+18 rows are held, a window word is overwritten only after every position
+that could still reach it lies more than ``MAX_DISTANCE`` ahead of it.
+
+A first beat waits until the previous tile has produced its last token
+and its lookups have drained, and the window restarts at word 0. A tile
+therefore never reads another tile's bytes as a valid candidate, and
+stale window bytes past the tile end are removed by the compare limit.
+
+Compare
+~~~~~~~
+
+A compare at window byte ``a`` reads word ``a[11:3]`` and the next word,
+one from each bank, and covers ``min(COMPARE_BYTES, 16 - a[2:0])`` bytes
+(the first compare of a candidate at ``c`` covers ``16 - c mod 8`` bytes
+at the planned width, and later ones are aligned). The lookahead side
+reads the matching bytes from the row pair that holds them. The count is
+also limited to the bytes left of ``min(258, N - v)``. A compare is
+issued in cycle 0 and its count is used in cycle 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - window side
+     - lookahead side
+   * - 0
+     - address registers
+     - row and byte offset registers
+   * - 1
+     - SRAM read
+     - row-pair select
+   * - 2
+     - read data aligned by ``a[2:0]``
+     - rotate by the byte offset
+   * - 3
+     - compare and count
+     - compare and count
+   * - 4
+     - count used by the walk
+     - count used by the walk
+
+A row write takes both banks for one cycle and a lookup takes the
+lookahead port for one cycle. Either one delays a compare issue by a
+cycle.
+
+Head table
+~~~~~~~~~~
+
+One lookup is in flight at a time, so a read always follows the previous
+write-back and no forward is needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - lookahead read of ``x`` to ``x + 2``
+   * - 3
+     - hash, head address register
+   * - 4
+     - head read, word valid flag read
+   * - 5
+     - first candidate and write-back word
+   * - 6
+     - result to the lazy stage, write-back and link write
+       (a held lookup writes back only when committed)
+
+The walk starts in cycle 7 at the earliest, so the first compare's count
+is ready about nine cycles after the head read, not within the five that
+the plan allows.
+
+Chain
+~~~~~
+
+Links are collected in an open pair register and written as one word when
+a link for another word arrives. A read of the open pair's word takes the
+link from the register. A pair write has priority over a read, which then
+waits a cycle. A link read returns three cycles after it is taken.
+
+Throughput
+----------
+
+The walk compares one candidate at a time and waits for each count, and
+walks of consecutive positions do not overlap. On the bench's
+text-like tiles (4 to 16 KB, 4 candidates, nice 258, lazy on) the engine
+reaches about 0.1 byte per cycle, well below the 0.5 that the plan asks
+for. The limits are, in order of weight:
+
+- about seven cycles per candidate (check, issue, four cycles of compare
+  latency, next link), with no overlap between candidates;
+- about four cycles between the end of one walk and the start of the
+  next, through the lazy stage;
+- one lookup in flight in the head table instead of the planned
+  read and write-back alternation with its one-cycle forward.
+
+None of these changes the tokens, so the policy stays as written when the
+pipeline is deepened.

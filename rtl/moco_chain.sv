@@ -1,0 +1,109 @@
+// Chain memory of a match engine: links written in pairs, read with a forward from the open pair.
+module moco_chain (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        tile_start,
+
+  // LINK WRITE
+  input  logic        link_valid,
+  input  logic [11:0] link_position,
+  input  logic [15:0] link_value,
+
+  // LINK READ, answered three cycles after the request is taken
+  input  logic        read_valid,
+  output logic        read_ready,
+  input  logic [11:0] read_position,
+  output logic        rsp_valid,
+  output logic [15:0] rsp_link
+);
+
+  localparam logic [15:0] EMPTY = 16'hFFFF;
+
+  logic [10:0] pair_word;
+  logic [15:0] pair_lane [2];
+  logic        pair_open;
+  logic        flush;
+  logic        read_go;
+  logic        sram_ce;
+  logic        sram_we;
+  logic [10:0] sram_addr;
+  logic [38:0] sram_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [38:0] rdata;              // upper link bits are always zero
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        forward_q;
+  logic [15:0] forward_link_q;
+  logic        lane_q;
+  logic        read_q;
+  logic        forward_r;
+  logic [15:0] forward_link_r;
+  logic        lane_r;
+  logic        read_r;
+
+  // OPEN PAIR
+  assign flush = link_valid && pair_open && (pair_word != link_position[11:1]);
+
+  always_ff @(posedge clk) begin
+    if (rst || tile_start) begin
+      pair_open <= 1'b0;
+    end else if (link_valid) begin
+      pair_open <= 1'b1;
+    end
+    if (link_valid) begin
+      pair_word <= link_position[11:1];
+      if (!pair_open || flush) begin
+        pair_lane[link_position[0]]  <= link_value;
+        pair_lane[!link_position[0]] <= EMPTY;
+      end else begin
+        pair_lane[link_position[0]] <= link_value;
+      end
+    end
+  end
+
+  // SRAM INPUTS
+  assign read_ready = !flush;
+  assign read_go    = read_valid && read_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sram_ce <= 1'b0;
+    end else begin
+      sram_ce <= flush || read_go;
+    end
+    sram_we    <= flush;
+    sram_addr  <= flush ? pair_word : read_position[11:1];
+    sram_wdata <= {1'b0, 3'b000, pair_lane[1], 3'b000, pair_lane[0]};
+  end
+
+  moco_sram_2048x39 u_chain (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (sram_wdata),
+    .rdata (rdata)
+  );
+
+  // READ PIPE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_q    <= 1'b0;
+      read_r    <= 1'b0;
+      rsp_valid <= 1'b0;
+    end else begin
+      read_q    <= read_go;
+      read_r    <= read_q;
+      rsp_valid <= read_r;
+    end
+    forward_q      <= pair_open && (pair_word == read_position[11:1]);
+    forward_link_q <= pair_lane[read_position[0]];
+    lane_q         <= read_position[0];
+    forward_r      <= forward_q;
+    forward_link_r <= forward_link_q;
+    lane_r         <= lane_q;
+    if (read_r) begin
+      rsp_link <= forward_r ? forward_link_r : (lane_r ? rdata[34:19] : rdata[15:0]);
+    end
+  end
+
+endmodule

@@ -1,0 +1,383 @@
+// Match engine: turns one tile at a time into LZ77 tokens and serves its closed blocks to the back end.
+module moco_engine
+  import moco_pkg::COMPARE_BYTES;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  // BEATS
+  input  logic         beat_valid,
+  output logic         beat_ready,
+  input  logic [127:0] beat_data,
+  input  logic         beat_last,
+  input  logic [3:0]   beat_bytes,
+  input  logic [7:0]   beat_tag,
+
+  // CONFIGURATION
+  input  logic [2:0]   cfg_candidates,
+  input  logic [8:0]   cfg_nice,
+  input  logic         cfg_lazy,
+
+  // BACK END
+  output logic         blk_valid,
+  input  logic         blk_ready,
+  output logic         blk_half,
+  output logic [10:0]  blk_tokens,
+  output logic         blk_final,
+  output logic [7:0]   blk_tag,
+  output logic [16:0]  blk_tile_bytes,
+  input  logic         tok_req_valid,
+  output logic         tok_req_ready,
+  input  logic [10:0]  tok_req_addr,
+  output logic         tok_rsp_valid,
+  output logic [38:0]  tok_rsp_data,
+  input  logic         cnt_req_valid,
+  output logic         cnt_req_ready,
+  input  logic [6:0]   cnt_req_addr,
+  output logic         cnt_rsp_valid,
+  output logic [59:0]  cnt_rsp_data,
+  input  logic         cnt_release,
+  input  logic         tok_release
+);
+
+  // INPUT BUFFER
+  logic         in_valid;
+  logic         in_pop;
+  logic [127:0] in_data;
+  logic         in_first;
+  logic         in_last;
+  logic [3:0]   in_bytes;
+  logic [7:0]   in_tag;
+  logic [2:0]   in_candidates;
+  logic [8:0]   in_nice;
+  logic         in_lazy;
+
+  moco_engine_input u_input (
+    .clk             (clk),
+    .rst             (rst),
+    .beat_valid      (beat_valid),
+    .beat_ready      (beat_ready),
+    .beat_data       (beat_data),
+    .beat_last       (beat_last),
+    .beat_bytes      (beat_bytes),
+    .beat_tag        (beat_tag),
+    .cfg_candidates  (cfg_candidates),
+    .cfg_nice        (cfg_nice),
+    .cfg_lazy        (cfg_lazy),
+    .head_valid      (in_valid),
+    .head_pop        (in_pop),
+    .head_data       (in_data),
+    .head_first      (in_first),
+    .head_last       (in_last),
+    .head_bytes      (in_bytes),
+    .head_tag        (in_tag),
+    .head_candidates (in_candidates),
+    .head_nice       (in_nice),
+    .head_lazy       (in_lazy)
+  );
+
+  // TILE STATE
+  logic         busy;
+  logic         room;
+  logic [12:0]  arrive_row;
+  logic         row_go;
+  logic         tile_start;
+  logic         last_known;
+  logic [16:0]  tile_bytes;
+  logic [16:0]  arrived_bytes;
+  logic [12:0]  row_before;
+  logic [2:0]   candidates;
+  logic [8:0]   nice;
+  logic         lazy;
+  logic [7:0]   tag;
+
+  // A first beat waits until the previous tile has drained, whatever the ring holds.
+  assign row_go     = in_valid && (in_first ? !busy : room);
+  assign tile_start = row_go && in_first;
+  assign in_pop     = row_go;
+  assign row_before = in_first ? 13'd0 : arrive_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_known <= 1'b0;
+    end else if (row_go) begin
+      last_known <= in_last;
+    end
+    if (row_go && in_last) begin
+      tile_bytes <= {row_before, 4'b0000} + ((in_bytes == 4'd0) ? 17'd16 : {13'd0, in_bytes});
+    end
+    if (tile_start) begin
+      candidates <= in_candidates;
+      nice       <= in_nice;
+      lazy       <= in_lazy;
+      tag        <= in_tag;
+    end
+  end
+
+  assign arrived_bytes = last_known ? tile_bytes : {arrive_row, 4'b0000};
+
+  // PORT ARBITRATION
+  // Row writes take both window banks and lookups take the lookahead port, so a compare waits for either.
+  logic         lookup_go;
+  logic         head_la_valid;
+  logic         op_valid;
+  logic         op_go;
+  logic [11:0]  op_window;
+  logic [8:0]   op_lookahead;
+  logic [4:0]   op_limit;
+  logic [16:0]  req_position;
+
+  assign lookup_go = head_la_valid;
+  assign op_go     = op_valid && !row_go && !lookup_go;
+
+  // LOOKAHEAD AND WINDOW
+  logic [12:0]                 release_row;
+  logic [8*COMPARE_BYTES-1:0]  lookahead_bytes;
+  logic [8*COMPARE_BYTES-1:0]  window_bytes;
+
+  moco_engine_lookahead u_lookahead (
+    .clk              (clk),
+    .rst              (rst),
+    .tile_start       (tile_start),
+    .write_go         (row_go),
+    .write_data       (in_data),
+    .room             (room),
+    .arrive_row       (arrive_row),
+    .release_row      (release_row),
+    .read_go          (lookup_go || op_go),
+    .read_position    (lookup_go ? req_position[8:0] : op_lookahead),
+    .read_bytes       (lookahead_bytes)
+  );
+
+  moco_window u_window (
+    .clk           (clk),
+    .write_go      (row_go),
+    .write_row     (row_before[7:0]),
+    .write_data    (in_data),
+    .read_go       (op_go),
+    .read_position (op_window),
+    .read_bytes    (window_bytes)
+  );
+
+  logic         result_valid;
+  logic [4:0]   result_count;
+
+  moco_compare u_compare (
+    .clk             (clk),
+    .rst             (rst),
+    .start           (op_go),
+    .limit           (op_limit),
+    .lookahead_bytes (lookahead_bytes),
+    .window_bytes    (window_bytes),
+    .result_valid    (result_valid),
+    .result_count    (result_count)
+  );
+
+  // HEAD TABLE
+  logic         req_valid;
+  logic         req_pop;
+  logic         req_peek;
+  logic         res_valid;
+  logic         res_ready;
+  logic [16:0]  res_position;
+  logic [15:0]  res_candidate;
+  logic [7:0]   res_literal;
+  logic         decide_valid;
+  logic         decide_commit;
+  logic         decide_taken;
+  logic         link_valid;
+  logic [11:0]  link_position;
+  logic [15:0]  link_value;
+  logic         head_idle;
+  logic         hold_valid;
+  logic [16:0]  hold_position;
+
+  moco_head u_head (
+    .clk           (clk),
+    .rst           (rst),
+    .tile_start    (tile_start),
+    .last_known    (last_known),
+    .tile_bytes    (tile_bytes),
+    .arrived_bytes (arrived_bytes),
+    .req_valid     (req_valid),
+    .req_pop       (req_pop),
+    .req_position  (req_position),
+    .req_peek      (req_peek),
+    .la_valid      (head_la_valid),
+    .la_go         (lookup_go),
+    .la_bytes      (lookahead_bytes[23:0]),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_position  (res_position),
+    .res_candidate (res_candidate),
+    .res_literal   (res_literal),
+    .decide_valid  (decide_valid),
+    .decide_commit (decide_commit),
+    .decide_taken  (decide_taken),
+    .link_valid    (link_valid),
+    .link_position (link_position),
+    .link_value    (link_value),
+    .idle          (head_idle),
+    .hold_valid    (hold_valid),
+    .hold_position (hold_position)
+  );
+
+  // CHAIN
+  logic         chain_valid;
+  logic         chain_ready;
+  logic [11:0]  chain_position;
+  logic         chain_rsp_valid;
+  logic [15:0]  chain_rsp_link;
+
+  moco_chain u_chain (
+    .clk           (clk),
+    .rst           (rst),
+    .tile_start    (tile_start),
+    .link_valid    (link_valid),
+    .link_position (link_position),
+    .link_value    (link_value),
+    .read_valid    (chain_valid),
+    .read_ready    (chain_ready),
+    .read_position (chain_position),
+    .rsp_valid     (chain_rsp_valid),
+    .rsp_link      (chain_rsp_link)
+  );
+
+  // WALK
+  logic         walk_valid;
+  logic         walk_ready;
+  logic [16:0]  walk_position;
+  logic [15:0]  walk_candidate;
+  logic [8:0]   walk_limit;
+  logic         walk_pending;
+  logic [8:0]   walk_threshold;
+  logic         walk_done;
+  logic         walk_taken;
+  logic [8:0]   walk_length;
+  logic [12:0]  walk_distance;
+
+  moco_engine_walk u_walk (
+    .clk             (clk),
+    .rst             (rst),
+    .start_valid     (walk_valid),
+    .start_ready     (walk_ready),
+    .start_position  (walk_position),
+    .start_candidate (walk_candidate),
+    .start_limit     (walk_limit),
+    .start_pending   (walk_pending),
+    .start_threshold (walk_threshold),
+    .candidates      (candidates),
+    .nice            (nice),
+    .chain_valid     (chain_valid),
+    .chain_ready     (chain_ready),
+    .chain_position  (chain_position),
+    .chain_rsp_valid (chain_rsp_valid),
+    .chain_rsp_link  (chain_rsp_link),
+    .op_valid        (op_valid),
+    .op_go           (op_go),
+    .op_window       (op_window),
+    .op_lookahead    (op_lookahead),
+    .op_limit        (op_limit),
+    .result_valid    (result_valid),
+    .result_count    (result_count),
+    .done_valid      (walk_done),
+    .done_ready      (walk_taken),
+    .done_length     (walk_length),
+    .done_distance   (walk_distance)
+  );
+
+  // LAZY DECISIONS
+  logic         tw_valid;
+  logic         tw_ready;
+  logic         tw_match;
+  logic [7:0]   tw_literal;
+  logic [8:0]   tw_length;
+  logic [12:0]  tw_distance;
+  logic         tw_tile_end;
+  logic [7:0]   tw_tag;
+  logic [16:0]  tw_tile_bytes;
+
+  moco_lazy u_lazy (
+    .clk              (clk),
+    .rst              (rst),
+    .tile_start       (tile_start),
+    .cfg_lazy         (lazy),
+    .cfg_nice         (nice),
+    .tile_tag         (tag),
+    .last_known       (last_known),
+    .tile_bytes       (tile_bytes),
+    .arrived_bytes    (arrived_bytes),
+    .busy             (busy),
+    .release_row      (release_row),
+    .req_valid        (req_valid),
+    .req_pop          (req_pop),
+    .req_position     (req_position),
+    .req_peek         (req_peek),
+    .hold_valid       (hold_valid),
+    .hold_position    (hold_position),
+    .head_idle        (head_idle),
+    .res_valid        (res_valid),
+    .res_ready        (res_ready),
+    .res_position     (res_position),
+    .res_candidate    (res_candidate),
+    .res_literal      (res_literal),
+    .decide_valid     (decide_valid),
+    .decide_commit    (decide_commit),
+    .decide_taken     (decide_taken),
+    .walk_valid       (walk_valid),
+    .walk_ready       (walk_ready),
+    .walk_position    (walk_position),
+    .walk_candidate   (walk_candidate),
+    .walk_limit       (walk_limit),
+    .walk_pending     (walk_pending),
+    .walk_threshold   (walk_threshold),
+    .walk_done        (walk_done),
+    .walk_taken       (walk_taken),
+    .walk_length      (walk_length),
+    .walk_distance    (walk_distance),
+    .tw_valid         (tw_valid),
+    .tw_ready         (tw_ready),
+    .tw_match         (tw_match),
+    .tw_literal       (tw_literal),
+    .tw_length        (tw_length),
+    .tw_distance      (tw_distance),
+    .tw_tile_end      (tw_tile_end),
+    .tw_tag           (tw_tag),
+    .tw_tile_bytes    (tw_tile_bytes)
+  );
+
+  // TOKEN WRITER
+  moco_token_writer u_token_writer (
+    .clk            (clk),
+    .rst            (rst),
+    .tw_valid       (tw_valid),
+    .tw_ready       (tw_ready),
+    .tw_match       (tw_match),
+    .tw_literal     (tw_literal),
+    .tw_length      (tw_length),
+    .tw_distance    (tw_distance),
+    .tw_tile_end    (tw_tile_end),
+    .tw_tag         (tw_tag),
+    .tw_tile_bytes  (tw_tile_bytes),
+    .blk_valid      (blk_valid),
+    .blk_ready      (blk_ready),
+    .blk_half       (blk_half),
+    .blk_tokens     (blk_tokens),
+    .blk_final      (blk_final),
+    .blk_tag        (blk_tag),
+    .blk_tile_bytes (blk_tile_bytes),
+    .tok_req_valid  (tok_req_valid),
+    .tok_req_ready  (tok_req_ready),
+    .tok_req_addr   (tok_req_addr),
+    .tok_rsp_valid  (tok_rsp_valid),
+    .tok_rsp_data   (tok_rsp_data),
+    .cnt_req_valid  (cnt_req_valid),
+    .cnt_req_ready  (cnt_req_ready),
+    .cnt_req_addr   (cnt_req_addr),
+    .cnt_rsp_valid  (cnt_rsp_valid),
+    .cnt_rsp_data   (cnt_rsp_data),
+    .cnt_release    (cnt_release),
+    .tok_release    (tok_release)
+  );
+
+endmodule

@@ -1,0 +1,346 @@
+// Visit order and lazy decisions of a match engine, with its lookup requests and tokens.
+module moco_lazy (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        tile_start,
+
+  // TILE STATE
+  input  logic        cfg_lazy,
+  input  logic [8:0]  cfg_nice,
+  input  logic [7:0]  tile_tag,
+  input  logic        last_known,
+  input  logic [16:0] tile_bytes,
+  input  logic [16:0] arrived_bytes,
+  output logic        busy,
+  output logic [12:0] release_row,
+
+  // LOOKUP REQUESTS
+  output logic        req_valid,
+  input  logic        req_pop,
+  output logic [16:0] req_position,
+  output logic        req_peek,
+  input  logic        hold_valid,
+  input  logic [16:0] hold_position,
+  input  logic        head_idle,
+
+  // LOOKUP RESULTS
+  input  logic        res_valid,
+  output logic        res_ready,
+  input  logic [16:0] res_position,
+  input  logic [15:0] res_candidate,
+  input  logic [7:0]  res_literal,
+
+  // PEEK DECISION
+  output logic        decide_valid,
+  output logic        decide_commit,
+  input  logic        decide_taken,
+
+  // WALK
+  output logic        walk_valid,
+  input  logic        walk_ready,
+  output logic [16:0] walk_position,
+  output logic [15:0] walk_candidate,
+  output logic [8:0]  walk_limit,
+  output logic        walk_pending,
+  output logic [8:0]  walk_threshold,
+  input  logic        walk_done,
+  output logic        walk_taken,
+  input  logic [8:0]  walk_length,
+  input  logic [12:0] walk_distance,
+
+  // TOKENS
+  output logic        tw_valid,
+  input  logic        tw_ready,
+  output logic        tw_match,
+  output logic [7:0]  tw_literal,
+  output logic [8:0]  tw_length,
+  output logic [12:0] tw_distance,
+  output logic        tw_tile_end,
+  output logic [7:0]  tw_tag,
+  output logic [16:0] tw_tile_bytes
+);
+
+  localparam int MAX_MATCH = 258;
+
+  typedef enum logic [2:0] {
+    IDLE, VISIT, WALK, DECIDE, DRAIN
+  } phase_t;
+
+  typedef struct packed {
+    logic        match;
+    logic [7:0]  literal;
+    logic [8:0]  length;
+    logic [12:0] distance;
+    logic        tile_end;
+  } token_t;
+
+  typedef struct packed {
+    logic [16:0] position;
+    logic        peek;
+  } request_t;
+
+  phase_t      phase;
+  logic [16:0] visit;
+  logic        pending;
+  logic [8:0]  pending_length;
+  logic [12:0] pending_distance;
+  logic [7:0]  pending_literal;
+  logic        a_valid;
+  logic [15:0] a_candidate;
+  logic [7:0]  a_literal;
+  logic        b_valid;
+  logic [16:0] b_position;
+  logic [15:0] b_candidate;
+  logic [7:0]  b_literal;
+  logic [16:0] b_expect;
+  logic [8:0]  length;
+  logic [12:0] distance;
+  logic [16:0] left;
+
+  // DECISION
+  logic        decide;
+  logic [16:0] next_visit;
+  logic        next_pending;
+  logic [8:0]  next_pending_length;
+  logic [12:0] next_pending_distance;
+  logic [7:0]  next_pending_literal;
+  logic [16:0] next_expect;
+  logic [1:0]  push_count;
+  request_t    push0;
+  request_t    push1;
+  logic [1:0]  token_count_new;
+  token_t      token0;
+  token_t      token1;
+  logic        peek_decide;
+  logic        peek_commit;
+  logic [16:0] after_match;
+
+  // REQUEST QUEUE
+  request_t    queue [4];
+  logic [1:0]  queue_read;
+  logic [1:0]  queue_write;
+  logic [2:0]  queue_count;
+  logic [1:0]  queue_push;
+
+  // TOKEN QUEUE
+  token_t      tokens [2];
+  logic        token_read;
+  logic [1:0]  token_count;
+  logic        token_pop;
+
+  // WALK START
+  assign left           = tile_bytes - visit;
+  assign walk_valid     = (phase == VISIT) && a_valid && (last_known || arrived_bytes >= visit + 17'(MAX_MATCH));
+  assign walk_position  = visit;
+  assign walk_candidate = a_candidate;
+  assign walk_limit     = (last_known && left < 17'(MAX_MATCH)) ? left[8:0] : 9'(MAX_MATCH);
+  assign walk_pending   = pending;
+  assign walk_threshold = pending_length;
+  assign walk_taken     = (phase == WALK) && walk_done;
+
+  // DECISION
+  assign decide      = (phase == DECIDE) && (token_count == 2'd0) && (queue_count <= 3'd2) && !decide_valid;
+  assign after_match = visit + {8'b0, length};
+
+  always_comb begin
+    next_visit            = visit + 17'd1;
+    next_pending          = 1'b0;
+    next_pending_length   = length;
+    next_pending_distance = distance;
+    next_pending_literal  = a_literal;
+    next_expect           = visit + 17'd2;
+    push_count            = 2'd1;
+    push0                 = '{position: visit + 17'd2, peek: 1'b0};
+    push1                 = '{position: after_match + 17'd1, peek: 1'b0};
+    token_count_new       = 2'd1;
+    token0                = '{match: 1'b0, literal: a_literal, length: length, distance: distance, tile_end: 1'b0};
+    token1                = '{match: 1'b1, literal: a_literal, length: length, distance: distance, tile_end: 1'b0};
+    peek_decide           = 1'b0;
+    peek_commit           = 1'b0;
+
+    if (!pending) begin
+      if (length == 9'd0) begin
+        token0.tile_end = last_known && (next_visit >= tile_bytes);
+      end else if (cfg_lazy && length < cfg_nice) begin
+        next_pending    = 1'b1;
+        next_expect     = after_match;
+        push0           = '{position: after_match, peek: 1'b1};
+        token_count_new = 2'd0;
+      end else begin
+        next_visit     = after_match;
+        next_expect    = after_match + 17'd1;
+        push_count     = 2'd2;
+        push0          = '{position: after_match, peek: 1'b0};
+        token0.match   = 1'b1;
+        token0.tile_end = last_known && (after_match >= tile_bytes);
+      end
+    end else if (length != 9'd0) begin
+      peek_decide   = 1'b1;
+      token0        = '{match: 1'b0, literal: pending_literal, length: length, distance: distance, tile_end: 1'b0};
+      if (length >= cfg_nice) begin
+        next_visit      = after_match;
+        next_expect     = after_match + 17'd1;
+        push_count      = 2'd2;
+        push0           = '{position: after_match, peek: 1'b0};
+        token_count_new = 2'd2;
+        token1.tile_end = last_known && (after_match >= tile_bytes);
+      end else begin
+        next_pending    = 1'b1;
+        next_expect     = after_match;
+        push_count      = 2'd2;
+        push0           = '{position: visit + 17'd1, peek: 1'b0};
+        push1           = '{position: after_match, peek: 1'b1};
+        token_count_new = 2'd1;
+      end
+    end else begin
+      peek_decide  = 1'b1;
+      peek_commit  = 1'b1;
+      next_visit   = visit - 17'd1 + {8'b0, pending_length};
+      next_expect  = next_visit + 17'd1;
+      push0        = '{position: next_visit + 17'd1, peek: 1'b0};
+      token0       = '{match: 1'b1, literal: pending_literal, length: pending_length, distance: pending_distance, tile_end: 1'b0};
+      token0.tile_end = last_known && (next_visit >= tile_bytes);
+    end
+  end
+
+  // PHASE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= IDLE;
+    end else begin
+      case (phase)
+        IDLE:   if (tile_start) phase <= VISIT;
+        VISIT:  if (walk_valid && walk_ready) phase <= WALK;
+        WALK:   if (walk_done) phase <= DECIDE;
+        DECIDE: if (decide) phase <= (last_known && next_visit >= tile_bytes) ? DRAIN : VISIT;
+        DRAIN:  if (queue_count == 3'd0 && head_idle && !decide_valid && token_count == 2'd0) phase <= IDLE;
+        default: phase <= IDLE;
+      endcase
+    end
+  end
+
+  assign busy = phase != IDLE;
+
+  // VISIT STATE
+  assign res_ready = !decide;
+
+  always_ff @(posedge clk) begin
+    if (rst || tile_start) begin
+      visit    <= '0;
+      pending  <= 1'b0;
+      a_valid  <= 1'b0;
+      b_valid  <= 1'b0;
+      b_expect <= 17'd1;
+    end else if (decide) begin
+      visit            <= next_visit;
+      pending          <= next_pending;
+      pending_length   <= next_pending_length;
+      pending_distance <= next_pending_distance;
+      pending_literal  <= next_pending_literal;
+      b_expect         <= next_expect;
+      a_valid          <= b_valid && (b_position == next_visit);
+      a_candidate      <= b_candidate;
+      a_literal        <= b_literal;
+      b_valid          <= 1'b0;
+    end else if (res_valid && res_ready) begin
+      if (res_position == visit) begin
+        a_valid     <= 1'b1;
+        a_candidate <= res_candidate;
+        a_literal   <= res_literal;
+      end else if (res_position == b_expect) begin
+        b_valid     <= 1'b1;
+        b_position  <= res_position;
+        b_candidate <= res_candidate;
+        b_literal   <= res_literal;
+      end
+    end
+    if (walk_taken) begin
+      length   <= walk_length;
+      distance <= walk_distance;
+    end
+  end
+
+  // PEEK DECISION
+  always_ff @(posedge clk) begin
+    if (rst || tile_start) begin
+      decide_valid <= 1'b0;
+    end else if (decide && peek_decide) begin
+      decide_valid  <= 1'b1;
+      decide_commit <= peek_commit;
+    end else if (decide_taken) begin
+      decide_valid <= 1'b0;
+    end
+  end
+
+  // REQUEST QUEUE
+  always_comb begin
+    queue_push = 2'd0;
+    if (tile_start) begin
+      queue_push = 2'd2;
+    end else if (decide) begin
+      queue_push = push_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tile_start) begin
+      queue[queue_write]        <= '{position: 17'd0, peek: 1'b0};
+      queue[2'(queue_write + 1)] <= '{position: 17'd1, peek: 1'b0};
+    end else if (decide) begin
+      queue[queue_write]        <= push0;
+      queue[2'(queue_write + 1)] <= push1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_read  <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_read  <= queue_read + 2'(req_pop);
+      queue_write <= queue_write + queue_push;
+      queue_count <= queue_count + 3'(queue_push) - 3'(req_pop);
+    end
+  end
+
+  assign req_valid    = queue_count != 3'd0;
+  assign req_position = queue[queue_read].position;
+  assign req_peek     = queue[queue_read].peek;
+
+  // BYTES STILL NEEDED
+  assign release_row = (hold_valid && hold_position < visit) ? hold_position[16:4] : visit[16:4];
+
+  // TOKEN QUEUE
+  assign token_pop = tw_valid && tw_ready;
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      tokens[0] <= token0;
+      tokens[1] <= token1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      token_count <= '0;
+      token_read  <= 1'b0;
+    end else if (decide) begin
+      token_count <= token_count_new;
+      token_read  <= 1'b0;
+    end else if (token_pop) begin
+      token_count <= token_count - 2'd1;
+      token_read  <= 1'b1;
+    end
+  end
+
+  assign tw_valid      = token_count != 2'd0;
+  assign tw_match      = tokens[token_read].match;
+  assign tw_literal    = tokens[token_read].literal;
+  assign tw_length     = tokens[token_read].length;
+  assign tw_distance   = tokens[token_read].distance;
+  assign tw_tile_end   = tokens[token_read].tile_end;
+  assign tw_tag        = tile_tag;
+  assign tw_tile_bytes = tile_bytes;
+
+endmodule

@@ -1,0 +1,68 @@
+ROOT  := $(abspath ../../..)
+BUILD := $(ROOT)/build/engine
+SEEDS ?= 1 2 3
+
+SOURCES := \
+  $(ROOT)/rtl/moco_pkg.sv \
+  $(ROOT)/rtl/moco_hash.sv \
+  $(ROOT)/rtl/moco_head.sv \
+  $(ROOT)/rtl/moco_chain.sv \
+  $(ROOT)/rtl/moco_window.sv \
+  $(ROOT)/rtl/moco_compare.sv \
+  $(ROOT)/rtl/moco_lazy.sv \
+  $(ROOT)/rtl/moco_engine_input.sv \
+  $(ROOT)/rtl/moco_engine_lookahead.sv \
+  $(ROOT)/rtl/moco_engine_walk.sv \
+  $(ROOT)/rtl/moco_engine.sv \
+  $(ROOT)/rtl/moco_token_map.sv \
+  $(ROOT)/rtl/moco_token_req_queue.sv \
+  $(ROOT)/rtl/moco_token_writer.sv \
+  $(ROOT)/rtl/moco_sram_256x64.sv \
+  $(ROOT)/rtl/moco_sram_2048x39.sv \
+  $(ROOT)/rtl/moco_sram_128x64.sv \
+  $(ROOT)/rtl/sim/fakeram_256x64.sv \
+  $(ROOT)/rtl/sim/fakeram7_2048x39.sv \
+  $(ROOT)/rtl/sim/fakeregfile_128x64.sv
+
+.PHONY: all run lint synth clean
+
+all: lint run
+
+$(BUILD)/cases/directed_index.hex: make_engine_cases.py $(ROOT)/model/engine.py
+	python3 make_engine_cases.py $(BUILD)/cases
+
+$(BUILD)/obj/Vtb_engine: $(SOURCES) tb_engine.sv
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_engine --Mdir $(BUILD)/obj $(SOURCES) tb_engine.sv
+
+# Every seed runs with random input gaps and release delays, one run adds blk_ready backpressure, and the
+# sustained case runs without gaps or delays for the throughput figure.
+run: $(BUILD)/obj/Vtb_engine $(BUILD)/cases/directed_index.hex
+	@status=0; \
+	for seed in $(SEEDS); do \
+	  $(BUILD)/obj/Vtb_engine +verilator+seed+$$seed +verilator+rand+reset+2 +cases=$(BUILD)/cases/directed > $(BUILD)/directed_$$seed.log 2>&1; \
+	  if grep -q "RESULT PASS" $(BUILD)/directed_$$seed.log; then echo "directed seed $$seed PASS"; \
+	  else echo "directed seed $$seed FAIL"; grep -m 10 -E "ERROR|RESULT|Error" $(BUILD)/directed_$$seed.log; status=1; fi; \
+	done; \
+	$(BUILD)/obj/Vtb_engine +verilator+seed+1 +verilator+rand+reset+2 +cases=$(BUILD)/cases/directed +blkstall > $(BUILD)/backpressure.log 2>&1; \
+	if grep -q "RESULT PASS" $(BUILD)/backpressure.log; then echo "blk_ready backpressure PASS"; \
+	else echo "blk_ready backpressure FAIL"; grep -m 10 -E "ERROR|RESULT|Error|writer" $(BUILD)/backpressure.log; status=1; fi; \
+	$(BUILD)/obj/Vtb_engine +verilator+seed+1 +verilator+rand+reset+2 +cases=$(BUILD)/cases/sustained +gaps=0 +stall=0 > $(BUILD)/sustained.log 2>&1; \
+	if grep -q "RESULT PASS" $(BUILD)/sustained.log; then echo "sustained PASS"; \
+	else echo "sustained FAIL"; grep -m 10 -E "ERROR|RESULT|Error" $(BUILD)/sustained.log; status=1; fi; \
+	grep FIGURE $(BUILD)/sustained.log; \
+	exit $$status
+
+lint:
+	verilator --lint-only -Wall --top-module moco_engine $(SOURCES)
+
+# The macros are read as blackboxes from their simulation models.
+synth:
+	mkdir -p $(BUILD)/synth
+	yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang --blackboxed-module fakeram_256x64 \
+	  --blackboxed-module fakeram7_2048x39 --blackboxed-module fakeregfile_128x64 $(SOURCES); \
+	  hierarchy -top moco_engine; synth -top moco_engine; stat" > /dev/null
+	sed -n '/^4. Printing statistics/,/Found and reported/p' $(BUILD)/synth/yosys.log | grep -E "cells|DFF|fakeram|fakeregfile"
+
+clean:
+	rm -rf $(BUILD)
