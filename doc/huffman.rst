@@ -69,6 +69,10 @@ Interface
    * - ``clk``, ``rst``
      - in
      - ``core_clk`` and the synchronous active-high reset
+   * - ``test_mode``
+     - in
+     - test enable of every clock gate in the builder, 1 in scan shift and 0
+       in functional mode
    * - ``start``
      - in
      - one-cycle pulse that drops the last code and takes ``symbols`` and
@@ -93,13 +97,17 @@ Interface
      - combinational read of the length table while ``done`` is high; symbols
        at or above ``symbols`` read 0
 
-The interface is the one the back end was given. ``load_ready`` and ``done`` are
-low during reset and in the cycle after it.
+The interface is the one the back end was given, with ``test_mode`` added for
+the clock gates. ``load_ready`` and ``done`` are low during reset and in the
+cycle after it.
 
 Implementation
 --------------
 
-The build is one state machine over the storage below.
+The builder keeps its counts by symbol and finds the rank order by searching
+them, instead of sorting the counts as they arrive. Every storage row has its own
+clock gate (``moco_clk_gate``) and is written from one shared bus, so a held bit
+needs no multiplexer in ASAP7, which has no enable flip-flop.
 
 .. list-table::
    :header-rows: 1
@@ -107,39 +115,85 @@ The build is one state machine over the storage below.
    * - storage
      - size
      - use
-   * - sorter
-     - 286 x (12-bit count, 9-bit symbol, used flag)
-     - insertion sort as counts arrive, then the leaf queue and the rank order
+   * - symbol table
+     - 286 x 12 bits, one clock gate a row
+     - the count of each symbol, then its rank, then its length
+   * - symbol flags
+     - 286 x 4 bits
+     - live (counted, not ranked), pending (ranked, no length yet), candidate
+       and found
    * - node queue
-     - 144 x 21-bit weight
+     - 144 x 13 bits, one clock gate a row
      - internal nodes between their merge and their use, circular
-   * - leaf numbers
-     - 285 x 2 bits
-     - leaves taken by each merge
+   * - merge record
+     - 285 x 2 bits, one clock gate
+     - leaves taken by each merge, newest first
+   * - leaf queue
+     - 4 x 12 bits
+     - ranked counts on their way to the merge
    * - level counts
      - 15 x 9 bits, 17-bit Kraft sum
      - codes per length
-   * - length table
-     - 286 x 4 bits
-     - result, cleared by ``start``
 
-Every incoming count is compared with all sorter entries at once. The entries
-above it move up by one and it takes the freed place, so the sort costs no cycles
-beyond the load. Counts are registered once before the sorter to keep the input
-port off the 286-way compare. A filler symbol is inserted through the same path.
-It is compared as zero so that it goes first, except when the one real symbol is
-symbol 0 with a count of one, which must stay first.
+Load
+~~~~
 
-The weights are 21 bits because 286 counts of 4,095 sum to under 2^21. The node
-queue never holds more than half the leaves, hence 144 entries. Leaves and nodes
-are read in pairs from the even and odd entries, so each pair costs one
-multiplexer of half the depth.
+Each count is registered with its symbol number, decoded into three octal
+digits, and written into its row in the next cycle. A nonzero count sets the
+row's live flag. The builder also keeps the OR of all counts, the number of
+nonzero counts and the two lowest symbols with a zero count. Filler symbols are
+written through the same port with a count of one.
 
-A merge takes two cycles. The first compares the two leaf heads with the two node
-heads and picks both operands. The second adds them and writes the sum, which can
-be the next head of the node queue. The level walk and the assignment each take
-one entry a cycle, and the symbol read for the assignment is registered before
-the length table is written.
+Ranking
+~~~~~~~
+
+The smallest live count is found one bit a cycle, from the top bit of the OR of
+all counts down to bit 0. At each bit, if some candidate has a 0 there, every
+candidate with a 1 is dropped. What is left is the group of symbols with the
+smallest count. The group is then ranked one symbol a cycle, lowest symbol first
+through a priority chain in groups of 16, which is the tie rule. Each ranked
+symbol has its row overwritten with its rank and its count sent to the leaf
+queue. The search for the next group runs while the current one is ranked, on
+the found flags, and takes over when the last candidate leaves. A group
+therefore costs the larger of its size and one cycle more than the number of
+count bits.
+
+Merge
+~~~~~
+
+The merge takes two cycles as before. The first compares the two leaves at the
+head of the leaf queue with the two nodes at the head of the node queue and
+picks both operands, and it waits while fewer than two leaves are queued and the
+ranking is not finished. The second adds the operands and writes the sum to the
+node queue, which can be the next node head. The node queue is read in pairs
+from its even and odd rows.
+
+Node weights are kept in 13 bits and saturate at 4,096. A node of that weight is
+heavier than every leaf, and once the leaves are gone the nodes are taken in
+queue order without a compare. An exact weight above 4,095 therefore never
+decides a merge, and the lengths are those of the model.
+
+Levels, repair and assignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level walk reads the merge record from the newest entry back, one merge a
+cycle, and the Kraft repair follows as before. The assignment then goes through
+the used lengths from the longest. For each length the running threshold (the
+codes of this and all longer lengths) is compared with the rank in every row at
+once, one bit a cycle from the top bit of the largest rank. Every pending row
+with a rank below the threshold is written with the length. The last length
+takes every row still pending without a compare. Rows with a zero count keep
+their count of 0, which reads as length 0.
+
+Clock gates
+~~~~~~~~~~~
+
+The builder has 433 clock gates: one for each symbol row and each node row, one
+for the merge record and two for the candidate and found flags. The symbol rows
+are also clocked at ``start`` and ``rst`` so that their flags clear. Every gate has
+its test enable tied to ``test_mode``, so every register shifts in scan. In
+functional mode ``test_mode`` must be 0, because an open gate loads the shared
+bus into its row.
 
 Cycle count
 -----------
@@ -147,13 +201,17 @@ Cycle count
 With ``load_valid`` held high, ``done`` rises this many cycles after the
 ``start`` edge:
 
-  cycles = n + 4 m' + 2 (m' - m) + E + 2
+  cycles = n + 2 + 2 (m' - m) + M + m' + E + 1 + (U - 1)(R + 1) + 1
 
-Here n is ``symbols``, m is the number of nonzero counts, m' = max(m, 2), and E is
-the number of repair steps (the Kraft excess, zero unless a leaf was clamped).
-Each cycle in which ``load_valid`` is low during the load adds one.
-``build_cycles`` in the model gives the same figure, and the testbench checks it
-on every build without load gaps.
+Here n is ``symbols``, m is the number of nonzero counts, m' = max(m, 2), E is
+the number of repair steps, U is the number of lengths in use after the repair
+and R is the number of bits in m' - 1. M is the merge phase. It is at least
+2 (m' - 1) cycles, and it grows when the ranking falls behind. The ranking needs
+about the sum over the count groups of the larger of the group size and B + 1,
+where B is the number of bits in the largest count. Each cycle in which
+``load_valid`` is low during the load adds one. ``build_cycles`` in the model
+steps through the same schedule and gives the exact figure, and the testbench
+checks it on every build without load gaps.
 
 .. list-table::
    :header-rows: 1
@@ -161,54 +219,93 @@ on every build without load gaps.
    * - vector
      - n
      - m
-     - E
+     - groups
      - cycles
-   * - all counts nonzero
-     - 286
-     - 286
-     - 0
-     - 1,432
+     - before
    * - skewed block of 200 to 1,025 symbols
      - 286
-     - 91 and 96
-     - 0
-     - 652 and 672
+     - 91 to 98
+     - 21 to 24
+     - 629 to 654
+     - 652 to 680
+   * - all counts 1
+     - 286
+     - 286
+     - 1
+     - 1,160
+     - 1,432
    * - Fibonacci counts, limit 15
      - 286
      - 286
-     - 9
+     - 18
+     - 1,408
      - 1,441
-   * - all counts nonzero
+   * - random counts up to 4,095
+     - 286
+     - 286
+     - 275 to 280
+     - 4,421 to 4,491
+     - 1,433
+   * - skewed block
      - 30
      - 30
-     - 0
+     - 14 to 18
+     - 223 to 269
      - 152
-   * - all counts nonzero
+   * - random counts up to 4,095
+     - 30
+     - 30
+     - 30
+     - 501 to 507
+     - 152
+   * - skewed block
      - 19
      - 19
-     - 0
+     - 9 to 15
+     - 149 to 227
      - 97
    * - Fibonacci counts, limit 7
      - 19
      - 19
-     - 10
+     - 18
+     - 309
      - 107
 
-A full literal/length build is above the 1,000 cycles we aimed for. The merge at
-two cycles a merge sets most of it. One merge a cycle would need the sum compared
-before it is complete (a carry-save compare), and two entries a cycle in the
-level walk and the assignment would bring the total near n + 2m.
+The literal/length build of a real block is faster than before, because a block
+of at most 1,025 symbols has few distinct counts. The distance and code-length
+builds are slower whenever most of their counts differ, since every group then
+pays for a full search. Counts spread over the whole 12-bit range, which a block
+cannot produce, are about three times slower. A search of two bits a cycle would
+halve the search time at about 3,000 more cells.
 
 Size
 ----
 
 Yosys with ABC on the ASAP7 LVT slow-corner libraries, at a 1,250 ps delay
-target, gives 67,774 cells for the builder alone, of which 11,483 are flip-flops
-(8,454 um2 of cell area). This is far above the 8,000 cells planned. The flip-flops
-are set by the storage above, and each stored bit with a hold needs a
-multiplexer in ASAP7, which has no enable flip-flop. Most of the logic is the
-sorter (286 comparators and a three-way choice on 22 bits per entry) and the
-node queue.
+target, with the clock gate read as a black box from the library:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - cells
+     - flip-flops
+     - clock gates
+     - cell area (um2)
+   * - sorter of count and symbol, 21-bit node queue
+     - 67,774
+     - 11,483
+     - 0
+     - 8,454
+   * - symbol table with search, 13-bit node queue
+     - 23,692
+     - 7,534
+     - 433
+     - 4,149
+
+This is still above the 8,000 cells planned. About 2,000 cells are the 12-to-1
+bit select of the search in every row, about 3,500 the node queue, 1,450 the
+286-way read of ``length_value`` and 1,200 the merge record.
 
 Verification
 ------------
@@ -227,4 +324,5 @@ the testbench on ``huff_vectors.hex``, which
 alphabets), of which every fifth is loaded with random gaps. The bench compares
 every length and the cycle count with the model, and then runs a restart in
 mid-load and a reset in mid-build followed by a start in the first cycle after
-reset.
+reset. The kit's cell models come only in the RVT flavour, so the bench carries
+its own model of ``ICGx1_ASAP7_75t_L`` (a latch open while the clock is low).

@@ -94,10 +94,67 @@ def code_lengths(counts: list[int], max_length: int) -> list[int]:
     return build(counts, max_length)[0]
 
 
-def build_cycles(symbols: int, nonzero: int, steps: int) -> int:
-    # Cycles from the start pulse to done, with load_valid held high.
-    filled = max(nonzero, 2)
-    return symbols + 4 * filled + 2 * (filled - nonzero) + steps + 2
+def build_cycles(counts: list[int], max_length: int) -> int:
+    # Cycles from the start pulse to done, with load_valid held high. This follows the RTL's
+    # schedule: the search for each count group, the merge that waits for ranked leaves, the
+    # level walk, the repair and the bit-serial threshold compare of the assignment.
+    weights = filled_counts(counts)
+    nonzero = sum(1 for count in counts if count)
+    leaves = sorted((weight, symbol) for symbol, weight in enumerate(weights) if weight)
+    filled = len(leaves)
+    taken = merge_leaf_children([weight for weight, _ in leaves])
+    levels, steps = limit_levels(level_counts(taken, max_length), max_length)
+
+    groups = []
+    for weight, _ in leaves:
+        if groups and groups[-1][0] == weight:
+            groups[-1][1] += 1
+        else:
+            groups.append([weight, 1])
+    search_steps = max(weight for weight, _ in leaves).bit_length()
+    cycles = len(counts) + 2 + 2 * (filled - nonzero)
+
+    # Merge, with the search and the ranking running beside it
+    next_group = 0
+    searching = search_steps
+    ready = False
+    candidates = 0
+    ranked = 0
+    queued = 0
+    merge = 0
+    adding = False
+    while True:
+        cycles += 1
+        fire = candidates > 0 and queued != 4
+        handoff = ready and (candidates == 0 or (fire and candidates == 1))
+        pop = 0
+        if adding:
+            adding = False
+            merge += 1
+            if merge == filled - 1:
+                break
+        elif queued >= 2 or ranked == filled:
+            pop = taken[merge]
+            adding = True
+        if fire:
+            candidates -= 1
+        if handoff and ranked != filled:
+            searching = search_steps
+        elif searching:
+            searching -= 1
+            if searching == 0:
+                ready = True
+        if handoff:
+            ready = False
+            candidates = groups[next_group][1] if next_group < len(groups) else 0
+            next_group += 1
+        ranked += int(fire)
+        queued += int(fire) - pop
+
+    # Level walk, repair and assignment
+    compare_steps = max(1, (filled - 1).bit_length())
+    used = sum(1 for length in range(1, max_length + 1) if levels[length])
+    return cycles + filled + steps + 1 + (used - 1) * (compare_steps + 1) + 1
 
 
 def canonical_codes(lengths: list[int]) -> list[int]:
@@ -254,7 +311,7 @@ def write_unit_vectors(folder: str) -> None:
     for kind, max_length, counts in vectors:
         lengths, steps = build(counts, max_length)
         nonzero = sum(1 for count in counts if count)
-        cycles = build_cycles(len(counts), nonzero, steps)
+        cycles = build_cycles(counts, max_length)
         lines.append(f"// {kind}: {len(counts)} symbols, limit {max_length}, "
                      f"{nonzero} nonzero, {steps} limiting steps")
         lines.append(f"{len(counts):08x} {max_length:08x} {cycles:08x}")
