@@ -196,7 +196,8 @@ Units
    * - ``moco_chain``
      - paired link writes and link reads with a forward
    * - ``moco_engine_walk``
-     - candidate checks, chunked compares and selection
+     - candidate slots, overlapped link reads and chunked compares,
+       selection
    * - ``moco_lazy``
      - visit order, lazy decisions, lookup requests and tokens
 
@@ -255,8 +256,12 @@ cycle.
 Head table
 ~~~~~~~~~~
 
-One lookup is in flight at a time, so a read always follows the previous
-write-back and no forward is needed:
+A lookup has a front and a back. The front reads ``x`` to ``x + 2`` from
+the lookahead and hashes them, and the back reads the head table, forms
+the first candidate and writes the word back. The front of the next
+lookup runs while the back serves the previous one, and a hashed lookup
+waits until the back is free. A read therefore always follows the
+previous write-back, and no forward is needed.
 
 .. list-table::
    :header-rows: 1
@@ -272,12 +277,14 @@ write-back and no forward is needed:
    * - 5
      - first candidate and write-back word
    * - 6
-     - result to the lazy stage, write-back and link write
-       (a held lookup writes back only when committed)
+     - result to the lazy stage
+   * - 7
+     - write-back and link write (a held lookup writes back only when
+       committed)
 
-The walk starts in cycle 7 at the earliest, so the first compare's count
-is ready about nine cycles after the head read, not within the five that
-the plan allows.
+The back takes a waiting lookup in the cycle of its write-back, so
+lookups in a row start every four cycles. The planned alternation of
+read and write-back with a one-cycle forward is not built yet.
 
 Chain
 ~~~~~
@@ -285,23 +292,126 @@ Chain
 Links are collected in an open pair register and written as one word when
 a link for another word arrives. A read of the open pair's word takes the
 link from the register. A pair write has priority over a read, which then
-waits a cycle. A link read returns three cycles after it is taken.
+waits a cycle. A link read returns three cycles after it is taken, with
+the tag of the walk that asked for it.
+
+Walk
+~~~~
+
+A walk keeps up to four candidates in slots (candidate ``i`` in slot
+``i mod 4``) and lets their link reads and compares overlap:
+
+- The link of the first candidate is read in the cycle in which the walk
+  starts, before the candidate is checked, and the answer is dropped if
+  the walk has no use for it.
+- The first compare of the first candidate is issued in the next cycle.
+- A link answer is checked in the cycle it arrives and, when the compare
+  register is free, becomes the candidate's first compare at once. The
+  next link is read in the following cycle.
+- A candidate whose count fills its chunk, with bytes left, asks for its
+  next chunk, and slots are served in index order.
+- Candidates are selected from in walk order. A candidate is selected
+  from in the cycle of its last count when it is next in order, otherwise
+  from its slot.
+
+Every compare and link read carries a two-bit walk number, and counts and
+links that arrive after a stop are dropped. A walk lasts at least two
+cycles and a count returns four cycles after its compare, so the number
+cannot come round while an answer is still on its way. The walk result goes to the lazy stage in the cycle after the
+selection that ends it, the lazy stage decides in that cycle, and the
+next walk starts one cycle later.
+
+For the first candidate the cycles are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - walk start, candidate check, first link read
+   * - 1
+     - first compare issued
+   * - 3
+     - link answer, second candidate checked and loaded for compare
+   * - 4
+     - second compare issued
+   * - 5
+     - first count, selection
+   * - 8
+     - second count, selection
+   * - 9
+     - walk result, lazy decision
 
 Throughput
 ----------
 
-The walk compares one candidate at a time and waits for each count, and
-walks of consecutive positions do not overlap. On the bench's
-text-like tiles (4 to 16 KB, 4 candidates, nice 258, lazy on) the engine
-reaches about 0.1 byte per cycle, well below the 0.5 that the plan asks
-for. The limits are, in order of weight:
+We measure with the testbench's sustained sets, six text-like tiles of 4
+to 16 KB (59,796 bytes) fed without gaps, once with candidate limit 2,
+nice length 32 and lazy matching (the throughput model's default) and
+once with 4, 258 and lazy matching. The tokens are bit-exact with the
+model in every row, and the directed tiles pass on three seeds after
+every step.
 
-- about seven cycles per candidate (check, issue, four cycles of compare
-  latency, next link), with no overlap between candidates;
-- about four cycles between the end of one walk and the start of the
-  next, through the lazy stage;
-- one lookup in flight in the head table instead of the planned
-  read and write-back alternation with its one-cycle forward.
+.. list-table::
+   :header-rows: 1
 
-None of these changes the tokens, so the policy stays as written when the
-pipeline is deepened.
+   * - step
+     - change
+     - 2, 32
+     - 4, 258
+   * - 0
+     - one candidate at a time, four-cycle lazy handoff
+     - 0.156
+     - 0.105
+   * - 1
+     - candidate slots, tagged compares, link read at the first compare
+     - 0.175
+     - 0.136
+   * - 2
+     - lazy decision in the cycle of the walk result
+     - 0.187
+     - 0.143
+   * - 3
+     - first link read at walk start, link answer loads its compare
+     - 0.213
+     - 0.157
+   * - 4
+     - selection in the cycle of the last count
+     - 0.226
+     - 0.163
+   * - 5
+     - head front overlapped with the previous lookup
+     - 0.236
+     - 0.168
+
+With ``COMPARE_BYTES`` set to 8 the same RTL gives 0.225 and 0.162 byte
+a cycle, with the same tokens. Figures are in input bytes per cycle.
+
+The engine is still far from the 0.5 that the plan asks for. At candidate
+limit 2 a walk takes 9.4 cycles on average (one to start, 1.3 waiting for
+its first candidate, 6.2 in the walk and one for the result), and the
+data needs 0.45 walks a byte. The limit is the chain of latencies in a
+run of literals, not a busy port:
+
+- The lookup of ``v + 2`` starts when ``v`` is decided and takes seven
+  cycles to its first candidate, three of them in the lookahead read.
+- A walk with two candidates waits for one link read (three cycles) and
+  two compares (four cycles each, the second starting after the link).
+
+Two literals therefore cost about 17 cycles, whatever the walks of other
+positions do. The throughput model counts a compare as one cycle and link
+reads as free, so its 0.46 byte a cycle is not reachable with these
+latencies under the present lookup order. The next steps, in the order
+we expect them to pay:
+
+- Read the head word of ``v + 2`` while ``v`` is walked, and write it
+  back only when ``v + 2`` is committed, as is done for the lookup after
+  a pending match.
+- Hash ``v + 2`` before its decision, so that a committed lookup starts
+  at the head read.
+- Walk ``v + 1`` in a second walk unit while ``v`` is still walked, and
+  give it the pending length when ``v`` is decided.
+- Alternate head reads and write-backs with the one-cycle forward.
+
+None of these changes the tokens.

@@ -13,7 +13,9 @@ module moco_chain (
   input  logic        read_valid,
   output logic        read_ready,
   input  logic [11:0] read_position,
+  input  logic [1:0]  read_tag,
   output logic        rsp_valid,
+  output logic [1:0]  rsp_tag,
   output logic [15:0] rsp_link
 );
 
@@ -39,6 +41,8 @@ module moco_chain (
   logic [15:0] forward_link_r;
   logic        lane_r;
   logic        read_r;
+  logic [1:0]  tag_q;
+  logic [1:0]  tag_r;
 
   // OPEN PAIR
   assign flush = link_valid && pair_open && (pair_word != link_position[11:1]);
@@ -101,6 +105,9 @@ module moco_chain (
     forward_r      <= forward_q;
     forward_link_r <= forward_link_q;
     lane_r         <= lane_q;
+    tag_q          <= read_tag;
+    tag_r          <= tag_q;
+    rsp_tag        <= tag_r;
     if (read_r) begin
       rsp_link <= forward_r ? forward_link_r : (lane_r ? rdata[34:19] : rdata[15:0]);
     end

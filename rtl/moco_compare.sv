@@ -6,14 +6,17 @@ module moco_compare
   input  logic                         rst,
   input  logic                         start,       // with the read_go of both sides
   input  logic [4:0]                   limit,
+  input  logic [3:0]                   tag,
   input  logic [8*COMPARE_BYTES-1:0]   lookahead_bytes,
   input  logic [8*COMPARE_BYTES-1:0]   window_bytes,
   output logic                         result_valid,
+  output logic [3:0]                   result_tag,
   output logic [4:0]                   result_count
 );
 
   logic [2:0]               valid_pipe;
   logic [4:0]               limit_pipe [3];
+  logic [3:0]               tag_pipe [3];
   logic [COMPARE_BYTES-1:0] equal;
   logic [4:0]               count;
 
@@ -27,6 +30,9 @@ module moco_compare
     limit_pipe[0] <= limit;
     limit_pipe[1] <= limit_pipe[0];
     limit_pipe[2] <= limit_pipe[1];
+    tag_pipe[0]   <= tag;
+    tag_pipe[1]   <= tag_pipe[0];
+    tag_pipe[2]   <= tag_pipe[1];
   end
 
   // MASKED COMPARE
@@ -52,6 +58,7 @@ module moco_compare
       result_valid <= valid_pipe[2];
     end
     result_count <= count;
+    result_tag   <= tag_pipe[2];
   end
 
 endmodule

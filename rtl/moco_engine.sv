@@ -125,6 +125,7 @@ module moco_engine
   logic [11:0]  op_window;
   logic [8:0]   op_lookahead;
   logic [4:0]   op_limit;
+  logic [3:0]   op_tag;
   logic [16:0]  req_position;
 
   assign lookup_go = head_la_valid;
@@ -160,6 +161,7 @@ module moco_engine
   );
 
   logic         result_valid;
+  logic [3:0]   result_tag;
   logic [4:0]   result_count;
 
   moco_compare u_compare (
@@ -167,9 +169,11 @@ module moco_engine
     .rst             (rst),
     .start           (op_go),
     .limit           (op_limit),
+    .tag             (op_tag),
     .lookahead_bytes (lookahead_bytes),
     .window_bytes    (window_bytes),
     .result_valid    (result_valid),
+    .result_tag      (result_tag),
     .result_count    (result_count)
   );
 
@@ -226,7 +230,9 @@ module moco_engine
   logic         chain_valid;
   logic         chain_ready;
   logic [11:0]  chain_position;
+  logic [1:0]   chain_tag;
   logic         chain_rsp_valid;
+  logic [1:0]   chain_rsp_tag;
   logic [15:0]  chain_rsp_link;
 
   moco_chain u_chain (
@@ -239,7 +245,9 @@ module moco_engine
     .read_valid    (chain_valid),
     .read_ready    (chain_ready),
     .read_position (chain_position),
+    .read_tag      (chain_tag),
     .rsp_valid     (chain_rsp_valid),
+    .rsp_tag       (chain_rsp_tag),
     .rsp_link      (chain_rsp_link)
   );
 
@@ -271,14 +279,18 @@ module moco_engine
     .chain_valid     (chain_valid),
     .chain_ready     (chain_ready),
     .chain_position  (chain_position),
+    .chain_tag       (chain_tag),
     .chain_rsp_valid (chain_rsp_valid),
+    .chain_rsp_tag   (chain_rsp_tag),
     .chain_rsp_link  (chain_rsp_link),
     .op_valid        (op_valid),
     .op_go           (op_go),
     .op_window       (op_window),
     .op_lookahead    (op_lookahead),
     .op_limit        (op_limit),
+    .op_tag          (op_tag),
     .result_valid    (result_valid),
+    .result_tag      (result_tag),
     .result_count    (result_count),
     .done_valid      (walk_done),
     .done_ready      (walk_taken),

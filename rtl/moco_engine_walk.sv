@@ -1,4 +1,4 @@
-// Candidate walk of one position: validity, chain following, chunked compares and selection.
+// Candidate walk of one position with overlapped link reads and compares.
 module moco_engine_walk
   import moco_pkg::COMPARE_BYTES;
 (
@@ -20,7 +20,9 @@ module moco_engine_walk
   output logic        chain_valid,
   input  logic        chain_ready,
   output logic [11:0] chain_position,
+  output logic [1:0]  chain_tag,
   input  logic        chain_rsp_valid,
+  input  logic [1:0]  chain_rsp_tag,
   input  logic [15:0] chain_rsp_link,
 
   // COMPARE
@@ -29,7 +31,9 @@ module moco_engine_walk
   output logic [11:0] op_window,         // candidate byte in the window
   output logic [8:0]  op_lookahead,      // position byte in the lookahead
   output logic [4:0]  op_limit,
+  output logic [3:0]  op_tag,
   input  logic        result_valid,
+  input  logic [3:0]  result_tag,
   input  logic [4:0]  result_count,
 
   // RESULT
@@ -40,193 +44,268 @@ module moco_engine_walk
 );
 
   localparam int MAX_DISTANCE = 3808;
+  localparam int SLOTS = 4;
 
-  typedef enum logic [2:0] {
-    IDLE, CHECK, ISSUE, WAIT, NEXT, DONE
-  } state_t;
-
-  state_t      state;
+  // WALK STATE
+  logic        active;
+  logic        done;
+  logic [1:0]  generation;          // tags link reads and compares, so late answers of a finished walk are dropped
   logic [16:0] position;
-  logic [15:0] candidate;
   logic [8:0]  limit;
   logic        pending;
   logic [8:0]  threshold;
-  logic [2:0]  index;
-  logic [16:0] distance;
-  logic        in_window;
-  logic        last_candidate;
-  logic [8:0]  length;
-  logic [8:0]  length_sum;
-  logic [16:0] window_byte;
-  logic [16:0] lookahead_byte;
-  logic [4:0]  chunk;
-  logic [8:0]  remaining;
-  logic [4:0]  chunk_limit;
-  logic [4:0]  chunk_limit_q;
-  logic        link_wanted;
-  logic        link_busy;
-  logic        link_ready;
-  logic [15:0] link_q;
+  logic [2:0]  retire;              // next candidate to select from
+  logic [3:0]  end_index;           // candidates in the walk, lowered at the first invalid one
   logic [8:0]  best_length;
   logic [12:0] best_distance;
-  logic        take;
-  logic        stop;
 
-  // CANDIDATE CHECK
-  assign distance       = position - {1'b0, candidate};
-  assign in_window      = (distance != 17'd0) && (distance <= 17'(MAX_DISTANCE));
-  assign last_candidate = (3'(index + 3'd1) >= candidates);
+  // CANDIDATE SLOTS, candidate i in slot i mod 4
+  logic [SLOTS-1:0] want;           // a compare is due
+  logic [SLOTS-1:0] finished;       // length final
+  logic [11:0]      window_byte [SLOTS];
+  logic [8:0]       lookahead_byte [SLOTS];
+  logic [8:0]       length [SLOTS];
+  logic [8:0]       remaining [SLOTS];
+  logic [4:0]       chunk [SLOTS];
+  logic [12:0]      distance [SLOTS];
 
-  // CHUNK
-  assign chunk       = ((5'd16 - {2'b0, window_byte[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, window_byte[2:0]} : 5'(COMPARE_BYTES);
-  assign remaining   = limit - length;
-  assign chunk_limit = ({4'b0, chunk} < remaining) ? chunk : remaining[4:0];
-  assign length_sum  = length + {4'b0, result_count};
+  // LINK READ
+  logic        link_want;
+  logic        link_wait;
+  logic [2:0]  link_index;          // candidate that the awaited link gives
+  logic [11:0] link_position;
 
-  // SELECTION
+  // START CHECK
+  logic        start;
+  logic [16:0] start_distance;
+  logic        start_in_window;
+  logic [4:0]  start_chunk;
+  logic        first_exists;
+
+  assign start           = start_valid && start_ready;
+  assign start_distance  = start_position - {1'b0, start_candidate};
+  assign start_in_window = (start_distance != 17'd0) && (start_distance <= 17'(MAX_DISTANCE));
+  assign first_exists    = start_in_window && (candidates != 3'd0);
+
+  // LINK CHECK
+  logic        link_answer;
+  logic [16:0] link_distance;
+  logic        link_in_window;
+  logic [1:0]  link_slot;
+
+  assign link_answer     = chain_rsp_valid && (chain_rsp_tag == generation) && link_wait && !done;
+  assign link_distance   = position - {1'b0, chain_rsp_link};
+  assign link_in_window  = (link_distance != 17'd0) && (link_distance <= 17'(MAX_DISTANCE));
+  assign link_slot       = link_index[1:0];
+
+  // COMPARE ANSWER
+  logic        answer;
+  logic [1:0]  answer_slot;
+  logic [8:0]  answer_length;
+  logic        answer_more;
+
+  assign answer        = result_valid && (result_tag[3:2] == generation) && active && !done;
+  assign answer_slot   = result_tag[1:0];
+  assign answer_length = length[answer_slot] + {4'b0, result_count};
+  assign answer_more   = (result_count == chunk[answer_slot]) && (answer_length < limit);
+
+  // ISSUE SELECT
+  logic        load;
+  logic [1:0]  load_slot;
+  logic [4:0]  load_span;
+  logic [4:0]  load_chunk;
+  logic        link_load;
+  logic [4:0]  link_span;
+  logic [4:0]  link_chunk;
+
   always_comb begin
-    if (pending) begin
-      take = length_sum > threshold;
-      stop = take;
-    end else begin
-      take = length_sum > best_length;
-      stop = length_sum >= nice;
+    load_slot = 2'd0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (want[s]) begin
+        load_slot = 2'(s);
+      end
     end
   end
 
-  // CHAIN REQUEST
-  assign chain_valid    = link_wanted;
-  assign chain_position = candidate[11:0];
+  assign load       = (|want) && (!op_valid || op_go) && !done;
+  assign link_load  = link_answer && link_in_window && !(|want) && (!op_valid || op_go);
+  assign link_span  = ((5'd16 - {2'b0, chain_rsp_link[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, chain_rsp_link[2:0]} : 5'(COMPARE_BYTES);
+  assign link_chunk = ({4'b0, link_span} < limit) ? link_span : limit[4:0];
+  assign load_span  = ((5'd16 - {2'b0, window_byte[load_slot][2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, window_byte[load_slot][2:0]} : 5'(COMPARE_BYTES);
+  assign load_chunk = ({4'b0, load_span} < remaining[load_slot]) ? load_span : remaining[load_slot][4:0];
 
+  assign start_chunk = ((5'd16 - {2'b0, start_candidate[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, start_candidate[2:0]} : 5'(COMPARE_BYTES);
+
+  // SELECTION
+  logic [1:0]  retire_slot;
+  logic        retire_now;
+  logic [8:0]  retire_length;
+  logic        retire_go;
+  logic        take;
+  logic        stop;
+
+  // A candidate that finishes in the selection order is selected from in the cycle of its last count.
+  assign retire_slot   = retire[1:0];
+  assign retire_now    = answer && !answer_more && (answer_slot == retire_slot);
+  assign retire_length = retire_now ? answer_length : length[retire_slot];
+  assign retire_go     = active && !done && (finished[retire_slot] || retire_now) && ({1'b0, retire} < end_index);
+
+  always_comb begin
+    if (pending) begin
+      take = retire_length > threshold;
+      stop = take;
+    end else begin
+      take = retire_length > best_length;
+      stop = retire_length >= nice;
+    end
+  end
+
+  // CONTROL
   always_ff @(posedge clk) begin
     if (rst) begin
-      state       <= IDLE;
-      link_wanted <= 1'b0;
-      link_busy   <= 1'b0;
-      link_ready  <= 1'b0;
+      active     <= 1'b0;
+      done       <= 1'b0;
+      generation <= '0;
+      op_valid   <= 1'b0;
+      link_want  <= 1'b0;
+      link_wait  <= 1'b0;
+      want       <= '0;
+      finished   <= '0;
+    end else if (start) begin
+      active     <= 1'b1;
+      done       <= !first_exists;
+      generation <= generation + 2'd1;
+      op_valid   <= first_exists;
+      link_want  <= (candidates > 3'd1) && !chain_ready;
+      link_wait  <= (candidates > 3'd1) && chain_ready;
+      want       <= '0;
+      finished   <= '0;
     end else begin
+      if (done && done_ready) begin
+        active <= 1'b0;
+        done   <= 1'b0;
+      end else if (retire_go && (stop || ({1'b0, retire} + 4'd1 >= end_index))) begin
+        done <= 1'b1;
+      end else if (active && ({1'b0, retire} >= end_index)) begin
+        done <= 1'b1;
+      end
+
+      if (done) begin
+        op_valid <= 1'b0;
+      end else if (load || link_load) begin
+        op_valid <= 1'b1;
+      end else if (op_go) begin
+        op_valid <= 1'b0;
+      end
+
       if (chain_valid && chain_ready) begin
-        link_wanted <= 1'b0;
+        link_want <= 1'b0;
+        link_wait <= 1'b1;
       end
-      if (chain_rsp_valid) begin
-        link_busy  <= 1'b0;
-        link_ready <= 1'b1;
+      if (link_answer) begin
+        link_wait <= 1'b0;
+        link_want <= link_in_window && (link_index + 3'd1 < candidates);
+      end
+      if (done) begin
+        link_want <= 1'b0;
       end
 
-      case (state)
-        IDLE: begin
-          if (start_valid) begin
-            state <= CHECK;
-          end
-        end
-
-        CHECK: begin
-          if (!in_window || index >= candidates) begin
-            state <= DONE;
-          end else begin
-            state <= ISSUE;
-            if (!last_candidate) begin
-              link_wanted <= 1'b1;
-              link_busy   <= 1'b1;
-              link_ready  <= 1'b0;
-            end
-          end
-        end
-
-        ISSUE: begin
-          if (op_go) begin
-            state <= WAIT;
-          end
-        end
-
-        WAIT: begin
-          if (result_valid) begin
-            if (result_count == chunk_limit_q && length_sum < limit) begin
-              state <= ISSUE;
-            end else if (stop || last_candidate) begin
-              state <= DONE;
-            end else begin
-              state <= NEXT;
-            end
-          end
-        end
-
-        NEXT: begin
-          if (link_ready) begin
-            state <= CHECK;
-          end
-        end
-
-        DONE: begin
-          if (done_ready && !link_busy) begin
-            state <= IDLE;
-          end
-        end
-
-        default: state <= IDLE;
-      endcase
+      if (load) begin
+        want[load_slot] <= 1'b0;
+      end
+      if (link_answer && link_in_window) begin
+        want[link_slot]     <= !link_load;
+        finished[link_slot] <= 1'b0;
+      end
+      if (answer) begin
+        want[answer_slot]     <= answer_more;
+        finished[answer_slot] <= !answer_more && !retire_now;
+      end
+      if (retire_go) begin
+        finished[retire_slot] <= 1'b0;
+      end
     end
   end
 
   // DATAPATH
   always_ff @(posedge clk) begin
-    if (chain_rsp_valid) begin
-      link_q <= chain_rsp_link;
-    end
-
-    case (state)
-      IDLE: begin
-        position      <= start_position;
-        candidate     <= start_candidate;
-        limit         <= start_limit;
-        pending       <= start_pending;
-        threshold     <= start_threshold;
-        index         <= 3'd0;
-        best_length   <= 9'd0;
-        best_distance <= 13'd0;
+    if (start) begin
+      position          <= start_position;
+      limit             <= start_limit;
+      pending           <= start_pending;
+      threshold         <= start_threshold;
+      retire            <= 3'd0;
+      end_index         <= first_exists ? {1'b0, candidates} : 4'd0;
+      best_length       <= 9'd0;
+      best_distance     <= 13'd0;
+      link_index        <= 3'd1;
+      link_position     <= start_candidate[11:0];
+      window_byte[0]    <= start_candidate[11:0];
+      lookahead_byte[0] <= start_position[8:0];
+      length[0]         <= 9'd0;
+      remaining[0]      <= start_limit;
+      distance[0]       <= start_distance[12:0];
+      chunk[0]          <= ({4'b0, start_chunk} < start_limit) ? start_chunk : start_limit[4:0];
+      op_window         <= start_candidate[11:0];
+      op_lookahead      <= start_position[8:0];
+      op_limit          <= ({4'b0, start_chunk} < start_limit) ? start_chunk : start_limit[4:0];
+      op_tag            <= {generation + 2'd1, 2'd0};
+    end else begin
+      if (load) begin
+        op_window          <= window_byte[load_slot];
+        op_lookahead       <= lookahead_byte[load_slot];
+        op_limit           <= load_chunk;
+        op_tag             <= {generation, load_slot};
+        chunk[load_slot]   <= load_chunk;
+      end else if (link_load) begin
+        op_window          <= chain_rsp_link[11:0];
+        op_lookahead       <= position[8:0];
+        op_limit           <= link_chunk;
+        op_tag             <= {generation, link_slot};
       end
 
-      CHECK: begin
-        length         <= 9'd0;
-        window_byte    <= {1'b0, candidate};
-        lookahead_byte <= position;
-      end
-
-      ISSUE: begin
-        chunk_limit_q <= chunk_limit;
-      end
-
-      WAIT: begin
-        if (result_valid) begin
-          length         <= length_sum;
-          window_byte    <= window_byte + {12'b0, chunk_limit_q};
-          lookahead_byte <= lookahead_byte + {12'b0, chunk_limit_q};
-          if (!(result_count == chunk_limit_q && length_sum < limit)) begin
-            index <= index + 3'd1;
-            if (take) begin
-              best_length   <= length_sum;
-              best_distance <= distance[12:0];
-            end
-          end
+      if (link_answer) begin
+        if (link_in_window) begin
+          window_byte[link_slot]    <= chain_rsp_link[11:0];
+          lookahead_byte[link_slot] <= position[8:0];
+          length[link_slot]         <= 9'd0;
+          remaining[link_slot]      <= limit;
+          distance[link_slot]       <= link_distance[12:0];
+          chunk[link_slot]          <= link_chunk;
+          link_index                <= link_index + 3'd1;
+          link_position             <= chain_rsp_link[11:0];
+        end else begin
+          end_index <= {1'b0, link_index};
         end
       end
 
-      NEXT: begin
-        candidate <= link_q;
+      if (answer) begin
+        length[answer_slot]         <= answer_length;
+        remaining[answer_slot]      <= remaining[answer_slot] - {4'b0, result_count};
+        window_byte[answer_slot]    <= window_byte[answer_slot] + {7'b0, result_count};
+        lookahead_byte[answer_slot] <= lookahead_byte[answer_slot] + {4'b0, result_count};
       end
 
-      default: ;
-    endcase
+      if (retire_go) begin
+        retire <= retire + 3'd1;
+        if (take) begin
+          best_length   <= retire_length;
+          best_distance <= distance[retire_slot];
+        end
+      end
+    end
   end
 
-  // OUTPUTS
-  assign start_ready   = state == IDLE;
-  assign op_valid      = state == ISSUE;
-  assign op_window     = window_byte[11:0];
-  assign op_lookahead  = lookahead_byte[8:0];
-  assign op_limit      = chunk_limit;
+  // LINK REQUEST
+  // A slot is reused only after its earlier candidate is selected from, which matters for limits above four.
+  // The first link is read as the walk starts, before the first candidate is checked, and is dropped if unused.
+  assign chain_valid    = start ? (candidates > 3'd1) : link_want && !done && ({1'b0, link_index} < {1'b0, retire} + 4'd4);
+  assign chain_position = start ? start_candidate[11:0] : link_position;
+  assign chain_tag      = start ? generation + 2'd1 : generation;
 
-  assign done_valid    = (state == DONE) && !link_busy;
+  // OUTPUTS
+  assign start_ready   = !active;
+  assign done_valid    = done && active;
   assign done_length   = (pending || best_length >= 9'd3) ? best_length : 9'd0;
   assign done_distance = best_distance;
 

@@ -1,4 +1,4 @@
-// Head-table lookup of a match engine: hash, read, first candidate and write-back of one position at a time.
+// Head-table lookup of a match engine: hash, read, first candidate and write-back.
 module moco_head (
   input  logic        clk,
   input  logic        rst,
@@ -45,10 +45,24 @@ module moco_head (
 
   localparam logic [15:0] EMPTY = 16'hFFFF;
 
-  typedef enum logic [3:0] {
-    IDLE, WAIT1, WAIT2, HASH, READ, DATA, RESULT, DECIDE, WRITE
+  typedef enum logic [2:0] {
+    IDLE, READ, DATA, RESULT, DECIDE, WRITE
   } state_t;
 
+  // FRONT, lookahead read and hash of the next lookup
+  logic [2:0]   front;             // lookahead read in flight, one bit a cycle
+  logic [16:0]  front_position;
+  logic         front_peek;
+  logic         hashed;            // hashed lookup waiting for the table
+  logic [16:0]  hashed_position;
+  logic         hashed_peek;
+  logic [7:0]   hashed_addr;
+  logic [1:0]   hashed_lane;
+  logic         hashed_hashable;
+  logic [7:0]   hashed_literal;
+  logic         take;
+
+  // TABLE
   state_t       state;
   logic [16:0]  position_q;
   logic         peek_q;
@@ -67,10 +81,10 @@ module moco_head (
   logic [63:0]  new_word;
   logic [63:0]  write_word_q;
   logic [15:0]  candidate_q;
-  logic         reading;
 
   // REQUEST
-  assign la_valid = (state == IDLE) && req_valid && (last_known || arrived_bytes >= req_position + 17'd3);
+  // The next lookup reads the lookahead while the table serves the previous one, and waits as hashed until the table is free.
+  assign la_valid = (front == 3'b000) && !hashed && req_valid && (last_known || arrived_bytes >= req_position + 17'd3);
   assign req_pop  = la_go;
 
   // HASH
@@ -81,7 +95,33 @@ module moco_head (
     .bucket (bucket)
   );
 
-  assign hashable = !last_known || ({1'b0, position_q} + 18'd3 <= {1'b0, tile_bytes});
+  assign hashable = !last_known || ({1'b0, front_position} + 18'd3 <= {1'b0, tile_bytes});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      front  <= '0;
+      hashed <= 1'b0;
+    end else begin
+      front <= {front[1:0], la_go};
+      if (front[2]) begin
+        hashed <= 1'b1;
+      end else if (take) begin
+        hashed <= 1'b0;
+      end
+    end
+    if (la_go) begin
+      front_position <= req_position;
+      front_peek     <= req_peek;
+    end
+    if (front[2]) begin
+      hashed_position <= front_position;
+      hashed_peek     <= front_peek;
+      hashed_addr     <= bucket[9:2];
+      hashed_lane     <= bucket[1:0];
+      hashed_hashable <= hashable;
+      hashed_literal  <= la_bytes[7:0];
+    end
+  end
 
   // HEAD SRAM
   assign sram_ce = hashable_q && ((state == READ) || (state == WRITE));
@@ -105,35 +145,39 @@ module moco_head (
   end
 
   // SEQUENCE
+  always_comb begin
+    case (state)
+      IDLE:    take = hashed;
+      WRITE:   take = hashed;
+      DECIDE:  take = hashed && decide_valid && !decide_commit;
+      default: take = 1'b0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
     end else begin
       case (state)
-        IDLE:   if (la_go) state <= WAIT1;
-        WAIT1:  state <= WAIT2;
-        WAIT2:  state <= HASH;
-        HASH:   state <= READ;
+        IDLE:   if (take) state <= READ;
         READ:   state <= DATA;
         DATA:   state <= RESULT;
         RESULT: if (res_ready) state <= peek_q ? DECIDE : WRITE;
-        DECIDE: if (decide_valid) state <= decide_commit ? WRITE : IDLE;
-        WRITE:  state <= IDLE;
+        DECIDE: if (decide_valid) state <= decide_commit ? WRITE : (take ? READ : IDLE);
+        WRITE:  state <= take ? READ : IDLE;
         default: state <= IDLE;
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (la_go) begin
-      position_q <= req_position;
-      peek_q     <= req_peek;
-    end
-    if (state == HASH) begin
-      addr_q     <= bucket[9:2];
-      lane_q     <= bucket[1:0];
-      hashable_q <= hashable;
-      literal_q  <= la_bytes[7:0];
+    if (take) begin
+      position_q <= hashed_position;
+      peek_q     <= hashed_peek;
+      addr_q     <= hashed_addr;
+      lane_q     <= hashed_lane;
+      hashable_q <= hashed_hashable;
+      literal_q  <= hashed_literal;
     end
     if (state == READ) begin
       word_valid_q <= word_valid[addr_q];
@@ -163,9 +207,8 @@ module moco_head (
   assign link_position = position_q[11:0];
   assign link_value    = candidate_q;
 
-  assign idle          = state == IDLE;
-  assign reading       = (state == WAIT1) || (state == WAIT2) || (state == HASH);
-  assign hold_valid    = reading || req_valid;
-  assign hold_position = reading ? position_q : req_position;
+  assign idle          = (state == IDLE) && (front == 3'b000) && !hashed;
+  assign hold_valid    = (front != 3'b000) || req_valid;
+  assign hold_position = (front != 3'b000) ? front_position : req_position;
 
 endmodule

@@ -62,8 +62,8 @@ module moco_lazy (
 
   localparam int MAX_MATCH = 258;
 
-  typedef enum logic [2:0] {
-    IDLE, VISIT, WALK, DECIDE, DRAIN
+  typedef enum logic [1:0] {
+    IDLE, VISIT, WALK, DRAIN
   } phase_t;
 
   typedef struct packed {
@@ -136,10 +136,12 @@ module moco_lazy (
   assign walk_limit     = (last_known && left < 17'(MAX_MATCH)) ? left[8:0] : 9'(MAX_MATCH);
   assign walk_pending   = pending;
   assign walk_threshold = pending_length;
-  assign walk_taken     = (phase == WALK) && walk_done;
+  assign walk_taken     = decide;
 
   // DECISION
-  assign decide      = (phase == DECIDE) && (token_count == 2'd0) && (queue_count <= 3'd2) && !decide_valid;
+  assign decide      = (phase == WALK) && walk_done && (token_count == 2'd0) && (queue_count <= 3'd2) && !decide_valid;
+  assign length      = walk_length;
+  assign distance    = walk_distance;
   assign after_match = visit + {8'b0, length};
 
   always_comb begin
@@ -211,8 +213,7 @@ module moco_lazy (
       case (phase)
         IDLE:   if (tile_start) phase <= VISIT;
         VISIT:  if (walk_valid && walk_ready) phase <= WALK;
-        WALK:   if (walk_done) phase <= DECIDE;
-        DECIDE: if (decide) phase <= (last_known && next_visit >= tile_bytes) ? DRAIN : VISIT;
+        WALK:   if (decide) phase <= (last_known && next_visit >= tile_bytes) ? DRAIN : VISIT;
         DRAIN:  if (queue_count == 3'd0 && head_idle && !decide_valid && token_count == 2'd0) phase <= IDLE;
         default: phase <= IDLE;
       endcase
@@ -253,10 +254,6 @@ module moco_lazy (
         b_candidate <= res_candidate;
         b_literal   <= res_literal;
       end
-    end
-    if (walk_taken) begin
-      length   <= walk_length;
-      distance <= walk_distance;
     end
   end
 

@@ -1,28 +1,29 @@
 ROOT  := $(abspath ../../..)
-BUILD := $(ROOT)/build/engine
+RTL   ?= $(ROOT)/rtl
+BUILD ?= $(ROOT)/build/engine
 SEEDS ?= 1 2 3
 
 SOURCES := \
-  $(ROOT)/rtl/moco_pkg.sv \
-  $(ROOT)/rtl/moco_hash.sv \
-  $(ROOT)/rtl/moco_head.sv \
-  $(ROOT)/rtl/moco_chain.sv \
-  $(ROOT)/rtl/moco_window.sv \
-  $(ROOT)/rtl/moco_compare.sv \
-  $(ROOT)/rtl/moco_lazy.sv \
-  $(ROOT)/rtl/moco_engine_input.sv \
-  $(ROOT)/rtl/moco_engine_lookahead.sv \
-  $(ROOT)/rtl/moco_engine_walk.sv \
-  $(ROOT)/rtl/moco_engine.sv \
-  $(ROOT)/rtl/moco_token_map.sv \
-  $(ROOT)/rtl/moco_token_req_queue.sv \
-  $(ROOT)/rtl/moco_token_writer.sv \
-  $(ROOT)/rtl/moco_sram_256x64.sv \
-  $(ROOT)/rtl/moco_sram_2048x39.sv \
-  $(ROOT)/rtl/moco_sram_128x64.sv \
-  $(ROOT)/rtl/sim/fakeram_256x64.sv \
-  $(ROOT)/rtl/sim/fakeram7_2048x39.sv \
-  $(ROOT)/rtl/sim/fakeregfile_128x64.sv
+  $(RTL)/moco_pkg.sv \
+  $(RTL)/moco_hash.sv \
+  $(RTL)/moco_head.sv \
+  $(RTL)/moco_chain.sv \
+  $(RTL)/moco_window.sv \
+  $(RTL)/moco_compare.sv \
+  $(RTL)/moco_lazy.sv \
+  $(RTL)/moco_engine_input.sv \
+  $(RTL)/moco_engine_lookahead.sv \
+  $(RTL)/moco_engine_walk.sv \
+  $(RTL)/moco_engine.sv \
+  $(RTL)/moco_token_map.sv \
+  $(RTL)/moco_token_req_queue.sv \
+  $(RTL)/moco_token_writer.sv \
+  $(RTL)/moco_sram_256x64.sv \
+  $(RTL)/moco_sram_2048x39.sv \
+  $(RTL)/moco_sram_128x64.sv \
+  $(RTL)/sim/fakeram_256x64.sv \
+  $(RTL)/sim/fakeram7_2048x39.sv \
+  $(RTL)/sim/fakeregfile_128x64.sv
 
 .PHONY: all run lint synth clean
 
@@ -32,11 +33,13 @@ $(BUILD)/cases/directed_index.hex: make_engine_cases.py $(ROOT)/model/engine.py
 	python3 make_engine_cases.py $(BUILD)/cases
 
 $(BUILD)/obj/Vtb_engine: $(SOURCES) tb_engine.sv
+	mkdir -p $(BUILD)/obj
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_engine --Mdir $(BUILD)/obj $(SOURCES) tb_engine.sv
 
 # Every seed runs with random input gaps and release delays, one run adds blk_ready backpressure, and the
-# sustained case runs without gaps or delays for the throughput figure.
+# sustained sets (candidates 2, nice 32 and candidates 4, nice 258, both lazy) run without gaps or delays
+# for the throughput figure.
 run: $(BUILD)/obj/Vtb_engine $(BUILD)/cases/directed_index.hex
 	@status=0; \
 	for seed in $(SEEDS); do \
@@ -47,10 +50,12 @@ run: $(BUILD)/obj/Vtb_engine $(BUILD)/cases/directed_index.hex
 	$(BUILD)/obj/Vtb_engine +verilator+seed+1 +verilator+rand+reset+2 +cases=$(BUILD)/cases/directed +blkstall > $(BUILD)/backpressure.log 2>&1; \
 	if grep -q "RESULT PASS" $(BUILD)/backpressure.log; then echo "blk_ready backpressure PASS"; \
 	else echo "blk_ready backpressure FAIL"; grep -m 10 -E "ERROR|RESULT|Error|writer" $(BUILD)/backpressure.log; status=1; fi; \
-	$(BUILD)/obj/Vtb_engine +verilator+seed+1 +verilator+rand+reset+2 +cases=$(BUILD)/cases/sustained +gaps=0 +stall=0 > $(BUILD)/sustained.log 2>&1; \
-	if grep -q "RESULT PASS" $(BUILD)/sustained.log; then echo "sustained PASS"; \
-	else echo "sustained FAIL"; grep -m 10 -E "ERROR|RESULT|Error" $(BUILD)/sustained.log; status=1; fi; \
-	grep FIGURE $(BUILD)/sustained.log; \
+	for set in sustained sustained_wide; do \
+	  $(BUILD)/obj/Vtb_engine +verilator+seed+1 +verilator+rand+reset+2 +cases=$(BUILD)/cases/$$set +gaps=0 +stall=0 > $(BUILD)/$$set.log 2>&1; \
+	  if grep -q "RESULT PASS" $(BUILD)/$$set.log; then echo "$$set PASS"; \
+	  else echo "$$set FAIL"; grep -m 10 -E "ERROR|RESULT|Error" $(BUILD)/$$set.log; status=1; fi; \
+	  grep FIGURE $(BUILD)/$$set.log; \
+	done; \
 	exit $$status
 
 lint:

@@ -68,10 +68,7 @@ def directed(generator):
 
 
 def sustained(generator):
-    tiles = []
-    for _ in range(6):
-        tiles.append((text(generator, generator.randrange(4096, 16385)), 4, 258, True))
-    return tiles
+    return [text(generator, generator.randrange(4096, 16385)) for _ in range(6)]
 
 
 def write(tiles, prefix):
@@ -104,7 +101,9 @@ def main():
     folder = pathlib.Path(arguments.directory)
     folder.mkdir(parents=True, exist_ok=True)
     write(directed(generator), str(folder / "directed"))
-    write(sustained(generator), str(folder / "sustained"))
+    texts = sustained(generator)
+    write([(tile, 2, 32, True) for tile in texts], str(folder / "sustained"))
+    write([(tile, 4, 258, True) for tile in texts], str(folder / "sustained_wide"))
 
 
 if __name__ == "__main__":
