@@ -192,14 +192,16 @@ Units
    * - ``moco_compare``
      - masked byte compare and leading-match count
    * - ``moco_head``
-     - hash, head-table read, first candidate, write-back and link
+     - hash and guessed hash, head-table read, first candidate,
+       write-back and link
    * - ``moco_chain``
      - paired link writes and link reads with a forward
    * - ``moco_engine_walk``
      - candidate slots, overlapped link reads and chunked compares,
        selection
    * - ``moco_lazy``
-     - visit order, lazy decisions, lookup requests and tokens
+     - visit order, lazy decisions, lookup requests, first-link fetches
+       and tokens
 
 Lookahead and window
 ~~~~~~~~~~~~~~~~~~~~
@@ -251,7 +253,16 @@ issued in cycle 0 and its count is used in cycle 4:
 
 A row write takes both banks for one cycle and a lookup takes the
 lookahead port for one cycle. Either one delays a compare issue by a
-cycle.
+cycle, except that a guessed lookup (see Head table) gives way to a
+compare that is already held.
+
+The first compare of a candidate, formed at the walk start or from a
+link answer, goes to the ports in the cycle in which it is formed. It is
+held in a register and issued later only when another compare is held or
+the ports are taken. Its lookahead side reads at the visit position,
+whose row slot the lookahead computes separately, so the late choice
+adds one multiplexer to the index path. Later compares of a candidate
+always pass through the register.
 
 Head table
 ~~~~~~~~~~
@@ -263,13 +274,20 @@ lookup runs while the back serves the previous one, and a hashed lookup
 waits until the back is free. A read therefore always follows the
 previous write-back, and no forward is needed.
 
+After each request the front guesses the next position (the request plus
+one) and hashes it while no request waits. A request for exactly that
+position takes the hashed guess and skips the lookahead read, and any
+other request drops the guess. In a run of literals the lookup of
+``v + 2`` therefore starts at the head read. A guess never touches the
+table, and one read before a tile start is discarded.
+
 .. list-table::
    :header-rows: 1
 
    * - cycle
      - step
    * - 0
-     - lookahead read of ``x`` to ``x + 2``
+     - lookahead read of ``x`` to ``x + 2`` (skipped on a guess hit)
    * - 3
      - hash, head address register
    * - 4
@@ -277,14 +295,14 @@ previous write-back, and no forward is needed.
    * - 5
      - first candidate and write-back word
    * - 6
-     - result to the lazy stage
+     - result to the lazy stage, write-back and link write
    * - 7
-     - write-back and link write (a held lookup writes back only when
-       committed)
+     - write-back and link write of a held lookup, once committed
 
-The back takes a waiting lookup in the cycle of its write-back, so
-lookups in a row start every four cycles. The planned alternation of
-read and write-back with a one-cycle forward is not built yet.
+The back takes a waiting lookup in the cycle of its result, so lookups
+in a row start every three cycles, and a guess hit gives the result
+three cycles after the request. The planned alternation of read and
+write-back with a one-cycle forward is not built yet.
 
 Chain
 ~~~~~
@@ -295,19 +313,27 @@ link from the register. A pair write has priority over a read, which then
 waits a cycle. A link read returns three cycles after it is taken, with
 the tag of the walk that asked for it.
 
+The lazy stage also reads the first link of every candidate that a
+lookup returns, in chain cycles that the walk leaves free, and keeps it
+with the candidate. Answers are matched to the waiting candidates by
+value, because the link of a position never changes within a tile once
+it is written. A tag bit marks these reads, and a tile ends only when
+none is on its way.
+
 Walk
 ~~~~
 
 A walk keeps up to four candidates in slots (candidate ``i`` in slot
 ``i mod 4``) and lets their link reads and compares overlap:
 
-- The link of the first candidate is read in the cycle in which the walk
-  starts, before the candidate is checked, and the answer is dropped if
-  the walk has no use for it.
-- The first compare of the first candidate is issued in the next cycle.
-- A link answer is checked in the cycle it arrives and, when the compare
-  register is free, becomes the candidate's first compare at once. The
-  next link is read in the following cycle.
+- When the lazy stage holds the first candidate's link, the walk takes
+  it as its link answer in the cycle after the start. Otherwise the link
+  is read in the start cycle, before the candidate is checked, and the
+  answer is dropped if the walk has no use for it.
+- The first compare of the first candidate is issued in the start cycle.
+- A link answer is checked in the cycle it arrives and, when no compare
+  is held, becomes the candidate's first compare at once. The next link
+  is read in the following cycle.
 - A candidate whose count fills its chunk, with bytes left, asks for its
   next chunk, and slots are served in index order.
 - Candidates are selected from in walk order. A candidate is selected
@@ -321,26 +347,34 @@ cannot come round while an answer is still on its way. The walk result goes to t
 selection that ends it, the lazy stage decides in that cycle, and the
 next walk starts one cycle later.
 
-For the first candidate the cycles are:
+For the first two candidates the cycles are:
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
-     - step
+     - link held
+     - link read
    * - 0
-     - walk start, candidate check, first link read
+     - walk start, first compare issued
+     - walk start, first compare issued, link read
    * - 1
-     - first compare issued
+     - link answer, second compare issued
+     -
    * - 3
-     - link answer, second candidate checked and loaded for compare
+     -
+     - link answer, second compare issued
    * - 4
-     - second compare issued
-   * - 5
      - first count, selection
-   * - 8
+     - first count, selection
+   * - 5
      - second count, selection
-   * - 9
+     -
+   * - 7
+     -
+     - second count, selection
+   * - 6 or 8
+     - walk result, lazy decision
      - walk result, lazy decision
 
 Throughput
@@ -349,9 +383,11 @@ Throughput
 We measure with the testbench's sustained sets, six text-like tiles of 4
 to 16 KB (59,796 bytes) fed without gaps, once with candidate limit 2,
 nice length 32 and lazy matching (the throughput model's default) and
-once with 4, 258 and lazy matching. The tokens are bit-exact with the
-model in every row, and the directed tiles pass on three seeds after
-every step.
+once with 4, 258 and lazy matching, each with 16-byte and with 8-byte
+compares. The tokens are bit-exact with the model in every row, and the
+directed tiles pass on three seeds after every step. Figures are in
+input bytes per cycle, and the 8-byte figures of steps 0 to 4 were not
+taken.
 
 .. list-table::
    :header-rows: 1
@@ -360,58 +396,97 @@ every step.
      - change
      - 2, 32
      - 4, 258
+     - 2, 32 at 8
+     - 4, 258 at 8
    * - 0
      - one candidate at a time, four-cycle lazy handoff
      - 0.156
      - 0.105
+     -
+     -
    * - 1
      - candidate slots, tagged compares, link read at the first compare
      - 0.175
      - 0.136
+     -
+     -
    * - 2
      - lazy decision in the cycle of the walk result
      - 0.187
      - 0.143
+     -
+     -
    * - 3
      - first link read at walk start, link answer loads its compare
      - 0.213
      - 0.157
+     -
+     -
    * - 4
      - selection in the cycle of the last count
      - 0.226
      - 0.163
+     -
+     -
    * - 5
      - head front overlapped with the previous lookup
      - 0.236
      - 0.168
+     - 0.225
+     - 0.162
+   * - 6
+     - first compare issued in the cycle it is formed
+     - 0.255
+     - 0.175
+     - 0.241
+     - 0.169
+   * - 7
+     - first link fetched while the candidate waits for its walk
+     - 0.255
+     - 0.188
+     - 0.242
+     - 0.181
+   * - 8
+     - next position hashed before its request
+     - 0.273
+     - 0.196
+     - 0.259
+     - 0.189
+   * - 9
+     - write-back in the result cycle, guessed reads give way to held
+       compares
+     - 0.274
+     - 0.197
+     - 0.260
+     - 0.190
 
-With ``COMPARE_BYTES`` set to 8 the same RTL gives 0.225 and 0.162 byte
-a cycle, with the same tokens. Figures are in input bytes per cycle.
+The engine is still well short of the 0.4 that the specification sets
+for 8-byte compares. At candidate limit 2 the sustained set takes
+217,883 cycles for 26,829 walks. A walk takes 6.1 cycles from its start
+to the decision, one more cycle passes before the next start, and the
+next position waits 1.0 cycle on average for its first candidate. Only
+31% of the walks find their first link already fetched, because the
+lookup of ``v + 1`` usually returns just before ``v`` is decided. The
+limit is still the serial chain of one walk after another:
 
-The engine is still far from the 0.5 that the plan asks for. At candidate
-limit 2 a walk takes 9.4 cycles on average (one to start, 1.3 waiting for
-its first candidate, 6.2 in the walk and one for the result), and the
-data needs 0.45 walks a byte. The limit is the chain of latencies in a
-run of literals, not a busy port:
+- One walk unit serves the visits in order, so a two-candidate walk
+  costs its full compare latency (four cycles a count) for every
+  position, whatever the ports could take.
+- The lookup of ``v + 2`` starts only when ``v`` is decided, and returns
+  three cycles later at best.
 
-- The lookup of ``v + 2`` starts when ``v`` is decided and takes seven
-  cycles to its first candidate, three of them in the lookahead read.
-- A walk with two candidates waits for one link read (three cycles) and
-  two compares (four cycles each, the second starting after the link).
+Each of the remaining latency cuts (walk start in the decision cycle,
+link answers taken from the chain data one cycle earlier) is worth about
+one cycle a walk, or 10%. Reaching 0.4 needs the walks to overlap. The
+next steps, in the order we expect them to pay:
 
-Two literals therefore cost about 17 cycles, whatever the walks of other
-positions do. The throughput model counts a compare as one cycle and link
-reads as free, so its 0.46 byte a cycle is not reachable with these
-latencies under the present lookup order. The next steps, in the order
-we expect them to pay:
-
-- Read the head word of ``v + 2`` while ``v`` is walked, and write it
+- Walk ``v + 1`` in a second walk unit while ``v`` is still walked.
+  The walk keeps each candidate's length and selects only when the lazy
+  stage gives it the pending length, or none.
+- Read the head word of ``v + 2`` before ``v`` is decided, and write it
   back only when ``v + 2`` is committed, as is done for the lookup after
-  a pending match.
-- Hash ``v + 2`` before its decision, so that a committed lookup starts
-  at the head read.
-- Walk ``v + 1`` in a second walk unit while ``v`` is still walked, and
-  give it the pending length when ``v`` is decided.
+  a pending match, so that the second walk unit never waits for a
+  candidate.
 - Alternate head reads and write-backs with the one-cycle forward.
 
 None of these changes the tokens.

@@ -120,16 +120,24 @@ module moco_engine
   // Row writes take both window banks and lookups take the lookahead port, so a compare waits for either.
   logic         lookup_go;
   logic         head_la_valid;
+  logic         head_la_guess;
+  logic [8:0]   head_la_position;
   logic         op_valid;
   logic         op_go;
+  logic         op_first;
+  logic         op_free;
+  logic         op_held;
+  logic [8:0]   visit_low;
   logic [11:0]  op_window;
   logic [8:0]   op_lookahead;
   logic [4:0]   op_limit;
   logic [3:0]   op_tag;
   logic [16:0]  req_position;
 
-  assign lookup_go = head_la_valid;
-  assign op_go     = op_valid && !row_go && !lookup_go;
+  // A guessed hash read gives way to a held compare.
+  assign lookup_go = head_la_valid && !(head_la_guess && op_held);
+  assign op_free   = !row_go && !lookup_go;
+  assign op_go     = op_valid && op_free;
 
   // LOOKAHEAD AND WINDOW
   logic [12:0]                 release_row;
@@ -146,7 +154,9 @@ module moco_engine
     .arrive_row       (arrive_row),
     .release_row      (release_row),
     .read_go          (lookup_go || op_go),
-    .read_position    (lookup_go ? req_position[8:0] : op_lookahead),
+    .read_position    (lookup_go ? head_la_position : op_lookahead),
+    .read_visit       (!lookup_go && op_first),
+    .visit_position   (visit_low),
     .read_bytes       (lookahead_bytes)
   );
 
@@ -208,7 +218,9 @@ module moco_engine
     .req_position  (req_position),
     .req_peek      (req_peek),
     .la_valid      (head_la_valid),
+    .la_guess      (head_la_guess),
     .la_go         (lookup_go),
+    .la_position   (head_la_position),
     .la_bytes      (lookahead_bytes[23:0]),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
@@ -230,9 +242,19 @@ module moco_engine
   logic         chain_valid;
   logic         chain_ready;
   logic [11:0]  chain_position;
-  logic [1:0]   chain_tag;
+  logic [2:0]   chain_tag;
   logic         chain_rsp_valid;
-  logic [1:0]   chain_rsp_tag;
+  logic [2:0]   chain_rsp_tag;
+  logic         walk_chain_valid;
+  logic [11:0]  walk_chain_position;
+  logic [2:0]   walk_chain_tag;
+  logic         fetch_valid;
+  logic [11:0]  fetch_position;
+
+  // The walk's own link reads go first and link fetches take the free cycles.
+  assign chain_valid    = walk_chain_valid || fetch_valid;
+  assign chain_position = walk_chain_valid ? walk_chain_position : fetch_position;
+  assign chain_tag      = walk_chain_valid ? walk_chain_tag : 3'b100;
   logic [15:0]  chain_rsp_link;
 
   moco_chain u_chain (
@@ -256,6 +278,8 @@ module moco_engine
   logic         walk_ready;
   logic [16:0]  walk_position;
   logic [15:0]  walk_candidate;
+  logic         walk_link_valid;
+  logic [15:0]  walk_link;
   logic [8:0]   walk_limit;
   logic         walk_pending;
   logic [8:0]   walk_threshold;
@@ -271,20 +295,24 @@ module moco_engine
     .start_ready     (walk_ready),
     .start_position  (walk_position),
     .start_candidate (walk_candidate),
+    .start_link_valid (walk_link_valid),
+    .start_link      (walk_link),
     .start_limit     (walk_limit),
     .start_pending   (walk_pending),
     .start_threshold (walk_threshold),
     .candidates      (candidates),
     .nice            (nice),
-    .chain_valid     (chain_valid),
+    .chain_valid     (walk_chain_valid),
     .chain_ready     (chain_ready),
-    .chain_position  (chain_position),
-    .chain_tag       (chain_tag),
+    .chain_position  (walk_chain_position),
+    .chain_tag       (walk_chain_tag),
     .chain_rsp_valid (chain_rsp_valid),
     .chain_rsp_tag   (chain_rsp_tag),
     .chain_rsp_link  (chain_rsp_link),
     .op_valid        (op_valid),
-    .op_go           (op_go),
+    .op_free         (op_free),
+    .op_held         (op_held),
+    .op_first        (op_first),
     .op_window       (op_window),
     .op_lookahead    (op_lookahead),
     .op_limit        (op_limit),
@@ -320,6 +348,7 @@ module moco_engine
     .tile_bytes       (tile_bytes),
     .arrived_bytes    (arrived_bytes),
     .busy             (busy),
+    .visit_low        (visit_low),
     .release_row      (release_row),
     .req_valid        (req_valid),
     .req_pop          (req_pop),
@@ -336,10 +365,17 @@ module moco_engine
     .decide_valid     (decide_valid),
     .decide_commit    (decide_commit),
     .decide_taken     (decide_taken),
+    .fetch_valid      (fetch_valid),
+    .fetch_ready      (chain_ready && !walk_chain_valid),
+    .fetch_position   (fetch_position),
+    .fetch_rsp_valid  (chain_rsp_valid && chain_rsp_tag[2]),
+    .fetch_rsp_link   (chain_rsp_link),
     .walk_valid       (walk_valid),
     .walk_ready       (walk_ready),
     .walk_position    (walk_position),
     .walk_candidate   (walk_candidate),
+    .walk_link_valid  (walk_link_valid),
+    .walk_link        (walk_link),
     .walk_limit       (walk_limit),
     .walk_pending     (walk_pending),
     .walk_threshold   (walk_threshold),

@@ -18,6 +18,8 @@ module moco_engine_lookahead
   // READ, bytes valid three cycles after read_go
   input  logic                         read_go,
   input  logic [8:0]                   read_position,
+  input  logic                         read_visit,     // read at visit_position instead
+  input  logic [8:0]                   visit_position,
   output logic [8*COMPARE_BYTES-1:0]   read_bytes
 );
 
@@ -27,9 +29,9 @@ module moco_engine_lookahead
   logic [4:0]   arrive_slot;
   logic [12:0]  base_row;
   logic [4:0]   base_slot;
-  logic [4:0]   relative_row;
-  logic [5:0]   slot_sum;
   logic [4:0]   read_slot;
+  logic [4:0]   visit_slot;
+  logic [4:0]   slot;
   logic [3:0]   wrap_index;         // even row after an odd read slot
   logic [3:0]   even_index;
   logic [3:0]   odd_index;
@@ -76,20 +78,29 @@ module moco_engine_lookahead
   end
 
   // READ SLOT
+  // The visit position has its own slot calculation, so that a first compare can pick it late in the cycle.
+  function automatic logic [4:0] slot_of(input logic [4:0] row, input logic [4:0] base, input logic [4:0] base_at);
+    logic [4:0] relative;
+    logic [5:0] sum;
+    relative = row - base;
+    sum      = {1'b0, base_at} + {1'b0, relative};
+    return (sum >= 6'(ROWS)) ? 5'(sum - 6'(ROWS)) : sum[4:0];
+  endfunction
+
   // A read lies at most 17 rows past the base, so five bits of the row difference are enough.
-  assign relative_row = read_position[8:4] - base_row[4:0];
-  assign slot_sum     = {1'b0, base_slot} + {1'b0, relative_row};
-  assign read_slot    = (slot_sum >= 6'(ROWS)) ? 5'(slot_sum - 6'(ROWS)) : slot_sum[4:0];
-  assign wrap_index   = (read_slot == 5'(ROWS - 1)) ? 4'd0 : read_slot[4:1] + 4'd1;
-  assign even_index   = read_slot[0] ? wrap_index : read_slot[4:1];
-  assign odd_index    = read_slot[4:1];
+  assign read_slot  = slot_of(read_position[8:4], base_row[4:0], base_slot);
+  assign visit_slot = slot_of(visit_position[8:4], base_row[4:0], base_slot);
+  assign slot       = read_visit ? visit_slot : read_slot;
+  assign wrap_index = (slot == 5'(ROWS - 1)) ? 4'd0 : slot[4:1] + 4'd1;
+  assign even_index = slot[0] ? wrap_index : slot[4:1];
+  assign odd_index  = slot[4:1];
 
   always_ff @(posedge clk) begin
     if (read_go) begin
       even_index_q <= even_index;
       odd_index_q  <= odd_index;
-      odd_first_q  <= read_slot[0];
-      offset_q     <= read_position[3:0];
+      odd_first_q  <= slot[0];
+      offset_q     <= read_visit ? visit_position[3:0] : read_position[3:0];
     end
   end
 

@@ -10,6 +10,8 @@ module moco_engine_walk
   output logic        start_ready,
   input  logic [16:0] start_position,
   input  logic [15:0] start_candidate,
+  input  logic        start_link_valid,  // link of start_candidate already read
+  input  logic [15:0] start_link,
   input  logic [8:0]  start_limit,       // min(258, bytes left)
   input  logic        start_pending,     // select the first candidate longer than start_threshold
   input  logic [8:0]  start_threshold,
@@ -20,14 +22,16 @@ module moco_engine_walk
   output logic        chain_valid,
   input  logic        chain_ready,
   output logic [11:0] chain_position,
-  output logic [1:0]  chain_tag,
+  output logic [2:0]  chain_tag,
   input  logic        chain_rsp_valid,
-  input  logic [1:0]  chain_rsp_tag,
+  input  logic [2:0]  chain_rsp_tag,
   input  logic [15:0] chain_rsp_link,
 
   // COMPARE
   output logic        op_valid,
-  input  logic        op_go,
+  input  logic        op_free,           // window and lookahead free for a compare this cycle
+  output logic        op_held,
+  output logic        op_first,          // first compare of a candidate, read at the walk position
   output logic [11:0] op_window,         // candidate byte in the window
   output logic [8:0]  op_lookahead,      // position byte in the lookahead
   output logic [4:0]  op_limit,
@@ -69,9 +73,20 @@ module moco_engine_walk
   logic [4:0]       chunk [SLOTS];
   logic [12:0]      distance [SLOTS];
 
+  // HELD COMPARE
+  logic        op_go;
+  logic        held;                // formed but not yet issued
+  logic [11:0] held_window;
+  logic [8:0]  held_lookahead;
+  logic [4:0]  held_limit;
+  logic [3:0]  held_tag;
+
   // LINK READ
   logic        link_want;
   logic        link_wait;
+  logic        injected;            // the start link is answered in the cycle after the start
+  logic [15:0] injected_link;
+  logic [15:0] answer_link;
   logic [2:0]  link_index;          // candidate that the awaited link gives
   logic [11:0] link_position;
 
@@ -80,6 +95,7 @@ module moco_engine_walk
   logic [16:0] start_distance;
   logic        start_in_window;
   logic [4:0]  start_chunk;
+  logic [4:0]  first_chunk;
   logic        first_exists;
 
   assign start           = start_valid && start_ready;
@@ -93,8 +109,9 @@ module moco_engine_walk
   logic        link_in_window;
   logic [1:0]  link_slot;
 
-  assign link_answer     = chain_rsp_valid && (chain_rsp_tag == generation) && link_wait && !done;
-  assign link_distance   = position - {1'b0, chain_rsp_link};
+  assign link_answer     = (injected || (chain_rsp_valid && (chain_rsp_tag == {1'b0, generation}))) && link_wait && active && !done;
+  assign answer_link     = injected ? injected_link : chain_rsp_link;
+  assign link_distance   = position - {1'b0, answer_link};
   assign link_in_window  = (link_distance != 17'd0) && (link_distance <= 17'(MAX_DISTANCE));
   assign link_slot       = link_index[1:0];
 
@@ -127,14 +144,26 @@ module moco_engine_walk
     end
   end
 
-  assign load       = (|want) && (!op_valid || op_go) && !done;
-  assign link_load  = link_answer && link_in_window && !(|want) && (!op_valid || op_go);
-  assign link_span  = ((5'd16 - {2'b0, chain_rsp_link[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, chain_rsp_link[2:0]} : 5'(COMPARE_BYTES);
+  assign load       = (|want) && (!held || op_free) && !done;
+  assign link_load  = link_answer && link_in_window && !(|want) && (!held || op_free);
+  assign link_span  = ((5'd16 - {2'b0, answer_link[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, answer_link[2:0]} : 5'(COMPARE_BYTES);
   assign link_chunk = ({4'b0, link_span} < limit) ? link_span : limit[4:0];
   assign load_span  = ((5'd16 - {2'b0, window_byte[load_slot][2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, window_byte[load_slot][2:0]} : 5'(COMPARE_BYTES);
   assign load_chunk = ({4'b0, load_span} < remaining[load_slot]) ? load_span : remaining[load_slot][4:0];
 
   assign start_chunk = ((5'd16 - {2'b0, start_candidate[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, start_candidate[2:0]} : 5'(COMPARE_BYTES);
+  assign first_chunk = ({4'b0, start_chunk} < start_limit) ? start_chunk : start_limit[4:0];
+
+  // COMPARE ISSUE
+  // A first compare goes to the port in the cycle it is formed when nothing is held, and is held otherwise.
+  assign op_valid     = held || (start && first_exists) || link_load;
+  assign op_first     = !held;
+  assign op_held      = held;
+  assign op_go        = op_valid && op_free;
+  assign op_window    = held ? held_window : (start ? start_candidate[11:0] : answer_link[11:0]);
+  assign op_lookahead = held_lookahead;
+  assign op_limit     = held ? held_limit : (start ? first_chunk : link_chunk);
+  assign op_tag       = held ? held_tag : (start ? {generation + 2'd1, 2'd0} : {generation, link_slot});
 
   // SELECTION
   logic [1:0]  retire_slot;
@@ -166,18 +195,20 @@ module moco_engine_walk
       active     <= 1'b0;
       done       <= 1'b0;
       generation <= '0;
-      op_valid   <= 1'b0;
+      held       <= 1'b0;
       link_want  <= 1'b0;
       link_wait  <= 1'b0;
+      injected   <= 1'b0;
       want       <= '0;
       finished   <= '0;
     end else if (start) begin
       active     <= 1'b1;
       done       <= !first_exists;
       generation <= generation + 2'd1;
-      op_valid   <= first_exists;
-      link_want  <= (candidates > 3'd1) && !chain_ready;
-      link_wait  <= (candidates > 3'd1) && chain_ready;
+      held       <= first_exists && !op_go;
+      link_want  <= (candidates > 3'd1) && !start_link_valid && !chain_ready;
+      link_wait  <= (candidates > 3'd1) && (start_link_valid || chain_ready);
+      injected   <= (candidates > 3'd1) && start_link_valid;
       want       <= '0;
       finished   <= '0;
     end else begin
@@ -191,13 +222,14 @@ module moco_engine_walk
       end
 
       if (done) begin
-        op_valid <= 1'b0;
-      end else if (load || link_load) begin
-        op_valid <= 1'b1;
+        held <= 1'b0;
+      end else if (load || (link_load && (held || !op_go))) begin
+        held <= 1'b1;
       end else if (op_go) begin
-        op_valid <= 1'b0;
+        held <= 1'b0;
       end
 
+      injected <= 1'b0;
       if (chain_valid && chain_ready) begin
         link_want <= 1'b0;
         link_wait <= 1'b1;
@@ -240,40 +272,41 @@ module moco_engine_walk
       best_distance     <= 13'd0;
       link_index        <= 3'd1;
       link_position     <= start_candidate[11:0];
+      injected_link     <= start_link;
       window_byte[0]    <= start_candidate[11:0];
       lookahead_byte[0] <= start_position[8:0];
       length[0]         <= 9'd0;
       remaining[0]      <= start_limit;
       distance[0]       <= start_distance[12:0];
-      chunk[0]          <= ({4'b0, start_chunk} < start_limit) ? start_chunk : start_limit[4:0];
-      op_window         <= start_candidate[11:0];
-      op_lookahead      <= start_position[8:0];
-      op_limit          <= ({4'b0, start_chunk} < start_limit) ? start_chunk : start_limit[4:0];
-      op_tag            <= {generation + 2'd1, 2'd0};
+      chunk[0]          <= first_chunk;
+      held_window       <= start_candidate[11:0];
+      held_lookahead    <= start_position[8:0];
+      held_limit        <= first_chunk;
+      held_tag          <= {generation + 2'd1, 2'd0};
     end else begin
       if (load) begin
-        op_window          <= window_byte[load_slot];
-        op_lookahead       <= lookahead_byte[load_slot];
-        op_limit           <= load_chunk;
-        op_tag             <= {generation, load_slot};
+        held_window        <= window_byte[load_slot];
+        held_lookahead     <= lookahead_byte[load_slot];
+        held_limit         <= load_chunk;
+        held_tag           <= {generation, load_slot};
         chunk[load_slot]   <= load_chunk;
       end else if (link_load) begin
-        op_window          <= chain_rsp_link[11:0];
-        op_lookahead       <= position[8:0];
-        op_limit           <= link_chunk;
-        op_tag             <= {generation, link_slot};
+        held_window        <= answer_link[11:0];
+        held_lookahead     <= position[8:0];
+        held_limit         <= link_chunk;
+        held_tag           <= {generation, link_slot};
       end
 
       if (link_answer) begin
         if (link_in_window) begin
-          window_byte[link_slot]    <= chain_rsp_link[11:0];
+          window_byte[link_slot]    <= answer_link[11:0];
           lookahead_byte[link_slot] <= position[8:0];
           length[link_slot]         <= 9'd0;
           remaining[link_slot]      <= limit;
           distance[link_slot]       <= link_distance[12:0];
           chunk[link_slot]          <= link_chunk;
           link_index                <= link_index + 3'd1;
-          link_position             <= chain_rsp_link[11:0];
+          link_position             <= answer_link[11:0];
         end else begin
           end_index <= {1'b0, link_index};
         end
@@ -299,9 +332,9 @@ module moco_engine_walk
   // LINK REQUEST
   // A slot is reused only after its earlier candidate is selected from, which matters for limits above four.
   // The first link is read as the walk starts, before the first candidate is checked, and is dropped if unused.
-  assign chain_valid    = start ? (candidates > 3'd1) : link_want && !done && ({1'b0, link_index} < {1'b0, retire} + 4'd4);
+  assign chain_valid    = start ? (candidates > 3'd1) && !start_link_valid : link_want && !done && ({1'b0, link_index} < {1'b0, retire} + 4'd4);
   assign chain_position = start ? start_candidate[11:0] : link_position;
-  assign chain_tag      = start ? generation + 2'd1 : generation;
+  assign chain_tag      = {1'b0, start ? generation + 2'd1 : generation};
 
   // OUTPUTS
   assign start_ready   = !active;

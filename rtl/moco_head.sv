@@ -17,7 +17,9 @@ module moco_head (
 
   // LOOKAHEAD PORT
   output logic        la_valid,
+  output logic        la_guess,       // read for a guessed lookup, gives way to a held compare
   input  logic        la_go,
+  output logic [8:0]  la_position,
   input  logic [23:0] la_bytes,
 
   // RESULT
@@ -62,6 +64,17 @@ module moco_head (
   logic [7:0]   hashed_literal;
   logic         take;
 
+  // GUESSED LOOKUP, the position after the last request is hashed before it is requested
+  logic         guess_open;        // guess_position not yet read
+  logic [16:0]  guess_position;
+  logic         guess_valid;
+  logic         front_guess;
+  logic         front_dead;        // read before the tile started
+  logic         hashed_guess;
+  logic         hit;
+  logic         request_go;
+  logic [16:0]  read_position;
+
   // TABLE
   state_t       state;
   logic [16:0]  position_q;
@@ -81,11 +94,19 @@ module moco_head (
   logic [63:0]  new_word;
   logic [63:0]  write_word_q;
   logic [15:0]  candidate_q;
+  logic         write_now;
 
   // REQUEST
   // The next lookup reads the lookahead while the table serves the previous one, and waits as hashed until the table is free.
-  assign la_valid = (front == 3'b000) && !hashed && req_valid && (last_known || arrived_bytes >= req_position + 17'd3);
-  assign req_pop  = la_go;
+  // A request that matches a hashed guess skips the read.
+  assign hit         = hashed && hashed_guess && req_valid && (req_position == hashed_position);
+  assign request_go  = (front == 3'b000) && (!hashed || (hashed_guess && !hit)) && req_valid && (last_known || arrived_bytes >= req_position + 17'd3);
+  assign guess_valid = (front == 3'b000) && !hashed && !req_valid && guess_open && (last_known || arrived_bytes >= guess_position + 17'd3);
+  assign la_valid    = request_go || guess_valid;
+  assign la_guess    = !request_go;
+  assign read_position = request_go ? req_position : guess_position;
+  assign la_position   = read_position[8:0];
+  assign req_pop     = (la_go && request_go) || (hit && take);
 
   // HASH
   moco_hash u_hash (
@@ -103,19 +124,37 @@ module moco_head (
       hashed <= 1'b0;
     end else begin
       front <= {front[1:0], la_go};
-      if (front[2]) begin
+      if (front[2] && !front_dead) begin
         hashed <= 1'b1;
-      end else if (take) begin
+      end else if (take || (hashed && hashed_guess && (tile_start || request_go))) begin
         hashed <= 1'b0;
       end
     end
+    if (rst || tile_start) begin
+      front_dead <= front != 3'b000;
+      guess_open <= 1'b0;
+    end else begin
+      if (front == 3'b000) begin
+        front_dead <= 1'b0;
+      end
+      if (la_go || (hit && take)) begin
+        guess_open <= !la_go || request_go;
+      end
+    end
     if (la_go) begin
-      front_position <= req_position;
+      front_position <= read_position;
       front_peek     <= req_peek;
+      front_guess    <= !request_go;
+    end
+    if (la_go && request_go) begin
+      guess_position <= req_position + 17'd1;
+    end else if (hit && take) begin
+      guess_position <= hashed_position + 17'd1;
     end
     if (front[2]) begin
       hashed_position <= front_position;
       hashed_peek     <= front_peek;
+      hashed_guess    <= front_guess;
       hashed_addr     <= bucket[9:2];
       hashed_lane     <= bucket[1:0];
       hashed_hashable <= hashable;
@@ -124,8 +163,10 @@ module moco_head (
   end
 
   // HEAD SRAM
-  assign sram_ce = hashable_q && ((state == READ) || (state == WRITE));
-  assign sram_we = state == WRITE;
+  // A committed lookup writes back in its result cycle, and a held one in WRITE once committed.
+  assign write_now = (state == WRITE) || ((state == RESULT) && res_ready && !peek_q);
+  assign sram_ce   = hashable_q && ((state == READ) || write_now);
+  assign sram_we   = write_now;
 
   moco_sram_256x64 u_head (
     .clk   (clk),
@@ -147,9 +188,10 @@ module moco_head (
   // SEQUENCE
   always_comb begin
     case (state)
-      IDLE:    take = hashed;
-      WRITE:   take = hashed;
-      DECIDE:  take = hashed && decide_valid && !decide_commit;
+      IDLE:    take = hashed && (!hashed_guess || hit);
+      RESULT:  take = hashed && (!hashed_guess || hit) && res_ready && !peek_q;
+      WRITE:   take = hashed && (!hashed_guess || hit);
+      DECIDE:  take = hashed && (!hashed_guess || hit) && decide_valid && !decide_commit;
       default: take = 1'b0;
     endcase
   end
@@ -162,7 +204,7 @@ module moco_head (
         IDLE:   if (take) state <= READ;
         READ:   state <= DATA;
         DATA:   state <= RESULT;
-        RESULT: if (res_ready) state <= peek_q ? DECIDE : WRITE;
+        RESULT: if (res_ready) state <= peek_q ? DECIDE : (take ? READ : IDLE);
         DECIDE: if (decide_valid) state <= decide_commit ? WRITE : (take ? READ : IDLE);
         WRITE:  state <= take ? READ : IDLE;
         default: state <= IDLE;
@@ -173,7 +215,7 @@ module moco_head (
   always_ff @(posedge clk) begin
     if (take) begin
       position_q <= hashed_position;
-      peek_q     <= hashed_peek;
+      peek_q     <= hashed_guess ? req_peek : hashed_peek;
       addr_q     <= hashed_addr;
       lane_q     <= hashed_lane;
       hashable_q <= hashed_hashable;
@@ -191,7 +233,7 @@ module moco_head (
   always_ff @(posedge clk) begin
     if (rst || tile_start) begin
       word_valid <= '0;
-    end else if (sram_we && hashable_q) begin
+    end else if (write_now && hashable_q) begin
       word_valid[addr_q] <= 1'b1;
     end
   end
@@ -203,12 +245,12 @@ module moco_head (
   assign res_literal   = literal_q;
   assign decide_taken  = (state == DECIDE) && decide_valid;
 
-  assign link_valid    = (state == WRITE) && hashable_q;
+  assign link_valid    = write_now && hashable_q;
   assign link_position = position_q[11:0];
   assign link_value    = candidate_q;
 
-  assign idle          = (state == IDLE) && (front == 3'b000) && !hashed;
-  assign hold_valid    = (front != 3'b000) || req_valid;
-  assign hold_position = (front != 3'b000) ? front_position : req_position;
+  assign idle          = (state == IDLE) && ((front == 3'b000) || front_guess) && (!hashed || hashed_guess);
+  assign hold_valid    = ((front != 3'b000) && !front_guess) || req_valid;
+  assign hold_position = ((front != 3'b000) && !front_guess) ? front_position : req_position;
 
 endmodule

@@ -12,6 +12,7 @@ module moco_lazy (
   input  logic [16:0] tile_bytes,
   input  logic [16:0] arrived_bytes,
   output logic        busy,
+  output logic [8:0]  visit_low,
   output logic [12:0] release_row,
 
   // LOOKUP REQUESTS
@@ -35,11 +36,20 @@ module moco_lazy (
   output logic        decide_commit,
   input  logic        decide_taken,
 
+  // LINK FETCH
+  output logic        fetch_valid,
+  input  logic        fetch_ready,
+  output logic [11:0] fetch_position,
+  input  logic        fetch_rsp_valid,
+  input  logic [15:0] fetch_rsp_link,
+
   // WALK
   output logic        walk_valid,
   input  logic        walk_ready,
   output logic [16:0] walk_position,
   output logic [15:0] walk_candidate,
+  output logic        walk_link_valid,
+  output logic [15:0] walk_link,
   output logic [8:0]  walk_limit,
   output logic        walk_pending,
   output logic [8:0]  walk_threshold,
@@ -97,6 +107,20 @@ module moco_lazy (
   logic [12:0] distance;
   logic [16:0] left;
 
+  // LINK FETCH, first link of each looked-up candidate
+  logic        a_link_valid;
+  logic [15:0] a_link;
+  logic        b_link_valid;
+  logic [15:0] b_link;
+  logic        fetch_want;
+  logic [15:0] fetch_candidate;
+  logic        fetch_flight;
+  logic [15:0] flight_candidate;
+  logic        accept_a;
+  logic        accept_b;
+  logic        a_answer;
+  logic        b_answer;
+
   // DECISION
   logic        decide;
   logic [16:0] next_visit;
@@ -133,6 +157,8 @@ module moco_lazy (
   assign walk_valid     = (phase == VISIT) && a_valid && (last_known || arrived_bytes >= visit + 17'(MAX_MATCH));
   assign walk_position  = visit;
   assign walk_candidate = a_candidate;
+  assign walk_link_valid = a_link_valid;
+  assign walk_link      = a_link;
   assign walk_limit     = (last_known && left < 17'(MAX_MATCH)) ? left[8:0] : 9'(MAX_MATCH);
   assign walk_pending   = pending;
   assign walk_threshold = pending_length;
@@ -214,13 +240,14 @@ module moco_lazy (
         IDLE:   if (tile_start) phase <= VISIT;
         VISIT:  if (walk_valid && walk_ready) phase <= WALK;
         WALK:   if (decide) phase <= (last_known && next_visit >= tile_bytes) ? DRAIN : VISIT;
-        DRAIN:  if (queue_count == 3'd0 && head_idle && !decide_valid && token_count == 2'd0) phase <= IDLE;
+        DRAIN:  if (queue_count == 3'd0 && head_idle && !decide_valid && token_count == 2'd0 && !fetch_want && !fetch_flight) phase <= IDLE;
         default: phase <= IDLE;
       endcase
     end
   end
 
-  assign busy = phase != IDLE;
+  assign busy      = phase != IDLE;
+  assign visit_low = visit[8:0];
 
   // VISIT STATE
   assign res_ready = !decide;
@@ -253,6 +280,63 @@ module moco_lazy (
         b_position  <= res_position;
         b_candidate <= res_candidate;
         b_literal   <= res_literal;
+      end
+    end
+  end
+
+  // LINK FETCH
+  // The link of a candidate never changes once written, so an answer is matched to the slots by candidate.
+  assign accept_a       = res_valid && res_ready && (res_position == visit);
+  assign accept_b       = res_valid && res_ready && (res_position != visit) && (res_position == b_expect);
+  assign fetch_valid    = fetch_want && !fetch_flight;
+  assign fetch_position = fetch_candidate[11:0];
+  assign a_answer       = fetch_rsp_valid && (flight_candidate == (accept_a ? res_candidate : a_candidate));
+  assign b_answer       = fetch_rsp_valid && (flight_candidate == (accept_b ? res_candidate : b_candidate));
+
+  always_ff @(posedge clk) begin
+    if (rst || tile_start) begin
+      fetch_want   <= 1'b0;
+      fetch_flight <= 1'b0;
+    end else begin
+      if (accept_a || accept_b) begin
+        fetch_want <= 1'b1;
+      end else if (fetch_valid && fetch_ready) begin
+        fetch_want <= 1'b0;
+      end
+      if (fetch_valid && fetch_ready) begin
+        fetch_flight <= 1'b1;
+      end else if (fetch_rsp_valid) begin
+        fetch_flight <= 1'b0;
+      end
+    end
+    if (accept_a || accept_b) begin
+      fetch_candidate <= res_candidate;
+    end
+    if (fetch_valid && fetch_ready) begin
+      flight_candidate <= fetch_candidate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || tile_start) begin
+      a_link_valid <= 1'b0;
+      b_link_valid <= 1'b0;
+    end else if (decide) begin
+      a_link_valid <= b_link_valid || b_answer;
+      a_link       <= b_answer ? fetch_rsp_link : b_link;
+      b_link_valid <= 1'b0;
+    end else begin
+      if (accept_a || a_answer) begin
+        a_link_valid <= a_answer;
+      end
+      if (a_answer) begin
+        a_link <= fetch_rsp_link;
+      end
+      if (accept_b || b_answer) begin
+        b_link_valid <= b_answer;
+      end
+      if (b_answer) begin
+        b_link <= fetch_rsp_link;
       end
     end
   end
