@@ -105,9 +105,8 @@ Implementation
 --------------
 
 The builder keeps its counts by symbol and finds the rank order by searching
-them, instead of sorting the counts as they arrive. Every storage row has its own
-clock gate (``moco_clk_gate``) and is written from one shared bus, so a held bit
-needs no multiplexer in ASAP7, which has no enable flip-flop.
+them, instead of sorting the counts as they arrive. Every storage row is written
+from one shared bus under its own write enable.
 
 .. list-table::
    :header-rows: 1
@@ -116,14 +115,14 @@ needs no multiplexer in ASAP7, which has no enable flip-flop.
      - size
      - use
    * - symbol table
-     - 286 x 12 bits, one clock gate a row
+     - 286 x 12 bits, one write enable a row
      - the count of each symbol, then its rank, then its length
    * - symbol flags
      - 286 x 4 bits
      - live (counted, not ranked), pending (ranked, no length yet), candidate
        and found
    * - node queue
-     - 144 x 13 bits, one clock gate a row
+     - 144 x 13 bits, one write enable a row
      - internal nodes between their merge and their use, circular
    * - merge record
      - 285 x 2 bits, one clock gate
@@ -188,12 +187,13 @@ their count of 0, which reads as length 0.
 Clock gates
 ~~~~~~~~~~~
 
-The builder has 433 clock gates: one for each symbol row and each node row, one
-for the merge record and two for the candidate and found flags. The symbol rows
-are also clocked at ``start`` and ``rst`` so that their flags clear. Every gate has
-its test enable tied to ``test_mode``, so every register shifts in scan. In
-functional mode ``test_mode`` must be 0, because an open gate loads the shared
-bus into its row.
+The builder has three clock gates: one for the merge record and two for the
+candidate and found flags. Each has its test enable tied to ``test_mode``, so
+every register shifts in scan, and ``test_mode`` must be 0 in functional mode.
+The symbol and node rows use write enables instead. With a gate on each of
+their 430 rows the builder was 23,692 cells, but Verilator then evaluated every
+gated clock as its own trigger and the top-level testbench ran about six times
+slower, over its time budget.
 
 Cycle count
 -----------
@@ -297,15 +297,21 @@ target, with the clock gate read as a black box from the library:
      - 11,483
      - 0
      - 8,454
-   * - symbol table with search, 13-bit node queue
+   * - symbol table with search, 13-bit node queue, row clock gates
      - 23,692
      - 7,534
      - 433
      - 4,149
+   * - the same with row write enables
+     - 35,030
+     - 7,534
+     - 3
+     - 4,800
 
-This is still above the 8,000 cells planned. About 2,000 cells are the 12-to-1
-bit select of the search in every row, about 3,500 the node queue, 1,450 the
-286-way read of ``length_value`` and 1,200 the merge record.
+Both are above the 8,000 cells planned. In the gated version about 2,000 cells
+are the 12-to-1 bit select of the search in every row, about 3,500 the node
+queue, 1,450 the 286-way read of ``length_value`` and 1,200 the merge record.
+The write enables add a 2:1 multiplexer to each of the 7,500 stored bits.
 
 Verification
 ------------

@@ -279,8 +279,8 @@ module moco_huff_build (
 
   // SYMBOL TABLE
 
-  // Every entry is written from one shared bus under its own clock gate, so a stored bit needs
-  // no hold multiplexer. The flags take global values because only the written entries clock.
+  // Every entry is written from one shared bus under its own write enable. The flags take
+  // global values because only the written entries load.
   assign table_data   = write_valid    ? write_data
                       : (state == DECIDE || state == ADD) ? {3'd0, rank}
                       : {8'd0, assign_length};
@@ -289,7 +289,6 @@ module moco_huff_build (
 
   for (genvar i = 0; i < SYMBOLS_MAX; i++) begin : g_entry
     logic entry_enable;
-    logic entry_clk;
 
     assign probe_bit[i]  = |(table_value[i] & probe);
     assign entry_enable  = rst || start
@@ -297,21 +296,16 @@ module moco_huff_build (
                         || (extract_fire && first[i])
                         || (assign_write && pending[i] && (assign_all || found[i]));
 
-    moco_clk_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_enable),
-      .test_enable (test_mode),
-      .gated_clk   (entry_clk)
-    );
-
     logic [11:0] value;
     logic        live_flag;
     logic        pending_flag;
 
-    always_ff @(posedge entry_clk) begin
-      value        <= table_data;
-      live_flag    <= live_data;
-      pending_flag <= pending_data;
+    always_ff @(posedge clk) begin
+      if (entry_enable) begin
+        value        <= table_data;
+        live_flag    <= live_data;
+        pending_flag <= pending_data;
+      end
     end
 
     assign table_value[i] = value;
@@ -571,19 +565,12 @@ module moco_huff_build (
 
   // NODE QUEUE
   for (genvar j = 0; j < NODES; j++) begin : g_node
-    logic node_clk;
-
-    moco_clk_gate u_gate (
-      .clk         (clk),
-      .enable      (state == ADD && node_tail == 8'(j)),
-      .test_enable (test_mode),
-      .gated_clk   (node_clk)
-    );
-
     logic [WEIGHT_BITS-1:0] weight;
 
-    always_ff @(posedge node_clk) begin
-      weight <= node_sum;
+    always_ff @(posedge clk) begin
+      if (state == ADD && node_tail == 8'(j)) begin
+        weight <= node_sum;
+      end
     end
 
     assign node_weight[j] = weight;
