@@ -198,7 +198,7 @@ Units
      - paired link writes and link reads with a forward
    * - ``moco_engine_walk``
      - candidate slots, overlapped link reads and chunked compares,
-       selection
+       selection (two instances)
    * - ``moco_lazy``
      - visit order, lazy decisions, lookup requests, first-link fetches
        and tokens
@@ -255,6 +255,11 @@ A row write takes both banks for one cycle and a lookup takes the
 lookahead port for one cycle. Either one delays a compare issue by a
 cycle, except that a guessed lookup (see Head table) gives way to a
 compare that is already held.
+
+The two walk units (see Walk) share the port. It goes to the unit of the
+visit's walk unless only the other unit holds a compare, and the choice
+is made from registers alone so that it adds no depth to the address
+paths. A unit that loses the port keeps its compare in its own register.
 
 The first compare of a candidate, formed at the walk start or from a
 link answer, goes to the ports in the cycle in which it is formed. It is
@@ -346,6 +351,28 @@ cycles and a count returns four cycles after its compare, so the number
 cannot come round while an answer is still on its way. The walk result goes to the lazy stage in the cycle after the
 selection that ends it, the lazy stage decides in that cycle, and the
 next walk starts one cycle later.
+
+We run two walk units. Unit ``walk_unit`` walks the visit, and while it
+does, the other unit walks ``v + 1`` when the visit has no pending match
+and the lookup of ``v + 1`` has returned. That walk does not know its
+selection rule yet, so it reads links and compares as usual but selects
+nothing, and its lengths stay in its slots. When ``v`` is decided:
+
+- if ``v + 1`` is visited next (a literal, or a new pending match), the
+  other unit becomes ``walk_unit`` and selects from its slots with the
+  rule that the decision gives (plain, or the pending length);
+- otherwise the other unit is stopped in the next cycle and its late
+  answers are dropped.
+
+Compare and link tags carry the unit, and the compare decodes the unit
+bit into one valid line a unit. The early walk only issues compares
+through its register, because the lookahead reads the visit position
+for a first compare. A walk that starts in the decision cycle is
+stopped, since the decision does not see it.
+
+Selection starts at a length of 2, so a walk that takes nothing returns
+2 and the lazy stage reads any length below 3 as no result. This keeps
+the length test out of the walk's output path.
 
 For the first two candidates the cycles are:
 
@@ -459,34 +486,35 @@ taken.
      - 0.197
      - 0.260
      - 0.190
+   * - 10
+     - second walk unit for ``v + 1``, selection after the decision
+     - 0.291
+     - 0.221
+     - 0.279
+     - 0.214
 
-The engine is still well short of the 0.4 that the specification sets
-for 8-byte compares. At candidate limit 2 the sustained set takes
-217,883 cycles for 26,829 walks. A walk takes 6.1 cycles from its start
-to the decision, one more cycle passes before the next start, and the
-next position waits 1.0 cycle on average for its first candidate. Only
-31% of the walks find their first link already fetched, because the
-lookup of ``v + 1`` usually returns just before ``v`` is decided. The
-limit is still the serial chain of one walk after another:
+The engine is still short of the 0.4 that the specification sets for
+8-byte compares. At candidate limit 2 and 16-byte compares the sustained
+set now takes 205,787 cycles for the same 26,829 walks. In 10,617 of the
+18,259 decisions without a pending match, ``v + 1`` was already walked
+and is decided 5.8 cycles after ``v`` on average. Every other decision
+follows the previous one after 8.9 cycles. The second unit pays less
+than we hoped for two reasons:
 
-- One walk unit serves the visits in order, so a two-candidate walk
-  costs its full compare latency (four cycles a count) for every
-  position, whatever the ports could take.
-- The lookup of ``v + 2`` starts only when ``v`` is decided, and returns
-  three cycles later at best.
+- The lookup of ``v + 1`` returns three cycles after that of ``v``, so
+  the early walk starts late and its first count arrives only about five
+  cycles after ``v`` is decided.
+- Visits after an emitted match and visits with a pending match have no
+  looked-up ``v + 1``, so they still run one walk after another.
 
-Each of the remaining latency cuts (walk start in the decision cycle,
-link answers taken from the chain data one cycle earlier) is worth about
-one cycle a walk, or 10%. Reaching 0.4 needs the walks to overlap. The
-next steps, in the order we expect them to pay:
+The next steps, in the order we expect them to pay:
 
-- Walk ``v + 1`` in a second walk unit while ``v`` is still walked.
-  The walk keeps each candidate's length and selects only when the lazy
-  stage gives it the pending length, or none.
+- Alternate head reads and write-backs with the one-cycle forward, so
+  that the lookup of ``v + 1`` returns one cycle after that of ``v``.
 - Read the head word of ``v + 2`` before ``v`` is decided, and write it
-  back only when ``v + 2`` is committed, as is done for the lookup after
-  a pending match, so that the second walk unit never waits for a
-  candidate.
-- Alternate head reads and write-backs with the one-cycle forward.
+  back only when ``v + 2`` is committed, so that a run of literals keeps
+  both units busy.
+- Give the early walk its own lookahead slot, so that its first compare
+  goes to the port in the cycle it is formed.
 
 None of these changes the tokens.

@@ -13,9 +13,9 @@ module moco_chain (
   input  logic        read_valid,
   output logic        read_ready,
   input  logic [11:0] read_position,
-  input  logic [2:0]  read_tag,
+  input  logic [3:0]  read_tag,
   output logic        rsp_valid,
-  output logic [2:0]  rsp_tag,
+  output logic [3:0]  rsp_tag,
   output logic [15:0] rsp_link
 );
 
@@ -41,8 +41,8 @@ module moco_chain (
   logic [15:0] forward_link_r;
   logic        lane_r;
   logic        read_r;
-  logic [2:0]  tag_q;
-  logic [2:0]  tag_r;
+  logic [3:0]  tag_q;
+  logic [3:0]  tag_r;
 
   // OPEN PAIR
   assign flush = link_valid && pair_open && (pair_word != link_position[11:1]);

@@ -6,17 +6,17 @@ module moco_compare
   input  logic                         rst,
   input  logic                         start,       // with the read_go of both sides
   input  logic [4:0]                   limit,
-  input  logic [3:0]                   tag,
+  input  logic [4:0]                   tag,
   input  logic [8*COMPARE_BYTES-1:0]   lookahead_bytes,
   input  logic [8*COMPARE_BYTES-1:0]   window_bytes,
-  output logic                         result_valid,
-  output logic [3:0]                   result_tag,
+  output logic [1:0]                   result_valid,  // one bit a walk unit, by tag bit 4
+  output logic [4:0]                   result_tag,
   output logic [4:0]                   result_count
 );
 
   logic [2:0]               valid_pipe;
   logic [4:0]               limit_pipe [3];
-  logic [3:0]               tag_pipe [3];
+  logic [4:0]               tag_pipe [3];
   logic [COMPARE_BYTES-1:0] equal;
   logic [4:0]               count;
 
@@ -53,9 +53,9 @@ module moco_compare
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_valid <= 1'b0;
+      result_valid <= '0;
     end else begin
-      result_valid <= valid_pipe[2];
+      result_valid <= {valid_pipe[2] && tag_pipe[2][4], valid_pipe[2] && !tag_pipe[2][4]};
     end
     result_count <= count;
     result_tag   <= tag_pipe[2];

@@ -122,7 +122,6 @@ module moco_engine
   logic         head_la_valid;
   logic         head_la_guess;
   logic [8:0]   head_la_position;
-  logic         op_valid;
   logic         op_go;
   logic         op_first;
   logic         op_free;
@@ -131,13 +130,33 @@ module moco_engine
   logic [11:0]  op_window;
   logic [8:0]   op_lookahead;
   logic [4:0]   op_limit;
-  logic [3:0]   op_tag;
+  logic [4:0]   op_tag;
   logic [16:0]  req_position;
+  logic [1:0]   unit_op_valid;
+  logic [1:0]   unit_op_free;
+  logic [1:0]   unit_op_held;
+  logic [1:0]   unit_op_first;
+  logic [11:0]  unit_op_window [2];
+  logic [8:0]   unit_op_lookahead [2];
+  logic [4:0]   unit_op_limit [2];
+  logic [4:0]   unit_op_tag [2];
+  logic         op_unit;
+  logic         walk_unit;
 
   // A guessed hash read gives way to a held compare.
-  assign lookup_go = head_la_valid && !(head_la_guess && op_held);
-  assign op_free   = !row_go && !lookup_go;
-  assign op_go     = op_valid && op_free;
+  // The port goes to the visit's walk unless only the other unit holds a compare, so the choice is taken from registers.
+  assign lookup_go       = head_la_valid && !(head_la_guess && op_held);
+  assign op_free         = !row_go && !lookup_go;
+  assign op_unit         = (unit_op_held[!walk_unit] && !unit_op_held[walk_unit]) ? !walk_unit : walk_unit;
+  assign unit_op_free[0] = op_free && !op_unit;
+  assign unit_op_free[1] = op_free && op_unit;
+  assign op_go           = unit_op_valid[op_unit] && op_free;
+  assign op_held         = |unit_op_held;
+  assign op_first        = unit_op_first[op_unit];
+  assign op_window       = unit_op_window[op_unit];
+  assign op_lookahead    = unit_op_lookahead[op_unit];
+  assign op_limit        = unit_op_limit[op_unit];
+  assign op_tag          = unit_op_tag[op_unit];
 
   // LOOKAHEAD AND WINDOW
   logic [12:0]                 release_row;
@@ -170,8 +189,8 @@ module moco_engine
     .read_bytes    (window_bytes)
   );
 
-  logic         result_valid;
-  logic [3:0]   result_tag;
+  logic [1:0]   result_valid;
+  logic [4:0]   result_tag;
   logic [4:0]   result_count;
 
   moco_compare u_compare (
@@ -242,20 +261,23 @@ module moco_engine
   logic         chain_valid;
   logic         chain_ready;
   logic [11:0]  chain_position;
-  logic [2:0]   chain_tag;
+  logic [3:0]   chain_tag;
   logic         chain_rsp_valid;
-  logic [2:0]   chain_rsp_tag;
-  logic         walk_chain_valid;
-  logic [11:0]  walk_chain_position;
-  logic [2:0]   walk_chain_tag;
+  logic [3:0]   chain_rsp_tag;
+  logic [15:0]  chain_rsp_link;
+  logic [1:0]   unit_chain_valid;
+  logic [1:0]   unit_chain_ready;
+  logic [11:0]  unit_chain_position [2];
+  logic [3:0]   unit_chain_tag [2];
   logic         fetch_valid;
   logic [11:0]  fetch_position;
 
-  // The walk's own link reads go first and link fetches take the free cycles.
-  assign chain_valid    = walk_chain_valid || fetch_valid;
-  assign chain_position = walk_chain_valid ? walk_chain_position : fetch_position;
-  assign chain_tag      = walk_chain_valid ? walk_chain_tag : 3'b100;
-  logic [15:0]  chain_rsp_link;
+  // The walks' own link reads go first, unit 0 before unit 1, and link fetches take the free cycles.
+  assign unit_chain_ready[0] = chain_ready;
+  assign unit_chain_ready[1] = chain_ready && !unit_chain_valid[0];
+  assign chain_valid    = (|unit_chain_valid) || fetch_valid;
+  assign chain_position = unit_chain_valid[0] ? unit_chain_position[0] : (unit_chain_valid[1] ? unit_chain_position[1] : fetch_position);
+  assign chain_tag      = unit_chain_valid[0] ? unit_chain_tag[0] : (unit_chain_valid[1] ? unit_chain_tag[1] : 4'b1000);
 
   moco_chain u_chain (
     .clk           (clk),
@@ -273,7 +295,7 @@ module moco_engine
     .rsp_link      (chain_rsp_link)
   );
 
-  // WALK
+  // WALKS
   logic         walk_valid;
   logic         walk_ready;
   logic [16:0]  walk_position;
@@ -287,44 +309,74 @@ module moco_engine
   logic         walk_taken;
   logic [8:0]   walk_length;
   logic [12:0]  walk_distance;
+  logic         spec_valid;
+  logic         spec_ready;
+  logic [16:0]  spec_position;
+  logic [15:0]  spec_candidate;
+  logic         spec_link_valid;
+  logic [15:0]  spec_link;
+  logic [8:0]   spec_limit;
+  logic         spec_abort;
+  logic [1:0]   unit_start_ready;
+  logic [1:0]   unit_done;
+  logic [8:0]   unit_length [2];
+  logic [12:0]  unit_distance [2];
+  logic [1:0]   unit_idle;
 
-  moco_engine_walk u_walk (
-    .clk             (clk),
-    .rst             (rst),
-    .start_valid     (walk_valid),
-    .start_ready     (walk_ready),
-    .start_position  (walk_position),
-    .start_candidate (walk_candidate),
-    .start_link_valid (walk_link_valid),
-    .start_link      (walk_link),
-    .start_limit     (walk_limit),
-    .start_pending   (walk_pending),
-    .start_threshold (walk_threshold),
-    .candidates      (candidates),
-    .nice            (nice),
-    .chain_valid     (walk_chain_valid),
-    .chain_ready     (chain_ready),
-    .chain_position  (walk_chain_position),
-    .chain_tag       (walk_chain_tag),
-    .chain_rsp_valid (chain_rsp_valid),
-    .chain_rsp_tag   (chain_rsp_tag),
-    .chain_rsp_link  (chain_rsp_link),
-    .op_valid        (op_valid),
-    .op_free         (op_free),
-    .op_held         (op_held),
-    .op_first        (op_first),
-    .op_window       (op_window),
-    .op_lookahead    (op_lookahead),
-    .op_limit        (op_limit),
-    .op_tag          (op_tag),
-    .result_valid    (result_valid),
-    .result_tag      (result_tag),
-    .result_count    (result_count),
-    .done_valid      (walk_done),
-    .done_ready      (walk_taken),
-    .done_length     (walk_length),
-    .done_distance   (walk_distance)
-  );
+  // The visit's walk runs in unit walk_unit and the walk of the next position in the other one.
+  for (genvar unit = 0; unit < 2; unit++) begin : g_walk
+    logic visit_unit;
+
+    assign visit_unit = walk_unit == 1'(unit);
+
+    moco_engine_walk #(.UNIT(1'(unit))) u_walk (
+      .clk              (clk),
+      .rst              (rst),
+      .start_valid      (visit_unit ? walk_valid : spec_valid),
+      .start_ready      (unit_start_ready[unit]),
+      .start_position   (visit_unit ? walk_position : spec_position),
+      .start_candidate  (visit_unit ? walk_candidate : spec_candidate),
+      .start_link_valid (visit_unit ? walk_link_valid : spec_link_valid),
+      .start_link       (visit_unit ? walk_link : spec_link),
+      .start_limit      (visit_unit ? walk_limit : spec_limit),
+      .candidates       (candidates),
+      .nice             (nice),
+      .direct           (visit_unit),
+      .select           (visit_unit),
+      .select_pending   (walk_pending),
+      .select_threshold (walk_threshold),
+      .abort            (spec_abort && !visit_unit),
+      .chain_valid      (unit_chain_valid[unit]),
+      .chain_ready      (unit_chain_ready[unit]),
+      .chain_position   (unit_chain_position[unit]),
+      .chain_tag        (unit_chain_tag[unit]),
+      .chain_rsp_valid  (chain_rsp_valid),
+      .chain_rsp_tag    (chain_rsp_tag),
+      .chain_rsp_link   (chain_rsp_link),
+      .op_valid         (unit_op_valid[unit]),
+      .op_free          (unit_op_free[unit]),
+      .op_held          (unit_op_held[unit]),
+      .op_first         (unit_op_first[unit]),
+      .op_window        (unit_op_window[unit]),
+      .op_lookahead     (unit_op_lookahead[unit]),
+      .op_limit         (unit_op_limit[unit]),
+      .op_tag           (unit_op_tag[unit]),
+      .result_valid     (result_valid[unit]),
+      .result_tag       (result_tag),
+      .result_count     (result_count),
+      .done_valid       (unit_done[unit]),
+      .done_ready       (walk_taken && visit_unit),
+      .done_length      (unit_length[unit]),
+      .done_distance    (unit_distance[unit]),
+      .idle             (unit_idle[unit])
+    );
+  end
+
+  assign walk_ready    = unit_start_ready[walk_unit];
+  assign spec_ready    = unit_start_ready[!walk_unit];
+  assign walk_done     = unit_done[walk_unit];
+  assign walk_length   = unit_length[walk_unit];
+  assign walk_distance = unit_distance[walk_unit];
 
   // LAZY DECISIONS
   logic         tw_valid;
@@ -366,9 +418,9 @@ module moco_engine
     .decide_commit    (decide_commit),
     .decide_taken     (decide_taken),
     .fetch_valid      (fetch_valid),
-    .fetch_ready      (chain_ready && !walk_chain_valid),
+    .fetch_ready      (chain_ready && !(|unit_chain_valid)),
     .fetch_position   (fetch_position),
-    .fetch_rsp_valid  (chain_rsp_valid && chain_rsp_tag[2]),
+    .fetch_rsp_valid  (chain_rsp_valid && chain_rsp_tag[3]),
     .fetch_rsp_link   (chain_rsp_link),
     .walk_valid       (walk_valid),
     .walk_ready       (walk_ready),
@@ -379,10 +431,20 @@ module moco_engine
     .walk_limit       (walk_limit),
     .walk_pending     (walk_pending),
     .walk_threshold   (walk_threshold),
+    .walk_unit        (walk_unit),
     .walk_done        (walk_done),
     .walk_taken       (walk_taken),
     .walk_length      (walk_length),
     .walk_distance    (walk_distance),
+    .spec_valid       (spec_valid),
+    .spec_ready       (spec_ready),
+    .spec_position    (spec_position),
+    .spec_candidate   (spec_candidate),
+    .spec_link_valid  (spec_link_valid),
+    .spec_link        (spec_link),
+    .spec_limit       (spec_limit),
+    .spec_abort       (spec_abort),
+    .walks_idle       (&unit_idle),
     .tw_valid         (tw_valid),
     .tw_ready         (tw_ready),
     .tw_match         (tw_match),

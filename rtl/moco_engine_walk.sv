@@ -1,6 +1,9 @@
 // Candidate walk of one position with overlapped link reads and compares.
 module moco_engine_walk
   import moco_pkg::COMPARE_BYTES;
+#(
+  parameter bit UNIT = 1'b0
+)
 (
   input  logic        clk,
   input  logic        rst,
@@ -13,18 +16,23 @@ module moco_engine_walk
   input  logic        start_link_valid,  // link of start_candidate already read
   input  logic [15:0] start_link,
   input  logic [8:0]  start_limit,       // min(258, bytes left)
-  input  logic        start_pending,     // select the first candidate longer than start_threshold
-  input  logic [8:0]  start_threshold,
   input  logic [2:0]  candidates,
   input  logic [8:0]  nice,
+
+  // SELECTION RULE
+  input  logic        direct,            // the walk is at the visit position
+  input  logic        select,            // the rule below is known
+  input  logic        select_pending,    // select the first candidate longer than select_threshold
+  input  logic [8:0]  select_threshold,
+  input  logic        abort,
 
   // CHAIN
   output logic        chain_valid,
   input  logic        chain_ready,
   output logic [11:0] chain_position,
-  output logic [2:0]  chain_tag,
+  output logic [3:0]  chain_tag,
   input  logic        chain_rsp_valid,
-  input  logic [2:0]  chain_rsp_tag,
+  input  logic [3:0]  chain_rsp_tag,
   input  logic [15:0] chain_rsp_link,
 
   // COMPARE
@@ -35,16 +43,19 @@ module moco_engine_walk
   output logic [11:0] op_window,         // candidate byte in the window
   output logic [8:0]  op_lookahead,      // position byte in the lookahead
   output logic [4:0]  op_limit,
-  output logic [3:0]  op_tag,
+  output logic [4:0]  op_tag,
   input  logic        result_valid,
-  input  logic [3:0]  result_tag,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [4:0]  result_tag,        // bit 4 is decoded into result_valid
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [4:0]  result_count,
 
   // RESULT
   output logic        done_valid,
   input  logic        done_ready,
   output logic [8:0]  done_length,
-  output logic [12:0] done_distance
+  output logic [12:0] done_distance,
+  output logic        idle
 );
 
   localparam int MAX_DISTANCE = 3808;
@@ -56,8 +67,6 @@ module moco_engine_walk
   logic [1:0]  generation;          // tags link reads and compares, so late answers of a finished walk are dropped
   logic [16:0] position;
   logic [8:0]  limit;
-  logic        pending;
-  logic [8:0]  threshold;
   logic [2:0]  retire;              // next candidate to select from
   logic [3:0]  end_index;           // candidates in the walk, lowered at the first invalid one
   logic [8:0]  best_length;
@@ -79,7 +88,7 @@ module moco_engine_walk
   logic [11:0] held_window;
   logic [8:0]  held_lookahead;
   logic [4:0]  held_limit;
-  logic [3:0]  held_tag;
+  logic [4:0]  held_tag;
 
   // LINK READ
   logic        link_want;
@@ -109,7 +118,7 @@ module moco_engine_walk
   logic        link_in_window;
   logic [1:0]  link_slot;
 
-  assign link_answer     = (injected || (chain_rsp_valid && (chain_rsp_tag == {1'b0, generation}))) && link_wait && active && !done;
+  assign link_answer     = (injected || (chain_rsp_valid && (chain_rsp_tag == {1'b0, UNIT, generation}))) && link_wait && active && !done;
   assign answer_link     = injected ? injected_link : chain_rsp_link;
   assign link_distance   = position - {1'b0, answer_link};
   assign link_in_window  = (link_distance != 17'd0) && (link_distance <= 17'(MAX_DISTANCE));
@@ -156,14 +165,14 @@ module moco_engine_walk
 
   // COMPARE ISSUE
   // A first compare goes to the port in the cycle it is formed when nothing is held, and is held otherwise.
-  assign op_valid     = held || (start && first_exists) || link_load;
+  assign op_valid     = held || (direct && ((start && first_exists) || link_load));
   assign op_first     = !held;
   assign op_held      = held;
   assign op_go        = op_valid && op_free;
   assign op_window    = held ? held_window : (start ? start_candidate[11:0] : answer_link[11:0]);
   assign op_lookahead = held_lookahead;
   assign op_limit     = held ? held_limit : (start ? first_chunk : link_chunk);
-  assign op_tag       = held ? held_tag : (start ? {generation + 2'd1, 2'd0} : {generation, link_slot});
+  assign op_tag       = held ? held_tag : (start ? {UNIT, generation + 2'd1, 2'd0} : {UNIT, generation, link_slot});
 
   // SELECTION
   logic [1:0]  retire_slot;
@@ -177,11 +186,11 @@ module moco_engine_walk
   assign retire_slot   = retire[1:0];
   assign retire_now    = answer && !answer_more && (answer_slot == retire_slot);
   assign retire_length = retire_now ? answer_length : length[retire_slot];
-  assign retire_go     = active && !done && (finished[retire_slot] || retire_now) && ({1'b0, retire} < end_index);
+  assign retire_go     = select && active && !done && (finished[retire_slot] || retire_now) && ({1'b0, retire} < end_index);
 
   always_comb begin
-    if (pending) begin
-      take = retire_length > threshold;
+    if (select_pending) begin
+      take = retire_length > select_threshold;
       stop = take;
     end else begin
       take = retire_length > best_length;
@@ -191,21 +200,23 @@ module moco_engine_walk
 
   // CONTROL
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || abort) begin
       active     <= 1'b0;
       done       <= 1'b0;
-      generation <= '0;
       held       <= 1'b0;
       link_want  <= 1'b0;
       link_wait  <= 1'b0;
       injected   <= 1'b0;
       want       <= '0;
       finished   <= '0;
+      if (rst) begin
+        generation <= '0;
+      end
     end else if (start) begin
       active     <= 1'b1;
       done       <= !first_exists;
       generation <= generation + 2'd1;
-      held       <= first_exists && !op_go;
+      held       <= first_exists && !(direct && op_free);
       link_want  <= (candidates > 3'd1) && !start_link_valid && !chain_ready;
       link_wait  <= (candidates > 3'd1) && (start_link_valid || chain_ready);
       injected   <= (candidates > 3'd1) && start_link_valid;
@@ -223,7 +234,7 @@ module moco_engine_walk
 
       if (done) begin
         held <= 1'b0;
-      end else if (load || (link_load && (held || !op_go))) begin
+      end else if (load || (link_load && (held || !direct || !op_free))) begin
         held <= 1'b1;
       end else if (op_go) begin
         held <= 1'b0;
@@ -251,7 +262,7 @@ module moco_engine_walk
       end
       if (answer) begin
         want[answer_slot]     <= answer_more;
-        finished[answer_slot] <= !answer_more && !retire_now;
+        finished[answer_slot] <= !answer_more && !(retire_now && select);
       end
       if (retire_go) begin
         finished[retire_slot] <= 1'b0;
@@ -264,11 +275,9 @@ module moco_engine_walk
     if (start) begin
       position          <= start_position;
       limit             <= start_limit;
-      pending           <= start_pending;
-      threshold         <= start_threshold;
       retire            <= 3'd0;
       end_index         <= first_exists ? {1'b0, candidates} : 4'd0;
-      best_length       <= 9'd0;
+      best_length       <= 9'd2;
       best_distance     <= 13'd0;
       link_index        <= 3'd1;
       link_position     <= start_candidate[11:0];
@@ -282,19 +291,19 @@ module moco_engine_walk
       held_window       <= start_candidate[11:0];
       held_lookahead    <= start_position[8:0];
       held_limit        <= first_chunk;
-      held_tag          <= {generation + 2'd1, 2'd0};
+      held_tag          <= {UNIT, generation + 2'd1, 2'd0};
     end else begin
       if (load) begin
         held_window        <= window_byte[load_slot];
         held_lookahead     <= lookahead_byte[load_slot];
         held_limit         <= load_chunk;
-        held_tag           <= {generation, load_slot};
+        held_tag           <= {UNIT, generation, load_slot};
         chunk[load_slot]   <= load_chunk;
       end else if (link_load) begin
         held_window        <= answer_link[11:0];
         held_lookahead     <= position[8:0];
         held_limit         <= link_chunk;
-        held_tag           <= {generation, link_slot};
+        held_tag           <= {UNIT, generation, link_slot};
       end
 
       if (link_answer) begin
@@ -334,12 +343,13 @@ module moco_engine_walk
   // The first link is read as the walk starts, before the first candidate is checked, and is dropped if unused.
   assign chain_valid    = start ? (candidates > 3'd1) && !start_link_valid : link_want && !done && ({1'b0, link_index} < {1'b0, retire} + 4'd4);
   assign chain_position = start ? start_candidate[11:0] : link_position;
-  assign chain_tag      = {1'b0, start ? generation + 2'd1 : generation};
+  assign chain_tag      = {1'b0, UNIT, start ? generation + 2'd1 : generation};
 
   // OUTPUTS
   assign start_ready   = !active;
   assign done_valid    = done && active;
-  assign done_length   = (pending || best_length >= 9'd3) ? best_length : 9'd0;
+  assign done_length   = best_length;
   assign done_distance = best_distance;
+  assign idle          = !active;
 
 endmodule

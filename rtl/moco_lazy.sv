@@ -53,10 +53,22 @@ module moco_lazy (
   output logic [8:0]  walk_limit,
   output logic        walk_pending,
   output logic [8:0]  walk_threshold,
+  output logic        walk_unit,        // unit of the visit's walk
   input  logic        walk_done,
   output logic        walk_taken,
   input  logic [8:0]  walk_length,
   input  logic [12:0] walk_distance,
+
+  // SECOND WALK, the position after the visit walked before the visit is decided
+  output logic        spec_valid,
+  input  logic        spec_ready,
+  output logic [16:0] spec_position,
+  output logic [15:0] spec_candidate,
+  output logic        spec_link_valid,
+  output logic [15:0] spec_link,
+  output logic [8:0]  spec_limit,
+  output logic        spec_abort,
+  input  logic        walks_idle,
 
   // TOKENS
   output logic        tw_valid,
@@ -104,8 +116,13 @@ module moco_lazy (
   logic [7:0]  b_literal;
   logic [16:0] b_expect;
   logic [8:0]  length;
+  logic        no_match;       // the walk length is 2 when no candidate was taken
   logic [12:0] distance;
   logic [16:0] left;
+  logic [16:0] spec_left;
+  logic        spec;             // the other unit walks visit + 1
+  logic        spec_live;
+  logic        keep;             // the decision visits visit + 1, which the other unit already walks
 
   // LINK FETCH, first link of each looked-up candidate
   logic        a_link_valid;
@@ -123,6 +140,7 @@ module moco_lazy (
 
   // DECISION
   logic        decide;
+  logic        cur;
   logic [16:0] next_visit;
   logic        next_pending;
   logic [8:0]  next_pending_length;
@@ -163,10 +181,23 @@ module moco_lazy (
   assign walk_pending   = pending;
   assign walk_threshold = pending_length;
   assign walk_taken     = decide;
+  assign walk_unit      = cur;
+
+  // SECOND WALK START
+  // Only a visit without a pending match has visit + 1 looked up ahead, and its walk waits for the rule.
+  assign spec_left       = tile_bytes - b_position;
+  assign spec_valid      = (phase == WALK) && !pending && !spec && !spec_abort && b_valid && (last_known || arrived_bytes >= b_position + 17'(MAX_MATCH));
+  assign spec_position   = b_position;
+  assign spec_candidate  = b_candidate;
+  assign spec_link_valid = b_link_valid;
+  assign spec_link       = b_link;
+  assign spec_limit      = (last_known && spec_left < 17'(MAX_MATCH)) ? spec_left[8:0] : 9'(MAX_MATCH);
+  assign spec_live       = spec || (spec_valid && spec_ready);
 
   // DECISION
   assign decide      = (phase == WALK) && walk_done && (token_count == 2'd0) && (queue_count <= 3'd2) && !decide_valid;
   assign length      = walk_length;
+  assign no_match    = (length[8:2] == 7'd0) && (length[1:0] != 2'd3);
   assign distance    = walk_distance;
   assign after_match = visit + {8'b0, length};
 
@@ -187,7 +218,7 @@ module moco_lazy (
     peek_commit           = 1'b0;
 
     if (!pending) begin
-      if (length == 9'd0) begin
+      if (no_match) begin
         token0.tile_end = last_known && (next_visit >= tile_bytes);
       end else if (cfg_lazy && length < cfg_nice) begin
         next_pending    = 1'b1;
@@ -202,7 +233,7 @@ module moco_lazy (
         token0.match   = 1'b1;
         token0.tile_end = last_known && (after_match >= tile_bytes);
       end
-    end else if (length != 9'd0) begin
+    end else if (!no_match) begin
       peek_decide   = 1'b1;
       token0        = '{match: 1'b0, literal: pending_literal, length: length, distance: distance, tile_end: 1'b0};
       if (length >= cfg_nice) begin
@@ -231,6 +262,26 @@ module moco_lazy (
     end
   end
 
+  assign keep = spec && !pending && (no_match ? !token0.tile_end : (cfg_lazy && length < cfg_nice));
+
+  always_ff @(posedge clk) begin
+    if (rst || tile_start) begin
+      cur        <= 1'b0;
+      spec       <= 1'b0;
+      spec_abort <= 1'b0;
+    end else begin
+      spec_abort <= decide && spec_live && !keep;
+      if (decide) begin
+        spec <= 1'b0;
+      end else if (spec_valid && spec_ready) begin
+        spec <= 1'b1;
+      end
+      if (decide && keep) begin
+        cur <= !cur;
+      end
+    end
+  end
+
   // PHASE
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -239,8 +290,8 @@ module moco_lazy (
       case (phase)
         IDLE:   if (tile_start) phase <= VISIT;
         VISIT:  if (walk_valid && walk_ready) phase <= WALK;
-        WALK:   if (decide) phase <= (last_known && next_visit >= tile_bytes) ? DRAIN : VISIT;
-        DRAIN:  if (queue_count == 3'd0 && head_idle && !decide_valid && token_count == 2'd0 && !fetch_want && !fetch_flight) phase <= IDLE;
+        WALK:   if (decide && !keep) phase <= (last_known && next_visit >= tile_bytes) ? DRAIN : VISIT;
+        DRAIN:  if (queue_count == 3'd0 && head_idle && !decide_valid && token_count == 2'd0 && !fetch_want && !fetch_flight && walks_idle && !spec_abort) phase <= IDLE;
         default: phase <= IDLE;
       endcase
     end
