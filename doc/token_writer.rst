@@ -30,11 +30,14 @@ counter at the handshake. A block closes on its 1,024th token or on
 ``tw_tile_end``, and the next token starts a block in the other half.
 
 ``tw_ready`` is decoded from registers and does not depend on
-``tw_valid``. It is high when both of these hold:
+``tw_valid``. It is high when all of these hold:
 
-* the increment FIFO has a free entry, and
-* a block is open, or the next half is free. A half is free when its token
-  half has been released and its count half has been released and cleared.
+* the increment FIFO has a free entry,
+* a block is open or the next half is free, and
+* no back-end slot is due in the next cycle (see below).
+
+A half is free when its token half has been released and its count half
+has been released and cleared.
 
 The increment FIFO holds four tokens. It pops at least every other cycle
 while it holds an entry, because a match takes two increments and a
@@ -95,6 +98,26 @@ to the SRAM input registers. Its response is then valid three cycles after
 the request cycle. Responses keep request order and are driven from the
 SRAM output registers.
 
+Engine priority alone would let a long run of increments lock the back
+end out of the count file. To bound the wait, we count the cycles in which
+a queued back-end read is blocked by the engine on either macro. After
+eight such cycles the engine gives up one cycle:
+
+* ``tw_ready`` is low for one cycle, so no token is written in the cycle
+  after it and the token buffer port is free,
+* in that cycle no increment is issued if a count read is queued, and the
+  count read goes instead.
+
+The heads of both queues are served in the same slot, and the count of
+blocked cycles starts again from zero. A match whose length increment was issued before
+the slot continues with its distance increment after it. Because no token
+enters the input register in the slot, the FIFO still cannot overflow.
+
+A queued read therefore gets its port at most nine cycles after it
+reaches the head of its queue. The second entry was accepted at least one
+cycle after the head, so every response comes at most 20 cycles after its
+request was accepted.
+
 .. list-table:: Requests that meet on one address
    :header-rows: 1
 
@@ -113,9 +136,11 @@ SRAM output registers.
    * - back-to-back increments of one word, up to three cycles apart
      - Forwarded, every increment counts.
    * - increment and back-end read in the same cycle
-     - The increment is issued, and the read waits in its queue.
+     - The increment is issued, and the read waits in its queue, except
+       in a back-end slot.
    * - token write and back-end read in the same cycle
-     - The write goes first, and the read waits in its queue.
+     - The write goes first, and the read waits in its queue. A slot
+       never has a token write.
 
 Block close, offer and release
 ------------------------------
@@ -132,6 +157,16 @@ soon as it sees ``blk_valid``.
 Two block descriptors are kept (the offered one and the next). Blocks are
 offered in order, and the halves alternate, starting with half 0 after
 reset. ``blk_half`` toggles on every accepted block.
+
+``blk_ready`` may stay low for any number of cycles. While the offered
+block waits, the engine goes on filling the other half once it has been
+released, and a block that closes then is held in the second descriptor.
+A block that closes in the cycle in which the offered block is taken goes
+straight into the offered descriptor. A count of blocks whose counts are
+final, but which are not yet taken, gates ``blk_valid``. Note that a block
+is transferred only at a rising edge where ``blk_valid`` and ``blk_ready``
+are both high, and a back end that counts its blocks must sample the two
+at the same edge.
 
 ``tok_release`` frees the token half of the oldest block that still holds
 one. ``cnt_release`` marks the count half of the oldest such block for
@@ -160,43 +195,57 @@ These are the figures for the throughput model:
   time in which the engine fills the next block.
 * Count file reads: every literal takes one read cycle and every match
   two. The back end's 64 count reads of a block wait while the FIFO is
-  busy.
+  busy, but never more than nine cycles at the head of their queue.
 * Count file writes: the 64 clear writes of a half use idle write cycles.
   A count half can take a new block 65 cycles after the ``cnt_release``
   pulse at the earliest.
-* The engine loses cycles only when both halves are unreleased, or when
-  the FIFO is full. The FIFO fills only when tokens bring more than one
-  increment a cycle for several cycles.
+* The engine loses cycles when both halves are unreleased, when the
+  FIFO is full, and in back-end slots. The FIFO fills only when tokens
+  bring more than one increment a cycle for several cycles.
+* A back-end slot costs the engine one ``tw_ready`` cycle and one
+  increment cycle. It comes at most once in nine cycles, and only after
+  the engine has blocked a queued read for eight cycles.
 
 Because a match covers at least three bytes and the engine takes at most
 one byte a cycle, the increment rate stays below one a cycle, and the
-head table holds a run of literals to 0.5 a cycle. The back end is locked
-out of the count file only while increments are issued in every cycle.
-The unit testbench drives tokens faster than the match pipeline can, and
-there a read waited up to 2,051 cycles over eight seeds.
+head table holds a run of literals to 0.5 a cycle. Slots are therefore
+rare in the engine. The unit testbench drives tokens faster than the match
+pipeline can. There, before the slot was added, a count read waited up to
+2,051 cycles over eight seeds, and now every read is answered within 20
+cycles.
 
 Size
 ----
 
 A trial synthesis of the unit alone (yosys with ``read_slang``, macros as
-black boxes, ASAP7 LVT cells at SS) gives 2,617 cells, 652 of them
-flip-flops, and 374 um2 of cell area. The increment FIFO, the forwarding
-registers and the two descriptors make up most of the flip-flops. The
-longest path after a resize without placement starts at ``tw_valid`` and
-loads the block descriptor. With ``tw_valid`` arriving 500 ps into the
-cycle it meets 1.25 ns with 180 ps to spare. These figures are estimates
-without wires.
+black boxes, ASAP7 LVT cells at SS) gives 2,658 cells, 657 of them
+flip-flops, and 378 um2 of cell area. The increment FIFO, the forwarding
+registers and the two descriptors make up most of the flip-flops, and the
+back-end slot adds five. The longest path after a resize without placement
+starts at ``tw_valid`` and loads the block descriptor. With ``tw_valid``
+arriving 500 ps into the cycle it meets 1.25 ns with 121 ps to spare.
+These figures are estimates without wires.
 
 Verification
 ------------
 
 The unit testbench is in ``tests/unit/token_writer`` (``make`` runs it with
-Verilator, and ``make lint`` lints the unit). It drives random tokens
-and random back-end timing. Every token word and every count word is
-checked against a reference in the bench, which maps symbols from the base
-tables of RFC 1951 rather than the RTL's bit decoding. Half of the blocks
-are read in a shuffled order, starting with the last word written, to
-catch a block that is offered too early. The phases cover:
+Verilator on eight seeds, and ``make lint`` lints the unit). It drives
+random tokens and random back-end timing. Every token word and every count
+word is checked against a reference in the bench, which maps symbols from
+the base tables of RFC 1951 rather than the RTL's bit decoding. Two checks
+catch a block that is offered too early:
+
+* Half of the blocks are read in a shuffled order, starting with the last
+  word written.
+* The last count word of every block is read on offer, in the first free
+  cycle in which ``blk_valid`` is high and before the block is taken. The
+  request is driven from the falling edge, so it can go out in the cycle in
+  which ``blk_valid`` rises.
+
+Every read must be answered within 20 cycles of its acceptance, and
+``blk_valid`` and the descriptor must hold until the block is taken. The
+phases cover:
 
 * a token offered in the first cycle after reset, with ``tw_ready``
   required to rise exactly 64 cycles later
@@ -208,6 +257,17 @@ catch a block that is offered too early. The phases cover:
   that share word 1, and one repeated match)
 * a sparse source, and a back end with one request outstanding
 * a reset in mid-traffic, with stale counts left in the count file
+* ``blk_ready`` held low for up to 300 cycles at a time, with short tiles
+  and fast releases, so that blocks close and halves are released while a
+  block waits. A one-cycle ``blk_ready`` pulse is sometimes placed on a
+  closing token to make a close meet a take.
+* a back end that registers ``blk_valid`` and answers with one-cycle
+  ``blk_ready`` pulses
+* a mix of all token patterns with release delays of up to 3,000 cycles
+
+The bench fails if a run never closes a block while another waits, never
+releases a half while a block waits, or never closes a block in the cycle
+of a take.
 
 .. list-table:: Results (8 seeds, all pass; seed 1 shown)
    :header-rows: 1
@@ -215,19 +275,23 @@ catch a block that is offered too early. The phases cover:
    * - figure
      - value
    * - tokens accepted
-     - 47,809
+     - 74,514
    * - blocks checked (full, one token)
-     - 76 (26, 11)
+     - 201 (41, 26)
    * - token words checked
-     - 46,700
-   * - count words checked
-     - 4,808
+     - 73,446
+   * - count words checked (read on offer)
+     - 12,997 (170)
    * - cycles with ``tw_valid`` high and ``tw_ready`` low
-     - 64,243
+     - 118,513
    * - of these, with both halves unreleased
-     - 50,805
+     - 84,592
+   * - blocks closed while another waited (at a take)
+     - 13 (9)
+   * - releases while a block waited
+     - 40
    * - read latency, request accepted to response
-     - 3 to 1,501 cycles
+     - 3 to 20 cycles
 
 We ran the bench against faults put into copies of the RTL. It caught
 every fault below on seed 1:
@@ -244,8 +308,8 @@ every fault below on seed 1:
      - stale count word after reset
    * - no clear after ``cnt_release``, ``tok_release`` ignored
      - time-out, the engine never gets a free half
-   * - block offered two cycles early
-     - count word read before its last increment
+   * - block offered one or two cycles early
+     - count word read on offer before its last increment
    * - length 258 mapped to 284
      - wrong token word
    * - wrong distance counter lane, wrong distance extra bits
@@ -260,9 +324,18 @@ every fault below on seed 1:
      - wrong response
    * - wrong ``blk_tile_bytes``
      - descriptor mismatch
+   * - block that closes in the cycle of a take is dropped
+     - descriptor mismatch, in the held ``blk_ready`` phase
+   * - ``blk_valid`` computed from the ready-block count before its update
+     - ``blk_valid`` dropped before ``blk_ready``, in the held phase
+   * - a close overwrites the waiting descriptor
+     - descriptor mismatch
+   * - no back-end slot
+     - count read waited 24 cycles
+   * - back-end slot without the ``tw_ready`` drop
+     - FIFO overflow assertion
+   * - back-end slot that loses a pending distance increment
+     - wrong count word
 
-An offer one cycle early is not caught. The bench's back end makes its
-first read in the cycle after it sees ``blk_valid``, and that read still
-reaches the macro one edge after the last count write. A back end that
-reads in the cycle in which ``blk_valid`` rises would get stale data from
-such an offer. The offer timing above covers that case.
+Without the read on offer and the held phase, the bench missed the offer
+one cycle early, the dropped close and the early ``blk_valid`` update.

@@ -9,7 +9,8 @@ module moco_token_req_queue #(
   input  logic [WIDTH-1:0] in_address,
   input  logic             slot_free,     // the engine leaves the port idle this cycle
   output logic             out_valid,     // a read is issued when slot_free is also high
-  output logic [WIDTH-1:0] out_address
+  output logic [WIDTH-1:0] out_address,
+  output logic             waiting        // a request is held in the queue
 );
 
   logic [WIDTH-1:0] entry [2];
@@ -26,6 +27,7 @@ module moco_token_req_queue #(
   assign arrive      = in_valid && in_ready;
   assign out_valid   = (count != 2'd0) || arrive;
   assign out_address = (count != 2'd0) ? entry[read_pointer] : in_address;
+  assign waiting     = (count != 2'd0);
 
   assign pop        = slot_free && (count != 2'd0);
   assign push       = arrive && !(slot_free && (count == 2'd0));

@@ -47,7 +47,9 @@ module moco_token_writer
   input  logic        tok_release
 );
 
-  localparam int INC_DEPTH = 4;
+  localparam int INC_DEPTH       = 4;
+  localparam int SHARE_WAIT      = 8;        // blocked cycles before the back end gets a slot
+  localparam int WAIT_BITS       = $clog2(SHARE_WAIT);
   localparam int COUNT_DATA_BITS = COUNT_BITS * COUNT_LANES;
 
   typedef struct packed {
@@ -81,10 +83,13 @@ module moco_token_writer
   logic       accept;
   logic       close_now;
   logic       open_block;
+  logic       share_soon;         // back-end slot in the next cycle
+  logic       share_now;
 
   // tw_ready waits only for a free increment entry, not for room for the token in the input register as
   // well. The FIFO pops at least every other cycle while it holds an entry, so it can't overflow.
-  assign tw_ready   = (inc_count != 3'(INC_DEPTH)) && (fill_open || !(tok_busy[fill_half] || cnt_busy[fill_half]));
+  assign tw_ready   = (inc_count != 3'(INC_DEPTH)) && !share_soon &&
+                      (fill_open || !(tok_busy[fill_half] || cnt_busy[fill_half]));
   assign accept     = tw_valid && tw_ready;
   assign close_now  = tw_tile_end || (fill_index == 10'(BLOCK_TOKENS - 1));
   assign open_block = accept && !fill_open;
@@ -204,6 +209,7 @@ module moco_token_writer
   logic [TOKEN_BITS-1:0] tb_wdata;
   logic [TOKEN_BITS-1:0] tb_rdata;
   logic                  tok_read;
+  logic                  tok_waiting;
 
   moco_token_req_queue #(
     .WIDTH (11)
@@ -215,7 +221,8 @@ module moco_token_writer
     .in_address  (tok_req_addr),
     .slot_free   (!a_valid),
     .out_valid   (tok_queue_valid),
-    .out_address (tok_queue_address)
+    .out_address (tok_queue_address),
+    .waiting     (tok_waiting)
   );
 
   always_ff @(posedge clk) begin
@@ -267,15 +274,18 @@ module moco_token_writer
   logic [1:0] inc_write_pointer;
   logic [1:0] inc_read_pointer;
   logic       inc_second;         // the distance increment of the head entry is next
+  logic       inc_pending;
   logic       inc_issue;
+  logic       cnt_waiting;        // a back-end count read is queued
   logic       inc_pop;
   logic [6:0] inc_address;
   logic [2:0] inc_lane;
   logic [8:0] distance_counter;
 
-  assign inc_head  = inc_fifo[inc_read_pointer];
-  assign inc_issue = (inc_count != 3'd0);
-  assign inc_pop   = inc_issue && (inc_second || !inc_head.match);
+  assign inc_head    = inc_fifo[inc_read_pointer];
+  assign inc_pending = (inc_count != 3'd0);
+  assign inc_issue   = inc_pending && !(share_now && cnt_waiting);
+  assign inc_pop     = inc_issue && (inc_second || !inc_head.match);
 
   assign distance_counter = 9'(DIST_COUNT_BASE) + {4'd0, inc_head.distance_symbol};
   assign inc_address      = {inc_head.half, inc_second ? distance_counter[5:0] : inc_head.litlen_symbol[5:0]};
@@ -311,7 +321,8 @@ module moco_token_writer
       inc_write_pointer <= inc_write_pointer + {1'b0, a_valid};
       inc_read_pointer  <= inc_read_pointer + {1'b0, inc_pop};
       inc_count         <= inc_count + {2'd0, a_valid} - {2'd0, inc_pop};
-      inc_second        <= inc_issue && !inc_pop;
+      // A match whose length increment went out before a back-end slot resumes with its distance.
+      inc_second        <= inc_issue ? !inc_pop : inc_second;
     end
   end
 
@@ -338,7 +349,8 @@ module moco_token_writer
     .in_address  (cnt_req_addr),
     .slot_free   (!inc_issue),
     .out_valid   (cnt_queue_valid),
-    .out_address (cnt_queue_address)
+    .out_address (cnt_queue_address),
+    .waiting     (cnt_waiting)
   );
 
   always_ff @(posedge clk) begin
@@ -362,6 +374,27 @@ module moco_token_writer
     .waddr (rf_waddr),
     .wdata ({4'd0, rf_wdata})
   );
+
+  // BACK-END SLOT
+  // A back-end read that the engine has blocked for SHARE_WAIT cycles gets one cycle of both ports.
+  // tw_ready drops in the cycle before, so no token is written in the slot and the increment FIFO,
+  // which then skips one issue, can't overflow.
+  logic                 read_blocked;
+  logic [WAIT_BITS-1:0] blocked_cycles;
+
+  assign read_blocked = (tok_waiting && a_valid) || (cnt_waiting && inc_pending);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blocked_cycles <= '0;
+      share_soon     <= 1'b0;
+      share_now      <= 1'b0;
+    end else begin
+      blocked_cycles <= (read_blocked && !share_now) ? blocked_cycles + 1'b1 : '0;
+      share_soon     <= read_blocked && (blocked_cycles == WAIT_BITS'(SHARE_WAIT - 2));
+      share_now      <= share_soon;
+    end
+  end
 
   // COUNT PIPELINE
   // Stage 1 is the macro read, stage 2 the read data register, stage 3 the increment.

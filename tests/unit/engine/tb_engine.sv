@@ -164,16 +164,20 @@ module tb_engine;
   int blocks_seen;
   int release_max;
   int releases_sent;
+  bit take_pending;
 
+  // A take is the valid and ready seen at the rising edge, so it is decided
+  // after this edge's new ready is driven and counted one cycle later.
   always @(negedge clk) begin
     tok_release = 1'b0;
     cnt_release = 1'b0;
     if (!rst) begin
-      if (blk_valid && blk_ready) begin
+      if (take_pending) begin
         releases_due++;
         blocks_seen++;
       end
       blk_ready = !$test$plusargs("blkstall") || ($urandom_range(99) >= stall_percent);
+      take_pending = blk_valid && blk_ready;
       if (release_wait > 0) begin
         release_wait--;
       end else if (releases_due > 0) begin

@@ -1,6 +1,6 @@
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/token_writer
-SEEDS ?= 1 2 3 4 5
+SEEDS ?= 1 2 3 4 5 6 7 8
 
 SOURCES := \
   $(ROOT)/rtl/moco_pkg.sv \

@@ -28,6 +28,10 @@ module tb_token_writer;
   logic        cnt_req_valid;
   logic        cnt_req_ready;
   logic [6:0]  cnt_req_addr;
+  logic        bench_cnt_valid;
+  logic [6:0]  bench_cnt_addr;
+  logic        peek_valid = 1'b0;
+  logic [6:0]  peek_addr;
   logic        cnt_rsp_valid;
   logic [59:0] cnt_rsp_data;
   logic        cnt_release;
@@ -36,6 +40,9 @@ module tb_token_writer;
   always #5 clk = ~clk;
 
   moco_token_writer dut (.*);
+
+  assign cnt_req_valid = bench_cnt_valid || peek_valid;
+  assign cnt_req_addr  = bench_cnt_valid ? bench_cnt_addr : peek_addr;
 
   // REFERENCE TABLES
   // Base values of the length and distance codes of RFC 1951, section 3.2.5.
@@ -105,6 +112,8 @@ module tb_token_writer;
   int blk_ready_percent;
   int release_min;
   int release_max;
+  int ready_mode;            // 0 random, 1 held low for runs, 2 one-cycle pulses from a registered blk_valid
+  int hold_max;              // longest low run in mode 1
 
   // COUNTERS
   int    errors = 0;
@@ -118,7 +127,12 @@ module tb_token_writer;
   int    stall_cycles = 0;
   int    both_halves_full_cycles = 0;
   int    latency_min = 1000;
-  int    latency_max = 0;
+  int    token_latency_max = 0;
+  int    count_latency_max = 0;
+  int    peeks_checked = 0;
+  int    closes_while_waiting = 0;
+  int    releases_while_waiting = 0;
+  int    closes_at_take = 0;
   longint last_progress = 0;
   int    cycles_after_reset;
   int    first_ready;
@@ -144,13 +158,52 @@ module tb_token_writer;
   int   token_received;
   int   token_release_wait;
   int   count_pending[$];
+  Block count_pending_block[$];
+  bit   count_pending_peek[$];
   int   token_pending[$];
   longint count_issue_cycle[$];
   longint token_issue_cycle[$];
   bit   bench_reset;
+  bit   peek_done;             // the offered block has had its early read
+  Block peek_block;
+  int   ready_run;             // cycles left in the current blk_ready run (mode 1)
+  bit   run_ready;
+  bit   offer_close;           // the token on tw_* closes its block
+  bit   seen_valid;            // registered blk_valid (mode 2)
+  bit   taken_recent;
+
+  // Longest wait of a back-end read from acceptance to response. A queued read gets its port at most
+  // nine cycles after it reaches the head of its queue. The entry behind it was accepted at least one
+  // cycle later, and the response follows the port cycle by three cycles.
+  localparam int READ_WAIT_LIMIT = 2 * 9 - 1 + 3;
 
   function automatic int random_release();
     return int'($urandom_range(release_max, release_min));
+  endfunction
+
+  // blk_ready for the next cycle
+  function automatic bit next_blk_ready();
+    bit ready;
+    case (ready_mode)
+      1: begin
+        // Runs of low and high, with a chance of a one-cycle pulse that meets a block close.
+        if (ready_run > 0) begin
+          ready_run--;
+        end else begin
+          run_ready = !run_ready;
+          ready_run = run_ready ? int'($urandom_range(1)) : int'($urandom_range(hold_max));
+        end
+        ready = run_ready || (offer_close && $urandom_range(1) == 1);
+      end
+      2: begin
+        // Like a back end that registers blk_valid and masks its engine for two cycles after a take.
+        ready        = seen_valid && !blk_ready && !taken_recent && ($urandom_range(99) < blk_ready_percent);
+        taken_recent = blk_ready;
+        seen_valid   = blk_valid;
+      end
+      default: ready = ($urandom_range(99) < blk_ready_percent);
+    endcase
+    return ready;
   endfunction
 
   task automatic restart_reference();
@@ -159,6 +212,8 @@ module tb_token_writer;
     count_blocks.delete();
     token_blocks.delete();
     count_pending.delete();
+    count_pending_block.delete();
+    count_pending_peek.delete();
     token_pending.delete();
     count_issue_cycle.delete();
     token_issue_cycle.delete();
@@ -170,6 +225,12 @@ module tb_token_writer;
     token_next         = 0;
     token_received     = 0;
     token_release_wait = -1;
+    peek_done          = 1'b0;
+    ready_run          = 0;
+    run_ready          = 1'b0;
+    offer_close        = 1'b0;
+    seen_valid         = 1'b0;
+    taken_recent       = 1'b0;
   endtask
 
   initial begin
@@ -194,6 +255,8 @@ module tb_token_writer;
     Block block;
     bit  count_taken;
     bit  token_taken;
+    bit  closed_now;
+    bit  took_block;
 
     cycle <= cycle + 1;
 
@@ -207,15 +270,16 @@ module tb_token_writer;
     end
 
     if (rst || bench_reset) begin
-      tw_valid      <= 1'b0;
-      blk_ready     <= 1'b0;
-      tok_req_valid <= 1'b0;
-      cnt_req_valid <= 1'b0;
-      tok_release   <= 1'b0;
-      cnt_release   <= 1'b0;
+      tw_valid        <= 1'b0;
+      blk_ready       <= 1'b0;
+      tok_req_valid   <= 1'b0;
+      bench_cnt_valid <= 1'b0;
+      tok_release     <= 1'b0;
+      cnt_release     <= 1'b0;
     end else begin
 
       // ACCEPTED TOKEN
+      closed_now = tw_valid && tw_ready && (tw_tile_end || current.words.size() == 1023);
       if (tw_valid && tw_ready) begin
         token = source.pop_front();
         current.words.push_back(expected_word(token, litlen, distance_code));
@@ -248,7 +312,9 @@ module tb_token_writer;
           tw_tile_end   <= token.tile_end;
           tw_tag        <= token.tag;
           tw_tile_bytes <= token.tile_bytes;
+          offer_close   = token.tile_end || current.words.size() == 1023;
         end else begin
+          offer_close = 1'b0;
           tw_valid    <= 1'b0;
           tw_match    <= 1'($urandom);
           tw_length   <= 9'($urandom);
@@ -258,7 +324,11 @@ module tb_token_writer;
       end
 
       // BLOCK HANDSHAKE
-      if (blk_valid && blk_ready) begin
+      took_block = blk_valid && blk_ready;
+      if (closed_now && blk_valid && !blk_ready) closes_while_waiting++;
+      if (closed_now && took_block) closes_at_take++;
+      if ((tok_release || cnt_release) && blk_valid && !blk_ready) releases_while_waiting++;
+      if (took_block) begin
         if (expected.size() == 0) begin
           fail("block offered that was never closed");
         end else begin
@@ -276,7 +346,7 @@ module tb_token_writer;
           blocks_checked++;
         end
       end
-      blk_ready <= ($urandom_range(99) < blk_ready_percent);
+      blk_ready <= next_blk_ready();
 
       if (tw_valid && !tw_ready && expected.size() + token_blocks.size() >= 2) both_halves_full_cycles++;
 
@@ -287,17 +357,25 @@ module tb_token_writer;
         end else begin
           int word;
           longint issued;
+          bit peek;
           word   = count_pending.pop_front();
+          block  = count_pending_block.pop_front();
+          peek   = count_pending_peek.pop_front();
           issued = count_issue_cycle.pop_front();
           latency_min = (cycle - issued < latency_min) ? int'(cycle - issued) : latency_min;
-          latency_max = (cycle - issued > latency_max) ? int'(cycle - issued) : latency_max;
-          if (cnt_rsp_data !== expected_counts(count_blocks[0], word)) begin
-            fail($sformatf("count word %0d of half %0d: %015h, expected %015h", word, count_blocks[0].half,
-                           cnt_rsp_data, expected_counts(count_blocks[0], word)));
+          count_latency_max = (cycle - issued > count_latency_max) ? int'(cycle - issued) : count_latency_max;
+          if (cycle - issued > READ_WAIT_LIMIT) fail($sformatf("count read waited %0d cycles", cycle - issued));
+          if (cnt_rsp_data !== expected_counts(block, word)) begin
+            fail($sformatf("count word %0d of half %0d%s: %015h, expected %015h", word, block.half,
+                           peek ? string'(" (read on offer)") : string'(""), cnt_rsp_data, expected_counts(block, word)));
           end
-          count_received++;
           count_words_checked++;
-          if (count_received == 64) count_release_wait = random_release();
+          if (peek) begin
+            peeks_checked++;
+          end else begin
+            count_received++;
+            if (count_received == 64) count_release_wait = random_release();
+          end
         end
       end
 
@@ -305,9 +383,13 @@ module tb_token_writer;
       count_taken = cnt_req_valid && cnt_req_ready;
       if (count_taken) begin
         count_pending.push_back(int'(cnt_req_addr[5:0]));
+        count_pending_block.push_back(bench_cnt_valid ? count_blocks[0] : peek_block);
+        count_pending_peek.push_back(!bench_cnt_valid);
         count_issue_cycle.push_back(cycle);
-        count_next++;
+        if (bench_cnt_valid) count_next++;
+        else peek_done = 1'b1;
       end
+      if (took_block) peek_done = 1'b0;
       cnt_release <= 1'b0;
       if (count_release_wait == 0) begin
         cnt_release <= 1'b1;
@@ -321,11 +403,11 @@ module tb_token_writer;
       if (!(cnt_req_valid && !cnt_req_ready)) begin
         if (count_blocks.size() != 0 && count_next < 64 && count_release_wait < 0 &&
             count_pending.size() < outstanding_limit && $urandom_range(99) < request_percent) begin
-          cnt_req_valid <= 1'b1;
-          cnt_req_addr  <= {count_blocks[0].half, 6'(count_blocks[0].count_order[count_next])};
+          bench_cnt_valid <= 1'b1;
+          bench_cnt_addr  <= {count_blocks[0].half, 6'(count_blocks[0].count_order[count_next])};
         end else begin
-          cnt_req_valid <= 1'b0;
-          cnt_req_addr  <= 7'($urandom);
+          bench_cnt_valid <= 1'b0;
+          bench_cnt_addr  <= 7'($urandom);
         end
       end
 
@@ -339,7 +421,8 @@ module tb_token_writer;
           index  = token_pending.pop_front();
           issued = token_issue_cycle.pop_front();
           latency_min = (cycle - issued < latency_min) ? int'(cycle - issued) : latency_min;
-          latency_max = (cycle - issued > latency_max) ? int'(cycle - issued) : latency_max;
+          token_latency_max = (cycle - issued > token_latency_max) ? int'(cycle - issued) : token_latency_max;
+          if (cycle - issued > READ_WAIT_LIMIT) fail($sformatf("token read waited %0d cycles", cycle - issued));
           if (tok_rsp_data !== token_blocks[0].words[index]) begin
             fail($sformatf("token %0d of half %0d: %010h, expected %010h", index, token_blocks[0].half,
                            tok_rsp_data, token_blocks[0].words[index]));
@@ -378,6 +461,20 @@ module tb_token_writer;
           tok_req_addr  <= 11'($urandom);
         end
       end
+    end
+  end
+
+  // READ ON OFFER
+  // The last count word of the offered block is requested in the first free cycle in which blk_valid is
+  // high, before the block is taken. Driving it from the falling edge puts the request in the very cycle
+  // in which blk_valid rises, which catches an offer made one cycle early.
+  always @(negedge clk) begin
+    peek_valid = 1'b0;
+    if (!rst && !bench_reset && blk_valid && !peek_done && !bench_cnt_valid && expected.size() != 0 &&
+        count_pending.size() < outstanding_limit) begin
+      peek_valid = 1'b1;
+      peek_block = expected[0];
+      peek_addr  = {peek_block.half, 6'(peek_block.last_count_word)};
     end
   end
 
@@ -591,6 +688,30 @@ module tb_token_writer;
     add_tile(600);
     drain("after reset");
 
+    // blk_ready held low for long runs, so that blocks close and halves are released while an earlier
+    // block waits to be taken.
+    settings(100, 100, 4, 0, 0, 10);
+    ready_mode = 1;
+    hold_max   = 300;
+    for (int i = 0; i < 80; i++) begin
+      mode = int'($urandom_range(4));
+      case ($urandom_range(5))
+        0: add_tile(1024);
+        1: add_tile(int'($urandom_range(1100, 9)));
+        default: add_tile(int'($urandom_range(8, 1)));
+      endcase
+    end
+    drain("held ready");
+
+    settings(100, 80, 4, 70, 0, 10);
+    ready_mode = 2;
+    for (int i = 0; i < 40; i++) begin
+      mode = 0;
+      add_tile(($urandom_range(2) == 0) ? int'($urandom_range(1500, 1)) : int'($urandom_range(3, 1)));
+    end
+    drain("pulsed ready");
+    ready_mode = 0;
+
     settings(60, 60, 3, 60, 0, 3000);
     for (int i = 0; i < 10; i++) begin
       mode = int'($urandom_range(4));
@@ -606,9 +727,17 @@ module tb_token_writer;
     $display("FIGURE count_words_checked %0d", count_words_checked);
     $display("FIGURE tw_stall_cycles %0d", stall_cycles);
     $display("FIGURE both_halves_unreleased_cycles %0d", both_halves_full_cycles);
+    $display("FIGURE count_reads_on_offer %0d", peeks_checked);
+    $display("FIGURE closes_while_block_waits %0d", closes_while_waiting);
+    $display("FIGURE releases_while_block_waits %0d", releases_while_waiting);
+    $display("FIGURE closes_at_take %0d", closes_at_take);
     $display("FIGURE read_latency_min %0d", latency_min);
-    $display("FIGURE read_latency_max %0d", latency_max);
-    if (full_blocks == 0 || one_token_blocks == 0 || both_halves_full_cycles == 0) fail("a required case was not reached");
+    $display("FIGURE token_read_latency_max %0d", token_latency_max);
+    $display("FIGURE count_read_latency_max %0d", count_latency_max);
+    if (full_blocks == 0 || one_token_blocks == 0 || both_halves_full_cycles == 0 || peeks_checked == 0 ||
+        closes_while_waiting == 0 || releases_while_waiting == 0 || closes_at_take == 0) begin
+      fail("a required case was not reached");
+    end
     if (errors == 0) $display("RESULT PASS");
     else $display("RESULT FAIL %0d errors", errors);
     $finish;
