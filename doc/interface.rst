@@ -1,0 +1,550 @@
+Interface
+=========
+
+Moco-CMP takes tiles on a 128-bit input stream, hands each one to one of
+two match engines, and sends the GDeflate stream of every tile out on a
+second 128-bit stream. Configuration and counters sit behind an AXI4-Lite
+port on the divided control clock, and the crossbar's return bus passes
+through on its own clock. We describe here what a testbench can see at
+the ports and in the registers, cycle by cycle where it matters. The unit
+interfaces inside the block are in :doc:`microarchitecture`.
+
+Register map
+------------
+
+The register file answers on the AXI4-Lite port in ``ctl_clk``. Every
+register is 32 bits wide at a word-aligned offset, and address bits 1:0
+are ignored. A read or write of an offset that is not listed gets the
+response SLVERR (``2'b10``), returns zero on a read and changes nothing.
+Every listed offset answers OKAY. A write to a read-only register is
+ignored.
+
+A write is committed, and ``axi_bvalid`` raised, at the first control
+edge after both its address and its data have been taken. A read returns
+its data with ``axi_rvalid`` from the control edge that takes its
+address, and holds them until ``axi_rready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 40 8 14
+
+   * - offset
+     - name
+     - fields
+     - access
+     - reset value
+   * - 0x000
+     - ``ID``
+     - 31:16 design code ``0x4D43``, 15:8 compare width in bytes
+       (``moco_pkg::COMPARE_BYTES``), 7:4 number of engines (2), 3:0
+       register map revision (1)
+     - RO
+     - ``0x4D43_1021``
+   * - 0x004
+     - ``CONTROL``
+     - 0 ``ENABLE``, 4 ``LAZY``, 10:8 ``CANDIDATES`` (1 to 4), 24:16
+       ``NICE`` (3 to 258), other bits read zero
+     - RW
+     - ``0x0040_0411``
+   * - 0x008
+     - ``STATUS``
+     - 0 ``OPEN0``, 1 ``OPEN1``, 15:8 ``TAG0``, 23:16 ``TAG1``, other
+       bits read zero
+     - RO
+     - ``0x0000_0000``
+   * - 0x010
+     - ``BLOCKS``
+     - blocks emitted by the back end
+     - RO
+     - 0
+   * - 0x020
+     - ``E0_TILES``
+     - tiles of engine 0 whose last output beat was transferred
+     - RO
+     - 0
+   * - 0x024
+     - ``E0_IN_BYTES``
+     - tile bytes transferred on the input stream to engine 0
+     - RO
+     - 0
+   * - 0x028
+     - ``E0_OUT_BYTES``
+     - bytes transferred on the output stream for tiles of engine 0
+     - RO
+     - 0
+   * - 0x02C
+     - ``E0_RAW_TILES``
+     - tiles of engine 0 sent with ``out_raw`` set
+     - RO
+     - 0
+   * - 0x030
+     - ``E0_STALLS``
+     - cycles in which a beat for engine 0 was presented and not taken
+     - RO
+     - 0
+   * - 0x040 to 0x050
+     - ``E1_TILES`` to ``E1_STALLS``
+     - as 0x020 to 0x030, for engine 1
+     - RO
+     - 0
+
+The offsets 0x00C, 0x014 to 0x01C, 0x034 to 0x03C and 0x054 to 0xFFC
+are unmapped.
+
+``CONTROL`` holds the configuration that both engines use:
+
+- ``ENABLE`` lets the dispatcher start new tiles. While it is 0, the
+  first beat of a new tag is held with ``in_ready`` low, and tiles that
+  are already open continue to their last beat.
+- ``CANDIDATES`` is the number of chain candidates compared per
+  position. A written 0 is stored as 1, and 5 to 7 as 4.
+- ``NICE`` is the match length at which the candidate walk stops. A
+  written value below 3 is stored as 3, and one above 258 as 258.
+- ``LAZY`` enables lazy matching.
+
+The write strobes select the bytes that are written, and the limits are
+applied to the merged word, so a read always returns the stored,
+limited value. Each engine samples ``CANDIDATES``, ``NICE`` and ``LAZY``
+when it takes the first beat of a tile from its input FIFO, and keeps
+them for the whole tile.
+
+``STATUS`` shows the tiles that are open on the input stream. ``OPENe``
+is set from the first beat of a tile dispatched to engine ``e`` until
+its last beat is accepted, and ``TAGe`` is that tile's ``in_tag`` while
+``OPENe`` is set and zero otherwise. A tile whose last beat has been
+accepted may still be in its engine or the back end.
+
+The counters are 32 bits wide, count in ``core_clk``, wrap from
+``0xFFFF_FFFF`` to 0, and are cleared only by reset. A read never
+clears them. Byte counters add the bytes of each transferred beat (1 to
+16). ``E0_RAW_TILES`` counts a subset of the tiles in ``E0_TILES``, and
+likewise for engine 1. A stall counter counts every held cycle that ends at
+edge E3 or later after a reset (see `Reset`_), so the cycles in which
+``in_ready`` is held low by the control reset alone count as stalls. A beat is counted for the engine that
+``in_tag`` selects (see `Input stream`_). A beat of a new tag that no
+engine can take counts for none.
+
+Ports
+-----
+
+Budgets are the part of the period taken outside the block, counted from
+the mean clock arrival at the port registers. Every output is driven from
+a register unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 10 12 50
+
+   * - name
+     - width
+     - dir
+     - clock
+     - budget
+     - meaning
+   * - ``core_clk``
+     - 1
+     - in
+     - 
+     - 1.25 ns
+     - engines, back end, streams, counters
+   * - ``fabric_clk``
+     - 1
+     - in
+     - 
+     - 1.0 ns
+     - return-bus pipeline only, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - 
+     - the only reset, active low
+   * - ``ctl_phase``
+     - 1
+     - out
+     - core
+     - 500 ps
+     - high in the core cycle that ends on a ``ctl_clk`` rising edge
+   * - ``scan_en``
+     - 1
+     - in
+     - 
+     - 
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - 1
+     - in
+     - 
+     - 
+     - 1 in scan modes, makes ``ctl_clk`` equal to ``core_clk``
+   * - ``scan_in``
+     - 8
+     - in
+     - core, fabric
+     - 
+     - chains 0 to 5 on ``core_clk``, 6 and 7 on ``fabric_clk``
+   * - ``scan_out``
+     - 8
+     - out
+     - core, fabric
+     - 
+     - chain outputs, tied low in the RTL until scan is inserted
+   * - ``in_valid``
+     - 1
+     - in
+     - core
+     - 500 ps
+     - a tile beat is presented
+   * - ``in_ready``
+     - 1
+     - out
+     - core
+     - 500 ps
+     - the presented beat is taken, combinational from ``in_tag``
+   * - ``in_data``
+     - 128
+     - in
+     - core
+     - 500 ps
+     - tile bytes, byte 0 in bits 7:0
+   * - ``in_last``
+     - 1
+     - in
+     - core
+     - 500 ps
+     - last beat of the tile
+   * - ``in_bytes``
+     - 4
+     - in
+     - core
+     - 500 ps
+     - valid bytes in a last beat, 0 means 16, ignored in other beats
+   * - ``in_tag``
+     - 8
+     - in
+     - core
+     - 500 ps
+     - the tile's tag, the same in every beat of a tile
+   * - ``out_valid``
+     - 1
+     - out
+     - core
+     - 560 ps
+     - an output beat is presented
+   * - ``out_ready``
+     - 1
+     - in
+     - core
+     - 560 ps
+     - the consumer takes the beat
+   * - ``out_data``
+     - 128
+     - out
+     - core
+     - 560 ps
+     - GDeflate stream bytes, unused bytes of a last beat are zero
+   * - ``out_last``
+     - 1
+     - out
+     - core
+     - 560 ps
+     - last beat of a tile
+   * - ``out_tag``
+     - 8
+     - out
+     - core
+     - 560 ps
+     - ``in_tag`` of the tile
+   * - ``out_len``
+     - 17
+     - out
+     - core
+     - 560 ps
+     - bytes of the tile's stream, valid with ``out_last``
+   * - ``out_raw``
+     - 1
+     - out
+     - core
+     - 560 ps
+     - the stream is not smaller than the tile, valid with ``out_last``
+   * - ``axi_awvalid``, ``axi_awready``
+     - 1, 1
+     - in, out
+     - ctl
+     - 1.1 ns
+     - write address handshake
+   * - ``axi_awaddr``
+     - 12
+     - in
+     - ctl
+     - 1.1 ns
+     - byte address of the register
+   * - ``axi_wvalid``, ``axi_wready``
+     - 1, 1
+     - in, out
+     - ctl
+     - 1.1 ns
+     - write data handshake
+   * - ``axi_wdata``, ``axi_wstrb``
+     - 32, 4
+     - in
+     - ctl
+     - 1.1 ns
+     - write data and byte strobes
+   * - ``axi_bvalid``, ``axi_bready``
+     - 1, 1
+     - out, in
+     - ctl
+     - 1.1 ns
+     - write response handshake
+   * - ``axi_bresp``
+     - 2
+     - out
+     - ctl
+     - 1.1 ns
+     - OKAY or SLVERR
+   * - ``axi_arvalid``, ``axi_arready``
+     - 1, 1
+     - in, out
+     - ctl
+     - 1.1 ns
+     - read address handshake
+   * - ``axi_araddr``
+     - 12
+     - in
+     - ctl
+     - 1.1 ns
+     - byte address of the register
+   * - ``axi_rvalid``, ``axi_rready``
+     - 1, 1
+     - out, in
+     - ctl
+     - 1.1 ns
+     - read data handshake
+   * - ``axi_rdata``, ``axi_rresp``
+     - 32, 2
+     - out
+     - ctl
+     - 1.1 ns
+     - read data, OKAY or SLVERR
+   * - ``bus_in``
+     - 576
+     - in
+     - fabric
+     - 500 ps
+     - return bus from the north neighbor
+   * - ``bus_out``
+     - 576
+     - out
+     - fabric
+     - 500 ps
+     - ``bus_in`` two ``fabric_clk`` edges later, to the south neighbor
+
+The AXI4-Lite port has no ``prot`` signals. ``in_ready``,
+``out_valid``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
+``axi_arready`` and ``axi_rvalid`` pass through one gate from their reset
+synchronizer (see `Reset`_), and ``in_ready`` also depends on ``in_tag``
+in the same cycle.
+
+Clocks
+------
+
+``ctl_clk`` is ``core_clk`` divided by two. A toggle register opens the
+clock gate in every other core cycle, so each ``ctl_clk`` rising edge is a
+``core_clk`` rising edge and the two domains are timed together. The
+AXI4-Lite port samples and drives on ``ctl_clk``, which is not a pin, so a
+master aligns to it with ``ctl_phase``. The core edge that ends a cycle
+with ``ctl_phase`` high is a control edge, and the next core edge is not.
+
+In scan modes (``test_mode`` = 1) the gate passes every pulse, and
+``ctl_clk`` equals ``core_clk``. ``ctl_phase`` has no meaning there.
+
+``fabric_clk`` drives only the return-bus pipeline. ``bus_out`` is
+``bus_in`` delayed by exactly two ``fabric_clk`` rising edges. The
+pipeline has no reset, so ``bus_out`` is unknown for the first two fabric
+cycles after power-up and never depends on ``core_rst_n``.
+
+Reset
+-----
+
+``core_rst_n`` is synchronized separately into the core and control
+domains by two-flop synchronizers that are set asynchronously. Both
+outputs assert as soon as ``core_rst_n`` falls, without waiting for a
+clock edge. From that moment these outputs are low:
+
+- ``in_ready``, forced by either synchronizer.
+- ``out_valid``, forced by the core synchronizer.
+- ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and
+  ``axi_rvalid``, forced by the control synchronizer.
+
+No transfer can complete on any port while the logic behind it is in
+reset, not even at the first edge after ``core_rst_n`` falls.
+
+The divider is reset by the core synchronizer. At the first core edge
+after ``core_rst_n`` falls, ``ctl_clk`` gives one more pulse if
+``ctl_phase`` was high in that cycle, and then stays low until reset is
+released. ``ctl_phase`` is low from that edge on.
+
+The release is counted from E1, the first ``core_clk`` rising edge at
+which the synchronizer samples ``core_rst_n`` high. A release that is too
+close to an edge to meet the synchronizer's setup can move E1 one cycle
+later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core edge
+     - event
+   * - E2
+     - the core reset is released, E2 is the last edge at which core
+       registers are reset
+   * - E3
+     - ``ctl_phase`` rises
+   * - E4
+     - first ``ctl_clk`` edge, control registers are reset
+   * - E6
+     - second ``ctl_clk`` edge, control registers are reset again and the
+       control reset is released after it
+   * - E7
+     - first edge at which an input beat can be taken
+   * - E8
+     - first control edge at which an AXI4-Lite handshake can complete
+
+The control reset is therefore released only after two control edges
+have seen it, and ``in_ready`` stays low until both domains are out of
+reset, so no tile can start with unreset configuration.
+
+A reset in operation has these effects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit or port
+     - effect of ``core_rst_n`` low
+   * - input stream
+     - ``in_ready`` low at once. Open tiles and every beat in the
+       dispatcher's FIFOs are dropped, so the source restarts its tiles
+       from their first beat, with any tags.
+   * - engines
+     - the tiles in progress are dropped and no block is presented
+   * - back end and output stream
+     - ``out_valid`` low at once. A tile whose last beat has not been sent
+       is dropped, so the consumer discards a tile that never saw
+       ``out_last``.
+   * - register file
+     - the AXI4-Lite readies and valids low at once. A transaction whose
+       address or data was taken before the reset gets no response, so
+       the master must drop it. ``CONTROL`` is back at its reset value by
+       E4.
+   * - counters and ``STATUS``
+     - zero from the first core edge after ``core_rst_n`` falls
+   * - ``ctl_clk`` and ``ctl_phase``
+     - stopped low as described above, restarting at E4
+   * - return bus
+     - no effect, ``bus_out`` keeps following ``bus_in``
+   * - ``scan_out``
+     - no effect
+
+Input stream
+------------
+
+A beat is transferred at a ``core_clk`` rising edge where ``in_valid``
+and ``in_ready`` are both high. The source keeps up to two tiles open and
+may interleave their beats in any order, with the beats of one tile in
+order. Each engine has its own FIFO that holds 5 beats, counted from the
+edge at which the port takes a beat to the edge at which the engine takes
+it.
+
+The dispatcher chooses the engine from ``in_tag`` alone:
+
+- A beat whose tag matches an open tile goes to that tile's engine. A
+  tile is open from its first beat until its last beat is taken.
+- The first beat of any other tag goes to engine 0 if engine 0 has no
+  open tile, otherwise to engine 1 if engine 1 has none. An engine counts
+  as idle here even while its FIFO or pipeline still holds the end of an
+  earlier tile, so the new tile queues behind it.
+- A one-beat tile (``in_last`` on its first beat) never becomes open.
+
+``in_ready`` is high when the chosen engine's FIFO has room. For the
+first beat of a new tag it is also gated by ``ENABLE``. A beat for a full
+FIFO therefore holds the whole stream until that engine takes a beat,
+because the source may not withdraw a presented beat.
+
+Each engine starts a tile at the first beat after a last beat, samples
+``CANDIDATES``, ``NICE`` and ``LAZY`` then, and keeps them for the tile.
+
+Output stream
+-------------
+
+A beat is transferred at a ``core_clk`` rising edge where ``out_valid``
+and ``out_ready`` are both high. The beats of the two tiles in flight may
+interleave, each carrying its ``out_tag``. ``out_len`` and ``out_raw``
+are valid in the beat with ``out_last``. When ``out_raw`` is set, the
+consumer keeps its own copy of the tile. The order and content of the
+stream are given in the back-end notes.
+
+Requests that meet
+------------------
+
+Where two requests meet on one register, FIFO or counter among the
+dispatcher, the register file and the clocking, the outcome is fixed as
+below. Edges are ``core_clk`` rising edges, and a write commits at the
+control edge that raises ``axi_bvalid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - AXI4-Lite read and write of one register at the same edge
+     - A read whose ``axi_arvalid`` handshake is at or before the commit
+       edge returns the old value. A read accepted after it returns the
+       new value. The read and write channels are otherwise independent.
+   * - a write to ``CONTROL`` during a tile
+     - The tile keeps the configuration that its engine sampled. A write
+       committed at edge W applies to every tile whose first beat is
+       taken at the input port at W or later. For a tile whose first beat
+       was taken before W and is still in the FIFO, either value can
+       apply, so a testbench that needs a known value waits for the write
+       response before sending the tile.
+   * - ``ENABLE`` cleared at edge W
+     - A first beat of a new tag can still be taken at W+1. From W+2 on
+       it is held. Open tiles are not affected.
+   * - two tiles on the input stream
+     - The first tag goes to engine 0 and the second to engine 1 (when
+       both engines start without open tiles), and their beats may
+       interleave beat by beat.
+   * - a third tag while both engines have open tiles
+     - ``in_ready`` stays low for it until one of the open tiles has had
+       its last beat taken. A source that presents a third tag before
+       that has stopped its own stream, since the beats that would close
+       a tile are behind the held beat.
+   * - a full FIFO of one engine while the other takes beats
+     - A beat for the full engine is held, and the beats for the other
+       engine wait behind it. The hold lasts until the full engine takes
+       one beat. ``E0_STALLS`` or ``E1_STALLS`` counts each held cycle for
+       the full engine.
+   * - a counter event in the cycle the counter is read
+     - A read whose ``axi_arvalid`` handshake is at edge Y counts every
+       input beat, output beat and output tile transferred at edge Y-2 or
+       earlier, and every stall cycle that ends there or earlier, and none
+       later. ``BLOCKS`` counts a block from the edge after the back end's
+       ``ev_block_done`` pulse ends.
+   * - a counter at its maximum
+     - It wraps to zero and keeps counting.
+   * - AXI4-Lite accesses back to back
+     - A read address or a write address is accepted at most every second
+       control edge. A new read address waits until the previous read
+       response has been taken, and a write is committed only after the
+       previous write response has been taken.
+   * - a reset with a transaction in flight
+     - See `Reset`_. No response is given, and the first handshake after
+       the reset can complete at E8.
+
+Engines and back end
+--------------------
+
+The shared resources inside the engines and the back end, and the
+outcomes where their requests meet, are covered in the engine,
+token-writer and back-end notes.

@@ -1,0 +1,33 @@
+source $::env(MOCO_ROOT)/flow/scripts/common.tcl
+load_stage
+read_constraints
+check_constraints
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 70
+report_stage "placement repair"
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage "detailed placement"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {fanout cap slew}
+check_slvt_share
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_stage
+
+# LAYOUT PICTURE
+set picture {
+  gui::set_display_controls {Nets/Power} visible false
+  gui::set_display_controls {Nets/Ground} visible false
+}
+append picture "save_image -resolution 0.25 $flow_dir/3_place.png"
+gui::show $picture false

@@ -1,0 +1,52 @@
+source $::env(MOCO_ROOT)/flow/scripts/common.tcl
+load_stage
+read_constraints
+check_constraints
+
+# AREA FROM SYNTHESIS
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# CORE OUTLINE
+# The core is a whole number of sites wide and of rows high. The margin of
+# four rows puts every multiple of 2.16 um on a row boundary, which the
+# macro placement relies on.
+set utilization 0.50
+set aspect 1.1
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {0.054 * round(sqrt($core_area / $aspect) / 0.054)}]
+set core_height [expr {0.270 * round($aspect * $core_width / 0.270)}]
+set margin 1.080
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um at %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -site asap7sc7p5t
+
+# TRACKS AND LAYERS
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers \
+  -signal [join $::tech_signal_layers -] \
+  -clock [join $::tech_clock_layers -]
+
+# TIE CELLS
+repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
+write_stage

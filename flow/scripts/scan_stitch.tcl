@@ -1,0 +1,133 @@
+source $::env(MOCO_ROOT)/flow/scripts/common.tcl
+load_stage
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK OF EACH SCAN FLOP
+# The tree is not built yet, so a clock pin reaches its port directly or
+# through the divider's clock gate.
+proc clock_port {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        return [clock_port [[$driver findITerm CLK] getNet]]
+      }
+      error "scan: clock net [$net getName] is driven by [$driver getName]"
+    }
+  }
+  error "scan: clock net [$net getName] has no driver"
+}
+
+set flops {core_clk {} fabric_clk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {![dict exists $flops $port]} {
+    error "scan: [$inst getName] is clocked from $port"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend flops $port [list $inst $x $y]
+}
+
+# ORDER BY LOCATION
+# Each clock's flops are cut into vertical stripes of equal count, one chain
+# a stripe, and a chain snakes through its stripe in bands 10 um high.
+proc order_stripe {members band} {
+  set snake {}
+  set rows {}
+  foreach member $members {
+    dict lappend rows [expr {int([lindex $member 2] / $band)}] $member
+  }
+  set east 1
+  foreach row [lsort -integer -decreasing [dict keys $rows]] {
+    set sorted [lsort -real -index 1 [dict get $rows $row]]
+    if {!$east} {
+      set sorted [lreverse $sorted]
+    }
+    lappend snake {*}$sorted
+    set east [expr {!$east}]
+  }
+  return $snake
+}
+
+set chains {}
+set band [expr {10 * $dbu}]
+foreach {port first count} {core_clk 0 6 fabric_clk 6 2} {
+  set members [lsort -real -index 1 [dict get $flops $port]]
+  set total [llength $members]
+  if {$total < $count} {
+    error "scan: only $total flops on $port"
+  }
+  for {set stripe 0} {$stripe < $count} {incr stripe} {
+    set from [expr {$stripe * $total / $count}]
+    set to [expr {($stripe + 1) * $total / $count - 1}]
+    lappend chains [list [expr {$first + $stripe}] $port [order_stripe [lrange $members $from $to] $band]]
+  }
+}
+
+# STITCH
+# Until now scan_out is driven by a tie cell, through an output buffer if
+# synthesis added one. The tie's loads move to the last flop of the chain.
+# SDFH has only QN, so every flop inverts the shifted data.
+proc tie_behind {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      return $net
+    }
+    if {[string match BUF* $master]} {
+      return [tie_behind [[$driver findITerm A] getNet]]
+    }
+    error "scan: [$net getName] is driven by [$driver getName], not a tie cell"
+  }
+  error "scan: [$net getName] has no driver"
+}
+
+set record [open $flow_dir/scan_chains.txt w]
+foreach chain $chains {
+  lassign $chain index port members
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set previous [$scan_in getNet]
+  foreach member $members {
+    set inst [lindex $member 0]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    puts $record "$index $port [$inst getName]"
+  }
+
+  set tie_net [tie_behind [$scan_out getNet]]
+  if {[llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] != 2} {
+    error "scan: the tie behind scan_out\[$index\] has other loads"
+  }
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [$iterm getInst]
+    } else {
+      $iterm connect $previous
+    }
+  }
+  foreach bterm [$tie_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $previous
+  }
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $tie_net
+  puts "scan: chain $index on $port, [llength $members] flops"
+}
+close $record
+
+write_stage

@@ -1,0 +1,322 @@
+// Code lengths of one block: counts in, three builds, lengths and header fields out.
+module moco_backend_build (
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic              start,            // pulse: block accepted
+  input  logic              half,
+  output logic              idle,
+  output logic              built,            // lengths ready until taken
+  input  logic              take,             // emit side starts on them
+  input  logic              lengths_free,     // emit side has finished reading
+
+  output logic              cnt_req_valid,
+  input  logic              cnt_req_ready,
+  output logic [6:0]        cnt_req_addr,
+  input  logic              cnt_rsp_valid,
+  input  logic [59:0]       cnt_rsp_data,
+  output logic              cnt_release,
+
+  output logic              huff_start,
+  output logic [8:0]        huff_symbols,
+  output logic [3:0]        huff_max_length,
+  output logic              huff_load_valid,
+  input  logic              huff_load_ready,
+  output logic [11:0]       huff_load_count,
+  input  logic              huff_done,
+  output logic [8:0]        huff_length_symbol,
+  input  logic [3:0]        huff_length_value,
+
+  output logic [285:0][3:0] literal_lengths,
+  output logic [29:0][3:0]  distance_lengths,
+  output logic [18:0][3:0]  item_lengths,
+  output logic [15:1][8:0]  literal_levels,
+  output logic [15:1][8:0]  distance_levels,
+  output logic [15:1][8:0]  item_levels,
+  output logic [4:0]        hlit,
+  output logic [4:0]        hdist,
+  output logic [3:0]        hclen
+);
+
+  typedef enum logic [3:0] {
+    IDLE, LIT_LOAD, LIT_WAIT, LIT_COPY, DIST_LOAD, DIST_WAIT, DIST_COPY,
+    RUNS, ITEM_LOAD, ITEM_WAIT, ITEM_COPY, BUILT
+  } state_t;
+
+  state_t state;
+  logic [8:0]  issue_symbol;           // next count index to request
+  logic [8:0]  issue_end;
+  logic [8:0]  load_symbol;            // next count index to load
+  logic [2:0]  credits;                // requests not yet loaded
+  logic [3:0][11:0] fifo_count;
+  logic [1:0]  fifo_read;
+  logic [1:0]  fifo_write;
+  logic [2:0]  fifo_level;
+  logic [3:0][2:0] lane_queue;         // count-word lane of each request
+  logic [1:0]  lane_read;
+  logic [1:0]  lane_write;
+  logic        issue;
+  logic        load;
+  logic [11:0] response_count;
+  logic [8:0]  copy_symbol;
+  logic [8:0]  literal_last;
+  logic [4:0]  distance_last;
+  logic [18:0][8:0] item_counts;
+  logic [8:0]  run_index;
+  logic        run_valid;
+  logic        run_ready;
+  logic [3:0]  run_length;
+  logic        run_last;
+  logic        item_valid;
+  logic [4:0]  item_symbol;
+  logic        runs_done;
+  logic        copy;
+  logic        load_phase;
+
+  localparam logic [18:0][4:0] ORDER = {
+    5'd15, 5'd1, 5'd14, 5'd2, 5'd13, 5'd3, 5'd12, 5'd4, 5'd11, 5'd5,
+    5'd10, 5'd6, 5'd9, 5'd7, 5'd8, 5'd0, 5'd18, 5'd17, 5'd16
+  };
+
+  assign idle = state == IDLE;
+
+  // COUNT REQUESTS
+  assign load_phase    = state == LIT_LOAD || state == DIST_LOAD;
+  assign cnt_req_valid = load_phase && issue_symbol != issue_end && credits != 3'd4;
+  assign cnt_req_addr  = {half, issue_symbol[5:0]};
+  assign issue         = cnt_req_valid && cnt_req_ready;
+
+  always_comb begin
+    case (lane_queue[lane_read])
+      3'd0: response_count = cnt_rsp_data[11:0];
+      3'd1: response_count = cnt_rsp_data[23:12];
+      3'd2: response_count = cnt_rsp_data[35:24];
+      3'd3: response_count = cnt_rsp_data[47:36];
+      default: response_count = cnt_rsp_data[59:48];
+    endcase
+  end
+
+  // COUNT QUEUE
+  assign huff_load_valid = (load_phase && fifo_level != 3'd0) || (state == ITEM_LOAD && load_symbol != 9'd19);
+  assign load            = huff_load_valid && huff_load_ready;
+
+  always_comb begin
+    if (state == ITEM_LOAD) begin
+      huff_load_count = 12'(item_counts[load_symbol[4:0]]);
+    end else if (state == LIT_LOAD && load_symbol == 9'd256) begin
+      huff_load_count = 12'd1;
+    end else begin
+      huff_load_count = fifo_count[fifo_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      credits    <= 3'd0;
+      fifo_read  <= 2'd0;
+      fifo_write <= 2'd0;
+      fifo_level <= 3'd0;
+      lane_read  <= 2'd0;
+      lane_write <= 2'd0;
+    end else begin
+      credits <= credits + 3'(issue) - 3'(load && load_phase);
+      if (issue) begin
+        lane_queue[lane_write] <= issue_symbol[8:6];
+        lane_write             <= lane_write + 2'd1;
+      end
+      if (cnt_rsp_valid) begin
+        fifo_count[fifo_write] <= response_count;
+        fifo_write             <= fifo_write + 2'd1;
+        lane_read              <= lane_read + 2'd1;
+      end
+      if (load && load_phase) begin
+        fifo_read <= fifo_read + 2'd1;
+      end
+      fifo_level <= fifo_level + 3'(cnt_rsp_valid) - 3'(load && load_phase);
+    end
+  end
+
+  // LENGTH COPY
+  assign copy               = state == LIT_COPY || state == DIST_COPY || state == ITEM_COPY;
+  assign huff_length_symbol = copy_symbol;
+
+  // SEQUENCER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state       <= IDLE;
+      huff_start  <= 1'b0;
+      cnt_release <= 1'b0;
+      built       <= 1'b0;
+    end else begin
+      huff_start  <= 1'b0;
+      cnt_release <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state           <= LIT_LOAD;
+            huff_start      <= 1'b1;
+            huff_symbols    <= 9'd286;
+            huff_max_length <= 4'd15;
+            issue_symbol    <= 9'd0;
+            issue_end       <= 9'd286;
+            load_symbol     <= 9'd0;
+          end
+        end
+        LIT_LOAD, DIST_LOAD: begin
+          if (issue) begin
+            issue_symbol <= issue_symbol + 9'd1;
+          end
+          if (load) begin
+            load_symbol <= load_symbol + 9'd1;
+            if (load_symbol + 9'd1 == issue_end) begin
+              state <= (state == LIT_LOAD) ? LIT_WAIT : DIST_WAIT;
+            end
+          end
+        end
+        LIT_WAIT, DIST_WAIT, ITEM_WAIT: begin
+          copy_symbol <= 9'd0;
+          if (huff_done && (state != LIT_WAIT || lengths_free)) begin
+            state <= state_t'(state + 4'd1);
+          end
+        end
+        LIT_COPY: begin
+          copy_symbol <= copy_symbol + 9'd1;
+          if (copy_symbol == 9'd285) begin
+            state           <= DIST_LOAD;
+            huff_start      <= 1'b1;
+            huff_symbols    <= 9'd30;
+            huff_max_length <= 4'd15;
+            issue_symbol    <= 9'd288;
+            issue_end       <= 9'd318;
+            load_symbol     <= 9'd288;
+          end
+        end
+        DIST_COPY: begin
+          copy_symbol <= copy_symbol + 9'd1;
+          if (copy_symbol == 9'd29) begin
+            state       <= RUNS;
+            cnt_release <= 1'b1;
+          end
+        end
+        RUNS: begin
+          if (runs_done) begin
+            state           <= ITEM_LOAD;
+            huff_start      <= 1'b1;
+            huff_symbols    <= 9'd19;
+            huff_max_length <= 4'd7;
+            load_symbol     <= 9'd0;
+          end
+        end
+        ITEM_LOAD: begin
+          if (load) begin
+            load_symbol <= load_symbol + 9'd1;
+            if (load_symbol == 9'd18) begin
+              state <= ITEM_WAIT;
+            end
+          end
+        end
+        ITEM_COPY: begin
+          copy_symbol <= copy_symbol + 9'd1;
+          if (copy_symbol == 9'd18) begin
+            state <= BUILT;
+            built <= 1'b1;
+          end
+        end
+        BUILT: begin
+          if (take) begin
+            state <= IDLE;
+            built <= 1'b0;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // LENGTH REGISTERS AND HISTOGRAMS
+  // They are cleared only once the emit side has let go of the previous block.
+  always_ff @(posedge clk) begin
+    if (state == LIT_WAIT && huff_done && lengths_free) begin
+      literal_levels  <= '0;
+      distance_levels <= '0;
+      item_levels     <= '0;
+      literal_last    <= 9'd0;
+      distance_last   <= 5'd0;
+    end else if (copy) begin
+      case (state)
+        LIT_COPY: begin
+          literal_lengths[copy_symbol] <= huff_length_value;
+          if (huff_length_value != 4'd0) begin
+            literal_levels[huff_length_value] <= literal_levels[huff_length_value] + 9'd1;
+            literal_last                      <= copy_symbol;
+          end
+        end
+        DIST_COPY: begin
+          distance_lengths[copy_symbol[4:0]] <= huff_length_value;
+          if (huff_length_value != 4'd0) begin
+            distance_levels[huff_length_value] <= distance_levels[huff_length_value] + 9'd1;
+            distance_last                      <= copy_symbol[4:0];
+          end
+        end
+        default: begin
+          item_lengths[copy_symbol[4:0]] <= huff_length_value;
+          if (huff_length_value != 4'd0) begin
+            item_levels[huff_length_value] <= item_levels[huff_length_value] + 9'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign hlit  = 5'(literal_last - 9'd256);
+  assign hdist = distance_last;
+
+  always_comb begin
+    hclen = 4'd0;
+    for (int position = 4; position < 19; position++) begin
+      if (item_lengths[ORDER[position]] != 4'd0) begin
+        hclen = 4'(position - 3);
+      end
+    end
+  end
+
+  // RUN-LENGTH ITEM COUNTS
+  assign run_valid  = state == RUNS && !runs_done && run_index <= 9'(literal_last) + 9'(distance_last) + 9'd1;
+  assign run_last   = run_index == 9'(literal_last) + 9'(distance_last) + 9'd1;
+  assign run_length = (run_index <= literal_last) ? literal_lengths[run_index] : distance_lengths[5'(run_index - literal_last - 9'd1)];
+
+  always_ff @(posedge clk) begin
+    if (state != RUNS) begin
+      run_index <= 9'd0;
+    end else if (run_valid && run_ready) begin
+      run_index <= run_index + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      item_counts <= '0;
+    end else if (item_valid) begin
+      item_counts[item_symbol] <= item_counts[item_symbol] + 9'd1;
+    end
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  moco_backend_rle u_runs (
+    .clk             (clk),
+    .rst             (rst),
+    .start           (state == DIST_COPY),
+    .in_valid        (run_valid),
+    .in_ready        (run_ready),
+    .in_length       (run_length),
+    .in_last         (run_last),
+    .item_valid      (item_valid),
+    .item_ready      (1'b1),
+    .item_symbol     (item_symbol),
+    .item_extra      (),
+    .item_extra_bits (),
+    .done            (runs_done)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule

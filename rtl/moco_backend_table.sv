@@ -1,0 +1,159 @@
+// Code table load: code-length codes, then literal/length codes, then distance codes.
+module moco_backend_table (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              start,
+  input  logic [285:0][3:0] literal_lengths,
+  input  logic [29:0][3:0]  distance_lengths,
+  input  logic [18:0][3:0]  item_lengths,
+  input  logic [15:1][8:0]  literal_levels,
+  input  logic [15:1][8:0]  distance_levels,
+  input  logic [15:1][8:0]  item_levels,
+  output logic              items_ready,        // item codes valid
+  output logic              done,               // every code loaded
+
+  output logic              table_wen,
+  output logic [6:0]        table_waddr,
+  output logic [63:0]       table_wdata,
+  output logic [18:0][6:0]  item_codes,
+  output logic [29:0][18:0] length_codes,       // symbols 256 to 285, {length, code}
+  output logic [29:0][18:0] distance_codes      // {length, code}
+);
+
+  typedef enum logic [2:0] {IDLE, ITEM_SETUP, ITEM_RUN, LIT_SETUP, LIT_RUN, DIST_SETUP, DIST_RUN, FINISH} phase_t;
+
+  phase_t      phase;
+  logic        canon_start;
+  logic [15:1][8:0] canon_levels;
+  logic        canon_ready;
+  logic        feed;
+  logic [8:0]  feed_symbol;
+  logic [8:0]  feed_end;
+  logic [3:0]  feed_length;
+  logic        code_valid;
+  logic [14:0] code;
+  logic [3:0]  code_length;
+  logic [8:0]  out_symbol;
+  logic [2:0]  out_code;                 // 0 item, 1 literal/length, 2 distance
+  logic [18:0] even_entry;
+
+  // SEQUENCER
+  assign feed = phase == ITEM_RUN || phase == LIT_RUN || phase == DIST_RUN;
+
+  always_comb begin
+    case (phase)
+      ITEM_RUN: feed_length = item_lengths[feed_symbol[4:0]];
+      LIT_RUN:  feed_length = literal_lengths[feed_symbol];
+      default:  feed_length = distance_lengths[feed_symbol[4:0]];
+    endcase
+  end
+
+  always_comb begin
+    case (phase)
+      IDLE, ITEM_SETUP: canon_levels = item_levels;
+      ITEM_RUN, LIT_SETUP: canon_levels = literal_levels;
+      default: canon_levels = distance_levels;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase       <= IDLE;
+      canon_start <= 1'b0;
+      items_ready <= 1'b0;
+      done        <= 1'b0;
+    end else begin
+      canon_start <= 1'b0;
+      case (phase)
+        IDLE: begin
+          if (start) begin
+            phase       <= ITEM_SETUP;
+            canon_start <= 1'b1;
+            items_ready <= 1'b0;
+            done        <= 1'b0;
+          end
+        end
+        ITEM_SETUP, LIT_SETUP, DIST_SETUP: begin
+          feed_symbol <= 9'd0;
+          if (canon_ready && !canon_start) begin
+            phase <= phase_t'(phase + 3'd1);
+          end
+        end
+        ITEM_RUN, LIT_RUN, DIST_RUN: begin
+          feed_symbol <= feed_symbol + 9'd1;
+          if (feed_symbol == feed_end) begin
+            phase       <= (phase == DIST_RUN) ? FINISH : phase_t'(phase + 3'd1);
+            canon_start <= phase != DIST_RUN;
+          end
+        end
+        FINISH: begin
+          phase <= IDLE;
+          done  <= 1'b1;
+        end
+        default: phase <= IDLE;
+      endcase
+      if (code_valid && out_code == 3'd0 && out_symbol == 9'd18) begin
+        items_ready <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    case (phase)
+      ITEM_RUN: feed_end = 9'd18;
+      LIT_RUN:  feed_end = 9'd285;
+      default:  feed_end = 9'd29;
+    endcase
+  end
+
+  moco_backend_canon u_canon (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (canon_start),
+    .level_count  (canon_levels),
+    .ready        (canon_ready),
+    .length_valid (feed),
+    .length       (feed_length),
+    .code_valid   (code_valid),
+    .code         (code),
+    .code_length  (code_length)
+  );
+
+  // CODE STORE
+  always_ff @(posedge clk) begin
+    if (feed) begin
+      out_symbol <= feed_symbol;
+      out_code   <= (phase == ITEM_RUN) ? 3'd0 : (phase == LIT_RUN) ? 3'd1 : 3'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (code_valid) begin
+      case (out_code)
+        3'd0: item_codes[out_symbol[4:0]] <= code[6:0];
+        3'd1: begin
+          if (out_symbol[8]) begin
+            length_codes[5'(out_symbol - 9'd256)] <= {code_length, code};
+          end else if (!out_symbol[0]) begin
+            even_entry <= {code_length, code};
+          end
+        end
+        default: distance_codes[out_symbol[4:0]] <= {code_length, code};
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_wen <= 1'b0;
+    end else begin
+      table_wen <= code_valid && out_code == 3'd1 && !out_symbol[8] && out_symbol[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_waddr <= out_symbol[7:1];
+    table_wdata <= {26'd0, code_length, code, even_entry};
+  end
+
+endmodule

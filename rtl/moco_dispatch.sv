@@ -1,0 +1,246 @@
+// Input dispatcher that steers tile beats by tag into one FIFO per engine.
+module moco_dispatch (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  ctl_rst,         // holds in_ready low until the control domain is out of reset
+  input  logic                  cfg_enable,
+
+  // TILE INPUT
+  input  logic                  in_valid,
+  output logic                  in_ready,
+  input  logic [127:0]          in_data,
+  input  logic                  in_last,
+  input  logic [3:0]            in_bytes,
+  input  logic [7:0]            in_tag,
+
+  // ENGINES
+  output logic [1:0]            beat_valid,
+  input  logic [1:0]            beat_ready,
+  output logic [1:0][127:0]     beat_data,
+  output logic [1:0]            beat_last,
+  output logic [1:0][3:0]       beat_bytes,
+  output logic [1:0][7:0]       beat_tag,
+
+  // STATUS AND EVENTS
+  output logic [1:0]            open_tile,
+  output logic [1:0][7:0]       open_tag,
+  output logic [1:0]            ev_in_valid,
+  output logic [4:0]            ev_in_bytes,
+  output logic [1:0]            ev_in_stall
+);
+
+  localparam int CAPACITY = 5;      // beats held for one engine
+
+  typedef struct packed {
+    logic [7:0]   tag;
+    logic [3:0]   bytes;
+    logic         last;
+    logic [127:0] data;
+  } beat_t;
+
+  // PORT STATE
+  logic [1:0]      open_q;
+  logic [1:0][7:0] tag_q;
+  logic [1:0]      room;             // the engine's FIFO can take a beat
+  logic            new_ready;        // the engine chosen for a new tag can take it
+
+  logic [1:0]      hit;
+  logic            new_tag;
+  logic [1:0]      want;
+  logic            accept;
+  logic [1:0]      push;
+  logic [1:0]      pop;
+
+  // TAG STEERING
+  // The port leaves in_ready only about 200 ps, so it is a tag compare
+  // selecting one of three registered flags.
+  assign hit[0] = open_q[0] & (in_tag == tag_q[0]);
+  assign hit[1] = open_q[1] & (in_tag == tag_q[1]);
+  assign new_tag = ~hit[0] & ~hit[1];
+
+  assign want[0] = hit[0] | (new_tag & ~open_q[0]);
+  assign want[1] = hit[1] | (new_tag & open_q[0] & ~open_q[1]);
+
+  assign in_ready = ~rst & ~ctl_rst & ((hit[0] & room[0]) | (hit[1] & room[1]) | (new_tag & new_ready));
+  assign accept = in_valid & in_ready;
+  assign push = want & {2{accept}};
+
+  // OPEN TILES
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (rst) begin
+        open_q[e] <= 1'b0;
+      end else if (push[e]) begin
+        open_q[e] <= ~in_last;
+      end
+      if (push[e]) begin
+        tag_q[e] <= in_tag;
+      end
+    end
+  end
+
+  assign open_tile = open_q;
+  assign open_tag = tag_q;
+
+  // OCCUPANCY
+  // Each count covers every beat held for its engine, from the input stage
+  // to the register that drives the engine. Engine 1 has a two-entry ring
+  // because its crossing slice holds the other two beats.
+  logic [1:0][2:0] count_q;
+  logic [1:0][2:0] count_next;
+  logic [1:0]      full_next;
+  logic [1:0]      open_next;
+
+  assign count_next[0] = count_q[0] + 3'(push[0]) - 3'(pop[0]);
+  assign count_next[1] = count_q[1] + 3'(push[1]) - 3'(pop[1]);
+  assign full_next[0] = count_next[0] == 3'(CAPACITY);
+  assign full_next[1] = count_next[1] == 3'(CAPACITY);
+  assign open_next[0] = push[0] ? ~in_last : open_q[0];
+  assign open_next[1] = push[1] ? ~in_last : open_q[1];
+
+  // A new tag goes to engine 0 if it has no open tile, else to engine 1
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_q <= '0;
+      room <= '0;
+      new_ready <= 1'b0;
+    end else begin
+      count_q <= count_next;
+      room <= ~full_next;
+      new_ready <= cfg_enable & (open_next[0] ? (~open_next[1] & ~full_next[1]) : ~full_next[0]);
+    end
+  end
+
+  // INPUT STAGE
+  logic                 stage_valid;
+  logic                 stage_engine;
+  beat_t                stage_beat;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      stage_engine <= want[1];
+      stage_beat.tag <= in_tag;
+      stage_beat.bytes <= in_last ? in_bytes : 4'd0;
+      stage_beat.last <= in_last;
+      stage_beat.data <= in_data;
+    end
+  end
+
+  // EVENTS
+  logic [1:0] stall_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_q <= '0;
+    end else begin
+      stall_q <= want & {2{in_valid & ~in_ready}};
+    end
+  end
+
+  assign ev_in_valid[0] = stage_valid & ~stage_engine;
+  assign ev_in_valid[1] = stage_valid & stage_engine;
+  assign ev_in_bytes = {stage_beat.bytes == 4'd0, stage_beat.bytes};
+  assign ev_in_stall = stall_q;
+
+  // RINGS AND HEAD REGISTERS
+  logic [1:0]                 head_valid;
+  beat_t [1:0]                head_beat;
+  logic [1:0]                 head_pop;
+
+  for (genvar e = 0; e < 2; e++) begin : g_fifo
+    localparam int DEPTH = (e == 0) ? 4 : 2;
+    localparam int PTR_BITS = (e == 0) ? 2 : 1;
+
+    beat_t                ring [DEPTH];
+    logic [PTR_BITS-1:0]  write_ptr;
+    logic [PTR_BITS-1:0]  read_ptr;
+    logic [2:0]           ring_count;
+    logic                 ring_write;
+    logic                 ring_read;
+
+    assign ring_write = stage_valid & (stage_engine == 1'(e));
+    assign ring_read = (ring_count != 3'd0) & (~head_valid[e] | head_pop[e]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_ptr <= '0;
+        read_ptr <= '0;
+        ring_count <= '0;
+        head_valid[e] <= 1'b0;
+      end else begin
+        write_ptr <= write_ptr + PTR_BITS'(ring_write);
+        read_ptr <= read_ptr + PTR_BITS'(ring_read);
+        ring_count <= ring_count + 3'(ring_write) - 3'(ring_read);
+        if (~head_valid[e] | head_pop[e]) begin
+          head_valid[e] <= ring_read;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (ring_write) begin
+        ring[write_ptr] <= stage_beat;
+      end
+      if (ring_read) begin
+        head_beat[e] <= ring[read_ptr];
+      end
+    end
+  end
+
+  // ENGINE 0
+  assign head_pop[0] = head_valid[0] & beat_ready[0];
+  assign pop[0] = head_pop[0];
+  assign beat_valid[0] = head_valid[0];
+  assign beat_tag[0] = head_beat[0].tag;
+  assign beat_bytes[0] = head_beat[0].bytes;
+  assign beat_last[0] = head_beat[0].last;
+  assign beat_data[0] = head_beat[0].data;
+
+  // ENGINE 1 CROSSING
+  // Engine 1 sits across the die, so a two-entry slice near it registers both
+  // the beat and the ready that returns to the head register.
+  logic                 near_valid;
+  beat_t                near_beat;
+  logic                 skid_valid;
+  beat_t                skid_beat;
+  logic                 slice_take;
+
+  assign slice_take = head_valid[1] & ~skid_valid;
+  assign head_pop[1] = slice_take;
+  assign pop[1] = near_valid & beat_ready[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      near_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (~near_valid | beat_ready[1]) begin
+      near_valid <= skid_valid | slice_take;
+      skid_valid <= 1'b0;
+    end else if (slice_take) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~near_valid | beat_ready[1]) begin
+      near_beat <= skid_valid ? skid_beat : head_beat[1];
+    end else if (slice_take) begin
+      skid_beat <= head_beat[1];
+    end
+  end
+
+  assign beat_valid[1] = near_valid;
+  assign beat_tag[1] = near_beat.tag;
+  assign beat_bytes[1] = near_beat.bytes;
+  assign beat_last[1] = near_beat.last;
+  assign beat_data[1] = near_beat.data;
+
+endmodule
