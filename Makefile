@@ -88,3 +88,6 @@ place_global: $(FLOW)/3_global_place.odb
 place: $(FLOW)/3_place.odb
 
 FORCE:
+
+# LATER STAGES
+-include flow/later.mk

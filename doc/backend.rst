@@ -193,6 +193,150 @@ discards its bytes and keeps its own copy of the tile.
 
 An overflowing tile carries its first ``C`` words and then one zero word,
 so its ``out_len`` is ``4 * (C + 1)``. Nothing else is written for it, and
-its remaining blocks are read from the engine and dropped. The model gives
-a peak of 77 to 126 words between ``C`` and the newest word on random,
-text, sparse and run-length data, so overflow is rare but possible.
+its remaining blocks are read from the engine and dropped. With the
+engine model's tokens the peak between ``C`` and the newest word is 63 to
+101 words on random, text, run-length and sparse tiles. Literal runs in
+which half of the lanes take 1-bit codes and the other half 9-bit codes
+do overflow.
+
+Micro-architecture
+------------------
+
+Block order
+~~~~~~~~~~~
+
+The back end takes closed blocks from both engines in the order in which
+they were offered, and engine 0 first when both appear in the same cycle.
+A block goes through two stages. The build stage reads the counts and
+produces the code lengths, and the emit stage loads the code table, writes
+the header and then the symbols. The build of block ``b + 1`` runs while
+block ``b`` is emitted, except that its lengths are only copied in once
+the emit stage has finished reading the lengths of block ``b`` (header
+and table load done).
+
+The tile context of a block is its engine, so the packer keeps two tiles
+in flight. A block that starts a tile first sends a start operation, and
+the final block of a tile ends with an end operation that carries
+``tile_bytes``.
+
+Build stage (``moco_backend_build``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``moco_huff_build`` builds the three codes in turn. A second builder
+would only overlap the short distance build, so it does not pay for its
+area. The steps are:
+
+#. Read the 286 literal/length counts (four requests outstanding, count
+   256 replaced by 1) and load them into the builder.
+#. Copy the literal/length lengths into the length registers, with their
+   histogram and the highest used symbol (HLIT).
+#. Read, build and copy the 30 distance lengths the same way (HDIST).
+   ``cnt_release`` is pulsed here.
+#. Run the run-length coder (``moco_backend_rle``) over the HLIT + 257 +
+   HDIST + 1 lengths and count its items.
+#. Build and copy the code-length code, and find HCLEN.
+
+The length registers hold 316 lengths of 4 bits and three histograms.
+
+Emit stage
+~~~~~~~~~~
+
+The emit stage waits until the previous block's symbols are done, because
+the code table and the lanes are shared. ``moco_backend_table`` then
+turns the histograms into canonical codes (``moco_backend_canon``, one
+length per cycle after 15 set-up cycles), code-length codes first. The
+header (``moco_header``) starts as soon as those are loaded and runs in
+parallel with the literal/length and distance codes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - storage
+     - contents
+   * - code table word ``s[7:1]``
+     - literal ``s`` (0 to 255): ``{length, code}`` in bits 18:0 for even
+       ``s`` and 37:19 for odd ``s``
+   * - length code registers
+     - symbols 256 to 285, 19 bits each
+   * - distance code registers
+     - symbols 0 to 29, 19 bits each
+   * - code-length code registers
+     - 19 codes of 7 bits
+
+Codes are stored bit-reversed, so they are placed in a lane without
+further work, and a token needs at most one code-table read.
+``moco_backend_symbols`` reads the tokens, looks up the codes in two
+stages and assigns lanes as the stream section defines. A match becomes
+one item of up to 48 bits with its consumption split between this round
+and the next.
+
+Packer (``moco_packer``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packer takes one operation per cycle: an item for a lane, the end of
+a round, the start of a tile and its end. It keeps, per tile and lane, the
+bits not yet forming a whole word (under 32), the decoder's ``left``
+count, the bits consumed in this and the next round, and the reorder
+slots of the lane's (at most two) words that have been read but not yet
+written. An item merges into the lane's residue and writes zero, one or
+two complete words into their slots a cycle later.
+
+The end of a round takes at least five cycles: the new ``left`` values and
+the refill mask, a registered prefix count in groups of eight lanes, then
+a check of the new slots against the pending and full bits of the 128-slot
+buffer, and the commit. The slot range is checked two cycles after the
+last item of the round, so every write of the round is seen. The commit
+waits while the range still holds words that are complete but not
+released (output back-pressure), and marks the tile as overflowed if any
+of them is still pending. An overflowed tile drops its later operations.
+
+At the end of a tile the packer writes each lane's residue into its
+pending slot, zero-filled, one lane per cycle. Words are released in
+stream order at one per tile per cycle. The last word of the tile is held
+until the end operation has been seen, and it carries ``out_len`` and
+``out_raw``.
+
+Output stage (``moco_out_stage``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile fills its own beat of four words. The last beat of a tile may
+hold one to four words, and its unused words are zero. Complete beats of
+the two tiles are served alternately when both are waiting. The events
+for the register file are registered copies of the output handshake.
+
+Ports
+~~~~~
+
+The engine inputs (``blk_*``, ``tok_rsp_*``, ``cnt_rsp_*``) are
+registered on entry, and the requests, ``blk_ready`` and the release
+pulses leave from registers. A request register is counted among the
+four outstanding requests. The output port is driven from the output
+stage's own registers. ``test_mode`` is passed to the builder's clock
+gate.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+The unit testbench in ``tests/unit/backend`` runs nine tiles of 40 blocks
+on both engines at once. With no engine or output stalls (``+fast``) it
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - cycles
+     - target
+   * - full block of 1,024 tokens, steady state
+     - 2,050 to 2,240
+     - 2,000
+   * - one-literal block after reset (fixed cost)
+     - 1,557
+     - 800
+
+Both targets are missed, and the build stage sets the pace: the builder
+takes about 286 plus four cycles per used symbol for the literal/length
+code, and the copy and the run-length pass add about 600 cycles that are
+not overlapped. Overlapping the run-length pass with the copies, and
+loading the distance counts while the literal/length code is being
+built, are the next steps.

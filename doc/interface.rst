@@ -39,13 +39,13 @@ address, and holds them until ``axi_rready``.
        (``moco_pkg::COMPARE_BYTES``), 7:4 number of engines (2), 3:0
        register map revision (1)
      - RO
-     - ``0x4D43_1021``
+     - ``0x4D43_0821``
    * - 0x004
      - ``CONTROL``
      - 0 ``ENABLE``, 4 ``LAZY``, 10:8 ``CANDIDATES`` (1 to 4), 24:16
        ``NICE`` (3 to 258), other bits read zero
      - RW
-     - ``0x0040_0411``
+     - ``0x0020_0211``
    * - 0x008
      - ``STATUS``
      - 0 ``OPEN0``, 1 ``OPEN1``, 15:8 ``TAG0``, 23:16 ``TAG1``, other

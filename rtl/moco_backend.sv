@@ -4,6 +4,7 @@ module moco_backend
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_mode,        // clock-gate test enable of the builder
 
   input  logic [1:0]        blk_valid,
   output logic [1:0]        blk_ready,
@@ -198,6 +199,7 @@ module moco_backend
   moco_huff_build u_huff_build (
     .clk           (clk),
     .rst           (rst),
+    .test_mode     (test_mode),
     .start         (huff_start),
     .symbols       (huff_symbols),
     .max_length    (huff_max_length),

@@ -224,6 +224,7 @@ module moco_cmp (
   moco_backend u_backend (
     .clk            (core_clk),
     .rst            (core_rst),
+    .test_mode      (test_mode),
     .blk_valid      (blk_valid),
     .blk_ready      (blk_ready),
     .blk_half       (blk_half),

@@ -2,7 +2,7 @@
 package moco_pkg;
 
   // ENGINE
-  localparam int COMPARE_BYTES = 16;  // bytes per window compare, 8 to 16
+  localparam int COMPARE_BYTES = 8;   // bytes per window compare, 8 to 16
   localparam int MAX_MATCH     = 258;
   localparam int MIN_MATCH     = 3;
   localparam int BLOCK_TOKENS  = 1024;

@@ -183,8 +183,8 @@ module moco_regs (
       bvalid_q <= 1'b0;
       enable_q <= 1'b1;
       lazy_q <= 1'b1;
-      candidates_q <= 3'd4;
-      nice_q <= 9'd64;
+      candidates_q <= 3'd2;
+      nice_q <= 9'd32;
     end else begin
       if (axi_awvalid & axi_awready) begin
         aw_held <= 1'b1;

@@ -14,8 +14,8 @@ module moco_cmp_tb;
   localparam logic [11:0] REG_BLOCKS   = 12'h010;
   localparam logic [11:0] REG_COUNTERS = 12'h020;  // engine e, counter k at 0x020 + 0x020*e + 4*k
 
-  localparam logic [31:0] ID_RESET      = 32'h4D43_1021;
-  localparam logic [31:0] CONTROL_RESET = 32'h0040_0411;
+  localparam logic [31:0] ID_RESET      = 32'h4D43_0821;
+  localparam logic [31:0] CONTROL_RESET = 32'h0020_0211;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;

@@ -8,19 +8,6 @@ check_constraints
 set block [ord::get_db_block]
 set stage [file rootname $::env(STAGE_OUT)]
 
-# SIGN-OFF PARASITICS
-# The repair works on the parasitics that sign-off extracted from the routed
-# database, one file a corner. Only the nets that the repair changes are
-# estimated again.
-foreach corner {SS FF} {
-  set spef $::env(ECO_SPEF_DIR)/$corner.spef
-  if {![file exists $spef]} {
-    error "eco: $spef is missing, run sign-off on the routed database first"
-  }
-  read_spef -corner $corner $spef
-}
-report_corners "sign-off parasitics"
-
 # SNAPSHOT
 remove_fillers
 set cells_before {}
@@ -39,11 +26,28 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# ESTIMATES FOR CHANGED NETS
+# The SPEF below covers every routed net. Nets that the repair changes are
+# estimated from placement, because the global router on a routed database
+# stopped with RSZ-0074, GRT-0228 or GRT-0013 whenever the repair used it.
+estimate_parasitics -placement
+
+# SIGN-OFF PARASITICS
+# The repair works on the parasitics that sign-off extracted from the routed
+# database, one file a corner.
+foreach corner {SS FF} {
+  set spef $::env(ECO_SPEF_DIR)/$corner.spef
+  if {![file exists $spef]} {
+    error "eco: $spef is missing, run sign-off on the routed database first"
+  }
+  read_spef -corner $corner $spef
+}
+report_corners "sign-off parasitics"
+
 # REPAIR
-global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 10
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
 # LEGALIZATION
 # Unchanged cells are locked, so only new and resized cells move.
@@ -89,7 +93,10 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, [llength $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $stage.congestion.rpt
+set_routing_layers \
+  -signal [join $::tech_signal_layers -] \
+  -clock [join $::tech_clock_layers -]
+global_route -congestion_iterations 30 -congestion_report_file $stage.congestion.rpt
 
 # DETAILED ROUTE
 route_details $stage

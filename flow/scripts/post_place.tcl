@@ -82,14 +82,14 @@ proc route_details {stage} {
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # FINAL VIEWS
-# The database, DEF and netlist are written before anything is extracted,
-# and the GDS is streamed from that DEF with the platform's .lyt read in place.
+# The GDS is streamed from the DEF with the platform's .lyt read in place. The
+# database is written after it, so that a failed stream leaves no database
+# that make would take as up to date.
 proc write_views {} {
   global platform root
   set stage [file rootname $::env(STAGE_OUT)]
   set top [[ord::get_db_block] getName]
 
-  write_db $::env(STAGE_OUT)
   write_def $stage.def
   write_verilog $stage.v
 
@@ -109,6 +109,7 @@ proc write_views {} {
     -rd def_file=$stage.def \
     -rd top=$top \
     -rd out=$stage.gds >@ stdout 2>@ stderr
+  write_db $::env(STAGE_OUT)
 
   gui::show "save_image -resolution 0.4 $stage.png" false
 }

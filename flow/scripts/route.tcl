@@ -35,7 +35,7 @@ foreach net [[ord::get_db_block] getNets] {
 # congestion iterations, which fails the stage.
 pin_access
 global_route \
-  -congestion_iterations 50 \
+  -congestion_iterations 30 \
   -congestion_report_file $stage.congestion.rpt \
   -verbose
 

@@ -10,6 +10,7 @@ module tb_backend;
   logic rst = 1'b1;
   always #0.625 clk = !clk;
 
+  logic             test_mode = 1'b0;
   logic [1:0]       blk_valid;
   logic [1:0]       blk_ready;
   logic [1:0]       blk_half;
@@ -265,6 +266,15 @@ module tb_backend;
     if (event_tiles != tile_count) begin
       $display("ERROR ev_tile_done counted %0d tiles", event_tiles);
       errors++;
+    end
+    begin
+      int total;
+      total = 0;
+      for (int tag = 0; tag < 256; tag++) total += expect_len[tag];
+      if (event_bytes != total) begin
+        $display("ERROR ev_out_bytes sum %0d, expected %0d", event_bytes, total);
+        errors++;
+      end
     end
     if (blocks_done != block_count) begin
       $display("ERROR ev_block_done counted %0d blocks, expected %0d", blocks_done, block_count);
