@@ -120,7 +120,7 @@ foreach corner {SS FF} {
 # few ps by which hold at FF read worse at sign-off than in the flow.
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 30
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 
 # LEGALIZATION
 detailed_placement

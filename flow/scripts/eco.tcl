@@ -26,11 +26,16 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# ESTIMATES FOR CHANGED NETS
-# The SPEF below covers every routed net. Nets that the repair changes are
-# estimated from placement, because the global router on a routed database
-# stopped with RSZ-0074, GRT-0228 or GRT-0013 whenever the repair used it.
-estimate_parasitics -placement
+# GLOBAL ROUTES
+# The router keeps no global routes in the database, and the repair asks it
+# for them (RSZ-0074, or a crash in addDirtyNet, without), so the routed nets
+# are routed globally again. Their estimates serve only the nets that the
+# repair changes, because the SPEF below covers the rest.
+set_routing_layers \
+  -signal [join $::tech_signal_layers -] \
+  -clock [join $::tech_clock_layers -]
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
 
 # SIGN-OFF PARASITICS
 # The repair works on the parasitics that sign-off extracted from the routed
@@ -45,8 +50,11 @@ foreach corner {SS FF} {
 report_corners "sign-off parasitics"
 
 # REPAIR
+# Setup is repaired by sizing and pin swaps only. Buffer moves merged and
+# split nets that the router then lost (GRT-0013, GRT-0228), and sizing
+# disturbs the routing least.
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
 # LEGALIZATION
@@ -93,9 +101,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, [llength $touched] nets to route again"
-set_routing_layers \
-  -signal [join $::tech_signal_layers -] \
-  -clock [join $::tech_clock_layers -]
 global_route -congestion_iterations 30 -congestion_report_file $stage.congestion.rpt
 
 # DETAILED ROUTE

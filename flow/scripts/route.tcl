@@ -45,7 +45,7 @@ report_corners "global route"
 # REPAIR AT GLOBAL ROUTE
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 72
-repair_timing -hold -hold_margin 10 -max_utilization 72 -max_buffer_percent 30
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage.congestion_repair.rpt
