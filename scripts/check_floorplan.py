@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
-"""Hold a placed moco_cmp database to the floorplan and scan targets.
+"""Usage: check_floorplan.py PLACED.odb [TECH.tcl]"""
 
-Usage: check_floorplan.py PLACED.odb [TECH.tcl]
-"""
-
-import math
 import os
 import re
 import sys
@@ -61,6 +57,21 @@ def clock_port(net, depth=0):
                 return clock_port(clock_inputs[0].getNet(), depth + 1)
             return None
     return None
+
+
+def scan_loads(net, depth=0):
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if iterm.getMTerm().getName() == "SI":
+            found.append(iterm)
+        elif depth < 6 and inst.getMaster().getName().startswith("BUF"):
+            output = inst.findITerm("Y").getNet()
+            if output is not None:
+                found.extend(scan_loads(output, depth + 1))
+    return found
 
 
 def reaches_port(net, name, depth=0):
@@ -206,7 +217,7 @@ def check_chains(block):
         length = 0
         last = None
         while True:
-            loads = [t for t in net.getITerms() if t.getMTerm().getName() == "SI"]
+            loads = scan_loads(net)
             if len(loads) != 1:
                 break
             flop = loads[0].getInst()

@@ -14,6 +14,20 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORT BUDGETS OUTSIDE THE SPECIFICATION
+# ctl_phase is a registered core_clk output that an AXI master samples, and
+# shift mode times the functional ports against its own 10 ns clocks.
+[[timing.port]]
+name = ["ctl_phase"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["in_*", "out_*", "axi_*", "bus_*", "ctl_phase"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/sim/fakeram_256x64.sv"]
