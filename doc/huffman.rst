@@ -89,24 +89,34 @@ Interface
      - counts in symbol order 0 to ``symbols`` - 1, each exactly once;
        ``load_ready`` is high from the cycle after ``start`` until the last count
        is taken
+   * - ``length_enable``
+     - in
+     - the length store may be written; the builder waits for it before it
+       sends the first length and does not look at it again in that build
+   * - ``length_valid``, ``length_symbol[8:0]``, ``length_value[3:0]``
+     - out
+     - one nonzero code length a cycle, in rank order, without backpressure;
+       symbols that are not sent have length 0
+   * - ``length_levels[15:1][8:0]``
+     - out
+     - the number of codes of each length, valid while ``done`` is high
    * - ``done``
      - out
-     - high from the end of the build until the next ``start`` or reset
-   * - ``length_symbol[8:0]``, ``length_value[3:0]``
-     - in, out
-     - combinational read of the length table while ``done`` is high; symbols
-       at or above ``symbols`` read 0
+     - high from the cycle after the last length until the next ``start`` or
+       reset
 
-The interface is the one the back end was given, with ``test_mode`` added for
-the clock gates. ``load_ready`` and ``done`` are low during reset and in the
+``load_ready``, ``length_valid`` and ``done`` are low during reset and in the
 cycle after it.
 
 Implementation
 --------------
 
-The builder keeps its counts by symbol and finds the rank order by searching
-them, instead of sorting the counts as they arrive. Every storage row is written
-from one shared bus under its own write enable.
+The builder keeps the counts by symbol and finds the rank order by searching
+them, instead of sorting the counts as they arrive. The counts are never
+rewritten during a build. A first ranking pass feeds the merge, and once the
+lengths per level are known a second pass ranks the same counts again and
+sends each symbol its length. We pay for the second pass in cycles, so that no
+rank or length has to be stored per symbol.
 
 .. list-table::
    :header-rows: 1
@@ -114,18 +124,17 @@ from one shared bus under its own write enable.
    * - storage
      - size
      - use
-   * - symbol table
-     - 286 x 12 bits, one write enable a row
-     - the count of each symbol, then its rank, then its length
-   * - symbol flags
-     - 286 x 4 bits
-     - live (counted, not ranked), pending (ranked, no length yet), candidate
-       and found
+   * - count rows
+     - 286 x 12 bits and a nonzero flag, one shift register
+     - the count of each symbol, shifted in during the load
+   * - row flags
+     - 3 x 286 bits
+     - live (not ranked in this pass), candidate and found
    * - node queue
-     - 144 x 13 bits, one write enable a row
-     - internal nodes between their merge and their use, circular
+     - 144 x 12 bits, one shift register
+     - internal nodes between their merge and their use
    * - merge record
-     - 285 x 2 bits, one clock gate
+     - 285 x 2 bits, one shift register
      - leaves taken by each merge, newest first
    * - leaf queue
      - 4 x 12 bits
@@ -134,84 +143,93 @@ from one shared bus under its own write enable.
      - 15 x 9 bits, 17-bit Kraft sum
      - codes per length
 
+Every large array sits behind a clock gate of its own, so a held bit costs no
+multiplexer. The counts, the node queue and the merge record are shift
+registers, and the row flags change as whole vectors. There are six clock gates (count rows, live,
+candidate, found, node queue and merge record). Each has its test enable tied
+to ``test_mode``, so every register shifts in scan, and ``test_mode`` must be 0
+in functional mode. We do not gate single rows, because Verilator then
+evaluates every gated clock as its own trigger and the top-level testbench
+becomes about six times slower.
+
 Load
 ~~~~
 
-Each count is registered with its symbol number, decoded into three octal
-digits, and written into its row in the next cycle. A nonzero count sets the
-row's live flag. The builder also keeps the OR of all counts, the number of
-nonzero counts and the two lowest symbols with a zero count. Filler symbols are
-written through the same port with a count of one.
+Each count is registered with its symbol number and shifted in at row 285, so
+after n counts symbol s sits in row 286 - n + s and the lowest row holds the
+lowest symbol. The nonzero flags are cleared at ``start`` and shift with the
+counts, which keeps stale rows below the alphabet out of both passes. The
+builder also keeps the OR of all counts, the number of nonzero counts, the
+first two nonzero symbols and the first two symbols with a zero count.
+
+With two nonzero counts or fewer the code has exactly two leaves after the
+filler rule, and both get length 1. The builder then skips both passes and
+sends the two symbols directly.
 
 Ranking
 ~~~~~~~
 
 The smallest live count is found one bit a cycle, from the top bit of the OR of
-all counts down to bit 0. At each bit, if some candidate has a 0 there, every
-candidate with a 1 is dropped. What is left is the group of symbols with the
-smallest count. The group is then ranked one symbol a cycle, lowest symbol first
-through a priority chain in groups of 16, which is the tie rule. Each ranked
-symbol has its row overwritten with its rank and its count sent to the leaf
-queue. The search for the next group runs while the current one is ranked, on
-the found flags, and takes over when the last candidate leaves. A group
-therefore costs the larger of its size and one cycle more than the number of
-count bits.
+all counts down to bit 0, through a 12-to-1 select of the probed bit in every
+row. At each bit, if some candidate has a 0 there, every candidate with a 1 is
+dropped. What is left is the group of symbols with the smallest count. The
+group is then ranked one symbol a cycle, lowest row first through a priority
+chain in groups of 16, which is the tie rule. The search for the next group
+runs while the current one is ranked, on the found flags, and takes over when
+the last candidate leaves. A group therefore costs the larger of its size and
+one cycle more than the number of count bits. Both passes use the same logic,
+and each pass starts with the live flags loaded from the nonzero flags.
 
 Merge
 ~~~~~
 
-The merge takes two cycles as before. The first compares the two leaves at the
-head of the leaf queue with the two nodes at the head of the node queue and
-picks both operands, and it waits while fewer than two leaves are queued and the
-ranking is not finished. The second adds the operands and writes the sum to the
-node queue, which can be the next node head. The node queue is read in pairs
-from its even and odd rows.
+In the first pass each ranked count goes to the leaf queue. The merge takes two
+cycles. The first compares the two leaves at the head of the leaf queue with
+the two oldest nodes and picks both operands, and it waits while fewer than two
+leaves are queued and the ranking is not finished. The second adds the
+operands and shifts the sum into the node queue. The newest node is in entry 0,
+so the oldest live node is in entry ``live - 1``. The two oldest are read as a
+pair from the even and odd entries into two registers.
 
-Node weights are kept in 13 bits and saturate at 4,096. A node of that weight is
-heavier than every leaf, and once the leaves are gone the nodes are taken in
-queue order without a compare. An exact weight above 4,095 therefore never
-decides a merge, and the lengths are those of the model.
+Node weights saturate at 4,095. A node is only ever compared with a leaf, and
+a saturated node is taken after every leaf of 4,095 or less, which is also the
+order of its exact weight. Once the leaves are gone the nodes are taken in
+queue order without a compare, so the lengths are those of the model.
 
-Levels, repair and assignment
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Levels and repair
+~~~~~~~~~~~~~~~~~
 
 The level walk reads the merge record from the newest entry back, one merge a
-cycle, and the Kraft repair follows as before. The assignment then goes through
-the used lengths from the longest. For each length the running threshold (the
-codes of this and all longer lengths) is compared with the rank in every row at
-once, one bit a cycle from the top bit of the largest rank. Every pending row
-with a rank below the threshold is written with the length. The last length
-takes every row still pending without a compare. Rows with a zero count keep
-their count of 0, which reads as length 0.
+cycle, and the Kraft repair follows one step a cycle.
 
-Clock gates
-~~~~~~~~~~~
+Assignment
+~~~~~~~~~~
 
-The builder has three clock gates: one for the merge record and two for the
-candidate and found flags. Each has its test enable tied to ``test_mode``, so
-every register shifts in scan, and ``test_mode`` must be 0 in functional mode.
-The symbol and node rows use write enables instead. With a gate on each of
-their 430 rows the builder was 23,692 cells, but Verilator then evaluated every
-gated clock as its own trigger and the top-level testbench ran about six times
-slower, over its time budget.
+The second pass ranks the counts again and hands out the lengths in rank
+order, longest first. A counter holds the codes left at the current length,
+and when it runs out the next shorter used length is loaded. Every ranked
+symbol is sent one cycle after its rank, through one register stage for the
+row number and one for the subtraction that turns the row into the symbol.
+The level counts stay in place and are the histogram that ``length_levels``
+shows.
 
 Cycle count
 -----------
 
-With ``load_valid`` held high, ``done`` rises this many cycles after the
-``start`` edge:
+With ``load_valid`` and ``length_enable`` held high, ``done`` rises this many
+cycles after the ``start`` edge:
 
-  cycles = n + 2 + 2 (m' - m) + M + m' + E + 1 + (U - 1)(R + 1) + 1
+  cycles = n + 2 + M + m + E + 1 + 1 + A + 2
 
-Here n is ``symbols``, m is the number of nonzero counts, m' = max(m, 2), E is
-the number of repair steps, U is the number of lengths in use after the repair
-and R is the number of bits in m' - 1. M is the merge phase. It is at least
-2 (m' - 1) cycles, and it grows when the ranking falls behind. The ranking needs
-about the sum over the count groups of the larger of the group size and B + 1,
-where B is the number of bits in the largest count. Each cycle in which
-``load_valid`` is low during the load adds one. ``build_cycles`` in the model
-steps through the same schedule and gives the exact figure, and the testbench
-checks it on every build without load gaps.
+Here n is ``symbols``, m is the number of nonzero counts, E is the number of
+repair steps, M is the merge phase and A is the second pass. M is at least
+2 (m - 1) cycles, and it grows when the ranking falls behind. A is about the
+sum over the count groups of the larger of the group size and B + 1, where B is
+the number of bits in the largest count. With two nonzero counts or fewer the
+build takes n + 7 cycles. Each cycle in which ``load_valid`` or
+``length_enable`` is low adds one. ``build_cycles`` in the model steps through
+the same schedule and gives the exact figure, and the testbench checks it on
+every build without load gaps.
 
 .. list-table::
    :header-rows: 1
@@ -226,57 +244,57 @@ checks it on every build without load gaps.
      - 286
      - 91 to 98
      - 21 to 24
+     - 759 to 799
      - 629 to 654
-     - 652 to 680
    * - all counts 1
      - 286
      - 286
      - 1
+     - 1,440
      - 1,160
-     - 1,432
    * - Fibonacci counts, limit 15
      - 286
      - 286
      - 18
+     - 1,862
      - 1,408
-     - 1,441
    * - random counts up to 4,095
      - 286
      - 286
      - 275 to 280
+     - 7,919 to 8,054
      - 4,421 to 4,491
-     - 1,433
    * - skewed block
      - 30
      - 30
      - 14 to 18
+     - 308 to 410
      - 223 to 269
-     - 152
    * - random counts up to 4,095
      - 30
      - 30
      - 30
+     - 866 to 872
      - 501 to 507
-     - 152
    * - skewed block
      - 19
      - 19
      - 9 to 15
+     - 206 to 362
      - 149 to 227
-     - 97
    * - Fibonacci counts, limit 7
      - 19
      - 19
      - 18
+     - 528
      - 309
-     - 107
 
-The literal/length build of a real block is faster than before, because a block
-of at most 1,025 symbols has few distinct counts. The distance and code-length
-builds are slower whenever most of their counts differ, since every group then
-pays for a full search. Counts spread over the whole 12-bit range, which a block
-cannot produce, are about three times slower. A search of two bits a cycle would
-halve the search time at about 3,000 more cells.
+The second pass adds about the ranking time again, 130 to 145 cycles on the
+literal/length code of a real block and a similar share on the two small
+codes. The back end no longer copies the 335 lengths out after the builds, so
+its fixed cost per block still fell (see the back end notes). Counts spread
+over the whole 12-bit range, which a block cannot produce, take about twice as
+long as before.
 
 Size
 ----
@@ -307,11 +325,20 @@ target, with the clock gate read as a black box from the library:
      - 7,534
      - 3
      - 4,800
+   * - count shift register, two ranking passes, node shift register
+     - 20,551
+     - 7,405
+     - 6
+     - 3,750
 
-Both are above the 8,000 cells planned. In the gated version about 2,000 cells
-are the 12-to-1 bit select of the search in every row, about 3,500 the node
-queue, 1,450 the 286-way read of ``length_value`` and 1,200 the merge record.
-The write enables add a 2:1 multiplexer to each of the 7,500 stored bits.
+The flip-flops are now nearly all storage that the algorithm needs: 3,432 for
+the counts, 1,728 for the node queue, 570 for the merge record and 1,144 for
+the row flags. Of the logic, about 2,600 cells are the node pair read and
+about 2,600 the 12-to-1 select of the search in every row. Putting the
+internal nodes into the rows of consumed leaves, as the in-place method does
+with a sorted array, does not work here. The rows are indexed by symbol, and a
+node queue in them would need the row of each rank, which costs as much as
+the queue.
 
 Verification
 ------------
@@ -327,8 +354,11 @@ that code.
 the testbench on ``huff_vectors.hex``, which
 ``python3 model/huffman.py --vectors tests/unit/huff`` writes. It has 63 vectors
 (zero, one and few nonzero, random, skewed, Fibonacci and full, for all three
-alphabets), of which every fifth is loaded with random gaps. The bench compares
-every length and the cycle count with the model, and then runs a restart in
-mid-load and a reset in mid-build followed by a start in the first cycle after
-reset. The kit's cell models come only in the RVT flavour, so the bench carries
-its own model of ``ICGx1_ASAP7_75t_L`` (a latch open while the clock is low).
+alphabets), of which every fifth is loaded with random gaps and with
+``length_enable`` low in random cycles. The bench collects the lengths that
+are sent, flags a symbol sent twice, a zero length or a symbol outside the
+alphabet, and compares every length, the level counts, the number of lengths
+sent and the cycle count with the model. It then runs a restart in mid-load
+and a reset in mid-build followed by a start in the first cycle after reset.
+The kit's cell models come only in the RVT flavour, so the bench carries its
+own model of ``ICGx1_ASAP7_75t_L`` (a latch open while the clock is low).

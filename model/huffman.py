@@ -95,15 +95,19 @@ def code_lengths(counts: list[int], max_length: int) -> list[int]:
 
 
 def build_cycles(counts: list[int], max_length: int) -> int:
-    # Cycles from the start pulse to done, with load_valid held high. This follows the RTL's
-    # schedule: the search for each count group, the merge that waits for ranked leaves, the
-    # level walk, the repair and the bit-serial threshold compare of the assignment.
+    # Cycles from the start pulse to done, with load_valid and length_enable held high. This
+    # follows the RTL's schedule: the search for each count group, the merge that waits for
+    # ranked leaves, the level walk, the repair, and the second ranking pass that hands out the
+    # lengths one symbol a cycle.
     weights = filled_counts(counts)
-    nonzero = sum(1 for count in counts if count)
     leaves = sorted((weight, symbol) for symbol, weight in enumerate(weights) if weight)
     filled = len(leaves)
+    cycles = len(counts) + 2
+    if filled == 2:
+        # Wait, two symbols of length 1, and the output pipeline
+        return cycles + 1 + 2 + 2
     taken = merge_leaf_children([weight for weight, _ in leaves])
-    levels, steps = limit_levels(level_counts(taken, max_length), max_length)
+    steps = limit_levels(level_counts(taken, max_length), max_length)[1]
 
     groups = []
     for weight, _ in leaves:
@@ -112,9 +116,8 @@ def build_cycles(counts: list[int], max_length: int) -> int:
         else:
             groups.append([weight, 1])
     search_steps = max(weight for weight, _ in leaves).bit_length()
-    cycles = len(counts) + 2 + 2 * (filled - nonzero)
 
-    # Merge, with the search and the ranking running beside it
+    # First pass: the merge, with the search and the ranking running beside it
     next_group = 0
     searching = search_steps
     ready = False
@@ -151,10 +154,37 @@ def build_cycles(counts: list[int], max_length: int) -> int:
         ranked += int(fire)
         queued += int(fire) - pop
 
-    # Level walk, repair and assignment
-    compare_steps = max(1, (filled - 1).bit_length())
-    used = sum(1 for length in range(1, max_length + 1) if levels[length])
-    return cycles + filled + steps + 1 + (used - 1) * (compare_steps + 1) + 1
+    # Level walk, repair and the wait for the length store
+    cycles += filled + steps + 1 + 1
+
+    # Second pass: one length a cycle once a group is found
+    next_group = 0
+    searching = search_steps
+    ready = False
+    candidates = 0
+    ranked = 0
+    while True:
+        cycles += 1
+        fire = candidates > 0
+        handoff = ready and (candidates == 0 or (fire and candidates == 1))
+        if fire:
+            candidates -= 1
+        if handoff and ranked != filled:
+            searching = search_steps
+        elif searching:
+            searching -= 1
+            if searching == 0:
+                ready = True
+        if handoff:
+            ready = False
+            candidates = groups[next_group][1] if next_group < len(groups) else 0
+            next_group += 1
+        ranked += int(fire)
+        if fire and ranked == filled:
+            break
+
+    # Output pipeline
+    return cycles + 2
 
 
 def canonical_codes(lengths: list[int]) -> list[int]:

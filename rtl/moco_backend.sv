@@ -4,7 +4,7 @@ module moco_backend
 (
   input  logic              clk,
   input  logic              rst,
-  input  logic              test_mode,        // clock-gate test enable of the builder
+  input  logic              test_mode,        // clock-gate test enable
 
   input  logic [1:0]        blk_valid,
   output logic [1:0]        blk_ready,
@@ -149,14 +149,20 @@ module moco_backend
   logic              huff_load_ready;
   logic [11:0]       huff_load_count;
   logic              huff_done;
+  logic              huff_length_enable;
+  logic              huff_length_valid;
   logic [8:0]        huff_length_symbol;
   logic [3:0]        huff_length_value;
-  logic [285:0][3:0] literal_lengths;
+  logic [15:1][8:0]  huff_levels;
+  logic [29:0][3:0]  length_lengths;
   logic [29:0][3:0]  distance_lengths;
   logic [18:0][3:0]  item_lengths;
   logic [15:1][8:0]  literal_levels;
   logic [15:1][8:0]  distance_levels;
   logic [15:1][8:0]  item_levels;
+  logic [1:0]        read_kind;
+  logic [8:0]        read_symbol;
+  logic [3:0]        read_length;
   logic [4:0]        hlit;
   logic [4:0]        hdist;
   logic [3:0]        hclen;
@@ -183,9 +189,15 @@ module moco_backend
     .huff_load_ready    (huff_load_ready),
     .huff_load_count    (huff_load_count),
     .huff_done          (huff_done),
+    .huff_length_enable (huff_length_enable),
+    .huff_length_valid  (huff_length_valid),
     .huff_length_symbol (huff_length_symbol),
     .huff_length_value  (huff_length_value),
-    .literal_lengths    (literal_lengths),
+    .huff_levels        (huff_levels),
+    .read_kind          (read_kind),
+    .read_symbol        (read_symbol),
+    .read_length        (read_length),
+    .length_lengths     (length_lengths),
     .distance_lengths   (distance_lengths),
     .item_lengths       (item_lengths),
     .literal_levels     (literal_levels),
@@ -206,9 +218,12 @@ module moco_backend
     .load_valid    (huff_load_valid),
     .load_ready    (huff_load_ready),
     .load_count    (huff_load_count),
-    .done          (huff_done),
+    .length_enable (huff_length_enable),
+    .length_valid  (huff_length_valid),
     .length_symbol (huff_length_symbol),
-    .length_value  (huff_length_value)
+    .length_value  (huff_length_value),
+    .length_levels (huff_levels),
+    .done          (huff_done)
   );
 
   // COUNT AND TOKEN REQUEST REGISTERS
@@ -366,6 +381,11 @@ module moco_backend
   logic [63:0]       table_wdata;
   logic              table_ren;
   logic [6:0]        table_raddr;
+  logic [7:0]        table_words;
+  logic              header_ren;
+  logic [6:0]        header_raddr;
+  logic              symbols_ren;
+  logic [6:0]        symbols_raddr;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]       table_rdata;      // bits 63:38 are written as zero
   /* verilator lint_on UNUSEDSIGNAL */
@@ -378,8 +398,12 @@ module moco_backend
     .hlit             (hlit),
     .hdist            (hdist),
     .hclen            (hclen),
-    .literal_lengths  (literal_lengths),
+    .length_lengths   (length_lengths),
     .distance_lengths (distance_lengths),
+    .table_words      (table_words),
+    .table_ren        (header_ren),
+    .table_raddr      (header_raddr),
+    .table_lengths    ({table_rdata[37:34], table_rdata[18:15]}),
     .item_lengths     (item_lengths),
     .item_codes       (item_codes),
     .items_ready      (items_ready),
@@ -396,15 +420,17 @@ module moco_backend
   moco_backend_table u_table (
     .clk              (clk),
     .rst              (rst),
+    .test_mode        (test_mode),
     .start            (header_start),
-    .literal_lengths  (literal_lengths),
-    .distance_lengths (distance_lengths),
-    .item_lengths     (item_lengths),
+    .read_kind        (read_kind),
+    .read_symbol      (read_symbol),
+    .read_length      (read_length),
     .literal_levels   (literal_levels),
     .distance_levels  (distance_levels),
     .item_levels      (item_levels),
     .items_ready      (items_ready),
     .done             (table_done),
+    .table_words      (table_words),
     .table_wen        (table_wen),
     .table_waddr      (table_waddr),
     .table_wdata      (table_wdata),
@@ -412,6 +438,10 @@ module moco_backend
     .length_codes     (length_codes),
     .distance_codes   (distance_codes)
   );
+
+  // The header reads literal lengths back before the symbols start, so the two never meet.
+  assign table_ren   = symbols_ren || header_ren;
+  assign table_raddr = header_ren ? header_raddr : symbols_raddr;
 
   moco_sram_128x64 u_code_table (
     .clk   (clk),
@@ -447,8 +477,8 @@ module moco_backend
     .tok_rsp_valid  (tok_rsp_valid_q[emit_engine]),
     .tok_rsp_data   (tok_rsp_data_q[emit_engine]),
     .tok_release    (symbol_release),
-    .table_ren      (table_ren),
-    .table_raddr    (table_raddr),
+    .table_ren      (symbols_ren),
+    .table_raddr    (symbols_raddr),
     .table_rdata    (table_rdata[37:0]),
     .length_codes   (length_codes),
     .distance_codes (distance_codes),

@@ -24,10 +24,16 @@ module moco_backend_build (
   input  logic              huff_load_ready,
   output logic [11:0]       huff_load_count,
   input  logic              huff_done,
-  output logic [8:0]        huff_length_symbol,
+  output logic              huff_length_enable,
+  input  logic              huff_length_valid,
+  input  logic [8:0]        huff_length_symbol,
   input  logic [3:0]        huff_length_value,
+  input  logic [15:1][8:0]  huff_levels,
 
-  output logic [285:0][3:0] literal_lengths,
+  input  logic [1:0]        read_kind,        // 0 code-length, 1 literal/length, 2 distance
+  input  logic [8:0]        read_symbol,
+  output logic [3:0]        read_length,
+  output logic [29:0][3:0]  length_lengths,   // literal/length symbols 256 to 285
   output logic [29:0][3:0]  distance_lengths,
   output logic [18:0][3:0]  item_lengths,
   output logic [15:1][8:0]  literal_levels,
@@ -39,8 +45,7 @@ module moco_backend_build (
 );
 
   typedef enum logic [3:0] {
-    IDLE, LIT_LOAD, LIT_WAIT, LIT_COPY, DIST_LOAD, DIST_WAIT, DIST_COPY,
-    RUNS, ITEM_LOAD, ITEM_WAIT, ITEM_COPY, BUILT
+    IDLE, LIT_LOAD, LIT_WAIT, DIST_LOAD, DIST_WAIT, RUNS, ITEM_LOAD, ITEM_WAIT, BUILT
   } state_t;
 
   state_t state;
@@ -58,7 +63,9 @@ module moco_backend_build (
   logic        issue;
   logic        load;
   logic [11:0] response_count;
-  logic [8:0]  copy_symbol;
+  logic        store_open;             // the emit side has let go of the length registers
+  logic        store_clear;
+  logic [285:0][3:0] literal_lengths;
   logic [8:0]  literal_last;
   logic [4:0]  distance_last;
   logic [18:0][8:0] item_counts;
@@ -70,7 +77,6 @@ module moco_backend_build (
   logic        item_valid;
   logic [4:0]  item_symbol;
   logic        runs_done;
-  logic        copy;
   logic        load_phase;
 
   localparam logic [18:0][4:0] ORDER = {
@@ -136,20 +142,25 @@ module moco_backend_build (
     end
   end
 
-  // LENGTH COPY
-  assign copy               = state == LIT_COPY || state == DIST_COPY || state == ITEM_COPY;
-  assign huff_length_symbol = copy_symbol;
-
   // SEQUENCER
+  // The literal/length lengths of the previous block may still be read by the emit side, so
+  // the builder holds its second pass until they are free.
+  assign store_clear        = state == LIT_WAIT && lengths_free && !store_open;
+  assign huff_length_enable = store_open;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state       <= IDLE;
       huff_start  <= 1'b0;
       cnt_release <= 1'b0;
       built       <= 1'b0;
+      store_open  <= 1'b0;
     end else begin
       huff_start  <= 1'b0;
       cnt_release <= 1'b0;
+      if (store_clear) begin
+        store_open <= 1'b1;
+      end
       case (state)
         IDLE: begin
           if (start) begin
@@ -173,15 +184,8 @@ module moco_backend_build (
             end
           end
         end
-        LIT_WAIT, DIST_WAIT, ITEM_WAIT: begin
-          copy_symbol <= 9'd0;
-          if (huff_done && (state != LIT_WAIT || lengths_free)) begin
-            state <= state_t'(state + 4'd1);
-          end
-        end
-        LIT_COPY: begin
-          copy_symbol <= copy_symbol + 9'd1;
-          if (copy_symbol == 9'd285) begin
+        LIT_WAIT: begin
+          if (huff_done && store_open) begin
             state           <= DIST_LOAD;
             huff_start      <= 1'b1;
             huff_symbols    <= 9'd30;
@@ -191,9 +195,8 @@ module moco_backend_build (
             load_symbol     <= 9'd288;
           end
         end
-        DIST_COPY: begin
-          copy_symbol <= copy_symbol + 9'd1;
-          if (copy_symbol == 9'd29) begin
+        DIST_WAIT: begin
+          if (huff_done) begin
             state       <= RUNS;
             cnt_release <= 1'b1;
           end
@@ -215,17 +218,17 @@ module moco_backend_build (
             end
           end
         end
-        ITEM_COPY: begin
-          copy_symbol <= copy_symbol + 9'd1;
-          if (copy_symbol == 9'd18) begin
+        ITEM_WAIT: begin
+          if (huff_done) begin
             state <= BUILT;
             built <= 1'b1;
           end
         end
         BUILT: begin
           if (take) begin
-            state <= IDLE;
-            built <= 1'b0;
+            state      <= IDLE;
+            built      <= 1'b0;
+            store_open <= 1'b0;
           end
         end
         default: state <= IDLE;
@@ -234,39 +237,57 @@ module moco_backend_build (
   end
 
   // LENGTH REGISTERS AND HISTOGRAMS
-  // They are cleared only once the emit side has let go of the previous block.
+  // Only nonzero lengths are sent, so each array is cleared before its build writes it.
   always_ff @(posedge clk) begin
-    if (state == LIT_WAIT && huff_done && lengths_free) begin
-      literal_levels  <= '0;
-      distance_levels <= '0;
-      item_levels     <= '0;
-      literal_last    <= 9'd0;
-      distance_last   <= 5'd0;
-    end else if (copy) begin
-      case (state)
-        LIT_COPY: begin
-          literal_lengths[copy_symbol] <= huff_length_value;
-          if (huff_length_value != 4'd0) begin
-            literal_levels[huff_length_value] <= literal_levels[huff_length_value] + 9'd1;
-            literal_last                      <= copy_symbol;
-          end
-        end
-        DIST_COPY: begin
-          distance_lengths[copy_symbol[4:0]] <= huff_length_value;
-          if (huff_length_value != 4'd0) begin
-            distance_levels[huff_length_value] <= distance_levels[huff_length_value] + 9'd1;
-            distance_last                      <= copy_symbol[4:0];
-          end
-        end
-        default: begin
-          item_lengths[copy_symbol[4:0]] <= huff_length_value;
-          if (huff_length_value != 4'd0) begin
-            item_levels[huff_length_value] <= item_levels[huff_length_value] + 9'd1;
-          end
-        end
-      endcase
+    for (int symbol = 0; symbol < 286; symbol++) begin
+      if (store_clear) begin
+        literal_lengths[symbol] <= 4'd0;
+      end else if (huff_length_valid && state == LIT_WAIT && huff_length_symbol == 9'(symbol)) begin
+        literal_lengths[symbol] <= huff_length_value;
+      end
+    end
+    for (int symbol = 0; symbol < 30; symbol++) begin
+      if (state == DIST_LOAD) begin
+        distance_lengths[symbol] <= 4'd0;
+      end else if (huff_length_valid && state == DIST_WAIT && huff_length_symbol[4:0] == 5'(symbol)) begin
+        distance_lengths[symbol] <= huff_length_value;
+      end
+    end
+    for (int symbol = 0; symbol < 19; symbol++) begin
+      if (state == ITEM_LOAD) begin
+        item_lengths[symbol] <= 4'd0;
+      end else if (huff_length_valid && state == ITEM_WAIT && huff_length_symbol[4:0] == 5'(symbol)) begin
+        item_lengths[symbol] <= huff_length_value;
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (store_clear) begin
+      literal_last <= 9'd0;
+    end else if (huff_length_valid && state == LIT_WAIT && huff_length_symbol > literal_last) begin
+      literal_last <= huff_length_symbol;
+    end
+    if (state == DIST_LOAD) begin
+      distance_last <= 5'd0;
+    end else if (huff_length_valid && state == DIST_WAIT && huff_length_symbol[4:0] > distance_last) begin
+      distance_last <= huff_length_symbol[4:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == LIT_WAIT && huff_done && store_open) begin
+      literal_levels <= huff_levels;
+    end
+    if (state == DIST_WAIT && huff_done) begin
+      distance_levels <= huff_levels;
+    end
+    if (state == ITEM_WAIT && huff_done) begin
+      item_levels <= huff_levels;
+    end
+  end
+
+  assign length_lengths = literal_lengths[285:256];
 
   assign hlit  = 5'(literal_last - 9'd256);
   assign hdist = distance_last;
@@ -283,7 +304,30 @@ module moco_backend_build (
   // RUN-LENGTH ITEM COUNTS
   assign run_valid  = state == RUNS && !runs_done && run_index <= 9'(literal_last) + 9'(distance_last) + 9'd1;
   assign run_last   = run_index == 9'(literal_last) + 9'(distance_last) + 9'd1;
-  assign run_length = (run_index <= literal_last) ? literal_lengths[run_index] : distance_lengths[5'(run_index - literal_last - 9'd1)];
+  assign run_length = read_length;
+
+  // LENGTH READ
+  // The code table load reads through the same port, never while the items are counted.
+  logic [1:0] length_kind;
+  logic [8:0] length_symbol;
+
+  always_comb begin
+    if (state == RUNS) begin
+      length_kind   = (run_index <= literal_last) ? 2'd1 : 2'd2;
+      length_symbol = (run_index <= literal_last) ? run_index : run_index - literal_last - 9'd1;
+    end else begin
+      length_kind   = read_kind;
+      length_symbol = read_symbol;
+    end
+  end
+
+  always_comb begin
+    case (length_kind)
+      2'd1:    read_length = literal_lengths[length_symbol];
+      2'd2:    read_length = distance_lengths[length_symbol[4:0]];
+      default: read_length = item_lengths[length_symbol[4:0]];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (state != RUNS) begin
@@ -305,7 +349,7 @@ module moco_backend_build (
   moco_backend_rle u_runs (
     .clk             (clk),
     .rst             (rst),
-    .start           (state == DIST_COPY),
+    .start           (state == DIST_WAIT),
     .in_valid        (run_valid),
     .in_ready        (run_ready),
     .in_length       (run_length),

@@ -3,7 +3,7 @@ module moco_backend_canon (
   input  logic             clk,
   input  logic             rst,
   input  logic             start,
-  input  logic [15:1][8:0] level_count,   // codes of each length, with start
+  input  logic [15:1][8:0] level_count,   // codes of each length, held until ready
   output logic             ready,         // next codes set up
   input  logic             length_valid,
   input  logic [3:0]       length,
@@ -12,7 +12,6 @@ module moco_backend_canon (
   output logic [3:0]       code_length
 );
 
-  logic [15:1][8:0]  counts;
   logic [15:1][14:0] next_code;
   logic [15:0]       running;
   logic [3:0]        step;
@@ -42,11 +41,10 @@ module moco_backend_canon (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      counts  <= level_count;
       running <= 16'd0;
     end else if (busy) begin
       next_code[step] <= 15'(running);
-      running         <= (running + 16'(counts[step])) << 1;
+      running         <= (running + 16'(level_count[step])) << 1;
     end else if (length_valid && length != 4'd0) begin
       next_code[length] <= next_code[length] + 15'd1;
     end

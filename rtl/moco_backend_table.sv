@@ -2,16 +2,18 @@
 module moco_backend_table (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_mode,
   input  logic              start,
-  input  logic [285:0][3:0] literal_lengths,
-  input  logic [29:0][3:0]  distance_lengths,
-  input  logic [18:0][3:0]  item_lengths,
+  output logic [1:0]        read_kind,          // 0 code-length, 1 literal/length, 2 distance
+  output logic [8:0]        read_symbol,
+  input  logic [3:0]        read_length,
   input  logic [15:1][8:0]  literal_levels,
   input  logic [15:1][8:0]  distance_levels,
   input  logic [15:1][8:0]  item_levels,
   output logic              items_ready,        // item codes valid
   output logic              done,               // every code loaded
 
+  output logic [7:0]        table_words,        // code table words written for this block
   output logic              table_wen,
   output logic [6:0]        table_waddr,
   output logic [63:0]       table_wdata,
@@ -40,13 +42,9 @@ module moco_backend_table (
   // SEQUENCER
   assign feed = phase == ITEM_RUN || phase == LIT_RUN || phase == DIST_RUN;
 
-  always_comb begin
-    case (phase)
-      ITEM_RUN: feed_length = item_lengths[feed_symbol[4:0]];
-      LIT_RUN:  feed_length = literal_lengths[feed_symbol];
-      default:  feed_length = distance_lengths[feed_symbol[4:0]];
-    endcase
-  end
+  assign read_kind   = (phase == ITEM_RUN) ? 2'd0 : (phase == LIT_RUN) ? 2'd1 : 2'd2;
+  assign read_symbol = feed_symbol;
+  assign feed_length = read_length;
 
   always_comb begin
     case (phase)
@@ -127,19 +125,45 @@ module moco_backend_table (
     end
   end
 
+  // Codes of one kind arrive in symbol order, so each array is a shift register under its
+  // own clock gate. After its last code, entry k holds symbol k.
+  logic item_shift;
+  logic code_shift;
+  logic item_clk;
+  logic code_clk;
+  logic [59:0][18:0] symbol_codes;        // length codes 256 to 285, then distance codes
+
+  assign item_shift = code_valid && out_code == 3'd0;
+  assign code_shift = code_valid && (out_code == 3'd2 || out_symbol[8]);
+
+  moco_clk_gate u_item_gate (
+    .clk         (clk),
+    .enable      (item_shift),
+    .test_enable (test_mode),
+    .gated_clk   (item_clk)
+  );
+
+  moco_clk_gate u_code_gate (
+    .clk         (clk),
+    .enable      (code_shift),
+    .test_enable (test_mode),
+    .gated_clk   (code_clk)
+  );
+
+  always_ff @(posedge item_clk) begin
+    item_codes <= {code[6:0], item_codes[18:1]};
+  end
+
+  always_ff @(posedge code_clk) begin
+    symbol_codes <= {{code_length, code}, symbol_codes[59:1]};
+  end
+
+  assign length_codes   = symbol_codes[29:0];
+  assign distance_codes = symbol_codes[59:30];
+
   always_ff @(posedge clk) begin
-    if (code_valid) begin
-      case (out_code)
-        3'd0: item_codes[out_symbol[4:0]] <= code[6:0];
-        3'd1: begin
-          if (out_symbol[8]) begin
-            length_codes[5'(out_symbol - 9'd256)] <= {code_length, code};
-          end else if (!out_symbol[0]) begin
-            even_entry <= {code_length, code};
-          end
-        end
-        default: distance_codes[out_symbol[4:0]] <= {code_length, code};
-      endcase
+    if (code_valid && out_code == 3'd1 && !out_symbol[0]) begin
+      even_entry <= {code_length, code};
     end
   end
 
@@ -148,6 +172,14 @@ module moco_backend_table (
       table_wen <= 1'b0;
     end else begin
       table_wen <= code_valid && out_code == 3'd1 && !out_symbol[8] && out_symbol[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      table_words <= 8'd0;
+    end else if (table_wen) begin
+      table_words <= table_words + 8'd1;
     end
   end
 

@@ -7,8 +7,12 @@ module moco_header (
   input  logic [4:0]        hlit,
   input  logic [4:0]        hdist,
   input  logic [3:0]        hclen,
-  input  logic [285:0][3:0] literal_lengths,
+  input  logic [29:0][3:0]  length_lengths,     // literal/length symbols 256 to 285
   input  logic [29:0][3:0]  distance_lengths,
+  input  logic [7:0]        table_words,
+  output logic              table_ren,
+  output logic [6:0]        table_raddr,
+  input  logic [7:0]        table_lengths,      // length fields of the word read
   input  logic [18:0][3:0]  item_lengths,
   input  logic [18:0][6:0]  item_codes,
   input  logic              items_ready,
@@ -52,11 +56,74 @@ module moco_header (
 
   assign advance = !op_valid || op_ready;
 
+  // LITERAL LENGTHS FROM THE CODE TABLE
+  // Lengths of literals 0 to 255 are read back from the code table words that the table load
+  // has already written, two per word. The word after the current one is requested as its
+  // odd symbol is taken, so the read latency costs no cycle while the table stays ahead.
+  logic       word_valid;
+  logic [6:0] word_index;
+  logic [7:0] word_held;
+  logic       returned;
+  logic [6:0] returned_index;
+  logic [6:0] current_index;
+  logic [7:0] current_word;
+  logic       literal_ready;
+  logic       fetch;
+  logic [6:0] fetch_index;
+
+  assign current_index = returned ? returned_index : word_index;
+  assign current_word  = returned ? table_lengths : word_held;
+  assign literal_ready = (returned || word_valid) && current_index == run_index[7:1];
+
+  always_comb begin
+    fetch       = 1'b0;
+    fetch_index = run_index[7:1];
+    if (phase == RUN_ITEMS && !run_index[8]) begin
+      if (!literal_ready) begin
+        fetch = 8'(run_index[7:1]) < table_words;
+      end else if (run_index[0] && run_index[7:1] != 7'd127 && run_valid && run_ready) begin
+        fetch_index = run_index[7:1] + 7'd1;
+        fetch       = 8'(fetch_index) < table_words;
+      end
+    end
+  end
+
+  assign table_ren   = fetch;
+  assign table_raddr = fetch_index;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      returned   <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      returned <= fetch;
+      if (returned) begin
+        word_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    returned_index <= fetch_index;
+    if (returned) begin
+      word_index <= returned_index;
+      word_held  <= current_word;
+    end
+  end
+
   // RUN-LENGTH ITEMS
   assign run_end    = 9'd257 + 9'(hlit) + 9'(hdist);
-  assign run_valid  = phase == RUN_ITEMS && run_index <= run_end;
-  assign run_length = (run_index <= 9'd256 + 9'(hlit)) ? literal_lengths[run_index]
-                                                       : distance_lengths[5'(run_index - 9'd257 - 9'(hlit))];
+  assign run_valid  = phase == RUN_ITEMS && run_index <= run_end && (run_index[8] || literal_ready);
+
+  always_comb begin
+    if (!run_index[8]) begin
+      run_length = run_index[0] ? current_word[7:4] : current_word[3:0];
+    end else if (run_index <= 9'd256 + 9'(hlit)) begin
+      run_length = length_lengths[5'(run_index - 9'd256)];
+    end else begin
+      run_length = distance_lengths[5'(run_index - 9'd257 - 9'(hlit))];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin

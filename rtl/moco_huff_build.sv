@@ -1,39 +1,43 @@
 // Builds length-limited Huffman code lengths from symbol counts.
 module moco_huff_build (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        test_mode,
-  input  logic        start,
-  input  logic [8:0]  symbols,
-  input  logic [3:0]  max_length,
-  input  logic        load_valid,
-  output logic        load_ready,
-  input  logic [11:0] load_count,
-  output logic        done,
-  input  logic [8:0]  length_symbol,
-  output logic [3:0]  length_value
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             test_mode,
+  input  logic             start,
+  input  logic [8:0]       symbols,
+  input  logic [3:0]       max_length,
+  input  logic             load_valid,
+  output logic             load_ready,
+  input  logic [11:0]      load_count,
+  input  logic             length_enable,      // the length store may be written
+  output logic             length_valid,
+  output logic [8:0]       length_symbol,
+  output logic [3:0]       length_value,
+  output logic [15:1][8:0] length_levels,      // codes of each length, valid with done
+  output logic             done
 );
 
-  localparam int SYMBOLS_MAX = 286;
-  localparam int MERGES_MAX  = SYMBOLS_MAX - 1;
-  localparam int GROUP       = 16;
-  localparam int GROUPS      = (SYMBOLS_MAX + GROUP - 1) / GROUP;
-  localparam int NODES       = 144;  // live internal nodes, at most half the leaves
-  localparam int WEIGHT_BITS = 13;   // node weights saturate at 4096
-  localparam int KRAFT_BITS  = 17;   // 2^15 plus one unit per clamped leaf
-  localparam int QUEUE       = 4;
+  localparam int ROWS       = 286;
+  localparam int MERGES_MAX = ROWS - 1;
+  localparam int GROUP      = 16;
+  localparam int GROUPS     = (ROWS + GROUP - 1) / GROUP;
+  localparam int NODES      = 144;  // live internal nodes, at most half the leaves
+  localparam int KRAFT_BITS = 17;   // 2^15 plus one unit per clamped leaf
+  localparam int QUEUE      = 4;
 
   typedef enum logic [3:0] {
     IDLE,
     LOAD,
-    FILL,
+    SETTLE,
     DECIDE,
     ADD,
     DEPTH_READ,
     DEPTH,
     LIMIT,
-    ASSIGN_COMPARE,
-    ASSIGN_WRITE,
+    ASSIGN_WAIT,
+    ASSIGN,
+    PAIR,
+    FLUSH,
     DONE
   } state_t;
 
@@ -41,59 +45,57 @@ module moco_huff_build (
 
   logic [8:0]  symbol_total;
   logic [3:0]  limit;
+  logic [8:0]  row_base;        // row of symbol 0
   logic [8:0]  load_index;
-  logic [8:0]  leaves;          // nonzero counts, fillers included
+  logic [8:0]  leaves;          // nonzero counts
 
-  // WRITE PORT
-  logic        write_valid;
-  logic [8:0]  write_index;
-  logic [11:0] write_data;
-  logic        write_nonzero;
+  // COUNT ROWS
+  logic                   shift_valid;
+  logic [11:0]            shift_count;
+  logic [8:0]             shift_symbol;
+  logic [ROWS-1:0][11:0]  row_count;     // symbol s in row row_base + s
+  logic [ROWS-1:0]        nonzero;
+  logic [ROWS-1:0]        live;          // not yet ranked in this pass
+  logic [ROWS-1:0]        candidate;     // count group being ranked
+  logic [ROWS-1:0]        found;         // next count group as the search narrows it
+  logic [ROWS-1:0]        probe_bit;
+  logic [ROWS-1:0]        first;
 
-  // SYMBOL TABLE
-  logic [11:0] table_value [SYMBOLS_MAX];  // count, then rank, then length
-  logic [11:0] table_data;
-  logic [SYMBOLS_MAX-1:0] live;             // counted and not yet ranked
-  logic [SYMBOLS_MAX-1:0] pending;          // ranked and not yet given a length
-  logic [SYMBOLS_MAX-1:0] candidate;        // count group being ranked
-  logic [SYMBOLS_MAX-1:0] found;            // next count group as the search narrows it
-  logic [SYMBOLS_MAX-1:0] probe_bit;
-  logic [SYMBOLS_MAX-1:0] first;
-  logic [11:0] probe;                       // one-hot bit under test
-  logic        live_data;
-  logic        pending_data;
-
-  // SORT
+  // SEARCH
+  logic        pass_start;
+  logic        passing;
   logic        search_active;
   logic        search_first;
-  logic        extract_fire;
+  logic        search_ready;
+  logic [11:0] probe;           // one-hot bit under test
   logic [11:0] search_value;
+  logic [11:0] group_value;
   logic [11:0] count_or;
   logic [11:0] top_probe;
   logic        zero_any;
   logic        candidate_any;
+  logic        extract_fire;
   logic [8:0]  rank;
   logic        sort_done;
 
   // LEAF QUEUE
   logic [11:0] leaf_queue [QUEUE];
   logic [2:0]  leaf_count;
-  logic        leaf_push;
   logic [1:0]  leaf_pop;
 
   // MERGE
-  logic [WEIGHT_BITS-1:0] node_weight [NODES];
-  logic [7:0]  node_head;
-  logic [7:0]  node_tail;
+  logic [NODES-1:0][11:0] node_entry;    // newest at 0
   logic [7:0]  node_live;
-  logic [WEIGHT_BITS-1:0] node_first;
-  logic [WEIGHT_BITS-1:0] node_second;
+  logic [11:0] node_first;
+  logic [11:0] node_second;
   logic        node_second_valid;
-  logic [WEIGHT_BITS-1:0] operand_a;
-  logic [WEIGHT_BITS-1:0] operand_b;
+  logic [11:0] operand_a;
+  logic [11:0] operand_b;
+  logic [11:0] node_sum;
   logic [8:0]  merge_index;
   logic [MERGES_MAX-1:0][1:0] record_stack;  // leaves taken by each merge, newest at 0
   logic        decide_go;
+  logic        merges_done;
 
   // LEVELS
   logic [1:0]  children_value;
@@ -104,31 +106,30 @@ module moco_huff_build (
   logic [8:0]  next_level;
   logic [8:0]  level_count [1:15];
   logic [KRAFT_BITS-1:0] kraft;
+  logic        kraft_over;
 
   // ASSIGN
   logic [3:0]  assign_length;
-  logic [8:0]  threshold;
-  logic        assign_all;
-  logic [8:0]  rank_probe;
-  logic        threshold_bit;
-  logic        assign_write;
-  logic        assign_init;     // load the threshold of the next length
-  logic        next_all;
+  logic [8:0]  assign_left;
+  logic        pair;            // two leaves, both of length 1
+  logic        pair_step;
+  logic [8:0]  pair_symbol;
+  logic        out_valid;
+  logic [8:0]  out_row;
+  logic [3:0]  out_length;
 
-  // CONTROL
   logic accept;
-  logic merges_done;
-  logic kraft_over;
-  logic fill_needed;
-  logic fill_done;
 
   assign load_ready  = (state == LOAD);
   assign accept      = load_valid && load_ready;
   assign done        = (state == DONE);
+  assign passing     = (state == DECIDE || state == ADD || state == ASSIGN);
+  assign pass_start  = (state == SETTLE && !shift_valid && !pair)
+                    || (state == ASSIGN_WAIT && length_enable && !pair);
   assign merges_done = (merge_index == leaves - 9'd2);
-  assign fill_done   = (state == FILL) && !write_valid && (leaves >= 9'd2);
   assign sort_done   = (rank == leaves);
   assign decide_go   = (leaf_count >= 3'd2) || sort_done;
+  assign pair        = (leaves <= 9'd2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -139,12 +140,12 @@ module moco_huff_build (
       case (state)
         LOAD: begin
           if (accept && load_index == symbol_total - 9'd1) begin
-            state <= FILL;
+            state <= SETTLE;
           end
         end
-        FILL: begin
-          if (fill_done) begin
-            state <= DECIDE;
+        SETTLE: begin
+          if (!shift_valid) begin
+            state <= pair ? ASSIGN_WAIT : DECIDE;
           end
         end
         DECIDE: begin
@@ -153,11 +154,7 @@ module moco_huff_build (
           end
         end
         ADD: begin
-          if (merges_done) begin
-            state <= DEPTH_READ;
-          end else begin
-            state <= DECIDE;
-          end
+          state <= merges_done ? DEPTH_READ : DECIDE;
         end
         DEPTH_READ: begin
           state <= DEPTH;
@@ -169,19 +166,27 @@ module moco_huff_build (
         end
         LIMIT: begin
           if (!kraft_over) begin
-            state <= next_all ? ASSIGN_WRITE : ASSIGN_COMPARE;
+            state <= ASSIGN_WAIT;
           end
         end
-        ASSIGN_COMPARE: begin
-          if (probe[0]) begin
-            state <= ASSIGN_WRITE;
+        ASSIGN_WAIT: begin
+          if (length_enable) begin
+            state <= pair ? PAIR : ASSIGN;
           end
         end
-        ASSIGN_WRITE: begin
-          if (assign_all) begin
+        ASSIGN: begin
+          if (extract_fire && rank + 9'd1 == leaves) begin
+            state <= FLUSH;
+          end
+        end
+        PAIR: begin
+          if (pair_step) begin
+            state <= FLUSH;
+          end
+        end
+        FLUSH: begin
+          if (!out_valid) begin
             state <= DONE;
-          end else begin
-            state <= next_all ? ASSIGN_WRITE : ASSIGN_COMPARE;
           end
         end
         default: begin
@@ -195,6 +200,7 @@ module moco_huff_build (
     if (start) begin
       symbol_total <= symbols;
       limit        <= max_length;
+      row_base     <= 9'(ROWS) - symbols;
     end
   end
 
@@ -206,46 +212,29 @@ module moco_huff_build (
     end
   end
 
-  // WRITE PORT
+  // LOAD BOOKKEEPING
 
-  // Counts are registered once so that the input port stays off the 286-way decode. A filler
-  // symbol takes the same path with a count of one.
+  // Counts are registered once, so the port drives one row and the gate enable comes from a flop.
   logic [1:0] zeros_seen;
   logic [8:0] first_zero;
   logic [8:0] second_zero;
-  logic       fill_taken;
+  logic [8:0] first_nonzero;
+  logic [8:0] second_nonzero;
+  logic       shift_nonzero;
 
-  assign fill_needed   = (state == FILL) && !write_valid && (leaves < 9'd2);
-  assign write_nonzero = write_valid && (write_data != 12'd0);
+  assign shift_nonzero = (shift_count != 12'd0);
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      write_valid <= 1'b0;
+      shift_valid <= 1'b0;
     end else begin
-      write_valid <= accept || fill_needed;
+      shift_valid <= accept;
     end
   end
 
-  logic [8:0] write_next;
-  logic [4:0] write_high;     // write_index decoded in three octal digits
-  logic [7:0] write_middle;
-  logic [7:0] write_low;      // zero unless a write is pending
-
-  assign write_next = fill_needed ? (fill_taken ? second_zero : first_zero) : load_index;
-
   always_ff @(posedge clk) begin
-    write_index  <= write_next;
-    write_data   <= fill_needed ? 12'd1 : load_count;
-    write_high   <= 5'(5'd1 << write_next[8:6]);
-    write_middle <= 8'(8'd1 << write_next[5:3]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || start || !(accept || fill_needed)) begin
-      write_low <= '0;
-    end else begin
-      write_low <= 8'(8'd1 << write_next[2:0]);
-    end
+    shift_count  <= load_count;
+    shift_symbol <= load_index;
   end
 
   always_ff @(posedge clk) begin
@@ -253,79 +242,63 @@ module moco_huff_build (
       leaves     <= '0;
       count_or   <= '0;
       zeros_seen <= '0;
-      fill_taken <= 1'b0;
-    end else begin
-      if (write_nonzero) begin
+    end else if (shift_valid) begin
+      if (shift_nonzero) begin
         leaves   <= leaves + 9'd1;
-        count_or <= count_or | write_data;
-      end
-      if (write_valid && !write_nonzero && zeros_seen != 2'd2) begin
+        count_or <= count_or | shift_count;
+      end else if (zeros_seen != 2'd2) begin
         zeros_seen <= zeros_seen + 2'd1;
-      end
-      if (fill_needed) begin
-        fill_taken <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_valid && !write_nonzero && zeros_seen == 2'd0) begin
-      first_zero <= write_index;
+    if (shift_valid && !shift_nonzero && zeros_seen == 2'd0) begin
+      first_zero <= shift_symbol;
     end
-    if (write_valid && !write_nonzero && zeros_seen == 2'd1) begin
-      second_zero <= write_index;
+    if (shift_valid && !shift_nonzero && zeros_seen == 2'd1) begin
+      second_zero <= shift_symbol;
+    end
+    if (shift_valid && shift_nonzero && leaves == 9'd0) begin
+      first_nonzero <= shift_symbol;
+    end
+    if (shift_valid && shift_nonzero && leaves == 9'd1) begin
+      second_nonzero <= shift_symbol;
     end
   end
 
-  // SYMBOL TABLE
+  // COUNT ROWS
 
-  // Every entry is written from one shared bus under its own write enable. The flags take
-  // global values because only the written entries load.
-  assign table_data   = write_valid    ? write_data
-                      : (state == DECIDE || state == ADD) ? {3'd0, rank}
-                      : {8'd0, assign_length};
-  assign live_data    = !rst && !start && write_nonzero;
-  assign pending_data = !rst && !start && extract_fire;
+  // The rows form one shift register under a single clock gate, so a held count costs no
+  // multiplexer. They are never rewritten during a build, because the second pass ranks
+  // the same counts again.
+  logic rows_clk;
 
-  for (genvar i = 0; i < SYMBOLS_MAX; i++) begin : g_entry
-    logic entry_enable;
+  moco_clk_gate u_rows_gate (
+    .clk         (clk),
+    .enable      (shift_valid || start),
+    .test_enable (test_mode),
+    .gated_clk   (rows_clk)
+  );
 
-    assign probe_bit[i]  = |(table_value[i] & probe);
-    assign entry_enable  = rst || start
-                        || (write_high[i / 64] && write_middle[(i / 8) % 8] && write_low[i % 8])
-                        || (extract_fire && first[i])
-                        || (assign_write && pending[i] && (assign_all || found[i]));
-
-    logic [11:0] value;
-    logic        live_flag;
-    logic        pending_flag;
-
-    always_ff @(posedge clk) begin
-      if (entry_enable) begin
-        value        <= table_data;
-        live_flag    <= live_data;
-        pending_flag <= pending_data;
-      end
-    end
-
-    assign table_value[i] = value;
-    assign live[i]        = live_flag;
-    assign pending[i]     = pending_flag;
+  always_ff @(posedge rows_clk) begin
+    row_count <= {shift_count, row_count[ROWS-1:1]};
+    nonzero   <= start ? '0 : {shift_nonzero, nonzero[ROWS-1:1]};
   end
 
-  assign length_value = (length_symbol < symbol_total) ? table_value[length_symbol][3:0] : 4'd0;
+  for (genvar i = 0; i < ROWS; i++) begin : g_probe
+    assign probe_bit[i] = |(row_count[i] & probe);
+  end
 
   // MINIMUM SEARCH
 
   // The smallest live count is found one bit a cycle from the top bit of any count down. All
-  // entries of that count are then ranked lowest symbol first, which is the tie rule. The next
+  // rows of that count are then ranked lowest symbol first, which is the tie rule. The next
   // search runs while the current group is ranked.
-  logic [SYMBOLS_MAX-1:0] pool;
-  logic                   search_ready;
-  logic                   candidate_more;
-  logic                   group_last;
-  logic                   handoff;
-  logic [11:0]            group_value;
+  logic [ROWS-1:0] pool;
+  logic            candidate_more;
+  logic            group_last;
+  logic            handoff;
 
   assign pool     = search_first ? (live & ~candidate) : found;
   assign zero_any = |(pool & ~probe_bit);
@@ -347,7 +320,7 @@ module moco_huff_build (
     for (int g = 0; g < GROUPS; g++) begin
       group_any[g] = 1'b0;
       for (int k = 0; k < GROUP; k++) begin
-        if (g * GROUP + k < SYMBOLS_MAX) begin
+        if (g * GROUP + k < ROWS) begin
           group_any[g] = group_any[g] | candidate[g * GROUP + k];
         end
       end
@@ -365,7 +338,7 @@ module moco_huff_build (
       logic seen;
       seen = group_below[g];
       for (int k = 0; k < GROUP; k++) begin
-        if (g * GROUP + k < SYMBOLS_MAX) begin
+        if (g * GROUP + k < ROWS) begin
           first[g * GROUP + k] = candidate[g * GROUP + k] && !seen;
           seen = seen | candidate[g * GROUP + k];
         end
@@ -375,22 +348,22 @@ module moco_huff_build (
 
   assign candidate_any  = group_below[GROUPS-1] | group_any[GROUPS-1];
   assign candidate_more = |(candidate & ~first);
-  assign extract_fire   = (state == DECIDE || state == ADD) && candidate_any && (leaf_count != 3'(QUEUE));
+  assign extract_fire   = passing && candidate_any && (state == ASSIGN || leaf_count != 3'(QUEUE));
   assign group_last     = !candidate_any || (extract_fire && !candidate_more);
   assign handoff        = search_ready && group_last;
 
-  // A search that starts with the last group finds nothing and is dropped when the merge ends.
+  // A search that starts with the last group finds nothing and is dropped when the pass ends.
   always_ff @(posedge clk) begin
-    if (rst || start || state == DEPTH_READ) begin
+    if (rst || start || state == DEPTH_READ || state == FLUSH) begin
       search_active <= 1'b0;
       search_first  <= 1'b0;
       search_ready  <= 1'b0;
       rank          <= '0;
-    end else if (state == DECIDE || state == ADD || fill_done) begin
+    end else if (passing || pass_start) begin
       if (extract_fire) begin
         rank <= rank + 9'd1;
       end
-      if (fill_done || (handoff && !sort_done)) begin
+      if (pass_start || (handoff && !sort_done)) begin
         search_active <= 1'b1;
         search_first  <= 1'b1;
         probe         <= top_probe;
@@ -407,68 +380,76 @@ module moco_huff_build (
           probe <= probe >> 1;
         end
       end
-      if (handoff) begin
+      if (pass_start) begin
+        rank         <= '0;
+        search_ready <= 1'b0;
+      end else if (handoff) begin
         search_ready <= 1'b0;
         group_value  <= search_value;
       end
-    end else if (assign_init) begin
-      probe <= {3'd0, rank_probe};
-    end else if (state == ASSIGN_COMPARE) begin
-      probe <= probe >> 1;
     end
   end
 
-  // CANDIDATE FLAGS
-
-  // During the assignment the candidate flag means the rank still equals the threshold so far,
-  // and the found flag means the rank is below it.
+  // ROW FLAGS
+  logic live_clk;
   logic candidate_clk;
   logic found_clk;
 
-  assign threshold_bit = |(threshold & probe[8:0]);
+  moco_clk_gate u_live_gate (
+    .clk         (clk),
+    .enable      (rst || pass_start || extract_fire),
+    .test_enable (test_mode),
+    .gated_clk   (live_clk)
+  );
 
   moco_clk_gate u_candidate_gate (
     .clk         (clk),
-    .enable      (rst || start || extract_fire || handoff || assign_init || state == ASSIGN_COMPARE),
+    .enable      (rst || start || pass_start || extract_fire || handoff),
     .test_enable (test_mode),
     .gated_clk   (candidate_clk)
   );
 
   moco_clk_gate u_found_gate (
     .clk         (clk),
-    .enable      (rst || start || search_active || assign_init || state == ASSIGN_COMPARE),
+    .enable      (rst || start || search_active),
     .test_enable (test_mode),
     .gated_clk   (found_clk)
   );
 
+  always_ff @(posedge live_clk) begin
+    if (rst) begin
+      live <= '0;
+    end else if (pass_start) begin
+      live <= nonzero;
+    end else begin
+      live <= live & ~first;
+    end
+  end
+
   always_ff @(posedge candidate_clk) begin
-    if (rst || start) begin
+    if (rst || start || pass_start) begin
       candidate <= '0;
     end else if (handoff) begin
       candidate <= found;
-    end else if (extract_fire) begin
-      candidate <= candidate & ~first;
-    end else if (assign_init) begin
-      candidate <= '1;
     end else begin
-      candidate <= candidate & ~(probe_bit ^ {SYMBOLS_MAX{threshold_bit}});
+      candidate <= candidate & ~first;
     end
   end
 
   always_ff @(posedge found_clk) begin
-    if (rst || start || assign_init) begin
+    if (rst || start) begin
       found <= '0;
-    end else if (search_active) begin
-      found <= pool & ~(zero_any ? probe_bit : '0);
     end else begin
-      found <= found | (candidate & ~probe_bit & {SYMBOLS_MAX{threshold_bit}});
+      found <= pool & ~(zero_any ? probe_bit : '0);
     end
   end
 
   // LEAF QUEUE
 
-  // Ranked counts wait here for the merge, which takes up to two at a time.
-  assign leaf_push = extract_fire;
+  // Ranked counts of the first pass wait here for the merge, which takes up to two at a time.
+  logic leaf_push;
+
+  assign leaf_push = extract_fire && state != ASSIGN;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -488,92 +469,81 @@ module moco_huff_build (
     end
   end
 
-  // NODE PAIR READ
-
-  // Nodes at node_head and node_head + 1 come from the even and odd entries, so the pair costs
-  // one 72-way multiplexer per bit.
-  logic [6:0]  node_even_index;
-  logic [6:0]  node_odd_index;
-  logic [WEIGHT_BITS-1:0] node_even;
-  logic [WEIGHT_BITS-1:0] node_odd;
-
-  assign node_even_index = (node_head == 8'(NODES - 1)) ? 7'd0 : node_head[7:1] + {6'd0, node_head[0]};
-  assign node_odd_index  = node_head[7:1];
-  assign node_even       = node_weight[{node_even_index, 1'b0}];
-  assign node_odd        = node_weight[{node_odd_index, 1'b1}];
-
   // MERGE DECISION
 
   // On equal weight the leaf is taken, which keeps the tree as shallow as possible.
-  logic       leaf_first_valid;
-  logic       leaf_second_valid;
   logic       first_leaf;
   logic       second_leaf;
   logic [1:0] leaves_taken;
   logic [1:0] nodes_taken;
-  logic [WEIGHT_BITS-1:0] leaf_first_weight;
-  logic [WEIGHT_BITS-1:0] leaf_second_weight;
+  logic [11:0] leaf_first_weight;
+  logic [11:0] leaf_second_weight;
 
-  assign leaf_first_valid   = (leaf_count != 3'd0);
-  assign leaf_second_valid  = (leaf_count >= 3'd2);
-  assign leaf_first_weight  = WEIGHT_BITS'(leaf_queue[0]);
-  assign leaf_second_weight = WEIGHT_BITS'(leaf_queue[1]);
-  assign first_leaf  = leaf_first_valid && (node_live == 8'd0 || leaf_first_weight <= node_first);
+  assign leaf_first_weight  = leaf_queue[0];
+  assign leaf_second_weight = leaf_queue[1];
+  assign first_leaf  = (leaf_count != 3'd0) && (node_live == 8'd0 || leaf_first_weight <= node_first);
   assign second_leaf = first_leaf
-                     ? leaf_second_valid && (node_live == 8'd0 || leaf_second_weight <= node_first)
-                     : leaf_first_valid && (!node_second_valid || leaf_first_weight <= node_second);
+                     ? (leaf_count >= 3'd2) && (node_live == 8'd0 || leaf_second_weight <= node_first)
+                     : (leaf_count != 3'd0) && (!node_second_valid || leaf_first_weight <= node_second);
   assign leaves_taken = {1'b0, first_leaf} + {1'b0, second_leaf};
   assign nodes_taken  = 2'd2 - leaves_taken;
   assign leaf_pop     = (state == DECIDE && decide_go) ? leaves_taken : 2'd0;
 
-  logic [WEIGHT_BITS-1:0] node_sum;
-  logic [7:0] node_head_advanced;
-  logic [7:0] node_head_wrapped;
-
-  // A node of 4096 or more is heavier than every leaf, and once the leaves are gone nodes are
-  // taken in queue order without a compare. Its exact weight never decides a merge, so sums
-  // saturate at 4096.
-  logic [WEIGHT_BITS:0] node_total;
+  // Sums saturate at 4095. A node of that weight is taken after every leaf of 4095 or less,
+  // which is also the order of the exact sum, and once the leaves are gone nodes are taken in
+  // queue order without a compare.
+  logic [12:0] node_total;
 
   assign node_total = {1'b0, operand_a} + {1'b0, operand_b};
-  assign node_sum   = (node_total[WEIGHT_BITS] || node_total[WEIGHT_BITS-1]) ? WEIGHT_BITS'(4096) : node_total[WEIGHT_BITS-1:0];
-  assign node_head_advanced = node_head + {6'd0, nodes_taken};
-  assign node_head_wrapped  = (node_head_advanced >= 8'(NODES))
-                            ? node_head_advanced - 8'(NODES)
-                            : node_head_advanced;
+  assign node_sum   = node_total[12] ? 12'hFFF : node_total[11:0];
+
+  // NODE QUEUE
+
+  // Nodes shift in at entry 0 under one clock gate, so the oldest live node sits at entry
+  // node_live - 1. The head pair is read through the even and odd entries.
+  logic node_clk;
+  logic [7:0]  head_index;
+  logic [6:0]  even_index;
+  logic [6:0]  odd_index;
+  logic [11:0] node_even;
+  logic [11:0] node_odd;
+  logic [11:0] node_head;
+  logic [11:0] node_next;
+
+  moco_clk_gate u_node_gate (
+    .clk         (clk),
+    .enable      (state == ADD),
+    .test_enable (test_mode),
+    .gated_clk   (node_clk)
+  );
+
+  always_ff @(posedge node_clk) begin
+    node_entry <= {node_entry[NODES-2:0], node_sum};
+  end
+
+  assign head_index = node_live - 8'd1;
+  assign even_index = head_index[7:1];
+  assign odd_index  = head_index[0] ? head_index[7:1] : head_index[7:1] - 7'd1;
+  assign node_even  = node_entry[{even_index, 1'b0}];
+  assign node_odd   = node_entry[{odd_index, 1'b1}];
+  assign node_head  = head_index[0] ? node_odd : node_even;
+  assign node_next  = head_index[0] ? node_even : node_odd;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      node_head <= '0;
-      node_tail <= '0;
-      node_live <= '0;
+      node_live         <= '0;
       node_second_valid <= 1'b0;
     end else if (state == DECIDE && decide_go) begin
-      node_head <= node_head_wrapped;
       node_live <= node_live - {6'd0, nodes_taken};
       operand_a <= first_leaf ? leaf_first_weight : node_first;
       operand_b <= second_leaf ? (first_leaf ? leaf_second_weight : leaf_first_weight)
                                : (first_leaf ? node_first : node_second);
     end else if (state == ADD) begin
-      node_tail   <= (node_tail == 8'(NODES - 1)) ? 8'd0 : node_tail + 8'd1;
-      node_live   <= node_live + 8'd1;
-      node_first  <= (node_live == 8'd0) ? node_sum : (node_head[0] ? node_odd : node_even);
-      node_second <= (node_live == 8'd1) ? node_sum : (node_head[0] ? node_even : node_odd);
+      node_live         <= node_live + 8'd1;
+      node_first        <= (node_live == 8'd0) ? node_sum : node_head;
+      node_second       <= (node_live == 8'd1) ? node_sum : node_next;
       node_second_valid <= (node_live != 8'd0);
     end
-  end
-
-  // NODE QUEUE
-  for (genvar j = 0; j < NODES; j++) begin : g_node
-    logic [WEIGHT_BITS-1:0] weight;
-
-    always_ff @(posedge clk) begin
-      if (state == ADD && node_tail == 8'(j)) begin
-        weight <= node_sum;
-      end
-    end
-
-    assign node_weight[j] = weight;
   end
 
   // MERGE RECORD
@@ -692,8 +662,8 @@ module moco_huff_build (
 
   always_ff @(posedge clk) begin
     for (int d = 1; d <= 15; d++) begin
-      if (state == DEPTH_READ) begin
-        level_count[d] <= '0;
+      if (state == DEPTH_READ || (state == SETTLE && !shift_valid && pair)) begin
+        level_count[d] <= (d == 1 && state == SETTLE) ? 9'd2 : 9'd0;
       end else if (state == DEPTH && level == 4'(d)) begin
         level_count[d] <= level_count[d] + {7'd0, children_value};
       end else if (state == LIMIT && kraft_over) begin
@@ -710,14 +680,17 @@ module moco_huff_build (
     end
   end
 
+  for (genvar d = 1; d <= 15; d++) begin : g_levels
+    assign length_levels[d] = level_count[d];
+  end
+
   // ASSIGN
 
-  // Ranks below the running threshold take the current length, longest first. The rank and the
-  // threshold are compared one bit a cycle in every entry at once.
+  // The second pass ranks the counts again and hands out the lengths in rank order, longest
+  // first, one symbol a cycle.
   logic [3:0] top_level;
   logic [3:0] lower_level;
-  logic [3:0] next_length;
-  logic [8:0] next_threshold;
+  logic [8:0] first_row;
 
   always_comb begin
     top_level   = 4'd0;
@@ -732,28 +705,66 @@ module moco_huff_build (
     end
   end
 
-  always_comb begin
-    rank_probe = 9'd1;
-    for (int b = 1; b < 9; b++) begin
-      if (9'(leaves - 9'd1) >> b != 9'd0) begin
-        rank_probe = 9'(9'd1 << b);
+  always_ff @(posedge clk) begin
+    if (state == ASSIGN_WAIT) begin
+      assign_length <= top_level;
+      assign_left   <= level_count[top_level == 4'd0 ? 4'd1 : top_level];
+    end else if (state == ASSIGN && extract_fire) begin
+      if (assign_left == 9'd1) begin
+        assign_length <= lower_level;
+        assign_left   <= level_count[lower_level == 4'd0 ? 4'd1 : lower_level];
+      end else begin
+        assign_left <= assign_left - 9'd1;
       end
     end
   end
 
-  assign next_length    = (state == LIMIT) ? top_level : lower_level;
-  assign next_threshold = ((state == LIMIT) ? 9'd0 : threshold)
-                        + level_count[next_length == 4'd0 ? 4'd1 : next_length];
-  assign next_all       = (next_threshold == leaves);
-  assign assign_write   = (state == ASSIGN_WRITE);
-  assign assign_init    = (state == LIMIT && !kraft_over) || (state == ASSIGN_WRITE && !assign_all);
+  always_comb begin
+    first_row = '0;
+    for (int i = 0; i < ROWS; i++) begin
+      if (first[i]) begin
+        first_row = first_row | 9'(i);
+      end
+    end
+  end
+
+  // The two leaves of a small alphabet are the nonzero symbols, then the lowest zero ones.
+  always_comb begin
+    if (!pair_step) begin
+      pair_symbol = (leaves == 9'd0) ? first_zero : first_nonzero;
+    end else if (leaves == 9'd2) begin
+      pair_symbol = second_nonzero;
+    end else begin
+      pair_symbol = (leaves == 9'd1) ? first_zero : second_zero;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (assign_init) begin
-      assign_length <= next_length;
-      threshold     <= next_threshold;
-      assign_all    <= next_all;
+    if (rst || start) begin
+      pair_step <= 1'b0;
+    end else if (state == PAIR) begin
+      pair_step <= 1'b1;
     end
+  end
+
+  // OUTPUT
+
+  // The row number is registered before the subtraction to keep the encoder off the output.
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      out_valid    <= 1'b0;
+      length_valid <= 1'b0;
+    end else begin
+      out_valid    <= (state == ASSIGN && extract_fire) || state == PAIR;
+      length_valid <= out_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_row       <= (state == PAIR) ? pair_symbol + row_base : first_row;
+    out_length    <= (state == PAIR) ? 4'd1 : assign_length;
+    length_symbol <= out_row - row_base;
+    length_value  <= out_length;
   end
 
 endmodule

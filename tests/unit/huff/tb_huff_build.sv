@@ -13,13 +13,18 @@ module tb_huff_build;
   logic        load_ready;
   logic [11:0] load_count = '0;
   logic        done;
-  logic [8:0]  length_symbol = '0;
+  logic        length_enable = 1'b1;
+  logic        length_valid;
+  logic [8:0]  length_symbol;
   logic [3:0]  length_value;
+  logic [15:1][8:0] length_levels;
 
   logic [31:0] vectors [WORDS];
   int          errors = 0;
   int          reset_errors = 0;
   int          builds = 0;
+  logic [3:0]  written [286];
+  int          writes = 0;
 
   moco_huff_build dut (.*);
 
@@ -33,7 +38,22 @@ module tb_huff_build;
     end
   end
 
+  // LENGTH STORE
+  always @(posedge clk) begin
+    if (length_valid) begin
+      if (length_symbol >= symbols || written[length_symbol] != 4'd0 || length_value == 4'd0) begin
+        $display("ERROR length %0d written to symbol %0d", length_value, length_symbol);
+        errors++;
+      end else begin
+        written[length_symbol] = length_value;
+      end
+      writes++;
+    end
+  end
+
   task automatic pulse_start(input int count, input int limit);
+    for (int s = 0; s < 286; s++) written[s] = 4'd0;
+    writes     = 0;
     symbols    = 9'(count);
     max_length = 4'(limit);
     start      = 1'b1;
@@ -55,6 +75,7 @@ module tb_huff_build;
     pulse_start(count, limit);
     while (!done) begin
       bit fire;
+      length_enable = !gaps || $urandom % 4 != 0;
       if (sent < count && (!gaps || $urandom % 3 != 0)) begin
         load_valid = 1'b1;
         load_count = 12'(vectors[base + sent]);
@@ -69,7 +90,8 @@ module tb_huff_build;
         sent++;
       end
       #1;
-      load_valid = 1'b0;
+      load_valid    = 1'b0;
+      length_enable = 1'b1;
       if (sent == count && load_ready) begin
         $display("ERROR load_ready high after the last count");
         errors++;
@@ -85,20 +107,29 @@ module tb_huff_build;
 
   task automatic check_lengths(input int base, input int count, input string name);
     int mismatches;
+    int levels [16];
     mismatches = 0;
-    for (int s = 0; s < 286; s++) begin
-      length_symbol = 9'(s);
-      #1;
-      if (s < count && length_value != 4'(vectors[base + s])) begin
+    for (int d = 0; d < 16; d++) levels[d] = 0;
+    for (int s = 0; s < count; s++) begin
+      if (written[s] != 4'(vectors[base + s])) begin
         if (mismatches < 4) begin
-          $display("ERROR %s symbol %0d length %0d expected %0d", name, s, length_value,
+          $display("ERROR %s symbol %0d length %0d expected %0d", name, s, written[s],
                    vectors[base + s]);
         end
         mismatches++;
-      end else if (s >= count && length_value != 4'd0) begin
-        $display("ERROR %s symbol %0d beyond the alphabet has length %0d", name, s, length_value);
+      end
+      levels[vectors[base + s]]++;
+    end
+    for (int d = 1; d < 16; d++) begin
+      if (int'(length_levels[d]) != levels[d]) begin
+        $display("ERROR %s has %0d codes of length %0d, expected %0d", name, length_levels[d], d,
+                 levels[d]);
         mismatches++;
       end
+    end
+    if (writes != count - levels[0]) begin
+      $display("ERROR %s wrote %0d lengths, expected %0d", name, writes, count - levels[0]);
+      mismatches++;
     end
     errors += mismatches;
   endtask
