@@ -210,9 +210,9 @@ they were offered, and engine 0 first when both appear in the same cycle.
 A block goes through two stages. The build stage reads the counts and
 produces the code lengths, and the emit stage loads the code table, writes
 the header and then the symbols. The build of block ``b + 1`` runs while
-block ``b`` is emitted, except that its lengths are only copied in once
-the emit stage has finished reading the lengths of block ``b`` (header
-and table load done).
+block ``b`` is emitted, except that the builder sends the new
+literal/length lengths only once the emit stage has finished reading the
+lengths of block ``b`` (header and table load done).
 
 The tile context of a block is its engine, so the packer keeps two tiles
 in flight. A block that starts a tile first sends a start operation, and
@@ -228,15 +228,19 @@ area. The steps are:
 
 #. Read the 286 literal/length counts (four requests outstanding, count
    256 replaced by 1) and load them into the builder.
-#. Copy the literal/length lengths into the length registers, with their
-   histogram and the highest used symbol (HLIT).
-#. Read, build and copy the 30 distance lengths the same way (HDIST).
+#. Clear the literal/length length registers once the emit stage has let
+   go of them, and take the builder's lengths as it sends them, one a
+   cycle in rank order. The histogram is latched from the builder's level
+   counts, and the highest symbol sent gives HLIT.
+#. Read and build the 30 distance lengths the same way (HDIST).
    ``cnt_release`` is pulsed here.
 #. Run the run-length coder (``moco_backend_rle``) over the HLIT + 257 +
    HDIST + 1 lengths and count its items.
-#. Build and copy the code-length code, and find HCLEN.
+#. Build the code-length code, and find HCLEN.
 
-The length registers hold 316 lengths of 4 bits and three histograms.
+The length registers hold 335 lengths of 4 bits and three histograms. They
+have one read port, used by the run-length pass and later by the code
+table load, which never overlap.
 
 Emit stage
 ~~~~~~~~~~
@@ -256,12 +260,18 @@ parallel with the literal/length and distance codes.
    * - code table word ``s[7:1]``
      - literal ``s`` (0 to 255): ``{length, code}`` in bits 18:0 for even
        ``s`` and 37:19 for odd ``s``
-   * - length code registers
-     - symbols 256 to 285, 19 bits each
-   * - distance code registers
-     - symbols 0 to 29, 19 bits each
-   * - code-length code registers
+   * - symbol code shift register
+     - length codes of symbols 256 to 285, then distance codes 0 to 29,
+       19 bits each
+   * - code-length code shift register
      - 19 codes of 7 bits
+
+The canonical codes of one kind come out in symbol order, so the registers
+are shift registers, each behind its own clock gate. The header reads the
+lengths of literals 0 to 255 back from the code table words that are
+already written (two per read, the next word requested as the odd symbol
+of the current one is taken), and the other lengths from the length
+registers. It can only stall when it catches up with the table load.
 
 Codes are stored bit-reversed, so they are placed in a lane without
 further work, and a token needs at most one code-table read.
@@ -274,27 +284,72 @@ Packer (``moco_packer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The packer takes one operation per cycle: an item for a lane, the end of
-a round, the start of a tile and its end. It keeps, per tile and lane, the
-bits not yet forming a whole word (under 32), the decoder's ``left``
-count, the bits consumed in this and the next round, and the reorder
-slots of the lane's (at most two) words that have been read but not yet
-written. An item merges into the lane's residue and writes zero, one or
-two complete words into their slots a cycle later.
+a round, the start of a tile and its end. An item merges into its lane's
+residue, and every word that it completes goes through the single word
+write port a cycle later. An item that completes two words therefore
+takes two cycles. We keep the following state for each of the two tiles.
 
-The end of a round takes at least five cycles: the new ``left`` values and
-the refill mask, a registered prefix count in groups of eight lanes, then
-a check of the new slots against the pending and full bits of the 128-slot
-buffer, and the commit. The slot range is checked two cycles after the
-last item of the round, so every write of the round is seen. The commit
-waits while the range still holds words that are complete but not
-released (output back-pressure), and marks the tile as overflowed if any
-of them is still pending. An overflowed tile drops its later operations.
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - size
+     - contents
+   * - ``slots``
+     - 128 x 32 bits
+     - complete words at their stream position modulo 128
+   * - ``full``
+     - 128 bits
+     - slot written and not yet released
+   * - ``residual``, ``residual_count``
+     - 32 x (31 + 5) bits
+     - bits of each lane that do not yet form a word
+   * - ``queued``, ``first_slot``, ``second_slot``
+     - 32 x (2 + 7 + 7) bits
+     - the lane's words read by the decoder and not yet written (at most
+       two), and their slots
+   * - ``deferred``
+     - 32 bits
+     - the lane's distance bits keep it from a refill in this round
+   * - ``words``, ``released``, ``complete``
+     - 15, 15 and 8 bits
+     - words read, words released, and the first incomplete word
+
+The decoder's ``left`` count is not stored, because it follows from the
+written bits. A lane with ``q`` words read and not written and ``c``
+residue bits has ``left = 32q - c``, plus the distance bits of a match
+placed in this round, which are consumed in the next. The refill test
+``left <= 32`` is therefore met when ``q`` is 0, or when ``q`` is 1 and
+those distance bits do not exceed ``c``. The item sets ``deferred`` for
+the second case. This holds only while every item is consumed in its
+own round and the next (``op_used + op_later = op_width``), which the
+RTL asserts.
+
+The end of a round takes at least five cycles: the refill mask, a
+registered prefix count in groups of eight lanes, the check, and the
+commit, which gives every refilled lane its slot. ``complete`` follows
+the first incomplete word one slot a cycle. The refill fits when
+``words + refill - released <= 128`` and is then committed at once.
+Otherwise it overflows the tile if ``words + refill - complete > 128``
+once ``complete`` has stopped, and else it waits for the output to
+release words. An overflowed tile drops its later operations.
 
 At the end of a tile the packer writes each lane's residue into its
-pending slot, zero-filled, one lane per cycle. Words are released in
-stream order at one per tile per cycle. The last word of the tile is held
-until the end operation has been seen, and it carries ``out_len`` and
-``out_raw``.
+pending slot, zero-filled, one word a cycle. Words are released in
+stream order at one per tile per cycle while ``released`` is behind
+``complete``. The read is an AND-OR over the decoded pointer, which maps
+to about half the cells of a binary multiplexer tree. The last word of
+the tile is held until the end operation has been seen, and it carries
+``out_len`` and ``out_raw``.
+
+Synthesized alone with yosys and the ASAP7 LVT library at the SS corner,
+the packer has 54,833 cells (7,710 um2), of which 12,384 are flip-flops,
+against 77,495 cells (9,781 um2) for the earlier design with two write
+ports, per-slot range compares and a stored ``left`` count. The slots
+alone come to about 30,500 cells, because every held bit needs a
+two-cell hold multiplexer and the 128:1 reads add about 0.7 cells a
+bit. The single write port adds 22 and 30 cycles to two of the 40 blocks
+of the unit testbench (``+fast``) and leaves the others unchanged.
 
 Output stage (``moco_out_stage``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -303,6 +358,8 @@ Each tile fills its own beat of four words. The last beat of a tile may
 hold one to four words, and its unused words are zero. Complete beats of
 the two tiles are served alternately when both are waiting. The events
 for the register file are registered copies of the output handshake.
+``out_valid``, ``out_last`` and ``out_raw`` are reset, so no control
+output of the port is unknown after reset.
 
 Ports
 ~~~~~
@@ -311,8 +368,8 @@ The engine inputs (``blk_*``, ``tok_rsp_*``, ``cnt_rsp_*``) are
 registered on entry, and the requests, ``blk_ready`` and the release
 pulses leave from registers. A request register is counted among the
 four outstanding requests. The output port is driven from the output
-stage's own registers. ``test_mode`` is passed to the builder's clock
-gate.
+stage's own registers. ``test_mode`` is the test enable of the clock
+gates in the builder and the code table load.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
@@ -328,15 +385,16 @@ gives:
      - cycles
      - target
    * - full block of 1,024 tokens, steady state
-     - 2,050 to 2,240
+     - 2,033 to 2,098
      - 2,000
    * - one-literal block after reset (fixed cost)
-     - 1,557
+     - 1,198
      - 800
 
-Both targets are missed, and the build stage sets the pace: the builder
-takes about 286 plus four cycles per used symbol for the literal/length
-code, and the copy and the run-length pass add about 600 cycles that are
-not overlapped. Overlapping the run-length pass with the copies, and
-loading the distance counts while the literal/length code is being
-built, are the next steps.
+Both targets are missed. The builder now sends its lengths straight into
+the length registers instead of having them copied out after each build,
+which took 359 cycles off the fixed cost even though its second ranking
+pass is slower than the copy. Full blocks take 4 to 31 cycles more than
+with the copy (2,029 to 2,084), because the header reads the literal
+lengths back from the code table and sometimes waits for a word that the
+table load has not yet written.

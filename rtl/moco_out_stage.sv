@@ -81,9 +81,13 @@ module moco_out_stage (
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
+      out_last  <= 1'b0;
+      out_raw   <= 1'b0;
       favor     <= 1'b0;
     end else if (load) begin
       out_valid <= 1'b1;
+      out_last  <= beat_last[pick];
+      out_raw   <= beat_last[pick] && beat_raw[pick];
       favor     <= !pick;
     end else if (out_ready) begin
       out_valid <= 1'b0;
@@ -93,10 +97,8 @@ module moco_out_stage (
   always_ff @(posedge clk) begin
     if (load) begin
       out_data  <= beat[pick];
-      out_last  <= beat_last[pick];
       out_tag   <= beat_tag[pick];
       out_len   <= beat_last[pick] ? beat_len[pick] : 17'd0;
-      out_raw   <= beat_last[pick] && beat_raw[pick];
       out_tile  <= pick;
       out_words <= beat_words[pick];
     end

@@ -38,58 +38,67 @@ module moco_packer
   logic [4:0]  held_later;
   logic        held_last;
   logic        consume;
+  logic        start;
 
   // LANE STATE PER TILE
   logic [1:0][31:0][30:0] residual;
   logic [1:0][31:0][4:0]  residual_count;
-  logic [1:0][31:0][6:0]  left;            // decoder bits read and not consumed
-  logic [1:0][31:0][4:0]  now_bits;        // consumed in this round
-  logic [1:0][31:0][4:0]  later_bits;      // consumed in the next round
+  logic [1:0][31:0][1:0]  queued;          // words read and not yet written
+  logic [1:0][31:0]       deferred;        // distance bits of this round keep the lane from a refill
   logic [1:0][31:0][6:0]  first_slot;
   logic [1:0][31:0][6:0]  second_slot;
-  logic [1:0][31:0][1:0]  queued;          // slots read and not yet written
 
-  // REORDER BUFFER PER TILE
-  logic [1:0][127:0]       pending;        // read, not yet written
+  // TILE STATE
   logic [1:0][127:0]       full;           // written, not yet released
   logic [31:0]             slots [2][128];
-  logic [1:0][15:0]        words;          // stream words read so far
-  logic [1:0][15:0]        released;
+  logic [1:0][14:0]        words;          // stream words read so far
+  logic [1:0][14:0]        released;
+  logic [1:0][7:0]         complete;       // leading complete words, modulo 256
   logic [1:0]              active;
   logic [1:0]              overflow;
   logic [1:0]              ending;
   logic [1:0][16:0]        tile_bytes;
   logic [1:0][7:0]         tag;
 
-  step_t       step;
-  logic [31:0] need;
-  logic [3:0][3:0] group_total;
+  // ROUND STATE
+  step_t            step;
+  logic [31:0]      need;
+  logic [3:0][3:0]  group_total;
   logic [31:0][2:0] group_offset;
   logic [31:0][4:0] offset;
-  logic [5:0]  refill_count;
-  logic        hit_pending;
-  logic        room;
-  logic [4:0]  flush_lane;
+  logic [5:0]       refill_count;
+  logic             settled;
+  logic             room;
+  logic             spill;
+  logic             commit;
+  logic             decide;
+  logic [4:0]       flush_lane;
+  logic             split;             // first word of a two-word write is out
 
-  // item datapath
+  // ITEM DATAPATH
   logic        item;
-  logic [30:0] item_residual;
-  logic [4:0]  item_count;
+  logic [4:0]  lane;
+  logic [47:0] item_value;
+  logic [30:0] lane_residual;
+  logic [4:0]  lane_count;
+  logic [1:0]  lane_queued;
+  logic [6:0]  lane_first_slot;
+  logic [6:0]  lane_second_slot;
   logic [78:0] merged;
   logic [6:0]  total;
   logic [1:0]  item_words;
+  logic        two_words;
+  logic        lane_done;
 
-  // word writes, one cycle behind the item
+  // WORD WRITE PORT
+  logic        write_valid;
   logic        write_context;
-  logic        write_first;
-  logic        write_second;
-  logic [6:0]  write_first_slot;
-  logic [6:0]  write_second_slot;
-  logic [31:0] write_first_data;
-  logic [31:0] write_second_data;
+  logic [6:0]  write_slot;
+  logic [31:0] write_data;
 
   // OPERATION INTAKE
   assign op_ready = !held || consume;
+  assign start    = held && held_kind == OP_START && !active[held_context];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -116,44 +125,89 @@ module moco_packer
     consume = 1'b0;
     if (held) begin
       case (held_kind)
-        OP_ITEM:  consume = 1'b1;
-        OP_ROUND: consume = overflow[held_context] || (step == COMMIT && (hit_pending || room));
+        OP_ITEM:  consume = overflow[held_context] || !two_words || split;
+        OP_ROUND: consume = overflow[held_context] || decide;
         OP_START: consume = !active[held_context];
-        default:  consume = overflow[held_context] || (step == FLUSH && flush_lane == 5'd31);
+        default:  consume = overflow[held_context] || (step == FLUSH && flush_lane == 5'd31 && lane_done);
       endcase
     end
   end
 
+  // The refill count is derived from the written bits, which holds only while every item is
+  // consumed in its own round and the next.
+  always_ff @(posedge clk) begin
+    if (held && held_kind == OP_ITEM) begin
+      assert (6'(held_used) + 6'(held_later) == held_width);
+    end
+  end
+
+  // LANE READ
+  // Lane fields are read as an AND-OR over a decoded index, which maps to fewer cells than a
+  // binary multiplexer tree.
+  logic [63:0] lane_select;
+
+  always_comb begin
+    lane_residual    = 31'd0;
+    lane_count       = 5'd0;
+    lane_queued      = 2'd0;
+    lane_first_slot  = 7'd0;
+    lane_second_slot = 7'd0;
+    for (int tile = 0; tile < 2; tile++) begin
+      for (int lane_index = 0; lane_index < 32; lane_index++) begin
+        lane_residual    = lane_residual | (residual[tile][lane_index] & {31{lane_select[32 * tile + lane_index]}});
+        lane_count       = lane_count | (residual_count[tile][lane_index] & {5{lane_select[32 * tile + lane_index]}});
+        lane_queued      = lane_queued | (queued[tile][lane_index] & {2{lane_select[32 * tile + lane_index]}});
+        lane_first_slot  = lane_first_slot | (first_slot[tile][lane_index] & {7{lane_select[32 * tile + lane_index]}});
+        lane_second_slot = lane_second_slot | (second_slot[tile][lane_index] & {7{lane_select[32 * tile + lane_index]}});
+      end
+    end
+  end
+
   // ITEM MERGE
-  assign item          = held && held_kind == OP_ITEM && !overflow[held_context];
-  assign item_residual = residual[held_context][held_lane];
-  assign item_count    = residual_count[held_context][held_lane];
-  assign merged        = 79'(item_residual) | (79'(held_value) << item_count);
-  assign total         = 7'(item_count) + 7'(held_width);
-  assign item_words    = total[6] ? 2'd2 : total[5] ? 2'd1 : 2'd0;
+  // A flush runs the lane's residue through the same merge with no new bits.
+  assign item             = held && held_kind == OP_ITEM && !overflow[held_context];
+  assign lane             = (step == FLUSH) ? flush_lane : held_lane;
+  assign item_value       = item ? held_value : 48'd0;
+  assign lane_select      = 64'd1 << {held_context, lane};
+  assign merged           = 79'(lane_residual) | (79'(item_value) << lane_count);
+  assign total            = 7'(lane_count) + 7'(held_width);
+  assign item_words       = total[6] ? 2'd2 : total[5] ? 2'd1 : 2'd0;
+  assign two_words        = item_words == 2'd2;
+  assign lane_done        = lane_queued != 2'd2 || split;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_first  <= 1'b0;
-      write_second <= 1'b0;
+      split <= 1'b0;
     end else if (item) begin
-      write_first  <= item_words != 2'd0;
-      write_second <= item_words == 2'd2;
+      split <= two_words && !split;
     end else if (step == FLUSH) begin
-      write_first  <= queued[held_context][flush_lane] != 2'd0;
-      write_second <= queued[held_context][flush_lane] == 2'd2;
+      split <= !lane_done;
+    end
+  end
+
+  // WORD WRITE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else if (item) begin
+      write_valid <= item_words != 2'd0;
+    end else if (step == FLUSH) begin
+      write_valid <= lane_queued != 2'd0;
     end else begin
-      write_first  <= 1'b0;
-      write_second <= 1'b0;
+      write_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    write_context     <= held_context;
-    write_first_slot  <= first_slot[held_context][item ? held_lane : flush_lane];
-    write_second_slot <= second_slot[held_context][item ? held_lane : flush_lane];
-    write_first_data  <= item ? merged[31:0] : {1'b0, residual[held_context][flush_lane]};
-    write_second_data <= item ? merged[63:32] : 32'd0;
+    write_context <= held_context;
+    write_slot    <= split ? lane_second_slot : lane_first_slot;
+    write_data    <= split ? merged[63:32] : merged[31:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      slots[write_context][write_slot] <= write_data;
+    end
   end
 
   // ROUND SEQUENCE
@@ -169,7 +223,8 @@ module moco_packer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      step <= IDLE;
+      step       <= IDLE;
+      flush_lane <= 5'd0;
     end else begin
       case (step)
         IDLE: begin
@@ -183,11 +238,13 @@ module moco_packer
         NEED:   step <= PREFIX;
         PREFIX: step <= CHECK;
         CHECK:  step <= COMMIT;
-        COMMIT: step <= (hit_pending || room) ? IDLE : CHECK;
+        COMMIT: step <= decide ? IDLE : CHECK;
         FLUSH: begin
-          flush_lane <= flush_lane + 5'd1;
-          if (flush_lane == 5'd31) begin
-            step <= IDLE;
+          if (lane_done) begin
+            flush_lane <= flush_lane + 5'd1;
+            if (flush_lane == 5'd31) begin
+              step <= IDLE;
+            end
           end
         end
         default: step <= IDLE;
@@ -195,8 +252,8 @@ module moco_packer
     end
   end
 
-  // Group offsets are registered in PREFIX and the range is checked in CHECK, so that no cycle
-  // carries the whole 32-lane prefix sum and the 128-slot rotate.
+  // Group offsets are registered in PREFIX, so that no cycle carries the whole 32-lane prefix
+  // sum and the slot adders behind it.
   always_ff @(posedge clk) begin
     if (step == PREFIX) begin
       for (int index = 0; index < 32; index++) begin
@@ -211,66 +268,64 @@ module moco_packer
     end
   end
 
-  logic [255:0] pending_twice;
-  logic [31:0]  pending_ahead;
-  logic [31:0]  range_mask;
+  // OVERFLOW AND ROOM CHECK
+  // The refill overflows when its newest word lies 128 or more past the first incomplete word.
+  // That pointer moves one slot a cycle, so a decision waits until it has stopped.
+  logic [7:0] span_complete;
+  logic [7:0] span_released;
 
-  assign pending_twice = {pending[held_context], pending[held_context]};
-  assign pending_ahead = pending_twice[{1'b0, words[held_context][6:0]} +: 32];
-  assign range_mask    = refill_count[5] ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << refill_count[4:0]);
+  assign settled       = complete[held_context] == words[held_context][7:0] || !full[held_context][complete[held_context][6:0]];
+  assign span_complete = words[held_context][7:0] + 8'(refill_count) - complete[held_context];
+  assign span_released = words[held_context][7:0] + 8'(refill_count) - released[held_context][7:0];
 
   always_ff @(posedge clk) begin
     if (step == CHECK) begin
-      hit_pending <= (pending_ahead & range_mask) != 32'd0;
-      room        <= words[held_context] + 16'(refill_count) - released[held_context] <= 16'd128;
+      room  <= span_released <= 8'd128;
+      spill <= settled && span_complete > 8'd128;
     end
   end
 
+  assign commit = step == COMMIT && room;
+  assign decide = step == COMMIT && (room || spill);
+
   // LANE STATE UPDATE
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 32; lane++) begin
-      if (held && held_kind == OP_START && !active[held_context]) begin
-        residual[held_context][lane]       <= 31'd0;
-        residual_count[held_context][lane] <= 5'd0;
-        left[held_context][lane]           <= 7'd32;
-        now_bits[held_context][lane]       <= 5'd0;
-        later_bits[held_context][lane]     <= 5'd0;
-        first_slot[held_context][lane]     <= 7'(lane);
-        queued[held_context][lane]         <= 2'd1;
+    for (int lane_index = 0; lane_index < 32; lane_index++) begin
+      if (start) begin
+        residual[held_context][lane_index]       <= 31'd0;
+        residual_count[held_context][lane_index] <= 5'd0;
+        queued[held_context][lane_index]         <= 2'd1;
+        deferred[held_context][lane_index]       <= 1'b0;
+        first_slot[held_context][lane_index]     <= 7'(lane_index);
       end else if (step == NEED) begin
-        left[held_context][lane]       <= left[held_context][lane] - 7'(now_bits[held_context][lane]);
-        now_bits[held_context][lane]   <= later_bits[held_context][lane];
-        later_bits[held_context][lane] <= 5'd0;
-        need[lane]                     <= !held_last && left[held_context][lane] - 7'(now_bits[held_context][lane]) <= 7'd32;
-      end else if (step == COMMIT && !hit_pending && room && need[lane]) begin
-        left[held_context][lane]   <= left[held_context][lane] + 7'd32;
-        queued[held_context][lane] <= queued[held_context][lane] + 2'd1;
-        if (queued[held_context][lane] == 2'd0) begin
-          first_slot[held_context][lane] <= words[held_context][6:0] + 7'(offset[lane]);
+        need[lane_index]                   <= !held_last && (queued[held_context][lane_index] == 2'd0
+                                              || (queued[held_context][lane_index] == 2'd1 && !deferred[held_context][lane_index]));
+        deferred[held_context][lane_index] <= 1'b0;
+      end else if (commit && need[lane_index]) begin
+        queued[held_context][lane_index] <= queued[held_context][lane_index] + 2'd1;
+        if (queued[held_context][lane_index] == 2'd0) begin
+          first_slot[held_context][lane_index] <= words[held_context][6:0] + 7'(offset[lane_index]);
         end else begin
-          second_slot[held_context][lane] <= words[held_context][6:0] + 7'(offset[lane]);
+          second_slot[held_context][lane_index] <= words[held_context][6:0] + 7'(offset[lane_index]);
         end
-      end else if (item && held_lane == 5'(lane)) begin
-        now_bits[held_context][lane]   <= held_used;
-        later_bits[held_context][lane] <= held_later;
+      end else if (item && consume && held_lane == 5'(lane_index)) begin
         case (item_words)
-          2'd0: residual[held_context][lane] <= merged[30:0];
-          2'd1: residual[held_context][lane] <= merged[62:32];
-          default: residual[held_context][lane] <= 31'(merged[78:64]);
+          2'd0: residual[held_context][lane_index] <= merged[30:0];
+          2'd1: residual[held_context][lane_index] <= merged[62:32];
+          default: residual[held_context][lane_index] <= 31'(merged[78:64]);
         endcase
-        residual_count[held_context][lane] <= 5'(total - 7'(32 * item_words));
-        queued[held_context][lane]         <= queued[held_context][lane] - item_words;
+        residual_count[held_context][lane_index] <= total[4:0];
+        queued[held_context][lane_index]         <= lane_queued - item_words;
+        deferred[held_context][lane_index]       <= held_later > total[4:0];
         if (item_words == 2'd1) begin
-          first_slot[held_context][lane] <= second_slot[held_context][lane];
+          first_slot[held_context][lane_index] <= lane_second_slot;
         end
-      end else if (step == FLUSH && flush_lane == 5'(lane)) begin
-        residual_count[held_context][lane] <= 5'd0;
-        queued[held_context][lane]         <= 2'd0;
       end
     end
   end
 
   // TILE STATE
+  logic [1:0] release_ready;
   logic [1:0] release_word;
   logic [1:0] release_end;
 
@@ -280,12 +335,12 @@ module moco_packer
       overflow <= 2'b00;
       ending   <= 2'b00;
     end else begin
-      if (held && held_kind == OP_START && !active[held_context]) begin
+      if (start) begin
         active[held_context]   <= 1'b1;
         overflow[held_context] <= 1'b0;
         ending[held_context]   <= 1'b0;
       end
-      if (step == COMMIT && hit_pending) begin
+      if (step == COMMIT && spill) begin
         overflow[held_context] <= 1'b1;
       end
       if (held && held_kind == OP_END && consume) begin
@@ -300,11 +355,11 @@ module moco_packer
   end
 
   always_ff @(posedge clk) begin
-    if (held && held_kind == OP_START && !active[held_context]) begin
-      words[held_context] <= 16'd32;
+    if (start) begin
+      words[held_context] <= 15'd32;
       tag[held_context]   <= held_value[7:0];
-    end else if (step == COMMIT && !hit_pending && room) begin
-      words[held_context] <= words[held_context] + 16'(refill_count);
+    end else if (commit) begin
+      words[held_context] <= words[held_context] + 15'(refill_count);
     end
     if (held && held_kind == OP_END) begin
       tile_bytes[held_context] <= held_value[16:0];
@@ -315,44 +370,50 @@ module moco_packer
   always_ff @(posedge clk) begin
     for (int tile = 0; tile < 2; tile++) begin
       for (int slot = 0; slot < 128; slot++) begin
-        if (rst) begin
-          pending[tile][slot] <= 1'b0;
-          full[tile][slot]    <= 1'b0;
-        end else if (held && held_kind == OP_START && !active[held_context] && held_context == 1'(tile)) begin
-          pending[tile][slot] <= slot < 32;
-          full[tile][slot]    <= 1'b0;
-        end else begin
-          if (write_context == 1'(tile) && ((write_first && write_first_slot == 7'(slot)) || (write_second && write_second_slot == 7'(slot)))) begin
-            pending[tile][slot] <= 1'b0;
-            full[tile][slot]    <= 1'b1;
-          end else if (step == COMMIT && !hit_pending && room && held_context == 1'(tile)
-                       && 7'(7'(slot) - words[tile][6:0]) < 7'(refill_count)) begin
-            pending[tile][slot] <= 1'b1;
-          end
-          if (release_word[tile] && released[tile][6:0] == 7'(slot)) begin
-            full[tile][slot] <= 1'b0;
-          end
+        if (rst || (start && held_context == 1'(tile))) begin
+          full[tile][slot] <= 1'b0;
+        end else if (write_valid && write_context == 1'(tile) && write_slot == 7'(slot)) begin
+          full[tile][slot] <= 1'b1;
+        end else if (release_word[tile] && released[tile][6:0] == 7'(slot)) begin
+          full[tile][slot] <= 1'b0;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_first) begin
-      slots[write_context][write_first_slot] <= write_first_data;
-    end
-    if (write_second) begin
-      slots[write_context][write_second_slot] <= write_second_data;
+    for (int tile = 0; tile < 2; tile++) begin
+      if (rst || (start && held_context == 1'(tile))) begin
+        complete[tile] <= 8'd0;
+      end else if (complete[tile] != words[tile][7:0] && full[tile][complete[tile][6:0]]) begin
+        complete[tile] <= complete[tile] + 8'd1;
+      end
     end
   end
 
   // RELEASE
+  // The read is an AND-OR over a decoded pointer, which maps to fewer cells than a binary tree.
+  logic [1:0][127:0] read_select;
+  logic [1:0][31:0]  read_data;
+
   always_comb begin
     for (int tile = 0; tile < 2; tile++) begin
-      release_word[tile] = active[tile] && (!word_valid[tile] || word_ready[tile]) && full[tile][released[tile][6:0]]
-                           && (released[tile] + 16'd1 != words[tile] || ending[tile]);
-      release_end[tile]  = active[tile] && (!word_valid[tile] || word_ready[tile]) && ending[tile]
-                           && (overflow[tile] ? !full[tile][released[tile][6:0]] : released[tile] + 16'd1 == words[tile] && full[tile][released[tile][6:0]]);
+      read_select[tile] = 128'd1 << released[tile][6:0];
+      read_data[tile]   = 32'd0;
+      for (int slot = 0; slot < 128; slot++) begin
+        read_data[tile] = read_data[tile] | (slots[tile][slot] & {32{read_select[tile][slot]}});
+      end
+    end
+  end
+
+  always_comb begin
+    for (int tile = 0; tile < 2; tile++) begin
+      release_ready[tile] = active[tile] && (!word_valid[tile] || word_ready[tile]);
+      release_word[tile]  = release_ready[tile] && released[tile][7:0] != complete[tile]
+                            && (released[tile][7:0] + 8'd1 != words[tile][7:0] || ending[tile]);
+      release_end[tile]   = release_ready[tile] && ending[tile]
+                            && (overflow[tile] ? released[tile][7:0] == complete[tile]
+                                               : released[tile][7:0] + 8'd1 == words[tile][7:0] && released[tile][7:0] != complete[tile]);
     end
   end
 
@@ -360,12 +421,12 @@ module moco_packer
     for (int tile = 0; tile < 2; tile++) begin
       if (rst) begin
         word_valid[tile] <= 1'b0;
-        released[tile]   <= 16'd0;
+        released[tile]   <= 15'd0;
       end else begin
-        if (held && held_kind == OP_START && !active[held_context] && held_context == 1'(tile)) begin
-          released[tile] <= 16'd0;
+        if (start && held_context == 1'(tile)) begin
+          released[tile] <= 15'd0;
         end else if (release_word[tile]) begin
-          released[tile] <= released[tile] + 16'd1;
+          released[tile] <= released[tile] + 15'd1;
         end
         if (release_word[tile] || release_end[tile]) begin
           word_valid[tile] <= 1'b1;
@@ -379,15 +440,15 @@ module moco_packer
   always_ff @(posedge clk) begin
     for (int tile = 0; tile < 2; tile++) begin
       if (release_word[tile] || release_end[tile]) begin
-        word_data[tile] <= (overflow[tile] && release_end[tile]) ? 32'd0 : slots[tile][released[tile][6:0]];
+        word_data[tile] <= (overflow[tile] && release_end[tile]) ? 32'd0 : read_data[tile];
         word_last[tile] <= release_end[tile];
         word_tag[tile]  <= tag[tile];
         if (overflow[tile]) begin
-          word_len[tile] <= {released[tile][14:0], 2'b00} + 17'd4;
+          word_len[tile] <= {released[tile], 2'b00} + 17'd4;
           word_raw[tile] <= 1'b1;
         end else begin
-          word_len[tile] <= {words[tile][14:0], 2'b00};
-          word_raw[tile] <= {words[tile][14:0], 2'b00} >= tile_bytes[tile];
+          word_len[tile] <= {words[tile], 2'b00};
+          word_raw[tile] <= {words[tile], 2'b00} >= tile_bytes[tile];
         end
       end
     end
