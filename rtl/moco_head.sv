@@ -180,9 +180,13 @@ module moco_head (
   // FIRST CANDIDATE AND WRITE-BACK WORD
   assign old_word = word_valid_q ? rdata : {4{EMPTY}};
 
+  // Each lane is written through a constant slice. Yosys turns a variable
+  // part-select write into a shift by a negative amount, which Verilator
+  // misreads in the netlist that Yosys writes back.
   always_comb begin
-    new_word = old_word;
-    new_word[16*lane_q +: 16] = position_q[15:0];
+    for (int lane = 0; lane < 4; lane++) begin
+      new_word[16*lane +: 16] = (lane_q == 2'(lane)) ? position_q[15:0] : old_word[16*lane +: 16];
+    end
   end
 
   // SEQUENCE
