@@ -213,6 +213,20 @@ current visit and every queued lookup have moved past it. Because at most
 18 rows are held, a window word is overwritten only after every position
 that could still reach it lies more than ``MAX_DISTANCE`` ahead of it.
 
+The 18 rows form a ring that carries on from one tile to the next, so a
+beat is always written at the ring's write slot and every row has a
+single write source. The first row of a tile is remembered as the base
+slot.
+
+The lookahead has one read port of ``COMPARE_BYTES`` bytes at any byte
+offset, shared by compares and by the hash, which uses its first three
+bytes. For the read, the ring is seen as 36 words of 8 bytes (at the
+planned width of 16, as 18 words of 16). Byte lane ``j`` of the port
+takes byte ``j`` of the word that holds the first byte when ``j`` is at
+or above the offset in that word, and of the next word otherwise. Each
+lane is therefore one 36-way select of a single byte, and a rotate by
+the offset puts the lanes in order. Both steps end in a register.
+
 A first beat waits until the previous tile has produced its last token
 and its lookups have drained, and the window restarts at word 0. A tile
 therefore never reads another tile's bytes as a valid candidate, and
@@ -225,7 +239,7 @@ A compare at window byte ``a`` reads word ``a[11:3]`` and the next word,
 one from each bank, and covers ``min(COMPARE_BYTES, 16 - a[2:0])`` bytes
 (the first compare of a candidate at ``c`` covers ``16 - c mod 8`` bytes
 at the planned width, and later ones are aligned). The lookahead side
-reads the matching bytes from the row pair that holds them. The count is
+reads the matching bytes through its byte lanes. The count is
 also limited to the bytes left of ``min(258, N - v)``. A compare is
 issued in cycle 0 and its count is used in cycle 4:
 
@@ -237,13 +251,13 @@ issued in cycle 0 and its count is used in cycle 4:
      - lookahead side
    * - 0
      - address registers
-     - row and byte offset registers
+     - word and byte offset registers
    * - 1
      - SRAM read
-     - row-pair select
+     - byte-lane select
    * - 2
      - read data aligned by ``a[2:0]``
-     - rotate by the byte offset
+     - rotate by the byte offset in the word
    * - 3
      - compare and count
      - compare and count
@@ -345,12 +359,19 @@ A walk keeps up to four candidates in slots (candidate ``i`` in slot
   from in the cycle of its last count when it is next in order, otherwise
   from its slot.
 
+A slot keeps only the candidate's window byte, its length so far, the
+bytes it may still count and its chunk. The addresses of its next
+compare are the candidate plus the length on the window side and the
+visit plus the length on the lookahead side, and its distance is formed
+from the candidate when it is selected.
+
 Every compare and link read carries a two-bit walk number, and counts and
 links that arrive after a stop are dropped. A walk lasts at least two
 cycles and a count returns four cycles after its compare, so the number
-cannot come round while an answer is still on its way. The walk result goes to the lazy stage in the cycle after the
-selection that ends it, the lazy stage decides in that cycle, and the
-next walk starts one cycle later.
+cannot come round while an answer is still on its way. The walk result
+goes to the lazy stage in the cycle after the selection that ends it,
+the lazy stage decides in that cycle, and the next walk starts one cycle
+later.
 
 We run two walk units. Unit ``walk_unit`` walks the visit, and while it
 does, the other unit walks ``v + 1`` when the visit has no pending match
@@ -403,6 +424,41 @@ For the first two candidates the cycles are:
    * - 6 or 8
      - walk result, lazy decision
      - walk result, lazy decision
+
+Size
+~~~~
+
+Cell counts below come from Yosys and ABC mapped to the ASAP7 LVT cells
+at SS with a 1,250 ps target, macros as black boxes, before placement.
+The ORFS synthesis of the whole block counts about 10 to 20 percent more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - cells
+     - flip-flops
+   * - ``moco_engine_lookahead``
+     - 10,127
+     - 2,480
+   * - ``moco_engine_walk`` (each)
+     - 1,938
+     - 267
+   * - ``moco_lazy``
+     - 2,762
+     - 336
+   * - ``moco_window``
+     - 963
+     - 218
+   * - ``moco_engine``, all units and the token writer
+     - 25,160
+     - 5,234
+
+The lookahead is set by its storage. The kit has no flip-flop with an
+enable, so each of the 2,304 row bits costs a flip-flop and a hold
+multiplexer of about two cells, which is about 7,000 cells before any
+read logic. The read port adds about 2,900 cells, most of them in the
+64 lane selects of 36 inputs each.
 
 Throughput
 ----------

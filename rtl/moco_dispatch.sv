@@ -84,8 +84,8 @@ module moco_dispatch (
 
   // OCCUPANCY
   // Each count covers every beat held for its engine, from the input stage
-  // to the register that drives the engine. Engine 1 has a two-entry ring
-  // because its crossing slice holds the other two beats.
+  // to the engine. Engine 0 has a ring of CAPACITY entries, and engine 1 one
+  // entry less because its crossing register holds the last beat.
   logic [1:0][2:0] count_q;
   logic [1:0][2:0] count_next;
   logic [1:0]      full_next;
@@ -112,6 +112,7 @@ module moco_dispatch (
   end
 
   // INPUT STAGE
+  // The stage loads every cycle and stage_valid qualifies it, which saves a hold multiplexer on each bit.
   logic                 stage_valid;
   logic                 stage_engine;
   beat_t                stage_beat;
@@ -122,16 +123,11 @@ module moco_dispatch (
     end else begin
       stage_valid <= accept;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      stage_engine <= want[1];
-      stage_beat.tag <= in_tag;
-      stage_beat.bytes <= in_last ? in_bytes : 4'd0;
-      stage_beat.last <= in_last;
-      stage_beat.data <= in_data;
-    end
+    stage_engine     <= want[1];
+    stage_beat.tag   <= in_tag;
+    stage_beat.bytes <= in_last ? in_bytes : 4'd0;
+    stage_beat.last  <= in_last;
+    stage_beat.data  <= in_data;
   end
 
   // EVENTS
@@ -150,90 +146,92 @@ module moco_dispatch (
   assign ev_in_bytes = {stage_beat.bytes == 4'd0, stage_beat.bytes};
   assign ev_in_stall = stall_q;
 
-  // RINGS AND HEAD REGISTERS
-  logic [1:0]                 head_valid;
-  beat_t [1:0]                head_beat;
-  logic [1:0]                 head_pop;
+  // QUEUES
+  // Each queue is a ring with one-hot pointers. The read pointer is a register, so the head is a
+  // small AND-OR of the entries rather than an indexed read.
+  logic [1:0]      queue_valid;
+  beat_t [1:0]     queue_head;
+  logic [1:0]      queue_pop;
 
-  for (genvar e = 0; e < 2; e++) begin : g_fifo
-    localparam int DEPTH = (e == 0) ? 4 : 2;
-    localparam int PTR_BITS = (e == 0) ? 2 : 1;
+  for (genvar e = 0; e < 2; e++) begin : g_queue
+    localparam int DEPTH = (e == 0) ? CAPACITY : CAPACITY - 1;
 
-    beat_t                ring [DEPTH];
-    logic [PTR_BITS-1:0]  write_ptr;
-    logic [PTR_BITS-1:0]  read_ptr;
-    logic [2:0]           ring_count;
-    logic                 ring_write;
-    logic                 ring_read;
+    beat_t            entry [DEPTH];
+    logic [DEPTH-1:0] write_hot;
+    logic [DEPTH-1:0] read_hot;
+    logic [DEPTH-1:0] full;
+    logic             write;
+    beat_t            head;
 
-    assign ring_write = stage_valid & (stage_engine == 1'(e));
-    assign ring_read = (ring_count != 3'd0) & (~head_valid[e] | head_pop[e]);
+    assign write = stage_valid & (stage_engine == 1'(e));
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        write_ptr <= '0;
-        read_ptr <= '0;
-        ring_count <= '0;
-        head_valid[e] <= 1'b0;
+        write_hot <= DEPTH'(1);
+        read_hot  <= DEPTH'(1);
+        full      <= '0;
       end else begin
-        write_ptr <= write_ptr + PTR_BITS'(ring_write);
-        read_ptr <= read_ptr + PTR_BITS'(ring_read);
-        ring_count <= ring_count + 3'(ring_write) - 3'(ring_read);
-        if (~head_valid[e] | head_pop[e]) begin
-          head_valid[e] <= ring_read;
+        if (write) begin
+          write_hot <= {write_hot[DEPTH-2:0], write_hot[DEPTH-1]};
+        end
+        if (queue_pop[e]) begin
+          read_hot <= {read_hot[DEPTH-2:0], read_hot[DEPTH-1]};
+        end
+        full <= (full & ~(read_hot & {DEPTH{queue_pop[e]}})) | (write_hot & {DEPTH{write}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (write && write_hot[i]) begin
+          entry[i] <= stage_beat;
         end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (ring_write) begin
-        ring[write_ptr] <= stage_beat;
-      end
-      if (ring_read) begin
-        head_beat[e] <= ring[read_ptr];
+    always_comb begin
+      head = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        head = head | (entry[i] & {$bits(beat_t){read_hot[i]}});
       end
     end
+
+    assign queue_valid[e] = |(full & read_hot);
+    assign queue_head[e]  = head;
   end
 
   // ENGINE 0
-  assign head_pop[0] = head_valid[0] & beat_ready[0];
-  assign pop[0] = head_pop[0];
-  assign beat_valid[0] = head_valid[0];
-  assign beat_tag[0] = head_beat[0].tag;
-  assign beat_bytes[0] = head_beat[0].bytes;
-  assign beat_last[0] = head_beat[0].last;
-  assign beat_data[0] = head_beat[0].data;
+  assign queue_pop[0] = queue_valid[0] & beat_ready[0];
+  assign pop[0] = queue_pop[0];
+  assign beat_valid[0] = queue_valid[0];
+  assign beat_tag[0] = queue_head[0].tag;
+  assign beat_bytes[0] = queue_head[0].bytes;
+  assign beat_last[0] = queue_head[0].last;
+  assign beat_data[0] = queue_head[0].data;
 
   // ENGINE 1 CROSSING
-  // Engine 1 sits across the die, so a two-entry slice near it registers both
-  // the beat and the ready that returns to the head register.
+  // Engine 1 sits across the die, so a register near it drives the beat. It refills only in the cycle
+  // after it empties, so that the engine's ready does not cross the die, and an engine that takes at
+  // most one beat in 16 cycles loses nothing by that.
   logic                 near_valid;
   beat_t                near_beat;
-  logic                 skid_valid;
-  beat_t                skid_beat;
-  logic                 slice_take;
 
-  assign slice_take = head_valid[1] & ~skid_valid;
-  assign head_pop[1] = slice_take;
+  assign queue_pop[1] = queue_valid[1] & ~near_valid;
   assign pop[1] = near_valid & beat_ready[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       near_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (~near_valid | beat_ready[1]) begin
-      near_valid <= skid_valid | slice_take;
-      skid_valid <= 1'b0;
-    end else if (slice_take) begin
-      skid_valid <= 1'b1;
+    end else if (near_valid) begin
+      near_valid <= ~beat_ready[1];
+    end else begin
+      near_valid <= queue_valid[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~near_valid | beat_ready[1]) begin
-      near_beat <= skid_valid ? skid_beat : head_beat[1];
-    end else if (slice_take) begin
-      skid_beat <= head_beat[1];
+    if (~near_valid) begin
+      near_beat <= queue_head[1];
     end
   end
 

@@ -23,7 +23,11 @@ module moco_engine_lookahead
   output logic [8*COMPARE_BYTES-1:0]   read_bytes
 );
 
-  localparam int ROWS = 18;
+  localparam int ROWS       = 18;
+  localparam int LANES      = COMPARE_BYTES;       // bytes of a read word, 8 or 16
+  localparam int WORDS      = ROWS * 16 / LANES;
+  localparam int SHIFT_BITS = $clog2(LANES);
+  localparam int WORD_BITS  = $clog2(WORDS);
 
   logic [127:0] rows [ROWS];
   logic [4:0]   arrive_slot;
@@ -32,25 +36,24 @@ module moco_engine_lookahead
   logic [4:0]   read_slot;
   logic [4:0]   visit_slot;
   logic [4:0]   slot;
-  logic [3:0]   wrap_index;         // even row after an odd read slot
-  logic [3:0]   even_index;
-  logic [3:0]   odd_index;
-  logic [3:0]   even_index_q;
-  logic [3:0]   odd_index_q;
-  logic         odd_first_q;
-  logic [3:0]   offset_q;
-  logic [127:0] even_row_q;
-  logic [127:0] odd_row_q;
-  logic         odd_first_r;
-  logic [3:0]   offset_r;
-  logic [255:0] pair;
+  logic [3:0]   offset;
+  logic [8:0]   ring_byte;
+  logic [WORD_BITS-1:0]  word_q;
+  logic [SHIFT_BITS-1:0] shift_q;
+  logic [WORDS-1:0]      word_hot;
+  logic [WORDS-1:0]      lane_hot [LANES];
+  logic [7:0]            lane_q [LANES];
+  logic [SHIFT_BITS-1:0] shift_r;
 
   // WRITE AND RELEASE
+  // The ring carries on across tiles, so a row is always written at arrive_slot.
   assign room = (arrive_row - base_row) < 13'(ROWS);
 
   always_ff @(posedge clk) begin
-    if (write_go) begin
-      rows[tile_start ? 5'd0 : arrive_slot] <= write_data;
+    for (int r = 0; r < ROWS; r++) begin
+      if (write_go && (arrive_slot == 5'(r))) begin
+        rows[r] <= write_data;
+      end
     end
   end
 
@@ -60,19 +63,22 @@ module moco_engine_lookahead
       arrive_slot <= '0;
       base_row    <= '0;
       base_slot   <= '0;
-    end else if (tile_start) begin
-      arrive_row  <= 13'(write_go);
-      arrive_slot <= 5'(write_go);
-      base_row    <= '0;
-      base_slot   <= '0;
     end else begin
       if (write_go) begin
-        arrive_row  <= arrive_row + 13'd1;
         arrive_slot <= (arrive_slot == 5'(ROWS - 1)) ? 5'd0 : arrive_slot + 5'd1;
       end
-      if (release_row > base_row) begin
-        base_row  <= base_row + 13'd1;
-        base_slot <= (base_slot == 5'(ROWS - 1)) ? 5'd0 : base_slot + 5'd1;
+      if (tile_start) begin
+        arrive_row <= 13'd1;
+        base_row   <= '0;
+        base_slot  <= arrive_slot;
+      end else begin
+        if (write_go) begin
+          arrive_row <= arrive_row + 13'd1;
+        end
+        if (release_row > base_row) begin
+          base_row  <= base_row + 13'd1;
+          base_slot <= (base_slot == 5'(ROWS - 1)) ? 5'd0 : base_slot + 5'd1;
+        end
       end
     end
   end
@@ -91,32 +97,46 @@ module moco_engine_lookahead
   assign read_slot  = slot_of(read_position[8:4], base_row[4:0], base_slot);
   assign visit_slot = slot_of(visit_position[8:4], base_row[4:0], base_slot);
   assign slot       = read_visit ? visit_slot : read_slot;
-  assign wrap_index = (slot == 5'(ROWS - 1)) ? 4'd0 : slot[4:1] + 4'd1;
-  assign even_index = slot[0] ? wrap_index : slot[4:1];
-  assign odd_index  = slot[4:1];
+  assign offset     = read_visit ? visit_position[3:0] : read_position[3:0];
+
+  assign ring_byte  = {slot, offset};
 
   always_ff @(posedge clk) begin
     if (read_go) begin
-      even_index_q <= even_index;
-      odd_index_q  <= odd_index;
-      odd_first_q  <= slot[0];
-      offset_q     <= read_visit ? visit_position[3:0] : read_position[3:0];
+      word_q  <= WORD_BITS'(ring_byte >> SHIFT_BITS);
+      shift_q <= ring_byte[SHIFT_BITS-1:0];
     end
   end
 
-  // ROW PAIR
+  // BYTE LANES
+  // Lane j holds byte j of every word. Lanes at or above the shift read the first word and the
+  // others the next one, so each lane is a single select of one byte.
+  always_comb begin
+    for (int w = 0; w < WORDS; w++) begin
+      word_hot[w] = word_q == WORD_BITS'(w);
+    end
+    for (int j = 0; j < LANES; j++) begin
+      lane_hot[j] = (SHIFT_BITS'(j) >= shift_q) ? word_hot : {word_hot[WORDS-2:0], word_hot[WORDS-1]};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    even_row_q  <= rows[{even_index_q, 1'b0}];
-    odd_row_q   <= rows[{odd_index_q, 1'b1}];
-    odd_first_r <= odd_first_q;
-    offset_r    <= offset_q;
+    for (int j = 0; j < LANES; j++) begin
+      logic [7:0] gathered;
+      gathered = '0;
+      for (int w = 0; w < WORDS; w++) begin
+        gathered = gathered | (rows[w * LANES / 16][8 * ((w * LANES) % 16 + j) +: 8] & {8{lane_hot[j][w]}});
+      end
+      lane_q[j] <= gathered;
+    end
+    shift_r <= shift_q;
   end
 
   // ROTATE
-  assign pair = odd_first_r ? {even_row_q, odd_row_q} : {odd_row_q, even_row_q};
-
   always_ff @(posedge clk) begin
-    read_bytes <= pair[8*offset_r +: 8*COMPARE_BYTES];
+    for (int k = 0; k < COMPARE_BYTES; k++) begin
+      read_bytes[8 * k +: 8] <= lane_q[SHIFT_BITS'(shift_r + SHIFT_BITS'(k))];
+    end
   end
 
 endmodule

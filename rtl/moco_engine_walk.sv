@@ -75,12 +75,10 @@ module moco_engine_walk
   // CANDIDATE SLOTS, candidate i in slot i mod 4
   logic [SLOTS-1:0] want;           // a compare is due
   logic [SLOTS-1:0] finished;       // length final
-  logic [11:0]      window_byte [SLOTS];
-  logic [8:0]       lookahead_byte [SLOTS];
+  logic [11:0]      candidate [SLOTS];  // window byte of the candidate
   logic [8:0]       length [SLOTS];
   logic [8:0]       remaining [SLOTS];
   logic [4:0]       chunk [SLOTS];
-  logic [12:0]      distance [SLOTS];
 
   // HELD COMPARE
   logic        op_go;
@@ -138,6 +136,7 @@ module moco_engine_walk
   // ISSUE SELECT
   logic        load;
   logic [1:0]  load_slot;
+  logic [11:0] load_window;
   logic [4:0]  load_span;
   logic [4:0]  load_chunk;
   logic        link_load;
@@ -157,7 +156,8 @@ module moco_engine_walk
   assign link_load  = link_answer && link_in_window && !(|want) && (!held || op_free);
   assign link_span  = ((5'd16 - {2'b0, answer_link[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, answer_link[2:0]} : 5'(COMPARE_BYTES);
   assign link_chunk = ({4'b0, link_span} < limit) ? link_span : limit[4:0];
-  assign load_span  = ((5'd16 - {2'b0, window_byte[load_slot][2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, window_byte[load_slot][2:0]} : 5'(COMPARE_BYTES);
+  assign load_window = candidate[load_slot] + {3'b0, length[load_slot]};
+  assign load_span  = ((5'd16 - {2'b0, load_window[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, load_window[2:0]} : 5'(COMPARE_BYTES);
   assign load_chunk = ({4'b0, load_span} < remaining[load_slot]) ? load_span : remaining[load_slot][4:0];
 
   assign start_chunk = ((5'd16 - {2'b0, start_candidate[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, start_candidate[2:0]} : 5'(COMPARE_BYTES);
@@ -282,11 +282,9 @@ module moco_engine_walk
       link_index        <= 3'd1;
       link_position     <= start_candidate[11:0];
       injected_link     <= start_link;
-      window_byte[0]    <= start_candidate[11:0];
-      lookahead_byte[0] <= start_position[8:0];
+      candidate[0]      <= start_candidate[11:0];
       length[0]         <= 9'd0;
       remaining[0]      <= start_limit;
-      distance[0]       <= start_distance[12:0];
       chunk[0]          <= first_chunk;
       held_window       <= start_candidate[11:0];
       held_lookahead    <= start_position[8:0];
@@ -294,8 +292,8 @@ module moco_engine_walk
       held_tag          <= {UNIT, generation + 2'd1, 2'd0};
     end else begin
       if (load) begin
-        held_window        <= window_byte[load_slot];
-        held_lookahead     <= lookahead_byte[load_slot];
+        held_window        <= load_window;
+        held_lookahead     <= position[8:0] + length[load_slot];
         held_limit         <= load_chunk;
         held_tag           <= {UNIT, generation, load_slot};
         chunk[load_slot]   <= load_chunk;
@@ -308,11 +306,9 @@ module moco_engine_walk
 
       if (link_answer) begin
         if (link_in_window) begin
-          window_byte[link_slot]    <= answer_link[11:0];
-          lookahead_byte[link_slot] <= position[8:0];
+          candidate[link_slot]      <= answer_link[11:0];
           length[link_slot]         <= 9'd0;
           remaining[link_slot]      <= limit;
-          distance[link_slot]       <= link_distance[12:0];
           chunk[link_slot]          <= link_chunk;
           link_index                <= link_index + 3'd1;
           link_position             <= answer_link[11:0];
@@ -324,15 +320,13 @@ module moco_engine_walk
       if (answer) begin
         length[answer_slot]         <= answer_length;
         remaining[answer_slot]      <= remaining[answer_slot] - {4'b0, result_count};
-        window_byte[answer_slot]    <= window_byte[answer_slot] + {7'b0, result_count};
-        lookahead_byte[answer_slot] <= lookahead_byte[answer_slot] + {4'b0, result_count};
       end
 
       if (retire_go) begin
         retire <= retire + 3'd1;
         if (take) begin
           best_length   <= retire_length;
-          best_distance <= distance[retire_slot];
+          best_distance <= {1'b0, position[11:0] - candidate[retire_slot]};
         end
       end
     end

@@ -111,10 +111,9 @@ module moco_lazy (
   logic [15:0] a_candidate;
   logic [7:0]  a_literal;
   logic        b_valid;
-  logic [16:0] b_position;
   logic [15:0] b_candidate;
   logic [7:0]  b_literal;
-  logic [16:0] b_expect;
+  logic [16:0] b_expect;       // position of the second lookup, and of b while b_valid
   logic [8:0]  length;
   logic        no_match;       // the walk length is 2 when no candidate was taken
   logic [12:0] distance;
@@ -185,9 +184,9 @@ module moco_lazy (
 
   // SECOND WALK START
   // Only a visit without a pending match has visit + 1 looked up ahead, and its walk waits for the rule.
-  assign spec_left       = tile_bytes - b_position;
-  assign spec_valid      = (phase == WALK) && !pending && !spec && !spec_abort && b_valid && (last_known || arrived_bytes >= b_position + 17'(MAX_MATCH));
-  assign spec_position   = b_position;
+  assign spec_left       = tile_bytes - b_expect;
+  assign spec_valid      = (phase == WALK) && !pending && !spec && !spec_abort && b_valid && (last_known || arrived_bytes >= b_expect + 17'(MAX_MATCH));
+  assign spec_position   = b_expect;
   assign spec_candidate  = b_candidate;
   assign spec_link_valid = b_link_valid;
   assign spec_link       = b_link;
@@ -317,7 +316,7 @@ module moco_lazy (
       pending_distance <= next_pending_distance;
       pending_literal  <= next_pending_literal;
       b_expect         <= next_expect;
-      a_valid          <= b_valid && (b_position == next_visit);
+      a_valid          <= b_valid && (b_expect == next_visit);
       a_candidate      <= b_candidate;
       a_literal        <= b_literal;
       b_valid          <= 1'b0;
@@ -328,7 +327,6 @@ module moco_lazy (
         a_literal   <= res_literal;
       end else if (res_position == b_expect) begin
         b_valid     <= 1'b1;
-        b_position  <= res_position;
         b_candidate <= res_candidate;
         b_literal   <= res_literal;
       end
@@ -337,12 +335,13 @@ module moco_lazy (
 
   // LINK FETCH
   // The link of a candidate never changes once written, so an answer is matched to the slots by candidate.
+  // A slot is matched only while it is valid, because an empty slot still holds old or unknown head data.
   assign accept_a       = res_valid && res_ready && (res_position == visit);
   assign accept_b       = res_valid && res_ready && (res_position != visit) && (res_position == b_expect);
   assign fetch_valid    = fetch_want && !fetch_flight;
   assign fetch_position = fetch_candidate[11:0];
-  assign a_answer       = fetch_rsp_valid && (flight_candidate == (accept_a ? res_candidate : a_candidate));
-  assign b_answer       = fetch_rsp_valid && (flight_candidate == (accept_b ? res_candidate : b_candidate));
+  assign a_answer       = fetch_rsp_valid && (accept_a ? flight_candidate == res_candidate : a_valid && flight_candidate == a_candidate);
+  assign b_answer       = fetch_rsp_valid && (accept_b ? flight_candidate == res_candidate : b_valid && flight_candidate == b_candidate);
 
   always_ff @(posedge clk) begin
     if (rst || tile_start) begin

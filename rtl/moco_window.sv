@@ -30,7 +30,7 @@ module moco_window
   logic        odd_first_r;
   logic [2:0]  shift_r;
   logic [127:0] pair;
-  logic [127:0] shifted;
+  logic [8*COMPARE_BYTES-1:0] shifted;
 
   assign first_word = read_position[11:3];
 
@@ -75,10 +75,10 @@ module moco_window
   // ALIGN
   assign pair = odd_first_r ? {even_rdata, odd_rdata} : {odd_rdata, even_rdata};
 
-  assign shifted = pair >> {shift_r, 3'b000};
+  assign shifted = (8*COMPARE_BYTES)'(pair >> {shift_r, 3'b000});
 
   always_ff @(posedge clk) begin
-    read_bytes <= shifted[8*COMPARE_BYTES-1:0];
+    read_bytes <= shifted;
   end
 
 endmodule
