@@ -122,9 +122,17 @@ module moco_backend
   logic        emit_final;
   logic [16:0] emit_tile_bytes;
 
+  // The engine selects are reset because they steer the request valids.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      build_engine <= 1'b0;
+    end else if (take) begin
+      build_engine <= take_engine;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (take) begin
-      build_engine     <= take_engine;
       build_half       <= blk_half_q[take_engine];
       build_tokens     <= blk_tokens_q[take_engine];
       build_final      <= blk_final_q[take_engine];
@@ -301,6 +309,7 @@ module moco_backend
   always_ff @(posedge clk) begin
     if (rst) begin
       emit_state    <= E_IDLE;
+      emit_engine   <= 1'b0;
       tile_open     <= 2'b00;
       lengths_busy  <= 1'b0;
       header_start  <= 1'b0;
