@@ -545,6 +545,45 @@ control edge that raises ``axi_bvalid``.
 Engines and back end
 --------------------
 
-The shared resources inside the engines and the back end, and the
-outcomes where their requests meet, are covered in the engine,
-token-writer and back-end notes.
+Inside the engines and the back end, requests meet on the SRAM ports and
+on the output stream. None of these meetings changes a token or an output
+byte, because the tokens depend only on the tile and its configuration,
+and the stream only on the tokens. The outcomes below fix the cycles.
+The engine, token-writer and back-end notes give the detail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - head-table lookup of a bucket written by the previous lookup
+     - The read of a lookup is issued only after the previous lookup's
+       write-back, so it sees the position written there. Lookups in a
+       row start every three cycles, and no forward is needed. Positions
+       are inserted in increasing order.
+   * - window row write and compare read in the same cycle
+     - The row write takes both banks and the compare issues one cycle
+       later. A compare never reads bytes past the tile end as a match,
+       because every compare is limited to the bytes left in the tile.
+   * - token write and back-end token read in the same cycle
+     - The write goes first and the read waits in its queue. After eight
+       blocked cycles the back end gets one slot, in which no token is
+       written, so a read is answered at most 20 cycles after it was
+       accepted.
+   * - count increment and back-end count read in the same cycle
+     - The increment goes first, with the same slot rule as tokens. The
+       back end reads only blocks that have been offered, whose counts are
+       final.
+   * - increments of one count word up to three cycles apart
+     - Forwarded, so every increment counts.
+   * - clearing a count half
+     - Only after ``cnt_release`` of that half, in write cycles that the
+       engine leaves free. The engine counts into it again only after the
+       64th clear write.
+   * - closed blocks of both engines
+     - The back end takes them in the order in which they were offered,
+       and engine 0 first when both are offered in the same cycle.
+   * - complete output beats of both tiles waiting
+     - They are sent alternately. Beats of one tile keep their order, and
+       the order between the two tiles is otherwise free.
