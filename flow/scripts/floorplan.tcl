@@ -3,8 +3,16 @@ load_stage
 read_constraints
 check_constraints
 
-# AREA FROM SYNTHESIS
+# SYNTHESIS BUFFERS
+# ABC's buffers are removed before the core is sized, so that the die
+# follows the logic alone and repair after placement buffers each net from
+# its real loads.
 set block [ord::get_db_block]
+set before [llength [$block getInsts]]
+remove_buffers
+puts "buffers: [expr {$before - [llength [$block getInsts]]}] removed, [llength [$block getInsts]] instances left"
+
+# AREA FROM SYNTHESIS
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0

@@ -25,6 +25,21 @@ proc clock_port {net} {
   error "scan: clock net [$net getName] has no driver"
 }
 
+# SCAN ENABLE
+# Global placement leaves the SE pins off scan_en.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set reconnected 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set enable_pin [$inst findITerm SE]
+    if {[$enable_pin getNet] eq "NULL"} {
+      $enable_pin connect $scan_enable
+      incr reconnected
+    }
+  }
+}
+puts "scan: $reconnected enable pins back on scan_en"
+
 set flops {core_clk {} fabric_clk {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
