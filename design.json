@@ -59,6 +59,7 @@
       "+test=fifo_full +seed=6",
       "+test=regs +seed=7",
       "+test=reset +seed=8",
+      "+test=bursts +seed=9",
       "+test=workload"
     ]
   },

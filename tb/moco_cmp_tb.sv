@@ -309,6 +309,8 @@ module moco_cmp_tb;
   int gap_percent = 20;
   int ready_percent = 70;
   bit slot_hold [2];
+  bit ready_bursts = 1'b0;         // out_ready in long runs of high and low
+  int burst_left = 0;
 
   task automatic clear_counts();
     for (int e = 0; e < 2; e++) begin
@@ -578,6 +580,9 @@ module moco_cmp_tb;
   endtask
 
   task automatic sample_output();
+    if (out_valid && find_output_tile(out_tag) < 0) begin
+      fail($sformatf("output beat presented with out_tag 0x%02h, which no started and unfinished tile carries", out_tag));
+    end
     if (out_held) begin
       if (!out_valid || out_data !== held_data || out_tag !== held_tag || out_last !== held_last
           || (held_last && (out_len !== held_len || out_raw !== held_raw))) begin
@@ -596,7 +601,15 @@ module moco_cmp_tb;
   endtask
 
   task automatic drive_output();
-    out_ready = $urandom_range(99) < ready_percent;
+    if (!ready_bursts) begin
+      out_ready = $urandom_range(99) < ready_percent;
+      return;
+    end
+    if (burst_left == 0) begin
+      out_ready = !out_ready;
+      burst_left = out_ready ? $urandom_range(400, 20) : $urandom_range(1500, 200);
+    end
+    burst_left--;
   endtask
 
   // RESET AND PHASE CHECKS
@@ -928,6 +941,12 @@ module moco_cmp_tb;
     return REG_COUNTERS + 12'(32 * engine + 4 * index);
   endfunction
 
+  function automatic bit mapped(input logic [11:0] address);
+    int word;
+    word = int'(address[11:2]);
+    return word <= 2 || word == 4 || (word >= 8 && word <= 12) || (word >= 16 && word <= 20);
+  endfunction
+
   task automatic write_case_config();
     axi_write(REG_CONTROL, control_word(1, cfg_candidates, cfg_nice, cfg_lazy), RESP_OKAY);
     axi_expect(REG_CONTROL, control_word(1, cfg_candidates, cfg_nice, cfg_lazy), "configuration of the case");
@@ -1203,6 +1222,7 @@ module moco_cmp_tb;
     logic [1:0] response;
     logic [1:0] read_response;
     logic [11:0] unmapped [12];
+    logic [11:0] address;
 
     check_reset_values("reset value");
 
@@ -1215,6 +1235,25 @@ module moco_cmp_tb;
         fail($sformatf("read of unmapped 0x%03h returned 0x%08h", unmapped[i], data));
       end
       axi_write(unmapped[i], 32'hFFFF_FFFF, RESP_SLVERR);
+    end
+
+    // Every address bit flipped from each register
+    for (int base = 0; base < 'h60; base += 4) begin
+      if (!mapped(12'(base))) begin
+        continue;
+      end
+      for (int position = 0; position < 12; position++) begin
+        address = 12'(base) ^ (12'd1 << position);
+        if (mapped(address)) begin
+          axi_read(address, data, RESP_OKAY);
+          continue;
+        end
+        axi_read(address, data, RESP_SLVERR);
+        if (data !== 32'h0) begin
+          fail($sformatf("read of unmapped 0x%03h returned 0x%08h", address, data));
+        end
+        axi_write(address, 32'hFFFF_FFFF, RESP_SLVERR);
+      end
     end
     check_reset_values("after writes to unmapped offsets");
 
@@ -1399,6 +1438,10 @@ module moco_cmp_tb;
         fail("write address before reset 2 not taken");
       end
     end while (axi_awvalid);
+    if (tile_engine[0] != 0 || tile_engine[1] != 1 || tile_sent[0] >= tile_in_len[0] || tile_sent[1] >= tile_in_len[1]) begin
+      fail($sformatf("reset 2 should find tiles 0 and 1 open on engines 0 and 1, they are on %0d and %0d with %0d and %0d bytes sent",
+                     tile_engine[0], tile_engine[1], tile_sent[0], tile_sent[1]));
+    end
     assert_reset("with a write waiting for its data", 1'b0);
     release_reset(2.0, 0);
     first_access(1'b1, control_word(1, cfg_candidates, cfg_nice, cfg_lazy), data, response);
@@ -1413,7 +1456,25 @@ module moco_cmp_tb;
         axi_expect(counter_address(e, k), 32'h0, "after reset 2");
       end
     end
-    run_case_tiles();
+
+    // Tile 1 now goes to engine 0 and tile 2 to engine 1, so neither engine sees the tag it held.
+    // Tile 2 is held until tile 1 has started, because the slot choice is random.
+    gap_percent = 20;
+    start_tiles(1, tile_count - 1);
+    slot_hold[1] = 1'b1;
+    send_enable = 1'b1;
+    while (!tile_started[1]) begin
+      @(core_drive);
+    end
+    slot_hold[1] = 1'b0;
+    wait_tiles();
+    if (tile_engine[1] != 0 || tile_engine[2] != 1) begin
+      fail($sformatf("tiles 1 and 2 after reset 2 went to engines %0d and %0d, expected 0 and 1", tile_engine[1], tile_engine[2]));
+    end
+    start_tiles(0, 1);
+    send_enable = 1'b1;
+    wait_tiles();
+    wait_cycles(64);
     check_counters("after reset 2");
 
     // Reset 3: mid-tile, then tiles offered from the first cycle after the reset ends.
@@ -1535,6 +1596,25 @@ module moco_cmp_tb;
     check_counters("after both tiles");
   endtask
 
+  // OUTPUT BURSTS
+
+  // Multi-block tiles with out_ready low for up to 1,500 cycles at a time, so that a block
+  // can start while the stream of the previous one still fills the back end.
+  task automatic test_bursts();
+    load_case("workload");
+    write_case_config();
+    gap_percent = 10;
+    ready_bursts = 1'b1;
+    start_tiles(0, 4);
+    send_enable = 1'b1;
+    wait_tiles();
+    ready_bursts = 1'b0;
+    ready_percent = 100;
+    wait_cycles(64);
+    check_counters("after the tiles");
+    check_status("STATUS after the tiles");
+  endtask
+
   // SUSTAINED WORKLOAD
 
   task automatic test_workload();
@@ -1604,6 +1684,7 @@ module moco_cmp_tb;
       "regs": test_regs();
       "reset": test_reset();
       "fifo_full": test_fifo_full();
+      "bursts": test_bursts();
       "workload": test_workload();
       default: fail("unknown +test");
     endcase
