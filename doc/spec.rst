@@ -160,6 +160,13 @@ RTL freeze.
      - 13
      - 18,604
 
+The first syntheses came out far above the planned 48,000 instances
+(``runs/``). With the netlist of run 004, 24,260 um2 of cells after
+synthesis buffers are removed and 18,604 um2 of macros give a core of
+279.2 x 307.0 um at 50% and a height over width of 1.100. Scan flip-flops
+then raise the utilization to 53.3%. These sizes move with the RTL until
+its freeze.
+
 The macros block M1 to M4 and have their pins as M4 stubs on one vertical
 edge, so they keep orientation R0 (pins west) or MY (pins east) and face
 the logic that they serve. Signal routing uses M5 to M7 over them. The

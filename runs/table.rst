@@ -28,3 +28,33 @@ commit.
      - not run
      - 32,403
      - 269,098
+   * - :doc:`002_first_floorplan`
+     - ``e330074``
+     - scan swap
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 32,638
+     - 269,436
+   * - :doc:`003_first_placement`
+     - ``e330074``
+     - global placement and stitching
+     - -112,170
+     - -782,185
+     - +12.7 (ideal clocks)
+     - not run
+     - not run
+     - 30,680
+     - 243,240
+   * - :doc:`004_reworked_netlist`
+     - ``b0ad3aa``
+     - global placement and stitching
+     - -23,951
+     - -149,654
+     - -7.9 (ideal clocks)
+     - not run
+     - not run
+     - 24,260
+     - 171,470

@@ -11,14 +11,37 @@ the block on its own 1 GHz clock through two pipeline stages. The block is
 one flat level, `moco_cmp`, hardened in ASAP7 at 800 MHz with 13 SRAM
 macros.
 
-![Floorplan of moco_cmp](runs/floorplan_01.png)
+![Global placement of moco_cmp](runs/place_04.png)
 
-**The design is not signed off.** It has not yet been taken past
-placement, and the open items are listed below and in `signoff/pending`.
+**The design is not signed off.** It has been taken through global
+placement. It is more than three times the planned size, its engines run
+at half the required rate, and its timing is far from 800 MHz. Every open
+item is listed in `signoff/pending`.
 
 ## Targets and results
 
-@@TARGETS@@
+Measured figures come from run 004 (`runs/004_reworked_netlist.rst`, RTL of
+commit `b0ad3aa`) and from the testbench and sign-off runs named. Figures that
+rest on the SRAM macros' typical-only views are estimates.
+
+| target | specification | measured | status |
+|---|---|---|---|
+| function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass in `signoff run --only lock,design,bench`; every test tile round-trips through `model/decode.py` | met |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | coverage passed; mutants 27 of 30 and 16 of 20 caught | met |
+| engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.195 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run) | **missed** |
+| compare width | 8 to 16 bytes | 8 | met |
+| size | about 48,000 placed instances | 171,470 instances after buffer removal; 190,938 cells synthesized against the 144,000 that sign-off allows | **missed** |
+| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | worst slack -23,951 ps at global placement, before any buffering of high-fanout nets | **missed** |
+| control and fabric clocks | 400 MHz and 1.0 GHz | +496 ps and +44 ps at global placement, ideal clocks | not final |
+| hold | at SS and FF, 8 ps | not measured: no clock tree yet | open |
+| port budgets | 500, 560, 1,100 and 500 ps | in the SDC against the mean clock arrival; early sign-off `sdc` and `constrained` | checked early only |
+| outline | rectangle, height over width 1.1, 50% starting utilization | core 279.2 x 307.0 um, 1.100, 50.0% at the floorplan, 53.3% after scan swap | met |
+| pins | streams, AXI4-Lite, clocks on the west; bus in north, out south in bit order | `scripts/check_floorplan.py` passes | met |
+| layers | M1 to M7 signals, M8 and M9 power | set in the flow and checked by `scripts/check_floorplan.py` | met so far |
+| Vt | SLVT at most 25% of instances | 0.0% at global placement | met so far |
+| static IR drop | 3% per rail | not measured: not routed | open |
+| layer RC | within 5% of OpenRCX, M2 to M7 | not measured: not routed | open |
+| stage margins | 95% of the 500 worst endpoints within 20 ps | not measured: not routed | open |
 
 ## Layout of the repository
 
