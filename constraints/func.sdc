@@ -82,15 +82,20 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports bus_out*]
 
 # SCAN PORTS
 # Chains 0 to 5 run on core_clk and chains 6 and 7 on fabric_clk. Nothing
-# samples scan_out in functional mode, so it is given the whole period.
+# uses the scan ports in functional mode, so they get half of each period
+# outside the block.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set fabric_scan_in [get_ports {scan_in[6] scan_in[7]}]
 set fabric_scan_out [get_ports {scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside 0 $core_scan_in
-set_output_delay {*}$core_outside 0 $core_scan_out
-set_input_delay {*}$fabric_outside 0 $fabric_scan_in
-set_output_delay {*}$fabric_outside 0 $fabric_scan_out
+set_input_delay {*}$core_outside -max 625 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 625 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$fabric_outside -max 500 $fabric_scan_in
+set_input_delay {*}$fabric_outside -min 0 $fabric_scan_in
+set_output_delay {*}$fabric_outside -max 500 $fabric_scan_out
+set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
 
 # RESET
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]

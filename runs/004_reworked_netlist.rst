@@ -65,10 +65,41 @@ row clock (3,718 loads) are still unbuffered. ``ctl_clk`` meets with
 496 ps and ``fabric_clk`` with 44 ps, both before the clock trees.
 
 The first early sign-off on this database failed ``sdc``: the scan ports,
-now driven after stitching, had no budget in the configuration. They now
-have one (4 ns in shift, none in functional mode).
+now driven after stitching, had no budget in the configuration. A zero
+functional budget failed as well, so the scan ports now have half of each
+period in ``func`` (625 ps on ``core_clk``, 500 ps on ``fabric_clk``) and
+4 ns in ``shift``, in ``constraints/func.sdc`` and the configuration. The
+early run with that SDC on the same database passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 46 s
+   PASS  exceptions   3 of 3 items passed, 422 s
+   PASS  constrained  19 of 19 items passed, 424 s
+   PASS  sdc          21 of 21 items passed, 427 s
+   SIGNOFF PARTIAL moco_cmp (not signed off): 5 passed
+
+The netlist itself was synthesized with the earlier SDC, whose only
+difference is the functional delay of the scan ports.
 
 Detailed placement
 ------------------
 
-@@DETAIL@@
+``make place`` started detailed placement at 03:15 with eight threads.
+Its first ``repair_design`` printed the header of its progress table and
+had reported no iteration after 20 minutes, with 173,343 nets to repair:
+
+.. code-block:: text
+
+   Design area 45997 um^2 54% utilization.
+   instances 181962
+           0 |     +0.0% |       0 |       0 |             0 |    173343
+
+So this run has no detailed placement, no repaired timing and no worst
+paths after repair. ``scan_en`` is held out of that repair, so the time
+goes elsewhere, most likely to the other nets with thousands of loads
+(the builder's gated row clock, and the synchronized resets). Finding
+them, and buffering them by location before the repair, is the next
+step. Also unchecked: congestion, hold with a clock tree, and every
+stage after placement.

@@ -28,8 +28,8 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Scan ports: the tester's budget in shift, and none in functional mode,
-# where the chains carry nothing.
+# Scan ports: the tester's budget in shift, and half of each period in
+# functional mode, where the chains carry nothing.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
@@ -41,14 +41,24 @@ modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = ["scan_in*"]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.625]
 
 [[timing.port]]
-name = ["scan_out*"]
+name = ["scan_in[6]", "scan_in[7]"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]"]
+modes = ["func"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["scan_out[6]", "scan_out[7]"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
 
 [[macro]]
 name = "fakeram_256x64"
