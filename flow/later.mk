@@ -16,12 +16,18 @@ endef
 $(eval $(call late_stage,3_2_place_repair,$(FLOW)/3_global_place.odb,place_repair))
 
 # CLOCK TREE
-$(eval $(call late_stage,4_cts,$(FLOW)/3_place.odb,cts))
+# The tree and the control clock's balance are saved before the repair, so
+# that a change to the repair does not rebuild the tree. Hold is repaired
+# at SS and then at FF, each corner alone (flow/scripts/hold.tcl).
+$(eval $(call late_stage,4_1_tree,$(FLOW)/3_place.odb,cts))
+$(eval $(call late_stage,4_2_setup,$(FLOW)/4_1_tree.odb,cts_repair))
+$(eval $(call late_stage,4_3_hold_slow,$(FLOW)/4_2_setup.odb,hold))
+$(eval $(call late_stage,4_4_hold_fast,$(FLOW)/4_3_hold_slow.odb,hold))
 
-cts: $(FLOW)/4_cts.odb
+cts: $(FLOW)/4_4_hold_fast.odb
 
 # ROUTING
-$(eval $(call late_stage,5_1_global_route,$(FLOW)/4_cts.odb,global_route))
+$(eval $(call late_stage,5_1_global_route,$(FLOW)/4_4_hold_fast.odb,global_route))
 $(eval $(call late_stage,5_route,$(FLOW)/5_1_global_route.odb,route))
 
 global_route: $(FLOW)/5_1_global_route.odb
@@ -46,3 +52,22 @@ export ECO_SPEF_DIR := $(abspath $(ECO_SPEF_DIR))
 $(eval $(call late_stage,7_eco,$(FLOW)/6_final.odb,eco,$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef))
 
 eco: $(FLOW)/7_eco.odb
+
+# WHOLE SIGN-OFF
+# Every stage is rebuilt as needed up to the GDS, then the sign-off command
+# and the project's own checks run on the final views. The floorplan check
+# reads the stitched placement, for which its utilization window is set.
+# Each check runs even after another has failed, and the target fails if
+# any did.
+FINAL_CHECKS := build/final_checks
+
+.PHONY: signoff
+signoff: $(FLOW)/6_final.odb
+	@mkdir -p $(FINAL_CHECKS)
+	@status=0; \
+	signoff run signoff/moco_cmp.toml -j 4 || status=1; \
+	bash scripts/xcheck/run.sh || status=1; \
+	scripts/scan_shift/run.sh $(FLOW)/6_final.v $(FLOW)/scan_chains.txt $(FINAL_CHECKS)/scan_shift || status=1; \
+	python3 scripts/slvt_share.py $(FLOW)/6_final.odb || status=1; \
+	python3 scripts/check_floorplan.py $(FLOW)/3_global_place.odb || status=1; \
+	exit $$status

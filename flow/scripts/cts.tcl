@@ -1,6 +1,6 @@
 source $::env(MOCO_ROOT)/flow/scripts/common.tcl
 source $::env(MOCO_ROOT)/flow/scripts/post_place.tcl
-load_corners
+load_stage
 read_constraints
 check_constraints
 
@@ -102,37 +102,84 @@ foreach entry $sram_pins {
     [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
-# CONSTRAINTS ON THE TREE
-# Port budgets count from the mean arrival at the registers, which is known
-# only now, so the SDC is read again with propagated clocks.
+# CONTROL CLOCK GATE
+# The tree builder hangs the divider's gate on a core leaf like any sink, so
+# the control registers were clocked a whole control tree after the core
+# registers (1.3 ns at SS in run 006). The gate is moved up the core tree to
+# the first branch that is no later than the mean core arrival less the
+# control tree's own delay, and delay buffers make up the rest. The arrivals are read with the slow corner alone, because with both
+# loaded a generated clock takes the slow latency up to its source.
 set ::clock_tree_built 1
 read_constraints
-check_constraints
-
 estimate_parasitics -placement
-report_corners "clock tree"
-foreach corner {SS FF} {
-  report_clock_latency -scenes $corner -digits 1
+
+proc mean_rise_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
 }
 
-# REPAIR
-# Setup is repaired at SS, hold at both corners. The hold margin covers the
-# few ps by which hold at FF read worse at sign-off than in the flow. Each
-# repair is bounded, as at placement, because every move retimes the whole
-# design.
-repair_design_outside_registers
-repair_timing -setup -repair_tns 0 -max_passes 300 -skip_last_gasp -max_utilization 70 -verbose
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+proc control_arrivals {gate_pin} {
+  set core [mean_rise_arrival [all_registers -clock core_clk -clock_pins]]
+  set control [mean_rise_arrival [all_registers -clock ctl_clk -clock_pins]]
+  set gate [get_property [get_pins $gate_pin] arrival_max_rise]
+  puts [format "cts: mean arrival core %.1f, control %.1f, control gate %.1f" $core $control $gate]
+  return [list $core $control $gate]
+}
 
-# LEGALIZATION
-detailed_placement
-check_placement -verbose
+set gate_pin u_clk_div/u_gate/u_icg/CLK
+set gate_iterm [[$block findInst u_clk_div/u_gate/u_icg] findITerm CLK]
+lassign [control_arrivals $gate_pin] core_arrival control_arrival gate_arrival
+set wanted [expr {$core_arrival - ($control_arrival - $gate_arrival)}]
 
+set target [$gate_iterm getNet]
+while {$gate_arrival > $wanted} {
+  set driver [$target getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set gate_arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+  set target [[[$driver getInst] findITerm A] getNet]
+}
+if {$target ne [$gate_iterm getNet]} {
+  $gate_iterm disconnect
+  $gate_iterm connect $target
+  puts "cts: control gate moved to [$target getName]"
+}
 estimate_parasitics -placement
-report_corners "clock tree repair"
-report_checks -path_delay max -scenes SS -group_path_count 5 -format end
-report_checks -path_delay min -scenes FF -group_path_count 5 -format end
-report_checks -path_delay max -scenes SS -digits 1 -fields {fanout cap slew}
-check_slvt_share
+lassign [control_arrivals $gate_pin] core_arrival control_arrival gate_arrival
+
+# One delay buffer at a time, kept only while it brings the control mean
+# nearer the core mean.
+set delay_master BUFx4_ASAP7_75t_L
+set delays 0
+while {$control_arrival < $core_arrival} {
+  set before $control_arrival
+  insert_buffer -buffer_cell $delay_master -load_pins [get_pins $gate_pin] \
+    -buffer_name ctl_delay_$delays -net_name ctl_delay_net_$delays
+  incr delays
+  set last [[[$gate_iterm getNet] getFirstOutput] getInst]
+  estimate_parasitics -placement
+  lassign [control_arrivals $gate_pin] core_arrival control_arrival gate_arrival
+  if {$control_arrival - $core_arrival > $core_arrival - $before} {
+    incr delays -1
+    set upstream [[$last findITerm A] getNet]
+    set downstream [[$last findITerm Y] getNet]
+    $gate_iterm disconnect
+    $gate_iterm connect $upstream
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $downstream
+    estimate_parasitics -placement
+    lassign [control_arrivals $gate_pin] core_arrival control_arrival gate_arrival
+    break
+  }
+  if {$delays >= 20} {
+    error "cts: 20 delay buffers do not bring the control clock to the core clock"
+  }
+}
+puts "cts: $delays delay buffers before the control gate"
+report_clock_latency -digits 1
 
 write_stage

@@ -43,9 +43,12 @@ estimate_parasitics -global_routing
 report_corners "global route"
 
 # REPAIR AT GLOBAL ROUTE
+# Setup only. Hold was repaired one corner at a time after the tree
+# (flow/scripts/hold.tcl), since with both corners loaded the control
+# clock's paths read worse than at either corner alone, and what is left
+# after routing goes to the ECO.
 repair_design_outside_registers
 repair_timing -setup -repair_tns 0 -max_passes 300 -skip_last_gasp -max_utilization 72 -verbose
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage.congestion_repair.rpt

@@ -41,7 +41,7 @@ proc report_corners {name} {
 # and not taken from the command line. The stage fails on any router
 # violation, antenna violation or net left without wires.
 proc route_details {stage} {
-  set_thread_count 4
+  set_thread_count 10
   file delete -force $stage.drc.rpt
   detailed_route \
     -output_drc $stage.drc.rpt \

@@ -1,0 +1,48 @@
+source $::env(MOCO_ROOT)/flow/scripts/common.tcl
+source $::env(MOCO_ROOT)/flow/scripts/post_place.tcl
+
+# ONE CORNER
+# With both corners loaded, OpenSTA takes the control clock's source latency
+# at the slow corner for late arrivals and at the fast corner for early
+# ones, whichever corner it times. Hold at FF then read up to 280 ps worse on
+# every path into a control register than with FF alone, and the hold
+# repair of run 007 inserted 2,000 buffers without gain against it. Hold is
+# repaired one corner a session, as sign-off times it, and the stage name
+# gives the corner.
+set corner [expr {[string match *hold_fast* $::env(STAGE_OUT)] ? "FF" : "SS"}]
+foreach vt {LVT SLVT} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]] {
+    if {![regexp {FAKE} $lib]} {
+      read_liberty $lib
+    }
+  }
+}
+foreach macro {fakeram_256x64 fakeram7_2048x39 fakeregfile_128x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_db $::env(STAGE_IN)
+source $tech_dir/layer_rc.tcl
+set_dont_use $::tech_dont_use
+set ::clock_tree_built 1
+read_constraints
+check_constraints
+
+estimate_parasitics -placement
+report_stage "hold at $corner before repair"
+
+# REPAIR
+# The margin covers the few ps by which hold at FF read worse at sign-off
+# than in the flow. Setup is checked at this corner only, which binds at
+# SS, so the fast session's buffers are checked at SS by the next stage.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage "hold at $corner after repair"
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 5 -format end
+check_slvt_share
+
+write_stage
