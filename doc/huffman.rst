@@ -180,6 +180,18 @@ the last candidate leaves. A group therefore costs the larger of its size and
 one cycle more than the number of count bits. Both passes use the same logic,
 and each pass starts with the live flags loaded from the nonzero flags.
 
+The probe reaches every row, so we keep the search apart from the builder's
+control. Every group of 16 rows has its own copy of the probe and of the
+first-step flag, and no flip-flop drives rows across the whole builder. The
+copies, the result register and the found flags take neither the start of a
+search nor the hand-off. A probe waits at the top bit between searches, a step
+is the first one when the probe did not shift in the cycle before, and the
+result shifts in one bit a step. The hand-off only needs to know whether any
+candidate, or more than one, is left, and balanced trees over the rows give
+both without the priority chain. The decoded state and the hand-off now reach
+only the start and end flags of the search, the rank and the count of the
+group, not the probe or the result. The cycle count is unchanged.
+
 Merge
 ~~~~~
 
@@ -334,7 +346,8 @@ target, with the clock gate read as a black box from the library:
 The flip-flops are now nearly all storage that the algorithm needs: 3,432 for
 the counts, 1,728 for the node queue, 570 for the merge record and 1,144 for
 the row flags. Of the logic, about 2,600 cells are the node pair read and
-about 2,600 the 12-to-1 select of the search in every row. Putting the
+about 2,600 the 12-to-1 select of the search in every row. The copies of the
+probe and the first-step flag add 234 flip-flops and 2.7% to the cells. Putting the
 internal nodes into the rows of consumed leaves, as the in-place method does
 with a sorted array, does not work here. The rows are indexed by symbol, and a
 node queue in them would need the row of each rank, which costs as much as

@@ -68,6 +68,8 @@ module moco_huff_build (
   logic        search_first;
   logic        search_ready;
   logic [11:0] probe;           // one-hot bit under test
+  logic [GROUPS-1:0][11:0] group_probe;  // copies of probe for each group of rows
+  logic [GROUPS-1:0]       group_first;  // copies of search_first
   logic [11:0] search_value;
   logic [11:0] group_value;
   logic [11:0] count_or;
@@ -286,10 +288,6 @@ module moco_huff_build (
     nonzero   <= start ? '0 : {shift_nonzero, nonzero[ROWS-1:1]};
   end
 
-  for (genvar i = 0; i < ROWS; i++) begin : g_probe
-    assign probe_bit[i] = |(row_count[i] & probe);
-  end
-
   // MINIMUM SEARCH
 
   // The smallest live count is found one bit a cycle from the top bit of any count down. All
@@ -300,7 +298,36 @@ module moco_huff_build (
   logic            group_last;
   logic            handoff;
 
-  assign pool     = search_first ? (live & ~candidate) : found;
+  // Every group of 16 rows has its own copy of the probe and the first-step flag, so that no
+  // flop drives rows across the whole builder. The copies take neither the start nor the
+  // hand-off. A probe waits at the top bit between searches, and a step is the first one when
+  // the probe did not shift in the cycle before. Each copy reads its own bit 0, which keeps
+  // synthesis from merging them.
+  always_ff @(posedge clk) begin
+    if (search_active && !probe[0]) begin
+      probe <= probe >> 1;
+    end else begin
+      probe <= top_probe;
+    end
+    search_first <= !(search_active && !probe[0]);
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_copies
+    always_ff @(posedge clk) begin
+      if (search_active && !group_probe[g][0]) begin
+        group_probe[g] <= group_probe[g] >> 1;
+      end else begin
+        group_probe[g] <= top_probe;
+      end
+      group_first[g] <= !(search_active && !group_probe[g][0]);
+    end
+  end
+
+  for (genvar i = 0; i < ROWS; i++) begin : g_probe
+    assign probe_bit[i] = |(row_count[i] & group_probe[i / GROUP]);
+    assign pool[i]      = group_first[i / GROUP] ? (live[i] && !candidate[i]) : found[i];
+  end
+
   assign zero_any = |(pool & ~probe_bit);
 
   always_comb begin
@@ -346,8 +373,24 @@ module moco_huff_build (
     end
   end
 
-  assign candidate_any  = group_below[GROUPS-1] | group_any[GROUPS-1];
-  assign candidate_more = |(candidate & ~first);
+  // The hand-off only asks whether any candidate, or more than one, is left. Balanced trees
+  // over the rows answer both, which keeps the priority chain out of the hand-off.
+  function automatic logic two_or_more(input logic [ROWS-1:0] bits);
+    logic [511:0] any;
+    logic [511:0] many;
+    any  = 512'(bits);
+    many = '0;
+    for (int width = 256; width >= 1; width = width / 2) begin
+      for (int k = 0; k < width; k++) begin
+        many[k] = many[2*k] | many[2*k+1] | (any[2*k] & any[2*k+1]);
+        any[k]  = any[2*k] | any[2*k+1];
+      end
+    end
+    return many[0];
+  endfunction
+
+  assign candidate_any  = |candidate;
+  assign candidate_more = two_or_more(candidate);
   assign extract_fire   = passing && candidate_any && (state == ASSIGN || leaf_count != 3'(QUEUE));
   assign group_last     = !candidate_any || (extract_fire && !candidate_more);
   assign handoff        = search_ready && group_last;
@@ -356,7 +399,6 @@ module moco_huff_build (
   always_ff @(posedge clk) begin
     if (rst || start || state == DEPTH_READ || state == FLUSH) begin
       search_active <= 1'b0;
-      search_first  <= 1'b0;
       search_ready  <= 1'b0;
       rank          <= '0;
     end else if (passing || pass_start) begin
@@ -365,19 +407,10 @@ module moco_huff_build (
       end
       if (pass_start || (handoff && !sort_done)) begin
         search_active <= 1'b1;
-        search_first  <= 1'b1;
-        probe         <= top_probe;
-        search_value  <= '0;
       end else if (search_active) begin
-        search_first <= 1'b0;
-        if (!zero_any) begin
-          search_value <= search_value | probe;
-        end
         if (probe[0]) begin
           search_active <= 1'b0;
           search_ready  <= 1'b1;
-        end else begin
-          probe <= probe >> 1;
         end
       end
       if (pass_start) begin
@@ -387,6 +420,13 @@ module moco_huff_build (
         search_ready <= 1'b0;
         group_value  <= search_value;
       end
+    end
+  end
+
+  // Each step shifts its result bit in from the bottom, and the first step clears the rest.
+  always_ff @(posedge clk) begin
+    if (search_active) begin
+      search_value <= {search_first ? 11'd0 : search_value[10:0], !zero_any};
     end
   end
 
