@@ -456,6 +456,25 @@ The control reset is therefore released only after two control edges
 have seen it, and ``in_ready`` stays low until both domains are out of
 reset, so no tile can start with unreset configuration.
 
+At power-up every synchronizer stage and the divider's toggle start in
+unknown states, so only part of the assertion timeline applies. A1 is
+then the first ``core_clk`` rising edge. The core synchronizer output is
+high after A2 from any start, so ``in_ready`` and ``out_valid`` are low
+from A2 to the release and the core registers are reset from A3 as above.
+The control side has no fixed C2. When both synchronizer outputs start
+high, the divider stops at A1, so ``ctl_clk`` pulses at most once, at A1.
+When the core synchronizer starts with only its output stage set, it
+releases for one cycle and the divider runs late. In every case
+``ctl_clk`` gives at most two pulses, the last at A5 at the latest, and
+``ctl_phase`` and the AXI4-Lite readies and valids are low after A5. The
+ports are not specified before these edges, and the A1, A2 and C2 rows
+above apply only to a fall of ``core_rst_n`` after a release.
+
+The release timeline holds in full after power-up, whatever state the
+synchronizers started in. The control registers are reset at E4 and E6,
+no input beat is taken before E7, and the first AXI4-Lite handshake can
+complete at E8.
+
 A reset in operation has these effects:
 
 .. list-table::

@@ -30,6 +30,8 @@ module moco_cmp_tb;
   // RESET TIMELINE, in core edges from A1 or E1
   localparam int MIN_RESET_EDGES    = 8;
   localparam int FIRST_RESET_EDGE   = 3;   // A3
+  localparam int LAST_C2_EDGE       = 4;   // A4
+  localparam int LAST_POWER_UP_PULSE = 5;  // A5, last ctl_clk pulse before the first release
   localparam int CORE_RELEASE_EDGE  = 2;   // E2
   localparam int CTL_RELEASE_EDGE   = 6;   // E6
   localparam int FIRST_COUNTED_EDGE = 3;
@@ -785,10 +787,18 @@ module moco_cmp_tb;
 
   // CORE CYCLE LOOP
 
+  function automatic string control_stop();
+    if (control_edges >= 2) begin
+      return $sformatf("C2 at A%0d", c2_edge);
+    end
+    return $sformatf("A%0d at power-up with %0d control edges", LAST_POWER_UP_PULSE, control_edges);
+  endfunction
+
   longint progress_cycles = 20000;
 
   // The ports are not defined at power-up until the synchronizers have clocked
-  // the reset, so before the first release only A3 and C2 onwards are judged.
+  // the reset, so before the first release the core ports are judged from A3
+  // and the control port from C2 or A6, whichever comes first.
   task automatic check_reset();
     if (reset_edges == 1) begin
       reset_in_beats = 0;
@@ -820,12 +830,15 @@ module moco_cmp_tb;
     end
 
     // Control port
-    if (control_edges >= 2) begin
+    // Both synchronizers can start asserted, and the divider then stops at A1,
+    // so at power-up ctl_clk can give fewer than two pulses. A start with the
+    // core synchronizer releasing for one cycle can delay the last one to A5.
+    if (control_edges >= 2 || !powered && reset_edges > LAST_POWER_UP_PULSE) begin
       if (ctl_phase !== 1'b0) begin
-        fail($sformatf("ctl_phase high at A%0d, after C2 at A%0d", reset_edges, c2_edge));
+        fail($sformatf("ctl_phase high at A%0d, after %s", reset_edges, control_stop()));
       end
       if (axi_open()) begin
-        fail($sformatf("AXI4-Lite handshake open at A%0d, after C2 at A%0d: %s", reset_edges, c2_edge, axi_state()));
+        fail($sformatf("AXI4-Lite handshake open at A%0d, after %s: %s", reset_edges, control_stop(), axi_state()));
       end
       return;
     end
@@ -846,7 +859,7 @@ module moco_cmp_tb;
     if (control_edges == 2) begin
       c2_edge = reset_edges;
       clear_axi_monitor();
-    end else if (reset_edges >= FIRST_RESET_EDGE + 1) begin
+    end else if (powered && reset_edges >= LAST_C2_EDGE) begin
       fail($sformatf("no second control edge from A1 to A%0d", reset_edges));
     end
   endtask
