@@ -36,6 +36,7 @@
     "rtl/moco_engine.sv",
     "rtl/moco_regs.sv",
     "rtl/moco_reset_sync.sv",
+    "rtl/moco_ctl_reset.sv",
     "rtl/moco_cmp.sv"
   ],
   "inc": [],

@@ -2,7 +2,7 @@
 module moco_clk_div (
   input  logic core_clk,
   input  logic rst,             // core reset
-  input  logic ctl_rst,         // control reset, from ctl_clk
+  input  logic ctl_rst,         // both control reset stages set
   input  logic test_mode,
   output logic ctl_clk,
   output logic ctl_phase
@@ -11,8 +11,8 @@ module moco_clk_div (
   logic toggle;
 
   // The toggle is held low while both domains are in reset, so the gate
-  // closes and ctl_clk stops low. The control synchronizer is clocked by
-  // ctl_clk, so the clock runs until that synchronizer has taken the reset.
+  // closes and ctl_clk stops low. The control reset stages are clocked by
+  // ctl_clk, so the clock runs until both of them hold the reset.
   always_ff @(posedge core_clk) begin
     if (rst && ctl_rst) begin
       toggle <= 1'b0;

@@ -62,6 +62,7 @@ module moco_cmp (
   logic ctl_clk;
   logic core_rst;
   logic ctl_rst;
+  logic ctl_rst_settled;
 
   moco_reset_sync u_reset_sync_core (
     .clk         (core_clk),
@@ -72,16 +73,20 @@ module moco_cmp (
   moco_clk_div u_clk_div (
     .core_clk  (core_clk),
     .rst       (core_rst),
-    .ctl_rst   (ctl_rst),
+    .ctl_rst   (ctl_rst_settled),
     .test_mode (test_mode),
     .ctl_clk   (ctl_clk),
     .ctl_phase (ctl_phase)
   );
 
-  moco_reset_sync u_reset_sync_ctl (
-    .clk         (ctl_clk),
-    .rst_n_async (core_rst_n),
-    .rst         (ctl_rst)
+  // The control reset follows the core synchronizer, so at power-up the
+  // divider cannot stop before both control stages hold the reset, whatever
+  // state they start in.
+  moco_ctl_reset u_reset_sync_ctl (
+    .ctl_clk  (ctl_clk),
+    .core_rst (core_rst),
+    .rst      (ctl_rst),
+    .settled  (ctl_rst_settled)
   );
 
   // CONFIGURATION AND STATUS

@@ -82,7 +82,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pin, synchronized separately into the core and control domains"
+reason = "asynchronous reset pin, synchronized into the core domain by two flip-flops; the control reset follows the core synchronizer on control edges, a timed path between related clocks"
 
 [[crossing]]
 scheme = "other"
