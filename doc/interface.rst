@@ -343,9 +343,9 @@ a register unless the table says otherwise.
 
 The AXI4-Lite port has no ``prot`` signals. ``in_ready``,
 ``out_valid``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
-``axi_arready`` and ``axi_rvalid`` pass through one gate from their reset
-synchronizer (see `Reset`_), and ``in_ready`` also depends on ``in_tag``
-in the same cycle.
+``axi_arready`` and ``axi_rvalid`` pass through one gate from the reset
+register of their domain (see `Reset`_), and ``in_ready`` also depends on
+``in_tag`` in the same cycle.
 
 Clocks
 ------
@@ -368,35 +368,33 @@ cycles after power-up and never depends on ``core_rst_n``.
 Reset
 -----
 
-``core_rst_n`` is synchronized separately into the core and control
-domains by two-flop synchronizers, ``u_reset_sync_core`` on ``core_clk``
-and ``u_reset_sync_ctl`` on ``ctl_clk``. Assertion passes through them as
-well as release, so the port handshakes, which each synchronizer output
-gates, change only just after a clock edge, like any other registered
-output. A neighbor that is not in reset never sees a handshake change
-inside its setup window, whenever ``core_rst_n`` falls. In each domain the
-synchronizer output forces that domain's handshakes low from the edge at
-which it rises, and the logic behind the ports is reset at the next edge
-and at every edge after it while the output stays high. No transfer can
-complete at an edge at which the logic behind the port is in reset:
+``core_rst_n`` is synchronized into the core domain by the two-flop
+synchronizer ``u_reset_sync_core`` on ``core_clk``, and its output is the
+core reset. The control reset is taken from the core reset, not from the
+pin. ``u_reset_sync_ctl`` shifts the core reset through two control
+stages on ``ctl_clk``, and the second stage is the control reset. Both
+stages are timed paths, because ``ctl_clk`` is derived from
+``core_clk``. Assertion passes through these stages as well as release,
+so the port handshakes, which each domain's reset gates, change only
+just after a clock edge, like any other registered output. A neighbor
+that is not in reset never sees a handshake change inside its setup
+window, whenever ``core_rst_n`` falls. In each domain the reset forces
+that domain's handshakes low from the edge at which it rises, and the
+logic behind the ports is reset at the next edge and at every edge after
+it while the reset stays high. No transfer can complete at an edge at
+which the logic behind the port is in reset:
 
-- ``in_ready`` is forced low by either synchronizer output.
-- ``out_valid`` is forced low by the core synchronizer output.
+- ``in_ready`` is forced low by either reset.
+- ``out_valid`` is forced low by the core reset.
 - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and
-  ``axi_rvalid`` are forced low by the control synchronizer output.
-
-``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles with
-``core_clk`` running. That is long enough for both synchronizers to take
-the reset and for the divider to stop, with one cycle of margin for a
-fall that meets neither synchronizer's setup. A shorter pulse has no
-specified outcome. At power-up ``core_clk`` must run while ``core_rst_n``
-is low, since nothing is reset before the synchronizers have clocked it.
+  ``axi_rvalid`` are forced low by the control reset.
 
 The assertion is counted from A1, the first ``core_clk`` rising edge at
-which the core synchronizer samples ``core_rst_n`` low. C2 is the second
-control edge at or after A1 at which the control synchronizer samples it
-low, so C2 is A3 or A4, or one control edge later for a fall too close to
-a control edge.
+which the core synchronizer samples ``core_rst_n`` low. C1 and C2 are
+the first two control edges at or after A3, at which the control stages
+take the core reset. C2 is A5 when A1 is a control edge and A6
+otherwise. Only the core synchronizer samples the pin, so a fall close to
+an edge can move A1 but never moves C2 against A1.
 
 .. list-table::
    :header-rows: 1
@@ -407,30 +405,42 @@ a control edge.
      - transfers still complete on the core ports, and the core logic is
        not yet in reset
    * - A2
-     - the core synchronizer output rises after this edge, so
-       ``in_ready`` and ``out_valid`` are low from A2 to the release
+     - the core reset rises after this edge, so ``in_ready`` and
+       ``out_valid`` are low from A2 to the release
    * - A3
-     - first edge at which core registers are reset; the counters and
-       ``STATUS`` read zero from here
-   * - C2
-     - the control synchronizer output rises after this edge. AXI4-Lite
-       transfers still complete at C2 and earlier control edges, and the
-       readies and valids are low after it. ``ctl_clk`` gives its last
-       pulse at C2, and ``ctl_phase`` is low after it
+     - first edge at which core registers are reset, and the counters
+       and ``STATUS`` read zero from here
+   * - C1, A3 or A4
+     - the first control stage takes the core reset
+   * - C2, A5 or A6
+     - the control reset rises after this edge. AXI4-Lite transfers still
+       complete at C2 and earlier control edges, and the readies and
+       valids are low after it. ``ctl_clk`` gives its last pulse at C2,
+       and ``ctl_phase`` is low after it
 
-The divider's toggle is held low while both synchronizer outputs are
-high. The control synchronizer is clocked by ``ctl_clk``, so the divider
-keeps running until that synchronizer has taken the reset, and
+The divider's toggle is held low while the core reset is high and both
+control stages hold it. The control stages are clocked by ``ctl_clk``,
+so the divider keeps running until both have taken the reset, and
 ``ctl_clk`` stops only after the control handshakes are forced low. The
 control registers keep their values while ``ctl_clk`` is stopped and are
 reset at the first two control edges after the release (E4 and E6
 below). Until then no AXI4-Lite transfer can complete, since the readies
 and valids are low.
 
+``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles with
+``core_clk`` running. The divider must have stopped before the release,
+so the pin must be sampled low at C2, which is A6 at the latest. A pulse
+of 8 cycles whose fall and rise land inside the setup windows of core
+edges is still sampled low by seven edges, one more than needed. A
+shorter pulse has no specified outcome. At power-up ``core_clk`` must
+run while ``core_rst_n`` is low, since nothing is reset before the core
+synchronizer has clocked it.
+
 The release is counted from E1, the first ``core_clk`` rising edge at
-which the synchronizer samples ``core_rst_n`` high. A release that is too
-close to an edge to meet the synchronizer's setup can move E1 one cycle
-later.
+which the core synchronizer samples ``core_rst_n`` high. A release that
+is too close to an edge to meet the synchronizer's setup can move E1 one
+cycle later. The core reset falls after E2, and the control stages pass
+the release on at the next two control edges.
 
 .. list-table::
    :header-rows: 1
@@ -456,23 +466,25 @@ The control reset is therefore released only after two control edges
 have seen it, and ``in_ready`` stays low until both domains are out of
 reset, so no tile can start with unreset configuration.
 
-At power-up every synchronizer stage and the divider's toggle start in
-unknown states, so only part of the assertion timeline applies. A1 is
-then the first ``core_clk`` rising edge. The core synchronizer output is
-high after A2 from any start, so ``in_ready`` and ``out_valid`` are low
-from A2 to the release and the core registers are reset from A3 as above.
-The control side has no fixed C2. When both synchronizer outputs start
-high, the divider stops at A1, so ``ctl_clk`` pulses at most once, at A1.
-When the core synchronizer starts with only its output stage set, it
-releases for one cycle and the divider runs late. In every case
-``ctl_clk`` gives at most two pulses, the last at A5 at the latest, and
-``ctl_phase`` and the AXI4-Lite readies and valids are low after A5. The
-ports are not specified before these edges, and the A1, A2 and C2 rows
-above apply only to a fall of ``core_rst_n`` after a release.
+At power-up the synchronizer, the control stages and the divider's
+toggle start in unknown states, so only part of the assertion timeline
+applies. A1 is then the first ``core_clk`` rising edge. The core reset
+is high after A2 from any start, so ``in_ready`` and ``out_valid`` are
+low from A2 to the release and the core registers are reset from A3 as
+above. The control side has no fixed C1 or C2. The divider stops only
+while the core reset is high and both control stages hold it, so the
+control stages always take the reset. When both start set, ``ctl_clk``
+can stop early and give no pulse at all. Otherwise the core reset, high
+from A3 on, has set both stages by the second control edge at or after
+A3. In every case
+``ctl_clk`` gives at most three pulses, the last at A6 at the latest,
+and ``ctl_phase`` and the AXI4-Lite readies and valids are low after A6.
+The ports are not specified before these edges, and the A1, A2, C1 and
+C2 rows above apply only to a fall of ``core_rst_n`` after a release.
 
 The release timeline holds in full after power-up, whatever state the
-synchronizers started in. The control registers are reset at E4 and E6,
-no input beat is taken before E7, and the first AXI4-Lite handshake can
+stages started in. The control registers are reset at E4 and E6, no
+input beat is taken before E7, and the first AXI4-Lite handshake can
 complete at E8.
 
 A reset in operation has these effects:

@@ -30,8 +30,8 @@ module moco_cmp_tb;
   // RESET TIMELINE, in core edges from A1 or E1
   localparam int MIN_RESET_EDGES    = 8;
   localparam int FIRST_RESET_EDGE   = 3;   // A3
-  localparam int LAST_C2_EDGE       = 4;   // A4
-  localparam int LAST_POWER_UP_PULSE = 5;  // A5, last ctl_clk pulse before the first release
+  localparam int LAST_C2_EDGE       = 6;   // A6
+  localparam int LAST_POWER_UP_PULSE = 6;  // A6, last ctl_clk pulse before the first release
   localparam int CORE_RELEASE_EDGE  = 2;   // E2
   localparam int CTL_RELEASE_EDGE   = 6;   // E6
   localparam int FIRST_COUNTED_EDGE = 3;
@@ -407,8 +407,9 @@ module moco_cmp_tb;
 
   int release_edges = 0;           // the next edge is E(release_edges) while core_rst_n is high
   int reset_edges = 0;             // the next edge is A(reset_edges) while core_rst_n is low
-  int control_edges = 0;           // control edges from A1 on
+  int control_edges = 0;           // control edges from A3 on
   int c2_edge = 0;                 // A number of C2 in the last reset
+  int last_pulse = 0;              // A number of the last ctl_clk pulse in the last reset
   bit powered = 1'b0;              // a release has been seen, so the ports were defined at A1
   bit in_reset = 1'b1;             // the bench drives the streams itself
   bit last_phase = 1'b0;
@@ -796,15 +797,16 @@ module moco_cmp_tb;
 
   longint progress_cycles = 20000;
 
-  // The ports are not defined at power-up until the synchronizers have clocked
-  // the reset, so before the first release the core ports are judged from A3
-  // and the control port from C2 or A6, whichever comes first.
+  // The ports are not defined at power-up until the reset has been clocked in,
+  // so before the first release the core ports are judged from A3 and the
+  // control port from C2 or A7, whichever comes first.
   task automatic check_reset();
     if (reset_edges == 1) begin
       reset_in_beats = 0;
       reset_out_beats = 0;
       reset_axi_transfers = 0;
       c2_edge = 0;
+      last_pulse = 0;
       if (fall_seen && handshakes() !== fall_handshakes) begin
         fail($sformatf("handshakes {in_ready, out_valid, awready, wready, bvalid, arready, rvalid} went from %07b to %07b between the fall of core_rst_n and A1",
                        fall_handshakes, handshakes()));
@@ -830,9 +832,12 @@ module moco_cmp_tb;
     end
 
     // Control port
-    // Both synchronizers can start asserted, and the divider then stops at A1,
-    // so at power-up ctl_clk can give fewer than two pulses. A start with the
-    // core synchronizer releasing for one cycle can delay the last one to A5.
+    if (ctl_phase) begin
+      last_pulse = reset_edges;
+    end
+    // The control stages can start set, and the divider then stops as soon as
+    // the core reset is high, so at power-up ctl_clk can give fewer than two
+    // pulses from A3. A running divider gives its last pulse at A6 at the latest.
     if (control_edges >= 2 || !powered && reset_edges > LAST_POWER_UP_PULSE) begin
       if (ctl_phase !== 1'b0) begin
         fail($sformatf("ctl_phase high at A%0d, after %s", reset_edges, control_stop()));
@@ -853,14 +858,14 @@ module moco_cmp_tb;
       end
       sample_axi();
     end
-    if (ctl_phase) begin
+    if (ctl_phase && reset_edges >= FIRST_RESET_EDGE) begin
       control_edges++;
     end
     if (control_edges == 2) begin
       c2_edge = reset_edges;
       clear_axi_monitor();
     end else if (powered && reset_edges >= LAST_C2_EDGE) begin
-      fail($sformatf("no second control edge from A1 to A%0d", reset_edges));
+      fail($sformatf("no second control edge from A%0d to A%0d", FIRST_RESET_EDGE, reset_edges));
     end
   endtask
 
@@ -870,6 +875,9 @@ module moco_cmp_tb;
       core_cycle++;
       if (core_rst_n) begin
         if (reset_edges > 0) begin
+          if (!powered) begin
+            $display("power-up reset: %s", last_pulse > 0 ? $sformatf("last ctl_clk pulse at A%0d", last_pulse) : "no ctl_clk pulse");
+          end
           release_edges = 0;
           reset_edges = 0;
           control_edges = 0;
@@ -1222,8 +1230,8 @@ module moco_cmp_tb;
     end
   endtask
 
-  // Falls between core edges in a cycle with the given ctl_phase, so C2 is A3
-  // for phase 1 and A4 for phase 0. With at_input the presented beat is taken
+  // Falls between core edges in a cycle with the given ctl_phase, so C2 is A5
+  // for phase 1 and A6 for phase 0. With at_input the presented beat is taken
   // at A1. With at_output an output beat is presented at A1, and it is taken
   // there, or with hold_output left waiting through A1 and A2.
   task automatic assert_reset(input bit phase, input bit at_input, input bit at_output, input bit hold_output);
@@ -1277,7 +1285,7 @@ module moco_cmp_tb;
     if (low_edges < MIN_RESET_EDGES) begin
       fail($sformatf("reset of %0d cycles, below the minimum of %0d", low_edges, MIN_RESET_EDGES));
     end
-    wait_reset_edge(FIRST_RESET_EDGE + 1);
+    wait_reset_edge(LAST_C2_EDGE);
     open_requests();
     wait_reset_edge(low_edges - 1);
     idle_ports();
@@ -1294,14 +1302,19 @@ module moco_cmp_tb;
     @(core_drive);
   endtask
 
+  // The RTL assertions read registers that hold their power-up values until
+  // the core reset takes effect at A3, so they are held off until A3 has passed.
   task automatic power_on_reset();
+    $assertoff(0, dut);
     idle_ports();
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
     clear_counts();
     start_tiles(0, 0);
-    wait_cycles(16);
+    wait_cycles(FIRST_RESET_EDGE);
+    $asserton(0, dut);
+    wait_cycles(16 - FIRST_RESET_EDGE);
     #(0.37 * core_period);
     core_rst_n = 1'b1;
     in_reset = 1'b0;
@@ -1594,8 +1607,8 @@ module moco_cmp_tb;
     ready_percent = 60;
 
     // Reset 1: an output beat left waiting through A1 and A2, and a read
-    // response waiting for rready. The response is taken at C1 (A1), and a new
-    // read address may be taken at C2, whose response is then abandoned.
+    // response waiting for rready. The response is taken at C1 (A3), and a new
+    // read address may be taken at C2 (A5), whose response is then abandoned.
     start_tiles(0, tile_count);
     send_enable = 1'b1;
     while (tile_sent[1] < tile_in_len[1] / 2 || tile_received[0] == 0) begin
@@ -1620,11 +1633,12 @@ module moco_cmp_tb;
       end
     end while (axi_arvalid || !axi_rvalid);
     assert_reset(1'b1, 1'b0, 1'b1, 1'b1);
-    axi_rready = 1'b1;
     axi_arvalid = 1'b1;
     axi_araddr = REG_ID;
+    wait_reset_edge(FIRST_RESET_EDGE - 1);
+    axi_rready = 1'b1;
     release_reset(40, 0);
-    report_reset("reset 1", 0, 0, 1, 3);
+    report_reset("reset 1", 0, 0, 1, 5);
     first_access(1'b0, 32'h0, data, response);
     if (response !== RESP_OKAY || data !== CONTROL_RESET) begin
       fail($sformatf("read in the first cycle after reset 1 returned 0x%08h, response %0d", data, response));
@@ -1635,8 +1649,8 @@ module moco_cmp_tb;
     check_counters("after reset 1");
 
     // Reset 2: of the minimum length, mid-tile on both engines with a beat taken
-    // at A1, and a write address taken whose data follows at C1 (A2). The write
-    // may commit at C2 (A4), and its response is abandoned.
+    // at A1, and a write address taken whose data follows at C1 (A4). The write
+    // may commit at C2 (A6), and its response is abandoned.
     start_tiles(0, tile_count);
     send_enable = 1'b1;
     while (tile_sent[0] < tile_in_len[0] / 3 || tile_sent[1] == 0) begin
@@ -1665,11 +1679,12 @@ module moco_cmp_tb;
                      tile_engine[0], tile_engine[1], tile_sent[0], tile_sent[1]));
     end
     assert_reset(1'b0, 1'b1, 1'b0, 1'b0);
+    wait_reset_edge(FIRST_RESET_EDGE - 1);
     axi_wvalid = 1'b1;
     axi_wdata = control_word(0, 1, 3, 0);
     axi_wstrb = 4'hF;
     release_reset(MIN_RESET_EDGES, 0);
-    report_reset("reset 2", 1, 0, 1, 4);
+    report_reset("reset 2", 1, 0, 1, 6);
     first_access(1'b1, control_word(1, cfg_candidates, cfg_nice, cfg_lazy), data, response);
     if (response !== RESP_OKAY) begin
       fail($sformatf("write in the first cycle after reset 2 answered %0d", response));
@@ -1721,7 +1736,7 @@ module moco_cmp_tb;
       end
     end
     release_reset(16, 4);
-    report_reset("reset 3", 0, 1, 0, 3);
+    report_reset("reset 3", 0, 1, 0, 5);
     wait_cycles(FIRST_BEAT_EDGE);
     if (first_beat_edge != FIRST_BEAT_EDGE) begin
       fail($sformatf("beat offered from the first cycle after reset 3 was taken at E%0d, expected E%0d",

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 stdcell="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 
@@ -10,6 +10,10 @@ stdcell="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+# A file named by BENCH_RUNS replaces the run list, one run's plusargs a line
+if [ -n "${BENCH_RUNS:-}" ]; then
+  mapfile -t runs < "$BENCH_RUNS"
+fi
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
@@ -41,7 +45,8 @@ done
 mapfile -t kit < <(printf '%s\n' "${kit[@]}" | sort -u | grep .)
 
 # BUILD
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+# shellcheck disable=SC2086
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style ${BENCH_FLAGS:-} \
   --timescale 1ns/1ps --top-module "$top" -Mdir "$out/obj" -o sim \
   "${rtl[@]}" rtl/sim/*.sv "${kit[@]}" "$out/kit_shims.v" "${bench[@]}" \
   > "$out/build.log" 2>&1

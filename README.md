@@ -80,6 +80,7 @@ reads it in place at build time.
     make route              # detailed route
     make gds                # fill, final views and the GDS
     bash tb/run.sh          # the ten testbench runs in Verilator
+    bash tb/power_up.sh     # directed and reset runs from all-ones and 60 random power-up states
     bash tb/probe_tag_reuse.sh    # shows that the bench's tag monitor fails a source that reuses a tag early
     python3 model/make_cases.py   # regenerate tests/cases from the model
     make scan_shift         # scan shift simulation through every chain of the stitched placement
