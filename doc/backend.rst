@@ -330,6 +330,18 @@ the second case. This holds only while every item is consumed in its
 own round and the next (``op_used + op_later = op_width``), which the
 RTL asserts.
 
+The residue and bit count of an item's lane are read one cycle early, as
+the operation is taken from the slice, into ``lane_residual`` and
+``lane_count``. The 64-way lane read then starts from the slice's
+registers, and the item's own cycle holds only the shift-merge and the
+write-back. If the item consumed in that cycle writes the lane being
+read, its new residue is taken instead of the stored one, and a start of
+the same tile gives an empty lane. The back end never sends two items
+for one lane without a round between them, but the packer does not
+depend on that. The flush reads one lane ahead in the same way. Lane 31
+is read while lane 30 is flushed, so the read is free for the next
+operation in the cycle that consumes the end operation.
+
 The end of a round takes at least five cycles: the refill mask, a
 registered prefix count in groups of eight lanes, the check, and the
 commit, which gives every refilled lane its slot. ``complete`` follows
@@ -348,9 +360,15 @@ the tile is held until the end operation has been seen, and it carries
 ``out_len`` and ``out_raw``.
 
 Synthesized alone with yosys and the ASAP7 LVT library at the SS corner,
-the packer has 54,833 cells (7,710 um2), of which 12,384 are flip-flops,
+the packer has 48,839 cells (7,281 um2), of which 12,420 are flip-flops,
 against 77,495 cells (9,781 um2) for the earlier design with two write
-ports, per-slot range compares and a stored ``left`` count. The slots
+ports, per-slot range compares and a stored ``left`` count. The early
+lane read adds 36 flip-flops, and the packer still maps to about 6,000
+fewer cells than with the read inside the merge cycle. When ABC is given
+the platform's driver cell and load, so that it buffers the fanout, the
+worst path into ``residual`` shrinks from 23 cells to 13 (slack from 111
+to 439 ps, without wires), and the packer's worst path becomes the round's
+prefix count (``need`` to ``offset``, 307 ps). The slots
 alone come to about 30,500 cells, because every held bit needs a
 two-cell hold multiplexer and the 128:1 reads add about 0.7 cells a
 bit. The single write port adds 22 and 30 cycles to two of the 40 blocks

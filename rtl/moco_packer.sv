@@ -79,12 +79,13 @@ module moco_packer
   logic        item;
   logic [4:0]  lane;
   logic [47:0] item_value;
-  logic [30:0] lane_residual;
+  logic [30:0] lane_residual;          // fetched a cycle ahead
   logic [4:0]  lane_count;
   logic [1:0]  lane_queued;
   logic [6:0]  lane_first_slot;
   logic [6:0]  lane_second_slot;
   logic [78:0] merged;
+  logic [30:0] next_residual;
   logic [6:0]  total;
   logic [1:0]  item_words;
   logic        two_words;
@@ -147,15 +148,11 @@ module moco_packer
   logic [63:0] lane_select;
 
   always_comb begin
-    lane_residual    = 31'd0;
-    lane_count       = 5'd0;
     lane_queued      = 2'd0;
     lane_first_slot  = 7'd0;
     lane_second_slot = 7'd0;
     for (int tile = 0; tile < 2; tile++) begin
       for (int lane_index = 0; lane_index < 32; lane_index++) begin
-        lane_residual    = lane_residual | (residual[tile][lane_index] & {31{lane_select[32 * tile + lane_index]}});
-        lane_count       = lane_count | (residual_count[tile][lane_index] & {5{lane_select[32 * tile + lane_index]}});
         lane_queued      = lane_queued | (queued[tile][lane_index] & {2{lane_select[32 * tile + lane_index]}});
         lane_first_slot  = lane_first_slot | (first_slot[tile][lane_index] & {7{lane_select[32 * tile + lane_index]}});
         lane_second_slot = lane_second_slot | (second_slot[tile][lane_index] & {7{lane_select[32 * tile + lane_index]}});
@@ -174,6 +171,61 @@ module moco_packer
   assign item_words       = total[6] ? 2'd2 : total[5] ? 2'd1 : 2'd0;
   assign two_words        = item_words == 2'd2;
   assign lane_done        = lane_queued != 2'd2 || split;
+
+  always_comb begin
+    case (item_words)
+      2'd0:    next_residual = merged[30:0];
+      2'd1:    next_residual = merged[62:32];
+      default: next_residual = 31'(merged[78:64]);
+    endcase
+  end
+
+  // LANE FETCH
+  // A lane's residue and count are read a cycle ahead, from the operation being taken or, in a
+  // flush, from the next lane. The item consumed in that cycle is forwarded when it writes the
+  // lane being read, and a start of the same tile reads as empty.
+  logic        fetch;
+  logic        fetch_flush;
+  logic        fetch_context;
+  logic [4:0]  fetch_lane;
+  logic [4:0]  flush_next;
+  logic [63:0] fetch_select;
+  logic [30:0] fetch_residual;
+  logic [4:0]  fetch_count;
+
+  assign fetch_flush   = held && held_kind == OP_END && !overflow[held_context]
+                         && !(step == FLUSH && flush_lane == 5'd31);
+  assign flush_next    = (step == FLUSH) ? flush_lane + 5'd1 : 5'd0;
+  assign fetch_context = fetch_flush ? held_context : op_context;
+  assign fetch_lane    = fetch_flush ? flush_next : op_lane;
+  assign fetch_select  = 64'd1 << {fetch_context, fetch_lane};
+  assign fetch         = (op_ready && op_valid) || (fetch_flush && (step != FLUSH || lane_done));
+
+  always_comb begin
+    fetch_residual = 31'd0;
+    fetch_count    = 5'd0;
+    for (int tile = 0; tile < 2; tile++) begin
+      for (int lane_index = 0; lane_index < 32; lane_index++) begin
+        fetch_residual = fetch_residual | (residual[tile][lane_index] & {31{fetch_select[32 * tile + lane_index]}});
+        fetch_count    = fetch_count | (residual_count[tile][lane_index] & {5{fetch_select[32 * tile + lane_index]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      if (item && consume && held_context == fetch_context && held_lane == fetch_lane) begin
+        lane_residual <= next_residual;
+        lane_count    <= total[4:0];
+      end else if (start && held_context == fetch_context) begin
+        lane_residual <= 31'd0;
+        lane_count    <= 5'd0;
+      end else begin
+        lane_residual <= fetch_residual;
+        lane_count    <= fetch_count;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -309,11 +361,7 @@ module moco_packer
           second_slot[held_context][lane_index] <= words[held_context][6:0] + 7'(offset[lane_index]);
         end
       end else if (item && consume && held_lane == 5'(lane_index)) begin
-        case (item_words)
-          2'd0: residual[held_context][lane_index] <= merged[30:0];
-          2'd1: residual[held_context][lane_index] <= merged[62:32];
-          default: residual[held_context][lane_index] <= 31'(merged[78:64]);
-        endcase
+        residual[held_context][lane_index]       <= next_residual;
         residual_count[held_context][lane_index] <= total[4:0];
         queued[held_context][lane_index]         <= lane_queued - item_words;
         deferred[held_context][lane_index]       <= held_later > total[4:0];
