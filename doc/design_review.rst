@@ -185,3 +185,40 @@ the test or rule that shows it.
        engine notes as the next step.
      - Bench runs with random input gaps and output stalls, bit-exact
        against the model, and ``FIGURE engine_bytes_per_cycle``.
+
+Found in our own runs
+---------------------
+
+Cases that the reviews did not raise and that our own runs showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - id
+     - failing case
+     - outcome
+     - covered by
+   * - F1
+     - At power-up the control synchronizer can start with its output
+       set and its first stage clear while the core synchronizer holds
+       the reset. The divider stopped at once and froze the first stage,
+       so the control registers saw the reset at one control edge only
+       and the AXI4-Lite readies rose two control edges early.
+     - Fixed. The control reset now shifts the synchronized core reset
+       through two flops on ``ctl_clk``, both timed, and the divider
+       stops only when both hold the reset. The reset timeline moved
+       (C2 at A5 or A6).
+     - ``tb/power_up.sh`` (all ones and 60 random starts of the
+       ``directed`` and ``reset`` runs), and the gate-level runs of
+       sign-off's ``gatesim`` from random starts, where it was first
+       seen as a bench miss.
+   * - F2
+     - ``in_ready`` depends on ``in_tag`` through a tag compare, and the
+       port path has 212 ps between the input and output budgets. After
+       the clock tree of run 007 it misses by 233 ps at SS.
+     - Still open. Sizing and placement near the pins can recover part
+       of it. A registered ``in_ready`` needs a change of the
+       interface, because a ready that does not see the tag blocks one
+       tile behind the other.
+     - Run 007 (``runs/007_clock_balance.rst``).

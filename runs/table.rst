@@ -78,3 +78,23 @@ commit.
      - not run
      - 29,311
      - 200,352
+   * - :doc:`007_clock_balance`
+     - ``676c6c0``
+     - global route (detailed route running)
+     - -187
+     - -438
+     - -156 SS, -213 FF (both corners loaded)
+     - 0
+     - not run
+     - 31,487
+     - 216,584
+   * - :doc:`008_builder_and_packer_cuts`
+     - ``77170c5``
+     - detailed placement
+     - -213
+     - -208
+     - -8.0 (ideal clocks)
+     - not run
+     - not run
+     - 29,363
+     - 199,284

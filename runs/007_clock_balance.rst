@@ -1,0 +1,162 @@
+Run 007: control clock balanced, hold one corner at a time, global route
+=======================================================================
+
+This run took the RTL of commit ``6f306f2`` (the RTL of run 006, unchanged
+up to ``c1b9c6d``) through the flow of commit ``676c6c0`` from a clean
+build folder. Synthesis ran with four threads and the later stages with
+eight. Synthesis and placement repeated run 006 exactly: 193,213 cells,
+200,352 instances and a worst slack of -371.7 ps after detailed placement.
+
+Control clock
+-------------
+
+In run 006 the tree builder hung the divider's gate on a delay chain at a
+core leaf, so the control registers were clocked a whole control tree
+after the core registers. The tree stage now reads the arrivals at SS
+alone, moves the gate's clock pin up the core tree to the first branch
+that is no later than the core mean less the control tree's own delay, and
+would add delay buffers if the control mean were then early.
+
+.. code-block:: text
+
+   cts: mean arrival core 678.0, control 1076.1, control gate 953.1
+   cts: control gate moved to u_clk_div/u_gate/delaynet_16_core_clk
+   cts: mean arrival core 677.2, control 720.3, control gate 589.4
+   cts: 0 delay buffers before the control gate
+
+The control registers now arrive 43 ps after the core mean at SS, against
+398 ps before. The core tree itself spreads from 549 to 787 ps at SS, the
+latest being SRAM clock pins on register leaves, and the fabric tree from
+243 to 292 ps.
+
+Hold with both corners loaded
+-----------------------------
+
+The first hold repair, with SS and FF loaded in one session as in run 006,
+found 8,214 failing endpoints. Its worst endpoint stayed at -248.8 ps
+(``u_regs/axi_rdata[29]`` scan input) for 6,600 moves, and from move 5,400
+on it inserted about one buffer a move with no change in TNS (-19.4 ns),
+so it was stopped. The path report showed the cause. At FF the capture
+clock of a control register carried SS delays up to the divider's gate:
+
+.. code-block:: text
+
+   Corner: FF   (launch, core_clk)       (capture, ctl_clk)
+   12.4   12.4 ^ core_clk (in)           26.0   26.0 ^ core_clk (in)
+   13.2   25.5 ^ wire2692/Y              28.9   54.9 ^ wire2692/Y
+   ...
+                                         67.9  622.3 ^ u_clk_div/u_gate/u_icg/GCLK
+   -275.9   slack (VIOLATED)
+
+OpenSTA takes a generated clock's source latency from the slow corner for
+late arrivals and from the fast corner for early ones when both are
+loaded, so every path into a control register read up to 280 ps worse at
+FF than with FF alone. Hold is now repaired one corner a session
+(``flow/scripts/hold.tcl``), as sign-off times it, and setup repair keeps
+both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - instances
+     - time
+   * - tree, SDC read again (both corners)
+     - -423.7
+     - -214.6
+     - -275.9
+     - 207,561
+     - 9 min
+   * - setup repair, 300 moves and a threshold pass
+     - -257.3
+     - -150.3
+     - -288.7
+     - 207,596
+     - 11 min
+   * - hold repair at SS alone (2,493 endpoints)
+     - -257.2
+     - +9.4
+     - not timed
+     - 210,309
+     - 5 min
+   * - hold repair at FF alone (6,259 endpoints)
+     - not timed
+     - not timed
+     - +9.8
+     - 216,408
+     - 18 min
+
+Most hold misses are scan inputs of neighbours in a chain that sit on
+differently gated branches of the core tree. The FF session also showed
+``in_ready`` missing setup at FF by 47 ps. At SS, with SS alone, the port
+path from ``in_tag`` to ``in_ready`` misses by 233 ps: its 212 ps budget
+holds a tag compare, five gates and an ``INVx1`` that drives the port
+(111 ps).
+
+.. code-block:: text
+
+   500.0 1083.8 v input external delay
+    71.6 1155.4 v in_tag[0] (in)
+    65.9 1221.3 ^ u_dispatch/_07176_/Y (XOR2x2_ASAP7_75t_L)
+   ...
+   111.0 1491.1 ^ u_dispatch/_10371_/Y (INVx1_ASAP7_75t_L)
+    37.6 1528.7 ^ in_ready (out)
+   -232.9   slack (VIOLATED)
+
+Global route
+------------
+
+Global route took 41 minutes, most of it in pin access, and left no
+overflow after nine extra iterations.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1103643        519452           47.07%             0 /  0 /  0
+   M3             2188413       1180037           53.92%             0 /  0 /  0
+   M4             1628928        504669           30.98%             0 /  0 /  0
+   M5             1976667        660960           33.44%             0 /  0 /  0
+   Total         10337289       3196296           30.92%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2275408 um
+
+With global-route parasitics, setup at SS read -391.3 ps (TNS -749 ns) and
+hold -159.3 ps at SS and -215.8 ps at FF. Both hold figures come from a
+session with both corners loaded and are not yet separated into real
+misses and control clock paths.
+
+Setup repair at global route (300 moves on the worst endpoint, then a
+threshold pass over 1,567 cells) took setup at SS from -391.3 to
+-187.0 ps and TNS from -749 to -438 ns, with 176 more instances and an
+SLVT share of 2.3%. Global route and its repair took 50 minutes in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS (ps)
+     - TNS (ns)
+     - hold SS (ps)
+     - hold FF (ps)
+   * - global route
+     - -391.3
+     - -749
+     - -159.3
+     - -215.8
+   * - repair at global route
+     - -187.0
+     - -438
+     - -156.5
+     - -213.0
+
+The hold figures here come from one session with both corners and still
+include the control clock's mixed latency described above.
+
+.. code-block:: text
+
+   u_engine1/u_chain/forward_link_q[7]$_DFF_P_/D                 1818.00 2005.03 -187.03 (VIOLATED)
+   u_backend/u_build/u_runs/item_symbol[2]$_DFFE_PP_/D           1751.43 1924.84 -173.41 (VIOLATED)
+   u_backend/u_huff_build/group_value[9]$_DFFE_PP_/D             1729.85 1897.84 -167.99 (VIOLATED)
+   u_engine1/g_walk[0].u_walk/done_distance[6]$_SDFFE_PP0P_/D    1769.21 1937.15 -167.95 (VIOLATED)

@@ -11,32 +11,35 @@ the block on its own 1 GHz clock through two pipeline stages. The block is
 one flat level, `moco_cmp`, hardened in ASAP7 at 800 MHz with 13 SRAM
 macros.
 
-![Detailed placement of moco_cmp, run 006](runs/place_06.png)
+![Detailed placement of moco_cmp, run 008](runs/place_08.png)
 
-**The design is not signed off.** It has been taken through detailed
-placement and a clock tree (run 006), and routing and GDS have not yet
-been run on it; a trial on the previous netlist routed globally without
-overflow. It is four times the planned size, its engines run at
-half the required rate, and its placed timing misses 800 MHz by 372 ps.
-Every open item is listed in `signoff/pending`.
+**The design is not signed off.** The RTL of run 006 has been taken
+through clock trees and global route without overflow (run 007), and
+detailed routing, GDS and the whole sign-off run have not yet completed
+on it. The latest RTL (run 008) has been placed. The design is four times
+the planned size, its engines run at half the required rate, and its
+placed timing misses 800 MHz by 213 ps. Every open item is listed in
+`signoff/pending`.
 
 ## Targets and results
 
-Measured figures come from run 006 (`runs/006_backend_cuts.rst`, RTL of
-commit `6f306f2`) and from the testbench and sign-off runs named. Figures
+Measured figures come from run 008 (`runs/008_builder_and_packer_cuts.rst`,
+RTL of commit `77170c5`) for placement, from run 007
+(`runs/007_clock_balance.rst`, RTL of `6f306f2`) for the clock tree and
+global route, and from the testbench and sign-off runs named. Figures
 that rest on the SRAM macros' typical-only views are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass in `signoff run --only lock,design,bench`; every test tile round-trips through `model/decode.py` | met |
+| function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass in `signoff run --only lock,design,bench` on commit `a9c8cbd`; every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states | met on RTL |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | coverage and mutants pass on the RTL of `6f306f2`, with 8 survivors listed in `runs/006_backend_cuts.rst` | met |
 | engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.195 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
-| size | about 48,000 placed instances | 200,352 instances after placement; 193,213 cells synthesized against the 144,000 that sign-off allows | **missed** |
-| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | worst slack -372 ps after detailed placement, ideal clocks | **missed** |
-| control and fabric clocks | 400 MHz and 1.0 GHz | +699 ps and +178 ps after detailed placement, ideal clocks | not final |
-| hold | at SS and FF, 8 ps | -632 ps at FF after the clock tree of run 006: the control clock arrives up to 1.3 ns after the core clock; hold repair was stopped | **missed** |
-| port budgets | 500, 560, 1,100 and 500 ps | in the SDC against the mean clock arrival; early sign-off `sdc` and `constrained` | checked early only |
+| size | about 48,000 placed instances | 199,284 instances after placement (run 008); 190,927 cells synthesized against the 144,000 that sign-off allows | **missed** |
+| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | worst slack -213 ps after detailed placement with ideal clocks (run 008); -187 ps at global route after the tree (run 007, RTL of run 006) | **missed** |
+| control and fabric clocks | 400 MHz and 1.0 GHz | control mean arrival 43 ps after the core mean at SS after the tree (run 007); fabric tree 243 to 292 ps | not final |
+| hold | at SS and FF, 8 ps | +9.4 ps at SS and +9.8 ps at FF after the tree, each corner timed alone (run 007); -156 ps at SS and -213 ps at FF at global route with both corners loaded, not yet separated from the control clock's mixed latency | **missed** |
+| port budgets | 500, 560, 1,100 and 500 ps | in the SDC against the mean clock arrival; the port path from `in_tag` to `in_ready` misses by 233 ps at SS after the tree (run 007) | **missed** |
 | outline | rectangle, height over width 1.1, 50% starting utilization | core 279.6 x 307.5 um, 1.100, 50.0% at the floorplan, 53.5% after scan swap | met |
 | pins | streams, AXI4-Lite, clocks on the west; bus in north, out south in bit order | `scripts/check_floorplan.py` passes | met |
 | layers | M1 to M7 signals, M8 and M9 power | set in the flow and checked by `scripts/check_floorplan.py` | met so far |
@@ -75,10 +78,11 @@ reads it in place at build time.
     make floorplan          # floorplan, macros, pins, power grid, scan swap
     make place_global       # global placement, scan stitching and the scan enable tree (what CI runs)
     make place              # fanout trees, placement repair, setup repair, detailed placement
-    make cts                # clock trees with the SRAM clock pins on the register tree, then repair
+    make cts                # clock trees, control clock balanced, SRAM clock pins on the register tree; setup repair, then hold at SS and at FF, each alone
     make global_route       # global route and repair at global route
     make route              # detailed route
     make gds                # fill, final views and the GDS
+    make signoff            # everything to the GDS, then signoff run and the project's own checks
     bash tb/run.sh          # the ten testbench runs in Verilator
     bash tb/power_up.sh     # directed and reset runs from all-ones and 60 random power-up states
     bash tb/probe_tag_reuse.sh    # shows that the bench's tag monitor fails a source that reuses a tag early
@@ -92,7 +96,8 @@ The test command, which `.ci/run` calls, is
     bash .ci/run
 
 It runs `signoff run signoff/moco_cmp.toml --only lock,design,bench,coverage,mutants`,
-the four-state reset check, the tag monitor probe, the flow through global
+the four-state reset check, the tag monitor probe, the power-up runs from
+all-ones and random states, the flow through global
 placement, the early sign-off on the placed database, the floorplan and
 scan target check, the scan shift simulation through every chain of the
 stitched placement, and the SLVT share with its self-test.
