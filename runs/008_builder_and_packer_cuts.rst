@@ -65,3 +65,12 @@ the chain forward, and the back end's run-length symbol, each of which
 repair could not move.
 .. image:: place_08.png
    :width: 400
+
+Function checks on this RTL
+---------------------------
+
+``signoff run --only lock,design,bench,coverage,mutants -j 3`` on commit
+``a9c8cbd`` passed every group (``build/signoff/fn008``, mutants in
+1,888 s). Six mutants survived: 2, 5, 90, 99, 101 and 109, as described
+in ``005_fanout_and_repair`` and ``006_backend_cuts``. None of them is in
+the units that this run changed, and none has a better test yet.
