@@ -1,6 +1,9 @@
 include = "signoff/moco_cmp.limits.toml"
 design = "design.json"
 
+# Every tool's time-out is tripled for a flat block of 216,000 instances.
+patience = 3
+
 [files]
 synth = "build/flow/orfs/results/asap7/moco_cmp/base/1_2_yosys.v"
 odb = "build/flow/6_final.odb"
