@@ -66,6 +66,56 @@ repair could not move.
 .. image:: place_08.png
    :width: 400
 
+On the stitched placement, ``scripts/check_floorplan.py`` passed all ten
+items (utilization 53.5%, chains of 6,331 or 6,332 and 576 flip-flops),
+``signoff run --early`` passed its five groups (``build/signoff/early008``),
+the scan shift simulation passed all eight chains in 407 s, and the SLVT
+share was 0.00%.
+
+Clock tree
+----------
+
+``make cts`` ran on this placement with four threads. The control clock's
+gate moved up the core tree as in run 007 (control mean from 1,114.6 to
+724.3 ps against a core mean of 694.7 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - instances
+   * - tree, SDC read again (both corners)
+     - -275.3
+     - -286
+     - -245.7 SS, -284.0 FF
+     - 206,681
+   * - setup repair, 300 moves and a threshold pass
+     - -131.1
+     - -67
+     - -182.5 SS, -304.1 FF
+     - 206,698
+   * - hold repair at SS alone
+     - -131.1
+     - -67
+     - +9.8 SS
+     - 210,360
+   * - hold repair at FF alone, stopped
+     - not timed
+     - not timed
+     - -0.4 FF
+     - not written
+
+The hold repair at FF started at -38.1 ps, reached -0.4 ps after about
+2,000 moves, and then kept inserting buffers for 870 moves with the
+worst endpoint (``u_backend/u_build/issue_symbol[0]`` scan input) and TNS
+both fixed at -0.408 ps, so it was stopped and no ``4_4_hold_fast.odb``
+exists. With FF alone loaded, the stall is not the control clock's mixed
+latency of run 007. A bound on the moves of the fast session, or a
+smaller margin there, is the next step.
+
 Function checks on this RTL
 ---------------------------
 

@@ -90,11 +90,11 @@ commit.
      - 216,584
    * - :doc:`008_builder_and_packer_cuts`
      - ``77170c5``
-     - detailed placement
-     - -213
-     - -208
-     - -8.0 (ideal clocks)
+     - clock tree, hold repair at FF stopped
+     - -131
+     - -67
+     - +9.8 SS, -0.4 FF (each alone)
      - not run
      - not run
-     - 29,363
-     - 199,284
+     - 29,363 (placement)
+     - 210,360

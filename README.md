@@ -16,9 +16,10 @@ macros.
 **The design is not signed off.** The RTL of run 006 has been taken
 through clock trees and global route without overflow (run 007), and
 detailed routing, GDS and the whole sign-off run have not yet completed
-on it. The latest RTL (run 008) has been placed. The design is four times
-the planned size, its engines run at half the required rate, and its
-placed timing misses 800 MHz by 213 ps. Every open item is listed in
+on it. The latest RTL (run 008) has been placed and given its clock
+trees. The design is four times the planned size, its engines run at half
+the required rate, and its timing misses 800 MHz by 131 ps after the
+clock tree. Every open item is listed in
 `signoff/pending`.
 
 ## Targets and results
@@ -36,7 +37,7 @@ that rest on the SRAM macros' typical-only views are estimates.
 | engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.195 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
 | size | about 48,000 placed instances | 199,284 instances after placement (run 008); 190,927 cells synthesized against the 144,000 that sign-off allows | **missed** |
-| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | worst slack -213 ps after detailed placement with ideal clocks (run 008); -187 ps at global route after the tree (run 007, RTL of run 006) | **missed** |
+| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -213 ps after detailed placement with ideal clocks and -131 ps after the tree and setup repair (run 008); -187 ps at global route (run 007, RTL of run 006) | **missed** |
 | control and fabric clocks | 400 MHz and 1.0 GHz | control mean arrival 43 ps after the core mean at SS after the tree (run 007); fabric tree 243 to 292 ps | not final |
 | hold | at SS and FF, 8 ps | +9.4 ps at SS and +9.8 ps at FF after the tree, each corner timed alone (run 007); -156 ps at SS and -213 ps at FF at global route with both corners loaded, not yet separated from the control clock's mixed latency | **missed** |
 | port budgets | 500, 560, 1,100 and 500 ps | in the SDC against the mean clock arrival; the port path from `in_tag` to `in_ready` misses by 233 ps at SS after the tree (run 007) | **missed** |
