@@ -34,7 +34,10 @@ report_stage "hold at $corner before repair"
 # The margin covers the few ps by which hold at FF read worse at sign-off
 # than in the flow. Setup is checked at this corner only, which binds at
 # SS, so the fast session's buffers are checked at SS by the next stage.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+# The fast session of run 008 reached -0.4 ps after 2,000 moves and then
+# inserted a buffer a move for 870 more with no gain, so the moves are
+# bounded.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_iterations 2500 -verbose
 
 detailed_placement
 check_placement -verbose
