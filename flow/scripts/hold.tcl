@@ -35,9 +35,20 @@ report_stage "hold at $corner before repair"
 # than in the flow. Setup is checked at this corner only, which binds at
 # SS, so the fast session's buffers are checked at SS by the next stage.
 # The fast session of run 008 reached -0.4 ps after 2,000 moves and then
-# inserted a buffer a move for 870 more with no gain, so the moves are
-# bounded.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_iterations 2500 -verbose
+# inserted a buffer a move for 870 more with no change in slack, while the
+# slow session of run 007 needed 2,750 moves and the fast one 6,350. The
+# repair therefore runs in rounds of 1,000 moves and stops after a round
+# that leaves the total hold slack where it was.
+set before [total_negative_slack -min]
+for {set round 1} {$round <= 12} {incr round} {
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_iterations 1000 -verbose
+  set after [total_negative_slack -min]
+  puts [format "hold: round %d, total negative slack %.1f to %.1f ps" $round $before $after]
+  if {$after >= $before} {
+    break
+  }
+  set before $after
+}
 
 detailed_placement
 check_placement -verbose
