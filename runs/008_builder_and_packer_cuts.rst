@@ -113,8 +113,13 @@ The hold repair at FF started at -38.1 ps, reached -0.4 ps after about
 worst endpoint (``u_backend/u_build/issue_symbol[0]`` scan input) and TNS
 both fixed at -0.408 ps, so it was stopped and no ``4_4_hold_fast.odb``
 exists. With FF alone loaded, the stall is not the control clock's mixed
-latency of run 007. A bound on the moves of the fast session, or a
-smaller margin there, is the next step.
+latency of run 007.
+
+A first bound of 2,500 moves a session (``-max_iterations``, commit
+``5bde10b``) stopped the slow session at -68.4 ps with 1,775 buffers,
+where the unbounded one had met hold. The repair now runs in rounds of
+1,000 moves and stops after a round with no gain in total hold slack
+(commit ``dbdcfd4``).
 
 Function checks on this RTL
 ---------------------------
