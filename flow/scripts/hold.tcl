@@ -44,7 +44,7 @@ for {set round 1} {$round <= 12} {incr round} {
   repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_iterations 1000 -verbose
   set after [total_negative_slack -min]
   puts [format "hold: round %d, total negative slack %.1f to %.1f ps" $round $before $after]
-  if {$after >= $before} {
+  if {$after <= $before} {
     break
   }
   set before $after
