@@ -160,3 +160,39 @@ include the control clock's mixed latency described above.
    u_backend/u_build/u_runs/item_symbol[2]$_DFFE_PP_/D           1751.43 1924.84 -173.41 (VIOLATED)
    u_backend/u_huff_build/group_value[9]$_DFFE_PP_/D             1729.85 1897.84 -167.99 (VIOLATED)
    u_engine1/g_walk[0].u_walk/done_distance[6]$_SDFFE_PP0P_/D    1769.21 1937.15 -167.95 (VIOLATED)
+
+Detailed route
+--------------
+
+``make route`` (antenna check, then the router with ten threads) routed
+the design with no violation left. Pin access took about 15 minutes and
+the router 1 hour 49 minutes, with a peak of 29 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - router iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - violations
+     - 61,099
+     - 8,747
+     - 6,745
+     - 152
+     - 3
+     - 0
+
+.. code-block:: text
+
+   Total wire length = 1857948 um.
+   Total wire length on LAYER M2 = 263051 um.
+   Total wire length on LAYER M3 = 696403 um.
+   Total wire length on LAYER M4 = 331695 um.
+   Total wire length on LAYER M5 = 376339 um.
+   Total number of vias = 2413862.
+   route: 0 router violations
+   [INFO ANT-0002] Found 0 net violations.
