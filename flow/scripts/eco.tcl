@@ -107,7 +107,7 @@ global_route -congestion_iterations 30 -congestion_report_file $stage.congestion
 route_details $stage
 
 # FILL AND SUPPLIES
-filler_placement $::fill_cells
+filler_placement [concat $::fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL]
 check_placement -verbose
 global_connect
 check_power_grid -net VDD
