@@ -196,3 +196,20 @@ the router 1 hour 49 minutes, with a peak of 29 GB.
    Total number of vias = 2413862.
    route: 0 router violations
    [INFO ANT-0002] Found 0 net violations.
+
+Fill and GDS
+------------
+
+The first finishing run stopped in filler placement with
+``[ERROR DPL-0050] No fillers found for SLVTN``: repair had left 2.3% of
+the cells in SLVT, and a gap beside one takes a filler of the same
+implant. With the SLVT fillers added to the list (commit ``47b6277``) the
+stage placed 1,152,702 fillers, found VDD and VSS each in one piece, and
+streamed the GDS from the DEF with the platform's layer map. The three
+SRAM views have no layout in the kit, so they stay black boxes in the
+GDS. The finishing stage was run by hand from a checkout of this run's
+flow with that one change, because the checkout of ``main`` already held
+newer RTL.
+
+.. image:: route_07.png
+   :width: 400

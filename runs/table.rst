@@ -80,12 +80,12 @@ commit.
      - 200,352
    * - :doc:`007_clock_balance`
      - ``676c6c0``
-     - global route (detailed route running)
-     - -187
-     - -438
-     - -156 SS, -213 FF (both corners loaded)
+     - detailed route, fill and GDS
+     - -187 (global route)
+     - -438 (global route)
+     - -156 SS, -213 FF at global route (both corners loaded)
      - 0
-     - not run
+     - 0 router violations
      - 31,487
      - 216,584
    * - :doc:`008_builder_and_packer_cuts`
