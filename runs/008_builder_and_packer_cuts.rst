@@ -119,7 +119,14 @@ A first bound of 2,500 moves a session (``-max_iterations``, commit
 ``5bde10b``) stopped the slow session at -68.4 ps with 1,775 buffers,
 where the unbounded one had met hold. The repair now runs in rounds of
 1,000 moves and stops after a round with no gain in total hold slack
-(commit ``dbdcfd4``).
+(commit ``dbdcfd4``, its stopping test corrected in ``bc3748f``).
+
+With the rounds, the slow session met hold in three rounds (total
+negative hold slack from -75,493 to -10,179 to 0 ps, worst +9.8 ps). The
+fast session's first round was still running after 2,300 moves at
+-0.74 ps (TNS -88.6 ps) when it was stopped to leave memory for run
+007's sign-off, so ``-max_iterations 1000`` did not bound that round, and
+the stall at FF is still open.
 
 Function checks on this RTL
 ---------------------------
