@@ -37,8 +37,10 @@ report_stage "hold at $corner before repair"
 # The fast session of run 008 reached -0.4 ps after 2,000 moves and then
 # inserted a buffer a move for 870 more with no change in slack, while the
 # slow session of run 007 needed 2,750 moves and the fast one 6,350. The
-# repair therefore runs in rounds of 1,000 moves and stops after a round
-# that leaves the total hold slack where it was.
+# repair runs in rounds and stops after a round that leaves the total hold
+# slack where it was. -max_iterations ended the slow session's first round
+# of run 008 at 1,775 buffers, but did not end the fast session's first
+# round, which was still running after 2,300 moves.
 set before [total_negative_slack -min]
 for {set round 1} {$round <= 12} {incr round} {
   repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_iterations 1000 -verbose
