@@ -81,6 +81,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
+# PORTS THAT THE REGISTER MAP LEAVES CONSTANT OR UNREAD
+[[allow]]
+what = "unread_input"
+names = [
+  "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[1]", "axi_wdata[2]",
+  "axi_wdata[3]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[11]", "axi_wdata[12]",
+  "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+  "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"
+]
+reason = "address bits 1:0 are ignored, and CONTROL is the only writable register, so write data bits outside its fields are never read (doc/interface.rst, Register map)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the port answers only OKAY (2'b00) or SLVERR (2'b10), so bit 0 of each response is always 0 (doc/interface.rst, Register map)"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
