@@ -203,6 +203,49 @@ Units
      - visit order, lazy decisions, lookup requests, first-link fetches
        and tokens
 
+Arrival tests and limits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The waits above and the walk limit ``min(258, N - v)`` are not computed
+from the tile length in the cycle in which they are used. Each arrival
+test is computed a cycle ahead from the next value of its position and
+held in a register, twice, for the rows written so far and for one row
+more, and ``row_grew`` picks one of them. The walk limits are taken from
+counts of the bytes left, which grow with each row write (by 16, or by
+the byte count of a last beat) and shrink by the step of each decision.
+Before the last beat they count arrived bytes, and from then on they
+equal ``N`` less the position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - module
+     - content
+   * - ``row_grew``
+     - ``moco_engine``
+     - a row was written in the previous cycle
+   * - ``visit_arrival``, ``expect_arrival``
+     - ``moco_lazy``
+     - ``v + 258`` and ``b_expect + 258`` have arrived
+   * - ``queue_arrival``, one per entry
+     - ``moco_lazy``
+     - the entry's position plus 3 has arrived
+   * - ``guess_arrival``
+     - ``moco_head``
+     - the guessed position plus 3 has arrived
+   * - ``visit_left``, ``expect_left``
+     - ``moco_lazy``
+     - bytes arrived less ``v`` and less ``b_expect``
+
+On a decision every next position is the visit plus a step of at most
+259, so the arrival test compares the step with a room formed from
+registers alone. Nothing reads the arrival registers in the cycle after a
+tile start, so the start does not set them, except for its two queue
+entries, whose 3 and 4 bytes arrive with the first row. An assertion in
+``moco_lazy`` checks that no walk starts in that cycle. The registers give
+the results of the direct comparisons, so the cycle counts are unchanged.
+
 Lookahead and window
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -453,6 +496,10 @@ The ORFS synthesis of the whole block counts about 10 to 20 percent more.
    * - ``moco_engine``, all units and the token writer
      - 25,160
      - 5,234
+
+The cell counts predate the arrival registers and byte counts (see Arrival
+tests and limits), which add 49 flip-flops and about 800 cells to
+``moco_engine``, most of them in ``moco_lazy``.
 
 The lookahead is set by its storage. The kit has no flip-flop with an
 enable, so each of the 2,304 row bits costs a flip-flop and a hold

@@ -84,7 +84,8 @@ module moco_engine
   logic         tile_start;
   logic         last_known;
   logic [16:0]  tile_bytes;
-  logic [16:0]  arrived_bytes;
+  logic [4:0]   row_bytes;     // bytes that the row write adds to the tile
+  logic         row_grew;      // a row was written in the previous cycle
   logic [12:0]  row_before;
   logic [2:0]   candidates;
   logic [8:0]   nice;
@@ -96,12 +97,17 @@ module moco_engine
   assign tile_start = row_go && in_first;
   assign in_pop     = row_go;
   assign row_before = in_first ? 13'd0 : arrive_row;
+  assign row_bytes  = (in_last && in_bytes != 4'd0) ? {1'b0, in_bytes} : 5'd16;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       last_known <= 1'b0;
-    end else if (row_go) begin
-      last_known <= in_last;
+      row_grew   <= 1'b0;
+    end else begin
+      if (row_go) begin
+        last_known <= in_last;
+      end
+      row_grew <= row_go;
     end
     if (row_go && in_last) begin
       tile_bytes <= {row_before, 4'b0000} + ((in_bytes == 4'd0) ? 17'd16 : {13'd0, in_bytes});
@@ -113,8 +119,6 @@ module moco_engine
       tag        <= in_tag;
     end
   end
-
-  assign arrived_bytes = last_known ? tile_bytes : {arrive_row, 4'b0000};
 
   // PORT ARBITRATION
   // Row writes take both window banks and lookups take the lookahead port, so a compare waits for either.
@@ -210,6 +214,7 @@ module moco_engine
   logic         req_valid;
   logic         req_pop;
   logic         req_peek;
+  logic         req_arrived;
   logic         res_valid;
   logic         res_ready;
   logic [16:0]  res_position;
@@ -231,11 +236,13 @@ module moco_engine
     .tile_start    (tile_start),
     .last_known    (last_known),
     .tile_bytes    (tile_bytes),
-    .arrived_bytes (arrived_bytes),
+    .arrive_row    (arrive_row),
+    .row_grew      (row_grew),
     .req_valid     (req_valid),
     .req_pop       (req_pop),
     .req_position  (req_position),
     .req_peek      (req_peek),
+    .req_arrived   (req_arrived),
     .la_valid      (head_la_valid),
     .la_guess      (head_la_guess),
     .la_go         (lookup_go),
@@ -398,7 +405,11 @@ module moco_engine
     .tile_tag         (tag),
     .last_known       (last_known),
     .tile_bytes       (tile_bytes),
-    .arrived_bytes    (arrived_bytes),
+    .row_go           (row_go),
+    .row_first        (in_first),
+    .row_bytes        (row_bytes),
+    .arrive_row       (arrive_row),
+    .row_grew         (row_grew),
     .busy             (busy),
     .visit_low        (visit_low),
     .release_row      (release_row),
@@ -406,6 +417,7 @@ module moco_engine
     .req_pop          (req_pop),
     .req_position     (req_position),
     .req_peek         (req_peek),
+    .req_arrived      (req_arrived),
     .hold_valid       (hold_valid),
     .hold_position    (hold_position),
     .head_idle        (head_idle),

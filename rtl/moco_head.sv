@@ -7,13 +7,15 @@ module moco_head (
   // TILE STATE
   input  logic        last_known,
   input  logic [16:0] tile_bytes,
-  input  logic [16:0] arrived_bytes,
+  input  logic [12:0] arrive_row,
+  input  logic        row_grew,
 
   // REQUESTS
   input  logic        req_valid,
   output logic        req_pop,
   input  logic [16:0] req_position,
   input  logic        req_peek,       // write back only when committed
+  input  logic        req_arrived,    // req_position + 3 has arrived or the tile is complete
 
   // LOOKAHEAD PORT
   output logic        la_valid,
@@ -67,6 +69,8 @@ module moco_head (
   // GUESSED LOOKUP, the position after the last request is hashed before it is requested
   logic         guess_open;        // guess_position not yet read
   logic [16:0]  guess_position;
+  logic [1:0]   guess_arrival;     // guess_position + 3 against the rows held a cycle before
+  logic signed [18:0] held;        // bytes in the rows written so far
   logic         guess_valid;
   logic         front_guess;
   logic         front_dead;        // read before the tile started
@@ -100,13 +104,15 @@ module moco_head (
   // The next lookup reads the lookahead while the table serves the previous one, and waits as hashed until the table is free.
   // A request that matches a hashed guess skips the read.
   assign hit         = hashed && hashed_guess && req_valid && (req_position == hashed_position);
-  assign request_go  = (front == 3'b000) && (!hashed || (hashed_guess && !hit)) && req_valid && (last_known || arrived_bytes >= req_position + 17'd3);
-  assign guess_valid = (front == 3'b000) && !hashed && !req_valid && guess_open && (last_known || arrived_bytes >= guess_position + 17'd3);
+  assign request_go  = (front == 3'b000) && (!hashed || (hashed_guess && !hit)) && req_valid && req_arrived;
+  assign guess_valid = (front == 3'b000) && !hashed && !req_valid && guess_open && (last_known || guess_arrival[row_grew]);
   assign la_valid    = request_go || guess_valid;
   assign la_guess    = !request_go;
   assign read_position = request_go ? req_position : guess_position;
   assign la_position   = read_position[8:0];
   assign req_pop     = (la_go && request_go) || (hit && take);
+
+  assign held = $signed({2'b00, arrive_row, 4'b0000});
 
   // HASH
   moco_hash u_hash (
@@ -146,10 +152,15 @@ module moco_head (
       front_peek     <= req_peek;
       front_guess    <= !request_go;
     end
+    // The arrival of a new guess is tested on the position it follows, so no adder precedes the test.
     if (la_go && request_go) begin
       guess_position <= req_position + 17'd1;
+      guess_arrival  <= moco_pkg::arrival(held - 19'sd4, req_position);
     end else if (hit && take) begin
       guess_position <= hashed_position + 17'd1;
+      guess_arrival  <= moco_pkg::arrival(held - 19'sd4, hashed_position);
+    end else begin
+      guess_arrival  <= moco_pkg::arrival(held - 19'sd3, guess_position);
     end
     if (front[2]) begin
       hashed_position <= front_position;

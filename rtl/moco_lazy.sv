@@ -10,7 +10,11 @@ module moco_lazy (
   input  logic [7:0]  tile_tag,
   input  logic        last_known,
   input  logic [16:0] tile_bytes,
-  input  logic [16:0] arrived_bytes,
+  input  logic        row_go,           // a row is written in this cycle
+  input  logic        row_first,        // it is the first row of a tile
+  input  logic [4:0]  row_bytes,        // bytes that it adds to the tile
+  input  logic [12:0] arrive_row,
+  input  logic        row_grew,         // a row was written in the previous cycle
   output logic        busy,
   output logic [8:0]  visit_low,
   output logic [12:0] release_row,
@@ -20,6 +24,7 @@ module moco_lazy (
   input  logic        req_pop,
   output logic [16:0] req_position,
   output logic        req_peek,
+  output logic        req_arrived,
   input  logic        hold_valid,
   input  logic [16:0] hold_position,
   input  logic        head_idle,
@@ -117,11 +122,25 @@ module moco_lazy (
   logic [8:0]  length;
   logic        no_match;       // the walk length is 2 when no candidate was taken
   logic [12:0] distance;
-  logic [16:0] left;
-  logic [16:0] spec_left;
   logic        spec;             // the other unit walks visit + 1
   logic        spec_live;
   logic        keep;             // the decision visits visit + 1, which the other unit already walks
+
+  // ARRIVAL, registered a cycle ahead
+  logic signed [18:0] held;         // bytes in the rows written so far
+  logic signed [18:0] walk_room;    // held less 258 and the visit
+  logic signed [18:0] lookup_room;  // held less 3 and the visit
+  logic [1:0]  visit_arrival;
+  logic [1:0]  expect_arrival;
+  logic        visit_arrived;
+  logic        expect_arrived;
+  logic        started;             // tile start in the previous cycle, when the flags are not valid
+
+  // BYTES LEFT, arrived bytes (tile_bytes once last_known) less a position
+  logic [16:0] visit_left;
+  logic [16:0] expect_left;
+  logic [16:0] visit_grown;         // with the row write of this cycle
+  logic [16:0] expect_grown;
 
   // LINK FETCH, first link of each looked-up candidate
   logic        a_link_valid;
@@ -155,9 +174,14 @@ module moco_lazy (
   logic        peek_decide;
   logic        peek_commit;
   logic [16:0] after_match;
+  logic [8:0]  visit_step;     // next_visit, next_expect and the pushes less the visit
+  logic [8:0]  expect_step;
+  logic [8:0]  push0_step;
+  logic [8:0]  push1_step;
 
   // REQUEST QUEUE
   request_t    queue [4];
+  logic [1:0]  queue_arrival [4];  // position + 3 against the rows held a cycle before
   logic [1:0]  queue_read;
   logic [1:0]  queue_write;
   logic [2:0]  queue_count;
@@ -169,14 +193,17 @@ module moco_lazy (
   logic [1:0]  token_count;
   logic        token_pop;
 
+  function automatic logic [8:0] limit_of(input logic [16:0] left);
+    return (left < 17'(MAX_MATCH)) ? left[8:0] : 9'(MAX_MATCH);
+  endfunction
+
   // WALK START
-  assign left           = tile_bytes - visit;
-  assign walk_valid     = (phase == VISIT) && a_valid && (last_known || arrived_bytes >= visit + 17'(MAX_MATCH));
+  assign walk_valid     = (phase == VISIT) && a_valid && visit_arrived;
   assign walk_position  = visit;
   assign walk_candidate = a_candidate;
   assign walk_link_valid = a_link_valid;
   assign walk_link      = a_link;
-  assign walk_limit     = (last_known && left < 17'(MAX_MATCH)) ? left[8:0] : 9'(MAX_MATCH);
+  assign walk_limit     = last_known ? limit_of(visit_left) : 9'(MAX_MATCH);
   assign walk_pending   = pending;
   assign walk_threshold = pending_length;
   assign walk_taken     = decide;
@@ -184,13 +211,12 @@ module moco_lazy (
 
   // SECOND WALK START
   // Only a visit without a pending match has visit + 1 looked up ahead, and its walk waits for the rule.
-  assign spec_left       = tile_bytes - b_expect;
-  assign spec_valid      = (phase == WALK) && !pending && !spec && !spec_abort && b_valid && (last_known || arrived_bytes >= b_expect + 17'(MAX_MATCH));
+  assign spec_valid      = (phase == WALK) && !pending && !spec && !spec_abort && b_valid && expect_arrived;
   assign spec_position   = b_expect;
   assign spec_candidate  = b_candidate;
   assign spec_link_valid = b_link_valid;
   assign spec_link       = b_link;
-  assign spec_limit      = (last_known && spec_left < 17'(MAX_MATCH)) ? spec_left[8:0] : 9'(MAX_MATCH);
+  assign spec_limit      = last_known ? limit_of(expect_left) : 9'(MAX_MATCH);
   assign spec_live       = spec || (spec_valid && spec_ready);
 
   // DECISION
@@ -210,6 +236,10 @@ module moco_lazy (
     push_count            = 2'd1;
     push0                 = '{position: visit + 17'd2, peek: 1'b0};
     push1                 = '{position: after_match + 17'd1, peek: 1'b0};
+    visit_step            = 9'd1;
+    expect_step           = 9'd2;
+    push0_step            = 9'd2;
+    push1_step            = length + 9'd1;
     token_count_new       = 2'd1;
     token0                = '{match: 1'b0, literal: a_literal, length: length, distance: distance, tile_end: 1'b0};
     token1                = '{match: 1'b1, literal: a_literal, length: length, distance: distance, tile_end: 1'b0};
@@ -223,12 +253,17 @@ module moco_lazy (
         next_pending    = 1'b1;
         next_expect     = after_match;
         push0           = '{position: after_match, peek: 1'b1};
+        expect_step     = length;
+        push0_step      = length;
         token_count_new = 2'd0;
       end else begin
         next_visit     = after_match;
         next_expect    = after_match + 17'd1;
         push_count     = 2'd2;
         push0          = '{position: after_match, peek: 1'b0};
+        visit_step     = length;
+        expect_step    = length + 9'd1;
+        push0_step     = length;
         token0.match   = 1'b1;
         token0.tile_end = last_known && (after_match >= tile_bytes);
       end
@@ -240,6 +275,9 @@ module moco_lazy (
         next_expect     = after_match + 17'd1;
         push_count      = 2'd2;
         push0           = '{position: after_match, peek: 1'b0};
+        visit_step      = length;
+        expect_step     = length + 9'd1;
+        push0_step      = length;
         token_count_new = 2'd2;
         token1.tile_end = last_known && (after_match >= tile_bytes);
       end else begin
@@ -248,6 +286,9 @@ module moco_lazy (
         push_count      = 2'd2;
         push0           = '{position: visit + 17'd1, peek: 1'b0};
         push1           = '{position: after_match, peek: 1'b1};
+        expect_step     = length;
+        push0_step      = 9'd1;
+        push1_step      = length;
         token_count_new = 2'd1;
       end
     end else begin
@@ -256,6 +297,9 @@ module moco_lazy (
       next_visit   = visit - 17'd1 + {8'b0, pending_length};
       next_expect  = next_visit + 17'd1;
       push0        = '{position: next_visit + 17'd1, peek: 1'b0};
+      visit_step   = pending_length - 9'd1;
+      expect_step  = pending_length;
+      push0_step   = pending_length;
       token0       = '{match: 1'b1, literal: pending_literal, length: pending_length, distance: pending_distance, tile_end: 1'b0};
       token0.tile_end = last_known && (next_visit >= tile_bytes);
     end
@@ -331,6 +375,61 @@ module moco_lazy (
         b_literal   <= res_literal;
       end
     end
+  end
+
+  // ARRIVAL
+  // A walk needs 258 bytes from its position and a lookup 3. These tests are made on the next
+  // positions and registered, and the row write of the cycle picks the bit, which keeps adders and
+  // the tile length out of the walk starts and lookup requests. On a decision every next position is
+  // the visit plus a step of at most 259, so the step is compared with room formed from registers.
+  // A tile start is left out because nothing reads the flags in the cycle after it.
+  assign held         = $signed({2'b00, arrive_row, 4'b0000});
+  assign walk_room    = held - 19'sd258 - $signed({2'b00, visit});
+  assign lookup_room  = held - 19'sd3 - $signed({2'b00, visit});
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      visit_arrival  <= moco_pkg::arrival(walk_room, 17'(visit_step));
+      expect_arrival <= moco_pkg::arrival(walk_room, 17'(expect_step));
+    end else begin
+      visit_arrival  <= moco_pkg::arrival(walk_room, 17'd0);
+      expect_arrival <= moco_pkg::arrival(held - 19'sd258, b_expect);
+    end
+  end
+
+  assign visit_arrived  = last_known || visit_arrival[row_grew];
+  assign expect_arrived = last_known || expect_arrival[row_grew];
+
+  always_ff @(posedge clk) begin
+    started <= tile_start;
+    if (!rst && started) begin
+      assert (!walk_valid && !spec_valid);
+    end
+  end
+
+  // BYTES LEFT
+  // The walk limits are taken from counts of the bytes left, which grow with each row write and
+  // shrink by the step of each decision, so the tile length never enters them. The step is taken
+  // off last because it comes late.
+  assign visit_grown  = row_first ? 17'(row_bytes) : visit_left + 17'(row_bytes);
+  assign expect_grown = row_first ? 17'(row_bytes) - 17'd1 : expect_left + 17'(row_bytes);
+
+  always_ff @(posedge clk) begin
+    case ({row_go, decide})
+      2'b00: ;
+      2'b01: begin
+        visit_left  <= visit_left - 17'(visit_step);
+        expect_left <= visit_left - 17'(expect_step);
+      end
+      2'b10: begin
+        visit_left  <= visit_grown;
+        expect_left <= expect_grown;
+      end
+      default: begin
+        visit_left  <= visit_grown - 17'(visit_step);
+        expect_left <= visit_grown - 17'(expect_step);
+      end
+    endcase
   end
 
   // LINK FETCH
@@ -413,13 +512,23 @@ module moco_lazy (
     end
   end
 
+  // Each entry carries its own arrival test, so that a lookup request waits on a flip-flop.
+  // The two entries of a tile start need 3 and 4 bytes, which arrive with the first row.
   always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 4; entry++) begin
+      queue_arrival[entry] <= moco_pkg::arrival(held - 19'sd3, queue[entry].position);
+    end
+    if (decide) begin
+      queue[queue_write]                 <= push0;
+      queue[2'(queue_write + 1)]         <= push1;
+      queue_arrival[queue_write]         <= moco_pkg::arrival(lookup_room, 17'(push0_step));
+      queue_arrival[2'(queue_write + 1)] <= moco_pkg::arrival(lookup_room, 17'(push1_step));
+    end
     if (tile_start) begin
-      queue[queue_write]        <= '{position: 17'd0, peek: 1'b0};
-      queue[2'(queue_write + 1)] <= '{position: 17'd1, peek: 1'b0};
-    end else if (decide) begin
-      queue[queue_write]        <= push0;
-      queue[2'(queue_write + 1)] <= push1;
+      queue[queue_write]                 <= '{position: 17'd0, peek: 1'b0};
+      queue[2'(queue_write + 1)]         <= '{position: 17'd1, peek: 1'b0};
+      queue_arrival[queue_write]         <= 2'b10;
+      queue_arrival[2'(queue_write + 1)] <= 2'b10;
     end
   end
 
@@ -438,6 +547,7 @@ module moco_lazy (
   assign req_valid    = queue_count != 3'd0;
   assign req_position = queue[queue_read].position;
   assign req_peek     = queue[queue_read].peek;
+  assign req_arrived  = last_known || queue_arrival[queue_read][row_grew];
 
   // BYTES STILL NEEDED
   assign release_row = (hold_valid && hold_position < visit) ? hold_position[16:4] : visit[16:4];

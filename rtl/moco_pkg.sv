@@ -7,6 +7,13 @@ package moco_pkg;
   localparam int MIN_MATCH     = 3;
   localparam int BLOCK_TOKENS  = 1024;
 
+  // Tests whether the bytes held, less a reach, cover a position, now (bit 0) and with one row more
+  // (bit 1). It is taken a cycle ahead and registered, so that the row write of that cycle only
+  // selects a bit.
+  function automatic logic [1:0] arrival(input logic signed [18:0] room, input logic [16:0] position);
+    return {room + 19'sd16 >= $signed({2'b00, position}), room >= $signed({2'b00, position})};
+  endfunction
+
   // TOKEN WORD
   localparam int TOKEN_BITS     = 39;
   localparam int TOK_IS_MATCH   = 38;
