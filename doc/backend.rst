@@ -242,6 +242,18 @@ The length registers hold 335 lengths of 4 bits and three histograms. They
 have one read port, used by the run-length pass and later by the code
 table load, which never overlap.
 
+The run-length pass reads the lengths one ahead into a two-entry queue, and
+the coder takes its input from the head of the queue. The read starts during
+the distance build, because the literal/length lengths are final by then and
+the emit stage no longer uses the port. The first length is therefore
+waiting when the pass starts, and the pass takes exactly the cycles of a
+direct read. The 286-way read and the end-of-sequence compare stay out of
+the coder's cycle. Synthesized alone at the SS corner, with ABC buffering
+for the platform's driver and load and without wires, the deepest path
+into the coder's registers falls from 29 cells (132 ps slack) to 12 cells
+(782 ps), and the builder's worst path becomes the read into the queue
+(18 cells, 613 ps).
+
 Emit stage
 ~~~~~~~~~~
 
@@ -338,9 +350,14 @@ write-back. If the item consumed in that cycle writes the lane being
 read, its new residue is taken instead of the stored one, and a start of
 the same tile gives an empty lane. The back end never sends two items
 for one lane without a round between them, but the packer does not
-depend on that. The flush reads one lane ahead in the same way. Lane 31
-is read while lane 30 is flushed, so the read is free for the next
-operation in the cycle that consumes the end operation.
+depend on that. The flush reads one lane ahead in the same way, together
+with the lane's count of words read and not written, which decides whether
+the lane takes a second cycle. Nothing writes that count during a flush,
+so it needs no bypass, and the consume of the end operation does not wait
+for the 64-way read. This takes the path into ``lane_residual`` from 20
+cells to 17 (slack from 474 to 554 ps in the unit synthesis described
+below). Lane 31 is read while lane 30 is flushed, so the read is free for
+the next operation in the cycle that consumes the end operation.
 
 The end of a round takes at least five cycles: the refill mask, a
 registered prefix count in groups of eight lanes, the check, and the

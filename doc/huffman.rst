@@ -186,11 +186,23 @@ first-step flag, and no flip-flop drives rows across the whole builder. The
 copies, the result register and the found flags take neither the start of a
 search nor the hand-off. A probe waits at the top bit between searches, a step
 is the first one when the probe did not shift in the cycle before, and the
-result shifts in one bit a step. The hand-off only needs to know whether any
-candidate, or more than one, is left, and balanced trees over the rows give
-both without the priority chain. The decoded state and the hand-off now reach
+result shifts in one bit a step. The decoded state and the hand-off reach
 only the start and end flags of the search, the rank and the count of the
 group, not the probe or the result. The cycle count is unchanged.
+
+The hand-off only needs to know whether any candidate, or more than one, is
+left. Both answers are flip-flops that share the candidate flags' clock
+gate, so the hand-off and its broadcast to the rows start from registers.
+At the hand-off they are loaded from balanced trees over the found flags.
+When the lowest candidate leaves, "any" takes the old "more", and "more"
+is set when a tree over the candidates finds three or more. The answers take
+the same branches as the candidate flags in every cycle in which the gate is
+open, so they also match in test mode, where it stays open. In a synthesis of
+the builder alone (ABC buffering, no wires) the path into ``group_value``
+falls from 19 cells to 12 and the hand-off reaches the candidate flags in 9
+cells. The worst path into the candidate flags is then the priority chain, 17
+cells with about the same slack as before (562 against 573 ps), and the trees
+cost about 600 cells.
 
 Merge
 ~~~~~

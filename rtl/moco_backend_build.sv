@@ -69,11 +69,18 @@ module moco_backend_build (
   logic [8:0]  literal_last;
   logic [4:0]  distance_last;
   logic [18:0][8:0] item_counts;
-  logic [8:0]  run_index;
+  logic        fetch_on;               // the run pass owns the length read port
+  logic        fetch;
+  logic        fetch_more;
+  logic        fetch_distance;
+  logic [8:0]  fetch_symbol;
+  logic        fetch_last;
+  logic [1:0]  run_level;
+  logic [4:0]  run_head;               // {last, length}
+  logic [4:0]  run_next;
   logic        run_valid;
   logic        run_ready;
-  logic [3:0]  run_length;
-  logic        run_last;
+  logic        run_pop;
   logic        item_valid;
   logic [4:0]  item_symbol;
   logic        runs_done;
@@ -301,20 +308,56 @@ module moco_backend_build (
     end
   end
 
-  // RUN-LENGTH ITEM COUNTS
-  assign run_valid  = state == RUNS && !runs_done && run_index <= 9'(literal_last) + 9'(distance_last) + 9'd1;
-  assign run_last   = run_index == 9'(literal_last) + 9'(distance_last) + 9'd1;
-  assign run_length = read_length;
+  // RUN-LENGTH READ
+  // The lengths are read one ahead into a two-entry queue, so the run-length coder starts
+  // from registers. Reading begins in DIST_WAIT, when the literal lengths are final and the
+  // emit side has let go of the port, so the first length waits at the head when RUNS starts.
+  assign fetch_on   = state == DIST_WAIT || state == RUNS;
+  assign fetch_last = fetch_distance && fetch_symbol[4:0] == distance_last;
+  assign run_valid  = state == RUNS && run_level != 2'd0;
+  assign run_pop    = run_valid && run_ready;
+  assign fetch      = fetch_on && fetch_more && (run_level != 2'd2 || run_pop);
+
+  always_ff @(posedge clk) begin
+    if (!fetch_on) begin
+      fetch_more     <= 1'b1;
+      fetch_distance <= 1'b0;
+      fetch_symbol   <= 9'd0;
+      run_level      <= 2'd0;
+    end else begin
+      run_level <= run_level + 2'(fetch) - 2'(run_pop);
+      if (fetch) begin
+        fetch_more <= !fetch_last;
+        if (!fetch_distance && fetch_symbol == literal_last) begin
+          fetch_distance <= 1'b1;
+          fetch_symbol   <= 9'd0;
+        end else begin
+          fetch_symbol <= fetch_symbol + 9'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_pop && run_level == 2'd2) begin
+      run_head <= run_next;
+    end else if (fetch && (run_level == 2'd0 || run_pop)) begin
+      run_head <= {fetch_last, read_length};
+    end
+    if (fetch && run_level - 2'(run_pop) == 2'd1) begin
+      run_next <= {fetch_last, read_length};
+    end
+  end
 
   // LENGTH READ
-  // The code table load reads through the same port, never while the items are counted.
+  // The code table load reads through the same port, never while the run pass owns it.
   logic [1:0] length_kind;
   logic [8:0] length_symbol;
 
   always_comb begin
-    if (state == RUNS) begin
-      length_kind   = (run_index <= literal_last) ? 2'd1 : 2'd2;
-      length_symbol = (run_index <= literal_last) ? run_index : run_index - literal_last - 9'd1;
+    if (fetch_on) begin
+      length_kind   = fetch_distance ? 2'd2 : 2'd1;
+      length_symbol = fetch_symbol;
     end else begin
       length_kind   = read_kind;
       length_symbol = read_symbol;
@@ -327,14 +370,6 @@ module moco_backend_build (
       2'd2:    read_length = distance_lengths[length_symbol[4:0]];
       default: read_length = item_lengths[length_symbol[4:0]];
     endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (state != RUNS) begin
-      run_index <= 9'd0;
-    end else if (run_valid && run_ready) begin
-      run_index <= run_index + 9'd1;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -352,8 +387,8 @@ module moco_backend_build (
     .start           (state == DIST_WAIT),
     .in_valid        (run_valid),
     .in_ready        (run_ready),
-    .in_length       (run_length),
-    .in_last         (run_last),
+    .in_length       (run_head[3:0]),
+    .in_last         (run_head[4]),
     .item_valid      (item_valid),
     .item_ready      (1'b1),
     .item_symbol     (item_symbol),

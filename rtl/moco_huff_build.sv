@@ -75,7 +75,7 @@ module moco_huff_build (
   logic [11:0] count_or;
   logic [11:0] top_probe;
   logic        zero_any;
-  logic        candidate_any;
+  logic        candidate_any;   // registered beside the candidate flags
   logic        extract_fire;
   logic [8:0]  rank;
   logic        sort_done;
@@ -373,24 +373,27 @@ module moco_huff_build (
     end
   end
 
-  // The hand-off only asks whether any candidate, or more than one, is left. Balanced trees
-  // over the rows answer both, which keeps the priority chain out of the hand-off.
-  function automatic logic two_or_more(input logic [ROWS-1:0] bits);
+  // The hand-off only asks whether any candidate, or more than one, is left. Both answers are
+  // registered with the candidate flags, so the hand-off starts from flops. Balanced trees give
+  // them from the found flags at the hand-off, and when the lowest candidate leaves, "any"
+  // takes the old "more" and "more" tells whether three or more were left.
+  function automatic logic at_least(input logic [ROWS-1:0] bits, input int number);
     logic [511:0] any;
     logic [511:0] many;
+    logic [511:0] lots;
     any  = 512'(bits);
     many = '0;
+    lots = '0;
     for (int width = 256; width >= 1; width = width / 2) begin
       for (int k = 0; k < width; k++) begin
+        lots[k] = lots[2*k] | lots[2*k+1] | (many[2*k] & any[2*k+1]) | (any[2*k] & many[2*k+1]);
         many[k] = many[2*k] | many[2*k+1] | (any[2*k] & any[2*k+1]);
         any[k]  = any[2*k] | any[2*k+1];
       end
     end
-    return many[0];
+    return (number == 3) ? lots[0] : many[0];
   endfunction
 
-  assign candidate_any  = |candidate;
-  assign candidate_more = two_or_more(candidate);
   assign extract_fire   = passing && candidate_any && (state == ASSIGN || leaf_count != 3'(QUEUE));
   assign group_last     = !candidate_any || (extract_fire && !candidate_more);
   assign handoff        = search_ready && group_last;
@@ -468,11 +471,17 @@ module moco_huff_build (
 
   always_ff @(posedge candidate_clk) begin
     if (rst || start || pass_start) begin
-      candidate <= '0;
+      candidate      <= '0;
+      candidate_any  <= 1'b0;
+      candidate_more <= 1'b0;
     end else if (handoff) begin
-      candidate <= found;
+      candidate      <= found;
+      candidate_any  <= |found;
+      candidate_more <= at_least(found, 2);
     end else begin
-      candidate <= candidate & ~first;
+      candidate      <= candidate & ~first;
+      candidate_any  <= candidate_more;
+      candidate_more <= at_least(candidate, 3);
     end
   end
 

@@ -81,6 +81,7 @@ module moco_packer
   logic [47:0] item_value;
   logic [30:0] lane_residual;          // fetched a cycle ahead
   logic [4:0]  lane_count;
+  logic [1:0]  flush_queued;           // words of the flushed lane, fetched a cycle ahead
   logic [1:0]  lane_queued;
   logic [6:0]  lane_first_slot;
   logic [6:0]  lane_second_slot;
@@ -170,7 +171,7 @@ module moco_packer
   assign total            = 7'(lane_count) + 7'(held_width);
   assign item_words       = total[6] ? 2'd2 : total[5] ? 2'd1 : 2'd0;
   assign two_words        = item_words == 2'd2;
-  assign lane_done        = lane_queued != 2'd2 || split;
+  assign lane_done        = flush_queued != 2'd2 || split;
 
   always_comb begin
     case (item_words)
@@ -192,6 +193,7 @@ module moco_packer
   logic [63:0] fetch_select;
   logic [30:0] fetch_residual;
   logic [4:0]  fetch_count;
+  logic [1:0]  fetch_queued;
 
   assign fetch_flush   = held && held_kind == OP_END && !overflow[held_context]
                          && !(step == FLUSH && flush_lane == 5'd31);
@@ -204,11 +206,21 @@ module moco_packer
   always_comb begin
     fetch_residual = 31'd0;
     fetch_count    = 5'd0;
+    fetch_queued   = 2'd0;
     for (int tile = 0; tile < 2; tile++) begin
       for (int lane_index = 0; lane_index < 32; lane_index++) begin
         fetch_residual = fetch_residual | (residual[tile][lane_index] & {31{fetch_select[32 * tile + lane_index]}});
         fetch_count    = fetch_count | (residual_count[tile][lane_index] & {5{fetch_select[32 * tile + lane_index]}});
+        fetch_queued   = fetch_queued | (queued[tile][lane_index] & {2{fetch_select[32 * tile + lane_index]}});
       end
+    end
+  end
+
+  // The flush alone uses the fetched word count, and nothing writes a lane's count during a
+  // flush, so it needs no forwarding.
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      flush_queued <= fetch_queued;
     end
   end
 
