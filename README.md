@@ -16,8 +16,10 @@ macros.
 **The design is not signed off.** The RTL of run 006 has been taken
 through clock trees and global route without overflow (run 007), and
 detailed routing, GDS and the whole sign-off run have not yet completed
-on it. The latest RTL (run 008) has been placed and given its clock
-trees. The design is four times the planned size, its engines run at half
+on it. The RTL of run 008 has been placed and given its clock trees.
+Two later RTL changes, which take the tile length out of the engines'
+lookup and walk-start cones and queue the back end's run-length reads
+ahead, pass the bench, coverage and mutants but have not been placed. The design is four times the planned size, its engines run at half
 the required rate, and its timing misses 800 MHz by 131 ps after the
 clock tree. Every open item is listed in
 `signoff/pending`.
@@ -32,8 +34,8 @@ that rest on the SRAM macros' typical-only views are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass in `signoff run --only lock,design,bench` on commit `a9c8cbd`; every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states | met on RTL |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | coverage and mutants pass on the RTL of `6f306f2`, with 8 survivors listed in `runs/006_backend_cuts.rst` | met |
+| function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass in `signoff run --only lock,design,bench` on commit `8e10332`; every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states | met on RTL |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | coverage and mutants pass on commit `8e10332` (`build/signoff/fn010`), with 6 survivors listed in `runs/008_builder_and_packer_cuts.rst` | met on RTL |
 | engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.195 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
 | size | about 48,000 placed instances | 199,284 instances after placement (run 008); 190,927 cells synthesized against the 144,000 that sign-off allows | **missed** |
