@@ -213,3 +213,41 @@ newer RTL.
 
 .. image:: route_07.png
    :width: 400
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/moco_cmp.toml`` ran on the final views of this run
+from a checkout of its RTL and flow (branch ``run007``, commit
+``5179953``: ``676c6c0`` with ``patience = 3``), with the pending list of
+that commit. The first attempt, with six jobs, was killed by the kernel's
+out-of-memory killer after 31 minutes, its main process at 24.5 GB. The
+second, with four jobs (``build/signoff/run007b``), printed these groups
+before this record was written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 116 s
+   OPEN  size         1 of 2 items passed, 118 s
+   OPEN  structure    4 of 6 items passed, 190 s
+   FAIL  antenna      0 of 1 items passed, 207 s
+   PASS  bench        14 of 14 items passed, 208 s
+   PASS  coverage     3 of 3 items passed, 320 s
+   FAIL  equiv        6 of 7 items passed, 466 s
+   FAIL  placement    4 of 5 items passed, 507 s
+   FAIL  crossings    4 of 5 items passed, 1231 s
+   FAIL  lvs          7 of 8 items passed, 2083 s
+
+Each FAIL above is the one item that says a pending row has nothing left
+under it: the antenna check (the kit has no antenna rules), equivalence of
+the final netlist to the synthesized one, placement, crossings and LVS
+(metal and vias traced to the cells' pins, the SRAMs taken as their LEF
+pins) all passed on this layout, and the first attempt showed the same
+for the grid. ``structure`` found two constant outputs (``axi_bresp[0]``,
+``axi_rresp[0]``) and 22 unread AXI4-Lite inputs, which the register map
+intends and which are now listed under ``[[allow]]`` with their reasons.
+``size`` is the known miss (173,320 cells against 144,000).
+
+The timing groups, gate-level runs, DRC, power and IR drop were still
+running at that point, so their results are not in this record.
