@@ -11,17 +11,19 @@ the block on its own 1 GHz clock through two pipeline stages. The block is
 one flat level, `moco_cmp`, hardened in ASAP7 at 800 MHz with 13 SRAM
 macros.
 
-![Detailed placement of moco_cmp, run 008](runs/place_08.png)
+![Routed moco_cmp, run 007](runs/route_07.png)
 
 **The design is not signed off.** The RTL of run 006 has been taken
-through clock trees and global route without overflow (run 007), and
-detailed routing, GDS and the whole sign-off run have not yet completed
-on it. The RTL of run 008 has been placed and given its clock trees.
-Two later RTL changes, which take the tile length out of the engines'
-lookup and walk-start cones and queue the back end's run-length reads
-ahead, pass the bench, coverage and mutants but have not been placed. The design is four times the planned size, its engines run at half
-the required rate, and its timing misses 800 MHz by 131 ps after the
-clock tree. Every open item is listed in
+through clock trees, global and detailed route (no router violation),
+fill and GDS (run 007), and a whole sign-off run on those views had
+reported part of its groups when this page was written
+(`runs/007_clock_balance.rst`). The RTL of run 008 has been placed and
+given its clock trees. Two later RTL changes, which take the tile length
+out of the engines' lookup and walk-start cones and queue the back end's
+run-length reads ahead, pass the bench, coverage and mutants but have not
+been placed. The design is four times the planned size, its engines run
+at half the required rate, and its timing misses 800 MHz by 131 ps after
+the clock tree. Every open item is listed in
 `signoff/pending`.
 
 ## Targets and results
@@ -45,7 +47,7 @@ that rest on the SRAM macros' typical-only views are estimates.
 | port budgets | 500, 560, 1,100 and 500 ps | in the SDC against the mean clock arrival; the port path from `in_tag` to `in_ready` misses by 233 ps at SS after the tree (run 007) | **missed** |
 | outline | rectangle, height over width 1.1, 50% starting utilization | core 279.6 x 307.5 um, 1.100, 50.0% at the floorplan, 53.5% after scan swap | met |
 | pins | streams, AXI4-Lite, clocks on the west; bus in north, out south in bit order | `scripts/check_floorplan.py` passes | met |
-| layers | M1 to M7 signals, M8 and M9 power | set in the flow and checked by `scripts/check_floorplan.py` | met so far |
+| layers | M1 to M7 signals, M8 and M9 power | set in the flow and checked by `scripts/check_floorplan.py`; run 007 routed on M2 to M7 with no router violation | met so far |
 | Vt | SLVT at most 25% of instances | 0.1% after detailed placement (`check_slvt_share`); 0.0% on the stitched placement (`scripts/slvt_share.py`) | met so far |
 | scan | eight chains, shift through every chain | `scripts/scan_shift` passes all eight chains on a stitched netlist | met so far |
 | static IR drop | 3% per rail | not measured: not routed | open |
