@@ -249,5 +249,20 @@ for the grid. ``structure`` found two constant outputs (``axi_bresp[0]``,
 intends and which are now listed under ``[[allow]]`` with their reasons.
 ``size`` is the known miss (173,320 cells against 144,000).
 
-The timing groups, gate-level runs, DRC, power and IR drop were still
-running at that point, so their results are not in this record.
+``gatesim`` then reported 0 of 20 items (2,818 s). Every one of the ten
+bench runs failed on the synthesized and on the final netlist from all
+ones and from seed 1 (and on the final netlist from seed 3) with the
+same message, and passed from the other starts:
+
+.. code-block:: text
+
+   BENCH FAIL test=directed edge 4: no second control edge from A1 to A4
+
+This is the bench's power-up check of this commit, which assumed the
+timeline of a running reset at power-up, together with the control reset
+fault F1 of ``doc/design_review.rst``. Both were corrected after this
+run's RTL, and the corrected bench passes 122 random and all-ones starts
+on the current RTL, but no gate-level run of the current RTL exists yet.
+
+The timing groups, DRC, power and IR drop were still running when this
+record was written, so their results are not in it.
