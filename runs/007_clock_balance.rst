@@ -264,5 +264,8 @@ fault F1 of ``doc/design_review.rst``. Both were corrected after this
 run's RTL, and the corrected bench passes 122 random and all-ones starts
 on the current RTL, but no gate-level run of the current RTL exists yet.
 
-The timing groups, DRC, power and IR drop were still running when this
-record was written, so their results are not in it.
+``power`` passed its items after 3,233 s (its only failing item being
+the stale pending row), with activity from a run without cell delays and
+the SRAMs' power taken from their Liberty views, so the figures are
+estimates. The timing groups, DRC and IR drop were still running when
+this record was written, so their results are not in it.
