@@ -191,8 +191,12 @@ neighbours' bit order, and leaves on the south edge at the same x for the
 same bit. Stage 1 sits in the rows along the north edge and stage 2 along
 the south edge, so the stage-to-stage wires run straight down on M5 and M7
 over the engine 1 macros. Streams, AXI4-Lite, clocks, reset and scan ports
-are on the west edge. Paths that cross the die (dispatcher to engine 1,
-back end to the output pins) are registered at least once on the way.
+are on the west edge. The tile input's valid, ready, tag, last and byte
+count sit between the two halves of ``in_data``, next to the dispatcher,
+because ``in_tag`` reaches ``in_ready`` through the tag compare with only
+the 250 ps between the port budgets. Paths that cross the die (dispatcher
+to engine 1, back end to the output pins) are registered at least once on
+the way.
 
 Signals use M1 to M7. M8 and M9 carry power only. The grid has M1 and M2
 rails, M5 and M6 straps, and M8 and M9 straps, with power pins on M9.

@@ -42,8 +42,19 @@ for {set bit 0} {$bit < $bus_width} {incr bit} {
 # WEST EDGE
 # From north to south: AXI4-Lite, tile input, clocks and test, compressed
 # output. The clocks sit in the middle of the edge, nearest the tree roots.
-set west {}
-foreach pattern {axi_* in_* core_clk fabric_clk core_rst_n ctl_phase scan_en test_mode scan_in* scan_out* out_*} {
+# The tile input's handshake and tag sit between the two halves of in_data,
+# where the dispatcher is placed, because in_tag reaches in_ready through
+# the tag compare within the port budgets alone.
+set in_data [ports_matching in_data*]
+set in_control {}
+foreach name [ports_matching in_*] {
+  if {![string match in_data* $name]} {
+    lappend in_control $name
+  }
+}
+set west [ports_matching axi_*]
+lappend west {*}[lrange $in_data 0 63] {*}$in_control {*}[lrange $in_data 64 end]
+foreach pattern {core_clk fabric_clk core_rst_n ctl_phase scan_en test_mode scan_in* scan_out* out_*} {
   lappend west {*}[ports_matching $pattern]
 }
 set unplaced {}
