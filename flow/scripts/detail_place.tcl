@@ -18,8 +18,15 @@ repair_timing -setup -repair_tns 0 -max_passes 500 -skip_last_gasp -max_utilizat
 report_stage "placement repair"
 
 # LEGALIZATION
+# Legalizing the repaired placement of run 009 cost 5.5 ps (-60.2 to
+# -65.7 ps), so a short second repair works on the legal placement and the
+# few cells that it moves are legalized again.
 detailed_placement
 optimize_mirroring
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 0 -max_passes 150 -skip_last_gasp -max_utilization 70 -verbose
+report_stage "second placement repair"
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
