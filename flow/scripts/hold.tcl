@@ -34,16 +34,14 @@ report_stage "hold at $corner before repair"
 # The margin covers the few ps by which hold at FF read worse at sign-off
 # than in the flow. Setup is checked at this corner only, which binds at
 # SS, so the fast session's buffers are checked at SS by the next stage.
-# The fast session of run 008 reached -0.4 ps after 2,000 moves and then
-# inserted a buffer a move for 870 more with no change in slack, while the
-# slow session of run 007 needed 2,750 moves and the fast one 6,350. The
-# repair runs in rounds and stops after a round that leaves the total hold
-# slack where it was. -max_iterations ended the slow session's first round
-# of run 008 at 1,775 buffers, but did not end the fast session's first
-# round, which was still running after 2,300 moves.
+# Each round is one pass over the failing endpoints, because the repair
+# otherwise retries an endpoint that it cannot mend without end: the fast
+# session of run 008 reached -0.4 ps on one scan input after 2,500 moves
+# and then inserted a buffer a move for 600 more with no change in slack.
+# The rounds stop when the total hold slack no longer rises.
 set before [total_negative_slack -min]
 for {set round 1} {$round <= 12} {incr round} {
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_iterations 1000 -verbose
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_passes 1 -verbose
   set after [total_negative_slack -min]
   puts [format "hold: round %d, total negative slack %.1f to %.1f ps" $round $before $after]
   if {$after <= $before} {
@@ -51,6 +49,40 @@ for {set round 1} {$round <= 12} {incr round} {
   }
   set before $after
 }
+
+# LEFTOVERS
+# An endpoint that the rounds leave failing gets a hold buffer in front of
+# its own pin, so that no other load of the net is delayed. A buffer adds
+# about 14 ps at FF, so up to three passes are made.
+set mended 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set leftovers [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
+  puts "hold: pass $pass, [llength $leftovers] endpoints failing"
+  if {[llength $leftovers] == 0} {
+    break
+  }
+  if {[llength $leftovers] >= 500} {
+    error "hold: 500 or more endpoints left after the rounds"
+  }
+  set names {}
+  foreach path $leftovers {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  foreach name $names {
+    set pin [get_pins $name]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[llength $pin] != 1 || $db_pin eq "NULL" || $db_pin eq ""} {
+      error "hold: leftover endpoint $name is not one instance pin"
+    }
+    set location [[$db_pin getInst] getLocation]
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+      -buffer_name hold_${corner}_leftover_$mended -net_name hold_${corner}_leftover_net_$mended
+    incr mended
+  }
+  estimate_parasitics -placement
+}
+puts "hold: $mended leftover buffers"
 
 detailed_placement
 check_placement -verbose

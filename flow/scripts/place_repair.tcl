@@ -10,6 +10,16 @@ set_assigned_transition 30 [all_registers -clock_pins]
 estimate_parasitics -placement
 report_stage "stitched global placement"
 
+# PORT BUFFERS
+# Sign-off wants a buffer at each port that switches. buffer_ports skips
+# inputs under case analysis, so scan_en and test_mode are released first,
+# and it leaves the clock ports to the tree.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+read_constraints
+estimate_parasitics -placement
+report_stage "port buffers"
+
 # FANOUT TREES
 build_fanout_trees BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
