@@ -1650,9 +1650,15 @@ module moco_cmp_tb;
 
     // Reset 2: of the minimum length, mid-tile on both engines with a beat taken
     // at A1, and a write address taken whose data follows at C1 (A4). The write
-    // may commit at C2 (A6), and its response is abandoned.
+    // may commit at C2 (A6), and its response is abandoned. Tile 1 is held until
+    // tile 0 has started, so that tile 0 goes to engine 0 whatever the slot choice.
     start_tiles(0, tile_count);
+    slot_hold[1] = 1'b1;
     send_enable = 1'b1;
+    while (!tile_started[0]) begin
+      @(core_drive);
+    end
+    slot_hold[1] = 1'b0;
     while (tile_sent[0] < tile_in_len[0] / 3 || tile_sent[1] == 0) begin
       @(core_drive);
     end
