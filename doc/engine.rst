@@ -417,14 +417,17 @@ the lazy stage decides in that cycle, and the next walk starts one cycle
 later.
 
 We run two walk units. Unit ``walk_unit`` walks the visit, and while it
-does, the other unit walks ``v + 1`` when the visit has no pending match
-and the lookup of ``v + 1`` has returned. That walk does not know its
+does, the other unit walks the position of the second lookup once that
+lookup has returned. Without a pending match this is ``v + 1``. With a
+pending match ``(p, P)`` it is ``p + P``, whose lookup is read ahead and
+waits for the decision (see Head table). That walk does not know its
 selection rule yet, so it reads links and compares as usual but selects
 nothing, and its lengths stay in its slots. When ``v`` is decided:
 
-- if ``v + 1`` is visited next (a literal, or a new pending match), the
-  other unit becomes ``walk_unit`` and selects from its slots with the
-  rule that the decision gives (plain, or the pending length);
+- if the walked position is visited next (a literal or a new pending
+  match without a pending match, no result with one), the other unit
+  becomes ``walk_unit`` and selects from its slots with the rule that the
+  decision gives (plain, or the pending length);
 - otherwise the other unit is stopped in the next cycle and its late
   answers are dropped.
 
@@ -595,28 +598,27 @@ taken.
      - 0.221
      - 0.279
      - 0.214
+   * - 11
+     - second walk unit also for ``p + P`` under a pending match
+     - 0.291
+     - 0.225
+     - 0.279
+     - 0.218
 
 The engine is still short of the 0.4 that the specification sets for
-8-byte compares. At candidate limit 2 and 16-byte compares the sustained
-set now takes 205,787 cycles for the same 26,829 walks. In 10,617 of the
-18,259 decisions without a pending match, ``v + 1`` was already walked
-and is decided 5.8 cycles after ``v`` on average. Every other decision
-follows the previous one after 8.9 cycles. The second unit pays less
-than we hoped for two reasons:
-
-- The lookup of ``v + 1`` returns three cycles after that of ``v``, so
-  the early walk starts late and its first count arrives only about five
-  cycles after ``v`` is decided.
-- Visits after an emitted match and visits with a pending match have no
-  looked-up ``v + 1``, so they still run one walk after another.
+8-byte compares. At candidate limit 2 and 8-byte compares the sustained
+set takes 214,310 cycles for 26,829 decisions. The walk of ``p + P``
+starts early in only 786 of the 7,711 pending visits that end without a
+result, because the lookup of ``p + P`` is requested at the decision of
+``p`` and returns seven cycles later, mostly one cycle after ``p + 1`` is
+decided. Visits wait 35,256 cycles in all for their own lookup.
 
 The next steps, in the order we expect them to pay:
 
+- Shorten a lookup that misses the guess, so that the lookup of ``p + P``
+  returns before ``p + 1`` is decided.
 - Alternate head reads and write-backs with the one-cycle forward, so
   that the lookup of ``v + 1`` returns one cycle after that of ``v``.
-- Read the head word of ``v + 2`` before ``v`` is decided, and write it
-  back only when ``v + 2`` is committed, so that a run of literals keeps
-  both units busy.
 - Give the early walk its own lookahead slot, so that its first compare
   goes to the port in the cycle it is formed.
 

@@ -210,8 +210,8 @@ module moco_lazy (
   assign walk_unit      = cur;
 
   // SECOND WALK START
-  // Only a visit without a pending match has visit + 1 looked up ahead, and its walk waits for the rule.
-  assign spec_valid      = (phase == WALK) && !pending && !spec && !spec_abort && b_valid && expect_arrived;
+  // The second lookup is visit + 1 without a pending match and the end of the pending match with one, and its walk waits for the rule.
+  assign spec_valid      = (phase == WALK) && !spec && !spec_abort && b_valid && expect_arrived;
   assign spec_position   = b_expect;
   assign spec_candidate  = b_candidate;
   assign spec_link_valid = b_link_valid;
@@ -305,7 +305,7 @@ module moco_lazy (
     end
   end
 
-  assign keep = spec && !pending && (no_match ? !token0.tile_end : (cfg_lazy && length < cfg_nice));
+  assign keep = spec && (pending ? no_match : (no_match || (cfg_lazy && length < cfg_nice))) && !token0.tile_end;
 
   always_ff @(posedge clk) begin
     if (rst || tile_start) begin
