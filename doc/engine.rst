@@ -186,7 +186,8 @@ Units
      - two-beat input buffer, registered ``beat_ready``, configuration
        stored with each beat
    * - ``moco_engine_lookahead``
-     - 18 rows of 16 bytes, one read port of ``COMPARE_BYTES`` bytes
+     - 18 rows of 16 bytes, one read port of ``COMPARE_BYTES`` bytes,
+       its first three bytes a cycle early for the hash
    * - ``moco_window``
      - even and odd word banks, row writes, aligned reads
    * - ``moco_compare``
@@ -331,17 +332,22 @@ Head table
 
 A lookup has a front and a back. The front reads ``x`` to ``x + 2`` from
 the lookahead and hashes them, and the back reads the head table, forms
-the first candidate and writes the word back. The front of the next
-lookup runs while the back serves the previous one, and a hashed lookup
-waits until the back is free. A read therefore always follows the
-previous write-back, and no forward is needed.
+the first candidate and writes the word back. The front takes its three
+bytes from the lookahead's byte lanes, a cycle before the rotated word is
+registered for a compare. A hashed request goes to the back in the same
+cycle when the back is free, and otherwise waits as hashed. The front of
+the next lookup runs while the back serves the previous one. A read
+therefore always follows the previous write-back, and no forward is
+needed.
 
 After each request the front guesses the next position (the request plus
 one) and hashes it while no request waits. A request for exactly that
 position takes the hashed guess and skips the lookahead read, and any
-other request drops the guess. In a run of literals the lookup of
-``v + 2`` therefore starts at the head read. A guess never touches the
-table, and one read before a tile start is discarded.
+other request drops the guess. A guess always waits as hashed, so that
+the request compare of a hit stays out of the direct path. In a run of
+literals the lookup of ``v + 2`` therefore starts at the head read. A
+guess never touches the table, and one read before a tile start is
+discarded.
 
 .. list-table::
    :header-rows: 1
@@ -350,21 +356,22 @@ table, and one read before a tile start is discarded.
      - step
    * - 0
      - lookahead read of ``x`` to ``x + 2`` (skipped on a guess hit)
+   * - 2
+     - hash from the byte lanes, head address register
    * - 3
-     - hash, head address register
-   * - 4
      - head read, word valid flag read
-   * - 5
+   * - 4
      - first candidate and write-back word
-   * - 6
+   * - 5
      - result to the lazy stage, write-back and link write
-   * - 7
+   * - 6 or later
      - write-back and link write of a held lookup, once committed
 
 The back takes a waiting lookup in the cycle of its result, so lookups
-in a row start every three cycles, and a guess hit gives the result
-three cycles after the request. The planned alternation of read and
-write-back with a one-cycle forward is not built yet.
+in a row start every three cycles. A guess hit gives the result three
+cycles after the request and a miss five cycles after it. The planned
+alternation of read and write-back with a one-cycle forward is not built
+yet.
 
 Chain
 ~~~~~
@@ -604,22 +611,29 @@ taken.
      - 0.225
      - 0.279
      - 0.218
+   * - 12
+     - hash from the byte lanes, hashed request to the table at once
+     - 0.313
+     - 0.239
+     - 0.300
+     - 0.232
 
 The engine is still short of the 0.4 that the specification sets for
 8-byte compares. At candidate limit 2 and 8-byte compares the sustained
-set takes 214,310 cycles for 26,829 decisions. The walk of ``p + P``
-starts early in only 786 of the 7,711 pending visits that end without a
-result, because the lookup of ``p + P`` is requested at the decision of
-``p`` and returns seven cycles later, mostly one cycle after ``p + 1`` is
-decided. Visits wait 35,256 cycles in all for their own lookup.
+set takes 198,983 cycles for 26,829 decisions. Visits wait 24,135 cycles
+in all for their own lookup, 12,098 of them after a literal whose walk
+ended before the lookup of ``v + 1`` returned, and 5,579 after the 859
+pending visits that found a longer match, whose next position is looked
+up only at the decision. The walk of ``p + P`` now starts early in 2,723
+of the 7,711 pending visits that end without a result.
 
 The next steps, in the order we expect them to pay:
 
-- Shorten a lookup that misses the guess, so that the lookup of ``p + P``
-  returns before ``p + 1`` is decided.
 - Alternate head reads and write-backs with the one-cycle forward, so
   that the lookup of ``v + 1`` returns one cycle after that of ``v``.
 - Give the early walk its own lookahead slot, so that its first compare
   goes to the port in the cycle it is formed.
+- Read the head word of ``v + 2`` before ``v`` is decided, and write it
+  back only when ``v + 2`` is committed.
 
 None of these changes the tokens.

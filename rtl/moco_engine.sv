@@ -166,6 +166,7 @@ module moco_engine
   logic [12:0]                 release_row;
   logic [8*COMPARE_BYTES-1:0]  lookahead_bytes;
   logic [8*COMPARE_BYTES-1:0]  window_bytes;
+  logic [23:0]                 lookahead_head;
 
   moco_engine_lookahead u_lookahead (
     .clk              (clk),
@@ -180,7 +181,8 @@ module moco_engine
     .read_position    (lookup_go ? head_la_position : op_lookahead),
     .read_visit       (!lookup_go && op_first),
     .visit_position   (visit_low),
-    .read_bytes       (lookahead_bytes)
+    .read_bytes       (lookahead_bytes),
+    .read_head        (lookahead_head)
   );
 
   moco_window u_window (
@@ -247,7 +249,7 @@ module moco_engine
     .la_guess      (head_la_guess),
     .la_go         (lookup_go),
     .la_position   (head_la_position),
-    .la_bytes      (lookahead_bytes[23:0]),
+    .la_bytes      (lookahead_head),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
     .res_position  (res_position),

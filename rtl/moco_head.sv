@@ -22,7 +22,7 @@ module moco_head (
   output logic        la_guess,       // read for a guessed lookup, gives way to a held compare
   input  logic        la_go,
   output logic [8:0]  la_position,
-  input  logic [23:0] la_bytes,
+  input  logic [23:0] la_bytes,       // two cycles after la_go
 
   // RESULT
   output logic        res_valid,
@@ -54,7 +54,7 @@ module moco_head (
   } state_t;
 
   // FRONT, lookahead read and hash of the next lookup
-  logic [2:0]   front;             // lookahead read in flight, one bit a cycle
+  logic [1:0]   front;             // lookahead read in flight, one bit a cycle
   logic [16:0]  front_position;
   logic         front_peek;
   logic         hashed;            // hashed lookup waiting for the table
@@ -64,7 +64,9 @@ module moco_head (
   logic [1:0]   hashed_lane;
   logic         hashed_hashable;
   logic [7:0]   hashed_literal;
-  logic         take;
+  logic         take;              // the table takes the hashed lookup
+  logic         take_front;        // the table takes a request's lookup as it is hashed
+  logic         table_free;
 
   // GUESSED LOOKUP, the position after the last request is hashed before it is requested
   logic         guess_open;        // guess_position not yet read
@@ -104,8 +106,8 @@ module moco_head (
   // The next lookup reads the lookahead while the table serves the previous one, and waits as hashed until the table is free.
   // A request that matches a hashed guess skips the read.
   assign hit         = hashed && hashed_guess && req_valid && (req_position == hashed_position);
-  assign request_go  = (front == 3'b000) && (!hashed || (hashed_guess && !hit)) && req_valid && req_arrived;
-  assign guess_valid = (front == 3'b000) && !hashed && !req_valid && guess_open && (last_known || guess_arrival[row_grew]);
+  assign request_go  = (front == 2'b00) && (!hashed || (hashed_guess && !hit)) && req_valid && req_arrived;
+  assign guess_valid = (front == 2'b00) && !hashed && !req_valid && guess_open && (last_known || guess_arrival[row_grew]);
   assign la_valid    = request_go || guess_valid;
   assign la_guess    = !request_go;
   assign read_position = request_go ? req_position : guess_position;
@@ -129,18 +131,18 @@ module moco_head (
       front  <= '0;
       hashed <= 1'b0;
     end else begin
-      front <= {front[1:0], la_go};
-      if (front[2] && !front_dead) begin
+      front <= {front[0], la_go};
+      if (front[1] && !front_dead && !take_front) begin
         hashed <= 1'b1;
       end else if (take || (hashed && hashed_guess && (tile_start || request_go))) begin
         hashed <= 1'b0;
       end
     end
     if (rst || tile_start) begin
-      front_dead <= front != 3'b000;
+      front_dead <= front != 2'b00;
       guess_open <= 1'b0;
     end else begin
-      if (front == 3'b000) begin
+      if (front == 2'b00) begin
         front_dead <= 1'b0;
       end
       if (la_go || (hit && take)) begin
@@ -162,7 +164,7 @@ module moco_head (
     end else begin
       guess_arrival  <= moco_pkg::arrival(held - 19'sd3, guess_position);
     end
-    if (front[2]) begin
+    if (front[1]) begin
       hashed_position <= front_position;
       hashed_peek     <= front_peek;
       hashed_guess    <= front_guess;
@@ -201,34 +203,46 @@ module moco_head (
   end
 
   // SEQUENCE
+  // A request's lookup that reaches the hash with the table free goes to the table at once. A guess
+  // always waits as hashed, so the request compare of a hit stays off the direct path.
   always_comb begin
     case (state)
-      IDLE:    take = hashed && (!hashed_guess || hit);
-      RESULT:  take = hashed && (!hashed_guess || hit) && res_ready && !peek_q;
-      WRITE:   take = hashed && (!hashed_guess || hit);
-      DECIDE:  take = hashed && (!hashed_guess || hit) && decide_valid && !decide_commit;
-      default: take = 1'b0;
+      IDLE:    table_free = 1'b1;
+      RESULT:  table_free = res_ready && !peek_q;
+      WRITE:   table_free = 1'b1;
+      DECIDE:  table_free = decide_valid && !decide_commit;
+      default: table_free = 1'b0;
     endcase
   end
+
+  assign take       = hashed && (!hashed_guess || hit) && table_free;
+  assign take_front = front[1] && !front_dead && !front_guess && table_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
     end else begin
       case (state)
-        IDLE:   if (take) state <= READ;
+        IDLE:   if (take || take_front) state <= READ;
         READ:   state <= DATA;
         DATA:   state <= RESULT;
-        RESULT: if (res_ready) state <= peek_q ? DECIDE : (take ? READ : IDLE);
-        DECIDE: if (decide_valid) state <= decide_commit ? WRITE : (take ? READ : IDLE);
-        WRITE:  state <= take ? READ : IDLE;
+        RESULT: if (res_ready) state <= peek_q ? DECIDE : ((take || take_front) ? READ : IDLE);
+        DECIDE: if (decide_valid) state <= decide_commit ? WRITE : ((take || take_front) ? READ : IDLE);
+        WRITE:  state <= (take || take_front) ? READ : IDLE;
         default: state <= IDLE;
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (take_front) begin
+      position_q <= front_position;
+      peek_q     <= front_peek;
+      addr_q     <= bucket[9:2];
+      lane_q     <= bucket[1:0];
+      hashable_q <= hashable;
+      literal_q  <= la_bytes[7:0];
+    end else if (take) begin
       position_q <= hashed_position;
       peek_q     <= hashed_guess ? req_peek : hashed_peek;
       addr_q     <= hashed_addr;
@@ -264,8 +278,8 @@ module moco_head (
   assign link_position = position_q[11:0];
   assign link_value    = candidate_q;
 
-  assign idle          = (state == IDLE) && ((front == 3'b000) || front_guess) && (!hashed || hashed_guess);
-  assign hold_valid    = ((front != 3'b000) && !front_guess) || req_valid;
-  assign hold_position = ((front != 3'b000) && !front_guess) ? front_position : req_position;
+  assign idle          = (state == IDLE) && ((front == 2'b00) || front_guess) && (!hashed || hashed_guess);
+  assign hold_valid    = ((front != 2'b00) && !front_guess) || req_valid;
+  assign hold_position = ((front != 2'b00) && !front_guess) ? front_position : req_position;
 
 endmodule
