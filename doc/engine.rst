@@ -441,8 +441,9 @@ nothing, and its lengths stay in its slots. When ``v`` is decided:
 Compare and link tags carry the unit, and the compare decodes the unit
 bit into one valid line a unit. The early walk only issues compares
 through its register, because the lookahead reads the visit position
-for a first compare. A walk that starts in the decision cycle is
-stopped, since the decision does not see it.
+for a first compare. A walk that starts in the decision cycle is kept
+or stopped like an earlier one, because the decision takes the start
+from registers (``spec_valid`` and the unit's ``start_ready``).
 
 Selection starts at a length of 2, so a walk that takes nothing returns
 2 and the lazy stage reads any length below 3 as no result. This keeps
@@ -617,23 +618,37 @@ taken.
      - 0.239
      - 0.300
      - 0.232
+   * - 13
+     - second walk kept when it starts in the decision cycle
+     - 0.317
+     - 0.242
+     - 0.303
+     - 0.235
 
 The engine is still short of the 0.4 that the specification sets for
 8-byte compares. At candidate limit 2 and 8-byte compares the sustained
-set takes 198,983 cycles for 26,829 decisions. Visits wait 24,135 cycles
-in all for their own lookup, 12,098 of them after a literal whose walk
-ended before the lookup of ``v + 1`` returned, and 5,579 after the 859
-pending visits that found a longer match, whose next position is looked
-up only at the decision. The walk of ``p + P`` now starts early in 2,723
-of the 7,711 pending visits that end without a result.
+set takes 197,179 cycles for 26,829 decisions. The second unit's walk is
+kept in 17,468 decisions, which are followed by the next one after 6.2 cycles
+on average, and the other 9,360 after 9.5 cycles. Visits wait
+23,349 cycles in all for their own lookup:
+
+- 11,931 cycles after a literal whose walk ended before the lookup of
+  ``v + 1`` returned. In 3,716 of these decisions that lookup was at its
+  head read, and in 1,175 it waited for the write-back of a committed
+  ``p + P``.
+- 5,547 cycles after the 859 pending visits that found a longer match,
+  whose next position is looked up only at the decision.
+- 5,144 cycles after the 2,046 pending visits that ended without a
+  result and whose ``p + P`` was not walked early.
 
 The next steps, in the order we expect them to pay:
 
+- Read the head word of the guessed position while the table is idle,
+  and write it back only when the guess is requested, so that the lookup
+  of ``v + 2`` in a run of literals returns one cycle after its request.
 - Alternate head reads and write-backs with the one-cycle forward, so
   that the lookup of ``v + 1`` returns one cycle after that of ``v``.
 - Give the early walk its own lookahead slot, so that its first compare
   goes to the port in the cycle it is formed.
-- Read the head word of ``v + 2`` before ``v`` is decided, and write it
-  back only when ``v + 2`` is committed.
 
 None of these changes the tokens.

@@ -305,7 +305,7 @@ module moco_lazy (
     end
   end
 
-  assign keep = spec && (pending ? no_match : (no_match || (cfg_lazy && length < cfg_nice))) && !token0.tile_end;
+  assign keep = spec_live && (pending ? no_match : (no_match || (cfg_lazy && length < cfg_nice))) && !token0.tile_end;
 
   always_ff @(posedge clk) begin
     if (rst || tile_start) begin
