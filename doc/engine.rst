@@ -344,9 +344,14 @@ After each request the front guesses the next position (the request plus
 one) and hashes it while no request waits. A request for exactly that
 position takes the hashed guess and skips the lookahead read, and any
 other request drops the guess. A guess always waits as hashed, so that
-the request compare of a hit stays out of the direct path. In a run of
-literals the lookup of ``v + 2`` therefore starts at the head read. A
-guess never touches the table, and one read before a tile start is
+the request compare of a hit stays out of the direct path. While no
+request waits and the back is idle, the back reads the table for the
+hashed guess and holds the first candidate and write-back word. A hit
+then gives the result in the next cycle, and the write-back follows as
+for any lookup. No other lookup can write the table while the guess is
+held, so the held word stays current, and a dropped guess leaves the
+table untouched. In a run of literals the lookup of ``v + 2`` therefore
+returns one cycle after its request. One read before a tile start is
 discarded.
 
 .. list-table::
@@ -368,8 +373,9 @@ discarded.
      - write-back and link write of a held lookup, once committed
 
 The back takes a waiting lookup in the cycle of its result, so lookups
-in a row start every three cycles. A guess hit gives the result three
-cycles after the request and a miss five cycles after it. The planned
+in a row start every three cycles. A guess hit gives the result one
+cycle after the request when the guess was read ahead, three cycles
+after it otherwise, and a miss five cycles after it. The planned
 alternation of read and write-back with a one-cycle forward is not built
 yet.
 
@@ -624,28 +630,38 @@ taken.
      - 0.242
      - 0.303
      - 0.235
+   * - 14
+     - head word of the guessed position read ahead and held
+     - 0.321
+     - 0.245
+     - 0.307
+     - 0.237
 
 The engine is still short of the 0.4 that the specification sets for
 8-byte compares. At candidate limit 2 and 8-byte compares the sustained
-set takes 197,179 cycles for 26,829 decisions. The second unit's walk is
-kept in 17,468 decisions, which are followed by the next one after 6.2 cycles
-on average, and the other 9,360 after 9.5 cycles. Visits wait
-23,349 cycles in all for their own lookup:
+set takes 194,808 cycles for 26,829 decisions. The second unit's walk is
+kept in 18,069 decisions, which are followed by the next one after 6.2
+cycles on average, and the other 8,759 after 9.5 cycles. Visits wait
+21,646 cycles in all for their own lookup:
 
-- 11,931 cycles after a literal whose walk ended before the lookup of
-  ``v + 1`` returned. In 3,716 of these decisions that lookup was at its
-  head read, and in 1,175 it waited for the write-back of a committed
-  ``p + P``.
-- 5,547 cycles after the 859 pending visits that found a longer match,
+- 10,282 cycles after a literal whose walk ended before the lookup of
+  ``v + 1`` returned. In 1,175 of these decisions that lookup waited for
+  the write-back of a committed ``p + P``, which takes a cycle of its own.
+- 5,555 cycles after the 859 pending visits that found a longer match,
   whose next position is looked up only at the decision.
-- 5,144 cycles after the 2,046 pending visits that ended without a
+- 5,184 cycles after the 1,881 pending visits that ended without a
   result and whose ``p + P`` was not walked early.
+
+A kept walk is mostly a walk of two candidates whose link is read at the
+start, so its second count arrives seven or eight cycles after the start
+and its first compare waits a cycle for the port register.
 
 The next steps, in the order we expect them to pay:
 
-- Read the head word of the guessed position while the table is idle,
-  and write it back only when the guess is requested, so that the lookup
-  of ``v + 2`` in a run of literals returns one cycle after its request.
+- Let the early walk issue the compare of a link answer at once, with the
+  port given to it from registers when the visit's walk can issue nothing.
+- Write back a committed ``p + P`` in the cycle of the commit, so that the
+  next lookup takes the table a cycle earlier.
 - Alternate head reads and write-backs with the one-cycle forward, so
   that the lookup of ``v + 1`` returns one cycle after that of ``v``.
 - Give the early walk its own lookahead slot, so that its first compare

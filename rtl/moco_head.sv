@@ -49,8 +49,8 @@ module moco_head (
 
   localparam logic [15:0] EMPTY = 16'hFFFF;
 
-  typedef enum logic [2:0] {
-    IDLE, READ, DATA, RESULT, DECIDE, WRITE
+  typedef enum logic [3:0] {
+    IDLE, READ, DATA, RESULT, DECIDE, WRITE, GUESS_READ, GUESS_DATA, GUESS_HELD
   } state_t;
 
   // FRONT, lookahead read and hash of the next lookup
@@ -67,6 +67,8 @@ module moco_head (
   logic         take;              // the table takes the hashed lookup
   logic         take_front;        // the table takes a request's lookup as it is hashed
   logic         table_free;
+  logic         guess_read;        // the idle table reads the hashed guess ahead of its request
+  logic         guessing;
 
   // GUESSED LOOKUP, the position after the last request is hashed before it is requested
   logic         guess_open;        // guess_position not yet read
@@ -178,7 +180,7 @@ module moco_head (
   // HEAD SRAM
   // A committed lookup writes back in its result cycle, and a held one in WRITE once committed.
   assign write_now = (state == WRITE) || ((state == RESULT) && res_ready && !peek_q);
-  assign sram_ce   = hashable_q && ((state == READ) || write_now);
+  assign sram_ce   = hashable_q && ((state == READ) || (state == GUESS_READ) || write_now);
   assign sram_we   = write_now;
 
   moco_sram_256x64 u_head (
@@ -205,31 +207,42 @@ module moco_head (
   // SEQUENCE
   // A request's lookup that reaches the hash with the table free goes to the table at once. A guess
   // always waits as hashed, so the request compare of a hit stays off the direct path.
+  // The idle table reads a hashed guess before its request and holds the result without a write-back.
+  // No other lookup can write the table until the guess is taken or dropped, so the held word stays current.
+  assign guessing = (state == GUESS_READ) || (state == GUESS_DATA) || (state == GUESS_HELD);
+
   always_comb begin
     case (state)
-      IDLE:    table_free = 1'b1;
-      RESULT:  table_free = res_ready && !peek_q;
-      WRITE:   table_free = 1'b1;
-      DECIDE:  table_free = decide_valid && !decide_commit;
-      default: table_free = 1'b0;
+      IDLE:       table_free = 1'b1;
+      RESULT:     table_free = res_ready && !peek_q;
+      WRITE:      table_free = 1'b1;
+      DECIDE:     table_free = decide_valid && !decide_commit;
+      GUESS_READ: table_free = 1'b1;
+      GUESS_DATA: table_free = 1'b1;
+      GUESS_HELD: table_free = 1'b1;
+      default:    table_free = 1'b0;
     endcase
   end
 
   assign take       = hashed && (!hashed_guess || hit) && table_free;
   assign take_front = front[1] && !front_dead && !front_guess && table_free;
+  assign guess_read = (state == IDLE) && hashed && hashed_guess && !req_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
     end else begin
       case (state)
-        IDLE:   if (take || take_front) state <= READ;
-        READ:   state <= DATA;
-        DATA:   state <= RESULT;
-        RESULT: if (res_ready) state <= peek_q ? DECIDE : ((take || take_front) ? READ : IDLE);
-        DECIDE: if (decide_valid) state <= decide_commit ? WRITE : ((take || take_front) ? READ : IDLE);
-        WRITE:  state <= (take || take_front) ? READ : IDLE;
-        default: state <= IDLE;
+        IDLE:       if (take || take_front) state <= READ; else if (guess_read) state <= GUESS_READ;
+        READ:       state <= DATA;
+        DATA:       state <= RESULT;
+        RESULT:     if (res_ready) state <= peek_q ? DECIDE : ((take || take_front) ? READ : IDLE);
+        DECIDE:     if (decide_valid) state <= decide_commit ? WRITE : ((take || take_front) ? READ : IDLE);
+        WRITE:      state <= (take || take_front) ? READ : IDLE;
+        GUESS_READ: state <= take ? DATA : (take_front ? READ : (hashed ? GUESS_DATA : IDLE));
+        GUESS_DATA: state <= take ? RESULT : (take_front ? READ : (hashed ? GUESS_HELD : IDLE));
+        GUESS_HELD: state <= take ? RESULT : (take_front ? READ : (hashed ? GUESS_HELD : IDLE));
+        default:    state <= IDLE;
       endcase
     end
   end
@@ -242,7 +255,7 @@ module moco_head (
       lane_q     <= bucket[1:0];
       hashable_q <= hashable;
       literal_q  <= la_bytes[7:0];
-    end else if (take) begin
+    end else if (take || guess_read) begin
       position_q <= hashed_position;
       peek_q     <= hashed_guess ? req_peek : hashed_peek;
       addr_q     <= hashed_addr;
@@ -250,10 +263,10 @@ module moco_head (
       hashable_q <= hashed_hashable;
       literal_q  <= hashed_literal;
     end
-    if (state == READ) begin
+    if ((state == READ) || (state == GUESS_READ)) begin
       word_valid_q <= word_valid[addr_q];
     end
-    if (state == DATA) begin
+    if ((state == DATA) || (state == GUESS_DATA)) begin
       candidate_q  <= hashable_q ? old_word[16*lane_q +: 16] : EMPTY;
       write_word_q <= new_word;
     end
@@ -278,7 +291,7 @@ module moco_head (
   assign link_position = position_q[11:0];
   assign link_value    = candidate_q;
 
-  assign idle          = (state == IDLE) && ((front == 2'b00) || front_guess) && (!hashed || hashed_guess);
+  assign idle          = ((state == IDLE) || guessing) && ((front == 2'b00) || front_guess) && (!hashed || hashed_guess);
   assign hold_valid    = ((front != 2'b00) && !front_guess) || req_valid;
   assign hold_position = ((front != 2'b00) && !front_guess) ? front_position : req_position;
 
