@@ -370,7 +370,8 @@ discarded.
    * - 5
      - result to the lazy stage, write-back and link write
    * - 6 or later
-     - write-back and link write of a held lookup, once committed
+     - write-back and link write of a held lookup in the cycle of its
+       commit, which the back may also use to take the next lookup
 
 The back takes a waiting lookup in the cycle of its result, so lookups
 in a row start every three cycles. A guess hit gives the result one
@@ -636,21 +637,28 @@ taken.
      - 0.245
      - 0.307
      - 0.237
+   * - 15
+     - held lookup written back in the cycle of its commit
+     - 0.327
+     - 0.244
+     - 0.311
+     - 0.237
 
 The engine is still short of the 0.4 that the specification sets for
 8-byte compares. At candidate limit 2 and 8-byte compares the sustained
-set takes 194,808 cycles for 26,829 decisions. The second unit's walk is
-kept in 18,069 decisions, which are followed by the next one after 6.2
-cycles on average, and the other 8,759 after 9.5 cycles. Visits wait
-21,646 cycles in all for their own lookup:
+set takes 192,046 cycles for 26,829 decisions. The second unit's walk is
+kept in 16,347 decisions, which are followed by the next one after 5.5
+cycles on average, and the other 10,481 after 9.8 cycles. Visits wait
+24,520 cycles in all for their own lookup:
 
-- 10,282 cycles after a literal whose walk ended before the lookup of
-  ``v + 1`` returned. In 1,175 of these decisions that lookup waited for
-  the write-back of a committed ``p + P``, which takes a cycle of its own.
-- 5,555 cycles after the 859 pending visits that found a longer match,
+- 9,580 cycles after a literal whose walk ended before the lookup of
+  ``v + 1`` returned.
+- 5,745 cycles after the 859 pending visits that found a longer match,
   whose next position is looked up only at the decision.
-- 5,184 cycles after the 1,881 pending visits that ended without a
-  result and whose ``p + P`` was not walked early.
+- 8,728 cycles after the 3,621 pending visits that ended without a
+  result and whose ``p + P`` was not walked early. A pending match is now
+  often decided before the lookup of ``p + P``, requested at the decision
+  of ``p``, has returned.
 
 A kept walk is mostly a walk of two candidates whose link is read at the
 start, so its second count arrives seven or eight cycles after the start
@@ -660,8 +668,6 @@ The next steps, in the order we expect them to pay:
 
 - Let the early walk issue the compare of a link answer at once, with the
   port given to it from registers when the visit's walk can issue nothing.
-- Write back a committed ``p + P`` in the cycle of the commit, so that the
-  next lookup takes the table a cycle earlier.
 - Alternate head reads and write-backs with the one-cycle forward, so
   that the lookup of ``v + 1`` returns one cycle after that of ``v``.
 - Give the early walk its own lookahead slot, so that its first compare

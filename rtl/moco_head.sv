@@ -49,8 +49,8 @@ module moco_head (
 
   localparam logic [15:0] EMPTY = 16'hFFFF;
 
-  typedef enum logic [3:0] {
-    IDLE, READ, DATA, RESULT, DECIDE, WRITE, GUESS_READ, GUESS_DATA, GUESS_HELD
+  typedef enum logic [2:0] {
+    IDLE, READ, DATA, RESULT, DECIDE, GUESS_READ, GUESS_DATA, GUESS_HELD
   } state_t;
 
   // FRONT, lookahead read and hash of the next lookup
@@ -178,8 +178,8 @@ module moco_head (
   end
 
   // HEAD SRAM
-  // A committed lookup writes back in its result cycle, and a held one in WRITE once committed.
-  assign write_now = (state == WRITE) || ((state == RESULT) && res_ready && !peek_q);
+  // A committed lookup writes back in its result cycle, and a held one in the cycle of its commit.
+  assign write_now = ((state == DECIDE) && decide_valid && decide_commit) || ((state == RESULT) && res_ready && !peek_q);
   assign sram_ce   = hashable_q && ((state == READ) || (state == GUESS_READ) || write_now);
   assign sram_we   = write_now;
 
@@ -215,8 +215,7 @@ module moco_head (
     case (state)
       IDLE:       table_free = 1'b1;
       RESULT:     table_free = res_ready && !peek_q;
-      WRITE:      table_free = 1'b1;
-      DECIDE:     table_free = decide_valid && !decide_commit;
+      DECIDE:     table_free = decide_valid;
       GUESS_READ: table_free = 1'b1;
       GUESS_DATA: table_free = 1'b1;
       GUESS_HELD: table_free = 1'b1;
@@ -237,8 +236,7 @@ module moco_head (
         READ:       state <= DATA;
         DATA:       state <= RESULT;
         RESULT:     if (res_ready) state <= peek_q ? DECIDE : ((take || take_front) ? READ : IDLE);
-        DECIDE:     if (decide_valid) state <= decide_commit ? WRITE : ((take || take_front) ? READ : IDLE);
-        WRITE:      state <= (take || take_front) ? READ : IDLE;
+        DECIDE:     if (decide_valid) state <= (take || take_front) ? READ : IDLE;
         GUESS_READ: state <= take ? DATA : (take_front ? READ : (hashed ? GUESS_DATA : IDLE));
         GUESS_DATA: state <= take ? RESULT : (take_front ? READ : (hashed ? GUESS_HELD : IDLE));
         GUESS_HELD: state <= take ? RESULT : (take_front ? READ : (hashed ? GUESS_HELD : IDLE));
