@@ -314,18 +314,23 @@ lookahead port for one cycle. Either one delays a compare issue by a
 cycle, except that a guessed lookup (see Head table) gives way to a
 compare that is already held.
 
-The two walk units (see Walk) share the port. It goes to the unit of the
-visit's walk unless only the other unit holds a compare, and the choice
-is made from registers alone so that it adds no depth to the address
-paths. A unit that loses the port keeps its compare in its own register.
+The two walk units (see Walk) share the port. It goes to a unit that
+holds a compare, the visit's walk first. When neither holds one, it goes
+to the visit's walk if that may issue a compare at once (a walk start or
+a link answer due from a register), and to the other unit otherwise. The
+choice is made from registers alone so that it adds no depth to the
+address paths. A unit that loses the port keeps its compare in its own
+register.
 
 The first compare of a candidate, formed at the walk start or from a
 link answer, goes to the ports in the cycle in which it is formed. It is
 held in a register and issued later only when another compare is held or
-the ports are taken. Its lookahead side reads at the visit position,
-whose row slot the lookahead computes separately, so the late choice
-adds one multiplexer to the index path. Later compares of a candidate
-always pass through the register.
+the ports are taken. At the start of the visit's walk its lookahead side
+reads at the visit position, whose row slot the lookahead computes
+separately, so the late choice adds one multiplexer to the index path.
+For a link answer it reads at the walk position, which the unit keeps in
+its lookahead register whenever no compare is held. Later compares of a
+candidate always pass through the register.
 
 Head table
 ~~~~~~~~~~
@@ -446,9 +451,10 @@ nothing, and its lengths stay in its slots. When ``v`` is decided:
   answers are dropped.
 
 Compare and link tags carry the unit, and the compare decodes the unit
-bit into one valid line a unit. The early walk only issues compares
+bit into one valid line a unit. The early walk issues its start compare
 through its register, because the lookahead reads the visit position
-for a first compare. A walk that starts in the decision cycle is kept
+for a start compare, and issues the compare of a link answer at once
+when it has the port. A walk that starts in the decision cycle is kept
 or stopped like an earlier one, because the decision takes the start
 from registers (``spec_valid`` and the unit's ``start_ready``).
 
@@ -643,34 +649,34 @@ taken.
      - 0.244
      - 0.311
      - 0.237
+   * - 16
+     - early walk issues the compare of a link answer at once
+     - 0.327
+     - 0.248
+     - 0.312
+     - 0.240
 
 The engine is still short of the 0.4 that the specification sets for
 8-byte compares. At candidate limit 2 and 8-byte compares the sustained
-set takes 192,046 cycles for 26,829 decisions. The second unit's walk is
-kept in 16,347 decisions, which are followed by the next one after 5.5
-cycles on average, and the other 10,481 after 9.8 cycles. Visits wait
-24,520 cycles in all for their own lookup:
-
-- 9,580 cycles after a literal whose walk ended before the lookup of
-  ``v + 1`` returned.
-- 5,745 cycles after the 859 pending visits that found a longer match,
-  whose next position is looked up only at the decision.
-- 8,728 cycles after the 3,621 pending visits that ended without a
-  result and whose ``p + P`` was not walked early. A pending match is now
-  often decided before the lookup of ``p + P``, requested at the decision
-  of ``p``, has returned.
-
-A kept walk is mostly a walk of two candidates whose link is read at the
-start, so its second count arrives seven or eight cycles after the start
-and its first compare waits a cycle for the port register.
+set takes 191,568 cycles for 26,829 decisions. The second unit's walk is
+kept in 14,484 decisions, which are followed by the next one after 4.5
+cycles on average, and the other 12,344 after 10.2 cycles. The largest
+share is now the 5,434 pending visits that end without a result and whose
+``p + P`` was not walked early. They take 64,583 cycles, 11.9 each,
+because a pending match is mostly decided before the lookup of ``p + P``
+returns. That lookup is requested at the decision of ``p`` and misses the
+guess, so it returns six cycles after the decision, and the walk of
+``p + 1`` now often ends sooner. Visits wait 30,465 cycles in all for
+their own lookup, 14,495 of them after these visits.
 
 The next steps, in the order we expect them to pay:
 
-- Let the early walk issue the compare of a link answer at once, with the
-  port given to it from registers when the visit's walk can issue nothing.
+- Read the head table for ``p + P`` a cycle earlier, by addressing it
+  from the hash in the cycle of the lane read, or start that lookup from
+  the selection that ends the walk of ``p``.
 - Alternate head reads and write-backs with the one-cycle forward, so
   that the lookup of ``v + 1`` returns one cycle after that of ``v``.
-- Give the early walk its own lookahead slot, so that its first compare
+- Give the early walk its own lookahead slot, so that its start compare
   goes to the port in the cycle it is formed.
 
 None of these changes the tokens.

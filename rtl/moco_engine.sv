@@ -146,12 +146,16 @@ module moco_engine
   logic [4:0]   unit_op_tag [2];
   logic         op_unit;
   logic         walk_unit;
+  logic         visit_direct;
+  logic [1:0]   unit_link_held;
+  logic [1:0]   unit_link_due;
 
   // A guessed hash read gives way to a held compare.
-  // The port goes to the visit's walk unless only the other unit holds a compare, so the choice is taken from registers.
+  // The port goes to the unit that holds a compare, the visit's walk first, and otherwise to the visit's walk
+  // when it may issue at once (a walk start or a link answer), so the choice is taken from registers.
   assign lookup_go       = head_la_valid && !(head_la_guess && op_held);
   assign op_free         = !row_go && !lookup_go;
-  assign op_unit         = (unit_op_held[!walk_unit] && !unit_op_held[walk_unit]) ? !walk_unit : walk_unit;
+  assign op_unit         = (!unit_op_held[walk_unit] && (unit_op_held[!walk_unit] || !visit_direct)) ? !walk_unit : walk_unit;
   assign unit_op_free[0] = op_free && !op_unit;
   assign unit_op_free[1] = op_free && op_unit;
   assign op_go           = unit_op_valid[op_unit] && op_free;
@@ -377,9 +381,15 @@ module moco_engine
       .done_ready       (walk_taken && visit_unit),
       .done_length      (unit_length[unit]),
       .done_distance    (unit_distance[unit]),
-      .idle             (unit_idle[unit])
+      .idle             (unit_idle[unit]),
+      .link_held        (unit_link_held[unit])
     );
   end
+
+  // A link answer is due from the start link register or the chain's response register.
+  assign unit_link_due[0] = unit_link_held[0] || (chain_rsp_valid && !chain_rsp_tag[3] && !chain_rsp_tag[2]);
+  assign unit_link_due[1] = unit_link_held[1] || (chain_rsp_valid && !chain_rsp_tag[3] && chain_rsp_tag[2]);
+  assign visit_direct     = walk_valid || unit_link_due[walk_unit];
 
   assign walk_ready    = unit_start_ready[walk_unit];
   assign spec_ready    = unit_start_ready[!walk_unit];

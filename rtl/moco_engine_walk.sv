@@ -55,7 +55,8 @@ module moco_engine_walk
   input  logic        done_ready,
   output logic [8:0]  done_length,
   output logic [12:0] done_distance,
-  output logic        idle
+  output logic        idle,
+  output logic        link_held          // the start link is answered in this cycle
 );
 
   localparam int MAX_DISTANCE = 3808;
@@ -165,8 +166,11 @@ module moco_engine_walk
 
   // COMPARE ISSUE
   // A first compare goes to the port in the cycle it is formed when nothing is held, and is held otherwise.
-  assign op_valid     = held || (direct && ((start && first_exists) || link_load));
-  assign op_first     = !held;
+  // Only the visit's walk issues its start compare at once, because the lookahead reads the visit
+  // position for it. The compare of a link answer reads at held_lookahead, which holds the walk
+  // position whenever no compare is held.
+  assign op_valid     = held || (direct && start && first_exists) || link_load;
+  assign op_first     = !held && direct;
   assign op_held      = held;
   assign op_go        = op_valid && op_free;
   assign op_window    = held ? held_window : (start ? start_candidate[11:0] : answer_link[11:0]);
@@ -234,7 +238,7 @@ module moco_engine_walk
 
       if (done) begin
         held <= 1'b0;
-      end else if (load || (link_load && (held || !direct || !op_free))) begin
+      end else if (load || (link_load && (held || !op_free))) begin
         held <= 1'b1;
       end else if (op_go) begin
         held <= 1'b0;
@@ -302,6 +306,8 @@ module moco_engine_walk
         held_lookahead     <= position[8:0];
         held_limit         <= link_chunk;
         held_tag           <= {UNIT, generation, link_slot};
+      end else if (op_go) begin
+        held_lookahead     <= position[8:0];
       end
 
       if (link_answer) begin
@@ -345,5 +351,6 @@ module moco_engine_walk
   assign done_length   = best_length;
   assign done_distance = best_distance;
   assign idle          = !active;
+  assign link_held     = injected;
 
 endmodule
