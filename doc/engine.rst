@@ -339,11 +339,13 @@ A lookup has a front and a back. The front reads ``x`` to ``x + 2`` from
 the lookahead and hashes them, and the back reads the head table, forms
 the first candidate and writes the word back. The front takes its three
 bytes from the lookahead's byte lanes, a cycle before the rotated word is
-registered for a compare. A hashed request goes to the back in the same
-cycle when the back is free, and otherwise waits as hashed. The front of
-the next lookup runs while the back serves the previous one. A read
-therefore always follows the previous write-back, and no forward is
-needed.
+registered for a compare. When the back is idle, a hashed request reads
+the table in the same cycle, addressed by the hash itself, and the valid
+flag of the word is read with the data a cycle later. When the back is
+about to free, the request goes to its address register and reads in the
+next cycle, and otherwise it waits as hashed. The front of the next
+lookup runs while the back serves the previous one. A read therefore
+always follows the previous write-back, and no forward is needed.
 
 After each request the front guesses the next position (the request plus
 one) and hashes it while no request waits. A request for exactly that
@@ -367,21 +369,21 @@ discarded.
    * - 0
      - lookahead read of ``x`` to ``x + 2`` (skipped on a guess hit)
    * - 2
-     - hash from the byte lanes, head address register
+     - hash from the byte lanes, head read addressed by the hash, head
+       address register
    * - 3
-     - head read, word valid flag read
+     - word valid flag read, first candidate and write-back word
    * - 4
-     - first candidate and write-back word
-   * - 5
      - result to the lazy stage, write-back and link write
-   * - 6 or later
+   * - 5 or later
      - write-back and link write of a held lookup in the cycle of its
        commit, which the back may also use to take the next lookup
 
 The back takes a waiting lookup in the cycle of its result, so lookups
 in a row start every three cycles. A guess hit gives the result one
 cycle after the request when the guess was read ahead, three cycles
-after it otherwise, and a miss five cycles after it. The planned
+after it otherwise, and a miss four cycles after it when the back is
+idle. The planned
 alternation of read and write-back with a one-cycle forward is not built
 yet.
 
@@ -655,28 +657,44 @@ taken.
      - 0.248
      - 0.312
      - 0.240
+   * - 17
+     - idle head table read in the cycle of the hash
+     - 0.337
+     - 0.252
+     - 0.322
+     - 0.243
 
 The engine is still short of the 0.4 that the specification sets for
 8-byte compares. At candidate limit 2 and 8-byte compares the sustained
-set takes 191,568 cycles for 26,829 decisions. The second unit's walk is
-kept in 14,484 decisions, which are followed by the next one after 4.5
-cycles on average, and the other 12,344 after 10.2 cycles. The largest
-share is now the 5,434 pending visits that end without a result and whose
-``p + P`` was not walked early. They take 64,583 cycles, 11.9 each,
+set takes 185,753 cycles for 26,829 decisions. The second unit's walk is
+kept in 14,270 decisions, which are followed by the next one after 4.5
+cycles on average, and the other 12,558 after 9.7 cycles. The largest
+share is the 5,090 pending visits that end without a result and whose
+``p + P`` was not walked early. They take 56,137 cycles, 11.0 each,
 because a pending match is mostly decided before the lookup of ``p + P``
-returns. That lookup is requested at the decision of ``p`` and misses the
-guess, so it returns six cycles after the decision, and the walk of
-``p + 1`` now often ends sooner. Visits wait 30,465 cycles in all for
-their own lookup, 14,495 of them after these visits.
+returns. That lookup is requested in the cycle after the decision of
+``p`` and returns four cycles later, while a kept walk of ``p + 1`` is
+decided 4.2 cycles after ``p`` on average. Next come the 5,664 literals
+without a kept walk (42,922 cycles), whose ``v + 1`` lookup returned
+after the walk of ``v`` had ended, and the 859 pending visits that found
+a longer match, whose next position is looked up only at the decision
+(13,383 cycles).
+
+A walk of two candidates whose link is read at the start takes eight
+cycles from its start to the decision, three for the link read and four
+for the compare of the second candidate. Issuing the start compare of
+the early walk in the cycle it is formed, with its own lookahead slot,
+saved 195 of 191,568 cycles, because that compare is not what ends the
+walk, so we did not keep it.
 
 The next steps, in the order we expect them to pay:
 
-- Read the head table for ``p + P`` a cycle earlier, by addressing it
-  from the hash in the cycle of the lane read, or start that lookup from
-  the selection that ends the walk of ``p``.
-- Alternate head reads and write-backs with the one-cycle forward, so
-  that the lookup of ``v + 1`` returns one cycle after that of ``v``.
-- Give the early walk its own lookahead slot, so that its start compare
-  goes to the port in the cycle it is formed.
+- Start the lookup of ``p + P`` before the decision of ``p``, from a
+  register that the walk loads with the position plus the best length
+  at each selection.
+- Start the early walk from the head's result register, a cycle before
+  the lazy stage has taken the result.
+- Read the first link of a candidate from the head's result, so that a
+  walk that starts at once finds it held.
 
 None of these changes the tokens.

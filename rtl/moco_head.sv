@@ -94,7 +94,8 @@ module moco_head (
   logic [1:0]   lane_q;
   logic [7:0]   literal_q;
   logic [255:0] word_valid;        // cleared at tile start
-  logic         word_valid_q;
+  logic         direct_read;       // a request's hashed lookup reads the idle table in the cycle of its hash
+  logic [7:0]   sram_addr;
   logic         sram_ce;
   logic         sram_we;
   logic [63:0]  rdata;
@@ -180,20 +181,23 @@ module moco_head (
   // HEAD SRAM
   // A committed lookup writes back in its result cycle, and a held one in the cycle of its commit.
   assign write_now = ((state == DECIDE) && decide_valid && decide_commit) || ((state == RESULT) && res_ready && !peek_q);
-  assign sram_ce   = hashable_q && ((state == READ) || (state == GUESS_READ) || write_now);
+  assign sram_ce   = direct_read || (hashable_q && ((state == READ) || (state == GUESS_READ) || write_now));
+  assign sram_addr = direct_read ? bucket[9:2] : addr_q;
   assign sram_we   = write_now;
 
   moco_sram_256x64 u_head (
     .clk   (clk),
     .ce    (sram_ce),
     .we    (sram_we),
-    .addr  (addr_q),
+    .addr  (sram_addr),
     .wdata (write_word_q),
     .rdata (rdata)
   );
 
   // FIRST CANDIDATE AND WRITE-BACK WORD
-  assign old_word = word_valid_q ? rdata : {4{EMPTY}};
+  // The valid flag is read with the data, because a direct read has no address register yet. No write
+  // can fall between the read and its data.
+  assign old_word = word_valid[addr_q] ? rdata : {4{EMPTY}};
 
   // Each lane is written through a constant slice. Yosys turns a variable
   // part-select write into a shift by a negative amount, which Verilator
@@ -225,6 +229,7 @@ module moco_head (
 
   assign take       = hashed && (!hashed_guess || hit) && table_free;
   assign take_front = front[1] && !front_dead && !front_guess && table_free;
+  assign direct_read = front[1] && !front_dead && !front_guess && ((state == IDLE) || guessing);
   assign guess_read = (state == IDLE) && hashed && hashed_guess && !req_valid;
 
   always_ff @(posedge clk) begin
@@ -232,14 +237,14 @@ module moco_head (
       state <= IDLE;
     end else begin
       case (state)
-        IDLE:       if (take || take_front) state <= READ; else if (guess_read) state <= GUESS_READ;
+        IDLE:       if (direct_read) state <= DATA; else if (take) state <= READ; else if (guess_read) state <= GUESS_READ;
         READ:       state <= DATA;
         DATA:       state <= RESULT;
         RESULT:     if (res_ready) state <= peek_q ? DECIDE : ((take || take_front) ? READ : IDLE);
         DECIDE:     if (decide_valid) state <= (take || take_front) ? READ : IDLE;
-        GUESS_READ: state <= take ? DATA : (take_front ? READ : (hashed ? GUESS_DATA : IDLE));
-        GUESS_DATA: state <= take ? RESULT : (take_front ? READ : (hashed ? GUESS_HELD : IDLE));
-        GUESS_HELD: state <= take ? RESULT : (take_front ? READ : (hashed ? GUESS_HELD : IDLE));
+        GUESS_READ: state <= (take || direct_read) ? DATA : (hashed ? GUESS_DATA : IDLE);
+        GUESS_DATA: state <= take ? RESULT : (direct_read ? DATA : (hashed ? GUESS_HELD : IDLE));
+        GUESS_HELD: state <= take ? RESULT : (direct_read ? DATA : (hashed ? GUESS_HELD : IDLE));
         default:    state <= IDLE;
       endcase
     end
@@ -260,9 +265,6 @@ module moco_head (
       lane_q     <= hashed_lane;
       hashable_q <= hashed_hashable;
       literal_q  <= hashed_literal;
-    end
-    if ((state == READ) || (state == GUESS_READ)) begin
-      word_valid_q <= word_valid[addr_q];
     end
     if ((state == DATA) || (state == GUESS_DATA)) begin
       candidate_q  <= hashable_q ? old_word[16*lane_q +: 16] : EMPTY;
