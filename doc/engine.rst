@@ -438,8 +438,11 @@ the lazy stage decides in that cycle, and the next walk starts one cycle
 later.
 
 We run two walk units. Unit ``walk_unit`` walks the visit, and while it
-does, the other unit walks the position of the second lookup once that
-lookup has returned. Without a pending match this is ``v + 1``. With a
+does, the other unit walks the position of the second lookup once the
+head presents its result. The head's position is compared with the
+second lookup's position a cycle before the result, so the walk can start
+from the head's result register before the lazy stage has taken it.
+Without a pending match this is ``v + 1``. With a
 pending match ``(p, P)`` it is ``p + P``, whose lookup is read ahead and
 waits for the decision (see Head table). That walk does not know its
 selection rule yet, so it reads links and compares as usual but selects
@@ -663,38 +666,44 @@ taken.
      - 0.252
      - 0.322
      - 0.243
+   * - 18
+     - early walk started from the head's result register
+     - 0.343
+     - 0.264
+     - 0.326
+     - 0.255
 
 The engine is still short of the 0.4 that the specification sets for
 8-byte compares. At candidate limit 2 and 8-byte compares the sustained
-set takes 185,753 cycles for 26,829 decisions. The second unit's walk is
-kept in 14,270 decisions, which are followed by the next one after 4.5
-cycles on average, and the other 12,558 after 9.7 cycles. The largest
-share is the 5,090 pending visits that end without a result and whose
-``p + P`` was not walked early. They take 56,137 cycles, 11.0 each,
-because a pending match is mostly decided before the lookup of ``p + P``
-returns. That lookup is requested in the cycle after the decision of
+set takes 183,343 cycles for 26,829 decisions. The second unit's walk is
+kept in 16,884 decisions, which are followed by the next one after 4.8
+cycles on average, and the other 9,944 after 10.4 cycles. The largest
+share is the 3,873 pending visits that end without a result and whose
+``p + P`` was not walked early. They take 45,307 cycles, 11.7 each,
+because the pending match was decided before the lookup of ``p + P``
+returned. That lookup is requested in the cycle after the decision of
 ``p`` and returns four cycles later, while a kept walk of ``p + 1`` is
-decided 4.2 cycles after ``p`` on average. Next come the 5,664 literals
-without a kept walk (42,922 cycles), whose ``v + 1`` lookup returned
+decided 4.6 cycles after ``p`` on average. Next come the 4,234 literals
+without a kept walk (33,196 cycles), whose ``v + 1`` lookup returned
 after the walk of ``v`` had ended, and the 859 pending visits that found
 a longer match, whose next position is looked up only at the decision
-(13,383 cycles).
+(14,119 cycles). Visits wait 22,984 cycles in all for their own lookup.
 
 A walk of two candidates whose link is read at the start takes eight
 cycles from its start to the decision, three for the link read and four
 for the compare of the second candidate. Issuing the start compare of
 the early walk in the cycle it is formed, with its own lookahead slot,
-saved 195 of 191,568 cycles, because that compare is not what ends the
-walk, so we did not keep it.
+saved 195 of 191,568 cycles after step 16, because that compare is not
+what ends the walk, so we did not keep it.
 
 The next steps, in the order we expect them to pay:
 
 - Start the lookup of ``p + P`` before the decision of ``p``, from a
   register that the walk loads with the position plus the best length
   at each selection.
-- Start the early walk from the head's result register, a cycle before
-  the lazy stage has taken the result.
 - Read the first link of a candidate from the head's result, so that a
   walk that starts at once finds it held.
+- Alternate head reads and write-backs with the one-cycle forward, so
+  that the two lookups after an emitted match return a cycle apart.
 
 None of these changes the tokens.

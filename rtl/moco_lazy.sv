@@ -125,6 +125,8 @@ module moco_lazy (
   logic        spec;             // the other unit walks visit + 1
   logic        spec_live;
   logic        keep;             // the decision visits visit + 1, which the other unit already walks
+  logic        result_for_b;     // the head's lookup is b_expect, compared a cycle before its result
+  logic        b_now;            // b is valid or its result is presented in this cycle
 
   // ARRIVAL, registered a cycle ahead
   logic signed [18:0] held;         // bytes in the rows written so far
@@ -211,10 +213,12 @@ module moco_lazy (
 
   // SECOND WALK START
   // The second lookup is visit + 1 without a pending match and the end of the pending match with one, and its walk waits for the rule.
-  assign spec_valid      = (phase == WALK) && !spec && !spec_abort && b_valid && expect_arrived;
+  // The walk may start from the head's result before b takes it, so the candidate is chosen from registers.
+  assign b_now           = b_valid || (res_valid && result_for_b);
+  assign spec_valid      = (phase == WALK) && !spec && !spec_abort && b_now && expect_arrived;
   assign spec_position   = b_expect;
-  assign spec_candidate  = b_candidate;
-  assign spec_link_valid = b_link_valid;
+  assign spec_candidate  = b_valid ? b_candidate : res_candidate;
+  assign spec_link_valid = b_valid && b_link_valid;
   assign spec_link       = b_link;
   assign spec_limit      = last_known ? limit_of(expect_left) : 9'(MAX_MATCH);
   assign spec_live       = spec || (spec_valid && spec_ready);
@@ -375,6 +379,13 @@ module moco_lazy (
         b_literal   <= res_literal;
       end
     end
+  end
+
+  // EARLY RESULT
+  // The head's position is compared with b_expect a cycle before its result, so the second walk can start
+  // from the result register. The compare is dropped when a decision or tile start moves b_expect or the visit.
+  always_ff @(posedge clk) begin
+    result_for_b <= (res_position == b_expect) && (res_position != visit) && !decide && !tile_start;
   end
 
   // ARRIVAL
