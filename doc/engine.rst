@@ -392,7 +392,10 @@ Chain
 
 Links are collected in an open pair register and written as one word when
 a link for another word arrives. A read of the open pair's word takes the
-link from the register. A pair write has priority over a read, which then
+link from the register. The engine compares each read source (the two
+walk units and the link fetch) with the open pair's word beside the port
+arbitration, and the chain takes the result of the source that wins. A
+pair write has priority over a read, which then
 waits a cycle. A link read returns three cycles after it is taken, with
 the tag of the walk that asked for it.
 

@@ -14,6 +14,9 @@ module moco_chain (
   output logic        read_ready,
   input  logic [11:0] read_position,
   input  logic [3:0]  read_tag,
+  input  logic        read_forward,   // read_position lies in the open pair, compared by the requester
+  output logic        pair_open,
+  output logic [10:0] pair_word,
   output logic        rsp_valid,
   output logic [3:0]  rsp_tag,
   output logic [15:0] rsp_link
@@ -21,9 +24,7 @@ module moco_chain (
 
   localparam logic [15:0] EMPTY = 16'hFFFF;
 
-  logic [10:0] pair_word;
   logic [15:0] pair_lane [2];
-  logic        pair_open;
   logic        flush;
   logic        read_go;
   logic        sram_ce;
@@ -99,7 +100,7 @@ module moco_chain (
       read_r    <= read_q;
       rsp_valid <= read_r;
     end
-    forward_q      <= pair_open && (pair_word == read_position[11:1]);
+    forward_q      <= read_forward;
     forward_link_q <= pair_lane[read_position[0]];
     lane_q         <= read_position[0];
     forward_r      <= forward_q;

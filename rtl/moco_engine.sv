@@ -274,6 +274,10 @@ module moco_engine
   logic         chain_valid;
   logic         chain_ready;
   logic [11:0]  chain_position;
+  logic         chain_forward;
+  logic         pair_open;
+  logic [10:0]  pair_word;
+  logic [2:0]   source_forward;
   logic [3:0]   chain_tag;
   logic         chain_rsp_valid;
   logic [3:0]   chain_rsp_tag;
@@ -292,6 +296,12 @@ module moco_engine
   assign chain_position = unit_chain_valid[0] ? unit_chain_position[0] : (unit_chain_valid[1] ? unit_chain_position[1] : fetch_position);
   assign chain_tag      = unit_chain_valid[0] ? unit_chain_tag[0] : (unit_chain_valid[1] ? unit_chain_tag[1] : 4'b1000);
 
+  // The open-pair test is made on each source before the choice, so that it runs beside the arbitration.
+  assign source_forward[0] = pair_open && (pair_word == unit_chain_position[0][11:1]);
+  assign source_forward[1] = pair_open && (pair_word == unit_chain_position[1][11:1]);
+  assign source_forward[2] = pair_open && (pair_word == fetch_position[11:1]);
+  assign chain_forward  = unit_chain_valid[0] ? source_forward[0] : (unit_chain_valid[1] ? source_forward[1] : source_forward[2]);
+
   moco_chain u_chain (
     .clk           (clk),
     .rst           (rst),
@@ -303,6 +313,9 @@ module moco_engine
     .read_ready    (chain_ready),
     .read_position (chain_position),
     .read_tag      (chain_tag),
+    .read_forward  (chain_forward),
+    .pair_open     (pair_open),
+    .pair_word     (pair_word),
     .rsp_valid     (chain_rsp_valid),
     .rsp_tag       (chain_rsp_tag),
     .rsp_link      (chain_rsp_link)
