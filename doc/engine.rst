@@ -458,8 +458,11 @@ nothing, and its lengths stay in its slots. When ``v`` is decided:
 - otherwise the other unit is stopped in the next cycle and its late
   answers are dropped.
 
-Compare and link tags carry the unit, and the compare decodes the unit
-bit into one valid line a unit. The early walk issues its start compare
+Each unit has two start ports, one for the visit and one for the
+position after it, and ``walk_unit`` picks the port. Whatever may issue a
+compare or a link read in the start cycle reads its own port, so the
+choice stays out of those paths. Compare and link tags carry the unit,
+and the compare decodes the unit bit into one valid line a unit. The early walk issues its start compare
 through its register, because the lookahead reads the visit position
 for a start compare, and issues the compare of a link answer at once
 when it has the port. A walk that starts in the decision cycle is kept

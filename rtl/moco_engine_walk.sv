@@ -8,14 +8,20 @@ module moco_engine_walk
   input  logic        clk,
   input  logic        rst,
 
-  // START
-  input  logic        start_valid,
+  // START, at the visit when direct and at the position after it otherwise
+  input  logic        visit_valid,
+  input  logic [16:0] visit_position,
+  input  logic [15:0] visit_candidate,
+  input  logic        visit_link_valid,  // link of visit_candidate already read
+  input  logic [15:0] visit_link,
+  input  logic [8:0]  visit_limit,       // min(258, bytes left)
+  input  logic        early_valid,
+  input  logic [16:0] early_position,
+  input  logic [15:0] early_candidate,
+  input  logic        early_link_valid,
+  input  logic [15:0] early_link,
+  input  logic [8:0]  early_limit,
   output logic        start_ready,
-  input  logic [16:0] start_position,
-  input  logic [15:0] start_candidate,
-  input  logic        start_link_valid,  // link of start_candidate already read
-  input  logic [15:0] start_link,
-  input  logic [8:0]  start_limit,       // min(258, bytes left)
   input  logic [2:0]  candidates,
   input  logic [8:0]  nice,
 
@@ -99,14 +105,39 @@ module moco_engine_walk
   logic [11:0] link_position;
 
   // START CHECK
+  // The ports and registers take the chosen start. Whatever may issue a compare or a link read in
+  // the start cycle uses the port of its own start, so the choice stays out of those cones.
+  logic        start_valid;
+  logic [16:0] start_position;
+  logic [15:0] start_candidate;
+  logic        start_link_valid;
+  logic [15:0] start_link;
+  logic [8:0]  start_limit;
   logic        start;
+  logic        visit_go;
+  logic        early_go;
+  logic [16:0] visit_distance;
+  logic        visit_exists;
+  logic [4:0]  visit_span;
+  logic [4:0]  visit_chunk;
   logic [16:0] start_distance;
   logic        start_in_window;
   logic [4:0]  start_chunk;
   logic [4:0]  first_chunk;
   logic        first_exists;
 
+  assign start_valid      = direct ? visit_valid : early_valid;
+  assign start_position   = direct ? visit_position : early_position;
+  assign start_candidate  = direct ? visit_candidate : early_candidate;
+  assign start_link_valid = direct ? visit_link_valid : early_link_valid;
+  assign start_link       = direct ? visit_link : early_link;
+  assign start_limit      = direct ? visit_limit : early_limit;
+
   assign start           = start_valid && start_ready;
+  assign visit_go        = direct && visit_valid && start_ready;
+  assign early_go        = !direct && early_valid && start_ready;
+  assign visit_distance  = visit_position - {1'b0, visit_candidate};
+  assign visit_exists    = (visit_distance != 17'd0) && (visit_distance <= 17'(MAX_DISTANCE)) && (candidates != 3'd0);
   assign start_distance  = start_position - {1'b0, start_candidate};
   assign start_in_window = (start_distance != 17'd0) && (start_distance <= 17'(MAX_DISTANCE));
   assign first_exists    = start_in_window && (candidates != 3'd0);
@@ -163,20 +194,22 @@ module moco_engine_walk
 
   assign start_chunk = ((5'd16 - {2'b0, start_candidate[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, start_candidate[2:0]} : 5'(COMPARE_BYTES);
   assign first_chunk = ({4'b0, start_chunk} < start_limit) ? start_chunk : start_limit[4:0];
+  assign visit_span  = ((5'd16 - {2'b0, visit_candidate[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, visit_candidate[2:0]} : 5'(COMPARE_BYTES);
+  assign visit_chunk = ({4'b0, visit_span} < visit_limit) ? visit_span : visit_limit[4:0];
 
   // COMPARE ISSUE
   // A first compare goes to the port in the cycle it is formed when nothing is held, and is held otherwise.
   // Only the visit's walk issues its start compare at once, because the lookahead reads the visit
   // position for it. The compare of a link answer reads at held_lookahead, which holds the walk
   // position whenever no compare is held.
-  assign op_valid     = held || (direct && start && first_exists) || link_load;
+  assign op_valid     = held || (visit_go && visit_exists) || link_load;
   assign op_first     = !held && direct;
   assign op_held      = held;
   assign op_go        = op_valid && op_free;
-  assign op_window    = held ? held_window : (start ? start_candidate[11:0] : answer_link[11:0]);
+  assign op_window    = held ? held_window : (visit_go ? visit_candidate[11:0] : answer_link[11:0]);
   assign op_lookahead = held_lookahead;
-  assign op_limit     = held ? held_limit : (start ? first_chunk : link_chunk);
-  assign op_tag       = held ? held_tag : (start ? {UNIT, generation + 2'd1, 2'd0} : {UNIT, generation, link_slot});
+  assign op_limit     = held ? held_limit : (visit_go ? visit_chunk : link_chunk);
+  assign op_tag       = held ? held_tag : (visit_go ? {UNIT, generation + 2'd1, 2'd0} : {UNIT, generation, link_slot});
 
   // SELECTION
   logic [1:0]  retire_slot;
@@ -341,9 +374,20 @@ module moco_engine_walk
   // LINK REQUEST
   // A slot is reused only after its earlier candidate is selected from, which matters for limits above four.
   // The first link is read as the walk starts, before the first candidate is checked, and is dropped if unused.
-  assign chain_valid    = start ? (candidates > 3'd1) && !start_link_valid : link_want && !done && ({1'b0, link_index} < {1'b0, retire} + 4'd4);
-  assign chain_position = start ? start_candidate[11:0] : link_position;
-  assign chain_tag      = {1'b0, UNIT, start ? generation + 2'd1 : generation};
+  always_comb begin
+    if (visit_go) begin
+      chain_valid    = (candidates > 3'd1) && !visit_link_valid;
+      chain_position = visit_candidate[11:0];
+    end else if (early_go) begin
+      chain_valid    = (candidates > 3'd1) && !early_link_valid;
+      chain_position = early_candidate[11:0];
+    end else begin
+      chain_valid    = link_want && !done && ({1'b0, link_index} < {1'b0, retire} + 4'd4);
+      chain_position = link_position;
+    end
+  end
+
+  assign chain_tag      = {1'b0, UNIT, (visit_go || early_go) ? generation + 2'd1 : generation};
 
   // OUTPUTS
   assign start_ready   = !active;
