@@ -440,14 +440,17 @@ goes to the lazy stage in the cycle after the selection that ends it,
 the lazy stage decides in that cycle, and the next walk starts one cycle
 later.
 
+A walk may start from the head's result register in the cycle the
+result is presented, before the lazy stage has taken it. The lazy stage
+compares the head's position with the visit and with the second
+lookup's position a cycle ahead and drops the comparison when a decision
+or a tile start moves them, so the start is decided from registers.
+
 We run two walk units. Unit ``walk_unit`` walks the visit, and while it
 does, the other unit walks the position of the second lookup once the
-head presents its result. The head's position is compared with the
-second lookup's position a cycle before the result, so the walk can start
-from the head's result register before the lazy stage has taken it.
-Without a pending match this is ``v + 1``. With a
-pending match ``(p, P)`` it is ``p + P``, whose lookup is read ahead and
-waits for the decision (see Head table). That walk does not know its
+head presents its result. Without a pending match this is ``v + 1``.
+With a pending match ``(p, P)`` it is ``p + P``, whose lookup is read
+ahead and waits for the decision (see Head table). That walk does not know its
 selection rule yet, so it reads links and compares as usual but selects
 nothing, and its lengths stay in its slots. When ``v`` is decided:
 
@@ -678,37 +681,53 @@ taken.
      - 0.264
      - 0.326
      - 0.255
+   * - 19
+     - visit's walk started from the head's result register
+     - 0.355
+     - 0.266
+     - 0.339
+     - 0.257
 
 The engine is still short of the 0.4 that the specification sets for
 8-byte compares. At candidate limit 2 and 8-byte compares the sustained
-set takes 183,343 cycles for 26,829 decisions. The second unit's walk is
-kept in 16,884 decisions, which are followed by the next one after 4.8
-cycles on average, and the other 9,944 after 10.4 cycles. The largest
-share is the 3,873 pending visits that end without a result and whose
-``p + P`` was not walked early. They take 45,307 cycles, 11.7 each,
-because the pending match was decided before the lookup of ``p + P``
-returned. That lookup is requested in the cycle after the decision of
-``p`` and returns four cycles later, while a kept walk of ``p + 1`` is
-decided 4.6 cycles after ``p`` on average. Next come the 4,234 literals
-without a kept walk (33,196 cycles), whose ``v + 1`` lookup returned
-after the walk of ``v`` had ended, and the 859 pending visits that found
-a longer match, whose next position is looked up only at the decision
-(14,119 cycles). Visits wait 22,984 cycles in all for their own lookup.
+set takes 176,153 cycles for 26,829 decisions. The second unit's walk is
+kept in 17,423 decisions, which are followed by the next one after 5.1
+cycles on average, and the other 9,405 after 9.4 cycles. The largest
+shares are:
 
-A walk of two candidates whose link is read at the start takes eight
-cycles from its start to the decision, three for the link read and four
-for the compare of the second candidate. Issuing the start compare of
-the early walk in the cycle it is formed, with its own lookahead slot,
-saved 195 of 191,568 cycles after step 16, because that compare is not
-what ends the walk, so we did not keep it.
+- 3,244 pending visits that end without a result and whose ``p + P`` was
+  not walked early (32,580 cycles). The lookup of ``p + P`` is requested
+  in the cycle after the decision of ``p`` and returns four cycles later,
+  and the pending walk of ``p + 1`` is often decided before that.
+- 4,377 literals without a kept walk (32,298 cycles), whose ``v + 1``
+  lookup returned after the walk of ``v`` had ended.
+- 859 pending visits that found a longer match (13,282 cycles), whose
+  next position is looked up only at the decision.
+
+Visits wait 15,686 cycles in all for their own lookup. A walk of two
+candidates whose link is read at the start takes eight cycles from its
+start to the decision, three for the link read and four for the compare
+of the second candidate. Issuing the start compare of the early walk in
+the cycle it is formed, with its own lookahead slot, saved 195 of
+191,568 cycles after step 16, because that compare is not what ends the
+walk, so we did not keep it.
+
+The top-level bench reads 0.234 (``FIGURE engine_bytes_per_cycle``, the
+slower engine) where the unit bench reads 0.339, for two reasons that we
+measured. Its workload tiles hold 0.53 tokens a byte against 0.32 in the
+sustained set and run at 0.255 alone in the unit bench, and the figure
+covers only 40,012 cycles from the start of tile 1, in which engine 0
+works on the first 9.4 KB of tile 0 (0.244 alone), has no beat offered
+in 32% of the cycles and holds its visit for input bytes in 8.4%, while
+``tw_ready`` is never low.
 
 The next steps, in the order we expect them to pay:
 
 - Start the lookup of ``p + P`` before the decision of ``p``, from a
   register that the walk loads with the position plus the best length
   at each selection.
-- Read the first link of a candidate from the head's result, so that a
-  walk that starts at once finds it held.
+- Look up ``v + 2`` while ``v`` is walked, so that a literal finds the
+  walk of ``v + 1`` started.
 - Alternate head reads and write-backs with the one-cycle forward, so
   that the two lookups after an emitted match return a cycle apart.
 

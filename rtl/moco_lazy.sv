@@ -125,7 +125,9 @@ module moco_lazy (
   logic        spec;             // the other unit walks visit + 1
   logic        spec_live;
   logic        keep;             // the decision visits visit + 1, which the other unit already walks
+  logic        result_for_a;     // the head's lookup is the visit, compared a cycle before its result
   logic        result_for_b;     // the head's lookup is b_expect, compared a cycle before its result
+  logic        a_now;            // a is valid or its result is presented in this cycle
   logic        b_now;            // b is valid or its result is presented in this cycle
 
   // ARRIVAL, registered a cycle ahead
@@ -200,10 +202,12 @@ module moco_lazy (
   endfunction
 
   // WALK START
-  assign walk_valid     = (phase == VISIT) && a_valid && visit_arrived;
+  // The visit's walk may start from the head's result before a takes it, like the second walk.
+  assign a_now          = a_valid || (res_valid && result_for_a);
+  assign walk_valid     = (phase == VISIT) && a_now && visit_arrived;
   assign walk_position  = visit;
-  assign walk_candidate = a_candidate;
-  assign walk_link_valid = a_link_valid;
+  assign walk_candidate = a_valid ? a_candidate : res_candidate;
+  assign walk_link_valid = a_valid && a_link_valid;
   assign walk_link      = a_link;
   assign walk_limit     = last_known ? limit_of(visit_left) : 9'(MAX_MATCH);
   assign walk_pending   = pending;
@@ -382,9 +386,10 @@ module moco_lazy (
   end
 
   // EARLY RESULT
-  // The head's position is compared with b_expect a cycle before its result, so the second walk can start
-  // from the result register. The compare is dropped when a decision or tile start moves b_expect or the visit.
+  // The head's position is compared with the visit and b_expect a cycle before its result, so either walk
+  // can start from the result register. The compare is dropped when a decision or tile start moves them.
   always_ff @(posedge clk) begin
+    result_for_a <= (res_position == visit) && !decide && !tile_start;
     result_for_b <= (res_position == b_expect) && (res_position != visit) && !decide && !tile_start;
   end
 
