@@ -383,9 +383,8 @@ The back takes a waiting lookup in the cycle of its result, so lookups
 in a row start every three cycles. A guess hit gives the result one
 cycle after the request when the guess was read ahead, three cycles
 after it otherwise, and a miss four cycles after it when the back is
-idle. The planned
-alternation of read and write-back with a one-cycle forward is not built
-yet.
+idle. The planned alternation of read and write-back with a one-cycle
+forward is not built yet.
 
 Chain
 ~~~~~
@@ -395,9 +394,9 @@ a link for another word arrives. A read of the open pair's word takes the
 link from the register. The engine compares each read source (the two
 walk units and the link fetch) with the open pair's word beside the port
 arbitration, and the chain takes the result of the source that wins. A
-pair write has priority over a read, which then
-waits a cycle. A link read returns three cycles after it is taken, with
-the tag of the walk that asked for it.
+pair write has priority over a read, which then waits a cycle. A link
+read returns three cycles after it is taken, with the tag of the walk
+that asked for it.
 
 The lazy stage also reads the first link of every candidate that a
 lookup returns, in chain cycles that the walk leaves free, and keeps it
@@ -450,9 +449,10 @@ We run two walk units. Unit ``walk_unit`` walks the visit, and while it
 does, the other unit walks the position of the second lookup once the
 head presents its result. Without a pending match this is ``v + 1``.
 With a pending match ``(p, P)`` it is ``p + P``, whose lookup is read
-ahead and waits for the decision (see Head table). That walk does not know its
-selection rule yet, so it reads links and compares as usual but selects
-nothing, and its lengths stay in its slots. When ``v`` is decided:
+ahead and waits for the decision (see Head table). That walk does not
+know its selection rule yet, so it reads links and compares as usual but
+selects nothing, and its lengths stay in its slots. When ``v`` is
+decided:
 
 - if the walked position is visited next (a literal or a new pending
   match without a pending match, no result with one), the other unit
@@ -465,12 +465,13 @@ Each unit has two start ports, one for the visit and one for the
 position after it, and ``walk_unit`` picks the port. Whatever may issue a
 compare or a link read in the start cycle reads its own port, so the
 choice stays out of those paths. Compare and link tags carry the unit,
-and the compare decodes the unit bit into one valid line a unit. The early walk issues its start compare
-through its register, because the lookahead reads the visit position
-for a start compare, and issues the compare of a link answer at once
-when it has the port. A walk that starts in the decision cycle is kept
-or stopped like an earlier one, because the decision takes the start
-from registers (``spec_valid`` and the unit's ``start_ready``).
+and the compare decodes the unit bit into one valid line a unit. The
+early walk issues its start compare through its register, because the
+lookahead reads the visit position for a start compare, and issues the
+compare of a link answer at once when it has the port. A walk that
+starts in the decision cycle is kept or stopped like an earlier one,
+because the decision takes the start from registers (``spec_valid`` and
+the unit's ``start_ready``).
 
 Selection starts at a length of 2, so a walk that takes nothing returns
 2 and the lazy stage reads any length below 3 as no result. This keeps
@@ -537,7 +538,9 @@ The ORFS synthesis of the whole block counts about 10 to 20 percent more.
 
 The cell counts predate the arrival registers and byte counts (see Arrival
 tests and limits), which add 49 flip-flops and about 800 cells to
-``moco_engine``, most of them in ``moco_lazy``.
+``moco_engine``, most of them in ``moco_lazy``. Steps 11 to 19 of the
+throughput table take ``moco_engine`` from 27,205 to 27,493 cells and
+from 5,283 to 5,285 flip-flops in the same mapping.
 
 The lookahead is set by its storage. The kit has no flip-flop with an
 enable, so each of the 2,304 row bits costs a flip-flop and a hold
@@ -699,8 +702,11 @@ shares are:
   not walked early (32,580 cycles). The lookup of ``p + P`` is requested
   in the cycle after the decision of ``p`` and returns four cycles later,
   and the pending walk of ``p + 1`` is often decided before that.
-- 4,377 literals without a kept walk (32,298 cycles), whose ``v + 1``
-  lookup returned after the walk of ``v`` had ended.
+- 4,377 literals without a kept walk (32,298 cycles). In 2,140 of them
+  the walk finds no candidate in the window and ends a cycle after the
+  start, and the visit has waited two to four cycles for its lookup,
+  because the guess of the next position is hashed and read only after
+  the previous request, one lookup after another.
 - 859 pending visits that found a longer match (13,282 cycles), whose
   next position is looked up only at the decision.
 
@@ -710,7 +716,9 @@ start to the decision, three for the link read and four for the compare
 of the second candidate. Issuing the start compare of the early walk in
 the cycle it is formed, with its own lookahead slot, saved 195 of
 191,568 cycles after step 16, because that compare is not what ends the
-walk, so we did not keep it.
+walk, so we did not keep it. Reading the table for a guess in the cycle
+of its hash raised the figures by 0.001 after step 19, and we did not
+keep it either.
 
 The top-level bench reads 0.234 (``FIGURE engine_bytes_per_cycle``, the
 slower engine) where the unit bench reads 0.339, for two reasons that we
@@ -718,17 +726,17 @@ measured. Its workload tiles hold 0.53 tokens a byte against 0.32 in the
 sustained set and run at 0.255 alone in the unit bench, and the figure
 covers only 40,012 cycles from the start of tile 1, in which engine 0
 works on the first 9.4 KB of tile 0 (0.244 alone), has no beat offered
-in 32% of the cycles and holds its visit for input bytes in 8.4%, while
-``tw_ready`` is never low.
+in 32% of the cycles and has its visit wait for input bytes in 8.4%,
+while ``tw_ready`` is never low.
 
 The next steps, in the order we expect them to pay:
 
 - Start the lookup of ``p + P`` before the decision of ``p``, from a
   register that the walk loads with the position plus the best length
   at each selection.
-- Look up ``v + 2`` while ``v`` is walked, so that a literal finds the
-  walk of ``v + 1`` started.
-- Alternate head reads and write-backs with the one-cycle forward, so
-  that the two lookups after an emitted match return a cycle apart.
+- Alternate head reads and write-backs with the one-cycle forward, and
+  hash and read two guesses ahead, so that a run of literals without
+  candidates is not held to one lookup after another and the two
+  lookups after an emitted match return a cycle apart.
 
 None of these changes the tokens.
