@@ -394,9 +394,10 @@ a link for another word arrives. A read of the open pair's word takes the
 link from the register. The engine compares each read source (the two
 walk units and the link fetch) with the open pair's word beside the port
 arbitration, and the chain takes the result of the source that wins. A
-pair write has priority over a read, which then waits a cycle. A link
-read returns three cycles after it is taken, with the tag of the walk
-that asked for it.
+pair write has priority over a read, which then waits a cycle. The
+chain SRAM is addressed by the request in its own cycle, without an
+address register, so a link read returns two cycles after it is taken,
+with the tag of the walk that asked for it.
 
 The lazy stage also reads the first link of every candidate that a
 lookup returns, in chain cycles that the walk leaves free, and keeps it
@@ -491,7 +492,7 @@ For the first two candidates the cycles are:
    * - 1
      - link answer, second compare issued
      -
-   * - 3
+   * - 2
      -
      - link answer, second compare issued
    * - 4
@@ -500,10 +501,10 @@ For the first two candidates the cycles are:
    * - 5
      - second count, selection
      -
-   * - 7
+   * - 6
      -
      - second count, selection
-   * - 6 or 8
+   * - 6 or 7
      - walk result, lazy decision
      - walk result, lazy decision
 
@@ -538,9 +539,10 @@ The ORFS synthesis of the whole block counts about 10 to 20 percent more.
 
 The cell counts predate the arrival registers and byte counts (see Arrival
 tests and limits), which add 49 flip-flops and about 800 cells to
-``moco_engine``, most of them in ``moco_lazy``. Steps 11 to 19 of the
-throughput table take ``moco_engine`` from 27,205 to 27,493 cells and
-from 5,283 to 5,285 flip-flops in the same mapping.
+``moco_engine``, most of them in ``moco_lazy``. Steps 11 to 20 of the
+throughput table take ``moco_engine`` from 27,205 to 27,573 cells and
+from 5,283 to 5,217 flip-flops in the same mapping, the chain's address
+and data registers having gone in step 20.
 
 The lookahead is set by its storage. The kit has no flip-flop with an
 enable, so each of the 2,304 row bits costs a flip-flop and a hold
@@ -690,29 +692,35 @@ taken.
      - 0.266
      - 0.339
      - 0.257
+   * - 20
+     - chain SRAM addressed without a register, links in two cycles
+     - 0.377
+     - 0.300
+     - 0.357
+     - 0.287
 
 The engine is still short of the 0.4 that the specification sets for
 8-byte compares. At candidate limit 2 and 8-byte compares the sustained
-set takes 176,153 cycles for 26,829 decisions. The second unit's walk is
-kept in 17,423 decisions, which are followed by the next one after 5.1
-cycles on average, and the other 9,405 after 9.4 cycles. The largest
+set takes 167,593 cycles for 26,829 decisions. The second unit's walk is
+kept in 17,088 decisions, which are followed by the next one after 4.8
+cycles on average, and the other 9,740 after 8.8 cycles. The largest
 shares are:
 
-- 3,244 pending visits that end without a result and whose ``p + P`` was
-  not walked early (32,580 cycles). The lookup of ``p + P`` is requested
+- 3,824 pending visits that end without a result and whose ``p + P`` was
+  not walked early (37,005 cycles). The lookup of ``p + P`` is requested
   in the cycle after the decision of ``p`` and returns four cycles later,
   and the pending walk of ``p + 1`` is often decided before that.
-- 4,377 literals without a kept walk (32,298 cycles). In 2,140 of them
-  the walk finds no candidate in the window and ends a cycle after the
-  start, and the visit has waited two to four cycles for its lookup,
-  because the guess of the next position is hashed and read only after
-  the previous request, one lookup after another.
-- 859 pending visits that found a longer match (13,282 cycles), whose
+- 4,535 literals without a kept walk (31,592 cycles). Many of these
+  walks find no candidate in the window and end a cycle after the start,
+  and the visit has waited two to four cycles for its lookup, because
+  the guess of the next position is hashed and read only after the
+  previous request, one lookup after another.
+- 859 pending visits that found a longer match (12,422 cycles), whose
   next position is looked up only at the decision.
 
-Visits wait 15,686 cycles in all for their own lookup. A walk of two
-candidates whose link is read at the start takes eight cycles from its
-start to the decision, three for the link read and four for the compare
+Visits wait 15,840 cycles in all for their own lookup. A walk of two
+candidates whose link is read at the start takes seven cycles from its
+start to the decision, two for the link read and four for the compare
 of the second candidate. Issuing the start compare of the early walk in
 the cycle it is formed, with its own lookahead slot, saved 195 of
 191,568 cycles after step 16, because that compare is not what ends the
@@ -720,14 +728,16 @@ walk, so we did not keep it. Reading the table for a guess in the cycle
 of its hash raised the figures by 0.001 after step 19, and we did not
 keep it either.
 
-The top-level bench reads 0.234 (``FIGURE engine_bytes_per_cycle``, the
-slower engine) where the unit bench reads 0.339, for two reasons that we
+The top-level bench reads 0.246 (``FIGURE engine_bytes_per_cycle``, the
+slower engine) where the unit bench reads 0.357, for two reasons that we
 measured. Its workload tiles hold 0.53 tokens a byte against 0.32 in the
-sustained set and run at 0.255 alone in the unit bench, and the figure
-covers only 40,012 cycles from the start of tile 1, in which engine 0
-works on the first 9.4 KB of tile 0 (0.244 alone), has no beat offered
-in 32% of the cycles and has its visit wait for input bytes in 8.4%,
-while ``tw_ready`` is never low.
+sustained set and run at 0.274 alone in the unit bench, and the figure
+covers only 40,012 cycles from the start of tile 1, in which the slower
+engine works on the first 9.9 KB of tile 1 (0.263 alone), has no beat
+offered in 37% of the cycles and has its visit wait for input bytes in
+9.5%, while ``tw_ready`` is never low. The window counts the bytes taken
+into the input buffers as well, so the other engine reads 0.269 against
+0.262 for its tile alone.
 
 The next steps, in the order we expect them to pay:
 
@@ -738,5 +748,8 @@ The next steps, in the order we expect them to pay:
   hash and read two guesses ahead, so that a run of literals without
   candidates is not held to one lookup after another and the two
   lookups after an emitted match return a cycle apart.
+- Confirm in placement that the chain SRAM inputs, now driven without a
+  register, stay off the worst endpoints, and register them again if
+  they do not.
 
 None of these changes the tokens.

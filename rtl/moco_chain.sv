@@ -9,7 +9,7 @@ module moco_chain (
   input  logic [11:0] link_position,
   input  logic [15:0] link_value,
 
-  // LINK READ, answered three cycles after the request is taken
+  // LINK READ, answered two cycles after the request is taken
   input  logic        read_valid,
   output logic        read_ready,
   input  logic [11:0] read_position,
@@ -38,12 +38,7 @@ module moco_chain (
   logic [15:0] forward_link_q;
   logic        lane_q;
   logic        read_q;
-  logic        forward_r;
-  logic [15:0] forward_link_r;
-  logic        lane_r;
-  logic        read_r;
   logic [3:0]  tag_q;
-  logic [3:0]  tag_r;
 
   // OPEN PAIR
   assign flush = link_valid && pair_open && (pair_word != link_position[11:1]);
@@ -66,19 +61,13 @@ module moco_chain (
   end
 
   // SRAM INPUTS
+  // The port is driven from the request in its own cycle, so a link returns two cycles after it is taken.
   assign read_ready = !flush;
   assign read_go    = read_valid && read_ready;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sram_ce <= 1'b0;
-    end else begin
-      sram_ce <= flush || read_go;
-    end
-    sram_we    <= flush;
-    sram_addr  <= flush ? pair_word : read_position[11:1];
-    sram_wdata <= {1'b0, 3'b000, pair_lane[1], 3'b000, pair_lane[0]};
-  end
+  assign sram_ce    = flush || read_go;
+  assign sram_we    = flush;
+  assign sram_addr  = flush ? pair_word : read_position[11:1];
+  assign sram_wdata = {1'b0, 3'b000, pair_lane[1], 3'b000, pair_lane[0]};
 
   moco_sram_2048x39 u_chain (
     .clk   (clk),
@@ -93,24 +82,18 @@ module moco_chain (
   always_ff @(posedge clk) begin
     if (rst) begin
       read_q    <= 1'b0;
-      read_r    <= 1'b0;
       rsp_valid <= 1'b0;
     end else begin
       read_q    <= read_go;
-      read_r    <= read_q;
-      rsp_valid <= read_r;
+      rsp_valid <= read_q;
     end
     forward_q      <= read_forward;
     forward_link_q <= pair_lane[read_position[0]];
     lane_q         <= read_position[0];
-    forward_r      <= forward_q;
-    forward_link_r <= forward_link_q;
-    lane_r         <= lane_q;
     tag_q          <= read_tag;
-    tag_r          <= tag_q;
-    rsp_tag        <= tag_r;
-    if (read_r) begin
-      rsp_link <= forward_r ? forward_link_r : (lane_r ? rdata[34:19] : rdata[15:0]);
+    rsp_tag        <= tag_q;
+    if (read_q) begin
+      rsp_link <= forward_q ? forward_link_q : (lane_q ? rdata[34:19] : rdata[15:0]);
     end
   end
 
