@@ -729,8 +729,8 @@ of its hash raised the figures by 0.001 after step 19, and we did not
 keep it either.
 
 The top-level bench reads 0.246 (``FIGURE engine_bytes_per_cycle``, the
-slower engine) where the unit bench reads 0.357, for two reasons that we
-measured. Its workload tiles hold 0.53 tokens a byte against 0.32 in the
+slower engine, 0.195 before step 11) where the unit bench reads 0.357,
+for two reasons that we measured. Its workload tiles hold 0.53 tokens a byte against 0.32 in the
 sustained set and run at 0.274 alone in the unit bench, and the figure
 covers only 40,012 cycles from the start of tile 1, in which the slower
 engine works on the first 9.9 KB of tile 1 (0.263 alone), has no beat
