@@ -710,11 +710,11 @@ shares are:
   not walked early (37,005 cycles). The lookup of ``p + P`` is requested
   in the cycle after the decision of ``p`` and returns four cycles later,
   and the pending walk of ``p + 1`` is often decided before that.
-- 4,535 literals without a kept walk (31,592 cycles). Many of these
-  walks find no candidate in the window and end a cycle after the start,
-  and the visit has waited two to four cycles for its lookup, because
-  the guess of the next position is hashed and read only after the
-  previous request, one lookup after another.
+- 4,535 literals without a kept walk (31,592 cycles). In 2,217 of them
+  the walk finds no candidate in the window and ends a cycle after the
+  start, and the visit has waited two to four cycles for its lookup,
+  because the guess of the next position is hashed and read only after
+  the previous request, one lookup after another.
 - 859 pending visits that found a longer match (12,422 cycles), whose
   next position is looked up only at the decision.
 
@@ -730,14 +730,14 @@ keep it either.
 
 The top-level bench reads 0.246 (``FIGURE engine_bytes_per_cycle``, the
 slower engine, 0.195 before step 11) where the unit bench reads 0.357,
-for two reasons that we measured. Its workload tiles hold 0.53 tokens a byte against 0.32 in the
-sustained set and run at 0.274 alone in the unit bench, and the figure
-covers only 40,012 cycles from the start of tile 1, in which the slower
-engine works on the first 9.9 KB of tile 1 (0.263 alone), has no beat
-offered in 37% of the cycles and has its visit wait for input bytes in
-9.5%, while ``tw_ready`` is never low. The window counts the bytes taken
-into the input buffers as well, so the other engine reads 0.269 against
-0.262 for its tile alone.
+for two reasons that we measured. Its workload tiles hold 0.53 tokens a
+byte against 0.32 in the sustained set and run at 0.274 alone in the
+unit bench, and the figure covers only 40,012 cycles from the start of
+tile 1, in which the slower engine works on the first 9.9 KB of tile 1
+(0.263 alone), has no beat offered in 37% of the cycles and has its
+visit wait for input bytes in 9.5%, while ``tw_ready`` is never low. The
+window counts the bytes taken into the input buffers as well, so the
+other engine reads 0.269 against 0.262 for its tile alone.
 
 The next steps, in the order we expect them to pay:
 
