@@ -186,7 +186,8 @@ Units
      - two-beat input buffer, registered ``beat_ready``, configuration
        stored with each beat
    * - ``moco_engine_lookahead``
-     - 18 rows of 16 bytes, one read port of ``COMPARE_BYTES`` bytes
+     - 18 rows of 16 bytes, one read port of ``COMPARE_BYTES`` bytes,
+       its first three bytes a cycle early for the hash
    * - ``moco_window``
      - even and odd word banks, row writes, aligned reads
    * - ``moco_compare``
@@ -313,35 +314,52 @@ lookahead port for one cycle. Either one delays a compare issue by a
 cycle, except that a guessed lookup (see Head table) gives way to a
 compare that is already held.
 
-The two walk units (see Walk) share the port. It goes to the unit of the
-visit's walk unless only the other unit holds a compare, and the choice
-is made from registers alone so that it adds no depth to the address
-paths. A unit that loses the port keeps its compare in its own register.
+The two walk units (see Walk) share the port. It goes to a unit that
+holds a compare, the visit's walk first. When neither holds one, it goes
+to the visit's walk if that may issue a compare at once (a walk start or
+a link answer due from a register), and to the other unit otherwise. The
+choice is made from registers alone so that it adds no depth to the
+address paths. A unit that loses the port keeps its compare in its own
+register.
 
 The first compare of a candidate, formed at the walk start or from a
 link answer, goes to the ports in the cycle in which it is formed. It is
 held in a register and issued later only when another compare is held or
-the ports are taken. Its lookahead side reads at the visit position,
-whose row slot the lookahead computes separately, so the late choice
-adds one multiplexer to the index path. Later compares of a candidate
-always pass through the register.
+the ports are taken. At the start of the visit's walk its lookahead side
+reads at the visit position, whose row slot the lookahead computes
+separately, so the late choice adds one multiplexer to the index path.
+For a link answer it reads at the walk position, which the unit keeps in
+its lookahead register whenever no compare is held. Later compares of a
+candidate always pass through the register.
 
 Head table
 ~~~~~~~~~~
 
 A lookup has a front and a back. The front reads ``x`` to ``x + 2`` from
 the lookahead and hashes them, and the back reads the head table, forms
-the first candidate and writes the word back. The front of the next
-lookup runs while the back serves the previous one, and a hashed lookup
-waits until the back is free. A read therefore always follows the
-previous write-back, and no forward is needed.
+the first candidate and writes the word back. The front takes its three
+bytes from the lookahead's byte lanes, a cycle before the rotated word is
+registered for a compare. When the back is idle, a hashed request reads
+the table in the same cycle, addressed by the hash itself, and the valid
+flag of the word is read with the data a cycle later. When the back is
+about to free, the request goes to its address register and reads in the
+next cycle, and otherwise it waits as hashed. The front of the next
+lookup runs while the back serves the previous one. A read therefore
+always follows the previous write-back, and no forward is needed.
 
 After each request the front guesses the next position (the request plus
 one) and hashes it while no request waits. A request for exactly that
 position takes the hashed guess and skips the lookahead read, and any
-other request drops the guess. In a run of literals the lookup of
-``v + 2`` therefore starts at the head read. A guess never touches the
-table, and one read before a tile start is discarded.
+other request drops the guess. A guess always waits as hashed, so that
+the request compare of a hit stays out of the direct path. While no
+request waits and the back is idle, the back reads the table for the
+hashed guess and holds the first candidate and write-back word. A hit
+then gives the result in the next cycle, and the write-back follows as
+for any lookup. No other lookup can write the table while the guess is
+held, so the held word stays current, and a dropped guess leaves the
+table untouched. In a run of literals the lookup of ``v + 2`` therefore
+returns one cycle after its request. One read before a tile start is
+discarded.
 
 .. list-table::
    :header-rows: 1
@@ -350,30 +368,36 @@ table, and one read before a tile start is discarded.
      - step
    * - 0
      - lookahead read of ``x`` to ``x + 2`` (skipped on a guess hit)
+   * - 2
+     - hash from the byte lanes, head read addressed by the hash, head
+       address register
    * - 3
-     - hash, head address register
+     - word valid flag read, first candidate and write-back word
    * - 4
-     - head read, word valid flag read
-   * - 5
-     - first candidate and write-back word
-   * - 6
      - result to the lazy stage, write-back and link write
-   * - 7
-     - write-back and link write of a held lookup, once committed
+   * - 5 or later
+     - write-back and link write of a held lookup in the cycle of its
+       commit, which the back may also use to take the next lookup
 
 The back takes a waiting lookup in the cycle of its result, so lookups
-in a row start every three cycles, and a guess hit gives the result
-three cycles after the request. The planned alternation of read and
-write-back with a one-cycle forward is not built yet.
+in a row start every three cycles. A guess hit gives the result one
+cycle after the request when the guess was read ahead, three cycles
+after it otherwise, and a miss four cycles after it when the back is
+idle. The planned alternation of read and write-back with a one-cycle
+forward is not built yet.
 
 Chain
 ~~~~~
 
 Links are collected in an open pair register and written as one word when
 a link for another word arrives. A read of the open pair's word takes the
-link from the register. A pair write has priority over a read, which then
-waits a cycle. A link read returns three cycles after it is taken, with
-the tag of the walk that asked for it.
+link from the register. The engine compares each read source (the two
+walk units and the link fetch) with the open pair's word beside the port
+arbitration, and the chain takes the result of the source that wins. A
+pair write has priority over a read, which then waits a cycle. The
+chain SRAM is addressed by the request in its own cycle, without an
+address register, so a link read returns two cycles after it is taken,
+with the tag of the walk that asked for it.
 
 The lazy stage also reads the first link of every candidate that a
 lookup returns, in chain cycles that the walk leaves free, and keeps it
@@ -416,23 +440,39 @@ goes to the lazy stage in the cycle after the selection that ends it,
 the lazy stage decides in that cycle, and the next walk starts one cycle
 later.
 
-We run two walk units. Unit ``walk_unit`` walks the visit, and while it
-does, the other unit walks ``v + 1`` when the visit has no pending match
-and the lookup of ``v + 1`` has returned. That walk does not know its
-selection rule yet, so it reads links and compares as usual but selects
-nothing, and its lengths stay in its slots. When ``v`` is decided:
+A walk may start from the head's result register in the cycle the
+result is presented, before the lazy stage has taken it. The lazy stage
+compares the head's position with the visit and with the second
+lookup's position a cycle ahead and drops the comparison when a decision
+or a tile start moves them, so the start is decided from registers.
 
-- if ``v + 1`` is visited next (a literal, or a new pending match), the
-  other unit becomes ``walk_unit`` and selects from its slots with the
-  rule that the decision gives (plain, or the pending length);
+We run two walk units. Unit ``walk_unit`` walks the visit, and while it
+does, the other unit walks the position of the second lookup once the
+head presents its result. Without a pending match this is ``v + 1``.
+With a pending match ``(p, P)`` it is ``p + P``, whose lookup is read
+ahead and waits for the decision (see Head table). That walk does not
+know its selection rule yet, so it reads links and compares as usual but
+selects nothing, and its lengths stay in its slots. When ``v`` is
+decided:
+
+- if the walked position is visited next (a literal or a new pending
+  match without a pending match, no result with one), the other unit
+  becomes ``walk_unit`` and selects from its slots with the rule that the
+  decision gives (plain, or the pending length);
 - otherwise the other unit is stopped in the next cycle and its late
   answers are dropped.
 
-Compare and link tags carry the unit, and the compare decodes the unit
-bit into one valid line a unit. The early walk only issues compares
-through its register, because the lookahead reads the visit position
-for a first compare. A walk that starts in the decision cycle is
-stopped, since the decision does not see it.
+Each unit has two start ports, one for the visit and one for the
+position after it, and ``walk_unit`` picks the port. Whatever may issue a
+compare or a link read in the start cycle reads its own port, so the
+choice stays out of those paths. Compare and link tags carry the unit,
+and the compare decodes the unit bit into one valid line a unit. The
+early walk issues its start compare through its register, because the
+lookahead reads the visit position for a start compare, and issues the
+compare of a link answer at once when it has the port. A walk that
+starts in the decision cycle is kept or stopped like an earlier one,
+because the decision takes the start from registers (``spec_valid`` and
+the unit's ``start_ready``).
 
 Selection starts at a length of 2, so a walk that takes nothing returns
 2 and the lazy stage reads any length below 3 as no result. This keeps
@@ -452,7 +492,7 @@ For the first two candidates the cycles are:
    * - 1
      - link answer, second compare issued
      -
-   * - 3
+   * - 2
      -
      - link answer, second compare issued
    * - 4
@@ -461,10 +501,10 @@ For the first two candidates the cycles are:
    * - 5
      - second count, selection
      -
-   * - 7
+   * - 6
      -
      - second count, selection
-   * - 6 or 8
+   * - 6 or 7
      - walk result, lazy decision
      - walk result, lazy decision
 
@@ -499,7 +539,10 @@ The ORFS synthesis of the whole block counts about 10 to 20 percent more.
 
 The cell counts predate the arrival registers and byte counts (see Arrival
 tests and limits), which add 49 flip-flops and about 800 cells to
-``moco_engine``, most of them in ``moco_lazy``.
+``moco_engine``, most of them in ``moco_lazy``. Steps 11 to 20 of the
+throughput table take ``moco_engine`` from 27,205 to 27,573 cells and
+from 5,283 to 5,217 flip-flops in the same mapping, the chain's address
+and data registers having gone in step 20.
 
 The lookahead is set by its storage. The kit has no flip-flop with an
 enable, so each of the 2,304 row bits costs a flip-flop and a hold
@@ -595,29 +638,118 @@ taken.
      - 0.221
      - 0.279
      - 0.214
+   * - 11
+     - second walk unit also for ``p + P`` under a pending match
+     - 0.291
+     - 0.225
+     - 0.279
+     - 0.218
+   * - 12
+     - hash from the byte lanes, hashed request to the table at once
+     - 0.313
+     - 0.239
+     - 0.300
+     - 0.232
+   * - 13
+     - second walk kept when it starts in the decision cycle
+     - 0.317
+     - 0.242
+     - 0.303
+     - 0.235
+   * - 14
+     - head word of the guessed position read ahead and held
+     - 0.321
+     - 0.245
+     - 0.307
+     - 0.237
+   * - 15
+     - held lookup written back in the cycle of its commit
+     - 0.327
+     - 0.244
+     - 0.311
+     - 0.237
+   * - 16
+     - early walk issues the compare of a link answer at once
+     - 0.327
+     - 0.248
+     - 0.312
+     - 0.240
+   * - 17
+     - idle head table read in the cycle of the hash
+     - 0.337
+     - 0.252
+     - 0.322
+     - 0.243
+   * - 18
+     - early walk started from the head's result register
+     - 0.343
+     - 0.264
+     - 0.326
+     - 0.255
+   * - 19
+     - visit's walk started from the head's result register
+     - 0.355
+     - 0.266
+     - 0.339
+     - 0.257
+   * - 20
+     - chain SRAM addressed without a register, links in two cycles
+     - 0.377
+     - 0.300
+     - 0.357
+     - 0.287
 
 The engine is still short of the 0.4 that the specification sets for
-8-byte compares. At candidate limit 2 and 16-byte compares the sustained
-set now takes 205,787 cycles for the same 26,829 walks. In 10,617 of the
-18,259 decisions without a pending match, ``v + 1`` was already walked
-and is decided 5.8 cycles after ``v`` on average. Every other decision
-follows the previous one after 8.9 cycles. The second unit pays less
-than we hoped for two reasons:
+8-byte compares. At candidate limit 2 and 8-byte compares the sustained
+set takes 167,593 cycles for 26,829 decisions. The second unit's walk is
+kept in 17,088 decisions, which are followed by the next one after 4.8
+cycles on average, and the other 9,740 after 8.8 cycles. The largest
+shares are:
 
-- The lookup of ``v + 1`` returns three cycles after that of ``v``, so
-  the early walk starts late and its first count arrives only about five
-  cycles after ``v`` is decided.
-- Visits after an emitted match and visits with a pending match have no
-  looked-up ``v + 1``, so they still run one walk after another.
+- 3,824 pending visits that end without a result and whose ``p + P`` was
+  not walked early (37,005 cycles). The lookup of ``p + P`` is requested
+  in the cycle after the decision of ``p`` and returns four cycles later,
+  and the pending walk of ``p + 1`` is often decided before that.
+- 4,535 literals without a kept walk (31,592 cycles). In 2,217 of them
+  the walk finds no candidate in the window and ends a cycle after the
+  start, and the visit has waited two to four cycles for its lookup,
+  because the guess of the next position is hashed and read only after
+  the previous request, one lookup after another.
+- 859 pending visits that found a longer match (12,422 cycles), whose
+  next position is looked up only at the decision.
+
+Visits wait 15,840 cycles in all for their own lookup. A walk of two
+candidates whose link is read at the start takes seven cycles from its
+start to the decision, two for the link read and four for the compare
+of the second candidate. Issuing the start compare of the early walk in
+the cycle it is formed, with its own lookahead slot, saved 195 of
+191,568 cycles after step 16, because that compare is not what ends the
+walk, so we did not keep it. Reading the table for a guess in the cycle
+of its hash raised the figures by 0.001 after step 19, and we did not
+keep it either.
+
+The top-level bench reads 0.246 (``FIGURE engine_bytes_per_cycle``, the
+slower engine, 0.195 before step 11) where the unit bench reads 0.357,
+for two reasons that we measured. Its workload tiles hold 0.53 tokens a
+byte against 0.32 in the sustained set and run at 0.274 alone in the
+unit bench, and the figure covers only 40,012 cycles from the start of
+tile 1, in which the slower engine works on the first 9.9 KB of tile 1
+(0.263 alone), has no beat offered in 37% of the cycles and has its
+visit wait for input bytes in 9.5%, while ``tw_ready`` is never low. The
+window counts the bytes taken into the input buffers as well, so the
+other engine reads 0.269 against 0.262 for its tile alone.
 
 The next steps, in the order we expect them to pay:
 
-- Alternate head reads and write-backs with the one-cycle forward, so
-  that the lookup of ``v + 1`` returns one cycle after that of ``v``.
-- Read the head word of ``v + 2`` before ``v`` is decided, and write it
-  back only when ``v + 2`` is committed, so that a run of literals keeps
-  both units busy.
-- Give the early walk its own lookahead slot, so that its first compare
-  goes to the port in the cycle it is formed.
+- Start the lookup of ``p + P`` before the decision of ``p``, from a
+  register that the walk loads with the position plus the best length
+  at each selection.
+- Alternate head reads and write-backs with the one-cycle forward, and
+  hash and read two guesses ahead, so that a run of literals without
+  candidates is not held to one lookup after another and the two
+  lookups after an emitted match return a cycle apart.
+- Confirm in placement that the chain SRAM inputs, now driven without a
+  register, stay off the worst endpoints, and register them again if
+  they do not.
 
 None of these changes the tokens.

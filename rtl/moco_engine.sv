@@ -146,12 +146,16 @@ module moco_engine
   logic [4:0]   unit_op_tag [2];
   logic         op_unit;
   logic         walk_unit;
+  logic         visit_direct;
+  logic [1:0]   unit_link_held;
+  logic [1:0]   unit_link_due;
 
   // A guessed hash read gives way to a held compare.
-  // The port goes to the visit's walk unless only the other unit holds a compare, so the choice is taken from registers.
+  // The port goes to the unit that holds a compare, the visit's walk first, and otherwise to the visit's walk
+  // when it may issue at once (a walk start or a link answer), so the choice is taken from registers.
   assign lookup_go       = head_la_valid && !(head_la_guess && op_held);
   assign op_free         = !row_go && !lookup_go;
-  assign op_unit         = (unit_op_held[!walk_unit] && !unit_op_held[walk_unit]) ? !walk_unit : walk_unit;
+  assign op_unit         = (!unit_op_held[walk_unit] && (unit_op_held[!walk_unit] || !visit_direct)) ? !walk_unit : walk_unit;
   assign unit_op_free[0] = op_free && !op_unit;
   assign unit_op_free[1] = op_free && op_unit;
   assign op_go           = unit_op_valid[op_unit] && op_free;
@@ -166,6 +170,7 @@ module moco_engine
   logic [12:0]                 release_row;
   logic [8*COMPARE_BYTES-1:0]  lookahead_bytes;
   logic [8*COMPARE_BYTES-1:0]  window_bytes;
+  logic [23:0]                 lookahead_head;
 
   moco_engine_lookahead u_lookahead (
     .clk              (clk),
@@ -180,7 +185,8 @@ module moco_engine
     .read_position    (lookup_go ? head_la_position : op_lookahead),
     .read_visit       (!lookup_go && op_first),
     .visit_position   (visit_low),
-    .read_bytes       (lookahead_bytes)
+    .read_bytes       (lookahead_bytes),
+    .read_head        (lookahead_head)
   );
 
   moco_window u_window (
@@ -247,7 +253,7 @@ module moco_engine
     .la_guess      (head_la_guess),
     .la_go         (lookup_go),
     .la_position   (head_la_position),
-    .la_bytes      (lookahead_bytes[23:0]),
+    .la_bytes      (lookahead_head),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
     .res_position  (res_position),
@@ -268,6 +274,10 @@ module moco_engine
   logic         chain_valid;
   logic         chain_ready;
   logic [11:0]  chain_position;
+  logic         chain_forward;
+  logic         pair_open;
+  logic [10:0]  pair_word;
+  logic [2:0]   source_forward;
   logic [3:0]   chain_tag;
   logic         chain_rsp_valid;
   logic [3:0]   chain_rsp_tag;
@@ -286,6 +296,12 @@ module moco_engine
   assign chain_position = unit_chain_valid[0] ? unit_chain_position[0] : (unit_chain_valid[1] ? unit_chain_position[1] : fetch_position);
   assign chain_tag      = unit_chain_valid[0] ? unit_chain_tag[0] : (unit_chain_valid[1] ? unit_chain_tag[1] : 4'b1000);
 
+  // The open-pair test is made on each source before the choice, so that it runs beside the arbitration.
+  assign source_forward[0] = pair_open && (pair_word == unit_chain_position[0][11:1]);
+  assign source_forward[1] = pair_open && (pair_word == unit_chain_position[1][11:1]);
+  assign source_forward[2] = pair_open && (pair_word == fetch_position[11:1]);
+  assign chain_forward  = unit_chain_valid[0] ? source_forward[0] : (unit_chain_valid[1] ? source_forward[1] : source_forward[2]);
+
   moco_chain u_chain (
     .clk           (clk),
     .rst           (rst),
@@ -297,6 +313,9 @@ module moco_engine
     .read_ready    (chain_ready),
     .read_position (chain_position),
     .read_tag      (chain_tag),
+    .read_forward  (chain_forward),
+    .pair_open     (pair_open),
+    .pair_word     (pair_word),
     .rsp_valid     (chain_rsp_valid),
     .rsp_tag       (chain_rsp_tag),
     .rsp_link      (chain_rsp_link)
@@ -339,13 +358,19 @@ module moco_engine
     moco_engine_walk #(.UNIT(1'(unit))) u_walk (
       .clk              (clk),
       .rst              (rst),
-      .start_valid      (visit_unit ? walk_valid : spec_valid),
+      .visit_valid      (walk_valid),
+      .visit_position   (walk_position),
+      .visit_candidate  (walk_candidate),
+      .visit_link_valid (walk_link_valid),
+      .visit_link       (walk_link),
+      .visit_limit      (walk_limit),
+      .early_valid      (spec_valid),
+      .early_position   (spec_position),
+      .early_candidate  (spec_candidate),
+      .early_link_valid (spec_link_valid),
+      .early_link       (spec_link),
+      .early_limit      (spec_limit),
       .start_ready      (unit_start_ready[unit]),
-      .start_position   (visit_unit ? walk_position : spec_position),
-      .start_candidate  (visit_unit ? walk_candidate : spec_candidate),
-      .start_link_valid (visit_unit ? walk_link_valid : spec_link_valid),
-      .start_link       (visit_unit ? walk_link : spec_link),
-      .start_limit      (visit_unit ? walk_limit : spec_limit),
       .candidates       (candidates),
       .nice             (nice),
       .direct           (visit_unit),
@@ -375,9 +400,15 @@ module moco_engine
       .done_ready       (walk_taken && visit_unit),
       .done_length      (unit_length[unit]),
       .done_distance    (unit_distance[unit]),
-      .idle             (unit_idle[unit])
+      .idle             (unit_idle[unit]),
+      .link_held        (unit_link_held[unit])
     );
   end
+
+  // A link answer is due from the start link register or the chain's response register.
+  assign unit_link_due[0] = unit_link_held[0] || (chain_rsp_valid && !chain_rsp_tag[3] && !chain_rsp_tag[2]);
+  assign unit_link_due[1] = unit_link_held[1] || (chain_rsp_valid && !chain_rsp_tag[3] && chain_rsp_tag[2]);
+  assign visit_direct     = walk_valid || unit_link_due[walk_unit];
 
   assign walk_ready    = unit_start_ready[walk_unit];
   assign spec_ready    = unit_start_ready[!walk_unit];

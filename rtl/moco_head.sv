@@ -22,7 +22,7 @@ module moco_head (
   output logic        la_guess,       // read for a guessed lookup, gives way to a held compare
   input  logic        la_go,
   output logic [8:0]  la_position,
-  input  logic [23:0] la_bytes,
+  input  logic [23:0] la_bytes,       // two cycles after la_go
 
   // RESULT
   output logic        res_valid,
@@ -50,11 +50,11 @@ module moco_head (
   localparam logic [15:0] EMPTY = 16'hFFFF;
 
   typedef enum logic [2:0] {
-    IDLE, READ, DATA, RESULT, DECIDE, WRITE
+    IDLE, READ, DATA, RESULT, DECIDE, GUESS_READ, GUESS_DATA, GUESS_HELD
   } state_t;
 
   // FRONT, lookahead read and hash of the next lookup
-  logic [2:0]   front;             // lookahead read in flight, one bit a cycle
+  logic [1:0]   front;             // lookahead read in flight, one bit a cycle
   logic [16:0]  front_position;
   logic         front_peek;
   logic         hashed;            // hashed lookup waiting for the table
@@ -64,7 +64,11 @@ module moco_head (
   logic [1:0]   hashed_lane;
   logic         hashed_hashable;
   logic [7:0]   hashed_literal;
-  logic         take;
+  logic         take;              // the table takes the hashed lookup
+  logic         take_front;        // the table takes a request's lookup as it is hashed
+  logic         table_free;
+  logic         guess_read;        // the idle table reads the hashed guess ahead of its request
+  logic         guessing;
 
   // GUESSED LOOKUP, the position after the last request is hashed before it is requested
   logic         guess_open;        // guess_position not yet read
@@ -90,7 +94,8 @@ module moco_head (
   logic [1:0]   lane_q;
   logic [7:0]   literal_q;
   logic [255:0] word_valid;        // cleared at tile start
-  logic         word_valid_q;
+  logic         direct_read;       // a request's hashed lookup reads the idle table in the cycle of its hash
+  logic [7:0]   sram_addr;
   logic         sram_ce;
   logic         sram_we;
   logic [63:0]  rdata;
@@ -104,8 +109,8 @@ module moco_head (
   // The next lookup reads the lookahead while the table serves the previous one, and waits as hashed until the table is free.
   // A request that matches a hashed guess skips the read.
   assign hit         = hashed && hashed_guess && req_valid && (req_position == hashed_position);
-  assign request_go  = (front == 3'b000) && (!hashed || (hashed_guess && !hit)) && req_valid && req_arrived;
-  assign guess_valid = (front == 3'b000) && !hashed && !req_valid && guess_open && (last_known || guess_arrival[row_grew]);
+  assign request_go  = (front == 2'b00) && (!hashed || (hashed_guess && !hit)) && req_valid && req_arrived;
+  assign guess_valid = (front == 2'b00) && !hashed && !req_valid && guess_open && (last_known || guess_arrival[row_grew]);
   assign la_valid    = request_go || guess_valid;
   assign la_guess    = !request_go;
   assign read_position = request_go ? req_position : guess_position;
@@ -129,18 +134,18 @@ module moco_head (
       front  <= '0;
       hashed <= 1'b0;
     end else begin
-      front <= {front[1:0], la_go};
-      if (front[2] && !front_dead) begin
+      front <= {front[0], la_go};
+      if (front[1] && !front_dead && !take_front) begin
         hashed <= 1'b1;
       end else if (take || (hashed && hashed_guess && (tile_start || request_go))) begin
         hashed <= 1'b0;
       end
     end
     if (rst || tile_start) begin
-      front_dead <= front != 3'b000;
+      front_dead <= front != 2'b00;
       guess_open <= 1'b0;
     end else begin
-      if (front == 3'b000) begin
+      if (front == 2'b00) begin
         front_dead <= 1'b0;
       end
       if (la_go || (hit && take)) begin
@@ -162,7 +167,7 @@ module moco_head (
     end else begin
       guess_arrival  <= moco_pkg::arrival(held - 19'sd3, guess_position);
     end
-    if (front[2]) begin
+    if (front[1]) begin
       hashed_position <= front_position;
       hashed_peek     <= front_peek;
       hashed_guess    <= front_guess;
@@ -174,22 +179,25 @@ module moco_head (
   end
 
   // HEAD SRAM
-  // A committed lookup writes back in its result cycle, and a held one in WRITE once committed.
-  assign write_now = (state == WRITE) || ((state == RESULT) && res_ready && !peek_q);
-  assign sram_ce   = hashable_q && ((state == READ) || write_now);
+  // A committed lookup writes back in its result cycle, and a held one in the cycle of its commit.
+  assign write_now = ((state == DECIDE) && decide_valid && decide_commit) || ((state == RESULT) && res_ready && !peek_q);
+  assign sram_ce   = direct_read || (hashable_q && ((state == READ) || (state == GUESS_READ) || write_now));
+  assign sram_addr = direct_read ? bucket[9:2] : addr_q;
   assign sram_we   = write_now;
 
   moco_sram_256x64 u_head (
     .clk   (clk),
     .ce    (sram_ce),
     .we    (sram_we),
-    .addr  (addr_q),
+    .addr  (sram_addr),
     .wdata (write_word_q),
     .rdata (rdata)
   );
 
   // FIRST CANDIDATE AND WRITE-BACK WORD
-  assign old_word = word_valid_q ? rdata : {4{EMPTY}};
+  // The valid flag is read with the data, because a direct read has no address register yet. No write
+  // can fall between the read and its data.
+  assign old_word = word_valid[addr_q] ? rdata : {4{EMPTY}};
 
   // Each lane is written through a constant slice. Yosys turns a variable
   // part-select write into a shift by a negative amount, which Verilator
@@ -201,34 +209,56 @@ module moco_head (
   end
 
   // SEQUENCE
+  // A request's lookup that reaches the hash with the table free goes to the table at once. A guess
+  // always waits as hashed, so the request compare of a hit stays off the direct path.
+  // The idle table reads a hashed guess before its request and holds the result without a write-back.
+  // No other lookup can write the table until the guess is taken or dropped, so the held word stays current.
+  assign guessing = (state == GUESS_READ) || (state == GUESS_DATA) || (state == GUESS_HELD);
+
   always_comb begin
     case (state)
-      IDLE:    take = hashed && (!hashed_guess || hit);
-      RESULT:  take = hashed && (!hashed_guess || hit) && res_ready && !peek_q;
-      WRITE:   take = hashed && (!hashed_guess || hit);
-      DECIDE:  take = hashed && (!hashed_guess || hit) && decide_valid && !decide_commit;
-      default: take = 1'b0;
+      IDLE:       table_free = 1'b1;
+      RESULT:     table_free = res_ready && !peek_q;
+      DECIDE:     table_free = decide_valid;
+      GUESS_READ: table_free = 1'b1;
+      GUESS_DATA: table_free = 1'b1;
+      GUESS_HELD: table_free = 1'b1;
+      default:    table_free = 1'b0;
     endcase
   end
+
+  assign take       = hashed && (!hashed_guess || hit) && table_free;
+  assign take_front = front[1] && !front_dead && !front_guess && table_free;
+  assign direct_read = front[1] && !front_dead && !front_guess && ((state == IDLE) || guessing);
+  assign guess_read = (state == IDLE) && hashed && hashed_guess && !req_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
     end else begin
       case (state)
-        IDLE:   if (take) state <= READ;
-        READ:   state <= DATA;
-        DATA:   state <= RESULT;
-        RESULT: if (res_ready) state <= peek_q ? DECIDE : (take ? READ : IDLE);
-        DECIDE: if (decide_valid) state <= decide_commit ? WRITE : (take ? READ : IDLE);
-        WRITE:  state <= take ? READ : IDLE;
-        default: state <= IDLE;
+        IDLE:       if (direct_read) state <= DATA; else if (take) state <= READ; else if (guess_read) state <= GUESS_READ;
+        READ:       state <= DATA;
+        DATA:       state <= RESULT;
+        RESULT:     if (res_ready) state <= peek_q ? DECIDE : ((take || take_front) ? READ : IDLE);
+        DECIDE:     if (decide_valid) state <= (take || take_front) ? READ : IDLE;
+        GUESS_READ: state <= (take || direct_read) ? DATA : (hashed ? GUESS_DATA : IDLE);
+        GUESS_DATA: state <= take ? RESULT : (direct_read ? DATA : (hashed ? GUESS_HELD : IDLE));
+        GUESS_HELD: state <= take ? RESULT : (direct_read ? DATA : (hashed ? GUESS_HELD : IDLE));
+        default:    state <= IDLE;
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (take_front) begin
+      position_q <= front_position;
+      peek_q     <= front_peek;
+      addr_q     <= bucket[9:2];
+      lane_q     <= bucket[1:0];
+      hashable_q <= hashable;
+      literal_q  <= la_bytes[7:0];
+    end else if (take || guess_read) begin
       position_q <= hashed_position;
       peek_q     <= hashed_guess ? req_peek : hashed_peek;
       addr_q     <= hashed_addr;
@@ -236,10 +266,7 @@ module moco_head (
       hashable_q <= hashed_hashable;
       literal_q  <= hashed_literal;
     end
-    if (state == READ) begin
-      word_valid_q <= word_valid[addr_q];
-    end
-    if (state == DATA) begin
+    if ((state == DATA) || (state == GUESS_DATA)) begin
       candidate_q  <= hashable_q ? old_word[16*lane_q +: 16] : EMPTY;
       write_word_q <= new_word;
     end
@@ -264,8 +291,8 @@ module moco_head (
   assign link_position = position_q[11:0];
   assign link_value    = candidate_q;
 
-  assign idle          = (state == IDLE) && ((front == 3'b000) || front_guess) && (!hashed || hashed_guess);
-  assign hold_valid    = ((front != 3'b000) && !front_guess) || req_valid;
-  assign hold_position = ((front != 3'b000) && !front_guess) ? front_position : req_position;
+  assign idle          = ((state == IDLE) || guessing) && ((front == 2'b00) || front_guess) && (!hashed || hashed_guess);
+  assign hold_valid    = ((front != 2'b00) && !front_guess) || req_valid;
+  assign hold_position = ((front != 2'b00) && !front_guess) ? front_position : req_position;
 
 endmodule

@@ -125,6 +125,10 @@ module moco_lazy (
   logic        spec;             // the other unit walks visit + 1
   logic        spec_live;
   logic        keep;             // the decision visits visit + 1, which the other unit already walks
+  logic        result_for_a;     // the head's lookup is the visit, compared a cycle before its result
+  logic        result_for_b;     // the head's lookup is b_expect, compared a cycle before its result
+  logic        a_now;            // a is valid or its result is presented in this cycle
+  logic        b_now;            // b is valid or its result is presented in this cycle
 
   // ARRIVAL, registered a cycle ahead
   logic signed [18:0] held;         // bytes in the rows written so far
@@ -198,10 +202,12 @@ module moco_lazy (
   endfunction
 
   // WALK START
-  assign walk_valid     = (phase == VISIT) && a_valid && visit_arrived;
+  // The visit's walk may start from the head's result before a takes it, like the second walk.
+  assign a_now          = a_valid || (res_valid && result_for_a);
+  assign walk_valid     = (phase == VISIT) && a_now && visit_arrived;
   assign walk_position  = visit;
-  assign walk_candidate = a_candidate;
-  assign walk_link_valid = a_link_valid;
+  assign walk_candidate = a_valid ? a_candidate : res_candidate;
+  assign walk_link_valid = a_valid && a_link_valid;
   assign walk_link      = a_link;
   assign walk_limit     = last_known ? limit_of(visit_left) : 9'(MAX_MATCH);
   assign walk_pending   = pending;
@@ -210,11 +216,13 @@ module moco_lazy (
   assign walk_unit      = cur;
 
   // SECOND WALK START
-  // Only a visit without a pending match has visit + 1 looked up ahead, and its walk waits for the rule.
-  assign spec_valid      = (phase == WALK) && !pending && !spec && !spec_abort && b_valid && expect_arrived;
+  // The second lookup is visit + 1 without a pending match and the end of the pending match with one, and its walk waits for the rule.
+  // The walk may start from the head's result before b takes it, so the candidate is chosen from registers.
+  assign b_now           = b_valid || (res_valid && result_for_b);
+  assign spec_valid      = (phase == WALK) && !spec && !spec_abort && b_now && expect_arrived;
   assign spec_position   = b_expect;
-  assign spec_candidate  = b_candidate;
-  assign spec_link_valid = b_link_valid;
+  assign spec_candidate  = b_valid ? b_candidate : res_candidate;
+  assign spec_link_valid = b_valid && b_link_valid;
   assign spec_link       = b_link;
   assign spec_limit      = last_known ? limit_of(expect_left) : 9'(MAX_MATCH);
   assign spec_live       = spec || (spec_valid && spec_ready);
@@ -305,7 +313,7 @@ module moco_lazy (
     end
   end
 
-  assign keep = spec && !pending && (no_match ? !token0.tile_end : (cfg_lazy && length < cfg_nice));
+  assign keep = spec_live && (pending ? no_match : (no_match || (cfg_lazy && length < cfg_nice))) && !token0.tile_end;
 
   always_ff @(posedge clk) begin
     if (rst || tile_start) begin
@@ -375,6 +383,14 @@ module moco_lazy (
         b_literal   <= res_literal;
       end
     end
+  end
+
+  // EARLY RESULT
+  // The head's position is compared with the visit and b_expect a cycle before its result, so either walk
+  // can start from the result register. The compare is dropped when a decision or tile start moves them.
+  always_ff @(posedge clk) begin
+    result_for_a <= (res_position == visit) && !decide && !tile_start;
+    result_for_b <= (res_position == b_expect) && (res_position != visit) && !decide && !tile_start;
   end
 
   // ARRIVAL
