@@ -52,16 +52,28 @@ module moco_dispatch (
   logic [1:0]      pop;
 
   // TAG STEERING
-  // The port leaves in_ready only about 200 ps, so it is a tag compare
-  // selecting one of three registered flags.
-  assign hit[0] = open_q[0] & (in_tag == tag_q[0]);
-  assign hit[1] = open_q[1] & (in_tag == tag_q[1]);
+  // The port budgets leave in_tag to in_ready about 200 ps, so the two tag
+  // compares select one of four ready values that come from registers and
+  // the reset synchronizers alone.
+  logic [1:0] same;
+  logic [3:0] ready_by_match;      // indexed by {same[1], same[0]}
+  logic       ports_on;
+
+  assign same[0] = in_tag == tag_q[0];
+  assign same[1] = in_tag == tag_q[1];
+  assign hit = open_q & same;
   assign new_tag = ~hit[0] & ~hit[1];
 
   assign want[0] = hit[0] | (new_tag & ~open_q[0]);
   assign want[1] = hit[1] | (new_tag & open_q[0] & ~open_q[1]);
 
-  assign in_ready = ~rst & ~ctl_rst & ((hit[0] & room[0]) | (hit[1] & room[1]) | (new_tag & new_ready));
+  assign ports_on = ~rst & ~ctl_rst;
+  assign ready_by_match[0] = ports_on & new_ready;
+  assign ready_by_match[1] = ports_on & (open_q[0] ? room[0] : new_ready);
+  assign ready_by_match[2] = ports_on & (open_q[1] ? room[1] : new_ready);
+  assign ready_by_match[3] = ports_on & ((open_q[0] & room[0]) | (open_q[1] & room[1]) |
+                                         (~open_q[0] & ~open_q[1] & new_ready));
+  assign in_ready = ready_by_match[{same[1], same[0]}];
   assign accept = in_valid & in_ready;
   assign push = want & {2{accept}};
 
