@@ -216,9 +216,14 @@ Cases that the reviews did not raise and that our own runs showed.
    * - F2
      - ``in_ready`` depends on ``in_tag`` through a tag compare, and the
        port path has 212 ps between the input and output budgets. After
-       the clock tree of run 007 it misses by 233 ps at SS.
-     - Still open. Sizing and placement near the pins can recover part
-       of it. A registered ``in_ready`` needs a change of the
-       interface, because a ready that does not see the tag blocks one
-       tile behind the other.
-     - Run 007 (``runs/007_clock_balance.rst``).
+       the clock tree of run 007 it missed by 233 ps at SS in the flow,
+       and sign-off read -123 ps at SS on the routed views.
+     - Partly fixed. The tile input's control pins sit beside the
+       dispatcher, each port has a buffer, and the compares select one
+       of four ready values that come from registers (``5ce16e4``,
+       proved equal to the old logic). At run 009's placement the path
+       was -56.1 ps before the new select. A registered ``in_ready``
+       needs a change of the interface, because a ready that does not
+       see the tag blocks one tile behind the other.
+     - Runs 007 and 009 (``runs/007_clock_balance.rst``,
+       ``runs/009_port_buffers_and_pins.rst``).
