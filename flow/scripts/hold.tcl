@@ -31,19 +31,23 @@ estimate_parasitics -placement
 report_stage "hold at $corner before repair"
 
 # REPAIR
-# The margin covers the few ps by which hold at FF read worse at sign-off
-# than in the flow. Setup is checked at this corner only, which binds at
-# SS, so the fast session's buffers are checked at SS by the next stage.
-# Each round is one pass over the failing endpoints, because the repair
-# otherwise retries an endpoint that it cannot mend without end: the fast
-# session of run 008 reached -0.4 ps on one scan input after 2,500 moves
-# and then inserted a buffer a move for 600 more with no change in slack.
-# The rounds stop when the total hold slack no longer rises.
+# Each pass visits every endpoint below the margin once, about 0.8 s an
+# endpoint at 200,000 instances. The margin covers the few ps by which
+# hold at SS read worse at sign-off than in the flow. At FF it is 3 ps,
+# because 7,824 endpoints of run 008 were below 10 ps at FF, and a pass
+# over them would take about 100 minutes. That session held the worst and
+# the total negative slack at -0.4 ps from its 2,500th endpoint to its
+# 3,340th, where it was stopped, so the rest of the pass worked on
+# endpoints with positive slack below the margin. Hold is repaired again
+# on the routed database. Setup is checked at this corner only, which
+# binds at SS, so the fast session's buffers are checked at SS by the next
+# stage.
+set margin [expr {$corner eq "FF" ? 3 : 10}]
 set before [total_negative_slack -min]
-for {set round 1} {$round <= 12} {incr round} {
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_passes 1 -verbose
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 30 -max_passes 1 -verbose
   set after [total_negative_slack -min]
-  puts [format "hold: round %d, total negative slack %.1f to %.1f ps" $round $before $after]
+  puts [format "hold: round %d at %d ps, total negative slack %.1f to %.1f ps" $round $margin $before $after]
   if {$after <= $before} {
     break
   }
@@ -51,7 +55,7 @@ for {set round 1} {$round <= 12} {incr round} {
 }
 
 # LEFTOVERS
-# An endpoint that the rounds leave failing gets a hold buffer in front of
+# An endpoint that the repair leaves failing gets a hold buffer in front of
 # its own pin, so that no other load of the net is delayed. A buffer adds
 # about 14 ps at FF, so up to three passes are made.
 set mended 0
@@ -62,7 +66,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
   if {[llength $leftovers] >= 500} {
-    error "hold: 500 or more endpoints left after the rounds"
+    error "hold: 500 or more endpoints left after the repair"
   }
   set names {}
   foreach path $leftovers {
