@@ -31,18 +31,19 @@ estimate_parasitics -placement
 report_stage "hold at $corner before repair"
 
 # REPAIR
-# Each pass visits every endpoint below the margin once, about 0.8 s an
-# endpoint at 200,000 instances. The margin covers the few ps by which
-# hold at SS read worse at sign-off than in the flow. At FF it is 3 ps,
-# because 7,824 endpoints of run 008 were below 10 ps at FF, and a pass
-# over them would take about 100 minutes. That session held the worst and
-# the total negative slack at -0.4 ps from its 2,500th endpoint to its
-# 3,340th, where it was stopped, so the rest of the pass worked on
-# endpoints with positive slack below the margin. Hold is repaired again
-# on the routed database. Setup is checked at this corner only, which
-# binds at SS, so the fast session's buffers are checked at SS by the next
-# stage.
-set margin [expr {$corner eq "FF" ? 3 : 10}]
+# Each pass visits every endpoint below the margin once. The 10 ps at SS
+# leave room for the difference between placement estimates and sign-off's
+# extracted timing. At FF the margin is 0, because a pass there is too slow for more: 7,824
+# endpoints of run 008 were below 10 ps at FF, and that session held the
+# worst and the total negative slack at -0.4 ps from its 2,500th endpoint
+# to its 3,340th, where it was stopped after 45 minutes, so the rest of
+# the pass worked on endpoints with positive slack. With a 3 ps margin run
+# 009 had 4,062 endpoints at FF and had reached the 450th 17 minutes after
+# the stage started.
+# Hold is repaired again on the routed database. Setup is checked at this
+# corner only, which binds at SS, so the fast session's buffers are
+# checked at SS by the next stage.
+set margin [expr {$corner eq "FF" ? 0 : 10}]
 set before [total_negative_slack -min]
 for {set round 1} {$round <= 3} {incr round} {
   repair_timing -hold -hold_margin $margin -max_buffer_percent 30 -max_passes 1 -verbose
