@@ -269,3 +269,36 @@ the stale pending row), with activity from a run without cell delays and
 the SRAMs' power taken from their Liberty views, so the figures are
 estimates. The timing groups, DRC and IR drop were still running when
 this record was written, so their results are not in it.
+
+Timing and IR on the routed views
+---------------------------------
+
+The timing groups and IR drop were run again alone on the same views
+(``signoff run --only timing,ir -j 4``, from the checkout of run 007).
+The timing groups took 5,600 s, one mode and corner at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - setup, func, SS
+     - -252.8 ps, packer ``held_context`` to ``residual[1722]``; 4,240 of
+       78,585 endpoints miss, 660 ns in all
+   * - port path ``in_tag[3]`` to ``in_ready``
+     - -123.5 ps at SS, -43.1 ps at TT, -0.6 ps at FF
+   * - hold, func and shift
+     - met at SS; -7.2 ps at TT (7 endpoints) and -23.5 ps at FF (310
+       endpoints, 1.8 ns in all), packer ``slots`` scan inputs
+   * - slew
+     - 448 pins over at SS (worst 469 ps against 320 ps, packer), 33 at
+       TT, 28 at FF
+   * - port buffers
+     - 27 ports meet logic with no buffer or pad (``axi_araddr`` bits and
+       22 more)
+   * - parasitics, corners
+     - passed, but for the stale pending row
+
+The port path and the missing port buffers led to the pin and buffer
+changes of run 009. The hold misses at FF come after global-route repair,
+which was run with both corners loaded.

@@ -89,3 +89,47 @@ placement.
 
 .. image:: place_09.png
    :width: 400
+
+Clock tree
+----------
+
+``make cts`` ran on the final placement. The control clock's gate moved
+up the core tree as before (control mean from 1,054.8 to 718.1 ps against
+a core mean of 683.2 ps at SS, no delay buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - instances
+   * - tree, SDC read again (both corners)
+     - -264.7
+     - -97.1
+     - -229.5 SS, -279.8 FF
+     - 211,128
+   * - setup repair
+     - -93.1
+     - -2.0
+     - -129.7 SS (alone)
+     - 211,157
+   * - hold repair at SS alone, two rounds at 10 ps
+     - -93.0
+     - -1.9
+     - +9.1 SS
+     - 214,436
+   * - hold repair at FF alone, 3 ps margin, stopped
+     - not timed
+     - not timed
+     - -75.3 FF before the repair
+     - not written
+
+Against run 008 the setup repair after the tree ended 38 ps better and
+with a thirtieth of the negative slack. The SS session of the hold repair
+ran with the settings of ``50f4a09`` (10 ps, one-pass rounds), the same as
+those of ``97e5cdb`` at SS. The FF session had 4,062 endpoints below its
+3 ps margin and had reached the 450th 17 minutes after it started, with
+the worst endpoint at -24.2 ps, when it was stopped to leave the cores to
+run 010. The margin at FF is now 0 (``2349aa8``).

@@ -69,3 +69,45 @@ placement.
 
 .. image:: place_10.png
    :width: 400
+
+Clock tree
+----------
+
+``make cts`` ran on this placement. The control clock's gate moved up
+the core tree (control mean from 1,046.2 to 715.2 ps against a core mean
+of 681.0 ps at SS, no delay buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - instances
+   * - tree, SDC read again (both corners)
+     - -265.1
+     - -29.0
+     - -224.7 SS, -282.4 FF
+     - 211,548
+   * - setup repair
+     - -44.7
+     - -0.17
+     - -113.0 SS (alone)
+     - 211,568
+   * - hold repair at SS alone, 10 ps margin (2,480, 180 and 2 endpoints
+       in three rounds)
+     - -43.0
+     - -0.17
+     - +9.9 SS
+     - 214,287
+   * - hold repair at FF alone, no margin (2,546 and 39 endpoints in two
+       rounds)
+     - not timed at SS
+     - not timed at SS
+     - -0.1 FF (after legalization; no endpoint was left failing before
+       it)
+     - 216,749
+
+Each hold session ended within about ten minutes. The
+FF session's buffers are timed at SS by the global-route stage.
