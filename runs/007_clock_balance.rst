@@ -299,6 +299,31 @@ The timing groups took 5,600 s, one mode and corner at a time.
    * - parasitics, corners
      - passed, but for the stale pending row
 
+The static drop on VSS was 6.38% of the supply at 0.160 W (worst 44.6 mV
+at the M1 terminal of engine 1's count file, against 3%). The worst drop
+in 28 by 31 um tiles of sign-off's per-terminal voltages, in mV, north
+at the top, shows the drop spread over the band of the macro columns and
+lowest above and below it:
+
+.. code-block:: text
+
+    2.0   3.3   3.5   1.4   1.5   1.4   3.4   3.2   3.3   2.0   0.6
+    3.8   4.8   4.8   5.6   5.7   5.1   6.0   5.9   3.7   2.4   1.0
+   10.1  17.0  10.2  11.1  10.7  10.6   9.5   9.2  12.4  26.4   0.9
+    9.7  12.6  11.2  14.8  18.9  17.0  10.8   9.6  11.9  15.9   0.0
+   10.4  17.0  10.0  16.4  18.3  18.3  12.9  12.5  11.9  26.2   0.0
+   10.5  17.5  11.3  10.9  10.1  31.5  13.1   8.8  12.1  26.1   0.0
+   11.9  16.4  14.6  14.4  17.4  15.0  12.0   8.7  12.7  23.6   0.0
+    9.8  26.5  13.2  10.2   9.5   9.5   8.9   9.4  10.1  44.6  12.0
+    4.2   4.4   4.5   3.9   4.7   4.1   3.6   2.1   0.8   0.7   0.6
+    2.3   3.7   4.2   4.4   5.6   4.5   4.0   1.5   0.4   0.2   0.1
+
+The macros' power rests on their typical-only views, so the figure is an
+estimate, but it is twice the limit. We have not yet found why the band
+between the macro columns drops as much as the macros themselves; the
+grid's M5 and M6 straps over the macros and their halos are the first
+thing to check. VDD had not been reported when this record was written.
+
 The port path and the missing port buffers led to the pin and buffer
 changes of run 009. The hold misses at FF come after global-route repair,
 which was run with both corners loaded.
