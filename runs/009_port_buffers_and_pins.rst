@@ -133,3 +133,44 @@ those of ``97e5cdb`` at SS. The FF session had 4,062 endpoints below its
 3 ps margin and had reached the 450th 17 minutes after it started, with
 the worst endpoint at -24.2 ps, when it was stopped to leave the cores to
 run 010. The margin at FF is now 0 (``2349aa8``).
+
+Global route
+------------
+
+With the fast session stopped, the global-route stage was run by hand
+from ``4_3_hold_slow.odb`` (``flow/scripts/global_route.tcl``, four
+threads, 58 minutes) to judge routing and setup, and its database kept
+under another name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS (ps)
+     - TNS (ns)
+     - overflow
+   * - global route
+     - -126.1
+     - -6.5
+     - 0 (2,212,476 um)
+   * - repair and incremental route
+     - -69.3
+     - -0.28
+     - no congestion reported
+
+The repair's last endpoint is the port path, and the rest lie within
+23 ps:
+
+.. code-block:: text
+
+   in_ready (output)                                      1321.95 1391.29  -69.34 (VIOLATED)
+   u_engine1/u_lookahead/arrive_row[12]$_SDFFE_PP0P_/D    1809.86 1832.47  -22.60 (VIOLATED)
+   u_engine0/u_lazy/queue_count[1]$_SDFF_PP0_/D           1759.13 1781.66  -22.53 (VIOLATED)
+   u_engine1/g_walk[0].u_walk/done_distance[6]$_SDFFE_PP0P_/D  1774.63 1794.78  -20.15 (VIOLATED)
+   u_engine0/u_lazy/queue_count[2]$_SDFF_PP0_/D           1764.19 1784.08  -19.89 (VIOLATED)
+
+The stage times hold with both corners loaded, which reads the control
+clock's latency from two corners, so its hold figures (-168 ps at SS,
+-234 ps at FF) are not comparable with sign-off's and are left out of the
+table. Run 009 is not routed further: run 010 carries the same flow with
+the new ``in_ready`` select and the faster engines.
