@@ -1930,7 +1930,11 @@ module moco_cmp_tb;
     power_on_reset();
 
     case (test_name)
-      "directed", "matches", "big", "config_a", "config_b": test_case(test_name);
+      "directed", "matches", "big", "config_a": test_case(test_name);
+      "config_b": begin
+        test_case("config_b");
+        test_case("config_c");
+      end
       "regs": test_regs();
       "reset": test_reset();
       "fifo_full": test_fifo_full();
