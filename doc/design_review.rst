@@ -227,3 +227,78 @@ Cases that the reviews did not raise and that our own runs showed.
        see the tag blocks one tile behind the other.
      - Runs 007 and 009 (``runs/007_clock_balance.rst``,
        ``runs/009_port_buffers_and_pins.rst``).
+
+Mutants
+-------
+
+The sign-off mutation check of ``97e5cdb`` left seven survivors. We
+applied each mutation by hand to a copy of the RTL under ``build/`` and
+ran the bench on it, on the named instance only where the tool named
+one. Where the tool's text allows more than one reading we built each.
+The readings that clear bit 9 of every next-code increment, or drop the
+whole reset of an engine input stage, fail most existing runs, so the
+survivors must be the narrower readings in the table. For survivor 90
+we inverted the condition for one item symbol at a time. Symbols 0 to
+10 and 16 to 18 fail the ``directed`` run, and symbols 11 to 15 passed
+every run before the ``config_c`` case was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - survivor
+     - mutation
+     - test that kills it, or why none can
+   * - 2
+     - engine 1, the lazy stage takes every chain response as the answer
+       to its link fetch (``chain_rsp_tag[3]`` stuck at 1)
+     - Case ``config_c`` in run ``config_b`` fails on engine 1. With more
+       than two candidates a walk reads later links, and one that returns
+       after a fetch overwrites the fetched link of the waiting candidate.
+       With two candidates a walk reads only the first link, which is the
+       fetched value itself, so no earlier case could see it.
+   * - 6
+     - engine 0, ``pair_open`` set instead of cleared at reset and tile
+       start
+     - None. Every chain read is for an inserted position, whose link
+       write has already opened the pair in the real RTL too. Before that
+       write the mutant can only flush the old pair into a word that the
+       tile rewrites before it reads it, and delay a read by a cycle.
+   * - 90
+     - the builder's item-length write condition inverted for one item
+       symbol
+     - Symbols 11 to 13 fail on tile 6 of ``config_c``, whose second
+       block has literal/length codes of 1 to 13 bits. Symbols 14 and 15
+       cannot be seen. With a leaf winning a tie, a 14-bit code needs
+       symbol counts that add up to 1,596, and a block has at most 1,025
+       (1,024 tokens and the end of block), so their length is always 0. A nonzero stray write to these entries comes
+       only in ``DIST_WAIT``, before ``ITEM_LOAD`` clears them, or in the
+       next block's literal assignment, which waits until the header has
+       been sent.
+   * - 100
+     - engine 1, walk unit 0, ``held`` stuck at 1 in ``link_load``
+     - None. A link answer that finds the compare port busy is marked
+       wanted and issued by ``load`` a cycle later with the same window,
+       lookahead and limit. Only the cycle changes (``workload`` gives
+       0.2419 instead of 0.2459 byte a cycle), and the tokens do not
+       depend on timing.
+   * - 102
+     - the table's ``start`` clears ``items_ready`` in every phase
+     - None. ``header_start`` comes only from ``E_START``, after
+       ``E_WAIT`` has seen ``table_done``, which rises when the table is
+       back in ``IDLE``.
+   * - 108
+     - engine 1 input stage, ``beat_ready`` not reset
+     - None. From A3 to E2 the dispatcher's queue and crossing register
+       for the engine are reset, so no beat is offered, and from E3 on
+       both versions compute ``beat_ready`` from the same reset count.
+   * - 109
+     - carry into bit 9 of the canonical next-code increment stuck at 0
+     - None. A code of ``L`` bits carries into bit 9 only if the codes of
+       ``L`` bits and longer take at least 512 of the ``2^L`` code points,
+       which a complete code of at most 286 symbols cannot do.
+
+Every "none" above is our reasoning from the RTL and the specification,
+not a proof. A floor on the ``workload`` rate at 0.245 would kill
+survivor 100, but it would also fail on any later change that costs
+0.4% of the engine rate, so we did not add one.
