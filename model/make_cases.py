@@ -122,6 +122,28 @@ def deep_code_tile(seed, config, window=3000, chunk=64):
     return bytes(data)
 
 
+def two_tier_tile(seed, config, frequent=24, each=28, rare=160):
+    """Bytes in random order, each frequent one 28 times and each rare one twice, then a run.
+
+    The rare bytes get about 160 literal codes of 9 bits, so the next code of
+    that length carries into bit 7 while it is handed out.
+    """
+    rng = random.Random(f"tier-{seed}")
+    symbols = list(range(256))
+    rng.shuffle(symbols)
+    data = [symbol for symbol in symbols[:frequent] for _ in range(each)]
+    data += [symbol for symbol in symbols[frequent:frequent + rare] for _ in range(2)]
+    rng.shuffle(data)
+
+    # A run in the same block keeps the tile from going raw
+    data = bytes(data) + workload.run_tile(4096)
+    lengths, codes = backend.block_codes(engine.tokenize(data, *config)[0])["literal_code"]
+    nine = sorted(code for length, code in zip(lengths, codes) if length == 9)
+    if not any(code % 128 == 0 for code in nine[1:]):
+        raise ValueError(f"tier-{seed}: no 9-bit code after the first is a multiple of 128")
+    return data
+
+
 def mixed_tiles(seed):
     return [
         workload.text_tile(1024, f"{seed}-a", 0.2),
@@ -148,7 +170,7 @@ def case_sets():
         "big": (DEFAULT, big_tiles),
         "config_a": (CONFIG_A, lambda: mixed_tiles("config_a")),
         "config_b": (CONFIG_B, lambda: mixed_tiles("config_b")),
-        "config_c": (CONFIG_C, lambda: mixed_tiles("config_c") + [deep_code_tile("config_c", CONFIG_C)]),
+        "config_c": (CONFIG_C, lambda: mixed_tiles("config_c") + [deep_code_tile("config_c", CONFIG_C), two_tier_tile("config_c", CONFIG_C)]),
         "reset": (DEFAULT, reset_tiles),
         "workload": (DEFAULT, workload_tiles),
     }
