@@ -240,7 +240,8 @@ whole reset of an engine input stage, fail most existing runs, so the
 survivors must be the narrower readings in the table. For survivor 90
 we inverted the condition for one item symbol at a time. Symbols 0 to
 10 and 16 to 18 fail the ``directed`` run, and symbols 11 to 15 passed
-every run before the ``config_c`` case was added.
+every run before the ``config_c`` case was added. Survivor 97 is the
+one described in ``runs/005_fanout_and_repair.rst``, drawn again.
 
 .. list-table::
    :header-rows: 1
@@ -271,10 +272,17 @@ every run before the ``config_c`` case was added.
        block has literal/length codes of 1 to 13 bits. Symbols 14 and 15
        cannot be seen. With a leaf winning a tie, a 14-bit code needs
        symbol counts that add up to 1,596, and a block has at most 1,025
-       (1,024 tokens and the end of block), so their length is always 0. A nonzero stray write to these entries comes
-       only in ``DIST_WAIT``, before ``ITEM_LOAD`` clears them, or in the
-       next block's literal assignment, which waits until the header has
-       been sent.
+       (1,024 tokens and the end of block), so their length is always 0.
+       A nonzero stray write to these entries comes only in
+       ``DIST_WAIT``, before ``ITEM_LOAD`` clears them, or in the next
+       block's literal assignment, which waits until the header has been
+       sent.
+   * - 97
+     - ``top_op_valid`` not cleared when the start op is taken in
+       ``E_START``
+     - None. The flag drives the packer only in ``E_START`` and ``E_END``,
+       the state leaves ``E_START`` in the cycle the op is taken, and the
+       flag is written again on the way into ``E_END``.
    * - 100
      - engine 1, walk unit 0, ``held`` stuck at 1 in ``link_load``
      - None. A link answer that finds the compare port busy is marked
@@ -289,16 +297,26 @@ every run before the ``config_c`` case was added.
        back in ``IDLE``.
    * - 108
      - engine 1 input stage, ``beat_ready`` not reset
-     - None. From A3 to E2 the dispatcher's queue and crossing register
-       for the engine are reset, so no beat is offered, and from E3 on
-       both versions compute ``beat_ready`` from the same reset count.
+     - None, and the tool now classes it as equivalent. From A3 to E2 the
+       dispatcher's queue and crossing register for the engine are reset,
+       so no beat is offered, and from E3 on both versions compute
+       ``beat_ready`` from the same reset count.
    * - 109
-     - carry into bit 9 of the canonical next-code increment stuck at 0
-     - None. A code of ``L`` bits carries into bit 9 only if the codes of
-       ``L`` bits and longer take at least 512 of the ``2^L`` code points,
-       which a complete code of at most 286 symbols cannot do.
+     - the canonical code increment leaves bit 7 of the 9-bit next code
+       unchanged (bit 127 of ``next_code``)
+     - Tile 7 of ``config_c``, whose first block has about 160 literal
+       codes of 9 bits, so code 384 is handed out by an increment that
+       carries into bit 7 and the mutant repeats code 256. No earlier
+       tile had enough 9-bit codes to reach 384.
 
 Every "none" above is our reasoning from the RTL and the specification,
 not a proof. A floor on the ``workload`` rate at 0.245 would kill
 survivor 100, but it would also fail on any later change that costs
 0.4% of the engine rate, so we did not add one.
+
+With these cases, ``signoff run signoff/moco_cmp.toml --only mutants``
+on ``1400ed3`` passed in 1,706 s (``build/signoff/mut_tb2``). Of the 52
+mutants it ran, 46 were caught, 2 were classed as equivalent by the tool
+(108 among them) and 4 survived: 6, 97, 100 and 102, each listed above
+with the reason no test can see it. Survivors 2, 90 and 109 are caught
+by run ``config_b``.
