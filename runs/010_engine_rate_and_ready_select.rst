@@ -111,3 +111,8 @@ of 681.0 ps at SS, no delay buffers).
 
 Each hold session ended within about ten minutes. The
 FF session's buffers are timed at SS by the global-route stage.
+
+On the stitched placement, ``scripts/check_floorplan.py`` passed all ten
+items (utilization 53.5%, chains of 6,328 or 6,329 and 576 flip-flops),
+``signoff run --early`` passed its five groups (``build/signoff/early010``),
+and the scan shift simulation passed all eight chains in 389 s.

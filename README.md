@@ -15,44 +15,45 @@ macros.
 
 **The design is not signed off.** The RTL of run 006 has been taken
 through clock trees, global and detailed route (no router violation),
-fill and GDS (run 007), and a whole sign-off run on those views had
-reported part of its groups when this page was written
-(`runs/007_clock_balance.rst`). The RTL of run 008 has been placed and
-given its clock trees. Two later RTL changes, which take the tile length
-out of the engines' lookup and walk-start cones and queue the back end's
-run-length reads ahead, pass the bench, coverage and mutants but have not
-been placed. The design is four times the planned size, its engines run
-at half the required rate, and its timing misses 800 MHz by 131 ps after
-the clock tree. Every open item is listed in
+fill and GDS (run 007). Sign-off on those views has reported every group
+but DRC, the RTL match, macros and routing, whose second attempt was
+killed by the kernel for memory; the misses are in `signoff/pending`
+(`runs/007_clock_balance.rst`). The current RTL (run 010, commit
+`6e83b95`) places at -48.8 ps against the -62 ps target and reaches
+-44.7 ps after the clock tree's setup repair, with hold met at each corner
+alone. Its engines run at 0.2459 byte a cycle on the workload against the
+required 0.4, the design is four times the planned size, and run 007's
+VSS drop is twice its limit. Every open item is listed in
 `signoff/pending`.
 
 ## Targets and results
 
-Measured figures come from run 008 (`runs/008_builder_and_packer_cuts.rst`,
-RTL of commit `77170c5`) for placement, from run 007
-(`runs/007_clock_balance.rst`, RTL of `6f306f2`) for the clock tree and
-global route, and from the testbench and sign-off runs named. Figures
-that rest on the SRAM macros' typical-only views are estimates.
+Measured figures come from run 010 (`runs/010_engine_rate_and_ready_select.rst`,
+RTL of commit `6e83b95`) for synthesis, placement and the clock tree, from
+run 007 (`runs/007_clock_balance.rst`, RTL of `6f306f2`) for the routed
+views and the sign-off groups that need them, and from the testbench and
+sign-off runs named. Figures that rest on the SRAM macros' typical-only
+views are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass in `signoff run --only lock,design,bench` on commit `8e10332`; every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states | met on RTL |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | coverage and mutants pass on commit `8e10332` (`build/signoff/fn010`), with 6 survivors listed in `runs/008_builder_and_packer_cuts.rst` | met on RTL |
-| engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.195 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run) | **missed** |
+| function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass in `signoff run --only lock,design,bench` on commit `6e83b95` (`build/signoff/fn011`); every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes from all-ones and random power-up states | met on RTL |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | coverage and mutants pass on commit `6e83b95` (`build/signoff/fn011`); with the tests added since, 4 survivors are left, each with its reasoning in `doc/design_review.rst` (Mutants) | met on RTL |
+| engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2459 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run); 0.357 on the engine unit bench's sustained set (`doc/engine.rst`) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
-| size | about 48,000 placed instances | 199,284 instances after placement (run 008); 190,927 cells synthesized against the 144,000 that sign-off allows | **missed** |
-| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -213 ps after detailed placement with ideal clocks and -131 ps after the tree and setup repair (run 008); -187 ps at global route (run 007, RTL of run 006) | **missed** |
-| control and fabric clocks | 400 MHz and 1.0 GHz | control mean arrival 43 ps after the core mean at SS after the tree (run 007); fabric tree 243 to 292 ps | not final |
-| hold | at SS and FF, 8 ps | +9.4 ps at SS and +9.8 ps at FF after the tree, each corner timed alone (run 007); -156 ps at SS and -213 ps at FF at global route with both corners loaded, not yet separated from the control clock's mixed latency | **missed** |
-| port budgets | 500, 560, 1,100 and 500 ps | in the SDC against the mean clock arrival; the port path from `in_tag` to `in_ready` misses by 233 ps at SS after the tree (run 007) | **missed** |
-| outline | rectangle, height over width 1.1, 50% starting utilization | core 279.6 x 307.5 um, 1.100, 50.0% at the floorplan, 53.5% after scan swap | met |
+| size | about 48,000 placed instances | 204,243 instances after placement (run 010); 194,829 cells synthesized against the 144,000 that sign-off allows | **missed** |
+| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -48.8 ps after detailed placement with ideal clocks (target -62 ps) and -44.7 ps after the tree's setup repair (run 010); -252.8 ps in sign-off on run 007's routed views | **missed** |
+| control and fabric clocks | 400 MHz and 1.0 GHz | control mean arrival 34 ps after the core mean at SS after the tree (run 010) | not final |
+| hold | at SS and FF | met at SS (+9.9 ps) and at FF (-0.1 ps after legalization) after the tree, each corner alone (run 010); -23.5 ps at FF and -7.2 ps at TT in sign-off on run 007's routed views | **missed** |
+| port budgets | 500, 560, 1,100 and 500 ps | in the SDC against the mean clock arrival; `in_tag` to `in_ready` -45.7 ps at placement (run 010), -123.5 ps at SS in sign-off on run 007 | **missed** |
+| outline | rectangle, height over width 1.1, 50% starting utilization | core 279.6 x 307.5 um, 1.100, 50.0% at the floorplan, 48.1% at global placement, 56% after detailed placement | met |
 | pins | streams, AXI4-Lite, clocks on the west; bus in north, out south in bit order | `scripts/check_floorplan.py` passes | met |
 | layers | M1 to M7 signals, M8 and M9 power | set in the flow and checked by `scripts/check_floorplan.py`; run 007 routed on M2 to M7 with no router violation | met so far |
-| Vt | SLVT at most 25% of instances | 0.1% after detailed placement (`check_slvt_share`); 0.0% on the stitched placement (`scripts/slvt_share.py`) | met so far |
+| Vt | SLVT at most 25% of instances | 1.2% after the tree (run 010, `check_slvt_share`) | met so far |
 | scan | eight chains, shift through every chain | `scripts/scan_shift` passes all eight chains on a stitched netlist | met so far |
-| static IR drop | 3% per rail | not measured: not routed | open |
-| layer RC | within 5% of OpenRCX, M2 to M7 | not measured: not routed | open |
-| stage margins | 95% of the 500 worst endpoints within 20 ps | not measured: not routed | open |
+| static IR drop | 3% per rail | VSS 6.38% in sign-off on run 007 (estimate) | **missed** |
+| layer RC | within 5% of OpenRCX, M2 to M7 | not measured | open |
+| stage margins | 95% of the 500 worst endpoints within 20 ps | not measured | open |
 
 ## Layout of the repository
 
