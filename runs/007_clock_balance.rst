@@ -275,7 +275,9 @@ Timing and IR on the routed views
 
 The timing groups and IR drop were run again alone on the same views
 (``signoff run --only timing,ir -j 4``, from the checkout of run 007).
-The timing groups took 5,600 s, one mode and corner at a time.
+The timing groups took 5,600 s for slack and 14,600 s for the clock and
+constraint audits, one mode and corner at a time, and the whole run
+15,300 s.
 
 .. list-table::
    :header-rows: 1
@@ -296,8 +298,12 @@ The timing groups took 5,600 s, one mode and corner at a time.
    * - port buffers
      - 27 ports meet logic with no buffer or pad (``axi_araddr`` bits and
        22 more)
-   * - parasitics, corners
-     - passed, but for the stale pending row
+   * - clock pins
+     - one pin at 76.1 ps against 60 ps at TT
+       (``u_backend/u_build/literal_lengths[304]``); the registers on
+       port paths lie near the mean arrival
+   * - parasitics, corners, sdc, constrained, exceptions
+     - passed, but for the stale pending rows
 
 The static drop on VSS was 6.38% of the supply at 0.160 W (worst 44.6 mV
 at the M1 terminal of engine 1's count file, against 3%). The worst drop
@@ -322,7 +328,8 @@ The macros' power rests on their typical-only views, so the figure is an
 estimate, but it is twice the limit. We have not yet found why the band
 between the macro columns drops as much as the macros themselves; the
 grid's M5 and M6 straps over the macros and their halos are the first
-thing to check. VDD had not been reported when this record was written.
+thing to check. VDD dropped 5.79% (40.5 mV at the same macro). Both nets
+were fed over their 13 M9 straps, with ideal supplies.
 
 The port path and the missing port buffers led to the pin and buffer
 changes of run 009. The hold misses at FF come after global-route repair,
