@@ -180,9 +180,9 @@ the test or rule that shows it.
        stalls.
      - Already handled for the stream. Insertion depends on the data
        alone and every step waits for its data, so the tokens do not
-       depend on timing. The cost is the engine rate (0.195 byte a cycle
-       against 0.4), which stays open with the speculative lookups of the
-       engine notes as the next step.
+       depend on timing. The cost is the engine rate (0.2459 byte a
+       cycle on the workload against 0.4 at commit ``6e83b95``), which
+       stays open with the next steps of the engine notes.
      - Bench runs with random input gaps and output stalls, bit-exact
        against the model, and ``FIGURE engine_bytes_per_cycle``.
 
