@@ -44,6 +44,20 @@ report_stage "hold at $corner before repair"
 # corner only, which binds at SS, so the fast session's buffers are
 # checked at SS by the next stage.
 set margin [expr {$corner eq "FF" ? 0 : 10}]
+
+# A hold buffer on the net from an input port to its port buffer delays
+# every load of the port. In run 010 one sat in front of in_tag[4]'s port
+# buffer and cost the port path to in_ready 31 ps, so those nets are held
+# for the repair and hold is mended behind the port buffers.
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+puts "hold: [llength $port_nets] input port nets held"
 set before [total_negative_slack -min]
 for {set round 1} {$round <= 3} {incr round} {
   repair_timing -hold -hold_margin $margin -max_buffer_percent 30 -max_passes 1 -verbose
@@ -88,6 +102,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
 }
 puts "hold: $mended leftover buffers"
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 
 detailed_placement
 check_placement -verbose
