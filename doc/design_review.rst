@@ -222,11 +222,15 @@ Cases that the reviews did not raise and that our own runs showed.
        dispatcher, each port has a buffer, and the compares select one
        of four ready values that come from registers (``5ce16e4``,
        proved equal to the old logic). At run 009's placement the path
-       was -56.1 ps before the new select. A registered ``in_ready``
-       needs a change of the interface, because a ready that does not
-       see the tag blocks one tile behind the other.
-     - Runs 007 and 009 (``runs/007_clock_balance.rst``,
-       ``runs/009_port_buffers_and_pins.rst``).
+       was -56.1 ps before the new select, and at run 010's global route
+       -78.1 ps after it, 31 ps of which was a hold buffer that the hold
+       stage no longer puts on port nets. The compare and select still
+       take about 190 ps of the 212 ps. A registered ``in_ready`` needs a
+       change of the interface, because a ready that does not see the tag
+       blocks one tile behind the other.
+     - Runs 007, 009 and 010 (``runs/007_clock_balance.rst``,
+       ``runs/009_port_buffers_and_pins.rst``,
+       ``runs/010_engine_rate_and_ready_select.rst``).
 
 Mutants
 -------

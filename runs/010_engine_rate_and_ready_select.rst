@@ -116,3 +116,61 @@ On the stitched placement, ``scripts/check_floorplan.py`` passed all ten
 items (utilization 53.5%, chains of 6,328 or 6,329 and 576 flip-flops),
 ``signoff run --early`` passed its five groups (``build/signoff/early010``),
 and the scan shift simulation passed all eight chains in 389 s.
+
+Global route
+------------
+
+``make global_route`` ran on the tree's database (four threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS (ps)
+     - TNS (ns)
+     - overflow
+   * - global route
+     - -140.8
+     - -3.3
+     - 0 (2,271,153 um)
+   * - repair and incremental route
+     - -78.1
+     - -0.19
+     - no congestion reported
+
+Only the port path is worse than -17.1 ps:
+
+.. code-block:: text
+
+   in_ready (output)                                            1321.31 1399.41  -78.10 (VIOLATED)
+   u_engine0/g_walk[1].u_walk/op_lookahead[4]$_DFFE_PP_/D       1773.31 1790.39  -17.08 (VIOLATED)
+   u_engine0/g_walk[0].u_walk/remaining[0][2]$_DFFE_PP_/D       1771.70 1784.35  -12.65 (VIOLATED)
+   u_engine0/g_walk[0].u_walk/remaining[0][0]$_DFFE_PP_/D       1771.90 1783.44  -11.54 (VIOLATED)
+   u_backend/u_packer/lane_residual[20]$_DFFE_PP_/D             1790.06 1798.68   -8.62 (VIOLATED)
+
+The port path read on the global-route database with placement
+parasitics shows where its 282 ps go against the 212 ps between the
+budgets:
+
+.. code-block:: text
+
+   in_tag[4] (in)                     1105.7
+   hold7800/Y (HB1xp67)               1136.5   hold buffer in front of the port buffer
+   input1140/Y (BUFx12f)              1158.5   port buffer, 4 loads
+   u_dispatch/_07197_/Y (XNOR2x2)     1210.7
+   u_dispatch/_07198_/Y (OR4x1)       1251.6
+   u_dispatch/_07206_/Y (OA211x2)     1286.4
+   u_dispatch/_07230_/Y (OR3x2)       1322.7
+   u_dispatch/_10374_/Y (AND2x4)      1350.2
+   output1771/Y (BUFx6f)              1385.1   port buffer
+   in_ready (out)                     1385.7   required 1316.0, slack -69.7
+
+The hold repair had put a buffer on the net from the port to its port
+buffer, where it delays the compare as well as the flip-flop it was meant
+for; 135 such buffers sat on input port nets after the SS session. The
+hold stage now holds those nets (``70f08ac``), which on this run's
+database left none there. The five gates of the compare and select still
+take 192 ps, so the path misses by about 40 ps without the hold buffer.
+
+Detailed routing was started on this database after the records above
+were written; its result is not part of this record.
