@@ -100,21 +100,21 @@ commit.
      - 210,360
    * - :doc:`009_port_buffers_and_pins`
      - ``3d4fccb``
-     - clock tree, hold at SS; hold at FF stopped
-     - -59.3 at placement; -93.1 after the tree's setup repair
-     - -44.9; -2.0
-     - +10 SS (alone)
-     - not run
+     - global route from the SS hold stage; hold at FF stopped
+     - -59.3 at placement; -93.1 after the tree; -69.3 at global route
+     - -44.9; -2.0; -0.28
+     - +9.1 SS (alone, after the tree)
+     - 0
      - not run
      - 29,792 (placement)
      - 203,785
    * - :doc:`010_engine_rate_and_ready_select`
      - ``6e83b95``
-     - clock tree
-     - -48.8 at placement; -44.7 after the tree's setup repair
-     - -8.7; -0.2
-     - not yet
-     - not run
+     - global route
+     - -48.8 at placement; -44.7 after the tree; -78.1 at global route
+     - -8.7; -0.2; -0.19
+     - +9.9 SS, -0.1 FF (each alone, after the tree)
+     - 0
      - not run
      - 29,836 (placement)
      - 204,243

@@ -19,9 +19,10 @@ fill and GDS (run 007). Sign-off on those views has reported every group
 but DRC, the RTL match, macros and routing, whose second attempt was
 killed by the kernel for memory; the misses are in `signoff/pending`
 (`runs/007_clock_balance.rst`). The current RTL (run 010, commit
-`6e83b95`) places at -48.8 ps against the -62 ps target and reaches
--44.7 ps after the clock tree's setup repair, with hold met at each corner
-alone. Its engines run at 0.2459 byte a cycle on the workload against the
+`6e83b95`) places at -48.8 ps against the -62 ps target, reaches
+-44.7 ps after the clock tree's setup repair with hold met at each corner
+alone, and routes globally with no overflow at -78.1 ps, all of it on the
+port path from `in_tag` to `in_ready`. Its engines run at 0.2459 byte a cycle on the workload against the
 required 0.4, the design is four times the planned size, and run 007's
 VSS drop is twice its limit. Every open item is listed in
 `signoff/pending`.
@@ -42,10 +43,10 @@ views are estimates.
 | engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2459 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run); 0.357 on the engine unit bench's sustained set (`doc/engine.rst`) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
 | size | about 48,000 placed instances | 204,243 instances after placement (run 010); 194,829 cells synthesized against the 144,000 that sign-off allows | **missed** |
-| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -48.8 ps after detailed placement with ideal clocks (target -62 ps) and -44.7 ps after the tree's setup repair (run 010); -252.8 ps in sign-off on run 007's routed views | **missed** |
+| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -48.8 ps after detailed placement with ideal clocks (target -62 ps), -44.7 ps after the tree's setup repair, and -78.1 ps at global route, all of it on the port path `in_tag` to `in_ready` with -17.1 ps elsewhere (run 010); -252.8 ps in sign-off on run 007's routed views | **missed** |
 | control and fabric clocks | 400 MHz and 1.0 GHz | control mean arrival 34 ps after the core mean at SS after the tree (run 010) | not final |
 | hold | at SS and FF | met at SS (+9.9 ps) and at FF (-0.1 ps after legalization) after the tree, each corner alone (run 010); -23.5 ps at FF and -7.2 ps at TT in sign-off on run 007's routed views | **missed** |
-| port budgets | 500, 560, 1,100 and 500 ps | in the SDC against the mean clock arrival; `in_tag` to `in_ready` -45.7 ps at placement (run 010), -123.5 ps at SS in sign-off on run 007 | **missed** |
+| port budgets | 500, 560, 1,100 and 500 ps | in the SDC against the mean clock arrival; `in_tag` to `in_ready` -45.7 ps at placement and -78.1 ps at global route (run 010), -123.5 ps at SS in sign-off on run 007 | **missed** |
 | outline | rectangle, height over width 1.1, 50% starting utilization | core 279.6 x 307.5 um, 1.100, 50.0% at the floorplan, 48.1% at global placement, 56% after detailed placement | met |
 | pins | streams, AXI4-Lite, clocks on the west; bus in north, out south in bit order | `scripts/check_floorplan.py` passes | met |
 | layers | M1 to M7 signals, M8 and M9 power | set in the flow and checked by `scripts/check_floorplan.py`; run 007 routed on M2 to M7 with no router violation | met so far |
