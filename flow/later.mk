@@ -45,11 +45,13 @@ gds: $(FLOW)/6_final.odb
 
 # ECO
 # The ECO reads the parasitics that sign-off extracted from 6_final, so
-# sign-off must have run on that database first.
+# sign-off must have run on that database first. The repair stage leaves
+# the nets that it changed without wires, and the routing stage routes them.
 ECO_SPEF_DIR ?= build/signoff/moco_cmp/parasitics
 export ECO_SPEF_DIR := $(abspath $(ECO_SPEF_DIR))
 
-$(eval $(call late_stage,7_eco,$(FLOW)/6_final.odb,eco,$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef))
+$(eval $(call late_stage,7_1_eco_repair,$(FLOW)/6_final.odb,eco,$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/TT.spef $(ECO_SPEF_DIR)/FF.spef))
+$(eval $(call late_stage,7_eco,$(FLOW)/7_1_eco_repair.odb,eco_route))
 
 eco: $(FLOW)/7_eco.odb
 
