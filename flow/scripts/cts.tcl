@@ -102,6 +102,27 @@ foreach entry $sram_pins {
     [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# SRAM LEAVES
+# An SRAM clock pin (25 fF) loads its leaf like forty flip-flops, and the leaf
+# that took both pins of a register file reached 66 ps of slew at TT, against
+# 60 ps. A leaf that takes two SRAM pins is driven by the root buffer's size.
+# Leaves with one pin keep their buffer, because a faster leaf clocks its SRAM
+# early and costs the address paths into it their setup slack.
+set root_master [[ord::get_db] findMaster $::tech_cts_root_buffer]
+set sram_pin_count {}
+foreach entry $sram_pins {
+  set driver [[[[lindex $entry 0] getNet] getFirstOutput] getInst]
+  dict incr sram_pin_count [$driver getName]
+}
+set upsized 0
+dict for {name count} $sram_pin_count {
+  if {$count >= 2} {
+    [$block findInst $name] swapMaster $root_master
+    incr upsized
+  }
+}
+puts "cts: $upsized SRAM leaf drivers with two SRAM pins set to $::tech_cts_root_buffer"
+
 # CONTROL CLOCK GATE
 # The tree builder hangs the divider's gate on a core leaf like any sink, so
 # the control registers were clocked a whole control tree after the core
@@ -129,26 +150,68 @@ proc control_arrivals {gate_pin} {
   return [list $core $control $gate]
 }
 
+# The pin that moves is the gate's clock pin, or the input of the buffer
+# beside the gate once there is one (below).
+proc move_up {moved_pin gate_pin} {
+  set moved_iterm [[[ord::get_db_block] findInst [file dirname $moved_pin]] findITerm [file tail $moved_pin]]
+  lassign [control_arrivals $gate_pin] core_arrival control_arrival gate_arrival
+  set arrival [get_property [get_pins $moved_pin] arrival_max_rise]
+  set wanted [expr {$core_arrival - ($control_arrival - $arrival)}]
+  set target [$moved_iterm getNet]
+  while {$arrival > $wanted} {
+    set driver [$target getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+    set target [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$target ne [$moved_iterm getNet]} {
+    $moved_iterm disconnect
+    $moved_iterm connect $target
+    puts "cts: $moved_pin moved to [$target getName]"
+  }
+  estimate_parasitics -placement
+}
+
 set gate_pin u_clk_div/u_gate/u_icg/CLK
 set gate_iterm [[$block findInst u_clk_div/u_gate/u_icg] findITerm CLK]
-lassign [control_arrivals $gate_pin] core_arrival control_arrival gate_arrival
-set wanted [expr {$core_arrival - ($control_arrival - $gate_arrival)}]
+move_up $gate_pin $gate_pin
 
-set target [$gate_iterm getNet]
-while {$gate_arrival > $wanted} {
-  set driver [$target getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    break
+# LONG CLOCK GATE INPUTS
+# The tree builder can hang a clock gate on an upper branch far from its
+# driver, and so can the move above. Such a wire left 102 ps of slew at TT on
+# a gate's clock pin, so a buffer is placed beside every gate whose clock pin
+# lies more than 40 um from its driver. The control gate's buffer then moves
+# up the tree as the gate did, to take back its own delay.
+set dbu [$block getDbUnitsPerMicron]
+set gate_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
   }
-  set gate_arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
-  set target [[[$driver getInst] findITerm A] getNet]
-}
-if {$target ne [$gate_iterm getNet]} {
-  $gate_iterm disconnect
-  $gate_iterm connect $target
-  puts "cts: control gate moved to [$target getName]"
+  set clock_iterm [$inst findITerm CLK]
+  set driver [[$clock_iterm getNet] getFirstOutput]
+  lassign [$clock_iterm getAvgXY] found pin_x pin_y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set distance [expr {double(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / $dbu}]
+  if {$distance <= 40.0} {
+    continue
+  }
+  insert_buffer -buffer_cell [lsearch -inline $::tech_cts_buffers BUFx12_*] \
+    -load_pins [get_pins [$inst getName]/CLK] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name gate_buffer -net_name gate_buffer_net
+  set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
+  lappend gate_buffers [$buffer getName]
+  puts [format "cts: %s beside %s, %.1f um from its driver" [$buffer getName] [$inst getName] $distance]
 }
 estimate_parasitics -placement
+
+set gate_driver [[[$gate_iterm getNet] getFirstOutput] getInst]
+if {[lsearch -exact $gate_buffers [$gate_driver getName]] >= 0} {
+  move_up [$gate_driver getName]/A $gate_pin
+}
 lassign [control_arrivals $gate_pin] core_arrival control_arrival gate_arrival
 
 # One delay buffer at a time, kept only while it brings the control mean
