@@ -224,10 +224,9 @@ take back its own delay.
 
 The setup repair after the tree is bounded, and from a different start it
 left engine 0's lazy-match and chain paths 30 ps short, which the global
-route's repair brought back to -12.9 ps. The change is kept on the branch
-``clock_slew`` (``bc75e35``) and is not in the flow, because sign-off's
-clock check on this run, which had not reported when this record was
-written, decides whether its cost in setup is needed.
+route's repair brought back to -12.9 ps. The change was kept on the branch
+``clock_slew`` (``bc75e35``) until sign-off's clock check on this run
+reported (below), and is in the flow from ``ee79e14``.
 
 Sign-off groups on the final views
 ----------------------------------
@@ -296,18 +295,135 @@ at FF came with the routed wires. The Huffman builder's share may come
 from its gated branches, whose gates hang on long wires (see the clock
 slew section above); this was not checked.
 
-The clock check had not reported when this record was written: its
-audits run one mode and corner at a time, and in run 007 the clock and
-constraint audits took 14,600 s.
+The clock check had not reported when these groups were stopped. The
+whole run below gives its result.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/moco_cmp.toml -j 6 --record`` ran on the final views
+from the run's checkout, with the pending list of ``592cc86``, and took
+3 h 42 min, with run 014's placement and the ECO below running beside
+it. It wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 65 s
+   PASS  gatesim      20 of 20 items passed, 2694 s
+   PASS  mutants      2 of 2 items passed, 4284 s
+   PASS  drc          3 of 3 items passed, 4317 s
+   PASS  power        4 of 4 items passed, 4850 s
+   OPEN  electrical   3 of 13 items passed, 5525 s
+   OPEN  slack        29 of 36 items passed, 5550 s
+   OPEN  rtl          4 of 6 items passed, 6670 s
+   FAIL  ir           2 of 3 items passed, 9659 s
+   OPEN  clocks       20 of 22 items passed, 12250 s
+   PASS  routing      6 of 6 items passed, 13217 s
+   OPEN  goals        2 of 4 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL moco_cmp (not signed off): 21 passed; failed: ir, record;
+     open: size, rtl, slack, clocks, electrical, goals; not applicable:
+     frozen, antenna, rebuilt, levels, faults
+
+The two failures are pending rows with nothing left under them. IR drop
+passes at 2.32% on VDD (16.2 mV at the code table's macro) and 2.67% on
+VSS (18.7 mV at engine 1's token count macro) against 3%, close to our
+own estimate of 2.3% and 2.5%, and the record row was written for this
+run. Both rows are removed. Every other miss is open under its row, with
+this run's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size
+     - 176,487 cells without buffers and ties (196,037 synthesized) against
+       144,000
+   * - slack, electrical
+     - as the timing group above, in both modes
+   * - clocks
+     - 12 of 39,427 clock pins over 60 ps at TT, worst 74.8 ps at
+       ``u_engine1/u_token_writer/rf_ren`` CLK; the control clock's mean
+       arrival and the other 19 items pass
+   * - rtl
+     - 9,466 of 39,368 registers' next states differ from the RTL (899
+       differ, 8,567 unmatched, 55 undecided), most in the engines' walk
+       units and lookaheads, and 32 of 1,100 macro inputs (chain SRAM
+       ``addr_in``, ``ce_in`` and ``we_in``, head SRAM ``ce_in`` and
+       ``we_in``, window SRAM ``ce_in``)
+   * - goals
+     - 0.2455 byte a cycle against 0.4, margin -0.1545
+
+Equivalence with the synthesized netlist, the gate-level runs from three
+random starts and from all ones, LVS, crossings, structure, power, DRC
+and the constraint checks pass. The ``rtl`` result disagrees with
+``equiv`` and ``gatesim`` on the same netlist, and its cause has not been
+found. The clock result is the one that the branch ``clock_slew`` was
+made for, so that branch is merged (``ee79e14``).
+
+ECO on sign-off's parasitics
+----------------------------
+
+The ECO stage of ``b0054f9`` ran on this run's final database with the
+parasitics of the ``timing013`` group and the fitted layer table. It
+loads SS, TT and FF together. With both corners loaded, OpenSTA gives
+the control clock's source latency from the slow corner to late
+arrivals and from the fast corner to early ones, and the first trial read
+hold at FF as -254.5 ps on 908 endpoints. Without the hold checks of
+``ctl_clk`` the same session read what sign-off reads, one corner at a
+time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off
+     - ECO session
+   * - setup, SS
+     - -59.4 ps, 24 endpoints
+     - -59.4 ps, 24 endpoints
+   * - hold, SS
+     - -10.0 ps, 90
+     - -13.8 ps, 92
+   * - hold, TT
+     - -21.0 ps, 337
+     - -21.0 ps, 338
+   * - hold, FF
+     - -31.6 ps, 829
+     - -31.6 ps, 827
+   * - slew and capacitance, SS
+     - 349 pins
+     - 349 pins
+
+The resizer's hold repair was killed for memory after an hour in its
+first pass over 1,837 endpoints, with the sign-off run beside it, so the
+stage now puts a hold buffer in front of each failing endpoint pin and
+times the three corners again after each pass. The repair gave:
+
+.. code-block:: text
+
+   repair_design: 137 buffers in 83 nets, 4 resized
+   setup:         19 resized, 1 pin swap; -59.4 ps -> +5.8 ps at SS
+   hold:          856, 118, 11 and 1 endpoints below 3 ps in four passes,
+                  986 buffers
+   after repair:  setup SS -1.8 ps (1 endpoint); hold SS +0.6, TT +3.1,
+                  FF +0.0 ps
+   eco: 1123 cells added, 2149 nets to route again
+
+After each hold pass the stage reads the SPEF files again over the global
+route's estimates. This puts the pre-ECO wires back on the 83 nets that
+``repair_design`` had split, so the report after the repair lists slew
+violations at the inputs of the new buffers that the estimate before the
+passes did not have. The last setup figure rests on those nets too. The
+routing stage takes these nets up again, and only sign-off on its result
+can tell. The routing stage's first start was killed for memory beside
+the sign-off run.
 
 Not done
 --------
 
-- No whole ``signoff run`` has run on these views, so ``rtl``, ``ir``,
-  ``power``, ``gatesim``, ``lvs``, ``equiv`` and the constraint groups
-  have no result for the frozen RTL's final views, and
-  ``runs/signoff.csv`` is not written.
-- The ECO stage (``make eco``) reads sign-off's parasitics and has not run
-  on these views.
+- The cause of the ``rtl`` check's differences has not been found.
+- The ECO's routed result has not been signed off.
 - The layer RC table fitted here and the margins measured here are
   judged only on the next routed run.

@@ -140,11 +140,21 @@ commit.
      - 219,975 (global route)
    * - :doc:`013_clean_build_to_gds`
      - ``cef0fa0`` (RTL of ``3b8865d``)
-     - GDS, from an empty build folder
-     - -31.7 at placement; -9.6 after the tree; -4.0 at global route
-     - -4.4; -0.10; -0.004
-     - +9.7 SS, -0.2 FF (each alone, after the tree)
+     - GDS, from an empty build folder; whole sign-off run
+     - -31.7 at placement; -9.6 after the tree; -4.0 at global route; -59.4 in sign-off
+     - -4.4; -0.10; -0.004; -0.42 in sign-off
+     - +9.7 SS, -0.2 FF (each alone, after the tree); -10.0 SS, -21.0 TT, -31.6 FF in sign-off
      - 0
-     - 0 router violations; sign-off DRC on 186 of 928 windows: nothing beyond a stock block's
+     - 0 router violations; sign-off DRC passes on 186 of 928 windows
      - 30,030 (placement)
      - 219,934 (global route)
+   * - :doc:`014_fitted_rc_and_tree_slew`
+     - ``dce8464`` (RTL of ``3b8865d``)
+     - global route
+     - -25.4 at placement; -29.4 after the tree; -3.7 at global route
+     - -10.1; -0.36; -0.006
+     - -0.3 FF (alone, after the tree)
+     - 0
+     - not run
+     - not measured
+     - 219,811 (global route)

@@ -17,41 +17,44 @@ macros.
 (see RTL freeze below). Run 013 (`runs/013_clean_build_to_gds.rst`) took
 that RTL from an empty build folder through synthesis, floorplan,
 placement, clock trees, global and detailed route with no router
-violation, fill and GDS, with a power grid whose via stacks are bounded to
-eight cut rows. Sign-off groups run alone on its views passed DRC (on the
-186 of 928 windows that it draws), grid, macros and routing, and found setup at -59.4 ps and hold at -31.6 ps
-(FF), 349 pins over the slew limit at SS and one output over its
-capacitance limit. Its clock check had not reported. No whole `signoff run` has completed on
-any run yet. The engines run at 0.2455 byte a cycle on the workload
-against the required 0.4, and the design is four times the planned size.
-Every open item is listed in `signoff/pending`.
+violation, fill and GDS. The whole `signoff run` on its views ended in
+SIGNOFF FAIL, on two pending rows (IR drop and the run record) that
+nothing failed under any more, and these rows are removed. It passed 21
+checks, DRC, LVS, IR drop, power, gate-level simulation, equivalence with
+the synthesized netlist and the constraint checks among them. Six are
+open: setup at -59.4 ps and hold at -31.6 ps (FF), 349 pins over the slew
+limit at SS, 12 clock pins over the 60 ps clock slew at TT, the netlist's
+comparison with the RTL, and the design's size. The engines run at 0.2455
+byte a cycle on the workload against the required 0.4, and the design has
+176,487 cells against the 144,000 that sign-off allows. Every open item is listed in
+`signoff/pending`.
 
 ## Targets and results
 
 Measured figures come from the runs named in each row: run 013
 (`runs/013_clean_build_to_gds.rst`, commit `cef0fa0`) for the routed
-views and the sign-off groups run on them, and runs 011 and 012 on the
-same frozen RTL of `3b8865d` for the earlier stages. Figures that
+views and the whole sign-off run on them (`runs/signoff.csv`), and runs
+011 and 012 on the same frozen RTL of `3b8865d` for the earlier stages. Figures that
 rest on the SRAM macros' typical-only views are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass in `signoff run --only lock,design,bench,coverage,mutants` on commit `3b8865d` (`build/signoff/fn013`); every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states; gate-level runs pass on run 010's netlists (`signoff run` on run 010) | met on RTL |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass on commit `3b8865d` (`build/signoff/fn013`); survivors 6, 100, 102 and 108 each have their reasoning in `doc/design_review.rst` (Mutants) | met on RTL |
+| function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass on commit `3b8865d`; every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states; gate-level runs from three random starts and from all ones pass on run 013's synthesized and final netlists, and the final netlist is proved equal to the synthesized one (whole sign-off run on run 013); sign-off's comparison of the final netlist with the RTL finds 9,466 of 39,368 registers whose next states differ, cause not found | **open** |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% of lines, 97.4% of branches, 96.7% and 90.0% of mutants in the whole sign-off run on run 013; survivors 6, 100, 102 and 108 of the earlier draw each have their reasoning in `doc/design_review.rst` (Mutants) | met |
 | engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`); 0.357 on the engine unit bench's sustained set (`doc/engine.rst`) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
-| size | about 48,000 placed instances | 205,520 instances after placement and 219,934 at global route (run 013); 196,050 cells synthesized against the 144,000 that sign-off allows | **missed** |
-| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -59.4 ps in sign-off on run 013's routed views (24 endpoints in the packer and table, 0.42 ns in all), from -31.7 ps at detailed placement, -9.6 ps after the tree's repair and -4.0 ps at global route after repair | **missed** |
-| control and fabric clocks | 400 MHz and 1.0 GHz | control mean arrival 37.8 ps after the core mean at SS after the tree (runs 012 and 013); our own TT timing of run 013's tree with placement parasitics finds ten clock pins over 60 ps, two of them clock gates at 91 and 101 ps (`runs/013_clean_build_to_gds.rst`); sign-off's clock check has not reported on run 013, and read one pin at 76.1 ps against 60 ps at TT on run 007 | not final |
-| hold | at SS and FF | sign-off on run 013's routed views: -10.0 ps at SS (90 endpoints), -21.0 ps at TT (337), -31.6 ps at FF (829), mostly scan inputs of the packer's slots; met at SS (+9.7 ps) and at FF (-0.2 ps after legalization) after the tree, each corner alone | **missed** |
+| size | about 48,000 placed instances | 209,718 placed standard cells in run 013's final database; 176,487 cells without buffers and ties (196,037 synthesized) against the 144,000 that sign-off allows | **missed** |
+| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -59.4 ps in the whole sign-off run on run 013 (24 endpoints in the packer and table, 0.42 ns in all), from -31.7 ps at detailed placement, -9.6 ps after the tree's repair and -4.0 ps at global route after repair; the ECO stage reads +5.8 ps on sign-off's parasitics after its repair, not yet routed and signed off | **missed** |
+| control and fabric clocks | 400 MHz and 1.0 GHz | the whole sign-off run on run 013 passes 20 of the clock check's 22 items, the control clock's mean arrival among them, and finds 12 clock pins over 60 ps at TT in each mode (worst 74.8 ps, `u_engine1/u_token_writer/rf_ren` CLK); the tree of `ee79e14` reads 53.6 ps worst at TT on run 013's placement with placement parasitics, not yet routed | **missed** |
+| hold | at SS and FF | whole sign-off run on run 013: -10.0 ps at SS (90 endpoints), -21.0 ps at TT (337), -31.6 ps at FF (829), mostly scan inputs of the packer's slots; the ECO stage puts 986 hold buffers in front of failing endpoint pins and reads no hold failure at any corner on sign-off's parasitics, not yet routed and signed off | **missed** |
 | port budgets | 500, 560, 1,100 and 500 ps | in the SDC against the mean clock arrival; `in_ready` now from a register, +132.6 ps at placement (run 011), where the tag compare missed by 78.1 ps at run 010's global route | not final |
 | outline | rectangle, height over width 1.1, 50% starting utilization | core 281.29 x 309.42 um, 1.100, 53.5% at global placement, 58% after the tree and at global route (run 013) | met |
 | pins | streams, AXI4-Lite, clocks on the west; bus in north, out south in bit order | `scripts/check_floorplan.py` passes on run 013 | met |
 | layers | M1 to M7 signals, M8 and M9 power | set in the flow and checked by `scripts/check_floorplan.py`; run 013 routed on M2 to M7 with no router violation, and sign-off's routing group passed | met |
 | Vt | SLVT at most 25% of instances | 1.35% on run 013's final database (`scripts/slvt_share.py`) | met |
 | scan | eight chains, shift through every chain | `scripts/scan_shift` passes all eight chains on run 013's final netlist (330 s) | met |
-| static IR drop | 3% per rail | our own analysis (`scripts/ir_estimate`, run 010's database with run 013's grid, estimate, not sign-off): VDD 2.3%, VSS 2.5%; sign-off's grid group passed on run 013, and its IR group has not run on it; VSS 6.38% and VDD 5.79% in sign-off on run 007's grid | not final |
-| DRC | no class of error beyond a stock block's | sign-off's DRC on run 013's GDS found nothing beyond a stock block's on 186 of the 928 windows (88,532 markers in 15 rules that stock blocks break too, not judged); run 010's M6.W.2 and V7.M7.EN.1 at the grid's stacks are gone with the bounded stacks | met on the windows checked |
+| static IR drop | 3% per rail | VDD 2.32% (16.2 mV) and VSS 2.67% (18.7 mV) in the whole sign-off run on run 013 | met |
+| DRC | no class of error beyond a stock block's | the whole sign-off run on run 013's GDS passes, on the 186 of 928 windows that its deck draws (88,532 markers in 15 rules that stock blocks break too, not judged); run 010's M6.W.2 and V7.M7.EN.1 at the grid's stacks are gone with the bounded stacks | met on the windows checked |
 | layer RC | within 5% of OpenRCX, M2 to M7 | run 013 against OpenRCX: R +46.7% on M2, +13.2% on M3, +10.2% on M4; C -7.6% on M3, +6.8% on M4, -23.0% on M7 (`scripts/layer_rc/README.rst`); the flow takes M2 to M7 from the table fitted on run 013 since `3d6c8a0`, not yet routed | **missed** |
 | stage margins | 95% of the 500 worst endpoints within 20 ps | run 013 against its sign-off: 95.2% of the endpoints over 20 ps optimistic at placement, 16.8% after the tree and 96.6% at global route with the margins of `flow/stage_margins.tsv`; margins of 19.7, 45.7 and 34.8 ps would pass (`scripts/stage_margins/README.rst`) | **missed** |
 
@@ -101,6 +104,7 @@ reads it in place at build time.
     make global_route       # global route and repair at global route
     make route              # detailed route
     make gds                # fill, final views and the GDS
+    make eco                # repair on sign-off's parasitics (ECO_SPEF_DIR, default build/signoff/moco_cmp/parasitics), then route the changed nets
     make signoff            # everything to the GDS, then signoff run and the project's own checks
     bash tb/run.sh          # the ten testbench runs in Verilator
     bash tb/power_up.sh     # directed and reset runs from all-ones and 60 random power-up states
