@@ -417,13 +417,28 @@ route's estimates. This puts the pre-ECO wires back on the 83 nets that
 violations at the inputs of the new buffers that the estimate before the
 passes did not have. The last setup figure rests on those nets too. The
 routing stage takes these nets up again, and only sign-off on its result
-can tell. The routing stage's first start was killed for memory beside
-the sign-off run.
+can tell.
+
+The routing stage's first start was killed for memory beside the sign-off
+run. Its second start, alone, stopped in the router's first iteration
+after 8 min at 28.9 GB:
+
+.. code-block:: text
+
+   Completing 80% with 5933 violations.
+   [ERROR DRT-1231] Pin u_dispatch/g_queue\[1\].entry\[1\]\[50\]$_DFFE_PP_/SE does not have access point
+
+The router worked through the whole die in that iteration, and its
+memory was that of a full route, so the nets that kept their wires were
+not simply left alone. Neither the pin access failure nor the router's
+treatment of routed nets has been traced, and the ECO has no routed
+database.
 
 Not done
 --------
 
 - The cause of the ``rtl`` check's differences has not been found.
-- The ECO's routed result has not been signed off.
+- The ECO's routing stage failed (DRT-1231), so there is no routed ECO
+  result to sign off.
 - The layer RC table fitted here and the margins measured here are
   judged only on the next routed run.

@@ -44,9 +44,9 @@ rest on the SRAM macros' typical-only views are estimates.
 | engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`); 0.357 on the engine unit bench's sustained set (`doc/engine.rst`) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
 | size | about 48,000 placed instances | 209,718 placed standard cells in run 013's final database; 176,487 cells without buffers and ties (196,037 synthesized) against the 144,000 that sign-off allows | **missed** |
-| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -59.4 ps in the whole sign-off run on run 013 (24 endpoints in the packer and table, 0.42 ns in all), from -31.7 ps at detailed placement, -9.6 ps after the tree's repair and -4.0 ps at global route after repair; the ECO stage reads +5.8 ps on sign-off's parasitics after its repair, not yet routed and signed off | **missed** |
+| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -59.4 ps in the whole sign-off run on run 013 (24 endpoints in the packer and table, 0.42 ns in all), from -31.7 ps at detailed placement, -9.6 ps after the tree's repair and -4.0 ps at global route after repair; the ECO stage's repair reads -1.8 ps on sign-off's parasitics, and its routing stage stopped on a pin without access (DRT-1231) | **missed** |
 | control and fabric clocks | 400 MHz and 1.0 GHz | the whole sign-off run on run 013 passes 20 of the clock check's 22 items, the control clock's mean arrival among them, and finds 12 clock pins over 60 ps at TT in each mode (worst 74.8 ps, `u_engine1/u_token_writer/rf_ren` CLK); the tree of `ee79e14` reads 53.6 ps worst at TT on run 013's placement with placement parasitics, not yet routed | **missed** |
-| hold | at SS and FF | whole sign-off run on run 013: -10.0 ps at SS (90 endpoints), -21.0 ps at TT (337), -31.6 ps at FF (829), mostly scan inputs of the packer's slots; the ECO stage puts 986 hold buffers in front of failing endpoint pins and reads no hold failure at any corner on sign-off's parasitics, not yet routed and signed off | **missed** |
+| hold | at SS and FF | whole sign-off run on run 013: -10.0 ps at SS (90 endpoints), -21.0 ps at TT (337), -31.6 ps at FF (829), mostly scan inputs of the packer's slots; the ECO stage puts 986 hold buffers in front of failing endpoint pins and reads no hold failure at any corner on sign-off's parasitics, and its routing stage stopped on a pin without access (DRT-1231) | **missed** |
 | port budgets | 500, 560, 1,100 and 500 ps | in the SDC against the mean clock arrival; `in_ready` now from a register, +132.6 ps at placement (run 011), where the tag compare missed by 78.1 ps at run 010's global route | not final |
 | outline | rectangle, height over width 1.1, 50% starting utilization | core 281.29 x 309.42 um, 1.100, 53.5% at global placement, 58% after the tree and at global route (run 013) | met |
 | pins | streams, AXI4-Lite, clocks on the west; bus in north, out south in bit order | `scripts/check_floorplan.py` passes on run 013 | met |
