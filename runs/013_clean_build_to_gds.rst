@@ -358,8 +358,24 @@ this run's figures:
 Equivalence with the synthesized netlist, the gate-level runs from three
 random starts and from all ones, LVS, crossings, structure, power, DRC
 and the constraint checks pass. The ``rtl`` result disagrees with
-``equiv`` and ``gatesim`` on the same netlist, and its cause has not been
-found. The clock result is the one that the branch ``clock_slew`` was
+``equiv`` and ``gatesim`` on the same netlist. We compared module copies
+of the synthesized netlist with the RTL ourselves, with Yosys ``sat`` on a
+miter of each register's next state, each output and each macro or
+submodule input, from tied start states (scratch scripts, not
+committed). The four walk copies (291 points each), both chains with
+their SRAM inputs (99), the engine glue (222) and engine 0's lookahead
+(2,484, every ``rows`` bit paired by name), input stage, compare and
+window prove equal. The only pairings needed were registers that
+synthesis copied (``retire``), merged (the compare pipes, ``even_ce``
+into ``odd_ce``) or found constant, and the lazy stage's
+``tokens[1][31]`` differs only while reset is asserted. A miter with one
+comparison changed in the walk failed, as it should. The head's state
+register was recoded to one-hot by synthesis and was not proved, and the
+token writer's comparison was not finished. The registers that the
+sign-off list leaves without a partner on both sides (the lazy stage's
+``phase``, the input stage's ``count``, the lookahead's ``base_slot``)
+feed the walk's and the rows' next states, so the pairing of renamed and
+recoded registers is the likely cause, but this is not confirmed. The clock result is the one that the branch ``clock_slew`` was
 made for, so that branch is merged (``ee79e14``).
 
 ECO on sign-off's parasitics
