@@ -446,9 +446,11 @@ after 8 min at 28.9 GB:
 
 The router worked through the whole die in that iteration, and its
 memory was that of a full route, so the nets that kept their wires were
-not simply left alone. Neither the pin access failure nor the router's
-treatment of routed nets has been traced, and the ECO has no routed
-database.
+not simply left alone. On the repair stage's database the failing
+flip-flop has the neighbours that it had in ``6_final.odb``, with no ECO
+cell beside it, and all four of its signal nets kept their wires. The
+pin access failure and the router's treatment of routed nets have not
+been traced further, and the ECO has no routed database.
 
 Not done
 --------
