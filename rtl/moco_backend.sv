@@ -582,6 +582,7 @@ module moco_backend
   moco_packer u_packer (
     .clk        (clk),
     .rst        (rst),
+    .test_mode  (test_mode),
     .op_valid   (packer_op_valid),
     .op_ready   (packer_op_ready),
     .op_context (packer_op_context),

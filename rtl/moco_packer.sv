@@ -4,6 +4,7 @@ module moco_packer
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_mode,
 
   input  logic              op_valid,
   output logic              op_ready,
@@ -50,7 +51,7 @@ module moco_packer
 
   // TILE STATE
   logic [1:0][127:0]       full;           // written, not yet released
-  logic [31:0]             slots [2][128];
+  logic [1:0][127:0][31:0] slots;
   logic [1:0][14:0]        words;          // stream words read so far
   logic [1:0][14:0]        released;
   logic [1:0][7:0]         complete;       // leading complete words, modulo 256
@@ -110,17 +111,24 @@ module moco_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (op_ready && op_valid) begin
-      held_context <= op_context;
-      held_kind    <= op_kind;
-      held_lane    <= op_lane;
-      held_value   <= op_value;
-      held_width   <= op_width;
-      held_used    <= op_used;
-      held_later   <= op_later;
-      held_last    <= op_last;
-    end
+  logic op_clk;
+
+  moco_clk_gate u_op_gate (
+    .clk         (clk),
+    .enable      (op_ready && op_valid),
+    .test_enable (test_mode),
+    .gated_clk   (op_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
+    held_context <= op_context;
+    held_kind    <= op_kind;
+    held_lane    <= op_lane;
+    held_value   <= op_value;
+    held_width   <= op_width;
+    held_used    <= op_used;
+    held_later   <= op_later;
+    held_last    <= op_last;
   end
 
   always_comb begin
@@ -216,26 +224,28 @@ module moco_packer
     end
   end
 
+  logic fetch_clk;
+
+  moco_clk_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch),
+    .test_enable (test_mode),
+    .gated_clk   (fetch_clk)
+  );
+
   // The flush alone uses the fetched word count, and nothing writes a lane's count during a
   // flush, so it needs no forwarding.
-  always_ff @(posedge clk) begin
-    if (fetch) begin
-      flush_queued <= fetch_queued;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fetch) begin
-      if (item && consume && held_context == fetch_context && held_lane == fetch_lane) begin
-        lane_residual <= next_residual;
-        lane_count    <= total[4:0];
-      end else if (start && held_context == fetch_context) begin
-        lane_residual <= 31'd0;
-        lane_count    <= 5'd0;
-      end else begin
-        lane_residual <= fetch_residual;
-        lane_count    <= fetch_count;
-      end
+  always_ff @(posedge fetch_clk) begin
+    flush_queued <= fetch_queued;
+    if (item && consume && held_context == fetch_context && held_lane == fetch_lane) begin
+      lane_residual <= next_residual;
+      lane_count    <= total[4:0];
+    end else if (start && held_context == fetch_context) begin
+      lane_residual <= 31'd0;
+      lane_count    <= 5'd0;
+    end else begin
+      lane_residual <= fetch_residual;
+      lane_count    <= fetch_count;
     end
   end
 
@@ -268,9 +278,25 @@ module moco_packer
     write_data    <= split ? merged[63:32] : merged[31:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      slots[write_context][write_slot] <= write_data;
+  // SLOTS
+  // Each slot word has its own clock gate in place of 32 hold multiplexers.
+  for (genvar tile = 0; tile < 2; tile++) begin : g_slot_tile
+    for (genvar slot = 0; slot < 128; slot++) begin : g_slot
+      logic        slot_clk;
+      logic [31:0] word;
+
+      moco_clk_gate u_gate (
+        .clk         (clk),
+        .enable      (write_valid && write_context == 1'(tile) && write_slot == 7'(slot)),
+        .test_enable (test_mode),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        word <= write_data;
+      end
+
+      assign slots[tile][slot] = word;
     end
   end
 
@@ -318,18 +344,25 @@ module moco_packer
 
   // Group offsets are registered in PREFIX, so that no cycle carries the whole 32-lane prefix
   // sum and the slot adders behind it.
-  always_ff @(posedge clk) begin
-    if (step == PREFIX) begin
-      for (int index = 0; index < 32; index++) begin
-        case (index / 8)
-          0: offset[index] <= 5'(group_offset[index]);
-          1: offset[index] <= 5'(group_offset[index]) + 5'(group_total[0]);
-          2: offset[index] <= 5'(group_offset[index]) + 5'(group_total[0]) + 5'(group_total[1]);
-          default: offset[index] <= 5'(group_offset[index]) + 5'(group_total[0]) + 5'(group_total[1]) + 5'(group_total[2]);
-        endcase
-      end
-      refill_count <= 6'(group_total[0]) + 6'(group_total[1]) + 6'(group_total[2]) + 6'(group_total[3]);
+  logic prefix_clk;
+
+  moco_clk_gate u_prefix_gate (
+    .clk         (clk),
+    .enable      (step == PREFIX),
+    .test_enable (test_mode),
+    .gated_clk   (prefix_clk)
+  );
+
+  always_ff @(posedge prefix_clk) begin
+    for (int index = 0; index < 32; index++) begin
+      case (index / 8)
+        0: offset[index] <= 5'(group_offset[index]);
+        1: offset[index] <= 5'(group_offset[index]) + 5'(group_total[0]);
+        2: offset[index] <= 5'(group_offset[index]) + 5'(group_total[0]) + 5'(group_total[1]);
+        default: offset[index] <= 5'(group_offset[index]) + 5'(group_total[0]) + 5'(group_total[1]) + 5'(group_total[2]);
+      endcase
     end
+    refill_count <= 6'(group_total[0]) + 6'(group_total[1]) + 6'(group_total[2]) + 6'(group_total[3]);
   end
 
   // OVERFLOW AND ROOM CHECK
@@ -353,17 +386,29 @@ module moco_packer
   assign decide = step == COMMIT && (room || spill);
 
   // LANE STATE UPDATE
+  logic need_clk;
+
+  moco_clk_gate u_need_gate (
+    .clk         (clk),
+    .enable      (!start && step == NEED),
+    .test_enable (test_mode),
+    .gated_clk   (need_clk)
+  );
+
+  always_ff @(posedge need_clk) begin
+    for (int lane_index = 0; lane_index < 32; lane_index++) begin
+      need[lane_index] <= !held_last && (queued[held_context][lane_index] == 2'd0
+                          || (queued[held_context][lane_index] == 2'd1 && !deferred[held_context][lane_index]));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane_index = 0; lane_index < 32; lane_index++) begin
       if (start) begin
-        residual[held_context][lane_index]       <= 31'd0;
-        residual_count[held_context][lane_index] <= 5'd0;
-        queued[held_context][lane_index]         <= 2'd1;
-        deferred[held_context][lane_index]       <= 1'b0;
-        first_slot[held_context][lane_index]     <= 7'(lane_index);
+        queued[held_context][lane_index]     <= 2'd1;
+        deferred[held_context][lane_index]   <= 1'b0;
+        first_slot[held_context][lane_index] <= 7'(lane_index);
       end else if (step == NEED) begin
-        need[lane_index]                   <= !held_last && (queued[held_context][lane_index] == 2'd0
-                                              || (queued[held_context][lane_index] == 2'd1 && !deferred[held_context][lane_index]));
         deferred[held_context][lane_index] <= 1'b0;
       end else if (commit && need[lane_index]) begin
         queued[held_context][lane_index] <= queued[held_context][lane_index] + 2'd1;
@@ -373,14 +418,47 @@ module moco_packer
           second_slot[held_context][lane_index] <= words[held_context][6:0] + 7'(offset[lane_index]);
         end
       end else if (item && consume && held_lane == 5'(lane_index)) begin
-        residual[held_context][lane_index]       <= next_residual;
-        residual_count[held_context][lane_index] <= total[4:0];
-        queued[held_context][lane_index]         <= lane_queued - item_words;
-        deferred[held_context][lane_index]       <= held_later > total[4:0];
+        queued[held_context][lane_index]   <= lane_queued - item_words;
+        deferred[held_context][lane_index] <= held_later > total[4:0];
         if (item_words == 2'd1) begin
           first_slot[held_context][lane_index] <= lane_second_slot;
         end
       end
+    end
+  end
+
+  // LANE RESIDUE
+  // A lane's residue and bit count share one clock gate. The item write keeps the priority of
+  // the lane update above, so a round step would win over it.
+  logic        lane_item;
+  logic [30:0] residual_data;
+  logic [4:0]  count_data;
+
+  assign lane_item     = item && consume && step != NEED;
+  assign residual_data = start ? 31'd0 : next_residual;
+  assign count_data    = start ? 5'd0 : total[4:0];
+
+  for (genvar tile = 0; tile < 2; tile++) begin : g_residue_tile
+    for (genvar lane_index = 0; lane_index < 32; lane_index++) begin : g_residue
+      logic        residue_clk;
+      logic [30:0] bits;
+      logic [4:0]  count;
+
+      moco_clk_gate u_gate (
+        .clk         (clk),
+        .enable      (held_context == 1'(tile) && (start || (lane_item && held_lane == 5'(lane_index)
+                                                             && !(commit && need[lane_index])))),
+        .test_enable (test_mode),
+        .gated_clk   (residue_clk)
+      );
+
+      always_ff @(posedge residue_clk) begin
+        bits  <= residual_data;
+        count <= count_data;
+      end
+
+      assign residual[tile][lane_index]       = bits;
+      assign residual_count[tile][lane_index] = count;
     end
   end
 
@@ -497,21 +575,39 @@ module moco_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int tile = 0; tile < 2; tile++) begin
-      if (release_word[tile] || release_end[tile]) begin
-        word_data[tile] <= (overflow[tile] && release_end[tile]) ? 32'd0 : read_data[tile];
-        word_last[tile] <= release_end[tile];
-        word_tag[tile]  <= tag[tile];
-        if (overflow[tile]) begin
-          word_len[tile] <= {released[tile], 2'b00} + 17'd4;
-          word_raw[tile] <= 1'b1;
-        end else begin
-          word_len[tile] <= {words[tile], 2'b00};
-          word_raw[tile] <= {words[tile], 2'b00} >= tile_bytes[tile];
-        end
+  for (genvar tile = 0; tile < 2; tile++) begin : g_word
+    logic        word_clk;
+    logic [31:0] data;
+    logic        last;
+    logic [16:0] length;
+    logic        raw;
+    logic [7:0]  out_tag;
+
+    moco_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (release_word[tile] || release_end[tile]),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      data          <= (overflow[tile] && release_end[tile]) ? 32'd0 : read_data[tile];
+      last          <= release_end[tile];
+      out_tag <= tag[tile];
+      if (overflow[tile]) begin
+        length <= {released[tile], 2'b00} + 17'd4;
+        raw    <= 1'b1;
+      end else begin
+        length <= {words[tile], 2'b00};
+        raw    <= {words[tile], 2'b00} >= tile_bytes[tile];
       end
     end
+
+    assign word_data[tile] = data;
+    assign word_last[tile] = last;
+    assign word_len[tile]  = length;
+    assign word_raw[tile]  = raw;
+    assign word_tag[tile]  = out_tag;
   end
 
 endmodule
