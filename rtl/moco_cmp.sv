@@ -112,6 +112,7 @@ module moco_cmp (
     .clk         (core_clk),
     .rst         (core_rst),
     .ctl_rst     (ctl_rst),
+    .test_mode   (test_mode),
     .cfg_enable  (cfg_enable),
     .in_valid    (in_valid),
     .in_ready    (in_ready),

@@ -3,6 +3,7 @@ module moco_dispatch (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  ctl_rst,         // holds in_ready low until the control domain is out of reset
+  input  logic                  test_mode,
   input  logic                  cfg_enable,
 
   // TILE INPUT
@@ -106,18 +107,28 @@ module moco_dispatch (
   logic       oldest_valid;
 
   // Only the free slot at the write pointer loads, and accept qualifies it through slot_valid, so no
-  // input drives a load enable.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (~slot_valid[i] && write_slot == 1'(i)) begin
-        slot[i].engine     <= want;
-        slot[i].first      <= new_tag;
-        slot[i].beat.tag   <= in_tag;
-        slot[i].beat.bytes <= in_last ? in_bytes : 4'd0;
-        slot[i].beat.last  <= in_last;
-        slot[i].beat.data  <= in_data;
-      end
+  // input drives a clock gate enable.
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic  slot_clk;
+    slot_t held;
+
+    moco_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (~slot_valid[i] && write_slot == 1'(i)),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      held.engine     <= want;
+      held.first      <= new_tag;
+      held.beat.tag   <= in_tag;
+      held.beat.bytes <= in_last ? in_bytes : 4'd0;
+      held.beat.last  <= in_last;
+      held.beat.data  <= in_data;
     end
+
+    assign slot[i] = held;
   end
 
   assign oldest = read_slot ? slot[1] : slot[0];
@@ -243,12 +254,22 @@ module moco_dispatch (
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (write && write_hot[i]) begin
-          entry[i] <= stage_beat;
-        end
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic  entry_clk;
+      beat_t held;
+
+      moco_clk_gate u_gate (
+        .clk         (clk),
+        .enable      (write && write_hot[i]),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        held <= stage_beat;
       end
+
+      assign entry[i] = held;
     end
 
     always_comb begin
@@ -291,10 +312,17 @@ module moco_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~near_valid) begin
-      near_beat <= queue_head[1];
-    end
+  logic near_clk;
+
+  moco_clk_gate u_near_gate (
+    .clk         (clk),
+    .enable      (~near_valid),
+    .test_enable (test_mode),
+    .gated_clk   (near_clk)
+  );
+
+  always_ff @(posedge near_clk) begin
+    near_beat <= queue_head[1];
   end
 
   assign beat_valid[1] = near_valid;
