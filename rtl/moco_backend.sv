@@ -178,6 +178,7 @@ module moco_backend
   moco_backend_build u_build (
     .clk                (clk),
     .rst                (rst),
+    .test_mode          (test_mode),
     .start              (take),
     .half               (build_half),
     .idle               (build_idle),
@@ -475,6 +476,7 @@ module moco_backend
   moco_backend_symbols u_symbols (
     .clk            (clk),
     .rst            (rst),
+    .test_mode      (test_mode),
     .start          (symbols_start),
     .half           (emit_half),
     .tokens         (emit_tokens),
@@ -570,6 +572,7 @@ module moco_backend
   ) u_op_skid (
     .clk       (clk),
     .rst       (rst),
+    .test_mode (test_mode),
     .in_valid  (op_valid),
     .in_ready  (op_ready),
     .in_data   ({emit_engine, op_kind, op_lane, op_value, op_width, op_used, op_later, op_last}),
@@ -605,6 +608,7 @@ module moco_backend
   moco_out_stage u_out_stage (
     .clk          (clk),
     .rst          (rst),
+    .test_mode    (test_mode),
     .word_valid   (word_valid),
     .word_ready   (word_ready),
     .word_data    (word_data),

@@ -2,6 +2,7 @@
 module moco_backend_build (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_mode,
 
   input  logic              start,            // pulse: block accepted
   input  logic              half,
@@ -282,16 +283,42 @@ module moco_backend_build (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == LIT_WAIT && huff_done && store_open) begin
-      literal_levels <= huff_levels;
-    end
-    if (state == DIST_WAIT && huff_done) begin
-      distance_levels <= huff_levels;
-    end
-    if (state == ITEM_WAIT && huff_done) begin
-      item_levels <= huff_levels;
-    end
+  // Each histogram is latched once a build, behind its own clock gate
+  logic literal_levels_clk;
+  logic distance_levels_clk;
+  logic item_levels_clk;
+
+  moco_clk_gate u_literal_levels_gate (
+    .clk         (clk),
+    .enable      (state == LIT_WAIT && huff_done && store_open),
+    .test_enable (test_mode),
+    .gated_clk   (literal_levels_clk)
+  );
+
+  moco_clk_gate u_distance_levels_gate (
+    .clk         (clk),
+    .enable      (state == DIST_WAIT && huff_done),
+    .test_enable (test_mode),
+    .gated_clk   (distance_levels_clk)
+  );
+
+  moco_clk_gate u_item_levels_gate (
+    .clk         (clk),
+    .enable      (state == ITEM_WAIT && huff_done),
+    .test_enable (test_mode),
+    .gated_clk   (item_levels_clk)
+  );
+
+  always_ff @(posedge literal_levels_clk) begin
+    literal_levels <= huff_levels;
+  end
+
+  always_ff @(posedge distance_levels_clk) begin
+    distance_levels <= huff_levels;
+  end
+
+  always_ff @(posedge item_levels_clk) begin
+    item_levels <= huff_levels;
   end
 
   assign length_lengths = literal_lengths[285:256];

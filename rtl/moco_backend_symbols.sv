@@ -2,6 +2,7 @@
 module moco_backend_symbols (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_mode,
   input  logic              start,
   input  logic              half,
   input  logic [10:0]       tokens,
@@ -110,9 +111,8 @@ module moco_backend_symbols (
       queue_level <= queue_level + 3'(tok_rsp_valid) - 3'(pop);
       tok_release <= tok_rsp_valid && received + 11'd1 == tokens;
       if (tok_rsp_valid) begin
-        queue[queue_write] <= tok_rsp_data;
-        queue_write        <= queue_write + 2'd1;
-        received           <= received + 11'd1;
+        queue_write <= queue_write + 2'd1;
+        received    <= received + 11'd1;
       end
       if (pop) begin
         queue_read <= queue_read + 2'd1;
@@ -122,6 +122,25 @@ module moco_backend_symbols (
         eob_pending <= 1'b0;
       end
     end
+  end
+
+  // RESPONSE QUEUE ENTRIES
+  for (genvar entry = 0; entry < 4; entry++) begin : g_queue
+    logic        entry_clk;
+    logic [38:0] token;
+
+    moco_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (!(rst || start) && tok_rsp_valid && queue_write == 2'(entry)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      token <= tok_rsp_data;
+    end
+
+    assign queue[entry] = token;
   end
 
   // FIRST STAGE

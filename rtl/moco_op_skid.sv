@@ -4,6 +4,7 @@ module moco_op_skid #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_mode,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -37,10 +38,22 @@ module moco_op_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_index] <= in_data;
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] held;
+
+    moco_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_index == 1'(index)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      held <= in_data;
     end
+
+    assign entry[index] = held;
   end
 
 endmodule

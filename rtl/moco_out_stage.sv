@@ -2,6 +2,7 @@
 module moco_out_stage (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_mode,
 
   input  logic [1:0]       word_valid,
   output logic [1:0]       word_ready,
@@ -56,22 +57,54 @@ module moco_out_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int tile = 0; tile < 2; tile++) begin
-      if (word_valid[tile] && word_ready[tile]) begin
-        for (int position = 0; position < 4; position++) begin
-          if (beat_words[tile] == 3'(position)) begin
-            beat[tile][position] <= word_data[tile];
-          end else if (beat_words[tile] == 3'd0) begin
-            beat[tile][position] <= 32'd0;
-          end
-        end
-        beat_last[tile] <= word_last[tile];
-        beat_len[tile]  <= word_len[tile];
-        beat_raw[tile]  <= word_raw[tile];
-        beat_tag[tile]  <= word_tag[tile];
+  // One clock gate for each word of a beat and one for the beat's fields. The first word of a
+  // beat clears the words after it.
+  for (genvar tile = 0; tile < 2; tile++) begin : g_beat
+    logic        take;
+    logic        fields_clk;
+    logic        last;
+    logic [16:0] length;
+    logic        raw;
+    logic [7:0]  tag;
+
+    assign take = word_valid[tile] && word_ready[tile];
+
+    for (genvar position = 0; position < 4; position++) begin : g_word
+      logic        word_clk;
+      logic [31:0] data;
+
+      moco_clk_gate u_gate (
+        .clk         (clk),
+        .enable      (take && (beat_words[tile] == 3'(position) || beat_words[tile] == 3'd0)),
+        .test_enable (test_mode),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        data <= (beat_words[tile] == 3'(position)) ? word_data[tile] : 32'd0;
       end
+
+      assign beat[tile][position] = data;
     end
+
+    moco_clk_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (test_mode),
+      .gated_clk   (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      last   <= word_last[tile];
+      length <= word_len[tile];
+      raw    <= word_raw[tile];
+      tag    <= word_tag[tile];
+    end
+
+    assign beat_last[tile] = last;
+    assign beat_len[tile]  = length;
+    assign beat_raw[tile]  = raw;
+    assign beat_tag[tile]  = tag;
   end
 
   // ARBITRATION
@@ -94,14 +127,21 @@ module moco_out_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      out_data  <= beat[pick];
-      out_tag   <= beat_tag[pick];
-      out_len   <= beat_last[pick] ? beat_len[pick] : 17'd0;
-      out_tile  <= pick;
-      out_words <= beat_words[pick];
-    end
+  logic load_clk;
+
+  moco_clk_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_mode),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    out_data  <= beat[pick];
+    out_tag   <= beat_tag[pick];
+    out_len   <= beat_last[pick] ? beat_len[pick] : 17'd0;
+    out_tile  <= pick;
+    out_words <= beat_words[pick];
   end
 
   // EVENTS
