@@ -274,7 +274,6 @@ module moco_cmp (
     .core_rst       (core_rst),
     .ctl_clk        (ctl_clk),
     .ctl_rst        (ctl_rst),
-    .test_mode      (test_mode),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),
     .axi_awaddr     (axi_awaddr),

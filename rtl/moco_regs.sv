@@ -4,7 +4,6 @@ module moco_regs (
   input  logic             core_rst,
   input  logic             ctl_clk,
   input  logic             ctl_rst,
-  input  logic             test_mode,
 
   // AXI4-LITE
   input  logic             axi_awvalid,
@@ -88,6 +87,8 @@ module moco_regs (
     if (core_rst) begin
       blocks <= '0;
       tiles <= '0;
+      in_bytes <= '0;
+      out_bytes <= '0;
       raw_tiles <= '0;
       stalls <= '0;
     end else begin
@@ -96,41 +97,14 @@ module moco_regs (
         tiles[e] <= tiles[e] + 32'(ev_tile_done[e]);
         raw_tiles[e] <= raw_tiles[e] + 32'(ev_tile_done[e] & ev_raw_tile[e]);
         stalls[e] <= stalls[e] + 32'(ev_in_stall[e]);
+        if (ev_in_valid[e]) begin
+          in_bytes[e] <= in_bytes[e] + 32'(ev_in_bytes);
+        end
+        if (ev_out_valid[e]) begin
+          out_bytes[e] <= out_bytes[e] + 32'(ev_out_bytes);
+        end
       end
     end
-  end
-
-  // The byte counters move only with their events, so each has a clock gate
-  for (genvar e = 0; e < 2; e++) begin : g_bytes
-    logic        in_clk;
-    logic        out_clk;
-    logic [31:0] in_count;
-    logic [31:0] out_count;
-
-    moco_clk_gate u_in_gate (
-      .clk         (core_clk),
-      .enable      (core_rst || ev_in_valid[e]),
-      .test_enable (test_mode),
-      .gated_clk   (in_clk)
-    );
-
-    moco_clk_gate u_out_gate (
-      .clk         (core_clk),
-      .enable      (core_rst || ev_out_valid[e]),
-      .test_enable (test_mode),
-      .gated_clk   (out_clk)
-    );
-
-    always_ff @(posedge in_clk) begin
-      in_count <= core_rst ? 32'd0 : in_count + 32'(ev_in_bytes);
-    end
-
-    always_ff @(posedge out_clk) begin
-      out_count <= core_rst ? 32'd0 : out_count + 32'(ev_out_bytes);
-    end
-
-    assign in_bytes[e]  = in_count;
-    assign out_bytes[e] = out_count;
   end
 
   // CONTROL REGISTER
