@@ -377,19 +377,25 @@ the tile is held until the end operation has been seen, and it carries
 ``out_len`` and ``out_raw``.
 
 Synthesized alone with yosys and the ASAP7 LVT library at the SS corner,
-the packer has 48,839 cells (7,281 um2), of which 12,420 are flip-flops,
-against 77,495 cells (9,781 um2) for the earlier design with two write
-ports, per-slot range compares and a stored ``left`` count. The early
-lane read adds 36 flip-flops, and the packer still maps to about 6,000
-fewer cells than with the read inside the merge cycle. When ABC is given
-the platform's driver cell and load, so that it buffers the fanout, the
+the packer had 48,839 cells (7,281 um2) with hold multiplexers, of which
+12,420 were flip-flops, against 77,495 cells (9,781 um2) for the earlier
+design with two write ports, per-slot range compares and a stored
+``left`` count. The early lane read adds 36 flip-flops, and the packer
+still maps to about 6,000 fewer cells than with the read inside the merge
+cycle. When ABC is given the platform's driver cell and load, so that it
+buffers the fanout, the
 worst path into ``residual`` shrinks from 23 cells to 13 (slack from 111
 to 439 ps, without wires), and the packer's worst path becomes the round's
 prefix count (``need`` to ``offset``, 307 ps). The slots
-alone come to about 30,500 cells, because every held bit needs a
+alone came to about 30,500 cells, because every held bit needed a
 two-cell hold multiplexer and the 128:1 reads add about 0.7 cells a
-bit. The single write port adds 22 and 30 cycles to two of the 40 blocks
-of the unit testbench (``+fast``) and leaves the others unchanged.
+bit. The slot words and lane residues now load through clock gates (see
+Clock gates), and a unit synthesis of the same kind
+(``scripts/unit_synth.sh moco_packer rtl/moco_backend_pkg.sv rtl/moco_packer.sv rtl/moco_clk_gate.sv``)
+gives 29,072 cells with the same 12,422 flip-flops, against 48,979 cells
+for the RTL before the gates with the yosys now installed. The single
+write port adds 22 and 30 cycles to two of the 40 blocks of the unit
+testbench (``+fast``) and leaves the others unchanged.
 
 Output stage (``moco_out_stage``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -401,6 +407,113 @@ for the register file are registered copies of the output handshake.
 ``out_valid``, ``out_last`` and ``out_raw`` are reset, so no control
 output of the port is unknown after reset.
 
+Clock gates
+~~~~~~~~~~~
+
+The kit has no flip-flop with an enable, so a register that holds its
+value needs a multiplexer of about two cells in front of every bit. A
+group of registers that is always written as a whole is therefore clocked
+through its own ``moco_clk_gate`` and holds by not being clocked. Its
+data input is shared by the whole group, and a clear is a zero on that
+input. The back end has 354 gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - group
+     - gates
+     - bits each
+   * - packer
+     - slot word
+     - 256
+     - 32
+   * - packer
+     - lane residue and bit count
+     - 64
+     - 36
+   * - packer
+     - output word and its length, raw flag and tag, per tile
+     - 2
+     - 59
+   * - packer
+     - operation register, lane fetch, refill flags, round offsets
+     - 4
+     - 73, 38, 32, 166
+   * - operation slice
+     - entry
+     - 2
+     - 73
+   * - output stage
+     - beat word
+     - 8
+     - 32
+   * - output stage
+     - beat fields per tile, output register
+     - 3
+     - 27, 157
+   * - build stage
+     - histogram
+     - 3
+     - 135
+   * - symbol reader
+     - token queue entry
+     - 4
+     - 39
+   * - Huffman builder
+     - count rows, row flags, node queue, merge record
+     - 6
+     -
+   * - code table load
+     - code shift registers
+     - 2
+     -
+
+Each enable is the write condition of the group as it stood in the RTL
+with hold multiplexers, so every register changes in exactly the same
+cycles as before. Most enables are decoded from registers. The latest
+are those of the packer's operation register and lane fetch, which
+follow ``op_ready`` and therefore ``consume``, and of the output
+register, which follows ``out_ready`` from the port. A gate sits ahead
+of its flip-flops in the clock tree, so these paths lose the delay from
+the gate to its flip-flops.
+
+The whole synthesis (``make synth``, counted by
+``python3 scripts/cell_count.py build/flow/orfs/results/asap7/moco_cmp/base/1_2_yosys.v 2``,
+cells without buffers and ties) gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - frozen RTL
+     - clock gates
+   * - packer
+     - 49,542
+     - 30,348
+   * - build stage
+     - 11,055
+     - 10,268
+   * - symbol reader
+     - 4,694
+     - 4,453
+   * - output stage
+     - 1,859
+     - 1,330
+   * - operation slice
+     - 687
+     - 395
+   * - back end
+     - 105,140
+     - 84,195
+
+Units whose RTL did not change move by up to 300 cells between the two
+runs (the Huffman builder reads 28,896 and 29,018). The 4-bit length
+registers of the build stage keep their hold multiplexers. A gate for
+each of the 335 lengths takes the build stage from 8,515 to 6,307 cells
+in unit synthesis, only about 6.6 cells a gate, for 335 more branches of
+the clock tree of four flip-flops each.
+
 Ports
 ~~~~~
 
@@ -408,8 +521,8 @@ The engine inputs (``blk_*``, ``tok_rsp_*``, ``cnt_rsp_*``) are
 registered on entry, and the requests, ``blk_ready`` and the release
 pulses leave from registers. A request register is counted among the
 four outstanding requests. The output port is driven from the output
-stage's own registers. ``test_mode`` is the test enable of the clock
-gates in the builder and the code table load.
+stage's own registers. ``test_mode`` is the test enable of every clock
+gate in the back end, so every register shifts in scan.
 
 Measured figures
 ~~~~~~~~~~~~~~~~

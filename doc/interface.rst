@@ -177,7 +177,7 @@ a register unless the table says otherwise.
      - in
      - 
      - 
-     - 1 in scan modes, makes ``ctl_clk`` equal to ``core_clk``
+     - 1 in scan modes, opens every clock gate, so ``ctl_clk`` equals ``core_clk``
    * - ``scan_in``
      - 8
      - in
@@ -360,6 +360,31 @@ with ``ctl_phase`` high is a control edge, and the next core edge is not.
 
 In scan modes (``test_mode`` = 1) the gate passes every pulse, and
 ``ctl_clk`` equals ``core_clk``. ``ctl_phase`` has no meaning there.
+
+Register groups that are always written as a whole take a gated branch of
+``core_clk`` of their own in place of a hold multiplexer on every bit, as
+the kit has no flip-flop with an enable. Every such gate has ``test_mode``
+as its test enable, so every register shifts in scan. There are 367 gates
+on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - groups
+     - gates
+   * - dispatcher
+     - input register entries, FIFO entries, engine 1's crossing register
+     - 12
+   * - back end
+     - packer slots and lane residues, and the groups in ``doc/backend.rst`` (Clock gates)
+     - 354
+   * - divider
+     - ``ctl_clk``
+     - 1
+
+The dispatcher's gates take it from 6,742 to 3,781 cells in the whole
+synthesis, counted as in ``doc/backend.rst``.
 
 ``fabric_clk`` drives only the return-bus pipeline. ``bus_out`` is
 ``bus_in`` delayed by exactly two ``fabric_clk`` rising edges. The

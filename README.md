@@ -65,7 +65,18 @@ testbench, coverage and mutants passed in
 `signoff run --only lock,design,bench,coverage,mutants` (`build/signoff/fn013`),
 and coverage runs in CI on every landing. A later change to `rtl/` needs a
 reason from a report, a review or a failing test, and is listed here with
-it. None has been made.
+it.
+
+- Clock gates in place of hold multiplexers. Sign-off's size check counts
+  176,490 cells against the 144,000 allowed (`signoff/pending`,
+  `moco_cmp:size`). Register groups of the packer, the rest of the back
+  end and the dispatcher that are written as a whole now load through 358
+  new clock gates (`doc/backend.rst`, Clock gates). The whole synthesis
+  goes from 176,500 to 152,959 cells without buffers and ties
+  (`scripts/cell_count.py`), still over the limit. The outputs, the
+  engines' beats and the tokens match the frozen RTL cycle for cycle on
+  the ten testbench runs (`scripts/lockstep`). No placement or timing has
+  been run on it.
 
 ## Layout of the repository
 
@@ -78,7 +89,7 @@ it. None has been made.
 | `tests/` | generated test cases, and the unit testbenches of the engine, token writer, Huffman builder and back end |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | technology set-up generated from the installed kit, the layer RC table fitted to OpenRCX (`flow/tech/layer_rc_fitted.tcl`, written by `scripts/layer_rc`), ORFS synthesis settings, and our own Tcl stages from floorplan to ECO |
-| `scripts/` | own checks: four-state reset check, `in_ready` cone, floorplan and scan targets, scan shift simulation through every chain, SLVT share, layer RC against OpenRCX |
+| `scripts/` | own checks: four-state reset check, `in_ready` cone, floorplan and scan targets, scan shift simulation through every chain, SLVT share, layer RC against OpenRCX, lockstep comparison against a reference commit, and the unit synthesis and cell count scripts |
 
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and records |
