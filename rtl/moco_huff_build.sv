@@ -54,6 +54,7 @@ module moco_huff_build (
   logic [11:0]            shift_count;
   logic [8:0]             shift_symbol;
   logic [ROWS-1:0][11:0]  row_count;     // symbol s in row row_base + s
+  logic [ROWS-1:0][11:0]  row_stored;    // odd rows inverted
   logic [ROWS-1:0]        nonzero;
   logic [ROWS-1:0]        live;          // not yet ranked in this pass
   logic [ROWS-1:0]        candidate;     // count group being ranked
@@ -86,7 +87,7 @@ module moco_huff_build (
   logic [1:0]  leaf_pop;
 
   // MERGE
-  logic [NODES-1:0][11:0] node_entry;    // newest at 0
+  logic [NODES-1:0][11:0] node_stored;   // newest at 0, even entries inverted
   logic [7:0]  node_live;
   logic [11:0] node_first;
   logic [11:0] node_second;
@@ -95,7 +96,7 @@ module moco_huff_build (
   logic [11:0] operand_b;
   logic [11:0] node_sum;
   logic [8:0]  merge_index;
-  logic [MERGES_MAX-1:0][1:0] record_stack;  // leaves taken by each merge, newest at 0
+  logic [MERGES_MAX-1:0][1:0] record_stored;  // leaves taken by each merge, newest at 0, even entries inverted
   logic        decide_go;
   logic        merges_done;
 
@@ -273,7 +274,9 @@ module moco_huff_build (
 
   // The rows form one shift register under a single clock gate, so a held count costs no
   // multiplexer. They are never rewritten during a build, because the second pass ranks
-  // the same counts again.
+  // the same counts again. Every stage inverts, so that each row loads straight from the
+  // inverted output of the row before it and the chain needs no inverters. The shift
+  // registers of the node queue and the merge record are inverted alike.
   logic rows_clk;
 
   moco_clk_gate u_rows_gate (
@@ -284,8 +287,12 @@ module moco_huff_build (
   );
 
   always_ff @(posedge rows_clk) begin
-    row_count <= {shift_count, row_count[ROWS-1:1]};
+    row_stored <= ~{shift_count, row_stored[ROWS-1:1]};
     nonzero   <= start ? '0 : {shift_nonzero, nonzero[ROWS-1:1]};
+  end
+
+  for (genvar i = 0; i < ROWS; i++) begin : g_rows
+    assign row_count[i] = (i % 2 == 1) ? ~row_stored[i] : row_stored[i];
   end
 
   // MINIMUM SEARCH
@@ -567,14 +574,14 @@ module moco_huff_build (
   );
 
   always_ff @(posedge node_clk) begin
-    node_entry <= {node_entry[NODES-2:0], node_sum};
+    node_stored <= ~{node_stored[NODES-2:0], node_sum};
   end
 
   assign head_index = node_live - 8'd1;
   assign even_index = head_index[7:1];
   assign odd_index  = head_index[0] ? head_index[7:1] : head_index[7:1] - 7'd1;
-  assign node_even  = node_entry[{even_index, 1'b0}];
-  assign node_odd   = node_entry[{odd_index, 1'b1}];
+  assign node_even  = ~node_stored[{even_index, 1'b0}];
+  assign node_odd   = node_stored[{odd_index, 1'b1}];
   assign node_head  = head_index[0] ? node_odd : node_even;
   assign node_next  = head_index[0] ? node_even : node_odd;
 
@@ -613,7 +620,7 @@ module moco_huff_build (
   );
 
   always_ff @(posedge record_clk) begin
-    record_stack <= {record_stack[MERGES_MAX-2:0], leaves_taken};
+    record_stored <= ~{record_stored[MERGES_MAX-2:0], leaves_taken};
   end
 
   always_ff @(posedge clk) begin
@@ -646,7 +653,8 @@ module moco_huff_build (
 
   always_ff @(posedge clk) begin
     if (state == DEPTH_READ || state == DEPTH) begin
-      children_value <= (record_read < 9'(MERGES_MAX)) ? record_stack[record_read] : 2'd0;
+      children_value <= (record_read < 9'(MERGES_MAX))
+                        ? (record_read[0] ? record_stored[record_read] : ~record_stored[record_read]) : 2'd0;
       depth_final    <= (merge_index == 9'd0);
     end
   end
