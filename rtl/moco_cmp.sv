@@ -157,6 +157,7 @@ module moco_cmp (
   moco_engine u_engine0 (
     .clk            (core_clk),
     .rst            (core_rst),
+    .test_mode      (test_mode),
     .beat_valid     (beat_valid[0]),
     .beat_ready     (beat_ready[0]),
     .beat_data      (beat_data[0]),
@@ -190,6 +191,7 @@ module moco_cmp (
   moco_engine u_engine1 (
     .clk            (core_clk),
     .rst            (core_rst),
+    .test_mode      (test_mode),
     .beat_valid     (beat_valid[1]),
     .beat_ready     (beat_ready[1]),
     .beat_data      (beat_data[1]),

@@ -4,6 +4,7 @@ module moco_engine
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,        // clock-gate test enable
 
   // BEATS
   input  logic         beat_valid,
@@ -175,6 +176,7 @@ module moco_engine
   moco_engine_lookahead u_lookahead (
     .clk              (clk),
     .rst              (rst),
+    .test_mode        (test_mode),
     .tile_start       (tile_start),
     .write_go         (row_go),
     .write_data       (in_data),

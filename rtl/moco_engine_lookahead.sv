@@ -4,6 +4,7 @@ module moco_engine_lookahead
 (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         test_mode,
   input  logic                         tile_start,
 
   // ROW WRITE
@@ -50,12 +51,23 @@ module moco_engine_lookahead
   // The ring carries on across tiles, so a row is always written at arrive_slot.
   assign room = (arrive_row - base_row) < 13'(ROWS);
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < ROWS; r++) begin
-      if (write_go && (arrive_slot == 5'(r))) begin
-        rows[r] <= write_data;
-      end
+  // Each row has its own clock gate in place of 128 hold multiplexers.
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    logic         row_clk;
+    logic [127:0] row;
+
+    moco_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (write_go && arrive_slot == 5'(r)),
+      .test_enable (test_mode),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row <= write_data;
     end
+
+    assign rows[r] = row;
   end
 
   always_ff @(posedge clk) begin

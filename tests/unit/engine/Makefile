@@ -13,6 +13,7 @@ SOURCES := \
   $(RTL)/moco_lazy.sv \
   $(RTL)/moco_engine_input.sv \
   $(RTL)/moco_engine_lookahead.sv \
+  $(RTL)/moco_clk_gate.sv \
   $(RTL)/moco_engine_walk.sv \
   $(RTL)/moco_engine.sv \
   $(RTL)/moco_token_map.sv \
@@ -25,6 +26,9 @@ SOURCES := \
   $(RTL)/sim/fakeram7_2048x39.sv \
   $(RTL)/sim/fakeregfile_128x64.sv
 
+# The clock gates of the lookahead rows use the cell model of the builder's own testbench.
+CELLS := $(ROOT)/tests/unit/huff/ICGx1_ASAP7_75t_L.sv
+
 .PHONY: all run lint synth clean
 
 all: lint run
@@ -32,10 +36,10 @@ all: lint run
 $(BUILD)/cases/directed_index.hex: make_engine_cases.py $(ROOT)/model/engine.py
 	python3 make_engine_cases.py $(BUILD)/cases
 
-$(BUILD)/obj/Vtb_engine: $(SOURCES) tb_engine.sv
+$(BUILD)/obj/Vtb_engine: $(SOURCES) $(CELLS) tb_engine.sv
 	mkdir -p $(BUILD)/obj
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module tb_engine --Mdir $(BUILD)/obj $(SOURCES) tb_engine.sv
+	  --top-module tb_engine --Mdir $(BUILD)/obj $(SOURCES) $(CELLS) tb_engine.sv
 
 # Every seed runs with random input gaps and release delays, one run adds blk_ready backpressure, and the
 # sustained sets (candidates 2, nice 32 and candidates 4, nice 258, both lazy) run without gaps or delays
@@ -59,7 +63,7 @@ run: $(BUILD)/obj/Vtb_engine $(BUILD)/cases/directed_index.hex
 	exit $$status
 
 lint:
-	verilator --lint-only -Wall --top-module moco_engine $(SOURCES)
+	verilator --lint-only -Wall -Wno-LATCH --top-module moco_engine $(SOURCES) $(CELLS)
 
 # The macros are read as blackboxes from their simulation models.
 synth:

@@ -33,6 +33,7 @@ module tb_engine;
   moco_engine dut (
     .clk            (clk),
     .rst            (rst),
+    .test_mode      (1'b0),
     .beat_valid     (beat_valid),
     .beat_ready     (beat_ready),
     .beat_data      (beat_data),
