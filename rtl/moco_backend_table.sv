@@ -154,11 +154,15 @@ module moco_backend_table (
   end
 
   // Codes of one kind arrive in symbol order, so each array is a shift register under its
-  // own clock gate. After its last code, entry k holds symbol k.
+  // own clock gate. After its last code, entry k holds symbol k. Every stage inverts, so
+  // that each entry loads straight from the inverted output of the one before it, and
+  // every other entry drives its port without an inverter.
   logic item_shift;
   logic code_shift;
   logic item_clk;
   logic code_clk;
+  logic [18:0][6:0]  item_stored;         // even entries inverted
+  logic [59:0][18:0] symbol_stored;       // odd entries inverted
   logic [59:0][18:0] symbol_codes;        // length codes 256 to 285, then distance codes
 
   assign item_shift = code_valid && out_code == 3'd0;
@@ -179,11 +183,19 @@ module moco_backend_table (
   );
 
   always_ff @(posedge item_clk) begin
-    item_codes <= {code[6:0], item_codes[18:1]};
+    item_stored <= ~{code[6:0], item_stored[18:1]};
   end
 
   always_ff @(posedge code_clk) begin
-    symbol_codes <= {{code_length, code}, symbol_codes[59:1]};
+    symbol_stored <= ~{{code_length, code}, symbol_stored[59:1]};
+  end
+
+  for (genvar k = 0; k < 19; k++) begin : g_item
+    assign item_codes[k] = (k % 2 == 0) ? ~item_stored[k] : item_stored[k];
+  end
+
+  for (genvar k = 0; k < 60; k++) begin : g_symbol
+    assign symbol_codes[k] = (k % 2 == 1) ? ~symbol_stored[k] : symbol_stored[k];
   end
 
   assign length_codes   = symbol_codes[29:0];
