@@ -405,25 +405,64 @@ module moco_packer
   always_ff @(posedge clk) begin
     for (int lane_index = 0; lane_index < 32; lane_index++) begin
       if (start) begin
-        queued[held_context][lane_index]     <= 2'd1;
-        deferred[held_context][lane_index]   <= 1'b0;
-        first_slot[held_context][lane_index] <= 7'(lane_index);
+        queued[held_context][lane_index]   <= 2'd1;
+        deferred[held_context][lane_index] <= 1'b0;
       end else if (step == NEED) begin
         deferred[held_context][lane_index] <= 1'b0;
       end else if (commit && need[lane_index]) begin
         queued[held_context][lane_index] <= queued[held_context][lane_index] + 2'd1;
-        if (queued[held_context][lane_index] == 2'd0) begin
-          first_slot[held_context][lane_index] <= words[held_context][6:0] + 7'(offset[lane_index]);
-        end else begin
-          second_slot[held_context][lane_index] <= words[held_context][6:0] + 7'(offset[lane_index]);
-        end
       end else if (item && consume && held_lane == 5'(lane_index)) begin
         queued[held_context][lane_index]   <= lane_queued - item_words;
         deferred[held_context][lane_index] <= held_later > total[4:0];
-        if (item_words == 2'd1) begin
-          first_slot[held_context][lane_index] <= lane_second_slot;
-        end
       end
+    end
+  end
+
+  // LANE SLOTS
+  // Each lane's two slot pointers have clock gates of their own, with the priority of the
+  // lane update above. The data is shared by the two tiles.
+  for (genvar lane_index = 0; lane_index < 32; lane_index++) begin : g_pointer
+    logic       refill;
+    logic [6:0] refill_slot;
+    logic [6:0] first_data;
+
+    assign refill      = commit && need[lane_index];
+    assign refill_slot = words[held_context][6:0] + 7'(offset[lane_index]);
+    assign first_data  = start ? 7'(lane_index) : refill ? refill_slot : lane_second_slot;
+
+    for (genvar tile = 0; tile < 2; tile++) begin : g_tile
+      logic       first_clk;
+      logic       second_clk;
+      logic [6:0] first;
+      logic [6:0] second;
+
+      moco_clk_gate u_first_gate (
+        .clk         (clk),
+        .enable      (held_context == 1'(tile)
+                      && (start || (refill && queued[tile][lane_index] == 2'd0)
+                          || (!refill && step != NEED && item && consume && held_lane == 5'(lane_index)
+                              && item_words == 2'd1))),
+        .test_enable (test_mode),
+        .gated_clk   (first_clk)
+      );
+
+      moco_clk_gate u_second_gate (
+        .clk         (clk),
+        .enable      (held_context == 1'(tile) && !start && refill && queued[tile][lane_index] != 2'd0),
+        .test_enable (test_mode),
+        .gated_clk   (second_clk)
+      );
+
+      always_ff @(posedge first_clk) begin
+        first <= first_data;
+      end
+
+      always_ff @(posedge second_clk) begin
+        second <= refill_slot;
+      end
+
+      assign first_slot[tile][lane_index]  = first;
+      assign second_slot[tile][lane_index] = second;
     end
   end
 
