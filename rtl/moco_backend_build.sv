@@ -399,12 +399,27 @@ module moco_backend_build (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      item_counts <= '0;
-    end else if (item_valid) begin
-      item_counts[item_symbol] <= item_counts[item_symbol] + 9'd1;
+  // Each item count has its own clock gate, and the increment is shared.
+  logic [8:0] item_next;
+
+  assign item_next = start ? 9'd0 : item_counts[item_symbol] + 9'd1;
+
+  for (genvar symbol = 0; symbol < 19; symbol++) begin : g_item_count
+    logic       count_clk;
+    logic [8:0] count;
+
+    moco_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (start || (item_valid && item_symbol == 5'(symbol))),
+      .test_enable (test_mode),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      count <= item_next;
     end
+
+    assign item_counts[symbol] = count;
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
