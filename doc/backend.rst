@@ -281,11 +281,14 @@ parallel with the literal/length and distance codes.
      - 19 codes of 7 bits
 
 The canonical codes of one kind come out in symbol order, so the registers
-are shift registers, each behind its own clock gate. The header reads the
-lengths of literals 0 to 255 back from the code table words that are
-already written (two per read, the next word requested as the odd symbol
-of the current one is taken), and the other lengths from the length
-registers. It can only stall when it catches up with the table load.
+are shift registers, each behind its own clock gate. Every stage inverts,
+so the odd entries of the symbol code register and the even entries of the
+code-length code register hold the complement (see Clock gates). The
+header reads the lengths of literals 0 to 255 back from the code table
+words that are already written (two per read, the next word requested as
+the odd symbol of the current one is taken), and the other lengths from
+the length registers. It can only stall when it catches up with the table
+load.
 
 Codes are stored bit-reversed, so they are placed in a lane without
 further work, and a token needs at most one code-table read.
@@ -415,7 +418,7 @@ value needs a multiplexer of about two cells in front of every bit. A
 group of registers that is always written as a whole is therefore clocked
 through its own ``moco_clk_gate`` and holds by not being clocked. Its
 data input is shared by the whole group, and a clear is a zero on that
-input. The back end has 354 gates.
+input. The back end has 501 gates.
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +443,10 @@ input. The back end has 354 gates.
      - operation register, lane fetch, refill flags, round offsets
      - 4
      - 73, 38, 32, 166
+   * - packer
+     - first and second slot of a lane, per tile
+     - 128
+     - 7
    * - operation slice
      - entry
      - 2
@@ -456,6 +463,10 @@ input. The back end has 354 gates.
      - histogram
      - 3
      - 135
+   * - build stage
+     - code-length item count
+     - 19
+     - 9
    * - symbol reader
      - token queue entry
      - 4
@@ -508,11 +519,84 @@ cells without buffers and ties) gives the following.
      - 84,195
 
 Units whose RTL did not change move by up to 300 cells between the two
-runs (the Huffman builder reads 28,896 and 29,018). The 4-bit length
-registers of the build stage keep their hold multiplexers. A gate for
-each of the 335 lengths takes the build stage from 8,515 to 6,307 cells
-in unit synthesis, only about 6.6 cells a gate, for 335 more branches of
-the clock tree of four flip-flops each.
+runs (the Huffman builder reads 28,896 and 29,018).
+
+The kit's flip-flops have an inverted output only, so synthesis places an
+inverter behind every flip-flop whose true value it cannot fold into logic
+of the same module. ``scripts/inverter_sites.py`` sorts the inverters of a
+netlist by what drives and what loads them. In the whole synthesis of
+``1b733ef`` there are 18,972, and most sit in three places.
+
+- Shift registers, where a flip-flop loads the next one. 5,573 inverters
+  load flip-flops only (3,420 in the builder's count rows, 995 in its node
+  queue and 576 behind the first stage of the return-bus pipeline), and
+  1,247 more also drive the outputs of the code table load.
+- Flip-flops that drive a module output (2,255, among them the 576 of the
+  pipeline's second stage and the 405 of the build stage's histograms).
+- Flip-flops that feed logic, where the mapping keeps the inverter
+  (3,640).
+
+A shift register avoids them by inverting at every stage, so that each
+stage loads from the inverted output of the one before it. The Huffman
+builder's count rows, node queue and merge record and the code table
+load's two code registers are written that way, the second stage of the
+return-bus pipeline holds the complement of the bus, and the packer's slot
+pointers, the build stage's item counts and the engines' lookahead rows
+took clock gates. The whole synthesis
+(``make synth``, counted as above) then gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - ``1b733ef``
+     - now
+   * - Huffman builder
+     - 29,018
+     - 24,140
+   * - packer
+     - 30,348
+     - 28,489
+   * - build stage
+     - 10,268
+     - 9,766
+   * - code table load
+     - 5,250
+     - 4,633
+   * - back end
+     - 84,195
+     - 76,399
+   * - lookahead of engine 0 and 1
+     - 10,215 and 10,246
+     - 5,544 and 5,540
+   * - return-bus pipeline
+     - 2,304
+     - 1,152
+   * - ``moco_cmp``
+     - 152,959
+     - 134,190
+
+Verilator evaluates every gated clock as a trigger of its own, so the
+183 new gates slow the simulation. The ten runs of ``tb/run.sh`` took
+116 s against 68 s for ``1b733ef``, one after the other on the same
+machine.
+
+The block has 12,256 inverters left, 4,316 of them behind flip-flops that
+feed logic. The module boundaries cost about 7,500 cells. The same RTL of
+``1b733ef`` synthesized flat (``make synth SYNTH_HIERARCHICAL=0
+FLOW_DIR=build/flow_flat``) counts 145,407 cells and 16,839 inverters,
+against 152,959 and 18,972 in the hierarchical synthesis that the flow
+uses. That run stops after writing the netlist, because the SDC names the
+divider's clock gate output by its hierarchical path, which the flat
+netlist does not have.
+
+The 4-bit length registers of the build stage keep their hold
+multiplexers. With the flow's mapping
+(``scripts/unit_synth.sh --flow moco_backend_build rtl/moco_backend_build.sv rtl/moco_backend_rle.sv rtl/moco_clk_gate.sv``),
+a gate for each of the 335 lengths takes the build stage from 9,689 to
+7,372 cells, about 6.9 cells a gate, for 335 more branches of the clock
+tree of four flip-flops each. The 19 item counts of 9 bits save about
+24 cells a gate and have them.
 
 Ports
 ~~~~~

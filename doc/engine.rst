@@ -545,10 +545,14 @@ from 5,283 to 5,217 flip-flops in the same mapping, the chain's address
 and data registers having gone in step 20.
 
 The lookahead is set by its storage. The kit has no flip-flop with an
-enable, so each of the 2,304 row bits costs a flip-flop and a hold
-multiplexer of about two cells, which is about 7,000 cells before any
-read logic. The read port adds about 2,900 cells, most of them in the
-64 lane selects of 36 inputs each.
+enable, so each of the 2,304 row bits cost a flip-flop and a hold
+multiplexer of about two cells, which was about 7,000 cells before any
+read logic. Each row is now clocked through its own ``moco_clk_gate``,
+whose enable is the row's write condition and whose test enable is
+``test_mode``, so a held row costs no multiplexer. The 18 gates of each
+engine take its lookahead from 10,215 to 5,544 cells in the whole
+synthesis (``doc/backend.rst``, Clock gates). The read port adds about
+2,900 cells, most of them in the 64 lane selects of 36 inputs each.
 
 Throughput
 ----------

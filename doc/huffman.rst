@@ -152,6 +152,16 @@ in functional mode. We do not gate single rows, because Verilator then
 evaluates every gated clock as its own trigger and the top-level testbench
 becomes about six times slower.
 
+The kit's flip-flops have an inverted output only, so a shift register
+that stores every stage as it is needs an inverter behind each flip-flop.
+The three shift registers therefore invert at every stage. The odd count
+rows and the even entries of the node queue and the merge record hold the
+complement, and their reads undo it. Each stage then loads straight from
+the inverted output of the stage before it. This takes the builder from
+29,018 to 24,140 cells in the whole synthesis (see ``doc/backend.rst``,
+Clock gates). No build reads a row or entry that it has not written, so
+the complement is never seen.
+
 Load
 ~~~~
 

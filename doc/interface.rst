@@ -364,7 +364,7 @@ In scan modes (``test_mode`` = 1) the gate passes every pulse, and
 Register groups that are always written as a whole take a gated branch of
 ``core_clk`` of their own in place of a hold multiplexer on every bit, as
 the kit has no flip-flop with an enable. Every such gate has ``test_mode``
-as its test enable, so every register shifts in scan. There are 367 gates
+as its test enable, so every register shifts in scan. There are 550 gates
 on ``core_clk``.
 
 .. list-table::
@@ -376,9 +376,12 @@ on ``core_clk``.
    * - dispatcher
      - input register entries, FIFO entries, engine 1's crossing register
      - 12
+   * - engines
+     - lookahead rows, 18 in each engine
+     - 36
    * - back end
-     - packer slots and lane residues, and the groups in ``doc/backend.rst`` (Clock gates)
-     - 354
+     - packer slots, lane residues and slot pointers, and the groups in ``doc/backend.rst`` (Clock gates)
+     - 501
    * - divider
      - ``ctl_clk``
      - 1
@@ -389,7 +392,9 @@ synthesis, counted as in ``doc/backend.rst``.
 ``fabric_clk`` drives only the return-bus pipeline. ``bus_out`` is
 ``bus_in`` delayed by exactly two ``fabric_clk`` rising edges. The
 pipeline has no reset, so ``bus_out`` is unknown for the first two fabric
-cycles after power-up and never depends on ``core_rst_n``.
+cycles after power-up and never depends on ``core_rst_n``. The second
+stage holds the complement of the bus, so that neither stage needs an
+inverter behind the kit's inverted-output flip-flops.
 
 Reset
 -----

@@ -40,7 +40,7 @@ rest on the SRAM macros' typical-only views are estimates.
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass on commit `3b8865d` (`build/signoff/fn013`); survivors 6, 100, 102 and 108 each have their reasoning in `doc/design_review.rst` (Mutants) | met on RTL |
 | engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`); 0.357 on the engine unit bench's sustained set (`doc/engine.rst`) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
-| size | about 48,000 placed instances | 205,520 instances after placement and 219,934 at global route (run 013); 196,050 cells synthesized against the 144,000 that sign-off allows | **missed** |
+| size | about 48,000 placed instances | 205,520 instances after placement and 219,934 at global route (run 013); 196,050 cells synthesized against the 144,000 that sign-off allows; 134,190 cells without buffers and ties in the whole synthesis of the RTL changes listed under RTL freeze, not yet through sign-off | **missed** |
 | core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -59.4 ps in sign-off on run 013's routed views (24 endpoints in the packer and table, 0.42 ns in all), from -31.7 ps at detailed placement, -9.6 ps after the tree's repair and -4.0 ps at global route after repair | **missed** |
 | control and fabric clocks | 400 MHz and 1.0 GHz | control mean arrival 37.8 ps after the core mean at SS after the tree (runs 012 and 013); our own TT timing of run 013's tree with placement parasitics finds ten clock pins over 60 ps, two of them clock gates at 91 and 101 ps (`runs/013_clean_build_to_gds.rst`); sign-off's clock check has not reported on run 013, and read one pin at 76.1 ps against 60 ps at TT on run 007 | not final |
 | hold | at SS and FF | sign-off on run 013's routed views: -10.0 ps at SS (90 endpoints), -21.0 ps at TT (337), -31.6 ps at FF (829), mostly scan inputs of the packer's slots; met at SS (+9.7 ps) and at FF (-0.2 ps after legalization) after the tree, each corner alone | **missed** |
@@ -77,6 +77,23 @@ it.
   engines' beats and the tokens match the frozen RTL cycle for cycle on
   the ten testbench runs (`scripts/lockstep`). No placement or timing has
   been run on it.
+- Inverted shift registers and more clock gates. After the clock gates the
+  whole synthesis still counted 152,959 cells, over the 144,000 that
+  sign-off's size check allows (`moco_cmp:size`). Most of the 18,972
+  inverters sat behind the kit's inverted-output flip-flops in shift
+  registers and at module outputs (`scripts/inverter_sites.py`). The
+  Huffman builder's count rows, node queue and merge record and the code
+  table load's two code registers now invert at every stage, and the
+  second stage of the return-bus pipeline holds the complement of the bus,
+  so that no inverter sits between their flip-flops. The engines'
+  lookahead rows (36 gates), the packer's slot pointers (128) and the
+  build stage's item counts (19) now load through clock gates, 550 gates
+  on `core_clk` in all (`doc/interface.rst`). The whole synthesis counts
+  134,190 cells without buffers and ties (`doc/backend.rst`, Clock gates).
+  The outputs, the engines' beats, blocks and tokens match the frozen RTL
+  cycle for cycle on the ten testbench runs (`scripts/lockstep`). The ten
+  testbench runs take 116 s in Verilator against 68 s before. No placement
+  or timing has been run on it.
 
 ## Layout of the repository
 
@@ -89,7 +106,7 @@ it.
 | `tests/` | generated test cases, and the unit testbenches of the engine, token writer, Huffman builder and back end |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | technology set-up generated from the installed kit, the layer RC table fitted to OpenRCX (`flow/tech/layer_rc_fitted.tcl`, written by `scripts/layer_rc`), ORFS synthesis settings, and our own Tcl stages from floorplan to ECO |
-| `scripts/` | own checks: four-state reset check, `in_ready` cone, floorplan and scan targets, scan shift simulation through every chain, SLVT share, layer RC against OpenRCX, lockstep comparison against a reference commit, and the unit synthesis and cell count scripts |
+| `scripts/` | own checks: four-state reset check, `in_ready` cone, floorplan and scan targets, scan shift simulation through every chain, SLVT share, layer RC against OpenRCX, lockstep comparison against a reference commit, and the unit synthesis, cell count and inverter site scripts |
 
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and records |
