@@ -281,11 +281,14 @@ parallel with the literal/length and distance codes.
      - 19 codes of 7 bits
 
 The canonical codes of one kind come out in symbol order, so the registers
-are shift registers, each behind its own clock gate. The header reads the
-lengths of literals 0 to 255 back from the code table words that are
-already written (two per read, the next word requested as the odd symbol
-of the current one is taken), and the other lengths from the length
-registers. It can only stall when it catches up with the table load.
+are shift registers, each behind its own clock gate. Every stage inverts,
+so the odd entries of the symbol code register and the even entries of the
+code-length code register hold the complement (see Clock gates). The
+header reads the lengths of literals 0 to 255 back from the code table
+words that are already written (two per read, the next word requested as
+the odd symbol of the current one is taken), and the other lengths from
+the length registers. It can only stall when it catches up with the table
+load.
 
 Codes are stored bit-reversed, so they are placed in a lane without
 further work, and a token needs at most one code-table read.
@@ -377,19 +380,25 @@ the tile is held until the end operation has been seen, and it carries
 ``out_len`` and ``out_raw``.
 
 Synthesized alone with yosys and the ASAP7 LVT library at the SS corner,
-the packer has 48,839 cells (7,281 um2), of which 12,420 are flip-flops,
-against 77,495 cells (9,781 um2) for the earlier design with two write
-ports, per-slot range compares and a stored ``left`` count. The early
-lane read adds 36 flip-flops, and the packer still maps to about 6,000
-fewer cells than with the read inside the merge cycle. When ABC is given
-the platform's driver cell and load, so that it buffers the fanout, the
+the packer had 48,839 cells (7,281 um2) with hold multiplexers, of which
+12,420 were flip-flops, against 77,495 cells (9,781 um2) for the earlier
+design with two write ports, per-slot range compares and a stored
+``left`` count. The early lane read adds 36 flip-flops, and the packer
+still maps to about 6,000 fewer cells than with the read inside the merge
+cycle. When ABC is given the platform's driver cell and load, so that it
+buffers the fanout, the
 worst path into ``residual`` shrinks from 23 cells to 13 (slack from 111
 to 439 ps, without wires), and the packer's worst path becomes the round's
 prefix count (``need`` to ``offset``, 307 ps). The slots
-alone come to about 30,500 cells, because every held bit needs a
+alone came to about 30,500 cells, because every held bit needed a
 two-cell hold multiplexer and the 128:1 reads add about 0.7 cells a
-bit. The single write port adds 22 and 30 cycles to two of the 40 blocks
-of the unit testbench (``+fast``) and leaves the others unchanged.
+bit. The slot words and lane residues now load through clock gates (see
+Clock gates), and a unit synthesis of the same kind
+(``scripts/unit_synth.sh moco_packer rtl/moco_backend_pkg.sv rtl/moco_packer.sv rtl/moco_clk_gate.sv``)
+gives 29,072 cells with the same 12,422 flip-flops, against 48,979 cells
+for the RTL before the gates with the yosys now installed. The single
+write port adds 22 and 30 cycles to two of the 40 blocks of the unit
+testbench (``+fast``) and leaves the others unchanged.
 
 Output stage (``moco_out_stage``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -401,6 +410,194 @@ for the register file are registered copies of the output handshake.
 ``out_valid``, ``out_last`` and ``out_raw`` are reset, so no control
 output of the port is unknown after reset.
 
+Clock gates
+~~~~~~~~~~~
+
+The kit has no flip-flop with an enable, so a register that holds its
+value needs a multiplexer of about two cells in front of every bit. A
+group of registers that is always written as a whole is therefore clocked
+through its own ``moco_clk_gate`` and holds by not being clocked. Its
+data input is shared by the whole group, and a clear is a zero on that
+input. The back end has 501 gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - group
+     - gates
+     - bits each
+   * - packer
+     - slot word
+     - 256
+     - 32
+   * - packer
+     - lane residue and bit count
+     - 64
+     - 36
+   * - packer
+     - output word and its length, raw flag and tag, per tile
+     - 2
+     - 59
+   * - packer
+     - operation register, lane fetch, refill flags, round offsets
+     - 4
+     - 73, 38, 32, 166
+   * - packer
+     - first and second slot of a lane, per tile
+     - 128
+     - 7
+   * - operation slice
+     - entry
+     - 2
+     - 73
+   * - output stage
+     - beat word
+     - 8
+     - 32
+   * - output stage
+     - beat fields per tile, output register
+     - 3
+     - 27, 157
+   * - build stage
+     - histogram
+     - 3
+     - 135
+   * - build stage
+     - code-length item count
+     - 19
+     - 9
+   * - symbol reader
+     - token queue entry
+     - 4
+     - 39
+   * - Huffman builder
+     - count rows, row flags, node queue, merge record
+     - 6
+     -
+   * - code table load
+     - code shift registers
+     - 2
+     -
+
+Each enable is the write condition of the group as it stood in the RTL
+with hold multiplexers, so every register changes in exactly the same
+cycles as before. Most enables are decoded from registers. The latest
+are those of the packer's operation register and lane fetch, which
+follow ``op_ready`` and therefore ``consume``, and of the output
+register, which follows ``out_ready`` from the port. A gate sits ahead
+of its flip-flops in the clock tree, so these paths lose the delay from
+the gate to its flip-flops.
+
+The whole synthesis (``make synth``, counted by
+``python3 scripts/cell_count.py build/flow/orfs/results/asap7/moco_cmp/base/1_2_yosys.v 2``,
+cells without buffers and ties) gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - frozen RTL
+     - clock gates
+   * - packer
+     - 49,542
+     - 30,348
+   * - build stage
+     - 11,055
+     - 10,268
+   * - symbol reader
+     - 4,694
+     - 4,453
+   * - output stage
+     - 1,859
+     - 1,330
+   * - operation slice
+     - 687
+     - 395
+   * - back end
+     - 105,140
+     - 84,195
+
+Units whose RTL did not change move by up to 300 cells between the two
+runs (the Huffman builder reads 28,896 and 29,018).
+
+The kit's flip-flops have an inverted output only, so synthesis places an
+inverter behind every flip-flop whose true value it cannot fold into logic
+of the same module. ``scripts/inverter_sites.py`` sorts the inverters of a
+netlist by what drives and what loads them. In the whole synthesis of
+``1b733ef`` there are 18,972, and most sit in three places.
+
+- Shift registers, where a flip-flop loads the next one. 5,573 inverters
+  load flip-flops only (3,420 in the builder's count rows, 995 in its node
+  queue and 576 behind the first stage of the return-bus pipeline), and
+  1,247 more also drive the outputs of the code table load.
+- Flip-flops that drive a module output (2,255, among them the 576 of the
+  pipeline's second stage and the 405 of the build stage's histograms).
+- Flip-flops that feed logic, where the mapping keeps the inverter
+  (3,640).
+
+A shift register avoids them by inverting at every stage, so that each
+stage loads from the inverted output of the one before it. The Huffman
+builder's count rows, node queue and merge record and the code table
+load's two code registers are written that way, the second stage of the
+return-bus pipeline holds the complement of the bus, and the packer's slot
+pointers, the build stage's item counts and the engines' lookahead rows
+took clock gates. The whole synthesis
+(``make synth``, counted as above) then gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - ``1b733ef``
+     - now
+   * - Huffman builder
+     - 29,018
+     - 24,140
+   * - packer
+     - 30,348
+     - 28,489
+   * - build stage
+     - 10,268
+     - 9,766
+   * - code table load
+     - 5,250
+     - 4,633
+   * - back end
+     - 84,195
+     - 76,399
+   * - lookahead of engine 0 and 1
+     - 10,215 and 10,246
+     - 5,544 and 5,540
+   * - return-bus pipeline
+     - 2,304
+     - 1,152
+   * - ``moco_cmp``
+     - 152,959
+     - 134,190
+
+Verilator evaluates every gated clock as a trigger of its own, so the
+183 new gates slow the simulation. The ten runs of ``tb/run.sh`` took
+116 s against 68 s for ``1b733ef``, one after the other on the same
+machine.
+
+The block has 12,256 inverters left, 4,316 of them behind flip-flops that
+feed logic. The module boundaries cost about 7,500 cells. The same RTL of
+``1b733ef`` synthesized flat (``make synth SYNTH_HIERARCHICAL=0
+FLOW_DIR=build/flow_flat``) counts 145,407 cells and 16,839 inverters,
+against 152,959 and 18,972 in the hierarchical synthesis that the flow
+uses. That run stops after writing the netlist, because the SDC names the
+divider's clock gate output by its hierarchical path, which the flat
+netlist does not have.
+
+The 4-bit length registers of the build stage keep their hold
+multiplexers. With the flow's mapping
+(``scripts/unit_synth.sh --flow moco_backend_build rtl/moco_backend_build.sv rtl/moco_backend_rle.sv rtl/moco_clk_gate.sv``),
+a gate for each of the 335 lengths takes the build stage from 9,689 to
+7,372 cells, about 6.9 cells a gate, for 335 more branches of the clock
+tree of four flip-flops each. The 19 item counts of 9 bits save about
+24 cells a gate and have them.
+
 Ports
 ~~~~~
 
@@ -408,8 +605,8 @@ The engine inputs (``blk_*``, ``tok_rsp_*``, ``cnt_rsp_*``) are
 registered on entry, and the requests, ``blk_ready`` and the release
 pulses leave from registers. A request register is counted among the
 four outstanding requests. The output port is driven from the output
-stage's own registers. ``test_mode`` is the test enable of the clock
-gates in the builder and the code table load.
+stage's own registers. ``test_mode`` is the test enable of every clock
+gate in the back end, so every register shifts in scan.
 
 Measured figures
 ~~~~~~~~~~~~~~~~

@@ -2,6 +2,7 @@
 module moco_backend_build (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_mode,
 
   input  logic              start,            // pulse: block accepted
   input  logic              half,
@@ -282,16 +283,42 @@ module moco_backend_build (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == LIT_WAIT && huff_done && store_open) begin
-      literal_levels <= huff_levels;
-    end
-    if (state == DIST_WAIT && huff_done) begin
-      distance_levels <= huff_levels;
-    end
-    if (state == ITEM_WAIT && huff_done) begin
-      item_levels <= huff_levels;
-    end
+  // Each histogram is latched once a build, behind its own clock gate
+  logic literal_levels_clk;
+  logic distance_levels_clk;
+  logic item_levels_clk;
+
+  moco_clk_gate u_literal_levels_gate (
+    .clk         (clk),
+    .enable      (state == LIT_WAIT && huff_done && store_open),
+    .test_enable (test_mode),
+    .gated_clk   (literal_levels_clk)
+  );
+
+  moco_clk_gate u_distance_levels_gate (
+    .clk         (clk),
+    .enable      (state == DIST_WAIT && huff_done),
+    .test_enable (test_mode),
+    .gated_clk   (distance_levels_clk)
+  );
+
+  moco_clk_gate u_item_levels_gate (
+    .clk         (clk),
+    .enable      (state == ITEM_WAIT && huff_done),
+    .test_enable (test_mode),
+    .gated_clk   (item_levels_clk)
+  );
+
+  always_ff @(posedge literal_levels_clk) begin
+    literal_levels <= huff_levels;
+  end
+
+  always_ff @(posedge distance_levels_clk) begin
+    distance_levels <= huff_levels;
+  end
+
+  always_ff @(posedge item_levels_clk) begin
+    item_levels <= huff_levels;
   end
 
   assign length_lengths = literal_lengths[285:256];
@@ -372,12 +399,27 @@ module moco_backend_build (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      item_counts <= '0;
-    end else if (item_valid) begin
-      item_counts[item_symbol] <= item_counts[item_symbol] + 9'd1;
+  // Each item count has its own clock gate, and the increment is shared.
+  logic [8:0] item_next;
+
+  assign item_next = start ? 9'd0 : item_counts[item_symbol] + 9'd1;
+
+  for (genvar symbol = 0; symbol < 19; symbol++) begin : g_item_count
+    logic       count_clk;
+    logic [8:0] count;
+
+    moco_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (start || (item_valid && item_symbol == 5'(symbol))),
+      .test_enable (test_mode),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      count <= item_next;
     end
+
+    assign item_counts[symbol] = count;
   end
 
   /* verilator lint_off PINCONNECTEMPTY */

@@ -43,7 +43,7 @@ rest on the SRAM macros' typical-only views are estimates.
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% of lines, 97.4% of branches, 96.7% and 90.0% of mutants in the whole sign-off run on run 013; survivors 6, 100, 102 and 108 of the earlier draw each have their reasoning in `doc/design_review.rst` (Mutants) | met |
 | engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`); 0.357 on the engine unit bench's sustained set (`doc/engine.rst`) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
-| size | about 48,000 placed instances | 209,718 placed standard cells in run 013's final database; 176,487 cells without buffers and ties (196,037 synthesized) against the 144,000 that sign-off allows | **missed** |
+| size | about 48,000 placed instances | 209,718 placed standard cells in run 013's final database; 176,487 cells without buffers and ties (196,037 synthesized) against the 144,000 that sign-off allows, in the whole sign-off run on run 013; 134,190 cells without buffers and ties in the whole synthesis of the RTL changes listed under RTL freeze, not yet through sign-off | **missed** |
 | core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -59.4 ps in the whole sign-off run on run 013 (24 endpoints in the packer and table, 0.42 ns in all), from -31.7 ps at detailed placement, -9.6 ps after the tree's repair and -4.0 ps at global route after repair; the ECO stage's repair reads -1.8 ps on sign-off's parasitics, and its routing stage stopped on a pin without access (DRT-1231) | **missed** |
 | control and fabric clocks | 400 MHz and 1.0 GHz | the whole sign-off run on run 013 passes 20 of the clock check's 22 items, the control clock's mean arrival among them, and finds 12 clock pins over 60 ps at TT in each mode (worst 74.8 ps, `u_engine1/u_token_writer/rf_ren` CLK); the tree of `ee79e14` reads 53.6 ps worst at TT on run 013's placement with placement parasitics, not yet routed | **missed** |
 | hold | at SS and FF | whole sign-off run on run 013: -10.0 ps at SS (90 endpoints), -21.0 ps at TT (337), -31.6 ps at FF (829), mostly scan inputs of the packer's slots; the ECO stage puts 986 hold buffers in front of failing endpoint pins and reads no hold failure at any corner on sign-off's parasitics, and its routing stage stopped on a pin without access (DRT-1231) | **missed** |
@@ -68,7 +68,35 @@ testbench, coverage and mutants passed in
 `signoff run --only lock,design,bench,coverage,mutants` (`build/signoff/fn013`),
 and coverage runs in CI on every landing. A later change to `rtl/` needs a
 reason from a report, a review or a failing test, and is listed here with
-it. None has been made.
+it.
+
+- Clock gates in place of hold multiplexers. Sign-off's size check counts
+  176,490 cells against the 144,000 allowed (`signoff/pending`,
+  `moco_cmp:size`). Register groups of the packer, the rest of the back
+  end and the dispatcher that are written as a whole now load through 358
+  new clock gates (`doc/backend.rst`, Clock gates). The whole synthesis
+  goes from 176,500 to 152,959 cells without buffers and ties
+  (`scripts/cell_count.py`), still over the limit. The outputs, the
+  engines' beats and the tokens match the frozen RTL cycle for cycle on
+  the ten testbench runs (`scripts/lockstep`). No placement or timing has
+  been run on it.
+- Inverted shift registers and more clock gates. After the clock gates the
+  whole synthesis still counted 152,959 cells, over the 144,000 that
+  sign-off's size check allows (`moco_cmp:size`). Most of the 18,972
+  inverters sat behind the kit's inverted-output flip-flops in shift
+  registers and at module outputs (`scripts/inverter_sites.py`). The
+  Huffman builder's count rows, node queue and merge record and the code
+  table load's two code registers now invert at every stage, and the
+  second stage of the return-bus pipeline holds the complement of the bus,
+  so that no inverter sits between their flip-flops. The engines'
+  lookahead rows (36 gates), the packer's slot pointers (128) and the
+  build stage's item counts (19) now load through clock gates, 550 gates
+  on `core_clk` in all (`doc/interface.rst`). The whole synthesis counts
+  134,190 cells without buffers and ties (`doc/backend.rst`, Clock gates).
+  The outputs, the engines' beats, blocks and tokens match the frozen RTL
+  cycle for cycle on the ten testbench runs (`scripts/lockstep`). The ten
+  testbench runs take 116 s in Verilator against 68 s before. No placement
+  or timing has been run on it.
 
 ## Layout of the repository
 
@@ -81,7 +109,7 @@ it. None has been made.
 | `tests/` | generated test cases, and the unit testbenches of the engine, token writer, Huffman builder and back end |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | technology set-up generated from the installed kit, the layer RC table fitted to OpenRCX (`flow/tech/layer_rc_fitted.tcl`, written by `scripts/layer_rc`), ORFS synthesis settings, and our own Tcl stages from floorplan to ECO |
-| `scripts/` | own checks: four-state reset check, `in_ready` cone, floorplan and scan targets, scan shift simulation through every chain, SLVT share, layer RC against OpenRCX |
+| `scripts/` | own checks: four-state reset check, `in_ready` cone, floorplan and scan targets, scan shift simulation through every chain, SLVT share, layer RC against OpenRCX, lockstep comparison against a reference commit, and the unit synthesis, cell count and inverter site scripts |
 
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and records |
