@@ -421,11 +421,19 @@ times the three corners again after each pass. The repair gave:
 
    repair_design: 137 buffers in 83 nets, 4 resized
    setup:         19 resized, 1 pin swap; -59.4 ps -> +5.8 ps at SS
-   hold:          856, 118, 11 and 1 endpoints below 3 ps in four passes,
+   hold:          856, 118, 11 and 1 endpoints in four passes,
                   986 buffers
    after repair:  setup SS -1.8 ps (1 endpoint); hold SS +0.6, TT +3.1,
                   FF +0.0 ps
    eco: 1123 cells added, 2149 nets to route again
+
+The stage's log labels the passes "below 3 ps", but the margins were
+written in nanoseconds (0.003 for hold, 0.030 for the setup reserve)
+while the kit's Liberty time unit is the picosecond. The passes therefore
+took endpoints below 0.003 ps, and only an endpoint with less than
+0.03 ps of setup slack at SS was left out. The stage now gives both in
+picoseconds (3 and 30) and stops if the libraries' unit is not the
+picosecond.
 
 After each hold pass the stage reads the SPEF files again over the global
 route's estimates. This puts the pre-ECO wires back on the 83 nets that

@@ -109,8 +109,13 @@ report_eco "after setup repair"
 # gets a hold buffer in front of its own pin instead, and the corners are
 # timed again after each pass. An endpoint whose setup slack at SS could
 # not take the buffer is left for sign-off and listed.
-set hold_margin 0.003
-set setup_reserve 0.030
+# Margins are in the Liberty's time unit, which for this kit is the
+# picosecond. The stage stops if the libraries give another unit.
+if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
+  error "eco: the margins below are in picoseconds, the libraries use [sta::unit_scale_suffix time]"
+}
+set hold_margin 3
+set setup_reserve 30
 set mended 0
 set skipped {}
 for {set pass 1} {$pass <= 4} {incr pass} {
@@ -120,7 +125,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       dict set ends [get_full_name [get_property $path endpoint]] 1
     }
   }
-  puts "eco: hold pass $pass, [dict size $ends] endpoints below [expr {$hold_margin * 1000}] ps"
+  puts "eco: hold pass $pass, [dict size $ends] endpoints below $hold_margin ps"
   set inserted 0
   foreach name [dict keys $ends] {
     if {$name in $skipped} {
