@@ -531,10 +531,12 @@ A beat is transferred at a ``core_clk`` rising edge where ``in_valid``
 and ``in_ready`` are both high. The source keeps up to two tiles open and
 may interleave their beats in any order, with the beats of one tile in
 order. The port takes beats into an input register of two beats, and
-the dispatcher moves them in order from there into one FIFO for each
-engine. Each engine's FIFO holds 5 beats, counted from the edge at which
-a beat leaves the input register to the edge at which the engine takes
-it.
+the dispatcher moves them in order from there into a pool of 12 beats
+that both engines share, and from the pool into one output register for
+each engine. A beat is counted against its engine's share from the edge
+at which it leaves the input register to the edge at which it leaves the
+pool. An engine's share is 10 beats, so the other engine always has two
+entries of the pool, and the pool itself is full at 12 beats.
 
 The dispatcher chooses the engine from ``in_tag`` alone:
 
@@ -562,11 +564,13 @@ port takes it. ``in_ready`` is high when the input register will hold
 fewer than two beats at the next edge, so it does not depend on
 ``in_valid``, ``in_tag`` or any other input in the same cycle. The oldest
 beat of the input register leaves it at an edge at which its engine's
-FIFO has room, and for the first beat of a new tag also ``ENABLE`` is 1.
-A beat for a full FIFO therefore holds the whole stream: the port takes
-at most one more beat behind it, then keeps ``in_ready`` low until the
-held beat has left the input register, one edge after its engine has
-taken a beat. A beat is never passed by a later one.
+share and the pool have room, and for the first beat of a new tag also
+``ENABLE`` is 1. A beat for a full share therefore holds the whole
+stream: the port takes at most one more beat behind it, then keeps
+``in_ready`` low until the held beat has left the input register, one
+edge after a beat of its engine has left the pool. A beat leaves the
+pool only into an empty output register. A beat is never passed by a
+later one.
 
 The first beat of a third tag taken while both engines have open tiles
 has no engine. It stays in the input register until the next reset, and
@@ -631,11 +635,11 @@ control edge that raises ``axi_bvalid``.
    * - a tag reused before its ``out_last`` beat
      - Not allowed (see `Input stream`_). The design does not detect it,
        and the output of the two tiles can mix under one tag.
-   * - a full FIFO of one engine while the other takes beats
+   * - a full share of one engine while the other takes beats
      - A beat for the full engine is held in the input register, and the
        beats for the other engine wait behind it. The port takes at most
-       one more beat, and the hold ends one edge after the full engine
-       takes a beat. ``E0_STALLS`` or ``E1_STALLS`` counts each cycle in
+       one more beat, and the hold ends one edge after a beat of the full
+       engine leaves the pool. ``E0_STALLS`` or ``E1_STALLS`` counts each cycle in
        which ``in_valid`` is high and ``in_ready`` low for the engine that
        the presented beat's tag selects.
    * - a counter event in the cycle the counter is read

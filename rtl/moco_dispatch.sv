@@ -29,8 +29,6 @@ module moco_dispatch (
   output logic [1:0]            ev_in_stall
 );
 
-  localparam int CAPACITY = 5;      // beats held for one engine
-
   typedef struct packed {
     logic [7:0]   tag;
     logic [3:0]   bytes;
@@ -41,7 +39,7 @@ module moco_dispatch (
   // PORT STATE
   logic [1:0]      open_q;
   logic [1:0][7:0] tag_q;
-  logic [1:0]      room;             // the engine's FIFO can take a beat
+  logic [1:0]      room;             // the pool can take a beat of the engine
   logic            enable_q;         // ENABLE one edge late
 
   logic [1:0]      hit;
@@ -51,7 +49,6 @@ module moco_dispatch (
   logic [1:0]      take;
   logic            leave;
   logic [1:0]      push;
-  logic [1:0]      pop;
 
   // TAG STEERING
   logic [1:0] same;
@@ -147,27 +144,36 @@ module moco_dispatch (
   end
 
   // OCCUPANCY
-  // Each count covers every beat held for its engine, from the input stage
-  // to the engine. Engine 0 has a ring of CAPACITY entries, and engine 1 one
-  // entry less because its crossing register holds the last beat.
-  logic [1:0][2:0] count_q;
-  logic [1:0][2:0] count_next;
-  logic [1:0]      full_next;
+  // Both engines draw on one pool, so that the engine that is ahead in the interleave can hold more
+  // beats while the other catches up. A beat for a full share holds the whole stream, and the depth
+  // the other engine has in that time sets how much the interleave costs it. Each count covers the
+  // input stage and the pool, and the share leaves two entries for the other engine.
+  localparam int POOL       = 12;
+  localparam int SHARE      = 10;
+  localparam int COUNT_BITS = $clog2(POOL + 1);
 
-  assign count_next[0] = count_q[0] + 3'(push[0]) - 3'(pop[0]);
-  assign count_next[1] = count_q[1] + 3'(push[1]) - 3'(pop[1]);
-  assign full_next[0] = count_next[0] == 3'(CAPACITY);
-  assign full_next[1] = count_next[1] == 3'(CAPACITY);
+  logic [1:0][COUNT_BITS-1:0] count_q;
+  logic [1:0][COUNT_BITS-1:0] count_next;
+  logic [COUNT_BITS-1:0]      total_q;
+  logic [COUNT_BITS-1:0]      total_next;
+  logic [1:0]                 move;             // the engine's oldest entry goes to its output register
+
+  assign count_next[0] = count_q[0] + COUNT_BITS'(push[0]) - COUNT_BITS'(move[0]);
+  assign count_next[1] = count_q[1] + COUNT_BITS'(push[1]) - COUNT_BITS'(move[1]);
+  assign total_next    = total_q + COUNT_BITS'(leave) - COUNT_BITS'(move[0]) - COUNT_BITS'(move[1]);
 
   // enable_q delays ENABLE by one edge, so a first beat can still leave at the edge after ENABLE is cleared
   always_ff @(posedge clk) begin
     if (rst) begin
-      count_q <= '0;
-      room <= '0;
+      count_q  <= '0;
+      total_q  <= '0;
+      room     <= '0;
       enable_q <= 1'b0;
     end else begin
-      count_q <= count_next;
-      room <= ~full_next;
+      count_q  <= count_next;
+      total_q  <= total_next;
+      room[0]  <= count_next[0] < COUNT_BITS'(SHARE) && total_next < COUNT_BITS'(POOL);
+      room[1]  <= count_next[1] < COUNT_BITS'(SHARE) && total_next < COUNT_BITS'(POOL);
       enable_q <= cfg_enable;
     end
   end
@@ -208,78 +214,130 @@ module moco_dispatch (
   assign ev_in_bytes = {taken_bytes == 4'd0, taken_bytes};
   assign ev_in_stall = stall_q;
 
-  // QUEUES
-  // Each queue is a ring with one-hot pointers. The read pointer is a register, so the head is a
-  // small AND-OR of the entries rather than an indexed read.
-  logic [1:0]      queue_valid;
-  beat_t [1:0]     queue_head;
-  logic [1:0]      queue_pop;
+  // POOL
+  // A beat from the stage takes the lowest free entry. older[i][j] (i < j) is set when entry i was
+  // written before entry j, and the head of an engine is its entry with no older one of its own.
+  beat_t                pool [POOL];
+  logic [POOL-1:0]      pool_valid;
+  logic [POOL-1:0]      pool_engine;
+  logic [POOL-1:0]      older [POOL];
+  logic [POOL-1:0]      ahead [POOL];
+  logic [POOL-1:0]      free_hot;
+  logic [POOL-1:0]      fill;
+  logic [1:0][POOL-1:0] mine;
+  logic [1:0][POOL-1:0] head_hot;
+  logic [1:0]           has;
+  logic [POOL-1:0]      leave_hot;
+  beat_t                head;
+  logic [1:0]           out_valid;
+  logic [1:0]           out_take;
+  beat_t                out_beat [2];
 
-  for (genvar e = 0; e < 2; e++) begin : g_queue
-    localparam int DEPTH = (e == 0) ? CAPACITY : CAPACITY - 1;
-
-    beat_t            entry [DEPTH];
-    logic [DEPTH-1:0] write_hot;
-    logic [DEPTH-1:0] read_hot;
-    logic [DEPTH-1:0] full;
-    logic             write;
-    beat_t            head;
-
-    assign write = stage_valid & (stage_engine == 1'(e));
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        write_hot <= DEPTH'(1);
-        read_hot  <= DEPTH'(1);
-        full      <= '0;
-      end else begin
-        if (write) begin
-          write_hot <= {write_hot[DEPTH-2:0], write_hot[DEPTH-1]};
-        end
-        if (queue_pop[e]) begin
-          read_hot <= {read_hot[DEPTH-2:0], read_hot[DEPTH-1]};
-        end
-        full <= (full & ~(read_hot & {DEPTH{queue_pop[e]}})) | (write_hot & {DEPTH{write}});
+  always_comb begin
+    free_hot = '0;
+    for (int i = POOL - 1; i >= 0; i--) begin
+      if (!pool_valid[i]) begin
+        free_hot = POOL'(1) << i;
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (write && write_hot[i]) begin
-          entry[i] <= stage_beat;
+  assign fill = free_hot & {POOL{stage_valid}};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < POOL; i++) begin
+      if (fill[i]) begin
+        pool[i]        <= stage_beat;
+        pool_engine[i] <= stage_engine;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < POOL; i++) begin
+      for (int j = i + 1; j < POOL; j++) begin
+        if (fill[j]) begin
+          older[i][j] <= 1'b1;
+        end else if (fill[i]) begin
+          older[i][j] <= 1'b0;
         end
       end
     end
+  end
 
-    always_comb begin
-      head = '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        head = head | (entry[i] & {$bits(beat_t){read_hot[i]}});
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pool_valid <= '0;
+    end else begin
+      pool_valid <= (pool_valid & ~leave_hot) | fill;
+    end
+  end
+
+  // HEAD
+  // One entry leaves the pool a cycle, into an empty output register, engine 0 first. An engine takes
+  // at most one beat in 16 cycles, so the cycle that its output register stays empty after a take
+  // costs nothing, and the choice comes from registers alone.
+  always_comb begin
+    for (int i = 0; i < POOL; i++) begin
+      for (int j = 0; j < POOL; j++) begin
+        ahead[i][j] = (j < i) ? older[j][i] : ((j > i) ? !older[i][j] : 1'b0);
       end
     end
+  end
 
-    assign queue_valid[e] = |(full & read_hot);
-    assign queue_head[e]  = head;
+  assign mine[0] = pool_valid & ~pool_engine;
+  assign mine[1] = pool_valid & pool_engine;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      for (int i = 0; i < POOL; i++) begin
+        head_hot[e][i] = mine[e][i] && !(|(mine[e] & ahead[i]));
+      end
+      has[e] = |mine[e];
+    end
+  end
+
+  assign move[0]   = has[0] & ~out_valid[0];
+  assign move[1]   = has[1] & ~out_valid[1] & ~move[0];
+  assign leave_hot = move[0] ? head_hot[0] : (move[1] ? head_hot[1] : '0);
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < POOL; i++) begin
+      head = head | (pool[i] & {$bits(beat_t){leave_hot[i]}});
+    end
+  end
+
+  // OUTPUT REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= '0;
+    end else begin
+      out_valid <= move | (out_valid & ~out_take);
+    end
+    for (int e = 0; e < 2; e++) begin
+      if (move[e]) begin
+        out_beat[e] <= head;
+      end
+    end
   end
 
   // ENGINE 0
-  assign queue_pop[0] = queue_valid[0] & beat_ready[0];
-  assign pop[0] = queue_pop[0];
-  assign beat_valid[0] = queue_valid[0];
-  assign beat_tag[0] = queue_head[0].tag;
-  assign beat_bytes[0] = queue_head[0].bytes;
-  assign beat_last[0] = queue_head[0].last;
-  assign beat_data[0] = queue_head[0].data;
+  assign out_take[0]   = out_valid[0] & beat_ready[0];
+  assign beat_valid[0] = out_valid[0];
+  assign beat_tag[0]   = out_beat[0].tag;
+  assign beat_bytes[0] = out_beat[0].bytes;
+  assign beat_last[0]  = out_beat[0].last;
+  assign beat_data[0]  = out_beat[0].data;
 
   // ENGINE 1 CROSSING
   // Engine 1 sits across the die, so a register near it drives the beat. It refills only in the cycle
   // after it empties, so that the engine's ready does not cross the die, and an engine that takes at
   // most one beat in 16 cycles loses nothing by that.
-  logic                 near_valid;
-  beat_t                near_beat;
+  logic  near_valid;
+  beat_t near_beat;
 
-  assign queue_pop[1] = queue_valid[1] & ~near_valid;
-  assign pop[1] = near_valid & beat_ready[1];
+  assign out_take[1] = out_valid[1] & ~near_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -287,20 +345,20 @@ module moco_dispatch (
     end else if (near_valid) begin
       near_valid <= ~beat_ready[1];
     end else begin
-      near_valid <= queue_valid[1];
+      near_valid <= out_valid[1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (~near_valid) begin
-      near_beat <= queue_head[1];
+      near_beat <= out_beat[1];
     end
   end
 
   assign beat_valid[1] = near_valid;
-  assign beat_tag[1] = near_beat.tag;
+  assign beat_tag[1]   = near_beat.tag;
   assign beat_bytes[1] = near_beat.bytes;
-  assign beat_last[1] = near_beat.last;
-  assign beat_data[1] = near_beat.data;
+  assign beat_last[1]  = near_beat.last;
+  assign beat_data[1]  = near_beat.data;
 
 endmodule
