@@ -170,7 +170,7 @@ module moco_engine
   logic [12:0]                 release_row;
   logic [8*COMPARE_BYTES-1:0]  lookahead_bytes;
   logic [8*COMPARE_BYTES-1:0]  window_bytes;
-  logic [23:0]                 lookahead_head;
+  logic [31:0]                 lookahead_head;
 
   moco_engine_lookahead u_lookahead (
     .clk              (clk),

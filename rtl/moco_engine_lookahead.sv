@@ -21,7 +21,7 @@ module moco_engine_lookahead
   input  logic                         read_visit,     // read at visit_position instead
   input  logic [8:0]                   visit_position,
   output logic [8*COMPARE_BYTES-1:0]   read_bytes,
-  output logic [23:0]                  read_head       // first three bytes, two cycles after read_go
+  output logic [31:0]                  read_head       // first four bytes, two cycles after read_go
 );
 
   localparam int ROWS       = 18;
@@ -134,9 +134,9 @@ module moco_engine_lookahead
   end
 
   // ROTATE
-  // The hash takes its three bytes from the lanes a cycle before the rotated word is registered.
+  // The hashes take their bytes from the lanes a cycle before the rotated word is registered.
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       read_head[8 * k +: 8] = lane_q[SHIFT_BITS'(shift_r + SHIFT_BITS'(k))];
     end
   end

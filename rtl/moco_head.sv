@@ -22,7 +22,7 @@ module moco_head (
   output logic        la_guess,       // read for a guessed lookup, gives way to a held compare
   input  logic        la_go,
   output logic [8:0]  la_position,
-  input  logic [23:0] la_bytes,       // two cycles after la_go
+  input  logic [31:0] la_bytes,       // two cycles after la_go
 
   // RESULT
   output logic        res_valid,
@@ -79,6 +79,19 @@ module moco_head (
   logic         front_guess;
   logic         front_dead;        // read before the tile started
   logic         hashed_guess;
+  logic         front_more;        // the byte after the read's three had arrived
+  logic [1:0]   more_arrival;      // guess_position + 4 against the rows held a cycle before
+  logic         pair;              // a request goes to the table from the front and leaves its guess hashed
+  logic         landing;           // a guess read reaches the hash
+  logic         first_free;        // the hashed slot is free for it
+  logic         second;            // the guess after the hashed one, hashed from the same or a later read
+  logic [16:0]  second_position;
+  logic [7:0]   second_addr;
+  logic [1:0]   second_lane;
+  logic         second_hashable;
+  logic [7:0]   second_literal;
+  logic [9:0]   bucket_next;
+  logic         hashable_next;
   logic         hit;
   logic         request_go;
   logic [16:0]  read_position;
@@ -110,7 +123,8 @@ module moco_head (
   // A request that matches a hashed guess skips the read.
   assign hit         = hashed && hashed_guess && req_valid && (req_position == hashed_position);
   assign request_go  = (front == 2'b00) && (!hashed || (hashed_guess && !hit)) && req_valid && req_arrived;
-  assign guess_valid = (front == 2'b00) && !hashed && !req_valid && guess_open && (last_known || guess_arrival[row_grew]);
+  assign guess_valid = (front == 2'b00) && (!hashed || (hashed_guess && !second)) && !req_valid && guess_open &&
+                       (last_known || guess_arrival[row_grew]);
   assign la_valid    = request_go || guess_valid;
   assign la_guess    = !request_go;
   assign read_position = request_go ? req_position : guess_position;
@@ -127,7 +141,20 @@ module moco_head (
     .bucket (bucket)
   );
 
-  assign hashable = !last_known || ({1'b0, front_position} + 18'd3 <= {1'b0, tile_bytes});
+  // The guess after a request is hashed from the same read when the fourth byte had arrived, so it
+  // needs no read of its own and is ready as soon as the request goes to the table.
+  moco_hash u_hash_next (
+    .byte0  (la_bytes[15:8]),
+    .byte1  (la_bytes[23:16]),
+    .byte2  (la_bytes[31:24]),
+    .bucket (bucket_next)
+  );
+
+  assign hashable      = !last_known || ({1'b0, front_position} + 18'd3 <= {1'b0, tile_bytes});
+  assign hashable_next = !last_known || ({1'b0, front_position} + 18'd4 <= {1'b0, tile_bytes});
+  assign pair          = take_front && front_more && !tile_start;
+  assign landing       = front[1] && !front_dead && front_guess && !tile_start;
+  assign first_free    = !hashed || take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -135,12 +162,38 @@ module moco_head (
       hashed <= 1'b0;
     end else begin
       front <= {front[0], la_go};
-      if (front[1] && !front_dead && !take_front) begin
+      if ((front[1] && !front_dead && !front_guess && (!take_front || pair)) || (landing && first_free) || (hit && take && second)) begin
         hashed <= 1'b1;
       end else if (take || (hashed && hashed_guess && (tile_start || request_go))) begin
         hashed <= 1'b0;
       end
     end
+
+    // GUESS SLOTS
+    // A guess read fills the hashed slot and, when its fourth byte had arrived, the second slot with the
+    // position after it. With the hashed slot taken it fills the second slot. A hit moves the second
+    // guess up, and any request that misses drops both.
+    if (rst || tile_start || (hashed && hashed_guess && request_go)) begin
+      second <= 1'b0;
+    end else if (landing) begin
+      second <= first_free ? front_more : 1'b1;
+    end else if (hit && take) begin
+      second <= 1'b0;
+    end
+    if (landing && !first_free) begin
+      second_position <= front_position;
+      second_addr     <= bucket[9:2];
+      second_lane     <= bucket[1:0];
+      second_hashable <= hashable;
+      second_literal  <= la_bytes[7:0];
+    end else if (landing) begin
+      second_position <= front_position + 17'd1;
+      second_addr     <= bucket_next[9:2];
+      second_lane     <= bucket_next[1:0];
+      second_hashable <= hashable_next;
+      second_literal  <= la_bytes[15:8];
+    end
+
     if (rst || tile_start) begin
       front_dead <= front != 2'b00;
       guess_open <= 1'b0;
@@ -148,8 +201,14 @@ module moco_head (
       if (front == 2'b00) begin
         front_dead <= 1'b0;
       end
-      if (la_go || (hit && take)) begin
-        guess_open <= !la_go || request_go;
+      if (la_go) begin
+        guess_open <= request_go;
+      end else if (pair) begin
+        guess_open <= 1'b1;
+      end else if (landing) begin
+        guess_open <= first_free && !front_more;
+      end else if (hit && take && !(front != 2'b00 && front_guess)) begin
+        guess_open <= 1'b1;
       end
     end
     if (la_go) begin
@@ -157,17 +216,46 @@ module moco_head (
       front_peek     <= req_peek;
       front_guess    <= !request_go;
     end
+
     // The arrival of a new guess is tested on the position it follows, so no adder precedes the test.
+    // A guess that moves on from a read is taken as not arrived for a cycle, until its own test is made.
     if (la_go && request_go) begin
       guess_position <= req_position + 17'd1;
       guess_arrival  <= moco_pkg::arrival(held - 19'sd4, req_position);
-    end else if (hit && take) begin
+    end else if (pair) begin
+      guess_position <= front_position + 17'd2;
+      guess_arrival  <= 2'b00;
+    end else if (landing) begin
+      guess_position <= front_position + ((first_free && front_more) ? 17'd2 : 17'd1);
+      guess_arrival  <= 2'b00;
+    end else if (hit && take && !second && !(front != 2'b00 && front_guess)) begin
       guess_position <= hashed_position + 17'd1;
       guess_arrival  <= moco_pkg::arrival(held - 19'sd4, hashed_position);
     end else begin
       guess_arrival  <= moco_pkg::arrival(held - 19'sd3, guess_position);
     end
-    if (front[1]) begin
+    more_arrival <= moco_pkg::arrival(held - 19'sd4, guess_position);
+
+    // The fourth byte is tested in the cycle in which the read picks its lanes.
+    if (front[0]) begin
+      front_more <= last_known || (front_guess ? more_arrival[row_grew] : guess_arrival[row_grew]);
+    end
+
+    if (pair) begin
+      hashed_position <= front_position + 17'd1;
+      hashed_guess    <= 1'b1;
+      hashed_addr     <= bucket_next[9:2];
+      hashed_lane     <= bucket_next[1:0];
+      hashed_hashable <= hashable_next;
+      hashed_literal  <= la_bytes[15:8];
+    end else if (hit && take && second) begin
+      hashed_position <= second_position;
+      hashed_guess    <= 1'b1;
+      hashed_addr     <= second_addr;
+      hashed_lane     <= second_lane;
+      hashed_hashable <= second_hashable;
+      hashed_literal  <= second_literal;
+    end else if (front[1] && (!landing || first_free)) begin
       hashed_position <= front_position;
       hashed_peek     <= front_peek;
       hashed_guess    <= front_guess;
@@ -230,7 +318,8 @@ module moco_head (
   assign take       = hashed && (!hashed_guess || hit) && table_free;
   assign take_front = front[1] && !front_dead && !front_guess && table_free;
   assign direct_read = front[1] && !front_dead && !front_guess && ((state == IDLE) || guessing);
-  assign guess_read = (state == IDLE) && hashed && hashed_guess && !req_valid;
+  assign guess_read = hashed && hashed_guess && !req_valid && !take_front &&
+                      ((state == IDLE) || (((state == RESULT) || (state == DECIDE)) && table_free));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -240,8 +329,8 @@ module moco_head (
         IDLE:       if (direct_read) state <= DATA; else if (take) state <= READ; else if (guess_read) state <= GUESS_READ;
         READ:       state <= DATA;
         DATA:       state <= RESULT;
-        RESULT:     if (res_ready) state <= peek_q ? DECIDE : ((take || take_front) ? READ : IDLE);
-        DECIDE:     if (decide_valid) state <= (take || take_front) ? READ : IDLE;
+        RESULT:     if (res_ready) state <= peek_q ? DECIDE : ((take || take_front) ? READ : (guess_read ? GUESS_READ : IDLE));
+        DECIDE:     if (decide_valid) state <= (take || take_front) ? READ : (guess_read ? GUESS_READ : IDLE);
         GUESS_READ: state <= (take || direct_read) ? DATA : (hashed ? GUESS_DATA : IDLE);
         GUESS_DATA: state <= take ? RESULT : (direct_read ? DATA : (hashed ? GUESS_HELD : IDLE));
         GUESS_HELD: state <= take ? RESULT : (direct_read ? DATA : (hashed ? GUESS_HELD : IDLE));
