@@ -187,7 +187,7 @@ Units
        stored with each beat
    * - ``moco_engine_lookahead``
      - 18 rows of 16 bytes, one read port of ``COMPARE_BYTES`` bytes,
-       its first three bytes a cycle early for the hash
+       its first four bytes a cycle early for the hashes
    * - ``moco_window``
      - even and odd word banks, row writes, aligned reads
    * - ``moco_compare``
@@ -263,7 +263,7 @@ single write source. The first row of a tile is remembered as the base
 slot.
 
 The lookahead has one read port of ``COMPARE_BYTES`` bytes at any byte
-offset, shared by compares and by the hash, which uses its first three
+offset, shared by compares and by the hashes, which use its first four
 bytes. For the read, the ring is seen as 36 words of 8 bytes (at the
 planned width of 16, as 18 words of 16). Byte lane ``j`` of the port
 takes byte ``j`` of the word that holds the first byte when ``j`` is at
@@ -337,8 +337,8 @@ Head table
 
 A lookup has a front and a back. The front reads ``x`` to ``x + 2`` from
 the lookahead and hashes them, and the back reads the head table, forms
-the first candidate and writes the word back. The front takes its three
-bytes from the lookahead's byte lanes, a cycle before the rotated word is
+the first candidate and writes the word back. The front takes its bytes
+from the lookahead's byte lanes, a cycle before the rotated word is
 registered for a compare. When the back is idle, a hashed request reads
 the table in the same cycle, addressed by the hash itself, and the valid
 flag of the word is read with the data a cycle later. When the back is
@@ -352,14 +352,30 @@ one) and hashes it while no request waits. A request for exactly that
 position takes the hashed guess and skips the lookahead read, and any
 other request drops the guess. A guess always waits as hashed, so that
 the request compare of a hit stays out of the direct path. While no
-request waits and the back is idle, the back reads the table for the
-hashed guess and holds the first candidate and write-back word. A hit
-then gives the result in the next cycle, and the write-back follows as
-for any lookup. No other lookup can write the table while the guess is
-held, so the held word stays current, and a dropped guess leaves the
-table untouched. In a run of literals the lookup of ``v + 2`` therefore
-returns one cycle after its request. One read before a tile start is
-discarded.
+request waits and the back is free, the back reads the table for the
+hashed guess and holds the first candidate and write-back word. The back
+is free when it is idle and also in the cycle of a write-back, so a guess
+is read in the cycle after the previous lookup's result. A hit then gives
+the result in the next cycle, and the write-back follows as for any
+lookup. No other lookup can write the table while the guess is held, so
+the held word stays current, and a dropped guess leaves the table
+untouched. One read before a tile start is discarded.
+
+The lookahead read gives four bytes, so one read hashes two positions.
+When the fourth byte had arrived at the read, which is tested in the
+cycle in which the read picks its lanes:
+
+- a request that goes to the table from the front leaves the hash of the
+  position after it as the guess, with no read of its own;
+- a guess read fills the hashed guess and a second guess slot with the
+  position after it.
+
+A guess read also fills the second slot alone while the hashed guess is
+held. A hit moves the second guess up, and the front then reads the
+position after it, so in a run of literals the next two positions are
+hashed ahead and the back reads the next one in the cycle after each
+result. Any request that misses drops both guesses. The second slot
+holds only a hash and a literal, so it never sees the table.
 
 .. list-table::
    :header-rows: 1
@@ -381,9 +397,9 @@ discarded.
 
 The back takes a waiting lookup in the cycle of its result, so lookups
 in a row start every three cycles. A guess hit gives the result one
-cycle after the request when the guess was read ahead, three cycles
-after it otherwise, and a miss four cycles after it when the back is
-idle. The planned alternation of read and write-back with a one-cycle
+cycle after the request when the guess was read ahead, two or three
+cycles after it otherwise, and a miss four cycles after it when the back
+is idle. The planned alternation of read and write-back with a one-cycle
 forward is not built yet.
 
 Chain
@@ -698,13 +714,20 @@ taken.
      - 0.300
      - 0.357
      - 0.287
+   * - 21
+     - two guesses hashed from one lookahead read, guess read in the
+       cycle after each write-back
+     - 0.389
+     - 0.306
+     - 0.368
+     - 0.293
 
 The engine is still short of the 0.4 that the specification sets for
-8-byte compares. At candidate limit 2 and 8-byte compares the sustained
-set takes 167,593 cycles for 26,829 decisions. The second unit's walk is
-kept in 17,088 decisions, which are followed by the next one after 4.8
-cycles on average, and the other 9,740 after 8.8 cycles. The largest
-shares are:
+8-byte compares. After step 20, at candidate limit 2 and 8-byte compares
+the sustained set takes 167,593 cycles for 26,829 decisions. The second
+unit's walk is kept in 17,088 decisions, which are followed by the next
+one after 4.8 cycles on average, and the other 9,740 after 8.8 cycles.
+The largest shares are:
 
 - 3,824 pending visits that end without a result and whose ``p + P`` was
   not walked early (37,005 cycles). The lookup of ``p + P`` is requested
@@ -728,28 +751,132 @@ walk, so we did not keep it. Reading the table for a guess in the cycle
 of its hash raised the figures by 0.001 after step 19, and we did not
 keep it either.
 
-The top-level bench reads 0.246 (``FIGURE engine_bytes_per_cycle``, the
-slower engine, 0.195 before step 11) where the unit bench reads 0.357,
-for two reasons that we measured. Its workload tiles hold 0.53 tokens a
+Step 21 takes the lookup latency of a run of literals from 3.6 to 2.8
+cycles after the decision on the workload tiles. The request hashes the
+position after it from the same read, and the guess read hashes the two
+positions after that, so no lookup in the run waits for a lookahead
+read of its own. Hashing the guess from the request's read and reading
+the table after the write-back, without the second slot, gave 0.360
+and 0.288 at 8 bytes and saved 0.3% of the cycles on the workload tiles,
+because in a run of literals every request hits a guess and no request
+read is left to pair with.
+
+Top-level workload
+~~~~~~~~~~~~~~~~~~
+
+The top-level bench reads ``FIGURE engine_bytes_per_cycle``, the bytes
+that the slower engine's tiles pass into the design in 40,012 cycles
+from the first beat of tile 1, with candidate limit 2, nice length 32,
+lazy matching and 8-byte compares. Its workload tiles hold 0.53 tokens a
 byte against 0.32 in the sustained set and run at 0.274 alone in the
-unit bench, and the figure covers only 40,012 cycles from the start of
-tile 1, in which the slower engine works on the first 9.9 KB of tile 1
-(0.263 alone), has no beat offered in 37% of the cycles and has its
-visit wait for input bytes in 9.5%, while ``tw_ready`` is never low. The
-window counts the bytes taken into the input buffers as well, so the
-other engine reads 0.269 against 0.262 for its tile alone.
+unit bench on the frozen RTL, and ``tw_ready`` is never low. The bench
+presents a beat of one of its two open tiles in every cycle, chosen at
+random, which the port protocol allows. Because ``in_ready`` is one
+signal for both engines and a presented beat stays until it is taken,
+the beats enter in the order of the source.
+
+The slower engine lost the rest to this interleave. On the frozen RTL
+with seed 1, counted over the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - cycles
+   * - ``in_ready`` low, both input register slots full
+     - 38,747
+   * - engine 0 offered no beat
+     - 14,174 (35.4%)
+   * - of these, the oldest beat waits for engine 1's full FIFO
+     - 13,653
+   * - of these, an engine 0 beat waits behind it
+     - 7,043
+   * - engine 1's FIFO full
+     - 27,318
+   * - engine 0's visit waits for input bytes
+     - 3,438 (8.6%)
+
+The source, the port and the engine's input buffer behave as specified.
+The dispatcher's 5-beat FIFOs are the cause. In a fair random interleave
+the beats of one engine run ahead of the other's by tens of beats (the
+difference has a standard deviation of 35 beats over the 1,258 beats of
+the window), so the engine that is ahead fills its FIFO and holds the
+port while the other one drains. Engine 0 advanced 0.2395
+positions a cycle against 0.263 for its tile alone. Deeper FIFOs of 12
+and 24 beats for each engine gave 0.2450 and 0.2631. A pool that both
+engines share (see ``moco_dispatch``) gives the engine that is ahead the
+entries that the other one does not use, so 12 shared beats do about as
+much as 12 for each engine. Pools of 16 and 20 beats gave the same mean
+as 12 over eight seeds, and 24 gained 0.001 more.
+
+The figure counts the bytes taken into the buffers as well, so a deeper
+buffer raises it by up to its own size over the window (0.2888 with 64
+beats for each engine, against 0.263 for the tile alone). We therefore
+also give the positions that the slower engine advanced a cycle. The
+interleave varies with the seed, so the table gives seed 1, which the
+bench runs, and the mean and lowest figures of seeds 1 to 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - change
+     - seed 1
+     - mean of 8
+     - lowest of 8
+     - positions a cycle, slower engine, mean of 8
+     - workload tiles alone, unit bench
+   * - before
+     - frozen RTL
+     - 0.2455
+     - 0.2440
+     - 0.2319
+     - 0.2362
+     - 0.274 (383,748 cycles)
+   * - pool
+     - one pool of 12 beats for both engines, a share of 10 each
+     - 0.2551
+     - 0.2606
+     - 0.2543
+     - 0.2504
+     - 0.274
+   * - 21
+     - two guesses hashed from one read
+     - 0.2587
+     - 0.2673
+     - 0.2587
+     - 0.2576
+     - 0.288 (365,106 cycles)
+
+The interleave still costs the slower engine. After step 21 with seed 1
+engine 0 is offered no beat in 32.9% of the window and waits for input
+bytes in 9.0% of it, because the faster engine now runs further ahead.
+The pool adds 2,492 cells and 776 flip-flops to ``moco_dispatch`` in a
+generic Yosys mapping (4,492 cells and 1,909 flip-flops before), most
+of them in the five extra beats and the head multiplexer.
+
+On the workload tiles a literal decision takes 5.3 cycles after step 21
+and makes up two thirds of the cycles. In a run of literals each unit
+walks every other position, so two decisions take the lookup latency
+plus one walk, about seven cycles from its start to the decision. The
+0.4 of the specification needs 2.5 cycles a byte on these tiles, which
+two walk units cannot give in runs of literals.
 
 The next steps, in the order we expect them to pay:
 
-- Start the lookup of ``p + P`` before the decision of ``p``, from a
-  register that the walk loads with the position plus the best length
-  at each selection.
-- Alternate head reads and write-backs with the one-cycle forward, and
-  hash and read two guesses ahead, so that a run of literals without
-  candidates is not held to one lookup after another and the two
-  lookups after an emitted match return a cycle apart.
+- Share the dispatcher's pool deeper or balance the interleave at the
+  source, because the slower engine still waits for input bytes in 9% of
+  the window on seed 1.
+- Start the lookup of ``p + P`` before the decision of ``p``. We did not
+  build it as a guess, because with candidate limit 2 the first
+  selection comes two or three cycles before the decision (see Walk),
+  which leaves too little time for a guess read. The request itself
+  has to go early as a held lookup.
+- Alternate head reads and write-backs with the one-cycle forward, so
+  that the two lookups after an emitted match return a cycle apart.
+- Shorten the literal walk or add a third walk unit for ``v + 2``.
 - Confirm in placement that the chain SRAM inputs, now driven without a
   register, stay off the worst endpoints, and register them again if
-  they do not.
+  they do not, and time the new head and dispatcher logic at SS.
 
 None of these changes the tokens.
