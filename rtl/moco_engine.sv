@@ -226,6 +226,7 @@ module moco_engine
   logic [16:0]  res_position;
   logic [15:0]  res_candidate;
   logic [7:0]   res_literal;
+  logic         guess_ready;
   logic         decide_valid;
   logic         decide_commit;
   logic         decide_taken;
@@ -259,6 +260,7 @@ module moco_engine
     .res_position  (res_position),
     .res_candidate (res_candidate),
     .res_literal   (res_literal),
+    .guess_ready   (guess_ready),
     .decide_valid  (decide_valid),
     .decide_commit (decide_commit),
     .decide_taken  (decide_taken),
@@ -457,6 +459,7 @@ module moco_engine
     .res_position     (res_position),
     .res_candidate    (res_candidate),
     .res_literal      (res_literal),
+    .guess_ready      (guess_ready),
     .decide_valid     (decide_valid),
     .decide_commit    (decide_commit),
     .decide_taken     (decide_taken),

@@ -30,6 +30,7 @@ module moco_head (
   output logic [16:0] res_position,
   output logic [15:0] res_candidate,
   output logic [7:0]  res_literal,
+  output logic        guess_ready,    // res_candidate holds the hashed guess from the next cycle on, unless a request takes it
 
   // PEEK DECISION
   input  logic        decide_valid,
@@ -375,6 +376,8 @@ module moco_head (
   assign res_candidate = candidate_q;
   assign res_literal   = literal_q;
   assign decide_taken  = (state == DECIDE) && decide_valid;
+  assign guess_ready   = ((state == GUESS_DATA) || (state == GUESS_HELD)) && hashed && hashed_guess &&
+                         ((front == 2'b00) || front_guess);
 
   assign link_valid    = write_now && hashable_q;
   assign link_position = position_q[11:0];

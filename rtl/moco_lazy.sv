@@ -35,6 +35,7 @@ module moco_lazy (
   input  logic [16:0] res_position,
   input  logic [15:0] res_candidate,
   input  logic [7:0]  res_literal,
+  input  logic        guess_ready,
 
   // PEEK DECISION
   output logic        decide_valid,
@@ -129,6 +130,7 @@ module moco_lazy (
   logic        result_for_b;     // the head's lookup is b_expect, compared a cycle before its result
   logic        a_now;            // a is valid or its result is presented in this cycle
   logic        b_now;            // b is valid or its result is presented in this cycle
+  logic        guess_ahead;      // the head holds the guess of b after a literal, and b's request will hit it
 
   // ARRIVAL, registered a cycle ahead
   logic signed [18:0] held;         // bytes in the rows written so far
@@ -218,7 +220,7 @@ module moco_lazy (
   // SECOND WALK START
   // The second lookup is visit + 1 without a pending match and the end of the pending match with one, and its walk waits for the rule.
   // The walk may start from the head's result before b takes it, so the candidate is chosen from registers.
-  assign b_now           = b_valid || (res_valid && result_for_b);
+  assign b_now           = b_valid || (res_valid && result_for_b) || guess_ahead;
   assign spec_valid      = (phase == WALK) && !spec && !spec_abort && b_now && expect_arrived;
   assign spec_position   = b_expect;
   assign spec_candidate  = b_valid ? b_candidate : res_candidate;
@@ -391,6 +393,19 @@ module moco_lazy (
   always_ff @(posedge clk) begin
     result_for_a <= (res_position == visit) && !decide && !tile_start;
     result_for_b <= (res_position == b_expect) && (res_position != visit) && !decide && !tile_start;
+  end
+
+  // GUESS AHEAD
+  // After a literal the head's held guess is visit + 2 when nothing else is queued, and the request pushed
+  // now is the next lookup, so it hits the guess and no write falls between. The second walk then starts
+  // from the held candidate in the cycle after the decision, a cycle before the result.
+  always_ff @(posedge clk) begin
+    if (rst || tile_start) begin
+      guess_ahead <= 1'b0;
+    end else begin
+      guess_ahead <= decide && keep && !pending && no_match && (queue_count == 3'd0) && guess_ready &&
+                     (res_position == visit + 17'd2);
+    end
   end
 
   // ARRIVAL
