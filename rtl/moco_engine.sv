@@ -150,10 +150,10 @@ module moco_engine
   logic [1:0]   unit_link_held;
   logic [1:0]   unit_link_due;
 
-  // A guessed hash read gives way to a held compare.
+  // A guessed hash read gives way to a held compare and to a link answer that may load one.
   // The port goes to the unit that holds a compare, the visit's walk first, and otherwise to the visit's walk
   // when it may issue at once (a walk start or a link answer), so the choice is taken from registers.
-  assign lookup_go       = head_la_valid && !(head_la_guess && op_held);
+  assign lookup_go       = head_la_valid && !(head_la_guess && (op_held || (|unit_link_due)));
   assign op_free         = !row_go && !lookup_go;
   assign op_unit         = (!unit_op_held[walk_unit] && (unit_op_held[!walk_unit] || !visit_direct)) ? !walk_unit : walk_unit;
   assign unit_op_free[0] = op_free && !op_unit;
