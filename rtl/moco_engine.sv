@@ -131,6 +131,7 @@ module moco_engine
   logic         op_free;
   logic         op_held;
   logic [8:0]   visit_low;
+  logic [8:0]   expect_low;
   logic [11:0]  op_window;
   logic [8:0]   op_lookahead;
   logic [4:0]   op_limit;
@@ -184,7 +185,7 @@ module moco_engine
     .read_go          (lookup_go || op_go),
     .read_position    (lookup_go ? head_la_position : op_lookahead),
     .read_visit       (!lookup_go && op_first),
-    .visit_position   (visit_low),
+    .visit_position   ((op_unit == walk_unit) ? visit_low : expect_low),
     .read_bytes       (lookahead_bytes),
     .read_head        (lookahead_head)
   );
@@ -445,6 +446,7 @@ module moco_engine
     .row_grew         (row_grew),
     .busy             (busy),
     .visit_low        (visit_low),
+    .expect_low       (expect_low),
     .release_row      (release_row),
     .req_valid        (req_valid),
     .req_pop          (req_pop),

@@ -120,6 +120,10 @@ module moco_engine_walk
   logic        visit_exists;
   logic [4:0]  visit_span;
   logic [4:0]  visit_chunk;
+  logic [16:0] early_distance;
+  logic        early_exists;
+  logic [4:0]  early_span;
+  logic [4:0]  early_chunk;
   logic [16:0] start_distance;
   logic        start_in_window;
   logic [4:0]  start_chunk;
@@ -138,6 +142,8 @@ module moco_engine_walk
   assign early_go        = !direct && early_valid && start_ready;
   assign visit_distance  = visit_position - {1'b0, visit_candidate};
   assign visit_exists    = (visit_distance != 17'd0) && (visit_distance <= 17'(MAX_DISTANCE)) && (candidates != 3'd0);
+  assign early_distance  = early_position - {1'b0, early_candidate};
+  assign early_exists    = (early_distance != 17'd0) && (early_distance <= 17'(MAX_DISTANCE)) && (candidates != 3'd0);
   assign start_distance  = start_position - {1'b0, start_candidate};
   assign start_in_window = (start_distance != 17'd0) && (start_distance <= 17'(MAX_DISTANCE));
   assign first_exists    = start_in_window && (candidates != 3'd0);
@@ -196,20 +202,22 @@ module moco_engine_walk
   assign first_chunk = ({4'b0, start_chunk} < start_limit) ? start_chunk : start_limit[4:0];
   assign visit_span  = ((5'd16 - {2'b0, visit_candidate[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, visit_candidate[2:0]} : 5'(COMPARE_BYTES);
   assign visit_chunk = ({4'b0, visit_span} < visit_limit) ? visit_span : visit_limit[4:0];
+  assign early_span  = ((5'd16 - {2'b0, early_candidate[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, early_candidate[2:0]} : 5'(COMPARE_BYTES);
+  assign early_chunk = ({4'b0, early_span} < early_limit) ? early_span : early_limit[4:0];
 
   // COMPARE ISSUE
   // A first compare goes to the port in the cycle it is formed when nothing is held, and is held otherwise.
-  // Only the visit's walk issues its start compare at once, because the lookahead reads the visit
-  // position for it. The compare of a link answer reads at held_lookahead, which holds the walk
-  // position whenever no compare is held.
-  assign op_valid     = held || (visit_go && visit_exists) || link_load;
-  assign op_first     = !held && direct;
+  // It reads the lookahead at the walk position, which the engine takes from the visit or from the
+  // position after it by the unit that wins the port, because the unit's own register is loaded only
+  // at the start.
+  assign op_valid     = held || (visit_go && visit_exists) || (early_go && early_exists) || link_load;
+  assign op_first     = !held;
   assign op_held      = held;
   assign op_go        = op_valid && op_free;
-  assign op_window    = held ? held_window : (visit_go ? visit_candidate[11:0] : answer_link[11:0]);
+  assign op_window    = held ? held_window : (visit_go ? visit_candidate[11:0] : (early_go ? early_candidate[11:0] : answer_link[11:0]));
   assign op_lookahead = held_lookahead;
-  assign op_limit     = held ? held_limit : (visit_go ? visit_chunk : link_chunk);
-  assign op_tag       = held ? held_tag : (visit_go ? {UNIT, generation + 2'd1, 2'd0} : {UNIT, generation, link_slot});
+  assign op_limit     = held ? held_limit : (visit_go ? visit_chunk : (early_go ? early_chunk : link_chunk));
+  assign op_tag       = held ? held_tag : ((visit_go || early_go) ? {UNIT, generation + 2'd1, 2'd0} : {UNIT, generation, link_slot});
 
   // SELECTION
   logic [1:0]  retire_slot;
@@ -253,7 +261,7 @@ module moco_engine_walk
       active     <= 1'b1;
       done       <= !first_exists;
       generation <= generation + 2'd1;
-      held       <= first_exists && !(direct && op_free);
+      held       <= first_exists && !op_free;
       link_want  <= (candidates > 3'd1) && !start_link_valid && !chain_ready;
       link_wait  <= (candidates > 3'd1) && (start_link_valid || chain_ready);
       injected   <= (candidates > 3'd1) && start_link_valid;

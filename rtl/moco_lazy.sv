@@ -17,6 +17,7 @@ module moco_lazy (
   input  logic        row_grew,         // a row was written in the previous cycle
   output logic        busy,
   output logic [8:0]  visit_low,
+  output logic [8:0]  expect_low,
   output logic [12:0] release_row,
 
   // LOOKUP REQUESTS
@@ -351,7 +352,8 @@ module moco_lazy (
   end
 
   assign busy      = phase != IDLE;
-  assign visit_low = visit[8:0];
+  assign visit_low  = visit[8:0];
+  assign expect_low = b_expect[8:0];
 
   // VISIT STATE
   assign res_ready = !decide;
