@@ -118,6 +118,10 @@ module moco_head (
   logic [63:0]  write_word_q;
   logic [15:0]  candidate_q;
   logic         write_now;
+  logic         hit_write;         // a committed hit on the held guess writes back in its own cycle
+  logic         written;           // the lookup in RESULT is written back already
+  logic         result_read;       // the table reads the hashed lookup in a RESULT that is written back
+  logic         link_late;         // link of a hit written back in the previous cycle
 
   // REQUEST
   // The next lookup reads the lookahead while the table serves the previous one, and waits as hashed until the table is free.
@@ -269,10 +273,16 @@ module moco_head (
 
   // HEAD SRAM
   // A committed lookup writes back in its result cycle, and a held one in the cycle of its commit.
-  assign write_now = ((state == DECIDE) && decide_valid && decide_commit) || ((state == RESULT) && res_ready && !peek_q);
-  assign sram_ce   = direct_read || (hashable_q && ((state == READ) || (state == GUESS_READ) || write_now));
-  assign sram_addr = direct_read ? bucket[9:2] : addr_q;
-  assign sram_we   = write_now;
+  // A committed hit on a held guess writes back as it is taken, so the table reads the next hashed
+  // lookup in the result cycle. That read is made whatever the lazy stage does and is dropped when
+  // the result stays, which keeps res_ready out of the address.
+  assign hit_write   = (state == GUESS_HELD) && hit && !req_peek;
+  assign write_now   = ((state == DECIDE) && decide_valid && decide_commit) ||
+                       ((state == RESULT) && res_ready && !peek_q && !written) || hit_write;
+  assign result_read = (state == RESULT) && written && hashed;
+  assign sram_ce     = direct_read || result_read || (hashable_q && ((state == READ) || (state == GUESS_READ) || write_now));
+  assign sram_addr   = direct_read ? bucket[9:2] : (result_read ? hashed_addr : addr_q);
+  assign sram_we     = write_now;
 
   moco_sram_256x64 u_head (
     .clk   (clk),
@@ -330,7 +340,8 @@ module moco_head (
         IDLE:       if (direct_read) state <= DATA; else if (take) state <= READ; else if (guess_read) state <= GUESS_READ;
         READ:       state <= DATA;
         DATA:       state <= RESULT;
-        RESULT:     if (res_ready) state <= peek_q ? DECIDE : ((take || take_front) ? READ : (guess_read ? GUESS_READ : IDLE));
+        RESULT:     if (res_ready) state <= peek_q ? DECIDE : (take_front ? READ : (take ? (written ? DATA : READ) :
+                                                   (guess_read ? (written ? GUESS_DATA : GUESS_READ) : IDLE)));
         DECIDE:     if (decide_valid) state <= (take || take_front) ? READ : (guess_read ? GUESS_READ : IDLE);
         GUESS_READ: state <= (take || direct_read) ? DATA : (hashed ? GUESS_DATA : IDLE);
         GUESS_DATA: state <= take ? RESULT : (direct_read ? DATA : (hashed ? GUESS_HELD : IDLE));
@@ -363,6 +374,21 @@ module moco_head (
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      link_late <= 1'b0;
+      written   <= 1'b0;
+    end else if (hit_write) begin
+      link_late <= 1'b1;
+      written   <= 1'b1;
+    end else begin
+      link_late <= 1'b0;
+      if ((state == RESULT) && res_ready) begin
+        written <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst || tile_start) begin
       word_valid <= '0;
     end else if (write_now && hashable_q) begin
@@ -379,7 +405,10 @@ module moco_head (
   assign guess_ready   = ((state == GUESS_DATA) || (state == GUESS_HELD)) && hashed && hashed_guess &&
                          ((front == 2'b00) || front_guess);
 
-  assign link_valid    = write_now && hashable_q;
+  // The link of a hit follows in its result cycle, where the chain port is more often free, and the
+  // hit compare stays out of the chain inputs.
+  assign link_valid    = (((state == DECIDE) && decide_valid && decide_commit) ||
+                          ((state == RESULT) && res_ready && !peek_q && !written) || link_late) && hashable_q;
   assign link_position = position_q[11:0];
   assign link_value    = candidate_q;
 
