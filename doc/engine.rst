@@ -312,7 +312,10 @@ issued in cycle 0 and its count is used in cycle 4:
 A row write takes both banks for one cycle and a lookup takes the
 lookahead port for one cycle. Either one delays a compare issue by a
 cycle, except that a guessed lookup (see Head table) gives way to a
-compare that is already held.
+compare that is already held and to a link answer that is due, which
+may load one. The second case is taken from registers (the unit's start
+link register and the chain's response tag), so a link answer outside
+the window also holds the guess back for a cycle.
 
 The two walk units (see Walk) share the port. It goes to a unit that
 holds a compare, the visit's walk first. When neither holds one, it goes
@@ -325,12 +328,12 @@ register.
 The first compare of a candidate, formed at the walk start or from a
 link answer, goes to the ports in the cycle in which it is formed. It is
 held in a register and issued later only when another compare is held or
-the ports are taken. At the start of the visit's walk its lookahead side
-reads at the visit position, whose row slot the lookahead computes
-separately, so the late choice adds one multiplexer to the index path.
-For a link answer it reads at the walk position, which the unit keeps in
-its lookahead register whenever no compare is held. Later compares of a
-candidate always pass through the register.
+the ports are taken. Its lookahead side reads at the walk position,
+which is the visit for the visit's walk and ``b_expect`` for the other
+one. The lookahead computes the row slot of the visit or of ``b_expect``
+apart from the slot of a registered address, choosing by the unit that
+wins the port. The late choice adds one multiplexer to the index path.
+Later compares of a candidate always pass through the register.
 
 Head table
 ~~~~~~~~~~
@@ -399,8 +402,21 @@ The back takes a waiting lookup in the cycle of its result, so lookups
 in a row start every three cycles. A guess hit gives the result one
 cycle after the request when the guess was read ahead, two or three
 cycles after it otherwise, and a miss four cycles after it when the back
-is idle. The planned alternation of read and write-back with a one-cycle
-forward is not built yet.
+is idle.
+
+A committed request that hits a guess held by the back writes the word
+back in the cycle of the hit, and the result follows in the next cycle
+as before. The back is then free in the result cycle, so the table reads
+the next hashed lookup in that cycle, addressed by the hashed slot,
+whether or not the lazy stage takes the result. The read is dropped when
+the result stays, which keeps ``res_ready`` out of the address. In a run
+of literals the next guess therefore has its data two cycles after the
+hit instead of three. The link write of such a hit is made in the result
+cycle, as for any other lookup, so the hit compare stays out of the
+chain inputs and the chain port is free in the cycle in which the next
+walk starts (see Walk). A held peek lookup still writes back in the cycle
+of its commit. The planned alternation of read and write-back with a
+one-cycle forward is not built yet.
 
 Chain
 ~~~~~
@@ -462,6 +478,18 @@ compares the head's position with the visit and with the second
 lookup's position a cycle ahead and drops the comparison when a decision
 or a tile start moves them, so the start is decided from registers.
 
+After a literal without a pending match, the second walk may also start
+in the cycle after the decision from a guess that the head holds, a
+cycle before the head presents it as a result. The lazy stage registers
+this in the decision cycle (``guess_ahead``) when the decision keeps the
+other unit, the request queue is empty, the head holds or is reading
+the hashed guess with no request in its front (``guess_ready``), and
+the guess is ``v + 2``. The request for ``v + 2`` that the decision
+pushes is then the next lookup, so it hits the guess, and no write can
+fall between the read and the walk. The head presents the same
+candidate as its result a cycle later, and the lazy stage takes it into
+``b`` as usual.
+
 We run two walk units. Unit ``walk_unit`` walks the visit, and while it
 does, the other unit walks the position of the second lookup once the
 head presents its result. Without a pending match this is ``v + 1``.
@@ -482,10 +510,9 @@ Each unit has two start ports, one for the visit and one for the
 position after it, and ``walk_unit`` picks the port. Whatever may issue a
 compare or a link read in the start cycle reads its own port, so the
 choice stays out of those paths. Compare and link tags carry the unit,
-and the compare decodes the unit bit into one valid line a unit. The
-early walk issues its start compare through its register, because the
-lookahead reads the visit position for a start compare, and issues the
-compare of a link answer at once when it has the port. A walk that
+and the compare decodes the unit bit into one valid line a unit. Both
+walks issue their start compare and the compare of a link answer at
+once when they have the port (see Compare). A walk that
 starts in the decision cycle is kept or stopped like an earlier one,
 because the decision takes the start from registers (``spec_valid`` and
 the unit's ``start_ready``).
@@ -558,7 +585,9 @@ tests and limits), which add 49 flip-flops and about 800 cells to
 ``moco_engine``, most of them in ``moco_lazy``. Steps 11 to 20 of the
 throughput table take ``moco_engine`` from 27,205 to 27,573 cells and
 from 5,283 to 5,217 flip-flops in the same mapping, the chain's address
-and data registers having gone in step 20.
+and data registers having gone in step 20. With the flow's dont-use list
+the engine maps to 28,115 cells and 5,258 flip-flops after step 21 and
+to 28,184 and 5,261 after step 25 (see Timing under Throughput).
 
 The lookahead is set by its storage. The kit has no flip-flop with an
 enable, so each of the 2,304 row bits costs a flip-flop and a hold
@@ -721,6 +750,31 @@ taken.
      - 0.306
      - 0.368
      - 0.293
+   * - 22
+     - second walk started from the held guess after a literal
+     - 0.390
+     - 0.308
+     - 0.369
+     - 0.295
+   * - 23
+     - guessed lookahead read gives way to a due link answer
+     - 0.397
+     - 0.309
+     - 0.375
+     - 0.295
+   * - 24
+     - second walk issues its start compare at once
+     - 0.400
+     - 0.310
+     - 0.378
+     - 0.296
+   * - 25
+     - hit on a held guess written back in its own cycle, next table
+       read in the result cycle
+     - 0.402
+     - 0.312
+     - 0.379
+     - 0.298
 
 The engine is still short of the 0.4 that the specification sets for
 8-byte compares. After step 20, at candidate limit 2 and 8-byte compares
@@ -847,6 +901,34 @@ bench runs, and the mean and lowest figures of seeds 1 to 8.
      - 0.2587
      - 0.2576
      - 0.288 (365,106 cycles)
+   * - 22
+     - second walk from the held guess
+     - 0.2639
+     - 0.2741
+     - 0.2639
+     - 0.2650
+     - 0.293 (357,977 cycles)
+   * - 23
+     - guessed read gives way to a link answer
+     - 0.2785
+     - 0.2783
+     - 0.2724
+     - 0.2693
+     - 0.299 (350,753 cycles)
+   * - 24
+     - second walk's start compare at once
+     - 0.2889
+     - 0.2854
+     - 0.2615
+     - 0.2759
+     - 0.305 (344,247 cycles)
+   * - 25
+     - hit written back in its own cycle
+     - 0.2896
+     - 0.2917
+     - 0.2704
+     - 0.2832
+     - 0.310 (338,904 cycles)
 
 The interleave still costs the slower engine. After step 21 with seed 1
 engine 0 is offered no beat in 32.9% of the window and waits for input
@@ -855,28 +937,220 @@ The pool adds 2,492 cells and 776 flip-flops to ``moco_dispatch`` in a
 generic Yosys mapping (4,492 cells and 1,909 flip-flops before), most
 of them in the five extra beats and the head multiplexer.
 
-On the workload tiles a literal decision takes 5.3 cycles after step 21
-and makes up two thirds of the cycles. In a run of literals each unit
-walks every other position, so two decisions take the lookup latency
-plus one walk, about seven cycles from its start to the decision. The
-0.4 of the specification needs 2.5 cycles a byte on these tiles, which
-two walk units cannot give in runs of literals.
+After step 25 with seed 1 the slower engine is engine 1, which advances
+0.2787 positions a cycle, is offered no beat in 18.4% of the window and
+waits for input bytes in 4.7% of it. Both lookaheads are full in about
+nine tenths of the window, so the engines and not the input set the
+figure.
+
+Literal cost
+~~~~~~~~~~~~
+
+We counted every decision on the workload tiles alone in the unit bench
+(candidate limit 2, nice length 32, lazy matching, 8-byte compares). A
+literal is kept when its walk ran in the second unit before the decision
+ahead of it, and the candidates are those in the window. Cycles are
+counted from the decision before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - literal
+     - step 21
+     - cycles each
+     - step 25
+     - cycles each
+   * - kept, no candidate
+     - 4,306
+     - 2.04
+     - 4,041
+     - 2.03
+   * - kept, one candidate
+     - 3,733
+     - 3.85
+     - 3,544
+     - 2.88
+   * - kept, two candidates
+     - 28,600
+     - 5.08
+     - 26,761
+     - 4.38
+   * - not kept, no candidate
+     - 2,379
+     - 3.50
+     - 2,644
+     - 3.49
+   * - not kept, one candidate
+     - 1,067
+     - 7.44
+     - 1,256
+     - 7.57
+   * - not kept, two candidates
+     - 4,531
+     - 10.12
+     - 6,370
+     - 9.69
+   * - all
+     - 44,616
+     - 5.17
+     - 44,616
+     - 4.84
+
+Literals take 230,513 of the 365,106 cycles at step 21 and 216,122 of
+the 338,904 at step 25. A literal that is not kept waits 2.2 to 2.3
+cycles for its own lookup and then walks, about 7.5 cycles with two
+candidates. The kept literal with two candidates is the common case, and
+its walk ran as follows (mean cycles from the walk start):
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - step 21
+     - step 25
+   * - walk start, from the decision ahead of it
+     - -2.56
+     - -2.87
+   * - first compare issued
+     - 1.02
+     - 0.23
+   * - first link answer
+     - 2.41
+     - 2.16
+   * - second compare issued
+     - 2.48
+     - 2.17
+   * - decision
+     - 7.63
+     - 7.25
+   * - link read in the start cycle
+     - 59% of walks
+     - 84% of walks
+
+Two units share this walk, so a run of literals with two candidates
+costs the walk plus the cycles from a decision until the freed unit
+starts again, over two. At step 21 the freed unit started two or three
+cycles after the decision, when the head had presented the result of
+``v + 2``. Step 22 starts it in the next cycle from the held guess, and
+step 25 makes the guess ready for that more often, because the table
+reads the next guess two cycles after a hit instead of three. Step 24
+issues the first compare in the start cycle, and step 23 stops a guessed
+lookahead read from pushing the second compare back by a cycle. The
+walk itself is set by the link read (two cycles), the compare (four
+cycles) and the cycle from the last selection to the decision. A run of
+literals without candidates is held by the head table, whose lookups
+follow one another every three cycles.
+
+We also tried these and did not keep them:
+
+- Fetching the first link of the candidate that the head holds, so that
+  the second walk has it at its start. The link was there at 33 of
+  26,970 starts, because the candidate is known a cycle before the walk
+  starts and a link read takes two.
+- Letting the second walk select with the plain rule before its rule is
+  known, and select again when it is kept with the pending rule. On top
+  of the hit write-back alone it saved 0.8% on the workload tiles but
+  took the 2, 32 set from 0.376 to 0.369, because a walk kept with the
+  pending rule selects a cycle later.
+- Deciding a visit whose first candidate lies outside the window in the
+  cycle in which its walk would start. It saved 279 of 338,904 cycles
+  and added three levels (Yosys gates) to the decision cone that reaches
+  the head's registers and the chain SRAM inputs. These visits wait for
+  their lookup, not for the one-cycle walk.
+- The hit write-back of step 25 before step 24. It cost 0.9% on the
+  workload tiles, because in runs of fast decisions the head fell behind
+  and missed its guesses.
+
+Timing
+~~~~~~
+
+We mapped ``moco_engine`` alone with Yosys (``read_slang``) and ABC to the
+kit's LVT cells at SS with a 1,250 ps target and the flow's dont-use
+list, macros as black boxes, and counted the cells on the longest path
+between registers, ports and macro pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - flip-flops
+     - area (um2)
+     - worst path (cells)
+   * - step 21
+     - 28,115
+     - 5,258
+     - 4,108
+     - 29
+   * - step 25
+     - 28,184
+     - 5,261
+     - 4,120
+     - 29
+
+The mapping moves paths that did not change by up to two cells between
+these runs (the walk's ``best_length`` reads 27 to 31 over steps 21 to
+25), so only larger changes in the table below mean much. The endpoints
+that the steps touch read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - step 21
+     - step 25
+     - logic added
+   * - ``u_lookahead.word_q``
+     - 28
+     - 29
+     - slot of ``b_expect`` (step 24)
+   * - ``u_window.even_ce``, ``u_compare.valid_pipe``
+     - 25, 25
+     - 23, 24
+     - start compare of the second walk (step 24)
+   * - ``u_lazy.phase``
+     - 27
+     - 28
+     - none in its cone
+   * - ``u_lazy.guess_ahead``
+     -
+     - 23
+     - new register (step 22)
+   * - head SRAM ``ce``, ``we``
+     - 15, 13
+     - 18, 14
+     - hit compare in the write-back (step 25)
+   * - chain SRAM ``addr``, ``ce``
+     - 19, 17
+     - 19, 15
+     - two terms of ``link_valid`` (step 25)
+
+In Yosys's own gates, which map the same way every time, step 24 adds
+one to two levels to the compare issue (``op_window``, ``op_limit``,
+``op_tag``) and step 25 two levels to the head SRAM enables and to the
+chain SRAM inputs, through the two new terms of ``link_valid``. The
+lookahead's ``word_q`` now reads as many cells as the worst path, and
+the other endpoints stay below it. None of this has been through
+placement.
 
 The next steps, in the order we expect them to pay:
 
-- Share the dispatcher's pool deeper or balance the interleave at the
-  source, because the slower engine still waits for input bytes in 9% of
-  the window on seed 1.
-- Start the lookup of ``p + P`` before the decision of ``p``. We did not
-  build it as a guess, because with candidate limit 2 the first
-  selection comes two or three cycles before the decision (see Walk),
-  which leaves too little time for a guess read. The request itself
-  has to go early as a held lookup.
-- Alternate head reads and write-backs with the one-cycle forward, so
-  that the two lookups after an emitted match return a cycle apart.
-- Shorten the literal walk or add a third walk unit for ``v + 2``.
-- Confirm in placement that the chain SRAM inputs, now driven without a
-  register, stay off the worst endpoints, and register them again if
-  they do not, and time the new head and dispatcher logic at SS.
+- A third walk unit for ``v + 2``. Kept literals with two candidates
+  cost half a walk of about seven cycles, and the head table now gives a
+  lookup every three cycles, so a third unit would leave a run of
+  literals to the head.
+- Alternate head reads and write-backs with the one-cycle forward, which
+  takes a run of lookups from three cycles each to two.
+- Start the lookup of ``p + P`` before the decision of ``p``. Literals
+  that are not kept cost 9.7 cycles with two candidates and take 37% of
+  the literal cycles, and 6,309 of the 10,270 follow a pending visit
+  without a result, at ``p + P``. The request has to go early as a held
+  lookup, because a guess read leaves too little time.
+- Balance the interleave at the source or deepen the dispatcher's
+  pool, because the slower engine still waits for input bytes in 4.7%
+  of the window on seed 1.
+- Confirm in placement that the chain SRAM inputs, driven without a
+  register, and the head SRAM enables stay off the worst endpoints, and
+  time the new head, walk and dispatcher logic at SS.
 
 None of these changes the tokens.

@@ -38,7 +38,7 @@ rest on the SRAM macros' typical-only views are estimates.
 |---|---|---|---|
 | function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass in `signoff run --only lock,design,bench,coverage,mutants` on commit `3b8865d` (`build/signoff/fn013`); every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states; gate-level runs pass on run 010's netlists (`signoff run` on run 010) | met on RTL |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass on commit `3b8865d` (`build/signoff/fn013`); survivors 6, 100, 102 and 108 each have their reasoning in `doc/design_review.rst` (Mutants) | met on RTL |
-| engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`), 0.2587 on branch `rate`; 0.357 on the engine unit bench's sustained set, 0.368 on branch `rate` (`doc/engine.rst`) | **missed** |
+| engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`), 0.2896 on branch `rate`; 0.357 on the engine unit bench's sustained set, 0.379 on branch `rate` (`doc/engine.rst`) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
 | size | about 48,000 placed instances | 205,520 instances after placement and 219,934 at global route (run 013); 196,050 cells synthesized against the 144,000 that sign-off allows | **missed** |
 | core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -59.4 ps in sign-off on run 013's routed views (24 endpoints in the packer and table, 0.42 ns in all), from -31.7 ps at detailed placement, -9.6 ps after the tree's repair and -4.0 ps at global route after repair | **missed** |
@@ -65,11 +65,14 @@ testbench, coverage and mutants passed in
 `signoff run --only lock,design,bench,coverage,mutants` (`build/signoff/fn013`),
 and coverage runs in CI on every landing. A later change to `rtl/` needs a
 reason from a report, a review or a failing test, and is listed here with
-it. Branch `rate` changes the dispatcher and the engine's head table after
+it. Branch `rate` changes the dispatcher and the engine's lookups and walks after
 the freeze, because the engine throughput below misses its target: the
 dispatcher's input FIFOs become one pool of 12 beats that both engines
-share, and the head table hashes two guesses from one lookahead read
-(`doc/engine.rst`, Throughput). Neither has been through placement.
+share, the head table hashes two guesses from one lookahead read and
+writes a hit on a held guess back in the cycle of the hit, and the
+second walk unit starts from the held guess after a literal and issues
+its first compare at once (`doc/engine.rst`, Throughput). None of these
+has been through placement.
 
 ## Layout of the repository
 
