@@ -208,8 +208,8 @@ module moco_engine_walk
   // COMPARE ISSUE
   // A first compare goes to the port in the cycle it is formed when nothing is held, and is held otherwise.
   // It reads the lookahead at the walk position, which the engine takes from the visit or from the
-  // position after it by the unit that wins the port, because the unit's own register is loaded only
-  // at the start.
+  // second lookup's position by the unit that wins the port, because the unit's own register is
+  // loaded only at the start.
   assign op_valid     = held || (visit_go && visit_exists) || (early_go && early_exists) || link_load;
   assign op_first     = !held;
   assign op_held      = held;
