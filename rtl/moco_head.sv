@@ -79,6 +79,7 @@ module moco_head (
   logic         guess_valid;
   logic         front_guess;
   logic         front_dead;        // read before the tile started
+  logic         front_killed;      // guess read overtaken by a request in the cycle after its read
   logic         hashed_guess;
   logic         front_more;        // the byte after the read's three had arrived
   logic [1:0]   more_arrival;      // guess_position + 4 against the rows held a cycle before
@@ -127,7 +128,8 @@ module moco_head (
   // The next lookup reads the lookahead while the table serves the previous one, and waits as hashed until the table is free.
   // A request that matches a hashed guess skips the read.
   assign hit         = hashed && hashed_guess && req_valid && (req_position == hashed_position);
-  assign request_go  = (front == 2'b00) && (!hashed || (hashed_guess && !hit)) && req_valid && req_arrived;
+  assign request_go  = ((front == 2'b00) || ((front != 2'b11) && front_guess)) && (!hashed || (hashed_guess && !hit)) &&
+                       req_valid && req_arrived;
   assign guess_valid = (front == 2'b00) && (!hashed || (hashed_guess && !second)) && !req_valid && guess_open &&
                        (last_known || guess_arrival[row_grew]);
   assign la_valid    = request_go || guess_valid;
@@ -158,16 +160,19 @@ module moco_head (
   assign hashable      = !last_known || ({1'b0, front_position} + 18'd3 <= {1'b0, tile_bytes});
   assign hashable_next = !last_known || ({1'b0, front_position} + 18'd4 <= {1'b0, tile_bytes});
   assign pair          = take_front && front_more && !tile_start;
-  assign landing       = front[1] && !front_dead && front_guess && !tile_start;
+  assign landing       = front[1] && !front_dead && !front_killed && front_guess && !tile_start && !request_go;
   assign first_free    = !hashed || take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      front  <= '0;
-      hashed <= 1'b0;
+      front        <= '0;
+      front_killed <= 1'b0;
+      hashed       <= 1'b0;
     end else begin
-      front <= {front[0], la_go};
-      if ((front[1] && !front_dead && !front_guess && (!take_front || pair)) || (landing && first_free) || (hit && take && second)) begin
+      front        <= {front[0], la_go};
+      front_killed <= request_go && front[0];
+      if ((front[1] && !front_dead && !front_killed && !front_guess && (!take_front || pair)) || (landing && first_free) ||
+          (hit && take && second)) begin
         hashed <= 1'b1;
       end else if (take || (hashed && hashed_guess && (tile_start || request_go))) begin
         hashed <= 1'b0;
@@ -327,8 +332,8 @@ module moco_head (
   end
 
   assign take       = hashed && (!hashed_guess || hit) && table_free;
-  assign take_front = front[1] && !front_dead && !front_guess && table_free;
-  assign direct_read = front[1] && !front_dead && !front_guess && ((state == IDLE) || guessing);
+  assign take_front = front[1] && !front_dead && !front_killed && !front_guess && table_free;
+  assign direct_read = front[1] && !front_dead && !front_killed && !front_guess && ((state == IDLE) || guessing);
   assign guess_read = hashed && hashed_guess && !req_valid && !take_front &&
                       ((state == IDLE) || (((state == RESULT) || (state == DECIDE)) && table_free));
 
