@@ -351,6 +351,7 @@ module moco_engine
   logic [8:0]   unit_length [2];
   logic [12:0]  unit_distance [2];
   logic [1:0]   unit_idle;
+  logic [1:0]   unit_took;
 
   // The visit's walk runs in unit walk_unit and the walk of the next position in the other one.
   for (genvar unit = 0; unit < 2; unit++) begin : g_walk
@@ -404,7 +405,8 @@ module moco_engine
       .done_length      (unit_length[unit]),
       .done_distance    (unit_distance[unit]),
       .idle             (unit_idle[unit]),
-      .link_held        (unit_link_held[unit])
+      .link_held        (unit_link_held[unit]),
+      .took             (unit_took[unit])
     );
   end
 
@@ -484,6 +486,7 @@ module moco_engine
     .walk_taken       (walk_taken),
     .walk_length      (walk_length),
     .walk_distance    (walk_distance),
+    .walk_took        (unit_took[walk_unit]),
     .spec_valid       (spec_valid),
     .spec_ready       (spec_ready),
     .spec_position    (spec_position),

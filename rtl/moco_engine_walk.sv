@@ -62,7 +62,8 @@ module moco_engine_walk
   output logic [8:0]  done_length,
   output logic [12:0] done_distance,
   output logic        idle,
-  output logic        link_held          // the start link is answered in this cycle
+  output logic        link_held,         // the start link is answered in this cycle
+  output logic        took               // done_length was raised by a plain selection in the previous cycle
 );
 
   localparam int MAX_DISTANCE = 3808;
@@ -77,6 +78,7 @@ module moco_engine_walk
   logic [2:0]  retire;              // next candidate to select from
   logic [3:0]  end_index;           // candidates in the walk, lowered at the first invalid one
   logic [8:0]  best_length;
+  logic        best_took;
   logic [12:0] best_distance;
 
   // CANDIDATE SLOTS, candidate i in slot i mod 4
@@ -323,6 +325,7 @@ module moco_engine_walk
       retire            <= 3'd0;
       end_index         <= first_exists ? {1'b0, candidates} : 4'd0;
       best_length       <= 9'd2;
+      best_took         <= 1'b0;
       best_distance     <= 13'd0;
       link_index        <= 3'd1;
       link_position     <= start_candidate[11:0];
@@ -369,6 +372,7 @@ module moco_engine_walk
         remaining[answer_slot]      <= remaining[answer_slot] - {4'b0, result_count};
       end
 
+      best_took <= retire_go && take && !select_pending;
       if (retire_go) begin
         retire <= retire + 3'd1;
         if (take) begin
@@ -404,5 +408,6 @@ module moco_engine_walk
   assign done_distance = best_distance;
   assign idle          = !active;
   assign link_held     = injected;
+  assign took          = best_took;
 
 endmodule

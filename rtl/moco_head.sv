@@ -402,7 +402,7 @@ module moco_head (
   end
 
   // OUTPUTS
-  assign res_valid     = state == RESULT;
+  assign res_valid     = (state == RESULT) || (state == DECIDE);
   assign res_position  = position_q;
   assign res_candidate = candidate_q;
   assign res_literal   = literal_q;

@@ -65,6 +65,7 @@ module moco_lazy (
   output logic        walk_taken,
   input  logic [8:0]  walk_length,
   input  logic [12:0] walk_distance,
+  input  logic        walk_took,        // walk_length was raised in the previous cycle
 
   // SECOND WALK, the position after the visit walked before the visit is decided
   output logic        spec_valid,
@@ -186,6 +187,12 @@ module moco_lazy (
   logic [8:0]  push0_step;
   logic [8:0]  push1_step;
 
+  // EARLY END LOOKUP, the end of the visit's first match requested before the decision
+  logic        early_push;
+  logic        early;             // requested for this visit
+  logic [8:0]  early_length;
+  logic        early_hit;         // the decision makes the requested match pending
+
   // REQUEST QUEUE
   request_t    queue [4];
   logic [1:0]  queue_arrival [4];  // position + 3 against the rows held a cycle before
@@ -263,6 +270,7 @@ module moco_lazy (
       end else if (cfg_lazy && length < cfg_nice) begin
         next_pending    = 1'b1;
         next_expect     = after_match;
+        push_count      = early_hit ? 2'd0 : 2'd1;
         push0           = '{position: after_match, peek: 1'b1};
         expect_step     = length;
         push0_step      = length;
@@ -317,6 +325,25 @@ module moco_lazy (
   end
 
   assign keep = spec_live && (pending ? no_match : (no_match || (cfg_lazy && length < cfg_nice))) && !token0.tile_end;
+
+  // EARLY END LOOKUP
+  // The first match that the visit's walk selects is nearly always the one that becomes pending, so its end
+  // is requested as a held lookup in the cycle after the selection. A decision that makes exactly that
+  // match pending pushes nothing, and any other one releases the held lookup without a write-back.
+  assign early_push = (phase == WALK) && !decide && !early && !pending && cfg_lazy && walk_took && !no_match &&
+                      (length < cfg_nice) && (queue_count != 3'd4);
+  assign early_hit  = early && (length == early_length);
+
+  always_ff @(posedge clk) begin
+    if (rst || tile_start || decide) begin
+      early <= 1'b0;
+    end else if (early_push) begin
+      early <= 1'b1;
+    end
+    if (early_push) begin
+      early_length <= length;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || tile_start) begin
@@ -377,11 +404,11 @@ module moco_lazy (
       a_literal        <= b_literal;
       b_valid          <= 1'b0;
     end else if (res_valid && res_ready) begin
-      if (res_position == visit) begin
+      if ((res_position == visit) && !a_valid) begin
         a_valid     <= 1'b1;
         a_candidate <= res_candidate;
         a_literal   <= res_literal;
-      end else if (res_position == b_expect) begin
+      end else if ((res_position != visit) && (res_position == b_expect) && !b_valid) begin
         b_valid     <= 1'b1;
         b_candidate <= res_candidate;
         b_literal   <= res_literal;
@@ -468,8 +495,8 @@ module moco_lazy (
   // LINK FETCH
   // The link of a candidate never changes once written, so an answer is matched to the slots by candidate.
   // A slot is matched only while it is valid, because an empty slot still holds old or unknown head data.
-  assign accept_a       = res_valid && res_ready && (res_position == visit);
-  assign accept_b       = res_valid && res_ready && (res_position != visit) && (res_position == b_expect);
+  assign accept_a       = res_valid && res_ready && (res_position == visit) && !a_valid;
+  assign accept_b       = res_valid && res_ready && (res_position != visit) && (res_position == b_expect) && !b_valid;
   assign fetch_valid    = fetch_want && !fetch_flight;
   assign fetch_position = fetch_candidate[11:0];
   assign a_answer       = fetch_rsp_valid && (accept_a ? flight_candidate == res_candidate : a_valid && flight_candidate == a_candidate);
@@ -527,7 +554,7 @@ module moco_lazy (
   always_ff @(posedge clk) begin
     if (rst || tile_start) begin
       decide_valid <= 1'b0;
-    end else if (decide && peek_decide) begin
+    end else if (decide && (peek_decide || (early && !early_hit))) begin
       decide_valid  <= 1'b1;
       decide_commit <= peek_commit;
     end else if (decide_taken) begin
@@ -542,6 +569,8 @@ module moco_lazy (
       queue_push = 2'd2;
     end else if (decide) begin
       queue_push = push_count;
+    end else if (early_push) begin
+      queue_push = 2'd1;
     end
   end
 
@@ -556,6 +585,10 @@ module moco_lazy (
       queue[2'(queue_write + 1)]         <= push1;
       queue_arrival[queue_write]         <= moco_pkg::arrival(lookup_room, 17'(push0_step));
       queue_arrival[2'(queue_write + 1)] <= moco_pkg::arrival(lookup_room, 17'(push1_step));
+    end
+    if (early_push) begin
+      queue[queue_write]         <= '{position: after_match, peek: 1'b1};
+      queue_arrival[queue_write] <= moco_pkg::arrival(lookup_room, 17'(length));
     end
     if (tile_start) begin
       queue[queue_write]                 <= '{position: 17'd0, peek: 1'b0};
