@@ -9,7 +9,7 @@ module moco_chain (
   input  logic [11:0] link_position,
   input  logic [15:0] link_value,
 
-  // LINK READ, answered two cycles after the request is taken
+  // LINK READ, answered in the cycle after the request is taken
   input  logic        read_valid,
   output logic        read_ready,
   input  logic [11:0] read_position,
@@ -61,7 +61,7 @@ module moco_chain (
   end
 
   // SRAM INPUTS
-  // The port is driven from the request in its own cycle, so a link returns two cycles after it is taken.
+  // The port is driven from the request in its own cycle.
   assign read_ready = !flush;
   assign read_go    = read_valid && read_ready;
   assign sram_ce    = flush || read_go;
@@ -78,23 +78,23 @@ module moco_chain (
     .rdata (rdata)
   );
 
-  // READ PIPE
+  // READ ANSWER
+  // The link is taken from the SRAM output in the cycle after the read, with no register behind it,
+  // so every consumer of rsp_link must keep its logic short.
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_q    <= 1'b0;
-      rsp_valid <= 1'b0;
+      read_q <= 1'b0;
     end else begin
-      read_q    <= read_go;
-      rsp_valid <= read_q;
+      read_q <= read_go;
     end
     forward_q      <= read_forward;
     forward_link_q <= pair_lane[read_position[0]];
     lane_q         <= read_position[0];
     tag_q          <= read_tag;
-    rsp_tag        <= tag_q;
-    if (read_q) begin
-      rsp_link <= forward_q ? forward_link_q : (lane_q ? rdata[34:19] : rdata[15:0]);
-    end
   end
+
+  assign rsp_valid = read_q;
+  assign rsp_tag   = tag_q;
+  assign rsp_link  = forward_q ? forward_link_q : (lane_q ? rdata[34:19] : rdata[15:0]);
 
 endmodule

@@ -152,14 +152,16 @@ module moco_engine_walk
 
   // LINK CHECK
   logic        link_answer;
-  logic [16:0] link_distance;
+  logic [16:0] window_low;          // lowest position that a link may reach
   logic        link_in_window;
   logic [1:0]  link_slot;
 
   assign link_answer     = (injected || (chain_rsp_valid && (chain_rsp_tag == {1'b0, UNIT, generation}))) && link_wait && active && !done;
   assign answer_link     = injected ? injected_link : chain_rsp_link;
-  assign link_distance   = position - {1'b0, answer_link};
-  assign link_in_window  = (link_distance != 17'd0) && (link_distance <= 17'(MAX_DISTANCE));
+  // The link comes from the chain SRAM output late in the cycle, so it meets only comparators whose
+  // other side is formed from the walk position.
+  assign window_low      = (position > 17'(MAX_DISTANCE)) ? position - 17'(MAX_DISTANCE) : 17'd0;
+  assign link_in_window  = ({1'b0, answer_link} < position) && ({1'b0, answer_link} >= window_low);
   assign link_slot       = link_index[1:0];
 
   // COMPARE ANSWER
