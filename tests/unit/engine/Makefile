@@ -38,8 +38,8 @@ $(BUILD)/obj/Vtb_engine: $(SOURCES) tb_engine.sv
 	  --top-module tb_engine --Mdir $(BUILD)/obj $(SOURCES) tb_engine.sv
 
 # Every seed runs with random input gaps and release delays, one run adds blk_ready backpressure, and the
-# sustained sets (candidates 2, nice 32 and candidates 4, nice 258, both lazy) run without gaps or delays
-# for the throughput figure.
+# sustained sets (candidates 2, nice 32 and candidates 4, nice 258, both lazy) and the tiles of the top-level
+# workload case run without gaps or delays for the throughput figures.
 run: $(BUILD)/obj/Vtb_engine $(BUILD)/cases/directed_index.hex
 	@status=0; \
 	for seed in $(SEEDS); do \
@@ -50,7 +50,7 @@ run: $(BUILD)/obj/Vtb_engine $(BUILD)/cases/directed_index.hex
 	$(BUILD)/obj/Vtb_engine +verilator+seed+1 +verilator+rand+reset+2 +cases=$(BUILD)/cases/directed +blkstall > $(BUILD)/backpressure.log 2>&1; \
 	if grep -q "RESULT PASS" $(BUILD)/backpressure.log; then echo "blk_ready backpressure PASS"; \
 	else echo "blk_ready backpressure FAIL"; grep -m 10 -E "ERROR|RESULT|Error|writer" $(BUILD)/backpressure.log; status=1; fi; \
-	for set in sustained sustained_wide; do \
+	for set in sustained sustained_wide workload; do \
 	  $(BUILD)/obj/Vtb_engine +verilator+seed+1 +verilator+rand+reset+2 +cases=$(BUILD)/cases/$$set +gaps=0 +stall=0 > $(BUILD)/$$set.log 2>&1; \
 	  if grep -q "RESULT PASS" $(BUILD)/$$set.log; then echo "$$set PASS"; \
 	  else echo "$$set FAIL"; grep -m 10 -E "ERROR|RESULT|Error" $(BUILD)/$$set.log; status=1; fi; \

@@ -71,6 +71,26 @@ def sustained(generator):
     return [text(generator, generator.randrange(4096, 16385)) for _ in range(6)]
 
 
+def workload():
+    # The tiles of the top-level workload case, with its configuration.
+    cases = pathlib.Path(__file__).resolve().parents[2] / "cases"
+
+    def words(name):
+        lines = (cases / name).read_text().splitlines()
+        return [int(line, 16) for line in lines if line and not line.startswith("//")]
+
+    index = words("workload_index.hex")
+    data = bytes(words("workload_in.hex"))
+    count, candidates, nice, lazy = index[:4]
+    tiles = []
+    offset = 0
+    for tile in range(count):
+        size = index[4 + 4 * tile]
+        tiles.append((data[offset:offset + size], candidates, nice, bool(lazy)))
+        offset += size
+    return tiles
+
+
 def write(tiles, prefix):
     index = [len(tiles)]
     data = []
@@ -104,6 +124,7 @@ def main():
     texts = sustained(generator)
     write([(tile, 2, 32, True) for tile in texts], str(folder / "sustained"))
     write([(tile, 4, 258, True) for tile in texts], str(folder / "sustained_wide"))
+    write(workload(), str(folder / "workload"))
 
 
 if __name__ == "__main__":

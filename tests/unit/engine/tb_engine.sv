@@ -82,6 +82,7 @@ module tb_engine;
   longint      last_cycle;
   longint      cycle;
   int          bytes_total;
+  string       decision_name;
 
   // CYCLE COUNT
   always_ff @(posedge clk) begin
@@ -155,6 +156,28 @@ module tb_engine;
       $display("writer tok_busy %b cnt_busy %b need_clear %b clear_half %0d fill_half %0d fill_open %0d releases_due %0d wait %0d blocks %0d released %0d", dut.u_token_writer.tok_busy, dut.u_token_writer.cnt_busy, dut.u_token_writer.need_clear, dut.u_token_writer.clear_half, dut.u_token_writer.fill_half, dut.u_token_writer.fill_open, releases_due, release_wait, blocks_seen, releases_sent);
       $display("RESULT FAIL hang");
       $finish;
+    end
+  end
+
+  // DECISION TRACE
+  // With +decisions=FILE every lazy decision writes the cycles since the one before, the pending flag,
+  // the walk length, the nice length and whether its walk ran in the other unit before that decision.
+  int     decision_file;
+  longint decision_cycle;
+  bit     decision_kept;
+
+  always @(negedge clk) begin
+    if (!rst && decision_file != 0) begin
+      if (dut.u_lazy.tile_start) begin
+        decision_cycle = cycle;
+        decision_kept  = 1'b0;
+      end
+      if (dut.u_lazy.decide) begin
+        $fdisplay(decision_file, "%0d %0d %0d %0d %0d", cycle - decision_cycle, dut.u_lazy.pending, dut.u_lazy.length,
+                  dut.u_lazy.cfg_nice, decision_kept);
+        decision_cycle = cycle;
+        decision_kept  = dut.u_lazy.keep;
+      end
     end
   end
 
@@ -235,6 +258,7 @@ module tb_engine;
     if (!$value$plusargs("gaps=%d", gap_percent)) gap_percent = 30;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 20;
     if (!$value$plusargs("release=%d", release_max)) release_max = 400;
+    if ($value$plusargs("decisions=%s", decision_name)) decision_file = $fopen(decision_name, "w");
     $readmemh({prefix, "_index.hex"}, index_words);
     $readmemh({prefix, "_in.hex"}, tile_data);
     $readmemh({prefix, "_tokens.hex"}, expected);
