@@ -22,11 +22,11 @@ test or run that covers it: bench runs are the ``+test=`` entries of
      - With one input stream fed at one engine's pace, a 64 KB tile takes
        at least 65,536 cycles to enter, so in a 40,000-cycle run engine 1
        gets no bytes and the lower engine's rate is 0.
-     - Up to two open tiles interleaved by ``in_tag``, an input FIFO of
-       four beats for each engine, and ``in_ready`` that depends on the
-       presented beat's engine.
+     - Up to two open tiles interleaved by ``in_tag``, a pool of 12 beats
+       that both engines share (a share of 10 each), and ``in_ready`` that
+       depends on the presented beat's engine.
      - Bench ``workload`` (two interleaved tiles, both engines' rates) and
-       ``fifo_full`` (one engine's FIFO full while the other takes beats).
+       ``fifo_full`` (one engine's share full while the other takes beats).
    * - R2
      - high
      - The lazy decision at q waits for all of q's candidates (about cycle

@@ -364,6 +364,13 @@ lookup. No other lookup can write the table while the guess is held, so
 the held word stays current, and a dropped guess leaves the table
 untouched. One read before a tile start is discarded.
 
+A request that misses does not wait for a guess read in the front. It
+takes the lookahead port in either cycle of the guess read's pipeline,
+and the guess is dropped. A guess that would reach the hash in the cycle
+of the request is not hashed, and one read in the cycle before is marked
+(``front_killed``) and ignored when its bytes arrive. The request is
+then hashed two cycles after it was presented, as with an idle front.
+
 The lookahead read gives four bytes, so one read hashes two positions.
 When the fourth byte had arrived at the read, which is tested in the
 cycle in which the read picks its lanes:
@@ -398,6 +405,12 @@ holds only a hash and a literal, so it never sees the table.
      - write-back and link write of a held lookup in the cycle of its
        commit, which the back may also use to take the next lookup
 
+A held lookup (a peek) presents its result while it waits for its
+decision, in ``DECIDE`` as well as in ``RESULT``, because the lookup of
+``p + P`` may now return before the decision that makes ``p + P`` the
+second lookup's position (see Early end lookup). The lazy stage takes a
+result into ``a`` or ``b`` only while that slot is empty.
+
 The back takes a waiting lookup in the cycle of its result, so lookups
 in a row start every three cycles. A guess hit gives the result one
 cycle after the request when the guess was read ahead, two or three
@@ -428,8 +441,11 @@ walk units and the link fetch) with the open pair's word beside the port
 arbitration, and the chain takes the result of the source that wins. A
 pair write has priority over a read, which then waits a cycle. The
 chain SRAM is addressed by the request in its own cycle, without an
-address register, so a link read returns two cycles after it is taken,
-with the tag of the walk that asked for it.
+address register, and the answer is taken from the SRAM output (or from
+the open pair, registered with the request) in the next cycle, with the
+tag of the walk that asked for it. A link read therefore returns in the
+cycle after it is taken. Nothing registers the answer, so the logic
+behind it is kept short (see Walk).
 
 The lazy stage also reads the first link of every candidate that a
 lookup returns, in chain cycles that the walk leaves free, and keeps it
@@ -444,14 +460,17 @@ Walk
 A walk keeps up to four candidates in slots (candidate ``i`` in slot
 ``i mod 4``) and lets their link reads and compares overlap:
 
-- When the lazy stage holds the first candidate's link, the walk takes
-  it as its link answer in the cycle after the start. Otherwise the link
-  is read in the start cycle, before the candidate is checked, and the
-  answer is dropped if the walk has no use for it.
+- The first candidate's link answers in the cycle after the start,
+  from the lazy stage when it holds the link and otherwise from a chain
+  read in the start cycle. The read is made before the candidate is
+  checked, and the answer is dropped if the walk has no use for it.
 - The first compare of the first candidate is issued in the start cycle.
 - A link answer is checked in the cycle it arrives and, when no compare
   is held, becomes the candidate's first compare at once. The next link
-  is read in the following cycle.
+  is read in the following cycle. The window test compares the link
+  with the walk position and with the position less 3,808, both taken
+  from the walk's register, so the chain SRAM output meets only two
+  comparators and the compare issue behind them.
 - A candidate whose count fills its chunk, with bytes left, asks for its
   next chunk, and slots are served in index order.
 - Candidates are selected from in walk order. A candidate is selected
@@ -527,29 +546,50 @@ For the first two candidates the cycles are:
    :header-rows: 1
 
    * - cycle
-     - link held
-     - link read
+     - step
    * - 0
-     - walk start, first compare issued
-     - walk start, first compare issued, link read
+     - walk start, first compare issued, link read unless the lazy stage
+       holds the link
    * - 1
-     - link answer, second compare issued
-     -
-   * - 2
-     -
      - link answer, second compare issued
    * - 4
      - first count, selection
-     - first count, selection
    * - 5
      - second count, selection
-     -
    * - 6
-     -
-     - second count, selection
-   * - 6 or 7
      - walk result, lazy decision
-     - walk result, lazy decision
+
+Each walk unit also flags a selection with the plain rule that raised
+its best length (``took``), for the early end lookup below.
+
+Early end lookup
+~~~~~~~~~~~~~~~~
+
+A visit without a pending match whose walk finds a match shorter than
+``cfg_nice`` makes it pending, and the lookup of its end ``p + P`` was
+pushed by that decision, five cycles before its result. The pending visit
+``p + 1`` was then often decided before the walk of ``p + P`` could
+start. On the workload tiles the first match that the visit's walk
+selects is the one that becomes pending in 10,043 of 10,238 pending
+decisions, and it is selected one to five cycles before the decision.
+
+In the cycle after such a selection (``took``, visit without a pending
+match, lazy matching on, length from 3 to ``cfg_nice`` less one, no
+decision in that cycle, room in the queue) the lazy stage pushes
+``visit + length`` as a held lookup and keeps the length. It does so once
+a visit. At the decision:
+
+- when the decision makes a match of exactly that length pending, it
+  pushes nothing, and the held lookup is decided by the pending visit as
+  before;
+- otherwise it sets ``decide_valid`` with ``decide_commit`` low, so the
+  held lookup is released without a write-back when it reaches
+  ``DECIDE``, and the decision pushes its own lookups behind it.
+
+A later selection can only be longer, so the released position lies
+below the next visit and is never taken into ``a`` or ``b``. The lookups
+stay in increasing order of insertion, because the position after the
+visit is queued before the walk of the visit starts.
 
 Size
 ~~~~
@@ -587,7 +627,10 @@ throughput table take ``moco_engine`` from 27,205 to 27,573 cells and
 from 5,283 to 5,217 flip-flops in the same mapping, the chain's address
 and data registers having gone in step 20. With the flow's dont-use list
 the engine maps to 28,115 cells and 5,258 flip-flops after step 21 and
-to 28,184 and 5,261 after step 25 (see Timing under Throughput).
+to 28,184 and 5,261 after step 25 (see Timing under Throughput). Steps 26
+to 28 take it from 26,334 to 26,338 cells and from 5,261 to 5,253
+flip-flops in the mapping of ``scripts/engine_depth``, which gives fewer
+cells than the one above.
 
 The lookahead is set by its storage. The kit has no flip-flop with an
 enable, so each of the 2,304 row bits costs a flip-flop and a hold
@@ -775,9 +818,34 @@ taken.
      - 0.312
      - 0.379
      - 0.298
+   * - 26
+     - a request takes the lookahead port while a guess read is in the
+       head's front
+     - 0.404
+     - 0.313
+     - 0.381
+     - 0.298
+   * - 27
+     - end of the visit's first selected match looked up before the
+       decision
+     - 0.415
+     - 0.322
+     - 0.392
+     - 0.307
+   * - 28
+     - link answered from the chain SRAM output, window test against
+       the walk position
+     - 0.428
+     - 0.360
+     - 0.402
+     - 0.340
 
-The engine is still short of the 0.4 that the specification sets for
-8-byte compares. After step 20, at candidate limit 2 and 8-byte compares
+After step 28 the sustained set reaches 0.402 at candidate limit 2 and
+8-byte compares. The specification's figure comes from the workload
+tiles of the top-level bench, which reach 0.330 alone in the unit bench
+and 0.3064 in the top-level bench (see Top-level workload), so the
+engine still misses it. The unit bench now runs these tiles as its third
+sustained set. After step 20, at candidate limit 2 and 8-byte compares
 the sustained set takes 167,593 cycles for 26,829 decisions. The second
 unit's walk is kept in 17,088 decisions, which are followed by the next
 one after 4.8 cycles on average, and the other 9,740 after 8.8 cycles.
@@ -929,6 +997,27 @@ bench runs, and the mean and lowest figures of seeds 1 to 8.
      - 0.2704
      - 0.2832
      - 0.310 (338,904 cycles)
+   * - 26
+     - request overtakes a guess read
+     - 0.2808
+     - 0.2946
+     - 0.2808
+     -
+     - 0.313 (335,741 cycles)
+   * - 27
+     - early end lookup
+     - 0.2989
+     - 0.2984
+     - 0.2948
+     -
+     - 0.318 (329,947 cycles)
+   * - 28
+     - link from the chain SRAM output
+     - 0.3064
+     - 0.3084
+     - 0.3025
+     -
+     - 0.330 (317,685 cycles)
 
 The interleave still costs the slower engine. After step 21 with seed 1
 engine 0 is offered no beat in 32.9% of the window and waits for input
@@ -942,6 +1031,14 @@ After step 25 with seed 1 the slower engine is engine 1, which advances
 waits for input bytes in 4.7% of it. Both lookaheads are full in about
 nine tenths of the window, so the engines and not the input set the
 figure.
+
+We did not take the positions a cycle for steps 26 to 28. Step 26 lowers
+seed 1 from 0.2896 to 0.2808 while it raises the mean of eight seeds and
+the lowest seed, because the seeds differ by more than the step: seed 1
+ran 0.7% below the mean of eight before it and 4.7% below after it. The figures
+come from ``bash tb/run.sh workload`` for seed 1 and from the bench's
+``+test=workload +seed=N`` runs for seeds 1 to 8, and the tiles alone
+from the unit bench's workload set.
 
 Literal cost
 ~~~~~~~~~~~~
@@ -1046,7 +1143,14 @@ We also tried these and did not keep them:
 - Fetching the first link of the candidate that the head holds, so that
   the second walk has it at its start. The link was there at 33 of
   26,970 starts, because the candidate is known a cycle before the walk
-  starts and a link read takes two.
+  starts and a link read takes two. After step 26 we also let a walk
+  take a fetch that was still on its way as its start link, and fetched
+  the links of ``a`` and ``b`` only for walks that had not started. About
+  14,700 of 53,900 second-walk starts then had the link a cycle earlier,
+  but the workload tiles took 336,707 cycles instead of 335,741, because
+  faster decisions found the next guess of the head not yet read more
+  often. On top of step 27 it gave 330,170 cycles against 329,947, and
+  step 28 makes every link answer arrive in the cycle after the start.
 - Letting the second walk select with the plain rule before its rule is
   known, and select again when it is kept with the pending rule. On top
   of the hit write-back alone it saved 0.8% on the workload tiles but
@@ -1060,6 +1164,93 @@ We also tried these and did not keep them:
 - The hit write-back of step 25 before step 24. It cost 0.9% on the
   workload tiles, because in runs of fast decisions the head fell behind
   and missed its guesses.
+- After step 28, a guess read that also gives way to a walk start, so
+  that the start compare is not held. It took the sustained set from
+  148,615 to 147,300 cycles and the workload tiles from 317,685 to
+  318,367, and giving way to the visit's walk alone saved 64 cycles on
+  the workload tiles. The guess reads that it delays are what the head
+  needs in runs of literals.
+
+Decisions after step 28
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit bench writes every decision with ``+decisions=FILE`` (cycles
+since the decision before, pending flag, walk length, nice length, and
+whether the walk ran in the other unit before that decision), and
+``tests/unit/engine/decisions.py`` sums them by kind. On the workload
+tiles alone, at candidate limit 2, nice length 32, lazy matching and
+8-byte compares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - decision
+     - step 25
+     - cycles each
+     - step 28
+     - cycles each
+   * - literal, kept
+     - 34,346
+     - 3.95
+     - 36,145
+     - 3.91
+   * - literal, not kept
+     - 10,270
+     - 7.82
+     - 8,471
+     - 6.92
+   * - match made pending, kept
+     - 7,845
+     - 4.91
+     - 8,437
+     - 4.94
+   * - pending, no result, kept
+     - 9,682
+     - 3.92
+     - 9,649
+     - 3.91
+   * - match made pending, not kept
+     - 2,393
+     - 10.63
+     - 1,801
+     - 9.80
+   * - pending, no result, not kept
+     - 511
+     - 13.69
+     - 544
+     - 12.04
+   * - match emitted (nice length reached)
+     - 270
+     - 36.07
+     - 270
+     - 35.79
+   * - pending, longer match
+     - 478
+     - 8.71
+     - 478
+     - 8.95
+   * - all
+     - 65,795 (338,798 cycles)
+     - 5.15
+     - 65,795 (317,590 cycles)
+     - 4.83
+
+The decision counts move because a walk is kept more often, not because
+the tokens change. Step 26 serves the lookup of ``p + P`` without the
+wait for a guess read in the front, and step 27 requests it one to five
+cycles earlier, so more visits at ``p + P`` find their walk running. The
+literals that follow a pending visit without a result went from 6,309
+not kept (8.86 cycles each) to 4,248 not kept (8.04 cycles each), as
+``decisions.py --after`` counts them. Step 28
+shortens every walk that reads a link by a cycle, which shows in the
+decisions that are not kept.
+
+Kept literals hardly gained from step 28, although their walks are a
+cycle shorter. Two walk units give a run of literals half a walk and a
+restart each, about 3.5 cycles, but a decision two cycles after the one
+before finds the guess of the next position not yet read, because the
+head gives a lookup every three cycles. The walk of that position then
+starts from the head's result a cycle or more later.
 
 Timing
 ~~~~~~
@@ -1133,24 +1324,103 @@ lookahead's ``word_q`` now reads as many cells as the worst path, and
 the other endpoints stay below it. None of this has been through
 placement.
 
+The mapping behind the two tables above was not recorded, so we took
+steps 25 to 28 with ``scripts/engine_depth/run.sh``, which maps with
+plain ``abc -D 1250`` and the same libraries, dont-use list and black
+boxes. It gives fewer cells for the same RTL, with the same flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - flip-flops
+     - area (um2)
+     - worst path (cells)
+     - from the chain SRAM output (cells)
+     - worst path (Yosys gates)
+   * - step 25 (``9cf4a3f``)
+     - 26,334
+     - 5,261
+     - 3,605.6
+     - 25
+     - 4
+     - 46
+   * - step 26 (``52b33d8``)
+     - 26,315
+     - 5,262
+     - 3,608.6
+     - 23
+     - 4
+     - 46
+   * - step 27 (``9fe21c2``)
+     - 26,250
+     - 5,274
+     - 3,605.7
+     - 24
+     - 4
+     - 46
+   * - step 28 (``56a2f5a``)
+     - 26,338
+     - 5,253
+     - 3,604.9
+     - 24
+     - 23
+     - 46
+
+The worst path in Yosys gates is the lookahead's byte lanes
+(``lane_q``) at every step. The steps move these endpoints in Yosys
+gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - before
+     - after
+     - logic added
+   * - head ``hashed_*``, ``second_*``, ``guess_open``
+     - 29
+     - 30
+     - request over a guess read (step 26)
+   * - ``u_lazy.queue_arrival``
+     - 41
+     - 42
+     - early end push (step 27)
+   * - ``decide_valid`` enable
+     - 9
+     - 13
+     - release of the early lookup (step 27)
+   * - walk ``want``, ``held``, ``length``, ``remaining``
+     - 32 to 33
+     - 35 to 36
+     - link from the chain SRAM output (step 28)
+   * - ``u_window.even_ce``, ``u_lookahead.word_q`` enable
+     - 33
+     - 35
+     - link from the chain SRAM output (step 28)
+
+Step 28 starts paths at the chain SRAM output. They reach 27 Yosys
+gates (35 with the old window test, which subtracted the link from the
+position) and 23 cells, into the walk's candidate and compare registers.
+The worst paths from registers reach 44 gates into ``word_q`` and 24
+cells into the lazy stage's byte counts. The cell counts leave out the SRAM's
+clock-to-output of 218 ps at SS, where a flip-flop takes about 60 ps,
+which is worth about five cells. None of this has been through placement
+or timing.
+
 The next steps, in the order we expect them to pay:
 
-- A third walk unit for ``v + 2``. Kept literals with two candidates
-  cost half a walk of about seven cycles, and the head table now gives a
-  lookup every three cycles, so a third unit would leave a run of
-  literals to the head.
 - Alternate head reads and write-backs with the one-cycle forward, which
-  takes a run of lookups from three cycles each to two.
-- Start the lookup of ``p + P`` before the decision of ``p``. Literals
-  that are not kept cost 9.7 cycles with two candidates and take 37% of
-  the literal cycles, and 6,309 of the 10,270 follow a pending visit
-  without a result, at ``p + P``. The request has to go early as a held
-  lookup, because a guess read leaves too little time.
+  takes a run of lookups from three cycles each to two. With walks of
+  six cycles the head now sets the pace of a run of literals.
+- A third walk unit for ``v + 2``, which pays only together with the
+  head's two-cycle lookups.
 - Balance the interleave at the source or deepen the dispatcher's
   pool, because the slower engine still waits for input bytes in 4.7%
-  of the window on seed 1.
-- Confirm in placement that the chain SRAM inputs, driven without a
-  register, and the head SRAM enables stay off the worst endpoints, and
-  time the new head, walk and dispatcher logic at SS.
+  of the window on seed 1 (step 25, not measured since).
+- Time the chain SRAM output paths of step 28 and the chain SRAM inputs,
+  driven without a register, in placement at SS, together with the new
+  head, walk and dispatcher logic.
 
 None of these changes the tokens.

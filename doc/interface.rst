@@ -106,7 +106,7 @@ are unmapped.
 The write strobes select the bytes that are written, and the limits are
 applied to the merged word, so a read always returns the stored,
 limited value. Each engine samples ``CANDIDATES``, ``NICE`` and ``LAZY``
-when it takes the first beat of a tile from its input FIFO, and keeps
+when it takes the first beat of a tile from the dispatcher, and keeps
 them for the whole tile.
 
 ``STATUS`` shows the tiles that are open on the input stream. ``OPENe``
@@ -497,10 +497,11 @@ A reset in operation has these effects:
      - effect of ``core_rst_n`` low
    * - input stream
      - ``in_ready`` low from A2. Open tiles and every beat in the
-       input register and the dispatcher's FIFOs are dropped at A3, beats taken at A1 and A2
-       included, so the source restarts every tile whose last beat it had
-       not seen taken before A3 from its first beat, with any tags. A beat
-       sent after the reset continues no tile from before it.
+       input register, the dispatcher's pool and its output registers
+       are dropped at A3, beats taken at A1 and A2 included, so the
+       source restarts every tile whose last beat it had not seen taken
+       before A3 from its first beat, with any tags. A beat sent after
+       the reset continues no tile from before it.
    * - engines
      - the tiles in progress are dropped and no block is presented
    * - back end and output stream
@@ -544,8 +545,9 @@ The dispatcher chooses the engine from ``in_tag`` alone:
   tile is open from its first beat until its last beat is taken.
 - The first beat of any other tag goes to engine 0 if engine 0 has no
   open tile, otherwise to engine 1 if engine 1 has none. An engine counts
-  as idle here even while its FIFO or pipeline still holds the end of an
-  earlier tile, so the new tile queues behind it.
+  as idle here even while the pool, its output register or its pipeline
+  still holds the end of an earlier tile, so the new tile queues behind
+  it.
 - A one-beat tile (``in_last`` on its first beat) never becomes open.
 
 A tag is in use from the first beat of its tile until the tile's

@@ -16,7 +16,7 @@ Hierarchy
      u_reset_sync_core   moco_reset_sync      core reset
      u_clk_div           moco_clk_div         ctl_clk, ctl_phase
      u_reset_sync_ctl    moco_ctl_reset       control reset
-     u_dispatch          moco_dispatch        tag steering, input register, input FIFOs
+     u_dispatch          moco_dispatch        tag steering, input register, shared beat pool
      u_engine0/1         moco_engine          match engines
      u_backend           moco_backend         Huffman build, packer, output stage
      u_regs              moco_regs            AXI4-Lite, configuration, counters
@@ -33,8 +33,8 @@ beat is bits ``[32j+31:32j]``.
 Dispatcher to engine
 --------------------
 
-One beat stream per engine, driven from the registered output of that
-engine's input FIFO.
+One beat stream per engine, driven from that engine's output register
+behind the beat pool that both engines share.
 
 .. list-table::
    :header-rows: 1

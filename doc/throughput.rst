@@ -219,7 +219,7 @@ in the first one.
 Limits of the estimate
 ----------------------
 
-- The input FIFO, the dispatcher and the output stream are taken as never
+- The dispatcher's beat pool and the output stream are taken as never
   stalling.
 - Chain read latency is not modelled beyond the port count, and the
   first-compare latency is the same for every candidate.

@@ -38,7 +38,7 @@ rest on the SRAM macros' typical-only views are estimates.
 |---|---|---|---|
 | function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass in `signoff run --only lock,design,bench,coverage,mutants` on commit `3b8865d` (`build/signoff/fn013`); every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states; gate-level runs pass on run 010's netlists (`signoff run` on run 010) | met on RTL |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass on commit `3b8865d` (`build/signoff/fn013`); survivors 6, 100, 102 and 108 each have their reasoning in `doc/design_review.rst` (Mutants) | met on RTL |
-| engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`), 0.2896 on branch `rate`; 0.357 on the engine unit bench's sustained set, 0.379 on branch `rate` (`doc/engine.rst`) | **missed** |
+| engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`), 0.3064 on branch `rate` (0.3084 over eight seeds); 0.357 on the engine unit bench's sustained set, 0.402 on branch `rate`, and 0.330 on the workload tiles alone (`doc/engine.rst`) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
 | size | about 48,000 placed instances | 205,520 instances after placement and 219,934 at global route (run 013); 196,050 cells synthesized against the 144,000 that sign-off allows | **missed** |
 | core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -59.4 ps in sign-off on run 013's routed views (24 endpoints in the packer and table, 0.42 ns in all), from -31.7 ps at detailed placement, -9.6 ps after the tree's repair and -4.0 ps at global route after repair | **missed** |
@@ -71,8 +71,12 @@ dispatcher's input FIFOs become one pool of 12 beats that both engines
 share, the head table hashes two guesses from one lookahead read and
 writes a hit on a held guess back in the cycle of the hit, and the
 second walk unit starts from the held guess after a literal and issues
-its first compare at once (`doc/engine.rst`, Throughput). None of these
-has been through placement.
+its first compare at once. A request then takes the lookahead port while
+a guess read is in the head's front, the end of a match that is about
+to become pending is looked up before its decision, and a link read is
+answered from the chain SRAM output in the cycle after the request
+(`doc/engine.rst`, Throughput). None of these has been through
+placement.
 
 ## Layout of the repository
 
@@ -85,7 +89,7 @@ has been through placement.
 | `tests/` | generated test cases, and the unit testbenches of the engine, token writer, Huffman builder and back end |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | technology set-up generated from the installed kit, the layer RC table fitted to OpenRCX (`flow/tech/layer_rc_fitted.tcl`, written by `scripts/layer_rc`), ORFS synthesis settings, and our own Tcl stages from floorplan to ECO |
-| `scripts/` | own checks: four-state reset check, `in_ready` cone, floorplan and scan targets, scan shift simulation through every chain, SLVT share, layer RC against OpenRCX |
+| `scripts/` | own checks: four-state reset check, `in_ready` cone, floorplan and scan targets, scan shift simulation through every chain, SLVT share, layer RC against OpenRCX; cells and path depth of the engine alone (`scripts/engine_depth`) |
 
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and records |
@@ -115,6 +119,7 @@ reads it in place at build time.
     bash scripts/in_ready_cone.sh         # in_ready is driven by flops alone, no input in its cone
     bash scripts/in_ready_cone_probe.sh   # shows the cone check failing on a copy with in_tag in front of in_ready
     python3 model/make_cases.py   # regenerate tests/cases from the model
+    scripts/engine_depth/run.sh OUT_DIR   # engine cells, flip-flops and path depth in kit cells and Yosys gates
     make scan_shift         # scan shift simulation through every chain of the stitched placement
     make slvt_share         # SLVT share of the stitched placement
     make layer_rc           # layer RC table against OpenRCX on the final database, and a fitted table
