@@ -187,7 +187,7 @@ Units
        stored with each beat
    * - ``moco_engine_lookahead``
      - 18 rows of 16 bytes, one read port of ``COMPARE_BYTES`` bytes,
-       its first three bytes a cycle early for the hash
+       its first four bytes a cycle early for the hashes
    * - ``moco_window``
      - even and odd word banks, row writes, aligned reads
    * - ``moco_compare``
@@ -263,7 +263,7 @@ single write source. The first row of a tile is remembered as the base
 slot.
 
 The lookahead has one read port of ``COMPARE_BYTES`` bytes at any byte
-offset, shared by compares and by the hash, which uses its first three
+offset, shared by compares and by the hashes, which use its first four
 bytes. For the read, the ring is seen as 36 words of 8 bytes (at the
 planned width of 16, as 18 words of 16). Byte lane ``j`` of the port
 takes byte ``j`` of the word that holds the first byte when ``j`` is at
@@ -312,7 +312,10 @@ issued in cycle 0 and its count is used in cycle 4:
 A row write takes both banks for one cycle and a lookup takes the
 lookahead port for one cycle. Either one delays a compare issue by a
 cycle, except that a guessed lookup (see Head table) gives way to a
-compare that is already held.
+compare that is already held and to a link answer that is due, which
+may load one. The second case is taken from registers (the unit's start
+link register and the chain's response tag), so a link answer outside
+the window also holds the guess back for a cycle.
 
 The two walk units (see Walk) share the port. It goes to a unit that
 holds a compare, the visit's walk first. When neither holds one, it goes
@@ -325,20 +328,20 @@ register.
 The first compare of a candidate, formed at the walk start or from a
 link answer, goes to the ports in the cycle in which it is formed. It is
 held in a register and issued later only when another compare is held or
-the ports are taken. At the start of the visit's walk its lookahead side
-reads at the visit position, whose row slot the lookahead computes
-separately, so the late choice adds one multiplexer to the index path.
-For a link answer it reads at the walk position, which the unit keeps in
-its lookahead register whenever no compare is held. Later compares of a
-candidate always pass through the register.
+the ports are taken. Its lookahead side reads at the walk position,
+which is the visit for the visit's walk and ``b_expect`` for the other
+one. The lookahead computes the row slot of the visit or of ``b_expect``
+apart from the slot of a registered address, choosing by the unit that
+wins the port. The late choice adds one multiplexer to the index path.
+Later compares of a candidate always pass through the register.
 
 Head table
 ~~~~~~~~~~
 
 A lookup has a front and a back. The front reads ``x`` to ``x + 2`` from
 the lookahead and hashes them, and the back reads the head table, forms
-the first candidate and writes the word back. The front takes its three
-bytes from the lookahead's byte lanes, a cycle before the rotated word is
+the first candidate and writes the word back. The front takes its bytes
+from the lookahead's byte lanes, a cycle before the rotated word is
 registered for a compare. When the back is idle, a hashed request reads
 the table in the same cycle, addressed by the hash itself, and the valid
 flag of the word is read with the data a cycle later. When the back is
@@ -352,14 +355,37 @@ one) and hashes it while no request waits. A request for exactly that
 position takes the hashed guess and skips the lookahead read, and any
 other request drops the guess. A guess always waits as hashed, so that
 the request compare of a hit stays out of the direct path. While no
-request waits and the back is idle, the back reads the table for the
-hashed guess and holds the first candidate and write-back word. A hit
-then gives the result in the next cycle, and the write-back follows as
-for any lookup. No other lookup can write the table while the guess is
-held, so the held word stays current, and a dropped guess leaves the
-table untouched. In a run of literals the lookup of ``v + 2`` therefore
-returns one cycle after its request. One read before a tile start is
-discarded.
+request waits and the back is free, the back reads the table for the
+hashed guess and holds the first candidate and write-back word. The back
+is free when it is idle and also in the cycle of a write-back, so a guess
+is read in the cycle after the previous lookup's result. A hit then gives
+the result in the next cycle, and the write-back follows as for any
+lookup. No other lookup can write the table while the guess is held, so
+the held word stays current, and a dropped guess leaves the table
+untouched. One read before a tile start is discarded.
+
+A request that misses does not wait for a guess read in the front. It
+takes the lookahead port in either cycle of the guess read's pipeline,
+and the guess is dropped. A guess that would reach the hash in the cycle
+of the request is not hashed, and one read in the cycle before is marked
+(``front_killed``) and ignored when its bytes arrive. The request is
+then hashed two cycles after it was presented, as with an idle front.
+
+The lookahead read gives four bytes, so one read hashes two positions.
+When the fourth byte had arrived at the read, which is tested in the
+cycle in which the read picks its lanes:
+
+- a request that goes to the table from the front leaves the hash of the
+  position after it as the guess, with no read of its own;
+- a guess read fills the hashed guess and a second guess slot with the
+  position after it.
+
+A guess read also fills the second slot alone while the hashed guess is
+held. A hit moves the second guess up, and the front then reads the
+position after it, so in a run of literals the next two positions are
+hashed ahead and the back reads the next one in the cycle after each
+result. Any request that misses drops both guesses. The second slot
+holds only a hash and a literal, so it never sees the table.
 
 .. list-table::
    :header-rows: 1
@@ -379,12 +405,31 @@ discarded.
      - write-back and link write of a held lookup in the cycle of its
        commit, which the back may also use to take the next lookup
 
+A held lookup (a peek) presents its result while it waits for its
+decision, in ``DECIDE`` as well as in ``RESULT``, because the lookup of
+``p + P`` may now return before the decision that makes ``p + P`` the
+second lookup's position (see Early end lookup). The lazy stage takes a
+result into ``a`` or ``b`` only while that slot is empty.
+
 The back takes a waiting lookup in the cycle of its result, so lookups
 in a row start every three cycles. A guess hit gives the result one
-cycle after the request when the guess was read ahead, three cycles
-after it otherwise, and a miss four cycles after it when the back is
-idle. The planned alternation of read and write-back with a one-cycle
-forward is not built yet.
+cycle after the request when the guess was read ahead, two or three
+cycles after it otherwise, and a miss four cycles after it when the back
+is idle.
+
+A committed request that hits a guess held by the back writes the word
+back in the cycle of the hit, and the result follows in the next cycle
+as before. The back is then free in the result cycle, so the table reads
+the next hashed lookup in that cycle, addressed by the hashed slot,
+whether or not the lazy stage takes the result. The read is dropped when
+the result stays, which keeps ``res_ready`` out of the address. In a run
+of literals the next guess therefore has its data two cycles after the
+hit instead of three. The link write of such a hit is made in the result
+cycle, as for any other lookup, so the hit compare stays out of the
+chain inputs and the chain port is free in the cycle in which the next
+walk starts (see Walk). A held peek lookup still writes back in the cycle
+of its commit. The planned alternation of read and write-back with a
+one-cycle forward is not built yet.
 
 Chain
 ~~~~~
@@ -396,8 +441,11 @@ walk units and the link fetch) with the open pair's word beside the port
 arbitration, and the chain takes the result of the source that wins. A
 pair write has priority over a read, which then waits a cycle. The
 chain SRAM is addressed by the request in its own cycle, without an
-address register, so a link read returns two cycles after it is taken,
-with the tag of the walk that asked for it.
+address register, and the answer is taken from the SRAM output (or from
+the open pair, registered with the request) in the next cycle, with the
+tag of the walk that asked for it. A link read therefore returns in the
+cycle after it is taken. Nothing registers the answer, so the logic
+behind it is kept short (see Walk).
 
 The lazy stage also reads the first link of every candidate that a
 lookup returns, in chain cycles that the walk leaves free, and keeps it
@@ -412,14 +460,17 @@ Walk
 A walk keeps up to four candidates in slots (candidate ``i`` in slot
 ``i mod 4``) and lets their link reads and compares overlap:
 
-- When the lazy stage holds the first candidate's link, the walk takes
-  it as its link answer in the cycle after the start. Otherwise the link
-  is read in the start cycle, before the candidate is checked, and the
-  answer is dropped if the walk has no use for it.
+- The first candidate's link answers in the cycle after the start,
+  from the lazy stage when it holds the link and otherwise from a chain
+  read in the start cycle. The read is made before the candidate is
+  checked, and the answer is dropped if the walk has no use for it.
 - The first compare of the first candidate is issued in the start cycle.
 - A link answer is checked in the cycle it arrives and, when no compare
   is held, becomes the candidate's first compare at once. The next link
-  is read in the following cycle.
+  is read in the following cycle. The window test compares the link
+  with the walk position and with the position less 3,808, both taken
+  from the walk's register, so the chain SRAM output meets only two
+  comparators and the compare issue behind them.
 - A candidate whose count fills its chunk, with bytes left, asks for its
   next chunk, and slots are served in index order.
 - Candidates are selected from in walk order. A candidate is selected
@@ -446,6 +497,18 @@ compares the head's position with the visit and with the second
 lookup's position a cycle ahead and drops the comparison when a decision
 or a tile start moves them, so the start is decided from registers.
 
+After a literal without a pending match, the second walk may also start
+in the cycle after the decision from a guess that the head holds, a
+cycle before the head presents it as a result. The lazy stage registers
+this in the decision cycle (``guess_ahead``) when the decision keeps the
+other unit, the request queue is empty, the head holds or is reading
+the hashed guess with no request in its front (``guess_ready``), and
+the guess is ``v + 2``. The request for ``v + 2`` that the decision
+pushes is then the next lookup, so it hits the guess, and no write can
+fall between the read and the walk. The head presents the same
+candidate as its result a cycle later, and the lazy stage takes it into
+``b`` as usual.
+
 We run two walk units. Unit ``walk_unit`` walks the visit, and while it
 does, the other unit walks the position of the second lookup once the
 head presents its result. Without a pending match this is ``v + 1``.
@@ -466,10 +529,9 @@ Each unit has two start ports, one for the visit and one for the
 position after it, and ``walk_unit`` picks the port. Whatever may issue a
 compare or a link read in the start cycle reads its own port, so the
 choice stays out of those paths. Compare and link tags carry the unit,
-and the compare decodes the unit bit into one valid line a unit. The
-early walk issues its start compare through its register, because the
-lookahead reads the visit position for a start compare, and issues the
-compare of a link answer at once when it has the port. A walk that
+and the compare decodes the unit bit into one valid line a unit. Both
+walks issue their start compare and the compare of a link answer at
+once when they have the port (see Compare). A walk that
 starts in the decision cycle is kept or stopped like an earlier one,
 because the decision takes the start from registers (``spec_valid`` and
 the unit's ``start_ready``).
@@ -484,29 +546,50 @@ For the first two candidates the cycles are:
    :header-rows: 1
 
    * - cycle
-     - link held
-     - link read
+     - step
    * - 0
-     - walk start, first compare issued
-     - walk start, first compare issued, link read
+     - walk start, first compare issued, link read unless the lazy stage
+       holds the link
    * - 1
-     - link answer, second compare issued
-     -
-   * - 2
-     -
      - link answer, second compare issued
    * - 4
      - first count, selection
-     - first count, selection
    * - 5
      - second count, selection
-     -
    * - 6
-     -
-     - second count, selection
-   * - 6 or 7
      - walk result, lazy decision
-     - walk result, lazy decision
+
+Each walk unit also flags a selection with the plain rule that raised
+its best length (``took``), for the early end lookup below.
+
+Early end lookup
+~~~~~~~~~~~~~~~~
+
+A visit without a pending match whose walk finds a match shorter than
+``cfg_nice`` makes it pending, and the lookup of its end ``p + P`` was
+pushed by that decision, five cycles before its result. The pending visit
+``p + 1`` was then often decided before the walk of ``p + P`` could
+start. On the workload tiles the first match that the visit's walk
+selects is the one that becomes pending in 10,043 of 10,238 pending
+decisions, and it is selected one to five cycles before the decision.
+
+In the cycle after such a selection (``took``, visit without a pending
+match, lazy matching on, length from 3 to ``cfg_nice`` less one, no
+decision in that cycle, room in the queue) the lazy stage pushes
+``visit + length`` as a held lookup and keeps the length. It does so once
+a visit. At the decision:
+
+- when the decision makes a match of exactly that length pending, it
+  pushes nothing, and the held lookup is decided by the pending visit as
+  before;
+- otherwise it sets ``decide_valid`` with ``decide_commit`` low, so the
+  held lookup is released without a write-back when it reaches
+  ``DECIDE``, and the decision pushes its own lookups behind it.
+
+A later selection can only be longer, so the released position lies
+below the next visit and is never taken into ``a`` or ``b``. The lookups
+stay in increasing order of insertion, because the position after the
+visit is queued before the walk of the visit starts.
 
 Size
 ~~~~
@@ -542,7 +625,12 @@ tests and limits), which add 49 flip-flops and about 800 cells to
 ``moco_engine``, most of them in ``moco_lazy``. Steps 11 to 20 of the
 throughput table take ``moco_engine`` from 27,205 to 27,573 cells and
 from 5,283 to 5,217 flip-flops in the same mapping, the chain's address
-and data registers having gone in step 20.
+and data registers having gone in step 20. With the flow's dont-use list
+the engine maps to 28,115 cells and 5,258 flip-flops after step 21 and
+to 28,184 and 5,261 after step 25 (see Timing under Throughput). Steps 26
+to 28 take it from 26,334 to 26,338 cells and from 5,261 to 5,253
+flip-flops in the mapping of ``scripts/engine_depth``, which gives fewer
+cells than the one above.
 
 The lookahead is set by its storage. The kit has no flip-flop with an
 enable, so each of the 2,304 row bits cost a flip-flop and a hold
@@ -702,13 +790,70 @@ taken.
      - 0.300
      - 0.357
      - 0.287
+   * - 21
+     - two guesses hashed from one lookahead read, guess read in the
+       cycle after each write-back
+     - 0.389
+     - 0.306
+     - 0.368
+     - 0.293
+   * - 22
+     - second walk started from the held guess after a literal
+     - 0.390
+     - 0.308
+     - 0.369
+     - 0.295
+   * - 23
+     - guessed lookahead read gives way to a due link answer
+     - 0.397
+     - 0.309
+     - 0.375
+     - 0.295
+   * - 24
+     - second walk issues its start compare at once
+     - 0.400
+     - 0.310
+     - 0.378
+     - 0.296
+   * - 25
+     - hit on a held guess written back in its own cycle, next table
+       read in the result cycle
+     - 0.402
+     - 0.312
+     - 0.379
+     - 0.298
+   * - 26
+     - a request takes the lookahead port while a guess read is in the
+       head's front
+     - 0.404
+     - 0.313
+     - 0.381
+     - 0.298
+   * - 27
+     - end of the visit's first selected match looked up before the
+       decision
+     - 0.415
+     - 0.322
+     - 0.392
+     - 0.307
+   * - 28
+     - link answered from the chain SRAM output, window test against
+       the walk position
+     - 0.428
+     - 0.360
+     - 0.402
+     - 0.340
 
-The engine is still short of the 0.4 that the specification sets for
-8-byte compares. At candidate limit 2 and 8-byte compares the sustained
-set takes 167,593 cycles for 26,829 decisions. The second unit's walk is
-kept in 17,088 decisions, which are followed by the next one after 4.8
-cycles on average, and the other 9,740 after 8.8 cycles. The largest
-shares are:
+After step 28 the sustained set reaches 0.402 at candidate limit 2 and
+8-byte compares. The specification's figure comes from the workload
+tiles of the top-level bench, which reach 0.330 alone in the unit bench
+and 0.3064 in the top-level bench (see Top-level workload), so the
+engine still misses it. The unit bench now runs these tiles as its third
+sustained set. After step 20, at candidate limit 2 and 8-byte compares
+the sustained set takes 167,593 cycles for 26,829 decisions. The second
+unit's walk is kept in 17,088 decisions, which are followed by the next
+one after 4.8 cycles on average, and the other 9,740 after 8.8 cycles.
+The largest shares are:
 
 - 3,824 pending visits that end without a result and whose ``p + P`` was
   not walked early (37,005 cycles). The lookup of ``p + P`` is requested
@@ -732,28 +877,554 @@ walk, so we did not keep it. Reading the table for a guess in the cycle
 of its hash raised the figures by 0.001 after step 19, and we did not
 keep it either.
 
-The top-level bench reads 0.246 (``FIGURE engine_bytes_per_cycle``, the
-slower engine, 0.195 before step 11) where the unit bench reads 0.357,
-for two reasons that we measured. Its workload tiles hold 0.53 tokens a
+Step 21 takes the lookup latency of a run of literals from 3.6 to 2.8
+cycles after the decision on the workload tiles. The request hashes the
+position after it from the same read, and the guess read hashes the two
+positions after that, so no lookup in the run waits for a lookahead
+read of its own. Hashing the guess from the request's read and reading
+the table after the write-back, without the second slot, gave 0.360
+and 0.288 at 8 bytes and saved 0.3% of the cycles on the workload tiles,
+because in a run of literals every request hits a guess and no request
+read is left to pair with.
+
+Top-level workload
+~~~~~~~~~~~~~~~~~~
+
+The top-level bench reads ``FIGURE engine_bytes_per_cycle``, the bytes
+that the slower engine's tiles pass into the design in 40,012 cycles
+from the first beat of tile 1, with candidate limit 2, nice length 32,
+lazy matching and 8-byte compares. Its workload tiles hold 0.53 tokens a
 byte against 0.32 in the sustained set and run at 0.274 alone in the
-unit bench, and the figure covers only 40,012 cycles from the start of
-tile 1, in which the slower engine works on the first 9.9 KB of tile 1
-(0.263 alone), has no beat offered in 37% of the cycles and has its
-visit wait for input bytes in 9.5%, while ``tw_ready`` is never low. The
-window counts the bytes taken into the input buffers as well, so the
-other engine reads 0.269 against 0.262 for its tile alone.
+unit bench on the frozen RTL, and ``tw_ready`` is never low. The bench
+presents a beat of one of its two open tiles in every cycle, chosen at
+random, which the port protocol allows. Because ``in_ready`` is one
+signal for both engines and a presented beat stays until it is taken,
+the beats enter in the order of the source.
+
+The slower engine lost the rest to this interleave. On the frozen RTL
+with seed 1, counted over the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - cycles
+   * - ``in_ready`` low, both input register slots full
+     - 38,747
+   * - engine 0 offered no beat
+     - 14,174 (35.4%)
+   * - of these, the oldest beat waits for engine 1's full FIFO
+     - 13,653
+   * - of these, an engine 0 beat waits behind it
+     - 7,043
+   * - engine 1's FIFO full
+     - 27,318
+   * - engine 0's visit waits for input bytes
+     - 3,438 (8.6%)
+
+The source, the port and the engine's input buffer behave as specified.
+The dispatcher's 5-beat FIFOs are the cause. In a fair random interleave
+the beats of one engine run ahead of the other's by tens of beats (the
+difference has a standard deviation of 35 beats over the 1,258 beats of
+the window), so the engine that is ahead fills its FIFO and holds the
+port while the other one drains. Engine 0 advanced 0.2395
+positions a cycle against 0.263 for its tile alone. Deeper FIFOs of 12
+and 24 beats for each engine gave 0.2450 and 0.2631. A pool that both
+engines share (see ``moco_dispatch``) gives the engine that is ahead the
+entries that the other one does not use, so 12 shared beats do about as
+much as 12 for each engine. Pools of 16 and 20 beats gave the same mean
+as 12 over eight seeds, and 24 gained 0.001 more.
+
+The figure counts the bytes taken into the buffers as well, so a deeper
+buffer raises it by up to its own size over the window (0.2888 with 64
+beats for each engine, against 0.263 for the tile alone). We therefore
+also give the positions that the slower engine advanced a cycle. The
+interleave varies with the seed, so the table gives seed 1, which the
+bench runs, and the mean and lowest figures of seeds 1 to 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - change
+     - seed 1
+     - mean of 8
+     - lowest of 8
+     - positions a cycle, slower engine, mean of 8
+     - workload tiles alone, unit bench
+   * - before
+     - frozen RTL
+     - 0.2455
+     - 0.2440
+     - 0.2319
+     - 0.2362
+     - 0.274 (383,748 cycles)
+   * - pool
+     - one pool of 12 beats for both engines, a share of 10 each
+     - 0.2551
+     - 0.2606
+     - 0.2543
+     - 0.2504
+     - 0.274
+   * - 21
+     - two guesses hashed from one read
+     - 0.2587
+     - 0.2673
+     - 0.2587
+     - 0.2576
+     - 0.288 (365,106 cycles)
+   * - 22
+     - second walk from the held guess
+     - 0.2639
+     - 0.2741
+     - 0.2639
+     - 0.2650
+     - 0.293 (357,977 cycles)
+   * - 23
+     - guessed read gives way to a link answer
+     - 0.2785
+     - 0.2783
+     - 0.2724
+     - 0.2693
+     - 0.299 (350,753 cycles)
+   * - 24
+     - second walk's start compare at once
+     - 0.2889
+     - 0.2854
+     - 0.2615
+     - 0.2759
+     - 0.305 (344,247 cycles)
+   * - 25
+     - hit written back in its own cycle
+     - 0.2896
+     - 0.2917
+     - 0.2704
+     - 0.2832
+     - 0.310 (338,904 cycles)
+   * - 26
+     - request overtakes a guess read
+     - 0.2808
+     - 0.2946
+     - 0.2808
+     -
+     - 0.313 (335,741 cycles)
+   * - 27
+     - early end lookup
+     - 0.2989
+     - 0.2984
+     - 0.2948
+     -
+     - 0.318 (329,947 cycles)
+   * - 28
+     - link from the chain SRAM output
+     - 0.3064
+     - 0.3084
+     - 0.3025
+     -
+     - 0.330 (317,685 cycles)
+
+The interleave still costs the slower engine. After step 21 with seed 1
+engine 0 is offered no beat in 32.9% of the window and waits for input
+bytes in 9.0% of it, because the faster engine now runs further ahead.
+The pool adds 2,492 cells and 776 flip-flops to ``moco_dispatch`` in a
+generic Yosys mapping (4,492 cells and 1,909 flip-flops before), most
+of them in the five extra beats and the head multiplexer.
+
+After step 25 with seed 1 the slower engine is engine 1, which advances
+0.2787 positions a cycle, is offered no beat in 18.4% of the window and
+waits for input bytes in 4.7% of it. Both lookaheads are full in about
+nine tenths of the window, so the engines and not the input set the
+figure.
+
+We did not take the positions a cycle for steps 26 to 28. Step 26 lowers
+seed 1 from 0.2896 to 0.2808 while it raises the mean of eight seeds and
+the lowest seed, because the seeds differ by more than the step: seed 1
+ran 0.7% below the mean of eight before it and 4.7% below after it. The figures
+come from ``bash tb/run.sh workload`` for seed 1 and from the bench's
+``+test=workload +seed=N`` runs for seeds 1 to 8, and the tiles alone
+from the unit bench's workload set.
+
+Literal cost
+~~~~~~~~~~~~
+
+We counted every decision on the workload tiles alone in the unit bench
+(candidate limit 2, nice length 32, lazy matching, 8-byte compares). A
+literal is kept when its walk ran in the second unit before the decision
+ahead of it, and the candidates are those in the window. Cycles are
+counted from the decision before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - literal
+     - step 21
+     - cycles each
+     - step 25
+     - cycles each
+   * - kept, no candidate
+     - 4,306
+     - 2.04
+     - 4,041
+     - 2.03
+   * - kept, one candidate
+     - 3,733
+     - 3.85
+     - 3,544
+     - 2.88
+   * - kept, two candidates
+     - 28,600
+     - 5.08
+     - 26,761
+     - 4.38
+   * - not kept, no candidate
+     - 2,379
+     - 3.50
+     - 2,644
+     - 3.49
+   * - not kept, one candidate
+     - 1,067
+     - 7.44
+     - 1,256
+     - 7.57
+   * - not kept, two candidates
+     - 4,531
+     - 10.12
+     - 6,370
+     - 9.69
+   * - all
+     - 44,616
+     - 5.17
+     - 44,616
+     - 4.84
+
+Literals take 230,513 of the 365,106 cycles at step 21 and 216,122 of
+the 338,904 at step 25. A literal that is not kept waits 2.2 to 2.3
+cycles for its own lookup and then walks, about 7.5 cycles with two
+candidates. The kept literal with two candidates is the common case, and
+its walk ran as follows (mean cycles from the walk start):
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - step 21
+     - step 25
+   * - walk start, from the decision ahead of it
+     - -2.56
+     - -2.87
+   * - first compare issued
+     - 1.02
+     - 0.23
+   * - first link answer
+     - 2.41
+     - 2.16
+   * - second compare issued
+     - 2.48
+     - 2.17
+   * - decision
+     - 7.63
+     - 7.25
+   * - link read in the start cycle
+     - 59% of walks
+     - 84% of walks
+
+Two units share this walk, so a run of literals with two candidates
+costs the walk plus the cycles from a decision until the freed unit
+starts again, over two. At step 21 the freed unit started two or three
+cycles after the decision, when the head had presented the result of
+``v + 2``. Step 22 starts it in the next cycle from the held guess, and
+step 25 makes the guess ready for that more often, because the table
+reads the next guess two cycles after a hit instead of three. Step 24
+issues the first compare in the start cycle, and step 23 stops a guessed
+lookahead read from pushing the second compare back by a cycle. The
+walk itself is set by the link read (two cycles), the compare (four
+cycles) and the cycle from the last selection to the decision. A run of
+literals without candidates is held by the head table, whose lookups
+follow one another every three cycles.
+
+We also tried these and did not keep them:
+
+- Fetching the first link of the candidate that the head holds, so that
+  the second walk has it at its start. The link was there at 33 of
+  26,970 starts, because the candidate is known a cycle before the walk
+  starts and a link read takes two. After step 26 we also let a walk
+  take a fetch that was still on its way as its start link, and fetched
+  the links of ``a`` and ``b`` only for walks that had not started. About
+  14,700 of 53,900 second-walk starts then had the link a cycle earlier,
+  but the workload tiles took 336,707 cycles instead of 335,741, because
+  faster decisions found the next guess of the head not yet read more
+  often. On top of step 27 it gave 330,170 cycles against 329,947, and
+  step 28 makes every link answer arrive in the cycle after the start.
+- Letting the second walk select with the plain rule before its rule is
+  known, and select again when it is kept with the pending rule. On top
+  of the hit write-back alone it saved 0.8% on the workload tiles but
+  took the 2, 32 set from 0.376 to 0.369, because a walk kept with the
+  pending rule selects a cycle later.
+- Deciding a visit whose first candidate lies outside the window in the
+  cycle in which its walk would start. It saved 279 of 338,904 cycles
+  and added three levels (Yosys gates) to the decision cone that reaches
+  the head's registers and the chain SRAM inputs. These visits wait for
+  their lookup, not for the one-cycle walk.
+- The hit write-back of step 25 before step 24. It cost 0.9% on the
+  workload tiles, because in runs of fast decisions the head fell behind
+  and missed its guesses.
+- After step 28, a guess read that also gives way to a walk start, so
+  that the start compare is not held. It took the sustained set from
+  148,615 to 147,300 cycles and the workload tiles from 317,685 to
+  318,367, and giving way to the visit's walk alone saved 64 cycles on
+  the workload tiles. The guess reads that it delays are what the head
+  needs in runs of literals.
+
+Decisions after step 28
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit bench writes every decision with ``+decisions=FILE`` (cycles
+since the decision before, pending flag, walk length, nice length, and
+whether the walk ran in the other unit before that decision), and
+``tests/unit/engine/decisions.py`` sums them by kind. On the workload
+tiles alone, at candidate limit 2, nice length 32, lazy matching and
+8-byte compares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - decision
+     - step 25
+     - cycles each
+     - step 28
+     - cycles each
+   * - literal, kept
+     - 34,346
+     - 3.95
+     - 36,145
+     - 3.91
+   * - literal, not kept
+     - 10,270
+     - 7.82
+     - 8,471
+     - 6.92
+   * - match made pending, kept
+     - 7,845
+     - 4.91
+     - 8,437
+     - 4.94
+   * - pending, no result, kept
+     - 9,682
+     - 3.92
+     - 9,649
+     - 3.91
+   * - match made pending, not kept
+     - 2,393
+     - 10.63
+     - 1,801
+     - 9.80
+   * - pending, no result, not kept
+     - 511
+     - 13.69
+     - 544
+     - 12.04
+   * - match emitted (nice length reached)
+     - 270
+     - 36.07
+     - 270
+     - 35.79
+   * - pending, longer match
+     - 478
+     - 8.71
+     - 478
+     - 8.95
+   * - all
+     - 65,795 (338,798 cycles)
+     - 5.15
+     - 65,795 (317,590 cycles)
+     - 4.83
+
+The decision counts move because a walk is kept more often, not because
+the tokens change. Step 26 serves the lookup of ``p + P`` without the
+wait for a guess read in the front, and step 27 requests it one to five
+cycles earlier, so more visits at ``p + P`` find their walk running. The
+literals that follow a pending visit without a result went from 6,309
+not kept (8.86 cycles each) to 4,248 not kept (8.04 cycles each), as
+``decisions.py --after`` counts them. Step 28
+shortens every walk that reads a link by a cycle, which shows in the
+decisions that are not kept.
+
+Kept literals hardly gained from step 28, although their walks are a
+cycle shorter. Two walk units give a run of literals half a walk and a
+restart each, about 3.5 cycles, but a decision two cycles after the one
+before finds the guess of the next position not yet read, because the
+head gives a lookup every three cycles. The walk of that position then
+starts from the head's result a cycle or more later.
+
+Timing
+~~~~~~
+
+We mapped ``moco_engine`` alone with Yosys (``read_slang``) and ABC to the
+kit's LVT cells at SS with a 1,250 ps target and the flow's dont-use
+list, macros as black boxes, and counted the cells on the longest path
+between registers, ports and macro pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - flip-flops
+     - area (um2)
+     - worst path (cells)
+   * - step 21
+     - 28,115
+     - 5,258
+     - 4,108
+     - 29
+   * - step 25
+     - 28,184
+     - 5,261
+     - 4,120
+     - 29
+
+The mapping moves paths that did not change by up to two cells between
+these runs (the walk's ``best_length`` reads 27 to 31 over steps 21 to
+25), so only larger changes in the table below mean much. The endpoints
+that the steps touch read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - step 21
+     - step 25
+     - logic added
+   * - ``u_lookahead.word_q``
+     - 28
+     - 29
+     - slot of ``b_expect`` (step 24)
+   * - ``u_window.even_ce``, ``u_compare.valid_pipe``
+     - 25, 25
+     - 23, 24
+     - start compare of the second walk (step 24)
+   * - ``u_lazy.phase``
+     - 27
+     - 28
+     - none in its cone
+   * - ``u_lazy.guess_ahead``
+     -
+     - 23
+     - new register (step 22)
+   * - head SRAM ``ce``, ``we``
+     - 15, 13
+     - 18, 14
+     - hit compare in the write-back (step 25)
+   * - chain SRAM ``addr``, ``ce``
+     - 19, 17
+     - 19, 15
+     - two terms of ``link_valid`` (step 25)
+
+In Yosys's own gates, which map the same way every time, step 24 adds
+one to two levels to the compare issue (``op_window``, ``op_limit``,
+``op_tag``) and step 25 two levels to the head SRAM enables and to the
+chain SRAM inputs, through the two new terms of ``link_valid``. The
+lookahead's ``word_q`` now reads as many cells as the worst path, and
+the other endpoints stay below it. None of this has been through
+placement.
+
+The mapping behind the two tables above was not recorded, so we took
+steps 25 to 28 with ``scripts/engine_depth/run.sh``, which maps with
+plain ``abc -D 1250`` and the same libraries, dont-use list and black
+boxes. It gives fewer cells for the same RTL, with the same flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - flip-flops
+     - area (um2)
+     - worst path (cells)
+     - from the chain SRAM output (cells)
+     - worst path (Yosys gates)
+   * - step 25 (``9cf4a3f``)
+     - 26,334
+     - 5,261
+     - 3,605.6
+     - 25
+     - 4
+     - 46
+   * - step 26 (``52b33d8``)
+     - 26,315
+     - 5,262
+     - 3,608.6
+     - 23
+     - 4
+     - 46
+   * - step 27 (``9fe21c2``)
+     - 26,250
+     - 5,274
+     - 3,605.7
+     - 24
+     - 4
+     - 46
+   * - step 28 (``56a2f5a``)
+     - 26,338
+     - 5,253
+     - 3,604.9
+     - 24
+     - 23
+     - 46
+
+The worst path in Yosys gates is the lookahead's byte lanes
+(``lane_q``) at every step. The steps move these endpoints in Yosys
+gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - before
+     - after
+     - logic added
+   * - head ``hashed_*``, ``second_*``, ``guess_open``
+     - 29
+     - 30
+     - request over a guess read (step 26)
+   * - ``u_lazy.queue_arrival``
+     - 41
+     - 42
+     - early end push (step 27)
+   * - ``decide_valid`` enable
+     - 9
+     - 13
+     - release of the early lookup (step 27)
+   * - walk ``want``, ``held``, ``length``, ``remaining``
+     - 32 to 33
+     - 35 to 36
+     - link from the chain SRAM output (step 28)
+   * - ``u_window.even_ce``, ``u_lookahead.word_q`` enable
+     - 33
+     - 35
+     - link from the chain SRAM output (step 28)
+
+Step 28 starts paths at the chain SRAM output. They reach 27 Yosys
+gates (35 with the old window test, which subtracted the link from the
+position) and 23 cells, into the walk's candidate and compare registers.
+The worst paths from registers reach 44 gates into ``word_q`` and 24
+cells into the lazy stage's byte counts. The cell counts leave out the SRAM's
+clock-to-output of 218 ps at SS, where a flip-flop takes about 60 ps,
+which is worth about five cells. None of this has been through placement
+or timing.
 
 The next steps, in the order we expect them to pay:
 
-- Start the lookup of ``p + P`` before the decision of ``p``, from a
-  register that the walk loads with the position plus the best length
-  at each selection.
-- Alternate head reads and write-backs with the one-cycle forward, and
-  hash and read two guesses ahead, so that a run of literals without
-  candidates is not held to one lookup after another and the two
-  lookups after an emitted match return a cycle apart.
-- Confirm in placement that the chain SRAM inputs, now driven without a
-  register, stay off the worst endpoints, and register them again if
-  they do not.
+- Alternate head reads and write-backs with the one-cycle forward, which
+  takes a run of lookups from three cycles each to two. With walks of
+  six cycles the head now sets the pace of a run of literals.
+- A third walk unit for ``v + 2``, which pays only together with the
+  head's two-cycle lookups.
+- Balance the interleave at the source or deepen the dispatcher's
+  pool, because the slower engine still waits for input bytes in 4.7%
+  of the window on seed 1 (step 25, not measured since).
+- Time the chain SRAM output paths of step 28 and the chain SRAM inputs,
+  driven without a register, in placement at SS, together with the new
+  head, walk and dispatcher logic.
 
 None of these changes the tokens.

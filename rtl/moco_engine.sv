@@ -132,6 +132,7 @@ module moco_engine
   logic         op_free;
   logic         op_held;
   logic [8:0]   visit_low;
+  logic [8:0]   expect_low;
   logic [11:0]  op_window;
   logic [8:0]   op_lookahead;
   logic [4:0]   op_limit;
@@ -151,10 +152,10 @@ module moco_engine
   logic [1:0]   unit_link_held;
   logic [1:0]   unit_link_due;
 
-  // A guessed hash read gives way to a held compare.
+  // A guessed hash read gives way to a held compare and to a link answer that may load one.
   // The port goes to the unit that holds a compare, the visit's walk first, and otherwise to the visit's walk
   // when it may issue at once (a walk start or a link answer), so the choice is taken from registers.
-  assign lookup_go       = head_la_valid && !(head_la_guess && op_held);
+  assign lookup_go       = head_la_valid && !(head_la_guess && (op_held || (|unit_link_due)));
   assign op_free         = !row_go && !lookup_go;
   assign op_unit         = (!unit_op_held[walk_unit] && (unit_op_held[!walk_unit] || !visit_direct)) ? !walk_unit : walk_unit;
   assign unit_op_free[0] = op_free && !op_unit;
@@ -171,7 +172,7 @@ module moco_engine
   logic [12:0]                 release_row;
   logic [8*COMPARE_BYTES-1:0]  lookahead_bytes;
   logic [8*COMPARE_BYTES-1:0]  window_bytes;
-  logic [23:0]                 lookahead_head;
+  logic [31:0]                 lookahead_head;
 
   moco_engine_lookahead u_lookahead (
     .clk              (clk),
@@ -186,7 +187,7 @@ module moco_engine
     .read_go          (lookup_go || op_go),
     .read_position    (lookup_go ? head_la_position : op_lookahead),
     .read_visit       (!lookup_go && op_first),
-    .visit_position   (visit_low),
+    .visit_position   ((op_unit == walk_unit) ? visit_low : expect_low),
     .read_bytes       (lookahead_bytes),
     .read_head        (lookahead_head)
   );
@@ -228,6 +229,7 @@ module moco_engine
   logic [16:0]  res_position;
   logic [15:0]  res_candidate;
   logic [7:0]   res_literal;
+  logic         guess_ready;
   logic         decide_valid;
   logic         decide_commit;
   logic         decide_taken;
@@ -261,6 +263,7 @@ module moco_engine
     .res_position  (res_position),
     .res_candidate (res_candidate),
     .res_literal   (res_literal),
+    .guess_ready   (guess_ready),
     .decide_valid  (decide_valid),
     .decide_commit (decide_commit),
     .decide_taken  (decide_taken),
@@ -350,6 +353,7 @@ module moco_engine
   logic [8:0]   unit_length [2];
   logic [12:0]  unit_distance [2];
   logic [1:0]   unit_idle;
+  logic [1:0]   unit_took;
 
   // The visit's walk runs in unit walk_unit and the walk of the next position in the other one.
   for (genvar unit = 0; unit < 2; unit++) begin : g_walk
@@ -403,7 +407,8 @@ module moco_engine
       .done_length      (unit_length[unit]),
       .done_distance    (unit_distance[unit]),
       .idle             (unit_idle[unit]),
-      .link_held        (unit_link_held[unit])
+      .link_held        (unit_link_held[unit]),
+      .took             (unit_took[unit])
     );
   end
 
@@ -445,6 +450,7 @@ module moco_engine
     .row_grew         (row_grew),
     .busy             (busy),
     .visit_low        (visit_low),
+    .expect_low       (expect_low),
     .release_row      (release_row),
     .req_valid        (req_valid),
     .req_pop          (req_pop),
@@ -459,6 +465,7 @@ module moco_engine
     .res_position     (res_position),
     .res_candidate    (res_candidate),
     .res_literal      (res_literal),
+    .guess_ready      (guess_ready),
     .decide_valid     (decide_valid),
     .decide_commit    (decide_commit),
     .decide_taken     (decide_taken),
@@ -481,6 +488,7 @@ module moco_engine
     .walk_taken       (walk_taken),
     .walk_length      (walk_length),
     .walk_distance    (walk_distance),
+    .walk_took        (unit_took[walk_unit]),
     .spec_valid       (spec_valid),
     .spec_ready       (spec_ready),
     .spec_position    (spec_position),

@@ -22,7 +22,7 @@ module moco_head (
   output logic        la_guess,       // read for a guessed lookup, gives way to a held compare
   input  logic        la_go,
   output logic [8:0]  la_position,
-  input  logic [23:0] la_bytes,       // two cycles after la_go
+  input  logic [31:0] la_bytes,       // two cycles after la_go
 
   // RESULT
   output logic        res_valid,
@@ -30,6 +30,7 @@ module moco_head (
   output logic [16:0] res_position,
   output logic [15:0] res_candidate,
   output logic [7:0]  res_literal,
+  output logic        guess_ready,    // res_candidate holds the hashed guess from the next cycle on, unless a request takes it
 
   // PEEK DECISION
   input  logic        decide_valid,
@@ -78,7 +79,21 @@ module moco_head (
   logic         guess_valid;
   logic         front_guess;
   logic         front_dead;        // read before the tile started
+  logic         front_killed;      // guess read overtaken by a request in the cycle after its read
   logic         hashed_guess;
+  logic         front_more;        // the byte after the read's three had arrived
+  logic [1:0]   more_arrival;      // guess_position + 4 against the rows held a cycle before
+  logic         pair;              // a request goes to the table from the front and leaves its guess hashed
+  logic         landing;           // a guess read reaches the hash
+  logic         first_free;        // the hashed slot is free for it
+  logic         second;            // the guess after the hashed one, hashed from the same or a later read
+  logic [16:0]  second_position;
+  logic [7:0]   second_addr;
+  logic [1:0]   second_lane;
+  logic         second_hashable;
+  logic [7:0]   second_literal;
+  logic [9:0]   bucket_next;
+  logic         hashable_next;
   logic         hit;
   logic         request_go;
   logic [16:0]  read_position;
@@ -104,13 +119,19 @@ module moco_head (
   logic [63:0]  write_word_q;
   logic [15:0]  candidate_q;
   logic         write_now;
+  logic         hit_write;         // a committed hit on the held guess writes back in its own cycle
+  logic         written;           // the lookup in RESULT is written back already
+  logic         result_read;       // the table reads the hashed lookup in a RESULT that is written back
+  logic         link_late;         // link of a hit written back in the previous cycle
 
   // REQUEST
   // The next lookup reads the lookahead while the table serves the previous one, and waits as hashed until the table is free.
   // A request that matches a hashed guess skips the read.
   assign hit         = hashed && hashed_guess && req_valid && (req_position == hashed_position);
-  assign request_go  = (front == 2'b00) && (!hashed || (hashed_guess && !hit)) && req_valid && req_arrived;
-  assign guess_valid = (front == 2'b00) && !hashed && !req_valid && guess_open && (last_known || guess_arrival[row_grew]);
+  assign request_go  = ((front == 2'b00) || ((front != 2'b11) && front_guess)) && (!hashed || (hashed_guess && !hit)) &&
+                       req_valid && req_arrived;
+  assign guess_valid = (front == 2'b00) && (!hashed || (hashed_guess && !second)) && !req_valid && guess_open &&
+                       (last_known || guess_arrival[row_grew]);
   assign la_valid    = request_go || guess_valid;
   assign la_guess    = !request_go;
   assign read_position = request_go ? req_position : guess_position;
@@ -127,20 +148,62 @@ module moco_head (
     .bucket (bucket)
   );
 
-  assign hashable = !last_known || ({1'b0, front_position} + 18'd3 <= {1'b0, tile_bytes});
+  // The guess after a request is hashed from the same read when the fourth byte had arrived, so it
+  // needs no read of its own and is ready as soon as the request goes to the table.
+  moco_hash u_hash_next (
+    .byte0  (la_bytes[15:8]),
+    .byte1  (la_bytes[23:16]),
+    .byte2  (la_bytes[31:24]),
+    .bucket (bucket_next)
+  );
+
+  assign hashable      = !last_known || ({1'b0, front_position} + 18'd3 <= {1'b0, tile_bytes});
+  assign hashable_next = !last_known || ({1'b0, front_position} + 18'd4 <= {1'b0, tile_bytes});
+  assign pair          = take_front && front_more && !tile_start;
+  assign landing       = front[1] && !front_dead && !front_killed && front_guess && !tile_start && !request_go;
+  assign first_free    = !hashed || take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      front  <= '0;
-      hashed <= 1'b0;
+      front        <= '0;
+      front_killed <= 1'b0;
+      hashed       <= 1'b0;
     end else begin
-      front <= {front[0], la_go};
-      if (front[1] && !front_dead && !take_front) begin
+      front        <= {front[0], la_go};
+      front_killed <= request_go && front[0];
+      if ((front[1] && !front_dead && !front_killed && !front_guess && (!take_front || pair)) || (landing && first_free) ||
+          (hit && take && second)) begin
         hashed <= 1'b1;
       end else if (take || (hashed && hashed_guess && (tile_start || request_go))) begin
         hashed <= 1'b0;
       end
     end
+
+    // GUESS SLOTS
+    // A guess read fills the hashed slot and, when its fourth byte had arrived, the second slot with the
+    // position after it. With the hashed slot taken it fills the second slot. A hit moves the second
+    // guess up, and any request that misses drops both.
+    if (rst || tile_start || (hashed && hashed_guess && request_go)) begin
+      second <= 1'b0;
+    end else if (landing) begin
+      second <= first_free ? front_more : 1'b1;
+    end else if (hit && take) begin
+      second <= 1'b0;
+    end
+    if (landing && !first_free) begin
+      second_position <= front_position;
+      second_addr     <= bucket[9:2];
+      second_lane     <= bucket[1:0];
+      second_hashable <= hashable;
+      second_literal  <= la_bytes[7:0];
+    end else if (landing) begin
+      second_position <= front_position + 17'd1;
+      second_addr     <= bucket_next[9:2];
+      second_lane     <= bucket_next[1:0];
+      second_hashable <= hashable_next;
+      second_literal  <= la_bytes[15:8];
+    end
+
     if (rst || tile_start) begin
       front_dead <= front != 2'b00;
       guess_open <= 1'b0;
@@ -148,8 +211,14 @@ module moco_head (
       if (front == 2'b00) begin
         front_dead <= 1'b0;
       end
-      if (la_go || (hit && take)) begin
-        guess_open <= !la_go || request_go;
+      if (la_go) begin
+        guess_open <= request_go;
+      end else if (pair) begin
+        guess_open <= 1'b1;
+      end else if (landing) begin
+        guess_open <= first_free && !front_more;
+      end else if (hit && take && !(front != 2'b00 && front_guess)) begin
+        guess_open <= 1'b1;
       end
     end
     if (la_go) begin
@@ -157,17 +226,46 @@ module moco_head (
       front_peek     <= req_peek;
       front_guess    <= !request_go;
     end
+
     // The arrival of a new guess is tested on the position it follows, so no adder precedes the test.
+    // A guess that moves on from a read is taken as not arrived for a cycle, until its own test is made.
     if (la_go && request_go) begin
       guess_position <= req_position + 17'd1;
       guess_arrival  <= moco_pkg::arrival(held - 19'sd4, req_position);
-    end else if (hit && take) begin
+    end else if (pair) begin
+      guess_position <= front_position + 17'd2;
+      guess_arrival  <= 2'b00;
+    end else if (landing) begin
+      guess_position <= front_position + ((first_free && front_more) ? 17'd2 : 17'd1);
+      guess_arrival  <= 2'b00;
+    end else if (hit && take && !second && !(front != 2'b00 && front_guess)) begin
       guess_position <= hashed_position + 17'd1;
       guess_arrival  <= moco_pkg::arrival(held - 19'sd4, hashed_position);
     end else begin
       guess_arrival  <= moco_pkg::arrival(held - 19'sd3, guess_position);
     end
-    if (front[1]) begin
+    more_arrival <= moco_pkg::arrival(held - 19'sd4, guess_position);
+
+    // The fourth byte is tested in the cycle in which the read picks its lanes.
+    if (front[0]) begin
+      front_more <= last_known || (front_guess ? more_arrival[row_grew] : guess_arrival[row_grew]);
+    end
+
+    if (pair) begin
+      hashed_position <= front_position + 17'd1;
+      hashed_guess    <= 1'b1;
+      hashed_addr     <= bucket_next[9:2];
+      hashed_lane     <= bucket_next[1:0];
+      hashed_hashable <= hashable_next;
+      hashed_literal  <= la_bytes[15:8];
+    end else if (hit && take && second) begin
+      hashed_position <= second_position;
+      hashed_guess    <= 1'b1;
+      hashed_addr     <= second_addr;
+      hashed_lane     <= second_lane;
+      hashed_hashable <= second_hashable;
+      hashed_literal  <= second_literal;
+    end else if (front[1] && (!landing || first_free)) begin
       hashed_position <= front_position;
       hashed_peek     <= front_peek;
       hashed_guess    <= front_guess;
@@ -180,10 +278,16 @@ module moco_head (
 
   // HEAD SRAM
   // A committed lookup writes back in its result cycle, and a held one in the cycle of its commit.
-  assign write_now = ((state == DECIDE) && decide_valid && decide_commit) || ((state == RESULT) && res_ready && !peek_q);
-  assign sram_ce   = direct_read || (hashable_q && ((state == READ) || (state == GUESS_READ) || write_now));
-  assign sram_addr = direct_read ? bucket[9:2] : addr_q;
-  assign sram_we   = write_now;
+  // A committed hit on a held guess writes back as it is taken, so the table reads the next hashed
+  // lookup in the result cycle. That read is made whatever the lazy stage does and is dropped when
+  // the result stays, which keeps res_ready out of the address.
+  assign hit_write   = (state == GUESS_HELD) && hit && !req_peek;
+  assign write_now   = ((state == DECIDE) && decide_valid && decide_commit) ||
+                       ((state == RESULT) && res_ready && !peek_q && !written) || hit_write;
+  assign result_read = (state == RESULT) && written && hashed;
+  assign sram_ce     = direct_read || result_read || (hashable_q && ((state == READ) || (state == GUESS_READ) || write_now));
+  assign sram_addr   = direct_read ? bucket[9:2] : (result_read ? hashed_addr : addr_q);
+  assign sram_we     = write_now;
 
   moco_sram_256x64 u_head (
     .clk   (clk),
@@ -228,9 +332,10 @@ module moco_head (
   end
 
   assign take       = hashed && (!hashed_guess || hit) && table_free;
-  assign take_front = front[1] && !front_dead && !front_guess && table_free;
-  assign direct_read = front[1] && !front_dead && !front_guess && ((state == IDLE) || guessing);
-  assign guess_read = (state == IDLE) && hashed && hashed_guess && !req_valid;
+  assign take_front = front[1] && !front_dead && !front_killed && !front_guess && table_free;
+  assign direct_read = front[1] && !front_dead && !front_killed && !front_guess && ((state == IDLE) || guessing);
+  assign guess_read = hashed && hashed_guess && !req_valid && !take_front &&
+                      ((state == IDLE) || (((state == RESULT) || (state == DECIDE)) && table_free));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -240,8 +345,9 @@ module moco_head (
         IDLE:       if (direct_read) state <= DATA; else if (take) state <= READ; else if (guess_read) state <= GUESS_READ;
         READ:       state <= DATA;
         DATA:       state <= RESULT;
-        RESULT:     if (res_ready) state <= peek_q ? DECIDE : ((take || take_front) ? READ : IDLE);
-        DECIDE:     if (decide_valid) state <= (take || take_front) ? READ : IDLE;
+        RESULT:     if (res_ready) state <= peek_q ? DECIDE : (take_front ? READ : (take ? (written ? DATA : READ) :
+                                                   (guess_read ? (written ? GUESS_DATA : GUESS_READ) : IDLE)));
+        DECIDE:     if (decide_valid) state <= (take || take_front) ? READ : (guess_read ? GUESS_READ : IDLE);
         GUESS_READ: state <= (take || direct_read) ? DATA : (hashed ? GUESS_DATA : IDLE);
         GUESS_DATA: state <= take ? RESULT : (direct_read ? DATA : (hashed ? GUESS_HELD : IDLE));
         GUESS_HELD: state <= take ? RESULT : (direct_read ? DATA : (hashed ? GUESS_HELD : IDLE));
@@ -273,6 +379,21 @@ module moco_head (
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      link_late <= 1'b0;
+      written   <= 1'b0;
+    end else if (hit_write) begin
+      link_late <= 1'b1;
+      written   <= 1'b1;
+    end else begin
+      link_late <= 1'b0;
+      if ((state == RESULT) && res_ready) begin
+        written <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst || tile_start) begin
       word_valid <= '0;
     end else if (write_now && hashable_q) begin
@@ -281,13 +402,18 @@ module moco_head (
   end
 
   // OUTPUTS
-  assign res_valid     = state == RESULT;
+  assign res_valid     = (state == RESULT) || (state == DECIDE);
   assign res_position  = position_q;
   assign res_candidate = candidate_q;
   assign res_literal   = literal_q;
   assign decide_taken  = (state == DECIDE) && decide_valid;
+  assign guess_ready   = ((state == GUESS_DATA) || (state == GUESS_HELD)) && hashed && hashed_guess &&
+                         ((front == 2'b00) || front_guess);
 
-  assign link_valid    = write_now && hashable_q;
+  // The link of a hit follows in its result cycle, where the chain port is more often free, and the
+  // hit compare stays out of the chain inputs.
+  assign link_valid    = (((state == DECIDE) && decide_valid && decide_commit) ||
+                          ((state == RESULT) && res_ready && !peek_q && !written) || link_late) && hashable_q;
   assign link_position = position_q[11:0];
   assign link_value    = candidate_q;
 

@@ -17,6 +17,7 @@ module moco_lazy (
   input  logic        row_grew,         // a row was written in the previous cycle
   output logic        busy,
   output logic [8:0]  visit_low,
+  output logic [8:0]  expect_low,
   output logic [12:0] release_row,
 
   // LOOKUP REQUESTS
@@ -35,6 +36,7 @@ module moco_lazy (
   input  logic [16:0] res_position,
   input  logic [15:0] res_candidate,
   input  logic [7:0]  res_literal,
+  input  logic        guess_ready,
 
   // PEEK DECISION
   output logic        decide_valid,
@@ -63,6 +65,7 @@ module moco_lazy (
   output logic        walk_taken,
   input  logic [8:0]  walk_length,
   input  logic [12:0] walk_distance,
+  input  logic        walk_took,        // walk_length was raised in the previous cycle
 
   // SECOND WALK, the position after the visit walked before the visit is decided
   output logic        spec_valid,
@@ -129,6 +132,7 @@ module moco_lazy (
   logic        result_for_b;     // the head's lookup is b_expect, compared a cycle before its result
   logic        a_now;            // a is valid or its result is presented in this cycle
   logic        b_now;            // b is valid or its result is presented in this cycle
+  logic        guess_ahead;      // the head holds the guess of b after a literal, and b's request will hit it
 
   // ARRIVAL, registered a cycle ahead
   logic signed [18:0] held;         // bytes in the rows written so far
@@ -183,6 +187,12 @@ module moco_lazy (
   logic [8:0]  push0_step;
   logic [8:0]  push1_step;
 
+  // EARLY END LOOKUP, the end of the visit's first match requested before the decision
+  logic        early_push;
+  logic        early;             // requested for this visit
+  logic [8:0]  early_length;
+  logic        early_hit;         // the decision makes the requested match pending
+
   // REQUEST QUEUE
   request_t    queue [4];
   logic [1:0]  queue_arrival [4];  // position + 3 against the rows held a cycle before
@@ -218,7 +228,7 @@ module moco_lazy (
   // SECOND WALK START
   // The second lookup is visit + 1 without a pending match and the end of the pending match with one, and its walk waits for the rule.
   // The walk may start from the head's result before b takes it, so the candidate is chosen from registers.
-  assign b_now           = b_valid || (res_valid && result_for_b);
+  assign b_now           = b_valid || (res_valid && result_for_b) || guess_ahead;
   assign spec_valid      = (phase == WALK) && !spec && !spec_abort && b_now && expect_arrived;
   assign spec_position   = b_expect;
   assign spec_candidate  = b_valid ? b_candidate : res_candidate;
@@ -260,6 +270,7 @@ module moco_lazy (
       end else if (cfg_lazy && length < cfg_nice) begin
         next_pending    = 1'b1;
         next_expect     = after_match;
+        push_count      = early_hit ? 2'd0 : 2'd1;
         push0           = '{position: after_match, peek: 1'b1};
         expect_step     = length;
         push0_step      = length;
@@ -315,6 +326,25 @@ module moco_lazy (
 
   assign keep = spec_live && (pending ? no_match : (no_match || (cfg_lazy && length < cfg_nice))) && !token0.tile_end;
 
+  // EARLY END LOOKUP
+  // The first match that the visit's walk selects is nearly always the one that becomes pending, so its end
+  // is requested as a held lookup in the cycle after the selection. A decision that makes exactly that
+  // match pending pushes nothing, and any other one releases the held lookup without a write-back.
+  assign early_push = (phase == WALK) && !decide && !early && !pending && cfg_lazy && walk_took && !no_match &&
+                      (length < cfg_nice) && (queue_count != 3'd4);
+  assign early_hit  = early && (length == early_length);
+
+  always_ff @(posedge clk) begin
+    if (rst || tile_start || decide) begin
+      early <= 1'b0;
+    end else if (early_push) begin
+      early <= 1'b1;
+    end
+    if (early_push) begin
+      early_length <= length;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || tile_start) begin
       cur        <= 1'b0;
@@ -349,7 +379,8 @@ module moco_lazy (
   end
 
   assign busy      = phase != IDLE;
-  assign visit_low = visit[8:0];
+  assign visit_low  = visit[8:0];
+  assign expect_low = b_expect[8:0];
 
   // VISIT STATE
   assign res_ready = !decide;
@@ -373,11 +404,11 @@ module moco_lazy (
       a_literal        <= b_literal;
       b_valid          <= 1'b0;
     end else if (res_valid && res_ready) begin
-      if (res_position == visit) begin
+      if ((res_position == visit) && !a_valid) begin
         a_valid     <= 1'b1;
         a_candidate <= res_candidate;
         a_literal   <= res_literal;
-      end else if (res_position == b_expect) begin
+      end else if ((res_position != visit) && (res_position == b_expect) && !b_valid) begin
         b_valid     <= 1'b1;
         b_candidate <= res_candidate;
         b_literal   <= res_literal;
@@ -391,6 +422,19 @@ module moco_lazy (
   always_ff @(posedge clk) begin
     result_for_a <= (res_position == visit) && !decide && !tile_start;
     result_for_b <= (res_position == b_expect) && (res_position != visit) && !decide && !tile_start;
+  end
+
+  // GUESS AHEAD
+  // After a literal the head's held guess is visit + 2 when nothing else is queued, and the request pushed
+  // now is the next lookup, so it hits the guess and no write falls between. The second walk then starts
+  // from the held candidate in the cycle after the decision, a cycle before the result.
+  always_ff @(posedge clk) begin
+    if (rst || tile_start) begin
+      guess_ahead <= 1'b0;
+    end else begin
+      guess_ahead <= decide && keep && !pending && no_match && (queue_count == 3'd0) && guess_ready &&
+                     (res_position == visit + 17'd2);
+    end
   end
 
   // ARRIVAL
@@ -451,8 +495,8 @@ module moco_lazy (
   // LINK FETCH
   // The link of a candidate never changes once written, so an answer is matched to the slots by candidate.
   // A slot is matched only while it is valid, because an empty slot still holds old or unknown head data.
-  assign accept_a       = res_valid && res_ready && (res_position == visit);
-  assign accept_b       = res_valid && res_ready && (res_position != visit) && (res_position == b_expect);
+  assign accept_a       = res_valid && res_ready && (res_position == visit) && !a_valid;
+  assign accept_b       = res_valid && res_ready && (res_position != visit) && (res_position == b_expect) && !b_valid;
   assign fetch_valid    = fetch_want && !fetch_flight;
   assign fetch_position = fetch_candidate[11:0];
   assign a_answer       = fetch_rsp_valid && (accept_a ? flight_candidate == res_candidate : a_valid && flight_candidate == a_candidate);
@@ -510,7 +554,7 @@ module moco_lazy (
   always_ff @(posedge clk) begin
     if (rst || tile_start) begin
       decide_valid <= 1'b0;
-    end else if (decide && peek_decide) begin
+    end else if (decide && (peek_decide || (early && !early_hit))) begin
       decide_valid  <= 1'b1;
       decide_commit <= peek_commit;
     end else if (decide_taken) begin
@@ -525,6 +569,8 @@ module moco_lazy (
       queue_push = 2'd2;
     end else if (decide) begin
       queue_push = push_count;
+    end else if (early_push) begin
+      queue_push = 2'd1;
     end
   end
 
@@ -539,6 +585,10 @@ module moco_lazy (
       queue[2'(queue_write + 1)]         <= push1;
       queue_arrival[queue_write]         <= moco_pkg::arrival(lookup_room, 17'(push0_step));
       queue_arrival[2'(queue_write + 1)] <= moco_pkg::arrival(lookup_room, 17'(push1_step));
+    end
+    if (early_push) begin
+      queue[queue_write]         <= '{position: after_match, peek: 1'b1};
+      queue_arrival[queue_write] <= moco_pkg::arrival(lookup_room, 17'(length));
     end
     if (tile_start) begin
       queue[queue_write]                 <= '{position: 17'd0, peek: 1'b0};
