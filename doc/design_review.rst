@@ -23,8 +23,9 @@ test or run that covers it: bench runs are the ``+test=`` entries of
        at least 65,536 cycles to enter, so in a 40,000-cycle run engine 1
        gets no bytes and the lower engine's rate is 0.
      - Up to two open tiles interleaved by ``in_tag``, a pool of 12 beats
-       that both engines share (a share of 10 each), and ``in_ready`` that
-       depends on the presented beat's engine.
+       that both engines share (a share of 8 each, so four are kept for
+       each engine), and ``in_ready`` that depends on the presented beat's
+       engine.
      - Bench ``workload`` (two interleaved tiles, both engines' rates) and
        ``fifo_full`` (one engine's share full while the other takes beats).
    * - R2

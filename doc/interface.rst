@@ -364,7 +364,7 @@ In scan modes (``test_mode`` = 1) the gate passes every pulse, and
 Register groups that are always written as a whole take a gated branch of
 ``core_clk`` of their own in place of a hold multiplexer on every bit, as
 the kit has no flip-flop with an enable. Every such gate has ``test_mode``
-as its test enable, so every register shifts in scan. There are 550 gates
+as its test enable, so every register shifts in scan. There are 555 gates
 on ``core_clk``.
 
 .. list-table::
@@ -374,8 +374,8 @@ on ``core_clk``.
      - groups
      - gates
    * - dispatcher
-     - input register entries, FIFO entries, engine 1's crossing register
-     - 12
+     - input register entries, pool entries, output registers, engine 1's crossing register
+     - 17
    * - engines
      - lookahead rows, 18 in each engine
      - 36
@@ -566,8 +566,10 @@ the dispatcher moves them in order from there into a pool of 12 beats
 that both engines share, and from the pool into one output register for
 each engine. A beat is counted against its engine's share from the edge
 at which it leaves the input register to the edge at which it leaves the
-pool. An engine's share is 10 beats, so the other engine always has two
-entries of the pool, and the pool itself is full at 12 beats.
+pool. An engine's share is 8 beats, so four entries of the pool are
+kept for each engine and the pool itself is full at 12 beats. An engine
+with fewer than four beats counted always has room, and a full pool
+holds at least four beats of each engine.
 
 The dispatcher chooses the engine from ``in_tag`` alone:
 
@@ -597,10 +599,12 @@ fewer than two beats at the next edge, so it does not depend on
 ``in_valid``, ``in_tag`` or any other input in the same cycle. The oldest
 beat of the input register leaves it at an edge at which its engine's
 share and the pool have room, and for the first beat of a new tag also
-``ENABLE`` is 1. A beat for a full share therefore holds the whole
-stream: the port takes at most one more beat behind it, then keeps
-``in_ready`` low until the held beat has left the input register, one
-edge after a beat of its engine has left the pool. A beat leaves the
+``ENABLE`` is 1. A beat for a full share or a full pool therefore holds
+the whole stream: the port takes at most one more beat behind it, then
+keeps ``in_ready`` low until the held beat has left the input register,
+one edge after a beat has left the pool. At least four beats of its own
+engine are counted in either case, so the hold ends a few edges after
+that engine takes a beat. A beat leaves the
 pool only into an empty output register. A beat is never passed by a
 later one.
 

@@ -33,7 +33,10 @@ Normal operation is as follows:
   any order, each beat carrying its tile's ``in_tag``. The dispatcher sends
   the first beat of a new tag to an idle engine and later beats to the
   engine that holds the tag, through an input register of two beats and
-  an input FIFO of at least four beats for each engine.
+  a pool of 12 beats that both engines share. Four entries of the pool
+  are kept for each engine, so an engine with fewer than four beats
+  waiting always has room for the next one. A beat whose engine has no
+  room holds the stream until that engine takes a beat.
 - Each engine samples its configuration at the first beat of a tile,
   consumes at most one byte a cycle, and writes tokens into its token
   buffer. A block closes after 1,024 tokens or at the end of the tile. The

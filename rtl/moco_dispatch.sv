@@ -1,4 +1,4 @@
-// Input dispatcher that steers tile beats by tag into one FIFO per engine.
+// Input dispatcher that steers tile beats by tag into a shared pool that keeps four beats for each engine.
 module moco_dispatch (
   input  logic                  clk,
   input  logic                  rst,
@@ -158,9 +158,11 @@ module moco_dispatch (
   // Both engines draw on one pool, so that the engine that is ahead in the interleave can hold more
   // beats while the other catches up. A beat for a full share holds the whole stream, and the depth
   // the other engine has in that time sets how much the interleave costs it. Each count covers the
-  // input stage and the pool, and the share leaves two entries for the other engine.
+  // input stage and the pool. The share leaves RESERVE entries to the other engine, so an engine with
+  // fewer than RESERVE beats always has room and the pool can only be full with both at RESERVE or more.
   localparam int POOL       = 12;
-  localparam int SHARE      = 10;
+  localparam int RESERVE    = 4;
+  localparam int SHARE      = POOL - RESERVE;
   localparam int COUNT_BITS = $clog2(POOL + 1);
 
   logic [1:0][COUNT_BITS-1:0] count_q;
