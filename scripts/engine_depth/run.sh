@@ -12,7 +12,7 @@ mkdir -p "$out"
 
 sources=""
 for name in moco_pkg moco_hash moco_head moco_chain moco_window moco_compare moco_lazy moco_engine_input \
-            moco_engine_lookahead moco_engine_walk moco_engine moco_token_map moco_token_req_queue \
+            moco_clk_gate moco_engine_lookahead moco_engine_walk moco_engine moco_token_map moco_token_req_queue \
             moco_token_writer moco_sram_256x64 moco_sram_2048x39 moco_sram_128x64; do
   sources="$sources $rtl/$name.sv"
 done
@@ -41,7 +41,7 @@ yosys -q -l "$out/cells.log" -p "read_liberty -lib $files; $read; synth -top moc
 
 # YOSYS GATES
 # The generic gates come out the same for unchanged logic, so they show which paths a change deepens.
-yosys -q -l "$out/gates.log" -p "$read; synth -top moco_engine -flatten -noabc; opt_clean;
+yosys -q -l "$out/gates.log" -p "read_liberty -lib $seq; $read; synth -top moco_engine -flatten -noabc; opt_clean;
   tee -q -o $out/gates.stat stat; write_json $out/gates.json" > /dev/null
 
 grep -E "cells$|DFFHQN|Chip area" "$out/cells.stat"
