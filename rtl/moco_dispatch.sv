@@ -257,11 +257,13 @@ module moco_dispatch (
 
   assign fill = free_hot & {POOL{stage_valid}};
 
-  // Each entry loads through its own clock gate in place of a hold multiplexer on every bit.
+  // Each entry loads through its own clock gate in place of a hold multiplexer on every bit. The
+  // entries hold the complement of the stage, so that they load from the stage's inverted outputs
+  // and drive the head multiplexer from their own, with no inverter on either side.
   for (genvar i = 0; i < POOL; i++) begin : g_entry
     logic  entry_clk;
-    beat_t held;
-    logic  held_engine;
+    beat_t held_n;
+    logic  held_engine_n;
 
     moco_clk_gate u_gate (
       .clk         (clk),
@@ -271,12 +273,12 @@ module moco_dispatch (
     );
 
     always_ff @(posedge entry_clk) begin
-      held        <= stage_beat;
-      held_engine <= stage_engine;
+      held_n        <= ~stage_beat;
+      held_engine_n <= ~stage_engine;
     end
 
-    assign pool[i]        = held;
-    assign pool_engine[i] = held_engine;
+    assign pool[i]        = ~held_n;
+    assign pool_engine[i] = ~held_engine_n;
   end
 
   always_ff @(posedge clk) begin
@@ -343,6 +345,9 @@ module moco_dispatch (
     end
   end
 
+  // Engine 0's register holds the complement of the head and drives the engine's port from its
+  // inverted outputs. Engine 1's holds the head itself, because its crossing register loads the
+  // complement from there.
   for (genvar e = 0; e < 2; e++) begin : g_out
     logic  out_clk;
     beat_t held;
@@ -355,10 +360,10 @@ module moco_dispatch (
     );
 
     always_ff @(posedge out_clk) begin
-      held <= head;
+      held <= (e == 0) ? ~head : head;
     end
 
-    assign out_beat[e] = held;
+    assign out_beat[e] = (e == 0) ? ~held : held;
   end
 
   // ENGINE 0
@@ -375,6 +380,7 @@ module moco_dispatch (
   // most one beat in 16 cycles loses nothing by that.
   logic  near_valid;
   beat_t near_beat;
+  beat_t near_beat_n;                   // complement, loaded from the inverted outputs of engine 1's register
 
   assign out_take[1] = out_valid[1] & ~near_valid;
 
@@ -398,9 +404,10 @@ module moco_dispatch (
   );
 
   always_ff @(posedge near_clk) begin
-    near_beat <= out_beat[1];
+    near_beat_n <= ~out_beat[1];
   end
 
+  assign near_beat     = ~near_beat_n;
   assign beat_valid[1] = near_valid;
   assign beat_tag[1]   = near_beat.tag;
   assign beat_bytes[1] = near_beat.bytes;
