@@ -56,6 +56,7 @@ module moco_engine
   moco_engine_input u_input (
     .clk             (clk),
     .rst             (rst),
+    .test_mode       (test_mode),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),
     .beat_data       (beat_data),

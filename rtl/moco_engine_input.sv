@@ -2,6 +2,7 @@
 module moco_engine_input (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
 
   input  logic         beat_valid,
   output logic         beat_ready,
@@ -48,17 +49,30 @@ module moco_engine_input (
   assign pop  = head_pop && head_valid;
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_index].data       <= beat_data;
-      entry[write_index].first      <= next_first;
-      entry[write_index].last       <= beat_last;
-      entry[write_index].bytes      <= beat_bytes;
-      entry[write_index].tag        <= beat_tag;
-      entry[write_index].candidates <= cfg_candidates;
-      entry[write_index].nice       <= cfg_nice;
-      entry[write_index].lazy       <= cfg_lazy;
+  // Each entry has its own clock gate in place of a hold multiplexer on every bit.
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic   entry_clk;
+    entry_t held;
+
+    moco_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_index == 1'(i)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      held.data       <= beat_data;
+      held.first      <= next_first;
+      held.last       <= beat_last;
+      held.bytes      <= beat_bytes;
+      held.tag        <= beat_tag;
+      held.candidates <= cfg_candidates;
+      held.nice       <= cfg_nice;
+      held.lazy       <= cfg_lazy;
     end
+
+    assign entry[i] = held;
   end
 
   // POINTERS
