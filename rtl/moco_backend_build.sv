@@ -309,17 +309,27 @@ module moco_backend_build (
     .gated_clk   (item_levels_clk)
   );
 
+  // The three hold the complement and share one inverter a bit in front of them, in place of one
+  // behind each of their flip-flops at the ports.
+  logic [15:1][8:0] literal_levels_n;
+  logic [15:1][8:0] distance_levels_n;
+  logic [15:1][8:0] item_levels_n;
+
   always_ff @(posedge literal_levels_clk) begin
-    literal_levels <= huff_levels;
+    literal_levels_n <= ~huff_levels;
   end
 
   always_ff @(posedge distance_levels_clk) begin
-    distance_levels <= huff_levels;
+    distance_levels_n <= ~huff_levels;
   end
 
   always_ff @(posedge item_levels_clk) begin
-    item_levels <= huff_levels;
+    item_levels_n <= ~huff_levels;
   end
+
+  assign literal_levels  = ~literal_levels_n;
+  assign distance_levels = ~distance_levels_n;
+  assign item_levels     = ~item_levels_n;
 
   assign length_lengths = literal_lengths[285:256];
 

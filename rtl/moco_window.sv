@@ -77,8 +77,13 @@ module moco_window
 
   assign shifted = (8*COMPARE_BYTES)'(pair >> {shift_r, 3'b000});
 
+  // The register holds the complement, so that it drives the port from its inverted outputs.
+  logic [8*COMPARE_BYTES-1:0] read_bytes_n;
+
   always_ff @(posedge clk) begin
-    read_bytes <= shifted;
+    read_bytes_n <= ~shifted;
   end
+
+  assign read_bytes = ~read_bytes_n;
 
 endmodule
