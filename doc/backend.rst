@@ -598,6 +598,48 @@ a gate for each of the 335 lengths takes the build stage from 9,689 to
 tree of four flip-flops each. The 19 item counts of 9 bits save about
 24 cells a gate and have them.
 
+The merge with the engine throughput changes brought the dispatcher's
+shared pool and more engine logic, and the whole synthesis of
+``00b9159`` counted 141,354 cells. The pool entries and output registers load through clock
+gates and hold the complement of the beat (``doc/interface.rst``, Clock
+gates), each engine's two input buffer entries took clock gates, and
+the window's read register and the build stage's three level histograms
+hold their complement. The histograms load from one inverter a bit in
+front of them, shared by the three, in place of one behind each of their
+405 flip-flops at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - ``00b9159``
+     - now
+   * - dispatcher
+     - 9,205
+     - 6,757
+   * - engine 0 and 1
+     - 25,804 and 26,087
+     - 25,578 and 25,604
+   * - input buffer of each engine
+     - 1,435
+     - 814
+   * - window of each engine
+     - 1,135
+     - 1,077
+   * - build stage
+     - 9,748
+     - 9,532
+   * - back end
+     - 76,704
+     - 75,906
+   * - ``moco_cmp``
+     - 141,354
+     - 137,399
+
+Between whole syntheses of the same RTL the engines moved by up to 450
+cells and the build stage by 90, so the rows carry that much noise. The block has
+559 clock gates and 11,288 inverters.
+
 Ports
 ~~~~~
 

@@ -642,6 +642,13 @@ engine take its lookahead from 10,215 to 5,544 cells in the whole
 synthesis (``doc/backend.rst``, Clock gates). The read port adds about
 2,900 cells, most of them in the 64 lane selects of 36 inputs each.
 
+The two entries of the input buffer are clocked the same way, each
+through a gate enabled by a push at its index, which takes the buffer
+from 1,435 to 813 cells with ``scripts/unit_synth.sh --flow``. The
+window's read register holds the complement of the aligned bytes and
+drives the compare from its inverted outputs, which takes the window
+from 1,135 to 1,077 cells in the whole synthesis.
+
 Throughput
 ----------
 
@@ -1022,6 +1029,25 @@ bench runs, and the mean and lowest figures of seeds 1 to 8.
      - 0.3025
      -
      - 0.330 (317,685 cycles)
+   * - reserve
+     - four pool entries kept for each engine, a share of 8
+     - 0.3128
+     - 0.3058
+     - 0.2928
+     -
+     - 0.330 (317,685 cycles)
+
+The specification keeps at least four beats of input for each engine,
+and the share of 10 left the slower engine only two entries of the
+pool. We lowered the share to 8, so four of the 12 entries are always
+free for each engine, and a beat held for a full share or a full pool
+waits only for its own engine to take a beat. Seed 1 gains 0.0064, but
+the mean of eight seeds loses 0.0026 and the lowest seed (seed 4) drops
+from 0.3025 to 0.2928, because the engine that runs ahead can hold two
+beats fewer. The unit bench has no dispatcher and reads the same. The
+merge with the clock gates and inverted storage of the size branch
+moves no cycle, so step 28 stands for the merged RTL as well
+(``scripts/lockstep/run.sh rate`` on all ten runs).
 
 The interleave still costs the slower engine. After step 21 with seed 1
 engine 0 is offered no beat in 32.9% of the window and waits for input
@@ -1371,6 +1397,19 @@ boxes. It gives fewer cells for the same RTL, with the same flip-flops:
      - 24
      - 23
      - 46
+   * - merged with the size branch (``298d4b5``)
+     - 21,195
+     - 5,252
+     - 3,164.2
+     - 24
+     - 23
+     - 46
+
+The merged RTL has 20 clock gates in each engine, 18 on the lookahead
+rows and 2 on the input buffer entries, which replace hold multiplexers
+and take about 5,100 cells off the engine in this mapping. The script
+reads ``moco_clk_gate`` and the kit's gate cell for them, and the gate
+enables count as endpoints. The worst path stays at 24 cells.
 
 The worst path in Yosys gates is the lookahead's byte lanes
 (``lane_q``) at every step. The steps move these endpoints in Yosys

@@ -364,7 +364,7 @@ In scan modes (``test_mode`` = 1) the gate passes every pulse, and
 Register groups that are always written as a whole take a gated branch of
 ``core_clk`` of their own in place of a hold multiplexer on every bit, as
 the kit has no flip-flop with an enable. Every such gate has ``test_mode``
-as its test enable, so every register shifts in scan. There are 555 gates
+as its test enable, so every register shifts in scan. There are 559 gates
 on ``core_clk``.
 
 .. list-table::
@@ -377,8 +377,8 @@ on ``core_clk``.
      - input register entries, pool entries, output registers, engine 1's crossing register
      - 17
    * - engines
-     - lookahead rows, 18 in each engine
-     - 36
+     - lookahead rows (18) and input buffer entries (2) in each engine
+     - 40
    * - back end
      - packer slots, lane residues and slot pointers, and the groups in ``doc/backend.rst`` (Clock gates)
      - 501
@@ -386,8 +386,13 @@ on ``core_clk``.
      - ``ctl_clk``
      - 1
 
-The dispatcher's gates take it from 6,742 to 3,781 cells in the whole
-synthesis, counted as in ``doc/backend.rst``.
+The pool entries, engine 0's output register and engine 1's crossing
+register hold the complement of the beat, so that each loads from the
+inverted outputs of the register before it or drives its port from its
+own. With ``scripts/unit_synth.sh --flow`` the pool's gates take the
+dispatcher from 10,143 to 6,562 cells. The whole synthesis, counted as
+in ``doc/backend.rst``, gives 9,205 cells with the beat held true and
+6,757 with the complement.
 
 ``fabric_clk`` drives only the return-bus pipeline. ``bus_out`` is
 ``bus_in`` delayed by exactly two ``fabric_clk`` rising edges. The

@@ -39,11 +39,11 @@ rest on the SRAM macros' typical-only views are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass on commit `3b8865d`; every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states; gate-level runs from three random starts and from all ones pass on run 013's synthesized and final netlists, and the final netlist is proved equal to the synthesized one (whole sign-off run on run 013); sign-off's comparison of the final netlist with the RTL finds 9,466 of 39,368 registers whose next states differ, cause not found | **open** |
+| function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass on commit `3b8865d`, and again on `298d4b5` with the engine, Huffman builder and back-end unit benches; every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states; gate-level runs from three random starts and from all ones pass on run 013's synthesized and final netlists, and the final netlist is proved equal to the synthesized one (whole sign-off run on run 013); sign-off's comparison of the final netlist with the RTL finds 9,466 of 39,368 registers whose next states differ, cause not found | **open** |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% of lines, 97.4% of branches, 96.7% and 90.0% of mutants in the whole sign-off run on run 013; survivors 6, 100, 102 and 108 of the earlier draw each have their reasoning in `doc/design_review.rst` (Mutants) | met |
-| engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`), 0.3064 on branch `rate` (0.3084 over eight seeds); 0.357 on the engine unit bench's sustained set, 0.402 on branch `rate`, and 0.330 on the workload tiles alone (`doc/engine.rst`) | **missed** |
+| engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`); 0.3128 on branch `integ2` (`298d4b5`), 0.3058 over eight seeds and 0.2928 on the lowest; 0.357 on the engine unit bench's sustained set on `3b8865d` and 0.402 on `integ2`, and 0.330 on the workload tiles alone (`doc/engine.rst`) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
-| size | about 48,000 placed instances | 209,718 placed standard cells in run 013's final database; 176,487 cells without buffers and ties (196,037 synthesized) against the 144,000 that sign-off allows, in the whole sign-off run on run 013; 134,190 cells without buffers and ties in the whole synthesis of the RTL changes listed under RTL freeze, not yet through sign-off | **missed** |
+| size | about 48,000 placed instances | 209,718 placed standard cells in run 013's final database; 176,487 cells without buffers and ties (196,037 synthesized) against the 144,000 that sign-off allows, in the whole sign-off run on run 013; 134,190 cells without buffers and ties in the whole synthesis of the clock gates and inverted storage (`cceed45`) and 137,399 with the throughput changes merged (`integ2`, `298d4b5`), not yet through sign-off | **missed** |
 | core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -59.4 ps in the whole sign-off run on run 013 (24 endpoints in the packer and table, 0.42 ns in all), from -31.7 ps at detailed placement, -9.6 ps after the tree's repair and -4.0 ps at global route after repair; the ECO stage's repair reads -1.8 ps on sign-off's parasitics, and its routing stage stopped on a pin without access (DRT-1231) | **missed** |
 | control and fabric clocks | 400 MHz and 1.0 GHz | the whole sign-off run on run 013 passes 20 of the clock check's 22 items, the control clock's mean arrival among them, and finds 12 clock pins over 60 ps at TT in each mode (worst 74.8 ps, `u_engine1/u_token_writer/rf_ren` CLK); the tree of `ee79e14` reads 53.6 ps worst at TT on run 013's placement with placement parasitics, not yet routed | **missed** |
 | hold | at SS and FF | whole sign-off run on run 013: -10.0 ps at SS (90 endpoints), -21.0 ps at TT (337), -31.6 ps at FF (829), mostly scan inputs of the packer's slots; the ECO stage puts 986 hold buffers in front of failing endpoint pins and reads no hold failure at any corner on sign-off's parasitics, and its routing stage stopped on a pin without access (DRT-1231) | **missed** |
@@ -97,18 +97,35 @@ it.
   cycle for cycle on the ten testbench runs (`scripts/lockstep`). The ten
   testbench runs take 116 s in Verilator against 68 s before. No placement
   or timing has been run on it.
-- Branch `rate` changes the dispatcher and the engine's lookups and walks after
-  the freeze, because the engine throughput below misses its target: the
-  dispatcher's input FIFOs become one pool of 12 beats that both engines
-  share, the head table hashes two guesses from one lookahead read and
-  writes a hit on a held guess back in the cycle of the hit, and the
-  second walk unit starts from the held guess after a literal and issues
-  its first compare at once. A request then takes the lookahead port while
-  a guess read is in the head's front, the end of a match that is about
-  to become pending is looked up before its decision, and a link read is
-  answered from the chain SRAM output in the cycle after the request
-  (`doc/engine.rst`, Throughput). None of these has been through
-  placement.
+- Engine throughput. The engines ran at 0.2455 byte a cycle on the
+  workload against the 0.4 that the specification asks for
+  (`doc/engine.rst`, Throughput). The dispatcher's input FIFOs became one
+  pool of 12 beats that both engines share, the head table hashes two
+  guesses from one lookahead read and writes a hit on a held guess back
+  in the cycle of the hit, and the second walk unit starts from the held
+  guess after a literal and issues its first compare at once. A request
+  then takes the lookahead port while a guess read is in the head's
+  front, the end of a match that is about to become pending is looked up
+  before its decision, and a link read is answered from the chain SRAM
+  output in the cycle after the request (steps 21 to 28, `cc5488e`). The
+  figure went to 0.3064.
+- Merge of the size and throughput changes (`integ2`). The merged RTL
+  matches the throughput branch cycle for cycle on the ten testbench runs
+  (`scripts/lockstep/run.sh rate`), and the pool entries and output
+  registers took clock gates in it. The specification asks for at least
+  four beats of input for each engine, and the pool guaranteed each
+  engine only two of its entries, so four of the 12 are now kept for each
+  engine (`00b9159`). That moves the figure to 0.3128 on seed 1 and the
+  mean of eight seeds from 0.3084 to 0.3058. The whole synthesis then
+  counted 141,354 cells without buffers and ties. To bring it down, the
+  pool entries and output registers hold the complement of the beat
+  (`7bb188d`), each engine's two input buffer entries load through clock
+  gates (`e907483`), and the window's read register and the build stage's
+  three level histograms hold their complement (`298d4b5`). The whole
+  synthesis counts 137,399 cells with 559 gates on `core_clk`, and the
+  last three changes match `00b9159` cycle for cycle on the ten runs
+  (`scripts/lockstep/run.sh 00b9159`). No placement or timing has been
+  run on it.
 
 ## Layout of the repository
 
