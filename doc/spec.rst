@@ -36,7 +36,7 @@ Normal operation is as follows:
   a pool of 12 beats that both engines share. Four entries of the pool
   are kept for each engine, so an engine with fewer than four beats
   waiting always has room for the next one. A beat whose engine has no
-  room holds the stream until that engine takes a beat.
+  room holds the stream at most until that engine takes a beat.
 - Each engine samples its configuration at the first beat of a tile,
   consumes at most one byte a cycle, and writes tokens into its token
   buffer. A block closes after 1,024 tokens or at the end of the tile. The

@@ -1,4 +1,4 @@
-// Input dispatcher that steers tile beats by tag into a shared pool that keeps four beats for each engine.
+// Input dispatcher with a shared beat pool that keeps four entries for each engine.
 module moco_dispatch (
   input  logic                  clk,
   input  logic                  rst,
