@@ -636,9 +636,11 @@ front of them, shared by the three, in place of one behind each of their
      - 141,354
      - 137,399
 
-Between whole syntheses of the same RTL the engines moved by up to 450
-cells and the build stage by 90, so the rows carry that much noise. The block has
-559 clock gates and 11,288 inverters.
+The engines moved by up to 450 cells and the build stage by 90 between
+whole syntheses that changed only other units, so the rows carry that
+much noise. A second synthesis of ``298d4b5`` in an empty build folder
+wrote the same netlist. The block has 559 clock gates and 11,288
+inverters.
 
 Ports
 ~~~~~
