@@ -106,7 +106,7 @@ are unmapped.
 The write strobes select the bytes that are written, and the limits are
 applied to the merged word, so a read always returns the stored,
 limited value. Each engine samples ``CANDIDATES``, ``NICE`` and ``LAZY``
-when it takes the first beat of a tile from its input FIFO, and keeps
+when it takes the first beat of a tile from the dispatcher, and keeps
 them for the whole tile.
 
 ``STATUS`` shows the tiles that are open on the input stream. ``OPENe``
@@ -364,7 +364,7 @@ In scan modes (``test_mode`` = 1) the gate passes every pulse, and
 Register groups that are always written as a whole take a gated branch of
 ``core_clk`` of their own in place of a hold multiplexer on every bit, as
 the kit has no flip-flop with an enable. Every such gate has ``test_mode``
-as its test enable, so every register shifts in scan. There are 550 gates
+as its test enable, so every register shifts in scan. There are 559 gates
 on ``core_clk``.
 
 .. list-table::
@@ -374,11 +374,11 @@ on ``core_clk``.
      - groups
      - gates
    * - dispatcher
-     - input register entries, FIFO entries, engine 1's crossing register
-     - 12
+     - input register entries, pool entries, output registers, engine 1's crossing register
+     - 17
    * - engines
-     - lookahead rows, 18 in each engine
-     - 36
+     - lookahead rows (18) and input buffer entries (2) in each engine
+     - 40
    * - back end
      - packer slots, lane residues and slot pointers, and the groups in ``doc/backend.rst`` (Clock gates)
      - 501
@@ -386,8 +386,13 @@ on ``core_clk``.
      - ``ctl_clk``
      - 1
 
-The dispatcher's gates take it from 6,742 to 3,781 cells in the whole
-synthesis, counted as in ``doc/backend.rst``.
+The pool entries, engine 0's output register and engine 1's crossing
+register hold the complement of the beat, so that each loads from the
+inverted outputs of the register before it or drives its port from its
+own. With ``scripts/unit_synth.sh --flow`` the pool's gates take the
+dispatcher from 10,143 to 6,562 cells. The whole synthesis, counted as
+in ``doc/backend.rst``, gives 9,205 cells with the beat held true and
+6,757 with the complement.
 
 ``fabric_clk`` drives only the return-bus pipeline. ``bus_out`` is
 ``bus_in`` delayed by exactly two ``fabric_clk`` rising edges. The
@@ -527,10 +532,11 @@ A reset in operation has these effects:
      - effect of ``core_rst_n`` low
    * - input stream
      - ``in_ready`` low from A2. Open tiles and every beat in the
-       input register and the dispatcher's FIFOs are dropped at A3, beats taken at A1 and A2
-       included, so the source restarts every tile whose last beat it had
-       not seen taken before A3 from its first beat, with any tags. A beat
-       sent after the reset continues no tile from before it.
+       input register, the dispatcher's pool and its output registers
+       are dropped at A3, beats taken at A1 and A2 included, so the
+       source restarts every tile whose last beat it had not seen taken
+       before A3 from its first beat, with any tags. A beat sent after
+       the reset continues no tile from before it.
    * - engines
      - the tiles in progress are dropped and no block is presented
    * - back end and output stream
@@ -561,10 +567,14 @@ A beat is transferred at a ``core_clk`` rising edge where ``in_valid``
 and ``in_ready`` are both high. The source keeps up to two tiles open and
 may interleave their beats in any order, with the beats of one tile in
 order. The port takes beats into an input register of two beats, and
-the dispatcher moves them in order from there into one FIFO for each
-engine. Each engine's FIFO holds 5 beats, counted from the edge at which
-a beat leaves the input register to the edge at which the engine takes
-it.
+the dispatcher moves them in order from there into a pool of 12 beats
+that both engines share, and from the pool into one output register for
+each engine. A beat is counted against its engine's share from the edge
+at which it leaves the input register to the edge at which it leaves the
+pool. An engine's share is 8 beats, so four entries of the pool are
+kept for each engine and the pool itself is full at 12 beats. An engine
+with fewer than four beats counted always has room, and a full pool
+holds at least four beats of each engine.
 
 The dispatcher chooses the engine from ``in_tag`` alone:
 
@@ -572,8 +582,9 @@ The dispatcher chooses the engine from ``in_tag`` alone:
   tile is open from its first beat until its last beat is taken.
 - The first beat of any other tag goes to engine 0 if engine 0 has no
   open tile, otherwise to engine 1 if engine 1 has none. An engine counts
-  as idle here even while its FIFO or pipeline still holds the end of an
-  earlier tile, so the new tile queues behind it.
+  as idle here even while the pool, its output register or its pipeline
+  still holds the end of an earlier tile, so the new tile queues behind
+  it.
 - A one-beat tile (``in_last`` on its first beat) never becomes open.
 
 A tag is in use from the first beat of its tile until the tile's
@@ -592,11 +603,15 @@ port takes it. ``in_ready`` is high when the input register will hold
 fewer than two beats at the next edge, so it does not depend on
 ``in_valid``, ``in_tag`` or any other input in the same cycle. The oldest
 beat of the input register leaves it at an edge at which its engine's
-FIFO has room, and for the first beat of a new tag also ``ENABLE`` is 1.
-A beat for a full FIFO therefore holds the whole stream: the port takes
-at most one more beat behind it, then keeps ``in_ready`` low until the
-held beat has left the input register, one edge after its engine has
-taken a beat. A beat is never passed by a later one.
+share and the pool have room, and for the first beat of a new tag also
+``ENABLE`` is 1. A beat for a full share or a full pool therefore holds
+the whole stream: the port takes at most one more beat behind it, then
+keeps ``in_ready`` low until the held beat has left the input register,
+one edge after a beat has left the pool. At least four beats of its own
+engine are counted in either case, so the hold ends a few edges after
+that engine takes a beat. A beat leaves the
+pool only into an empty output register. A beat is never passed by a
+later one.
 
 The first beat of a third tag taken while both engines have open tiles
 has no engine. It stays in the input register until the next reset, and
@@ -661,11 +676,11 @@ control edge that raises ``axi_bvalid``.
    * - a tag reused before its ``out_last`` beat
      - Not allowed (see `Input stream`_). The design does not detect it,
        and the output of the two tiles can mix under one tag.
-   * - a full FIFO of one engine while the other takes beats
+   * - a full share of one engine while the other takes beats
      - A beat for the full engine is held in the input register, and the
        beats for the other engine wait behind it. The port takes at most
-       one more beat, and the hold ends one edge after the full engine
-       takes a beat. ``E0_STALLS`` or ``E1_STALLS`` counts each cycle in
+       one more beat, and the hold ends one edge after a beat of the full
+       engine leaves the pool. ``E0_STALLS`` or ``E1_STALLS`` counts each cycle in
        which ``in_valid`` is high and ``in_ready`` low for the engine that
        the presented beat's tag selects.
    * - a counter event in the cycle the counter is read

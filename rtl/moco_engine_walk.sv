@@ -62,7 +62,8 @@ module moco_engine_walk
   output logic [8:0]  done_length,
   output logic [12:0] done_distance,
   output logic        idle,
-  output logic        link_held          // the start link is answered in this cycle
+  output logic        link_held,         // the start link is answered in this cycle
+  output logic        took               // done_length was raised by a plain selection in the previous cycle
 );
 
   localparam int MAX_DISTANCE = 3808;
@@ -77,6 +78,7 @@ module moco_engine_walk
   logic [2:0]  retire;              // next candidate to select from
   logic [3:0]  end_index;           // candidates in the walk, lowered at the first invalid one
   logic [8:0]  best_length;
+  logic        best_took;
   logic [12:0] best_distance;
 
   // CANDIDATE SLOTS, candidate i in slot i mod 4
@@ -120,6 +122,10 @@ module moco_engine_walk
   logic        visit_exists;
   logic [4:0]  visit_span;
   logic [4:0]  visit_chunk;
+  logic [16:0] early_distance;
+  logic        early_exists;
+  logic [4:0]  early_span;
+  logic [4:0]  early_chunk;
   logic [16:0] start_distance;
   logic        start_in_window;
   logic [4:0]  start_chunk;
@@ -138,20 +144,24 @@ module moco_engine_walk
   assign early_go        = !direct && early_valid && start_ready;
   assign visit_distance  = visit_position - {1'b0, visit_candidate};
   assign visit_exists    = (visit_distance != 17'd0) && (visit_distance <= 17'(MAX_DISTANCE)) && (candidates != 3'd0);
+  assign early_distance  = early_position - {1'b0, early_candidate};
+  assign early_exists    = (early_distance != 17'd0) && (early_distance <= 17'(MAX_DISTANCE)) && (candidates != 3'd0);
   assign start_distance  = start_position - {1'b0, start_candidate};
   assign start_in_window = (start_distance != 17'd0) && (start_distance <= 17'(MAX_DISTANCE));
   assign first_exists    = start_in_window && (candidates != 3'd0);
 
   // LINK CHECK
   logic        link_answer;
-  logic [16:0] link_distance;
+  logic [16:0] window_low;          // lowest position that a link may reach
   logic        link_in_window;
   logic [1:0]  link_slot;
 
   assign link_answer     = (injected || (chain_rsp_valid && (chain_rsp_tag == {1'b0, UNIT, generation}))) && link_wait && active && !done;
   assign answer_link     = injected ? injected_link : chain_rsp_link;
-  assign link_distance   = position - {1'b0, answer_link};
-  assign link_in_window  = (link_distance != 17'd0) && (link_distance <= 17'(MAX_DISTANCE));
+  // The link comes from the chain SRAM output late in the cycle, so it meets only comparators whose
+  // other side is formed from the walk position.
+  assign window_low      = (position > 17'(MAX_DISTANCE)) ? position - 17'(MAX_DISTANCE) : 17'd0;
+  assign link_in_window  = ({1'b0, answer_link} < position) && ({1'b0, answer_link} >= window_low);
   assign link_slot       = link_index[1:0];
 
   // COMPARE ANSWER
@@ -196,20 +206,22 @@ module moco_engine_walk
   assign first_chunk = ({4'b0, start_chunk} < start_limit) ? start_chunk : start_limit[4:0];
   assign visit_span  = ((5'd16 - {2'b0, visit_candidate[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, visit_candidate[2:0]} : 5'(COMPARE_BYTES);
   assign visit_chunk = ({4'b0, visit_span} < visit_limit) ? visit_span : visit_limit[4:0];
+  assign early_span  = ((5'd16 - {2'b0, early_candidate[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, early_candidate[2:0]} : 5'(COMPARE_BYTES);
+  assign early_chunk = ({4'b0, early_span} < early_limit) ? early_span : early_limit[4:0];
 
   // COMPARE ISSUE
   // A first compare goes to the port in the cycle it is formed when nothing is held, and is held otherwise.
-  // Only the visit's walk issues its start compare at once, because the lookahead reads the visit
-  // position for it. The compare of a link answer reads at held_lookahead, which holds the walk
-  // position whenever no compare is held.
-  assign op_valid     = held || (visit_go && visit_exists) || link_load;
-  assign op_first     = !held && direct;
+  // It reads the lookahead at the walk position, which the engine takes from the visit or from the
+  // second lookup's position by the unit that wins the port, because the unit's own register is
+  // loaded only at the start.
+  assign op_valid     = held || (visit_go && visit_exists) || (early_go && early_exists) || link_load;
+  assign op_first     = !held;
   assign op_held      = held;
   assign op_go        = op_valid && op_free;
-  assign op_window    = held ? held_window : (visit_go ? visit_candidate[11:0] : answer_link[11:0]);
+  assign op_window    = held ? held_window : (visit_go ? visit_candidate[11:0] : (early_go ? early_candidate[11:0] : answer_link[11:0]));
   assign op_lookahead = held_lookahead;
-  assign op_limit     = held ? held_limit : (visit_go ? visit_chunk : link_chunk);
-  assign op_tag       = held ? held_tag : (visit_go ? {UNIT, generation + 2'd1, 2'd0} : {UNIT, generation, link_slot});
+  assign op_limit     = held ? held_limit : (visit_go ? visit_chunk : (early_go ? early_chunk : link_chunk));
+  assign op_tag       = held ? held_tag : ((visit_go || early_go) ? {UNIT, generation + 2'd1, 2'd0} : {UNIT, generation, link_slot});
 
   // SELECTION
   logic [1:0]  retire_slot;
@@ -253,7 +265,7 @@ module moco_engine_walk
       active     <= 1'b1;
       done       <= !first_exists;
       generation <= generation + 2'd1;
-      held       <= first_exists && !(direct && op_free);
+      held       <= first_exists && !op_free;
       link_want  <= (candidates > 3'd1) && !start_link_valid && !chain_ready;
       link_wait  <= (candidates > 3'd1) && (start_link_valid || chain_ready);
       injected   <= (candidates > 3'd1) && start_link_valid;
@@ -315,6 +327,7 @@ module moco_engine_walk
       retire            <= 3'd0;
       end_index         <= first_exists ? {1'b0, candidates} : 4'd0;
       best_length       <= 9'd2;
+      best_took         <= 1'b0;
       best_distance     <= 13'd0;
       link_index        <= 3'd1;
       link_position     <= start_candidate[11:0];
@@ -361,6 +374,7 @@ module moco_engine_walk
         remaining[answer_slot]      <= remaining[answer_slot] - {4'b0, result_count};
       end
 
+      best_took <= retire_go && take && !select_pending;
       if (retire_go) begin
         retire <= retire + 3'd1;
         if (take) begin
@@ -396,5 +410,6 @@ module moco_engine_walk
   assign done_distance = best_distance;
   assign idle          = !active;
   assign link_held     = injected;
+  assign took          = best_took;
 
 endmodule
