@@ -50,6 +50,18 @@ def directed_tiles():
         tiles.append(body + b"aaaaaaaa")
     tiles.append(workload.run_tile(64))
     tiles.append(b"aaaQRST")
+
+    # Six unmatched bytes and a 3-byte match end each tile. The head looks up
+    # the match from its second guess slot, filled while the first held a
+    # guess, on engine 1 for the first tile and on engine 0 for the second.
+    for size, seed in ((822, "tail-6"), (933, "tail-9")):
+        body = workload.text_tile(size, seed, 0.3)
+        tail = bytes(random.Random(seed).sample(range(128, 256), 6))
+        tile = body + tail + body[-50:-47]
+        last = [token for block in engine.tokenize(tile, *DEFAULT) for token in block][-1]
+        if last[:2] != ("match", 3):
+            raise ValueError(f"{seed}: the tile does not end in a 3-byte match")
+        tiles.append(tile)
     return tiles
 
 
