@@ -249,7 +249,9 @@ we inverted the condition for one item symbol at a time. Symbols 0 to
 every run before the ``config_c`` case was added. Survivor 97 is the
 one described in ``runs/005_fanout_and_repair.rst``, drawn again. The
 check of ``3b8865d``, with the input register, left survivors 6, 100,
-102 and 108, each already in the table.
+102 and 108, each already in the table. The check of ``eee6e02``, after
+the throughput steps, left survivors 9, 91, 100 and 102. Its survivor 9
+is the earlier 6, and 91 is new.
 
 .. list-table::
    :header-rows: 1
@@ -266,13 +268,18 @@ check of ``3b8865d``, with the input register, left survivors 6, 100,
        after a fetch overwrites the fetched link of the waiting candidate.
        With two candidates a walk reads only the first link, which is the
        fetched value itself, so no earlier case could see it.
-   * - 6
+   * - 9 (6 in earlier draws)
      - engine 0, ``pair_open`` set instead of cleared at reset and tile
        start
-     - None. Every chain read is for an inserted position, whose link
-       write has already opened the pair in the real RTL too. Before that
-       write the mutant can only flush the old pair into a word that the
-       tile rewrites before it reads it, and delay a read by a cycle.
+     - None. A walk uses only the links of inserted positions, and the
+       first link write of the tile opens the pair in the real RTL too.
+       Before that write the mutant can only flush the old pair into a
+       word that the tile rewrites before it reads it, and delay a read
+       by a cycle. A read for an empty candidate (position 4095) can come
+       earlier and be answered from the old pair, but no walk uses that
+       answer. If the first link falls in the old pair's word, the other
+       lane keeps an old link instead of ``EMPTY`` until its own position
+       is inserted, and no walk reads it before then.
    * - 90
      - the builder's item-length write condition inverted for one item
        symbol
@@ -285,6 +292,27 @@ check of ``3b8865d``, with the input register, left survivors 6, 100,
        ``DIST_WAIT``, before ``ITEM_LOAD`` clears them, or in the next
        block's literal assignment, which waits until the header has been
        sent.
+   * - 91
+     - engine 0, the head's ``second_hashable`` set to 1 where the second
+       guess slot takes the position after a guess read
+       (``hashable_next`` stuck at 1), or in every cycle but a load of
+       the slot with the hashed slot taken
+     - None. ``hashable_next`` is 0 only when the tile length is known
+       and the position lies in the last two bytes or past the end. The
+       mutant reads and writes the table for such a position, but a walk
+       there has a limit of at most 2 bytes and takes only lengths above
+       2, and a second walk past the end is aborted by the decision that
+       ends the tile. A later lookup that finds the written-back position
+       is again in the last two bytes or past the end. The chain entry
+       that it writes also serves the position 4,096 bytes earlier, more
+       than 3,808 bytes behind every running walk, and ``tile_start``
+       clears the head's valid bits.
+       Only the cycles change (with the second reading, the stall counts
+       of ``bursts`` and ``config_b``). A third reading, in which the flag
+       takes ``hashable_next`` in every cycle but a load of the slot with
+       the hashed slot taken, clears the flag of a guess at the third
+       byte from the end while it waits in the slot. Tile 69 of
+       ``directed`` fails on it.
    * - 97
      - ``top_op_valid`` not cleared when the start op is taken in
        ``E_START``
@@ -296,8 +324,8 @@ check of ``3b8865d``, with the input register, left survivors 6, 100,
      - None. A link answer that finds the compare port busy is marked
        wanted and issued by ``load`` a cycle later with the same window,
        lookahead and limit. Only the cycle changes (``workload`` gives
-       0.2419 instead of 0.2459 byte a cycle), and the tokens do not
-       depend on timing.
+       0.3077 instead of 0.3128 byte a cycle on ``eee6e02``), and the
+       tokens do not depend on timing.
    * - 102
      - the table's ``start`` clears ``items_ready`` in every phase
      - None. ``header_start`` comes only from ``E_START``, after
@@ -318,9 +346,9 @@ check of ``3b8865d``, with the input register, left survivors 6, 100,
        tile had enough 9-bit codes to reach 384.
 
 Every "none" above is our reasoning from the RTL and the specification,
-not a proof. A floor on the ``workload`` rate at 0.245 would kill
-survivor 100, but it would also fail on any later change that costs
-0.4% of the engine rate, so we did not add one.
+not a proof. A floor on the ``workload`` rate would kill survivor 100,
+but it would also fail on any later change that costs 1.6% of the engine
+rate, so we did not add one.
 
 With these cases, ``signoff run signoff/moco_cmp.toml --only mutants``
 on ``1400ed3`` passed in 1,706 s (``build/signoff/mut_tb2``). Of the 52
@@ -328,3 +356,19 @@ mutants it ran, 46 were caught, 2 were classed as equivalent by the tool
 (108 among them) and 4 survived: 6, 97, 100 and 102, each listed above
 with the reason no test can see it. Survivors 2, 90 and 109 are caught
 by run ``config_b``.
+
+The same check on ``eee6e02`` passed with 29 of 30 mutants caught, and
+17 of 20 in the control group with 2 proved equivalent. We applied
+survivors 9, 91, 100 and 102 by hand to copies of that RTL, with the
+engine-level ones in a renamed copy of the engine used by the named
+engine only, and each passed all ten bench runs (``tb/run.sh``). For 91
+we built three readings, and all three passed. The two in the table
+change no tokens. The third now fails run ``directed`` on the two tiles
+added at the end of that case (tile 69, output byte 283 of 556). Each of
+these tiles ends in six unmatched bytes and a 3-byte match, and with the
+bench's timing for seed 1 the head serves the lookup of that match from
+its second guess slot, on engine 1 for tile 68 and on engine 0 for tile
+69. A change of timing in the head can move that lookup out of the slot,
+so the tiles must be checked again against the third reading after such
+a change. They add about 5 µs of simulated time to the ``directed`` run
+(108 to 113 µs), and on the real RTL every run still passes.
