@@ -40,7 +40,7 @@ rest on the SRAM macros' typical-only views are estimates.
 | target | specification | measured | status |
 |---|---|---|---|
 | function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass on commit `3b8865d`, and again on `298d4b5` with the 122 runs of `tb/power_up.sh` and the engine, Huffman builder and back-end unit benches; every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states; gate-level runs from three random starts and from all ones pass on run 013's synthesized and final netlists, and the final netlist is proved equal to the synthesized one (whole sign-off run on run 013); sign-off's comparison of the final netlist with the RTL finds 9,466 of 39,368 registers whose next states differ, because synthesis recoded the state machines to one-hot bits under the RTL's register names; synthesis keeps the RTL encoding since `eb91def`, not yet through sign-off | **open** |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% of lines, 97.4% of branches, 96.7% and 90.0% of mutants in the whole sign-off run on run 013; survivors 6, 100, 102 and 108 of the earlier draw each have their reasoning in `doc/design_review.rst` (Mutants) | met |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% of lines, 97.6% of branches, 96.7% (29 of 30) and 85.0% (17 of 20, 2 proved equivalent) of mutants in `signoff run --only design,bench,coverage,mutants` on `eee6e02`; survivors 9, 91, 100 and 102 of that draw each have a test or their reasoning in `doc/design_review.rst` (Mutants); 99.1%, 97.4%, 96.7% and 90.0% in the whole sign-off run on run 013 | met on RTL |
 | engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`); 0.3128 on branch `integ2` (`298d4b5`), 0.3058 over eight seeds and 0.2928 on the lowest; 0.357 on the engine unit bench's sustained set on `3b8865d` and 0.402 on `integ2`, and 0.330 on the workload tiles alone (`doc/engine.rst`) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
 | size | about 48,000 placed instances | 209,718 placed standard cells in run 013's final database; 176,487 cells without buffers and ties (196,037 synthesized) against the 144,000 that sign-off allows, in the whole sign-off run on run 013; 134,190 cells without buffers and ties in the whole synthesis of the clock gates and inverted storage (`cceed45`) and 137,399 with the throughput changes merged (`integ2`, `298d4b5`), not yet through sign-off | **missed** |
