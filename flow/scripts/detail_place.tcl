@@ -10,28 +10,6 @@ check_constraints
 set_assigned_transition 30 [all_registers -clock_pins]
 estimate_parasitics -placement
 
-# CLOCK NETS
-# The setup repair split the Huffman builder's gated row clock twice in
-# runs 014 and 016 (split loads). The tree builder took the two buffers as
-# sinks of that clock and built a tree of its own behind each, and in
-# run 014 sign-off found hold at SS -113 ps into flip-flops behind one of
-# them. Every net that reaches a clock pin is held for the repairs of this
-# stage.
-set clock_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      $net setDoNotTouch 1
-      lappend clock_nets $net
-      break
-    }
-  }
-}
-puts "placement repair: [llength $clock_nets] clock nets held"
-
 # Each repair move retimes the whole design, about 2.5 s at 200,000
 # instances, and the stock repair of every failing endpoint had not ended
 # after 50 minutes on run 005, so the repair works on the worst endpoint
@@ -50,9 +28,6 @@ repair_timing -setup -repair_tns 0 -max_passes 150 -skip_last_gasp -max_utilizat
 report_stage "second placement repair"
 detailed_placement
 check_placement -verbose
-foreach net $clock_nets {
-  $net setDoNotTouch 0
-}
 
 estimate_parasitics -placement
 report_stage "detailed placement"
