@@ -6,6 +6,34 @@ check_constraints
 
 set block [ord::get_db_block]
 
+# BUFFERS ON CLOCK NETS
+# The setup repair at placement split the Huffman builder's gated row
+# clock twice in runs 014 and 016. The tree builder took the two buffers as
+# sinks and built a tree of its own behind each, and sign-off on run 014
+# found hold at SS -113 ps into flip-flops behind one of them. Holding the
+# clock nets during that repair stopped it at its first move (run 017), so
+# every buffer that drives a clock pin is removed before the tree is built.
+set clock_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  foreach sink [[$output getNet] getITerms] {
+    if {[$sink isInputSignal] && [[$sink getMTerm] getSigType] eq "CLOCK"} {
+      lappend clock_buffers [$inst getName]
+      break
+    }
+  }
+}
+puts "cts: [llength $clock_buffers] buffers removed from clock nets: [lrange $clock_buffers 0 9]"
+if {[llength $clock_buffers]} {
+  remove_buffers [get_cells $clock_buffers]
+}
+
 # SRAM CLOCK PINS
 # The tree builder puts macros on a tree of their own, which clocks them well
 # ahead of the registers that they talk to. Their clock pins are taken off the
