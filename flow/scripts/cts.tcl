@@ -29,9 +29,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "cts: [llength $clock_buffers] buffers removed from clock nets: [lrange $clock_buffers 0 9]"
+# remove_buffers takes names, and with none it removes every buffer of the
+# design, so the count is checked afterwards.
+puts "cts: [llength $clock_buffers] buffers on clock nets: [lrange $clock_buffers 0 9]"
 if {[llength $clock_buffers]} {
-  remove_buffers [get_cells $clock_buffers]
+  set before [llength [$block getInsts]]
+  remove_buffers {*}[lmap name $clock_buffers {string map {[ \\[ ] \\]} $name}]
+  set removed [expr {$before - [llength [$block getInsts]]}]
+  if {$removed != [llength $clock_buffers]} {
+    error "cts: $removed buffers removed, [llength $clock_buffers] expected"
+  }
 }
 
 # SRAM CLOCK PINS
