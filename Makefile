@@ -53,7 +53,7 @@ $(TECH)/tech.tcl $(TECH)/layer_rc.tcl: $(TECH)/tech.mk ;
 tech: $(TECH)/tech.mk
 
 # SYNTHESIS
-$(eval $(call stamp,synth,$(TECH)/tech.mk flow/config.mk flow/scripts/synth_state_encoding.tcl constraints/func.sdc $(MOCO_RTL_FILES)))
+$(eval $(call stamp,synth,$(TECH)/tech.mk flow/config.mk flow/scripts/synth_canonicalize.tcl constraints/func.sdc $(MOCO_RTL_FILES)))
 $(ORFS_RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	@mkdir -p $(LOGS)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \

@@ -19,9 +19,11 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
-# State machines keep the RTL's encoding. SYNTH_ARGS = -nofsm would not do
-# it, because the hierarchical flow's first synth pass runs without SYNTH_ARGS.
-export SYNTH_CANONICALIZE_TCL = $(MOCO_ROOT)/flow/scripts/synth_state_encoding.tcl
+# Small memories are mapped to flip-flops before the coarse passes, and state
+# machines keep the RTL's encoding. SYNTH_ARGS = -nofsm would not do the
+# second, because the hierarchical flow's first synth pass runs without
+# SYNTH_ARGS.
+export SYNTH_CANONICALIZE_TCL = $(MOCO_ROOT)/flow/scripts/synth_canonicalize.tcl
 
 # The packer's reorder buffers are flip-flop arrays of 8,192 bits, as planned,
 # above the stock 4,096-bit guard against unmapped memories.
