@@ -39,7 +39,7 @@ rest on the SRAM macros' typical-only views are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass on commit `3b8865d`, and again on `298d4b5` with the 122 runs of `tb/power_up.sh` and the engine, Huffman builder and back-end unit benches; every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states; gate-level runs from three random starts and from all ones pass on run 013's synthesized and final netlists, and the final netlist is proved equal to the synthesized one (whole sign-off run on run 013); sign-off's comparison of the final netlist with the RTL finds 9,466 of 39,368 registers whose next states differ, because synthesis recoded the state machines to one-hot bits under the RTL's register names; synthesis keeps the RTL encoding since `eb91def`, not yet through sign-off | **open** |
+| function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass on commit `3b8865d`, and again on `298d4b5` with the 122 runs of `tb/power_up.sh` and the engine, Huffman builder and back-end unit benches; every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states; gate-level runs from three random starts and from all ones pass on run 013's synthesized and final netlists, and the final netlist is proved equal to the synthesized one (whole sign-off run on run 013); sign-off's comparison of the final netlist with the RTL finds 9,466 of 39,368 registers whose next states differ, because synthesis recoded the state machines to one-hot bits under the RTL's register names; synthesis keeps the RTL encoding since `eb91def`; the rtl check alone on run 016 (RTL of `eee6e02`) fails 423 of 40,402, 358 of them dispatcher flip-flops that the memory passes of synthesis had misnamed, and synthesis maps small memories before those passes since `45bcdb7`, not yet through sign-off; the other 65 read registers that synthesis tied to constants (`signoff/pending`) | **open** |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% of lines, 97.4% of branches, 96.7% and 90.0% of mutants in the whole sign-off run on run 013; survivors 6, 100, 102 and 108 of the earlier draw each have their reasoning in `doc/design_review.rst` (Mutants) | met |
 | engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`); 0.3128 on branch `integ2` (`298d4b5`), 0.3058 over eight seeds and 0.2928 on the lowest; 0.357 on the engine unit bench's sustained set on `3b8865d` and 0.402 on `integ2`, and 0.330 on the workload tiles alone (`doc/engine.rst`) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
