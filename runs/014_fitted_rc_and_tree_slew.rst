@@ -1,5 +1,5 @@
-Run 014: fitted layer RC and the tree's slew changes, to global route
-=====================================================================
+Run 014: fitted layer RC and the tree's slew changes
+====================================================
 
 This run took the flow with its two changes since run 013 to global
 route, on the frozen RTL of ``3b8865d``: the M2 to M7 wire RC of the
@@ -66,9 +66,127 @@ scan stitching 5.4, placement repair 8.6, detailed placement 11.9, tree
 4.3, setup repair 15.8, hold at SS 9.9, hold at FF 37.7, global route
 and repair 43.9.
 
+Detailed route and sign-off timing
+----------------------------------
+
+The build folder was lost with the machine, so the run was built again
+from an empty folder at ``e7afa06``, whose flow up to the finishing stage
+is that of ``dce8464``. Every stage figure up to global route came out as
+before (-25.39 ps at detailed placement, -131.6 and -3.7 ps at global
+route). The router then took 48.8 min with ten threads, peaked at
+29.3 GB and ended with no violation (63,638, 9,255, 7,061, 172, 4 and 0
+violations in its iterations), and the wire came to 1,865,137 um. Fill
+and GDS followed in 4 minutes.
+
+.. image:: route_14.png
+   :width: 400
+
+``signoff run signoff/moco_cmp.toml --only timing -j 2`` on the final
+views (``build/signoff/timing014``) gave, against run 013's whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 013
+     - run 014
+   * - setup at SS (ps, endpoints, TNS ns)
+     - -59.4, 24, 0.42
+     - -47.5, 311, 2.46
+   * - hold at SS (ps, endpoints)
+     - -10.0, 90
+     - -113.4, 1,119
+   * - hold at TT (ps, endpoints)
+     - -21.0, 337
+     - -71.6, 1,229
+   * - hold at FF (ps, endpoints)
+     - -31.6, 829
+     - -49.0, 1,685
+   * - pins over the slew limit at SS, TT, FF
+     - 349, 2, 0
+     - 457, 16, 12
+   * - outputs over the capacitance limit
+     - 1 (23.8 fF)
+     - 1 (25.8 fF)
+
+The worst setup path is still the packer's ``released[6]`` to
+``word_data[5]``. The worst hold paths at every corner end on scan
+inputs of the Huffman builder's count rows, and the worst at SS reads:
+
+.. code-block:: text
+
+   launch  core_clk tree to group_first[5] CLK        0.6250
+   capture core_clk (in)                              0.1386
+           clkbuf_1_1_0_core_clk                      0.2207
+           u_rows_gate/gate_buffer3898 (BUFx12)       0.3259
+           u_rows_gate/u_icg/GCLK (ICGx1, 394 ps)     0.4848
+           clkbuf_1_1__f_.../rows_clk                 0.6316
+           split3884 (BUFx2, 190 ps)                  0.7023
+           clkbuf_leaf_8_net3876                      0.9176
+           row_count[2124] CLK                        0.9206
+   slack                                             -0.1134
+
+The capture clock passes ``split3884``, a buffer that the setup repair
+at detailed placement put on the row clock's net (``3_place.log``: one
+buffer to split loads in each of its two passes, both on
+``u_backend/u_huff_build/rows_clk``). The tree builder took the two
+split buffers as sinks of the row clock and built a tree of its own
+behind each (``Clock net "net3876" has 930 sinks``, ``Clock net "net"
+has 1859 sinks``), so those flip-flops are clocked about 300 ps after
+the core tree. The flow's own timing after the tree did not show this
+against the 10 ps hold margin at SS, and the cause of that has not been
+traced. The tree stage now removes every buffer that drives a clock pin
+before it builds the tree (``68cec92``, ``df3ff24``); holding the clock
+nets during the placement repair instead stopped that repair at its
+first move (run 017).
+
+Sign-off's clock check passed 18 of its 22 items, against 20 on run
+013. Two clock pins read over the 60 ps slew at TT in each mode (worst
+61.5 ps, ``u_engine1/u_token_writer/h1_address[1]``), where run 013 had
+12 up to 74.8 ps, so the tree's slew changes did their part. The new
+failures are port skew at SS and TT: three port registers in the
+Huffman builder (worst ``row_count[651]``) arrive 112 ps after the mean
+at SS against 62.5 ps allowed, and they sit behind the same split row
+clock.
+
+The stage margins of ``scripts/stage_margins`` against this sign-off
+(``build/stage_margins014``), as stage slack less sign-off slack on the
+500 worst setup endpoints at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - p50 (ps)
+     - p95 (ps)
+     - over 20 ps optimistic
+   * - placement (margin -62 ps)
+     - -5.7
+     - 16.8
+     - 100%
+   * - after the tree
+     - 16.6
+     - 32.1
+     - 29.0%
+   * - global route
+     - 45.6
+     - 57.9
+     - 100%
+
+So the fitted layer table did not bring the global route's estimate
+closer to sign-off: run 013 read 54.8 ps at p95 there, and this run
+57.9 ps. The table itself agrees with OpenRCX on this run's routed
+wires: ``scripts/layer_rc/layer_rc.py`` on the final database
+(``build/layer_rc014``) passes, with the least-squares fit over 207,847
+nets within 0.8% in R and C on every layer from M2 to M7, where run 013
+read +46.7% in R on M2. The optimism at global route therefore lies
+elsewhere than in the layer RC, for example in the global route's wire
+lengths or in the routed tree's skew, which have not been separated.
+
 Not done
 --------
 
-- Detailed route, fill and GDS have not run. The router needs about
-  30 GB, which the whole sign-off run beside it left no room for.
-- No sign-off group has run on this run.
+- No whole sign-off run, and no ECO on this run at the time of writing
+  (the ECO below).
+- The setup paths' optimism at global route has not been traced to wire
+  or cell delay.

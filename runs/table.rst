@@ -149,12 +149,32 @@ commit.
      - 30,030 (placement)
      - 219,934 (global route)
    * - :doc:`014_fitted_rc_and_tree_slew`
-     - ``dce8464`` (RTL of ``3b8865d``)
-     - global route
-     - -25.4 at placement; -29.4 after the tree; -3.7 at global route
-     - -10.1; -0.36; -0.006
-     - -0.3 FF (alone, after the tree)
+     - ``dce8464``, rebuilt at ``e7afa06`` (RTL of ``3b8865d``)
+     - GDS; sign-off timing group
+     - -25.4 at placement; -29.4 after the tree; -3.7 at global route; -47.5 in sign-off
+     - -10.1; -0.36; -0.006; -2.46 in sign-off
+     - -0.3 FF (alone, after the tree); -113.4 SS, -71.6 TT, -49.0 FF in sign-off
      - 0
-     - not run
+     - 0 router violations; sign-off DRC not run
      - not measured
      - 219,811 (global route)
+   * - :doc:`016_merged_rtl_and_clock_buffers` (run 016)
+     - ``eee6e02`` (RTL after the freeze)
+     - hold repair at FF
+     - -33.2 at placement; -16.5 after the tree
+     - -4.3; -0.064
+     - +9.3 SS, -0.6 FF (each alone, after the tree)
+     - not run
+     - not run
+     - 49,032 (after the tree)
+     - 187,895 (after the tree)
+   * - :doc:`016_merged_rtl_and_clock_buffers` (run 018)
+     - ``df3ff24``, from run 016's placement
+     - hold repair at FF
+     - -33.2 at placement; -12.0 after the tree
+     - -4.3; -0.050
+     - +9.3 SS, -0.6 FF (each alone, after the tree)
+     - not run
+     - not run
+     - 48,834 (after the tree)
+     - 186,212 (after the tree)

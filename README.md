@@ -11,42 +11,44 @@ the block on its own 1 GHz clock through two pipeline stages. The block is
 one flat level, `moco_cmp`, hardened in ASAP7 at 800 MHz with 13 SRAM
 macros.
 
-![Routed moco_cmp, run 013](runs/route_13.png)
+![Routed moco_cmp, run 014](runs/route_14.png)
 
-**The design is not signed off.** The RTL is frozen at commit `3b8865d`
-(see RTL freeze below). Run 013 (`runs/013_clean_build_to_gds.rst`) took
-that RTL from an empty build folder through synthesis, floorplan,
-placement, clock trees, global and detailed route with no router
-violation, fill and GDS. The whole `signoff run` on its views ended in
-SIGNOFF FAIL, on two pending rows (IR drop and the run record) that
-nothing failed under any more, and these rows are removed. It passed 21
-checks, DRC, LVS, IR drop, power, gate-level simulation, equivalence with
-the synthesized netlist and the constraint checks among them. Six are
-open: setup at -59.4 ps and hold at -31.6 ps (FF), 349 pins over the slew
-limit at SS, 12 clock pins over the 60 ps clock slew at TT, the netlist's
-comparison with the RTL, and the design's size. The engines run at 0.2455
-byte a cycle on the workload against the required 0.4, and the design has
-176,487 cells against the 144,000 that sign-off allows. Every open item is listed in
+**The design is not signed off.** The last whole `signoff run` is on
+run 013 (`runs/013_clean_build_to_gds.rst`), which took the RTL frozen at
+`3b8865d` from an empty build folder to GDS. It passed 21 checks, DRC,
+LVS, IR drop, power, gate-level simulation, equivalence with the
+synthesized netlist and the constraint checks among them, and left setup,
+hold, slew, clock slew, the comparison with the RTL and the size open.
+Run 014 (`runs/014_fitted_rc_and_tree_slew.rst`) routed the same RTL with
+the fitted layer RC and the tree's slew changes, and sign-off's timing
+group on it reads setup -47.5 ps and hold -113.4 ps at SS, the hold
+behind a buffer that the placement repair had put on a gated clock. The
+tree stage now removes such buffers. The RTL changes listed under RTL
+freeze bring synthesis to 139,308 cells against the 144,000 allowed and
+the engines to 0.3128 byte a cycle against the required 0.4; runs 016 and
+018 took them through the clock tree (`runs/016_merged_rtl_and_clock_buffers.rst`),
+and no run on them is routed yet. Every open item is listed in
 `signoff/pending`.
 
 ## Targets and results
 
 Measured figures come from the runs named in each row: run 013
-(`runs/013_clean_build_to_gds.rst`, commit `cef0fa0`) for the routed
-views and the whole sign-off run on them (`runs/signoff.csv`), and runs
-011 and 012 on the same frozen RTL of `3b8865d` for the earlier stages. Figures that
+(`runs/013_clean_build_to_gds.rst`, commit `cef0fa0`) for the whole
+sign-off run (`runs/signoff.csv`), run 014 (commit `e7afa06`, same RTL)
+for the routed views that sign-off's timing group judged, and runs 016
+and 018 for the RTL changes after the freeze. Figures that
 rest on the SRAM macros' typical-only views are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
 | function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass on commit `3b8865d`, and again on `298d4b5` with the 122 runs of `tb/power_up.sh` and the engine, Huffman builder and back-end unit benches; every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states; gate-level runs from three random starts and from all ones pass on run 013's synthesized and final netlists, and the final netlist is proved equal to the synthesized one (whole sign-off run on run 013); sign-off's comparison of the final netlist with the RTL finds 9,466 of 39,368 registers whose next states differ, because synthesis recoded the state machines to one-hot bits under the RTL's register names; synthesis keeps the RTL encoding since `eb91def`; the rtl check alone on run 016 (RTL of `eee6e02`) fails 423 of 40,402, 358 of them dispatcher flip-flops that the memory passes of synthesis had misnamed, and synthesis maps small memories before those passes since `45bcdb7`, not yet through sign-off; the other 65 read registers that synthesis tied to constants (`signoff/pending`) | **open** |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% of lines, 97.6% of branches, 96.7% (29 of 30) and 85.0% (17 of 20, 2 proved equivalent) of mutants in `signoff run --only design,bench,coverage,mutants` on `eee6e02`; survivors 9, 91, 100 and 102 of that draw each have a test or their reasoning in `doc/design_review.rst` (Mutants); 99.1%, 97.4%, 96.7% and 90.0% in the whole sign-off run on run 013 | met on RTL |
-| engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`); 0.3128 on branch `integ2` (`298d4b5`), 0.3058 over eight seeds and 0.2928 on the lowest; 0.357 on the engine unit bench's sustained set on `3b8865d` and 0.402 on `integ2`, and 0.330 on the workload tiles alone (`doc/engine.rst`) | **missed** |
+| engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`); 0.3128 in sign-off's bench group on `eee6e02` (`build/signoff/fn016`) and on branch `integ2` (`298d4b5`), 0.3058 over eight seeds and 0.2928 on the lowest; 0.357 on the engine unit bench's sustained set on `3b8865d` and 0.402 on `integ2`, and 0.330 on the workload tiles alone (`doc/engine.rst`) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
-| size | about 48,000 placed instances | 209,718 placed standard cells in run 013's final database; 176,487 cells without buffers and ties (196,037 synthesized) against the 144,000 that sign-off allows, in the whole sign-off run on run 013; 134,190 cells without buffers and ties in the whole synthesis of the clock gates and inverted storage (`cceed45`) and 137,399 with the throughput changes merged (`integ2`, `298d4b5`), not yet through sign-off | **missed** |
-| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -59.4 ps in the whole sign-off run on run 013 (24 endpoints in the packer and table, 0.42 ns in all), from -31.7 ps at detailed placement, -9.6 ps after the tree's repair and -4.0 ps at global route after repair; the ECO stage's repair reads -1.8 ps on sign-off's parasitics, and its routing stage stopped on a pin without access (DRT-1231) | **missed** |
-| control and fabric clocks | 400 MHz and 1.0 GHz | the whole sign-off run on run 013 passes 20 of the clock check's 22 items, the control clock's mean arrival among them, and finds 12 clock pins over 60 ps at TT in each mode (worst 74.8 ps, `u_engine1/u_token_writer/rf_ren` CLK); the tree of `ee79e14` reads 53.6 ps worst at TT on run 013's placement with placement parasitics, not yet routed | **missed** |
-| hold | at SS and FF | whole sign-off run on run 013: -10.0 ps at SS (90 endpoints), -21.0 ps at TT (337), -31.6 ps at FF (829), mostly scan inputs of the packer's slots; the ECO stage puts 986 hold buffers in front of failing endpoint pins and reads no hold failure at any corner on sign-off's parasitics, and its routing stage stopped on a pin without access (DRT-1231) | **missed** |
+| size | about 48,000 placed instances | 176,487 cells without buffers and ties (196,037 synthesized) against the 144,000 that sign-off allows in the whole sign-off run on run 013; the RTL changes under RTL freeze synthesize to 138,117 (run 016, `eee6e02`) and 139,308 with small memories mapped before the early passes (`45bcdb7`), by `scripts/cell_count.py`, not yet judged by sign-off; 187,895 instances after the hold repair in run 016 | **missed** |
+| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -47.5 ps in sign-off's timing group on run 014 (311 endpoints, 2.46 ns, packer `released[6]` to `word_data[5]`), from -25.4 ps at detailed placement and -3.7 ps at global route after repair; -59.4 ps in the whole sign-off run on run 013; the ECO stage's repair reads +8.0 ps at SS on run 014's sign-off parasitics after 19 resizes | **missed** |
+| control and fabric clocks | 400 MHz and 1.0 GHz | sign-off's clock check on run 014 passes 18 of 22 items; 2 clock pins over 60 ps at TT (61.5 ps; run 013: 12 up to 74.8 ps), and port skew of three Huffman builder port registers at 112 ps against 62.5 ps at SS, behind the split row clock that the tree stage now removes (`df3ff24`) | **missed** |
+| hold | at SS and FF | sign-off's timing group on run 014: -113.4 ps at SS (1,119 endpoints), -71.6 ps at TT (1,229), -49.0 ps at FF (1,685), worst behind the split row clock; whole run on run 013: -10.0, -21.0 and -31.6 ps; run 018 with the split buffers removed halves the hold TNS at SS before repair against run 016 (-134.0 against -258.5 ns) | **missed** |
 | port budgets | 500, 560, 1,100 and 500 ps | in the SDC against the mean clock arrival; `in_ready` now from a register, +132.6 ps at placement (run 011), where the tag compare missed by 78.1 ps at run 010's global route | not final |
 | outline | rectangle, height over width 1.1, 50% starting utilization | core 281.29 x 309.42 um, 1.100, 53.5% at global placement, 58% after the tree and at global route (run 013) | met |
 | pins | streams, AXI4-Lite, clocks on the west; bus in north, out south in bit order | `scripts/check_floorplan.py` passes on run 013 | met |
@@ -55,8 +57,8 @@ rest on the SRAM macros' typical-only views are estimates.
 | scan | eight chains, shift through every chain | `scripts/scan_shift` passes all eight chains on run 013's final netlist (330 s) | met |
 | static IR drop | 3% per rail | VDD 2.32% (16.2 mV) and VSS 2.67% (18.7 mV) in the whole sign-off run on run 013 | met |
 | DRC | no class of error beyond a stock block's | the whole sign-off run on run 013's GDS passes, on the 186 of 928 windows that its deck draws (88,532 markers in 15 rules that stock blocks break too, not judged); run 010's M6.W.2 and V7.M7.EN.1 at the grid's stacks are gone with the bounded stacks | met on the windows checked |
-| layer RC | within 5% of OpenRCX, M2 to M7 | run 013 against OpenRCX: R +46.7% on M2, +13.2% on M3, +10.2% on M4; C -7.6% on M3, +6.8% on M4, -23.0% on M7 (`scripts/layer_rc/README.rst`); the flow takes M2 to M7 from the table fitted on run 013 since `3d6c8a0`, not yet routed | **missed** |
-| stage margins | 95% of the 500 worst endpoints within 20 ps | run 013 against its sign-off: 95.2% of the endpoints over 20 ps optimistic at placement, 16.8% after the tree and 96.6% at global route with the margins of `flow/stage_margins.tsv`; margins of 19.7, 45.7 and 34.8 ps would pass (`scripts/stage_margins/README.rst`) | **missed** |
+| layer RC | within 5% of OpenRCX, M2 to M7 | run 014's routed database against OpenRCX: the flow's table, fitted on run 013, within 0.8% in R and C on every layer (`scripts/layer_rc`, `build/layer_rc014`); run 013 read +46.7% in R on M2 with the platform's table | met |
+| stage margins | 95% of the 500 worst endpoints within 20 ps | run 014 against its sign-off timing: p95 of stage slack less sign-off slack 16.8 ps at placement (margin -62 ps), 32.1 ps after the tree and 57.9 ps at global route, so every stage fails with the margins of `flow/stage_margins.tsv`; the fitted layer RC did not reduce the optimism at global route (run 013: 54.8 ps) | **missed** |
 
 ## RTL freeze
 
