@@ -4,10 +4,15 @@ design = "design.json"
 # Every tool's time-out is tripled for a flat block of 216,000 instances.
 patience = 3
 
+# The routed views are the finishing stage's, or the ECO's with
+# -D final=7_eco.
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/flow/orfs/results/asap7/moco_cmp/base/1_2_yosys.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/$final.odb"
+gds = "build/flow/$final.gds"
 
 [[mode]]
 name = "func"

@@ -165,6 +165,7 @@ reads it in place at build time.
     make gds                # fill, final views and the GDS
     make eco                # repair on sign-off's parasitics (ECO_SPEF_DIR, default build/signoff/moco_cmp/parasitics), then route the changed nets
     make signoff            # everything to the GDS, then signoff run and the project's own checks
+    signoff run signoff/moco_cmp.toml -D final=7_eco   # sign-off on the ECO's routed views instead of the finishing stage's
     bash tb/run.sh          # the ten testbench runs in Verilator
     bash tb/power_up.sh     # directed and reset runs from all-ones and 60 random power-up states
     bash tb/probe_tag_reuse.sh    # shows that the bench's tag monitor fails a source that reuses a tag early
