@@ -102,12 +102,18 @@ buffers, and the row clock got one tree of 3,718 sinks.
      - 187,895
      - 186,212
 
-Stage times of run 016 at four threads: synthesis 9.7 min, floorplan
-0.9, global placement 2.7, placement repair 3.5, detailed placement 7.9,
-tree 3.3, setup repair 10.6, hold at SS 6.0, hold at FF 11.2.
+Stage times of run 016 at four threads, from the logs' times: synthesis
+about 5 min, floorplan 0.7, global placement 2.7, placement repair 3.5,
+detailed placement 7.9, tree 3.3, setup repair 10.6, hold at SS 6.0,
+hold at FF 11.2.
 
-Run 018's global route was started after the hold repair and had not
-ended when this record was written.
+Run 018 reached global route with no overflow (M3 the fullest at
+49.7%) and 1,972,007 um of wire. Setup at SS read -53.8 ps before the
+repair and +2.9 ps after it (509 cells to SLVT, 5 buffers), with 186,312
+instances at 60% utilization. Stage times at four threads, from the logs'
+times: tree about 2.5 min, setup repair 6.6, hold at SS 3.6, hold at FF
+2.9, global route and repair 27.0. Detailed route did not start, because the ECO routing probe
+on run 014 held the memory that the router needs.
 
 Not done
 --------

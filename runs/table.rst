@@ -170,11 +170,11 @@ commit.
      - 187,895 (after the tree)
    * - :doc:`016_merged_rtl_and_clock_buffers` (run 018)
      - ``df3ff24``, from run 016's placement
-     - hold repair at FF
-     - -33.2 at placement; -12.0 after the tree
-     - -4.3; -0.050
+     - global route
+     - -33.2 at placement; -12.0 after the tree; +2.9 at global route
+     - -4.3; -0.050; 0
      - +9.3 SS, -0.6 FF (each alone, after the tree)
+     - 0
      - not run
-     - not run
-     - 48,834 (after the tree)
-     - 186,212 (after the tree)
+     - 48,844 (global route)
+     - 186,312 (global route)
