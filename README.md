@@ -25,9 +25,10 @@ group on it reads setup -47.5 ps and hold -113.4 ps at SS, the hold
 behind a buffer that the placement repair had put on a gated clock. The
 tree stage now removes such buffers. The RTL changes listed under RTL
 freeze bring synthesis to 139,308 cells against the 144,000 allowed and
-the engines to 0.3128 byte a cycle against the required 0.4; runs 016 and
-018 took them through the clock tree (`runs/016_merged_rtl_and_clock_buffers.rst`),
-and no run on them is routed yet. Every open item is listed in
+the engines to 0.3128 byte a cycle against the required 0.4; run 018 took
+them to global route with no overflow and +2.9 ps setup at SS after
+repair (`runs/016_merged_rtl_and_clock_buffers.rst`), and no run on them
+is routed yet. Every open item is listed in
 `signoff/pending`.
 
 ## Targets and results
