@@ -183,10 +183,61 @@ read +46.7% in R on M2. The optimism at global route therefore lies
 elsewhere than in the layer RC, for example in the global route's wire
 lengths or in the routed tree's skew, which have not been separated.
 
+ECO on sign-off's parasitics
+----------------------------
+
+The ECO routing stage of run 013 stopped on a pin without access
+(DRT-1231). A probe on this run's routed database put a hold buffer in
+front of 200 scan inputs, left their nets without wires and routed them
+in a new session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - guides
+     - result
+   * - all nets, as in run 013's ECO
+     - DRT-1231 in run 013 (not repeated here)
+   * - changed nets only, pin access first
+     - one short left after 60 iterations (M2, against an unchanged
+       Huffman builder net), 1,657 s
+   * - changed nets and nets with a pin within 3 um of their cells
+     - no violation, no net without wires, 1,337 s, 30.0 GB peak
+
+The ECO routing stage now works the third way (``e775dda``). The probe
+did not compare the wires of the nets that kept them before and after.
+
+The ECO stage (``eco.tcl`` of ``296087e``, with the hold margin and
+setup reserve in picoseconds) then ran on this run's final database with
+the SPEF of ``build/signoff/timing014``. Its own timing on those
+parasitics:
+
+.. code-block:: text
+
+   sign-off parasitics: setup SS -47.5 ps (311); hold SS -113.4 (1,119),
+                        TT -71.6 (1,228), FF -49.0 (1,678)
+   after setup repair:  setup SS +8.0 ps; hold SS -133.6 (1,244)
+   hold passes:         2,661, 1,282, 1,062 and 444 endpoints below 3 ps
+   after repair:        setup SS -13.1 ps (9); hold SS -47.1 (219),
+                        TT -25.9 (117), FF -15.0 (43); 4 slew pins
+   eco:                 5,449 hold buffers, 5,618 cells added,
+                        8,467 nets to route again
+
+Four hold passes are not enough for the paths behind the split row
+clock, which need several buffers each, and the new buffers' estimated
+wires cost setup. With 5,618 new cells spread over the die, the
+routing stage opened 156,912 nets to the router (the 8,467 changed nets'
+21,468 pins with their 3 um neighbours) and kept 56,620 as routed, so at
+this size the ECO route works nearly as a full route. Pin access took
+18.7 min at four threads, and the router's first iteration stood at
+7,748 violations at 60% when this record was written. The ECO has no
+routed result yet, and no sign-off group has timed it.
+
 Not done
 --------
 
-- No whole sign-off run, and no ECO on this run at the time of writing
-  (the ECO below).
+- No whole sign-off run on this run.
+- The ECO routing stage had not ended, so the ECO's result is neither
+  routed nor signed off.
 - The setup paths' optimism at global route has not been traced to wire
   or cell delay.
