@@ -44,7 +44,7 @@ rest on the SRAM macros' typical-only views are estimates.
 |---|---|---|---|
 | function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass on commit `3b8865d`, and again on `298d4b5` with the 122 runs of `tb/power_up.sh` and the engine, Huffman builder and back-end unit benches; every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states; gate-level runs from three random starts and from all ones pass on run 013's synthesized and final netlists, and the final netlist is proved equal to the synthesized one (whole sign-off run on run 013); sign-off's comparison of the final netlist with the RTL finds 9,466 of 39,368 registers whose next states differ, because synthesis recoded the state machines to one-hot bits under the RTL's register names; synthesis keeps the RTL encoding since `eb91def`; the rtl check alone on run 016 (RTL of `eee6e02`) fails 423 of 40,402, 358 of them dispatcher flip-flops that the memory passes of synthesis had misnamed, and synthesis maps small memories before those passes since `45bcdb7`, not yet through sign-off; the other 65 read registers that synthesis tied to constants (`signoff/pending`) | **open** |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% of lines, 97.6% of branches, 96.7% (29 of 30) and 85.0% (17 of 20, 2 proved equivalent) of mutants in `signoff run --only design,bench,coverage,mutants` on `eee6e02`; survivors 9, 91, 100 and 102 of that draw each have a test or their reasoning in `doc/design_review.rst` (Mutants); 99.1%, 97.4%, 96.7% and 90.0% in the whole sign-off run on run 013 | met on RTL |
-| engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`); 0.3128 in sign-off's bench group on `eee6e02` (`build/signoff/fn016`) and on branch `integ2` (`298d4b5`), 0.3058 over eight seeds and 0.2928 on the lowest; 0.357 on the engine unit bench's sustained set on `3b8865d` and 0.402 on `integ2`, and 0.330 on the workload tiles alone (`doc/engine.rst`) | **missed** |
+| engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`); 0.3128 in sign-off's bench group on `eee6e02` (`build/signoff/fn016`) and on `298d4b5`, 0.3058 over eight seeds and 0.2928 on the lowest; 0.357 on the engine unit bench's sustained set on `3b8865d` and 0.402 on `298d4b5`, and 0.330 on the workload tiles alone (`doc/engine.rst`) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
 | size | about 48,000 placed instances | 176,487 cells without buffers and ties (196,037 synthesized) against the 144,000 that sign-off allows in the whole sign-off run on run 013; the RTL changes under RTL freeze synthesize to 138,117 (run 016, `eee6e02`) and 139,308 with small memories mapped before the early passes (`45bcdb7`), by `scripts/cell_count.py`, not yet judged by sign-off; 187,895 instances after the hold repair in run 016 | **missed** |
 | core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -47.5 ps in sign-off's timing group on run 014 (311 endpoints, 2.46 ns, packer `released[6]` to `word_data[5]`), from -25.4 ps at detailed placement and -3.7 ps at global route after repair; -59.4 ps in the whole sign-off run on run 013; the ECO stage reads +8.0 ps at SS after its setup repair and -13.1 ps after its 5,449 hold buffers, on run 014's sign-off parasitics, and its routing had not ended | **missed** |
