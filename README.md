@@ -112,7 +112,7 @@ it.
   before its decision, and a link read is answered from the chain SRAM
   output in the cycle after the request (steps 21 to 28, `cc5488e`). The
   figure went to 0.3064.
-- Merge of the size and throughput changes (`integ2`). The merged RTL
+- Merge of the size and throughput changes. The merged RTL
   matches the throughput branch cycle for cycle on the ten testbench runs
   (`scripts/lockstep/run.sh rate`), and the pool entries and output
   registers took clock gates in it. The specification asks for at least
