@@ -13,7 +13,8 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", script] + sys.argv[1:])
 
 UTILIZATION = (0.47, 0.55)
-ASPECT = (1.09, 1.11)
+CORE_UM = (281.286, 309.420)
+MARGIN_UM = 1.080
 HALO_UM = 2.0
 BUS_SPAN_UM = (100.0, 200.0)
 MACRO_ORIENTATIONS = {"R0", "MY"}
@@ -90,11 +91,16 @@ def reaches_port(net, name, depth=0):
 
 def check_outline(block):
     core = block.getCoreArea()
+    die = block.getDieArea()
     width = um(core.dx(), block)
     height = um(core.dy(), block)
-    ratio = height / width
-    report("outline", ASPECT[0] <= ratio <= ASPECT[1],
-           f"core {width:.2f} x {height:.2f} um, height over width {ratio:.3f}")
+    margins = [um(core.xMin() - die.xMin(), block), um(core.yMin() - die.yMin(), block),
+               um(die.xMax() - core.xMax(), block), um(die.yMax() - core.yMax(), block)]
+    fixed = (abs(width - CORE_UM[0]) < 1e-3 and abs(height - CORE_UM[1]) < 1e-3
+             and all(abs(margin - MARGIN_UM) < 1e-3 for margin in margins))
+    report("outline", fixed,
+           f"core {width:.3f} x {height:.3f} um, die {um(die.dx(), block):.3f} x {um(die.dy(), block):.3f} um, "
+           f"fixed core {CORE_UM[0]:.3f} x {CORE_UM[1]:.3f} um with a {MARGIN_UM:.3f} um margin")
 
     cells = 0.0
     macros = 0.0

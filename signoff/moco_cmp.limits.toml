@@ -1,6 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+# Planned synthesized cells: twice the 140,000 that synthesis of the full
+# function gives at 8-byte compares, which replaced the first estimate of
+# 48,000 placed instances.
+cells = 280000
 
 [limits]
 ir_drop_pct = 3.0
@@ -100,3 +103,19 @@ min = 0.4
 figure = "throughput_margin"
 value = "bench_engine_bytes_per_cycle - (0.4 + 0.1 * (bench_compare_bytes - 8) / 8)"
 min = 0.0
+
+# OUTLINE
+# Fixed at RTL freeze: core 281.286 x 309.42 um at 50% of the frozen
+# netlist's cell and macro area, height over width 1.1, and a 1.08 um
+# margin on every side.
+
+[[goal]]
+figure = "die_area_um2"
+min = 88000
+max = 88600
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_height_um / die_width_um"
+min = 1.095
+max = 1.105

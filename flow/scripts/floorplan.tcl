@@ -12,7 +12,17 @@ set before [llength [$block getInsts]]
 remove_buffers
 puts "buffers: [expr {$before - [llength [$block getInsts]]}] removed, [llength [$block getInsts]] instances left"
 
-# AREA FROM SYNTHESIS
+# CORE OUTLINE
+# The outline is fixed since the RTL freeze, at 50% of the frozen netlist's
+# cell and macro area with height over width 1.1. The core is a whole number
+# of sites wide and of rows high, and the margin of four rows puts every
+# multiple of 2.16 um on a row boundary, which the macro placement relies on.
+set core_width 281.286
+set core_height 309.420
+set margin 1.080
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
@@ -25,19 +35,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-# CORE OUTLINE
-# The core is a whole number of sites wide and of rows high. The margin of
-# four rows puts every multiple of 2.16 um on a row boundary, which the
-# macro placement relies on.
-set utilization 0.50
-set aspect 1.1
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {0.054 * round(sqrt($core_area / $aspect) / 0.054)}]
-set core_height [expr {0.270 * round($aspect * $core_width / 0.270)}]
-set margin 1.080
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 puts [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um at %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
