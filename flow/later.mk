@@ -87,6 +87,7 @@ signoff: $(FLOW)/6_final.odb
 	@status=0; \
 	signoff run signoff/moco_cmp.toml -j 4 || status=1; \
 	bash scripts/xcheck/run.sh || status=1; \
+	bash tb/power_up.sh 60 || status=1; \
 	scripts/scan_shift/run.sh $(FLOW)/6_final.v $(FLOW)/scan_chains.txt $(FINAL_CHECKS)/scan_shift || status=1; \
 	python3 scripts/slvt_share.py $(FLOW)/6_final.odb || status=1; \
 	python3 scripts/check_floorplan.py $(FLOW)/3_global_place.odb || status=1; \

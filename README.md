@@ -168,7 +168,7 @@ reads it in place at build time.
     make signoff            # everything to the GDS, then signoff run and the project's own checks
     signoff run signoff/moco_cmp.toml -D final=7_eco   # sign-off on the ECO's routed views instead of the finishing stage's
     bash tb/run.sh          # the ten testbench runs in Verilator
-    bash tb/power_up.sh     # directed and reset runs from all-ones and 60 random power-up states
+    bash tb/power_up.sh     # directed and reset runs from all-ones and 60 random power-up states (make signoff); CI runs the first 4 states (tb/power_up.sh 4)
     bash tb/probe_tag_reuse.sh    # shows that the bench's tag monitor fails a source that reuses a tag early
     bash scripts/in_ready_cone.sh         # in_ready is driven by flops alone, no input in its cone
     bash scripts/in_ready_cone_probe.sh   # shows the cone check failing on a copy with in_tag in front of in_ready
