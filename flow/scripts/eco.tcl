@@ -205,5 +205,19 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $touched nets to route again"
+
+# CHANGED CELLS
+# The routing stage opens the wires that run over these cells.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]
+      || [list [[$inst getMaster] getName] {*}[$inst getLocation]] ne [dict get $cells_before $name]} {
+    lappend changed_cells $name
+  }
+}
+set channel [open $stage.changed_cells.txt w]
+puts $channel [join $changed_cells \n]
+close $channel
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, [llength $changed_cells] cells new, moved or resized, $touched nets to route again"
 write_db $::env(STAGE_OUT)

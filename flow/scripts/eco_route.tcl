@@ -6,12 +6,15 @@ set stage [file rootname $::env(STAGE_OUT)]
 # GUIDES
 # The router takes up every net that has guides and keeps the wires of the
 # others as they are. The repair stage left the nets that it changed
-# without wires. Their cells and the nets with a pin within 3 um of those
-# cells keep their guides, so that the router can move a neighbour's wire
-# out of the way. On run 014's routed database, 200 hold buffers routed
-# with guides on the changed nets alone ended on a short against an
-# unchanged net that the router could not move, and with the 3 um
-# neighbours they routed with no violation in 22 minutes.
+# without wires. A routed net whose M1 to M3 wires pass within 0.3 um of a
+# new, moved or resized cell keeps its guides too, so that the router can
+# move it off the cell's pins. On run 014's routed database, 200 hold
+# buffers routed with guides on the changed nets alone ended on a short
+# against an unchanged net that the router could not move. Opening every
+# net with a pin within 3 um of the changed nets' cells routed those 200
+# clean, but opened 156,912 nets for the 5,449 buffers of the full ECO,
+# since the unchanged drivers and loads of the changed nets counted as
+# sites too.
 set_routing_layers \
   -signal [join $::tech_signal_layers -] \
   -clock [join $::tech_clock_layers -]
@@ -19,56 +22,89 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $stage.congestion.rpt
 
 set block [ord::get_db_block]
-set reach 3000
+set changed_file [file rootname $::env(STAGE_IN)].changed_cells.txt
+if {![file exists $changed_file]} {
+  error "eco route: $changed_file is missing"
+}
+set channel [open $changed_file]
+set changed_cells [split [string trim [read $channel]] \n]
+close $channel
+
+# Site boxes are binned by 10 um so that each wire looks at its own bins only.
+set halo 300
+set bin 10000
 set sites {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-    continue
+foreach name $changed_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco route: changed cell $name is not in the database"
   }
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend sites [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set box [$inst getBBox]
+  set site [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  for {set bx [expr {[lindex $site 0] / $bin}]} {$bx <= [lindex $site 2] / $bin} {incr bx} {
+    for {set by [expr {[lindex $site 1] / $bin}]} {$by <= [lindex $site 3] / $bin} {incr by} {
+      dict lappend sites "$bx,$by" $site
+    }
   }
 }
 
-# Cells are binned by 10 um so that each site looks at its own bins only.
-set bins {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend bins "[expr {[$box xMin] / 10000}],[expr {[$box yMin] / 10000}]" $inst
-}
-set open_nets {}
-foreach site $sites {
-  lassign $site x0 y0 x1 y1
-  for {set bx [expr {($x0 - $reach) / 10000 - 1}]} {$bx <= ($x1 + $reach) / 10000} {incr bx} {
-    for {set by [expr {($y0 - $reach) / 10000 - 1}]} {$by <= ($y1 + $reach) / 10000} {incr by} {
-      if {![dict exists $bins "$bx,$by"]} {
+proc wire_over_sites {wire sites bin} {
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set layer [expr {$via eq "NULL" ? [[$shape getVia] getBottomLayer] : [$via getBottomLayer]}]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > 3} {
         continue
       }
-      foreach inst [dict get $bins "$bx,$by"] {
-        set box [$inst getBBox]
-        if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach
-            || [$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set open_nets [$net getId] 1
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+          if {![dict exists $sites "$bx,$by"]} {
+            continue
+          }
+          foreach site [dict get $sites "$bx,$by"] {
+            lassign $site sx0 sy0 sx1 sy1
+            if {$x1 >= $sx0 && $x0 <= $sx1 && $y1 >= $sy0 && $y0 <= $sy1} {
+              return 1
+            }
           }
         }
       }
     }
   }
+  return 0
 }
+
+set unrouted 0
+set opened 0
 set kept 0
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && ![dict exists $open_nets [$net getId]]} {
+  set wire [$net getWire]
+  if {[$net isSpecial]} {
+    continue
+  } elseif {$wire eq "NULL"} {
+    incr unrouted
+  } elseif {[wire_over_sites $wire $sites $bin]} {
+    incr opened
+  } else {
     $net clearGuides
     incr kept
   }
 }
-puts "eco route: [dict size $open_nets] nets open to the router around [llength $sites] pins, $kept kept as routed"
+puts "eco route: $unrouted nets without wires, $opened routed nets over [llength $changed_cells] changed cells opened, $kept kept as routed"
 
 # ROUTING
 route_details $stage
