@@ -216,6 +216,200 @@ reaches 0.490 with 16-byte compares and 0.477 with 8. The compare width
 matters little here, because 1.7 compares are made per walk and most end
 in the first one.
 
+Bound from the SRAM ports
+-------------------------
+
+The estimate above and the RTL both take the visits in series. To see
+how far any schedule could go with the present macros, we count the SRAM
+accesses that the workload's tokens need on each port of one engine. A
+port makes one access a cycle, so a port that needs ``a`` accesses per
+input byte holds the engine to ``1 / a`` byte a cycle, whatever the order,
+latency and overlap of the accesses. The lowest of these is the bound.
+The figures below come from commit ``9ec53ce``::
+
+   python3 scripts/port_bound.py
+
+The script reads the ``workload`` case set from ``tests/cases``, which
+holds the tiles of ``make_cases.workload_tiles()`` at candidate limit 2,
+nice length 32 and lazy matching. It runs ``engine.tokenize`` on each tile
+with a matcher that counts every lookup and walk, at 8-byte compares
+(``COMPARE_BYTES``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - use in each engine
+     - ports
+   * - ``fakeram_256x64``
+     - head table, window even bank, window odd bank
+     - one read or write a cycle (``ce_in``, ``we_in``, ``addr_in``)
+   * - ``fakeram7_2048x39``
+     - chain, token buffer
+     - one read or write a cycle
+   * - ``fakeregfile_128x64``
+     - symbol counts
+     - one read and one write a cycle (``raddr_in``, ``waddr_in``)
+
+We assume:
+
+- Every port makes at most one access a cycle. A write also returns the
+  old word at its own address, which no other access can use. The 256x64
+  macro has no write mask, so a head write-back carries the whole word
+  that its lookup read.
+- Only the accesses that the tokens need are counted. A schedule can do
+  without the RTL's speculative accesses (second walks that are stopped,
+  dropped guess reads, peek lookups released without a write-back,
+  first-link fetches and start link reads that the walk does not use), so
+  the RTL's own port loads are higher than these.
+- The engine holds no copy of SRAM words beyond those of the RTL, which
+  are the head table's valid flags and the chain's open pair. A lookup
+  into a word whose flag is clear needs no read, although the RTL makes
+  one. Candidate bytes are read from the window banks, also while they
+  still lie in the lookahead.
+
+Each visit is counted as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - reads
+     - writes
+   * - head table
+     - one per lookup into a word whose flag is set
+     - one per lookup
+   * - chain
+     - one link for every compared candidate that the walk goes past,
+       and the link that ends a walk as invalid, unless it lies in the
+       open pair
+     - one per pair word of inserted positions, except the pair left
+       open at the end of a tile
+   * - window bank
+     - one per compare in each bank, as ``moco_window`` reads them, or
+       only in the banks that hold the bytes the compare must examine
+     - one per 16-byte row
+   * - token buffer
+     - one per token, by the back end
+     - one per token
+   * - count file
+     - one per literal and two per match, and 64 back-end reads a block
+     - one per literal and two per match, and 64 clears a block
+
+The lazy visit of ``p + 1`` walks with the pending rule and is counted as
+a walk of its own. Its lookup was made at the visit of ``p``, as at every
+visit without a pending match, and is among the lookups. A lookup is the
+only way to insert a position, and the insertion rule decides later
+candidates, so no schedule can leave one out.
+
+The model's run of the workload tiles gives this mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - literals per byte
+     - 0.4295
+   * - matches per byte
+     - 0.1001
+   * - match length
+     - mean 5.70, median 3, 88.1% at 8 bytes or less, 6.2% over 16
+   * - positions inserted per match
+     - 1.996
+   * - lookups per byte
+     - 0.6292, of which 0.6091 into a word whose flag is set
+   * - walks without a pending match, per byte
+     - 0.5251, with 0, 1 and 2 candidates in 12.1%, 10.8% and 77.1%,
+       1.703 compares and 0.876 link reads each
+   * - lazy walks of ``p + 1``, per byte
+     - 0.1016, with 0, 1 and 2 candidates in 4.4%, 9.9% and 85.7%,
+       1.937 compares and 0.930 link reads each
+   * - chain pair writes per byte
+     - 0.3643 (15 link reads in all served by the open pair)
+   * - window rows per byte
+     - 0.0626
+   * - blocks
+     - 61
+
+and these port loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - reads per byte
+     - writes per byte
+     - accesses per byte
+     - bound (byte/cycle)
+   * - head table
+     - 0.6091
+     - 0.6292
+     - 1.2382
+     - **0.808**
+   * - chain
+     - 0.5546
+     - 0.3643
+     - 0.9189
+     - 1.088
+   * - window bank, both banks a compare
+     - 1.0908
+     - 0.0626
+     - 1.1534
+     - 0.867
+   * - window bank, banks that hold the bytes (even, odd)
+     - 0.6032, 0.6026
+     - 0.0626
+     - 0.6658, 0.6651
+     - 1.502, 1.503
+   * - token buffer
+     - 0.5296
+     - 0.5296
+     - 1.0592
+     - 0.944
+   * - count file, read port
+     - 0.6669
+     -
+     - 0.6669
+     - 1.499
+   * - count file, write port
+     -
+     - 0.6669
+     - 0.6669
+     - 1.499
+
+No schedule with these macros can pass 0.808 byte a cycle on this
+workload, and the limit is the head table's port. That is 2.02 times the
+0.4 that the specification asks for at 8-byte compares, and the RTL's
+0.3128 on seed 1 is 39% of it. Every inserted position costs the head
+table a read and a write-back, so a run of literals is held to 0.5 byte a
+cycle, as the specification's budget says. The mean lies higher because
+a match of 5.7 bytes inserts only two positions. With the reads that the
+RTL makes into words whose flag is clear, the head table allows 0.795.
+The ports therefore do not rule out 0.4 at this mix, and the RTL's
+shortfall lies in its schedule. If the compare of ``moco_window``, which
+reads both banks, is kept, the window banks come next at 0.867.
+
+The bound covers the engine's SRAM ports alone. The back end, which both
+engines share and which this page takes at its budget, and the
+lookahead's read port, which is built from flip-flops, are outside it.
+
+Shared head read
+~~~~~~~~~~~~~~~~
+
+The head table keeps four buckets in a word chosen by the hash, so ``x``
+and ``x + 1`` fall into one word only by chance (298 of the 30,735 pairs
+below). The RTL hashes both positions from one lookahead read
+(:doc:`engine`, Throughput, step 21) but reads the table once for each. Suppose that a
+lookup of ``x + 1`` could take the head read of ``x``, with consecutive
+inserted positions paired in insertion order (0.2928 pairs a byte, which
+include every lookup of ``p + 1`` made together with that of ``p``). The
+head table would then need 0.3327 reads and 0.6292 writes a byte and
+allow 1.040 byte a cycle. The bound would move to 0.944, set by the token
+buffer's write and back-end read of every token, or to 0.867, set by the
+window banks, with compares that read both banks. The write-backs alone
+hold the head table to 1.589 byte a cycle.
+
 Limits of the estimate
 ----------------------
 
