@@ -160,6 +160,12 @@ puts "eco: $mended hold buffers, [llength $skipped] endpoints left for setup rea
 foreach name $skipped {
   puts "eco: hold left at $name"
 }
+
+# SLEW AFTER HOLD
+# On run 014 the hold buffers took the pins over their slew or capacitance
+# limit from 4 after the first repair to 123, mostly on the nets that the
+# buffers tap, so the design is repaired once more.
+repair_design
 report_eco "after repair"
 
 # LEGALIZATION
