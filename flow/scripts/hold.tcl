@@ -31,19 +31,15 @@ estimate_parasitics -placement
 report_stage "hold at $corner before repair"
 
 # REPAIR
-# Each pass visits every endpoint below the margin once. The 10 ps at SS
-# leave room for the difference between placement estimates and sign-off's
-# extracted timing. At FF the margin is 0, because a pass there is too slow for more: 7,824
-# endpoints of run 008 were below 10 ps at FF, and that session held the
-# worst and the total negative slack at -0.4 ps from its 2,500th endpoint
-# to its 3,340th, where it was stopped after 45 minutes, so the rest of
-# the pass worked on endpoints with positive slack. With a 3 ps margin run
-# 009 had 4,062 endpoints at FF and had reached the 450th 17 minutes after
-# the stage started.
-# Hold is repaired again on the routed database. Setup is checked at this
-# corner only, which binds at SS, so the fast session's buffers are
-# checked at SS by the next stage.
-set margin [expr {$corner eq "FF" ? 0 : 10}]
+# Each pass visits every endpoint below the margin once. The 10 ps at both
+# corners leave room for what routing and extraction change. Run 013,
+# repaired at 0 ps at FF, read -31.6 ps at FF in sign-off. Passes at FF
+# were once too slow for a margin (run 008 stopped after 45 minutes at
+# 2,500 of 7,824 endpoints), but run 018's FF pass over 4,693 endpoints
+# took three minutes. Hold is repaired again on the routed database.
+# Setup is checked at this corner only, which binds at SS, so the fast
+# session's buffers are checked at SS by the next stage.
+set margin 10
 
 # A hold buffer on the net from an input port to its port buffer delays
 # every load of the port. In run 010 one sat in front of in_tag[4]'s port
