@@ -75,6 +75,109 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
+# ONE ROOT
+# The tree builder gives the registers on the port's own net a tree beside
+# the tree of the clock gates, with a chain of delay buffers in front to
+# match the gated tree's latency, and the two meet only at the port. With
+# no common path, a hold check between them gets no reconvergence credit
+# for the derates on some 500 ps of each tree. Run 019 took 28,000 hold
+# buffers, 80% of them on scan inputs, and its global route overflowed. The
+# first buffer after the chain is hung on the gated tree at the same
+# arrival and the delay buffers are removed.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+proc rise_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}]
+}
+
+foreach port {core_clk fabric_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set chains {}
+  set trees {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match delaybuf_* [[$iterm getInst] getName]]} {
+      lappend chains [$iterm getInst]
+    } else {
+      lappend trees [$iterm getInst]
+    }
+  }
+  if {[llength $chains] == 0} {
+    continue
+  }
+  if {[llength $trees] != 1} {
+    error "cts: $port drives [llength $trees] trees besides its delay chains"
+  }
+
+  # Nets of the gated tree's upper levels, with their arrivals
+  set candidates {}
+  set front [list [[[lindex $trees 0] findITerm Y] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      set driver [$net getFirstOutput]
+      dict set candidates [$net getName] [rise_arrival [[$driver getInst] getName]/Y]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+
+  foreach first $chains {
+    set chain {}
+    set inst $first
+    while {$inst ne "NULL" && [string match delaybuf_* [$inst getName]]} {
+      lappend chain $inst
+      set inst [single_load [[$inst findITerm Y] getNet]]
+    }
+    if {$inst eq "NULL"} {
+      error "cts: the delay chain from [$first getName] branches"
+    }
+    set head [$inst findITerm A]
+    set wanted [rise_arrival [$inst getName]/A]
+    set best ""
+    dict for {name arrival} $candidates {
+      if {$best eq "" || abs($arrival - $wanted) < abs([dict get $candidates $best] - $wanted)} {
+        set best $name
+      }
+    }
+    set error_ps [expr {[dict get $candidates $best] - $wanted}]
+    if {abs($error_ps) > 20.0} {
+      error [format "cts: no gated tree net within 20 ps of %.1f ps for %s" $wanted [$inst getName]]
+    }
+    set chain_nets [lmap buffer $chain {[$buffer findITerm Y] getNet}]
+    $head disconnect
+    $head connect [$block findNet $best]
+    foreach buffer $chain {
+      odb::dbInst_destroy $buffer
+    }
+    foreach net $chain_nets {
+      odb::dbNet_destroy $net
+    }
+    puts [format "cts: %s moved onto %s (%+.1f ps), %d delay buffers removed" \
+      [$inst getName] $best $error_ps [llength $chain]]
+  }
+}
+estimate_parasitics -placement
+
 # SRAMS ONTO THE REGISTER TREE
 # Each SRAM clock pin joins the leaf net nearest to it among the leaves below
 # its former clock net, so it is clocked with its neighbouring registers.
@@ -165,10 +268,6 @@ puts "cts: $upsized SRAM leaf drivers with two SRAM pins set to $::tech_cts_root
 # the first branch that is no later than the mean core arrival less the
 # control tree's own delay, and delay buffers make up the rest. The arrivals are read with the slow corner alone, because with both
 # loaded a generated clock takes the slow latency up to its source.
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
-
 proc mean_rise_arrival {pins} {
   set sum 0.0
   foreach pin $pins {

@@ -31,15 +31,14 @@ estimate_parasitics -placement
 report_stage "hold at $corner before repair"
 
 # REPAIR
-# Each pass visits every endpoint below the margin once. The 10 ps at both
-# corners leave room for what routing and extraction change. Run 013,
-# repaired at 0 ps at FF, read -31.6 ps at FF in sign-off. Passes at FF
-# were once too slow for a margin (run 008 stopped after 45 minutes at
-# 2,500 of 7,824 endpoints), but run 018's FF pass over 4,693 endpoints
-# took three minutes. Hold is repaired again on the routed database.
+# Each pass visits every endpoint below the margin once. The 10 ps at SS
+# leave room for what routing and extraction change. At FF the margin is 0.
+# Run 019 repaired FF at 10 ps as well and took 14,579 hold buffers at FF
+# against run 018's 4,630 at 0 ps, 28,077 in all, and its global route then
+# overflowed. What routing takes from hold at FF is left to the ECO.
 # Setup is checked at this corner only, which binds at SS, so the fast
 # session's buffers are checked at SS by the next stage.
-set margin 10
+set margin [expr {$corner eq "FF" ? 0 : 10}]
 
 # A hold buffer on the net from an input port to its port buffer delays
 # every load of the port. In run 010 one sat in front of in_tag[4]'s port
