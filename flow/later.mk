@@ -73,21 +73,115 @@ STA_FACTS ?= build/signoff/moco_cmp/timing/func/SS/sta.tsv
 stage_margins: $(FLOW)/3_place.odb $(FLOW)/4_4_hold_fast.odb $(FLOW)/5_1_global_route.odb
 	NUM_CORES=$(NUM_CORES) scripts/stage_margins/run.sh $(FLOW) $(STA_FACTS) build/stage_margins
 
+# HAND-OFF VIEWS
+# Every view comes from the routed database that sign-off judged, $(final)
+# as in signoff/moco_cmp.toml (make views final=7_eco for the ECO's), with
+# sign-off's parasitics of it, so sign-off must have run on that database
+# first. The Liberty sessions load one corner each and are the heavy part:
+# run with -j2 at most.
+final ?= 6_final
+VIEWS_DB ?= $(FLOW)/$(final).odb
+VIEWS_SPEF_DIR ?= build/signoff/moco_cmp/parasitics
+VIEWS := build/views
+VIEW_CORNERS := SS TT FF
+VIEW_CHECK := python3 scripts/views/check_views.py
+VIEW_SESSION := VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_SPEF_DIR=$(abspath $(VIEWS_SPEF_DIR)) \
+  openroad -no_init -threads 2 -exit
+VIEW_INPUTS := $(VIEWS_DB) $(VIEWS_DB:.odb=.gds) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_SPEF_DIR)/$(corner).spef)
+
+# A view is rebuilt when the content of the database, the GDS or the
+# parasitics changes, not only their time.
+$(eval $(call stamp,views,$(VIEW_INPUTS)))
+
+$(VIEWS_SPEF_DIR)/%.spef:
+	@echo "views: $@ is missing, run sign-off on $(VIEWS_DB) first or set VIEWS_SPEF_DIR"; exit 1
+
+# GDS
+$(VIEWS)/moco_cmp.gds: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS)
+	cp $(VIEWS_DB:.odb=.gds) $@
+	$(VIEW_CHECK) gds $@ moco_cmp
+
+# ABSTRACT AND NETLISTS
+$(VIEWS)/moco_cmp.lef $(VIEWS)/moco_cmp.v $(VIEWS)/moco_cmp_physical.v &: $(STAMPS)/views.sha flow/scripts/views_layout.tcl
+	@mkdir -p $(VIEWS)/logs
+	$(VIEW_SESSION) flow/scripts/views_layout.tcl > $(VIEWS)/logs/layout.log 2>&1 || { tail -20 $(VIEWS)/logs/layout.log; exit 1; }
+	$(VIEW_CHECK) netlist $(VIEWS)/moco_cmp.v $(VIEWS)/moco_cmp_physical.v
+	$(VIEW_CHECK) lef $(VIEWS)/moco_cmp.lef $(VIEWS)/moco_cmp.v
+
+# SDC
+# The reference registers of the port budgets are picked at TT as the flow's
+# SDC is read. Each written SDC is read back and compared with the flow's in
+# OpenSTA's own form: func exactly, shift with its own picks set aside,
+# because in shift the kit's clock gates pass no edge in OpenSTA and the
+# picks there see only part of the tree.
+VIEW_SDC := $(VIEWS)/sdc
+VIEW_SDC_SCRIPTS := flow/scripts/views_common.tcl flow/scripts/views_sdc.py $(TECH)/tech.tcl
+
+$(VIEW_SDC)/references.tsv $(VIEW_SDC)/ports.tsv $(VIEW_SDC)/func.tool.sdc &: $(STAMPS)/views.sha flow/scripts/views_sdc.tcl constraints/func.sdc $(VIEW_SDC_SCRIPTS)
+	@mkdir -p $(VIEW_SDC) $(VIEWS)/logs
+	VIEWS_SDC_DIR=$(abspath $(VIEW_SDC)) $(VIEW_SESSION) flow/scripts/views_sdc.tcl > $(VIEWS)/logs/sdc.log 2>&1 || { tail -20 $(VIEWS)/logs/sdc.log; exit 1; }
+
+$(VIEW_SDC)/shift.tool.sdc: $(STAMPS)/views.sha flow/scripts/views_sdc_read.tcl constraints/shift.sdc $(VIEW_SDC_SCRIPTS)
+	@mkdir -p $(VIEW_SDC) $(VIEWS)/logs
+	VIEWS_SDC_IN=$(abspath constraints/shift.sdc) VIEWS_SDC_OUT=$(abspath $@) $(VIEW_SESSION) flow/scripts/views_sdc_read.tcl > $(VIEWS)/logs/shift.tool.log 2>&1 || { tail -20 $(VIEWS)/logs/shift.tool.log; exit 1; }
+
+$(VIEWS)/moco_cmp_%.sdc: constraints/%.sdc $(VIEW_SDC)/references.tsv $(VIEW_SDC)/ports.tsv flow/scripts/views_sdc.py
+	python3 flow/scripts/views_sdc.py $< $(VIEW_SDC)/references.tsv $(VIEW_SDC)/ports.tsv $@
+	$(VIEW_CHECK) sdc $@
+
+$(VIEW_SDC)/func_model.sdc: constraints/func.sdc $(VIEW_SDC)/references.tsv $(VIEW_SDC)/ports.tsv flow/scripts/views_sdc.py
+	python3 flow/scripts/views_sdc.py $< $(VIEW_SDC)/references.tsv $(VIEW_SDC)/ports.tsv $@ --model
+
+$(VIEW_SDC)/%.views.sdc: $(VIEWS)/moco_cmp_%.sdc flow/scripts/views_sdc_read.tcl $(VIEW_SDC_SCRIPTS)
+	VIEWS_SDC_IN=$(abspath $<) VIEWS_SDC_OUT=$(abspath $@) $(VIEW_SESSION) flow/scripts/views_sdc_read.tcl > $(VIEWS)/logs/$*.views.log 2>&1 || { tail -20 $(VIEWS)/logs/$*.views.log; exit 1; }
+
+$(VIEW_SDC)/func.same: $(VIEW_SDC)/func.tool.sdc $(VIEW_SDC)/func.views.sdc
+	$(VIEW_CHECK) same $^ > $@
+
+$(VIEW_SDC)/shift.same: $(VIEW_SDC)/shift.tool.sdc $(VIEW_SDC)/shift.views.sdc
+	$(VIEW_CHECK) same $^ --any-reference > $@
+
+# LIBERTY
+# The model SDC has no driving cell on the clock ports, whose delay
+# write_timing_model would count into every arc.
+$(VIEWS)/moco_cmp_%.lib: $(STAMPS)/views.sha $(VIEW_SDC)/func_model.sdc $(VIEWS)/moco_cmp.v flow/scripts/views_liberty.tcl flow/scripts/views_common.tcl $(TECH)/tech.tcl
+	@mkdir -p $(VIEWS)/logs
+	VIEWS_CORNER=$* VIEWS_SDC_IN=$(abspath $(VIEW_SDC)/func_model.sdc) VIEWS_LIB_OUT=$(abspath $@) \
+	  $(VIEW_SESSION) flow/scripts/views_liberty.tcl > $(VIEWS)/logs/liberty_$*.log 2>&1 || { tail -20 $(VIEWS)/logs/liberty_$*.log; exit 1; }
+	$(VIEW_CHECK) liberty $@ $(VIEWS)/moco_cmp.v $* $(VIEW_SDC)/func_model.sdc signoff/moco_cmp.toml
+
+# SPEF
+$(VIEWS)/moco_cmp_%.spef: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS)
+	cp $(VIEWS_SPEF_DIR)/$*.spef $@
+	$(VIEW_CHECK) spef $@ moco_cmp
+
+VIEW_FILES := $(addprefix $(VIEWS)/moco_cmp,.gds .lef .v _physical.v _func.sdc _shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+.PHONY: views
+views: $(VIEW_FILES) $(VIEW_SDC)/func.same $(VIEW_SDC)/shift.same
+	@cat $(VIEW_SDC)/func.same $(VIEW_SDC)/shift.same
+	@ls -l $(VIEW_FILES)
+
 # WHOLE SIGN-OFF
-# Every stage is rebuilt as needed up to the GDS, then the sign-off command
-# and the project's own checks run on the final views. The floorplan check
-# reads the stitched placement, for which its utilization window is set.
+# Every stage is rebuilt as needed up to the GDS, then the sign-off command,
+# the hand-off views and the project's own checks run on the final views.
+# The floorplan check reads the stitched placement, for which its
+# utilization window is set.
 # Each check runs even after another has failed, and the target fails if
 # any did.
 FINAL_CHECKS := build/final_checks
 
 .PHONY: signoff
-signoff: $(FLOW)/6_final.odb
+signoff: $(FLOW)/$(final).odb
 	@mkdir -p $(FINAL_CHECKS)
 	@status=0; \
-	signoff run signoff/moco_cmp.toml -j 4 || status=1; \
+	signoff run signoff/moco_cmp.toml -j 4 -D final=$(final) || status=1; \
+	$(MAKE) views || status=1; \
 	bash scripts/xcheck/run.sh || status=1; \
-	scripts/scan_shift/run.sh $(FLOW)/6_final.v $(FLOW)/scan_chains.txt $(FINAL_CHECKS)/scan_shift || status=1; \
-	python3 scripts/slvt_share.py $(FLOW)/6_final.odb || status=1; \
+	scripts/scan_shift/run.sh $(FLOW)/$(final).v $(FLOW)/scan_chains.txt $(FINAL_CHECKS)/scan_shift || status=1; \
+	python3 scripts/slvt_share.py $(FLOW)/$(final).odb || status=1; \
 	python3 scripts/check_floorplan.py $(FLOW)/3_global_place.odb || status=1; \
 	exit $$status
