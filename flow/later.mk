@@ -133,6 +133,9 @@ $(VIEWS)/moco_cmp_%.sdc: constraints/%.sdc $(VIEW_SDC)/references.tsv $(VIEW_SDC
 $(VIEW_SDC)/func_model.sdc: constraints/func.sdc $(VIEW_SDC)/references.tsv $(VIEW_SDC)/ports.tsv flow/scripts/views_sdc.py
 	python3 flow/scripts/views_sdc.py $< $(VIEW_SDC)/references.tsv $(VIEW_SDC)/ports.tsv $@ --model
 
+$(VIEW_SDC)/func_undriven.sdc: constraints/func.sdc $(VIEW_SDC)/references.tsv $(VIEW_SDC)/ports.tsv flow/scripts/views_sdc.py
+	python3 flow/scripts/views_sdc.py $< $(VIEW_SDC)/references.tsv $(VIEW_SDC)/ports.tsv $@ --undriven-clocks
+
 $(VIEW_SDC)/%.views.sdc: $(VIEWS)/moco_cmp_%.sdc flow/scripts/views_sdc_read.tcl $(VIEW_SDC_SCRIPTS)
 	VIEWS_SDC_IN=$(abspath $<) VIEWS_SDC_OUT=$(abspath $@) $(VIEW_SESSION) flow/scripts/views_sdc_read.tcl > $(VIEWS)/logs/$*.views.log 2>&1 || { tail -20 $(VIEWS)/logs/$*.views.log; exit 1; }
 
@@ -164,6 +167,13 @@ VIEW_FILES := $(addprefix $(VIEWS)/moco_cmp,.gds .lef .v _physical.v _func.sdc _
 views: $(VIEW_FILES) $(VIEW_SDC)/func.same $(VIEW_SDC)/shift.same
 	@cat $(VIEW_SDC)/func.same $(VIEW_SDC)/shift.same
 	@ls -l $(VIEW_FILES)
+
+# CLOCK INSERTION AT THE PINS
+# Latency of every register and SRAM clock pin from the block's clock pins,
+# on the views' database and parasitics, one corner a session.
+.PHONY: clock_insertion
+clock_insertion: $(STAMPS)/views.sha $(VIEW_SDC)/func_undriven.sdc $(TECH)/tech.tcl
+	scripts/clock_insertion/run.sh $(VIEWS_DB) $(VIEWS_SPEF_DIR) $(VIEW_SDC)/func_undriven.sdc build/clock_insertion
 
 # WHOLE SIGN-OFF
 # Every stage is rebuilt as needed up to the GDS, then the sign-off command,

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: views_sdc.py MODE.sdc REFERENCES.tsv PORTS.tsv OUT.sdc [--model]"""
+"""Usage: views_sdc.py MODE.sdc REFERENCES.tsv PORTS.tsv OUT.sdc [--undriven-clocks | --model]"""
 
 import fnmatch
 import re
@@ -83,6 +83,7 @@ def internal_clocks_to_port(lines, references):
 def main():
     args = [arg for arg in sys.argv[1:] if not arg.startswith("--")]
     model = "--model" in sys.argv[1:]
+    undriven = model or "--undriven-clocks" in sys.argv[1:]
     if len(args) != 4:
         fail(__doc__)
     source, references_path, ports_path, out = args
@@ -130,6 +131,7 @@ def main():
 
     if model:
         lines = internal_clocks_to_port(lines, references)
+    if undriven:
         clocks = set()
         for line in lines:
             found = re.match(r"^create_clock .*\[get_ports (\w+)\]$", line)
@@ -139,8 +141,8 @@ def main():
         edited = []
         for line in lines:
             if re.match(r"^set_driving_cell .*\[all_inputs\]$", line):
-                edited.append("# The clock ports have no driver, so that no arc of the timing model")
-                edited.append("# carries the driver's delay.")
+                edited.append("# The clock ports have no driver, so that neither the timing model's arcs")
+                edited.append("# nor the clock latencies carry the driver's delay.")
                 line = line.replace("[all_inputs]", port_list(inputs, ports))
             edited.append(line)
         if edited == lines:

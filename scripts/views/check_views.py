@@ -344,12 +344,17 @@ def written_lines(path, any_reference):
 
 
 def check_same(first, second, any_reference):
-    one, two = written_lines(first, any_reference), written_lines(second, any_reference)
-    if one != two:
-        for index, (left, right) in enumerate(zip(one + [""] * len(two), two + [""] * len(one))):
-            if left != right:
-                fail(f"the SDCs differ at command {index + 1}: {left[:80]!r} against {right[:80]!r}")
-    return f"{len(one)} commands alike" + (", reference registers aside" if any_reference else "")
+    # write_sdc dumps the constraints as held, with no command that overrides
+    # another, but lists some (the derates on library cells) in hash order,
+    # so the commands are compared as sets.
+    one, two = Counter(written_lines(first, any_reference)), Counter(written_lines(second, any_reference))
+    only_first, only_second = one - two, two - one
+    if only_first or only_second:
+        left = next(iter(only_first), "")
+        right = next(iter(only_second), "")
+        fail(f"the SDCs differ in {sum(only_first.values())} and {sum(only_second.values())} commands, "
+             f"first {left[:100]!r} against {right[:100]!r}")
+    return f"{sum(one.values())} commands alike" + (", reference registers aside" if any_reference else "")
 
 
 def check_gds(path, top):
@@ -475,7 +480,7 @@ BAD = [
      edit("good.sdc", "# DRIVERS", "source /opt/signoff/sdc.tcl\n# DRIVERS"), "sourced file"),
     ("SDC exception without reason", ["sdc", "good.sdc"],
      edit("good.sdc", "# The synchronizer samples the pin at any phase, so it has no hold check.\n", ""), "no written reason"),
-    ("SDCs that differ", ["same", "written_a.sdc", "written_b.sdc"], lambda folder: None, "differ at command"),
+    ("SDCs that differ", ["same", "written_a.sdc", "written_b.sdc"], lambda folder: None, "SDCs differ"),
     ("GDS with two top cells", ["gds", "good.gds", "good"], lambda folder: make_gds(folder, ["good", "stray"]), "top cells"),
     ("empty GDS", ["gds", "good.gds", "good"], empty("good.gds"), "missing or empty"),
 ]
