@@ -70,7 +70,7 @@ changes and never on a touched file alone. Logs go to
    * - ``synth``
      - ``orfs/.../1_synth.odb``
      - ORFS, ``flow/config.mk``
-     - hierarchical synthesis at SS with LVT, small memories mapped to
+     - hierarchical synthesis at the slow corner to LVT cells, small memories mapped to
        flip-flops first and the RTL's state encoding kept
        (``synth_canonicalize.tcl``)
    * - ``floorplan``
@@ -146,16 +146,18 @@ changes and never on a touched file alone. Logs go to
      - repair on sign-off's parasitics and the changed nets routed again
        (below)
 
-The first stage of each group reads ``constraints/func.sdc``, and from
-the tree on every stage reads it again with the tree built, so that the
-port budgets count from the mean clock arrival of that stage. ``make
-signoff`` builds up to ``6_final``, runs ``signoff run`` on it, writes the
-views and runs the project's own checks. Each step of it runs even after
+Every stage that times reads ``constraints/func.sdc``, and from the tree
+on it reads it with the tree built, so that the port budgets count from
+that stage's mean clock arrival. ``make signoff`` builds up to
+``$(final)`` (``6_final`` unless ``final=7_eco`` is given), runs ``signoff
+run`` on it, writes the views and runs the project's own checks. Each step of it runs even after
 another has failed.
 
 CI runs the flow up to ``place_global`` and the early sign-off on
-``3_global_place.odb``. The later stages take about three hours at four
-threads on this block (run 014), with up to 30 GB in the detailed route.
+``3_global_place.odb``. On run 014 the stages from the floorplan to
+global route took 138 minutes at four threads, the detailed route 48.8
+minutes at its ten threads with a peak of 29.3 GB, and fill and GDS 4
+minutes.
 
 Layer RC table
 --------------
@@ -248,7 +250,9 @@ sources are given as make variables, as for the test on run 014::
      - ``views_sdc.py`` from the flow's SDC, with the reference registers
        that ``views_sdc.tcl`` picks at TT
    * - ``moco_cmp_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - ``write_timing_model``, one corner a session (``views_liberty.tcl``)
+     - ``write_timing_model``, one corner a session (``views_liberty.tcl``),
+       from the func SDC with undriven clock pins and ``ctl_clk`` given
+       over to ``core_clk``
    * - ``moco_cmp_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - copies of sign-off's extraction
 
@@ -270,7 +274,20 @@ or malformed view:
 - the parasitics must annotate every driver with a load, and each SPEF
   must end on a whole net.
 
+With several corners loaded, ``write_timing_model`` gives every model
+the slow clock-to-output, and it counts a clock pin's driving cell into
+every arc, hence one corner a session and undriven clock pins. It also
+relates no arc to a clock generated inside the block, which left the
+whole AXI4-Lite port without arcs on run 014 until the model SDC let
+``ctl_clk`` give way to ``core_clk`` through the divider's gate.
+
 The views are rebuilt when the content of the database, the GDS or the
 parasitics changes. ``make signoff`` runs ``make views`` after
 ``signoff run``. ``python3 scripts/views/check_views.py --self-test``
 shows each check failing on an edited case, and CI runs it.
+
+``make clock_insertion`` measures the insertion delay and skew of every
+clock sink from the block's clock pins on the same database and
+parasitics, one corner a session (``scripts/clock_insertion``), and
+prints the table that ``doc/integration.rst`` quotes. ``python3
+scripts/views/pin_table.py DATABASE.odb`` lists the pins by edge.

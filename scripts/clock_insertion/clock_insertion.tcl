@@ -3,6 +3,7 @@ source $::env(MOCO_ROOT)/flow/scripts/views_common.tcl
 set corner $::env(CLOCK_CORNER)
 load_corner $corner
 read_parasitics $::env(VIEWS_SPEF_DIR)/$corner.spef
+set ::clock_tree_built 1
 read_constraints $::env(CLOCK_SDC)
 
 # SINKS

@@ -134,14 +134,14 @@ it.
 
 | path | content |
 |---|---|
-| `doc/` | specification (`spec.rst`), unit interfaces, engine, token writer, Huffman builder, back end, ports and registers (`interface.rst`), throughput estimate, design review |
+| `doc/` | specification (`spec.rst`), unit interfaces, engine, token writer, Huffman builder, back end, ports and registers (`interface.rst`), throughput estimate, design review, integration notes (`integration.rst`), flow (`flow.rst`) |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/sim/` holds simulation models of the three SRAM macros |
 | `model/` | Python reference model (engine, Huffman builder, back end), an independent GDeflate decoder, the workload generator, the throughput estimate, and the writer of the expected outputs in `tests/cases/` |
 | `tb/` | self-checking top-level testbench and its run script |
 | `tests/` | generated test cases, and the unit testbenches of the engine, token writer, Huffman builder and back end |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | technology set-up generated from the installed kit, the layer RC table fitted to OpenRCX (`flow/tech/layer_rc_fitted.tcl`, written by `scripts/layer_rc`), ORFS synthesis settings, and our own Tcl stages from floorplan to ECO |
-| `scripts/` | own checks: four-state reset check, `in_ready` cone, floorplan and scan targets, scan shift simulation through every chain, SLVT share, layer RC against OpenRCX, lockstep comparison against a reference commit, the unit synthesis, cell count and inverter site scripts, and cells and path depth of the engine alone (`scripts/engine_depth`) |
+| `scripts/` | own checks: four-state reset check, `in_ready` cone, floorplan and scan targets, scan shift simulation through every chain, SLVT share, layer RC against OpenRCX, lockstep comparison against a reference commit, the unit synthesis, cell count and inverter site scripts, cells and path depth of the engine alone (`scripts/engine_depth`), the hand-off view checks and pin table (`scripts/views`), and clock insertion at the sinks |
 
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and records |
@@ -165,7 +165,9 @@ reads it in place at build time.
     make route              # detailed route
     make gds                # fill, final views and the GDS
     make eco                # repair on sign-off's parasitics (ECO_SPEF_DIR, default build/signoff/moco_cmp/parasitics), then route the changed nets
-    make signoff            # everything to the GDS, then signoff run and the project's own checks
+    make signoff            # everything to the GDS, then signoff run, the views and the project's own checks
+    make -j2 views          # hand-off views of build/flow/$(final).odb in build/views, from sign-off's parasitics (VIEWS_SPEF_DIR)
+    make clock_insertion    # insertion delay and skew at every clock sink, one corner a session
     signoff run signoff/moco_cmp.toml -D final=7_eco   # sign-off on the ECO's routed views instead of the finishing stage's
     bash tb/run.sh          # the ten testbench runs in Verilator
     bash tb/power_up.sh     # directed and reset runs from all-ones and 60 random power-up states
@@ -191,7 +193,7 @@ all-ones and random states, the flow through global
 placement, the early sign-off on the placed database, the floorplan and
 scan target check, the scan shift simulation through every chain of the
 stitched placement, the SLVT share with its self-test, and the
-self-tests of the layer RC and stage margin checks.
+self-tests of the layer RC, stage margin, view and clock insertion checks.
 Build products go to `build/`, which is not committed.
 
 ## Notes
