@@ -267,7 +267,7 @@ or malformed view:
   taps as well;
 - each written SDC is read back in OpenROAD and written again in
   OpenSTA's form, which must equal the flow's SDC written the same way
-  (func exactly, shift with the reference registers set aside);
+  (func in full, shift with the reference registers set aside);
 - each Liberty must be of its own corner's voltage, and every port without
   an arc must be held by case analysis or listed in
   ``signoff/moco_cmp.toml`` as unread or constant;

@@ -112,9 +112,9 @@ $(VIEWS)/moco_cmp.lef $(VIEWS)/moco_cmp.v $(VIEWS)/moco_cmp_physical.v &: $(STAM
 # SDC
 # The reference registers of the port budgets are picked at TT as the flow's
 # SDC is read. Each written SDC is read back and compared with the flow's in
-# OpenSTA's own form: func exactly, shift with its own picks set aside,
-# because in shift the kit's clock gates pass no edge in OpenSTA and the
-# picks there see only part of the tree.
+# OpenSTA's own form: func in full, shift with its own picks set aside,
+# because in shift the clock gates, whose test enable is held at 1, pass no
+# edge in OpenSTA and the picks there see only part of the tree.
 VIEW_SDC := $(VIEWS)/sdc
 VIEW_SDC_SCRIPTS := flow/scripts/views_common.tcl flow/scripts/views_sdc.py $(TECH)/tech.tcl
 
@@ -147,7 +147,8 @@ $(VIEW_SDC)/shift.same: $(VIEW_SDC)/shift.tool.sdc $(VIEW_SDC)/shift.views.sdc
 
 # LIBERTY
 # The model SDC has no driving cell on the clock ports, whose delay
-# write_timing_model would count into every arc.
+# write_timing_model would count into every arc, and ctl_clk gives way to
+# core_clk, because the models relate no arc to a clock generated inside.
 $(VIEWS)/moco_cmp_%.lib: $(STAMPS)/views.sha $(VIEW_SDC)/func_model.sdc $(VIEWS)/moco_cmp.v flow/scripts/views_liberty.tcl flow/scripts/views_common.tcl $(TECH)/tech.tcl
 	@mkdir -p $(VIEWS)/logs
 	VIEWS_CORNER=$* VIEWS_SDC_IN=$(abspath $(VIEW_SDC)/func_model.sdc) VIEWS_LIB_OUT=$(abspath $@) \
