@@ -399,8 +399,8 @@ Views
 -----
 
 ``make views`` writes the views of a routed database to ``build/views/``
-(``doc/flow.rst``, Views). On run 014 they took about 10 minutes at two
-sessions of two threads, and each passed its check:
+(``doc/flow.rst``, Views). On run 014 each passed its check, and each
+Liberty session took about 3.5 minutes and 3.7 GB at two threads:
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +427,9 @@ sessions of two threads, and each passed its check:
      - netlist with supplies and the 1,181,006 fill and tap cells
    * - ``moco_cmp_func.sdc``, ``moco_cmp_shift.sdc``
      - 7 kB, 6 kB
-     - one per mode, plain SDC in ps and fF; read back, each equals the
-       flow's SDC in OpenSTA's form (4,756 commands)
+     - one per mode, plain SDC in ps and fF; read back, each gives the
+       flow's 4,756 commands in OpenSTA's form, the shift SDC with its
+       reference registers set aside
    * - ``moco_cmp_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - 1.3 MB each
      - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
