@@ -46,7 +46,7 @@ and the west edge is listed from north to south.
    * - west
      - ``axi_araddr[11:0]`` to ``axi_wvalid``
      - M4
-     - 107
+     - 106
      - 309.564, 234.108
      - address and data buses bit 0 northmost, in the order araddr,
        arready, arvalid, awaddr, awready, awvalid, bready, bresp,
