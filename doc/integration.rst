@@ -268,8 +268,8 @@ from the mean arrival of the port's clock at the block's registers
 ``-reference_pin`` on the register whose clock arrives nearest that mean.
 At the block's pin, an input must therefore be valid by the mean
 insertion delay plus its budget after the clock edge at the clock pin,
-and an output is valid from the mean insertion delay plus the period
-less its budget. For ``in_valid`` at SS this is 618.6 + 500 = 1,118.6 ps
+and an output is valid by the mean insertion delay plus the period less
+its budget. For ``in_valid`` at SS this is about 618.6 + 500 = 1,118.6 ps
 after the ``core_clk`` edge at the pin.
 
 .. list-table::
