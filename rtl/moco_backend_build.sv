@@ -50,6 +50,8 @@ module moco_backend_build (
   } state_t;
 
   state_t state;
+  logic        literal_pass;           // literal/length counts and build, else distance ones
+  logic        item_pass;              // code-length build
   logic [8:0]  issue_symbol;           // next count index to request
   logic [8:0]  issue_end;
   logic [8:0]  load_symbol;            // next count index to load
@@ -93,6 +95,13 @@ module moco_backend_build (
   };
 
   assign idle = state == IDLE;
+
+  // PASS CONSTANTS
+  // Each pass has fixed values, so only the pass is held. A register without reset that loads
+  // one constant is tied off by synthesis and then has no partner in the comparison with the RTL.
+  assign issue_end       = literal_pass ? 9'd286 : 9'd318;
+  assign huff_symbols    = item_pass ? 9'd19 : (literal_pass ? 9'd286 : 9'd30);
+  assign huff_max_length = item_pass ? 4'd7 : 4'd15;
 
   // COUNT REQUESTS
   assign load_phase    = state == LIT_LOAD || state == DIST_LOAD;
@@ -172,13 +181,12 @@ module moco_backend_build (
       case (state)
         IDLE: begin
           if (start) begin
-            state           <= LIT_LOAD;
-            huff_start      <= 1'b1;
-            huff_symbols    <= 9'd286;
-            huff_max_length <= 4'd15;
-            issue_symbol    <= 9'd0;
-            issue_end       <= 9'd286;
-            load_symbol     <= 9'd0;
+            state        <= LIT_LOAD;
+            huff_start   <= 1'b1;
+            literal_pass <= 1'b1;
+            item_pass    <= 1'b0;
+            issue_symbol <= 9'd0;
+            load_symbol  <= 9'd0;
           end
         end
         LIT_LOAD, DIST_LOAD: begin
@@ -194,13 +202,11 @@ module moco_backend_build (
         end
         LIT_WAIT: begin
           if (huff_done && store_open) begin
-            state           <= DIST_LOAD;
-            huff_start      <= 1'b1;
-            huff_symbols    <= 9'd30;
-            huff_max_length <= 4'd15;
-            issue_symbol    <= 9'd288;
-            issue_end       <= 9'd318;
-            load_symbol     <= 9'd288;
+            state        <= DIST_LOAD;
+            huff_start   <= 1'b1;
+            literal_pass <= 1'b0;
+            issue_symbol <= 9'd288;
+            load_symbol  <= 9'd288;
           end
         end
         DIST_WAIT: begin
@@ -211,11 +217,10 @@ module moco_backend_build (
         end
         RUNS: begin
           if (runs_done) begin
-            state           <= ITEM_LOAD;
-            huff_start      <= 1'b1;
-            huff_symbols    <= 9'd19;
-            huff_max_length <= 4'd7;
-            load_symbol     <= 9'd0;
+            state       <= ITEM_LOAD;
+            huff_start  <= 1'b1;
+            item_pass   <= 1'b1;
+            load_symbol <= 9'd0;
           end
         end
         ITEM_LOAD: begin
