@@ -300,7 +300,6 @@ module moco_backend
   logic        symbols_done;
   logic        symbol_release;
   logic        top_op_valid;
-  logic [1:0]  top_op_kind;
   logic [47:0] top_op_value;
   logic        op_ready;
 
@@ -335,7 +334,6 @@ module moco_backend
             emit_final      <= build_final;
             emit_tile_bytes <= build_tile_bytes;
             top_op_valid    <= !tile_open[build_engine];
-            top_op_kind     <= OP_START;
             top_op_value    <= 48'(build_tag);
           end
         end
@@ -359,7 +357,6 @@ module moco_backend
             emit_state    <= E_END;
             ev_block_done <= 1'b1;
             top_op_valid  <= emit_final;
-            top_op_kind   <= OP_END;
             top_op_value  <= 48'(emit_tile_bytes);
           end
         end
@@ -526,7 +523,7 @@ module moco_backend
     case (emit_state)
       E_START, E_END: begin
         op_valid = top_op_valid;
-        op_kind  = top_op_kind;
+        op_kind  = (emit_state == E_END) ? OP_END : OP_START;
         op_value = top_op_value;
       end
       E_WAIT: begin
