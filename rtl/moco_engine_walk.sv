@@ -95,7 +95,7 @@ module moco_engine_walk
   logic [11:0] held_window;
   logic [8:0]  held_lookahead;
   logic [4:0]  held_limit;
-  logic [4:0]  held_tag;
+  logic [3:0]  held_tag;            // below the unit bit
 
   // LINK READ
   logic        link_want;
@@ -221,7 +221,7 @@ module moco_engine_walk
   assign op_window    = held ? held_window : (visit_go ? visit_candidate[11:0] : (early_go ? early_candidate[11:0] : answer_link[11:0]));
   assign op_lookahead = held_lookahead;
   assign op_limit     = held ? held_limit : (visit_go ? visit_chunk : (early_go ? early_chunk : link_chunk));
-  assign op_tag       = held ? held_tag : ((visit_go || early_go) ? {UNIT, generation + 2'd1, 2'd0} : {UNIT, generation, link_slot});
+  assign op_tag       = held ? {UNIT, held_tag} : ((visit_go || early_go) ? {UNIT, generation + 2'd1, 2'd0} : {UNIT, generation, link_slot});
 
   // SELECTION
   logic [1:0]  retire_slot;
@@ -339,19 +339,19 @@ module moco_engine_walk
       held_window       <= start_candidate[11:0];
       held_lookahead    <= start_position[8:0];
       held_limit        <= first_chunk;
-      held_tag          <= {UNIT, generation + 2'd1, 2'd0};
+      held_tag          <= {generation + 2'd1, 2'd0};
     end else begin
       if (load) begin
         held_window        <= load_window;
         held_lookahead     <= position[8:0] + length[load_slot];
         held_limit         <= load_chunk;
-        held_tag           <= {UNIT, generation, load_slot};
+        held_tag           <= {generation, load_slot};
         chunk[load_slot]   <= load_chunk;
       end else if (link_load) begin
         held_window        <= answer_link[11:0];
         held_lookahead     <= position[8:0];
         held_limit         <= link_chunk;
-        held_tag           <= {UNIT, generation, link_slot};
+        held_tag           <= {generation, link_slot};
       end else if (op_go) begin
         held_lookahead     <= position[8:0];
       end
