@@ -105,6 +105,13 @@ module moco_lazy (
   } token_t;
 
   typedef struct packed {
+    logic [7:0]  literal;
+    logic [8:0]  length;
+    logic [12:0] distance;
+    logic        tile_end;
+  } match_t;                   // a token known to be a match
+
+  typedef struct packed {
     logic [16:0] position;
     logic        peek;
   } request_t;
@@ -178,7 +185,7 @@ module moco_lazy (
   request_t    push1;
   logic [1:0]  token_count_new;
   token_t      token0;
-  token_t      token1;
+  match_t      token1;
   logic        peek_decide;
   logic        peek_commit;
   logic [16:0] after_match;
@@ -202,7 +209,8 @@ module moco_lazy (
   logic [1:0]  queue_push;
 
   // TOKEN QUEUE
-  token_t      tokens [2];
+  token_t      first_token;
+  match_t      second_token;
   logic        token_read;
   logic [1:0]  token_count;
   logic        token_pop;
@@ -260,7 +268,7 @@ module moco_lazy (
     push1_step            = length + 9'd1;
     token_count_new       = 2'd1;
     token0                = '{match: 1'b0, literal: a_literal, length: length, distance: distance, tile_end: 1'b0};
-    token1                = '{match: 1'b1, literal: a_literal, length: length, distance: distance, tile_end: 1'b0};
+    token1                = '{literal: a_literal, length: length, distance: distance, tile_end: 1'b0};
     peek_decide           = 1'b0;
     peek_commit           = 1'b0;
 
@@ -621,10 +629,12 @@ module moco_lazy (
   // TOKEN QUEUE
   assign token_pop = tw_valid && tw_ready;
 
+  // The second token of a decision is always a match. A held match bit would load only 1 and,
+  // with no reset, be tied off by synthesis, leaving the RTL register without a partner.
   always_ff @(posedge clk) begin
     if (decide) begin
-      tokens[0] <= token0;
-      tokens[1] <= token1;
+      first_token  <= token0;
+      second_token <= token1;
     end
   end
 
@@ -642,11 +652,11 @@ module moco_lazy (
   end
 
   assign tw_valid      = token_count != 2'd0;
-  assign tw_match      = tokens[token_read].match;
-  assign tw_literal    = tokens[token_read].literal;
-  assign tw_length     = tokens[token_read].length;
-  assign tw_distance   = tokens[token_read].distance;
-  assign tw_tile_end   = tokens[token_read].tile_end;
+  assign tw_match      = token_read || first_token.match;
+  assign tw_literal    = token_read ? second_token.literal : first_token.literal;
+  assign tw_length     = token_read ? second_token.length : first_token.length;
+  assign tw_distance   = token_read ? second_token.distance : first_token.distance;
+  assign tw_tile_end   = token_read ? second_token.tile_end : first_token.tile_end;
   assign tw_tag        = tile_tag;
   assign tw_tile_bytes = tile_bytes;
 
