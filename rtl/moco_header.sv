@@ -56,6 +56,18 @@ module moco_header (
 
   assign advance = !op_valid || op_ready;
 
+  // CODE-LENGTH ORDER
+  // The lengths are permuted by wiring and then selected by lane. A lookup of ORDER by lane
+  // becomes a ROM in synthesis, which takes the lane flip-flops into its read port and leaves
+  // unnamed flip-flops that the comparison with the RTL cannot pair.
+  logic [18:0][3:0] ordered_lengths;
+
+  always_comb begin
+    for (int position = 0; position < 19; position++) begin
+      ordered_lengths[position] = item_lengths[ORDER[position]];
+    end
+  end
+
   // LITERAL LENGTHS FROM THE CODE TABLE
   // Lengths of literals 0 to 255 are read back from the code table words that the table load
   // has already written, two per word. The word after the current one is requested as its
@@ -199,7 +211,7 @@ module moco_header (
             op_valid <= 1'b1;
             op_kind  <= OP_ITEM;
             op_lane  <= lane;
-            op_value <= 48'(item_lengths[ORDER[lane]]);
+            op_value <= 48'(ordered_lengths[lane]);
             op_width <= 6'd3;
             op_used  <= 5'd3;
             lane     <= lane + 5'd1;
