@@ -24,7 +24,7 @@ the fitted layer RC and the tree's slew changes, and sign-off's timing
 group on it reads setup -47.5 ps and hold -113.4 ps at SS, the hold
 behind a buffer that the placement repair had put on a gated clock. The
 tree stage now removes such buffers. The RTL changes listed under RTL
-freeze bring synthesis to 139,308 cells against the 144,000 allowed and
+freeze bring synthesis to 138,390 cells against the 144,000 allowed and
 the engines to 0.3128 byte a cycle against the required 0.4; run 018 took
 them to global route with no overflow and +2.9 ps setup at SS after
 repair (`runs/016_merged_rtl_and_clock_buffers.rst`), and no run on them
@@ -42,11 +42,11 @@ rest on the SRAM macros' typical-only views are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass on commit `3b8865d`, and again on `298d4b5` with the 122 runs of `tb/power_up.sh` and the engine, Huffman builder and back-end unit benches; every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states; gate-level runs from three random starts and from all ones pass on run 013's synthesized and final netlists, and the final netlist is proved equal to the synthesized one (whole sign-off run on run 013); sign-off's comparison of the final netlist with the RTL finds 9,466 of 39,368 registers whose next states differ, because synthesis recoded the state machines to one-hot bits under the RTL's register names; synthesis keeps the RTL encoding since `eb91def`; the rtl check alone on run 016 (RTL of `eee6e02`) fails 423 of 40,402, 358 of them dispatcher flip-flops that the memory passes of synthesis had misnamed, and synthesis maps small memories before those passes since `45bcdb7`, not yet through sign-off; the other 65 read registers that synthesis tied to constants (`signoff/pending`) | **open** |
+| function | bit-exact GDeflate tiles, 32 lanes | 10 testbench runs pass on commit `3b8865d`, and again on `298d4b5` with the 122 runs of `tb/power_up.sh` and the engine, Huffman builder and back-end unit benches; every test tile round-trips through `model/decode.py`; `tb/power_up.sh` passes 122 runs from all-ones and random power-up states; gate-level runs from three random starts and from all ones pass on run 013's synthesized and final netlists, and the final netlist is proved equal to the synthesized one (whole sign-off run on run 013); sign-off's comparison of the final netlist with the RTL finds 9,466 of 39,368 registers whose next states differ, because synthesis recoded the state machines to one-hot bits under the RTL's register names; synthesis keeps the RTL encoding since `eb91def`; the rtl check alone on run 016 (RTL of `eee6e02`) failed 423 of 40,402 registers; on a placement of `2931c5c`, with small memories mapped before the coarse passes of synthesis and the register changes under RTL freeze, it passes all 7 items, with 40,314 of 40,370 registers proved and 56 resting on 64 random runs of 20,000 cycles without a difference (`build/signoff/rtl`), not yet in a whole sign-off run | **open** |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% of lines, 97.6% of branches, 96.7% (29 of 30) and 85.0% (17 of 20, 2 proved equivalent) of mutants in `signoff run --only design,bench,coverage,mutants` on `eee6e02`; survivors 9, 91, 100 and 102 of that draw each have a test or their reasoning in `doc/design_review.rst` (Mutants); 99.1%, 97.4%, 96.7% and 90.0% in the whole sign-off run on run 013 | met on RTL |
 | engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`); 0.3128 in sign-off's bench group on `eee6e02` (`build/signoff/fn016`) and on `298d4b5`, 0.3058 over eight seeds and 0.2928 on the lowest; 0.357 on the engine unit bench's sustained set on `3b8865d` and 0.402 on `298d4b5`, and 0.330 on the workload tiles alone (`doc/engine.rst`) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
-| size | about 48,000 placed instances | 176,487 cells without buffers and ties (196,037 synthesized) against the 144,000 that sign-off allows in the whole sign-off run on run 013; the RTL changes under RTL freeze synthesize to 138,117 (run 016, `eee6e02`) and 139,308 with small memories mapped before the early passes (`45bcdb7`), by `scripts/cell_count.py`, not yet judged by sign-off; 187,895 instances after the hold repair in run 016 | **missed** |
+| size | about 48,000 placed instances | 176,487 cells without buffers and ties (196,037 synthesized) against the 144,000 that sign-off allows in the whole sign-off run on run 013; the RTL changes under RTL freeze synthesize to 138,117 (run 016, `eee6e02`) and 139,308 with small memories mapped before the early passes (`45bcdb7`), and 138,390 with the register changes for the rtl check (`2931c5c`), by `scripts/cell_count.py`, not yet judged by sign-off; 187,895 instances after the hold repair in run 016 | **missed** |
 | core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -47.5 ps in sign-off's timing group on run 014 (311 endpoints, 2.46 ns, packer `released[6]` to `word_data[5]`), from -25.4 ps at detailed placement and -3.7 ps at global route after repair; -59.4 ps in the whole sign-off run on run 013; the ECO stage reads +8.0 ps at SS after its setup repair and -13.1 ps after its 5,449 hold buffers, on run 014's sign-off parasitics, and its routing had not ended | **missed** |
 | control and fabric clocks | 400 MHz and 1.0 GHz | sign-off's clock check on run 014 passes 18 of 22 items; 2 clock pins over 60 ps at TT (61.5 ps; run 013: 12 up to 74.8 ps), and port skew of three Huffman builder port registers at 112 ps against 62.5 ps at SS, behind the split row clock that the tree stage now removes (`df3ff24`) | **missed** |
 | hold | at SS and FF | sign-off's timing group on run 014: -113.4 ps at SS (1,119 endpoints), -71.6 ps at TT (1,229), -49.0 ps at FF (1,685), worst behind the split row clock; whole run on run 013: -10.0, -21.0 and -31.6 ps; run 018 with the split buffers removed halves the hold TNS at SS before repair against run 016 (-134.0 against -258.5 ns) | **missed** |
@@ -129,6 +129,40 @@ it.
   last three changes match `00b9159` cycle for cycle on the ten runs
   (`scripts/lockstep/run.sh 00b9159`). No placement or timing has been
   run on it.
+
+- Registers for the comparison with the RTL. Sign-off's rtl check alone
+  on run 016's placement (RTL of `eee6e02`) failed 423 of 40,402
+  registers. The 358 dispatcher registers are settled in synthesis, which
+  maps small memories to flip-flops before its coarse passes (`45bcdb7`).
+  That also keeps the three words of each compare stage's `limit_pipe`
+  apart, so the compare needed no change. The other misses came from RTL
+  registers that synthesis tied off or moved. A register without reset
+  that only ever loads one constant is tied to it, and the RTL register
+  then has no partner. The header's lookup of `ORDER` by lane became a
+  ROM that took `lane` into its read port and left unnamed flip-flops in
+  front of `op_value[3:0]`. The RTL now has the form that synthesis keeps.
+
+  | module | registers in the report | change | reason |
+  |---|---|---|---|
+  | `moco_backend_build` | `issue_end[4:1]` and `[8]`, `huff_symbols[1]` and `[4]`, `huff_max_length[2:0]` | the three values are decoded from two pass flags, `literal_pass` and `item_pass` | sign-off rtl check report, run 016 |
+  | `moco_backend` | `top_op_kind[1]` | the start and end operations take their kind from the emit state, and `top_op_kind` is gone | sign-off rtl check report, run 016 |
+  | `moco_lazy` | `tokens[1][31]` of both engines | the second token of a decision is held without its match bit, which is always set | sign-off rtl check report, run 016 |
+  | `moco_engine_walk` | `held_tag[4]` of the second walk unit of both engines | `held_tag` leaves out the unit bit, which the `UNIT` parameter gives | sign-off rtl check report, run 016 |
+  | `moco_header` | `op_value[3:0]`, behind three unnamed flip-flops | the item lengths are permuted by wiring and selected by `lane` | sign-off rtl check report, run 016 |
+
+  The outputs, the engines' beats, blocks and tokens match `c74e894`
+  cycle for cycle on the ten testbench runs
+  (`scripts/lockstep/run.sh c74e894`). Sign-off's bench group passes at
+  0.3128 byte a cycle, and coverage and mutants read 99.2% of lines,
+  97.6% of branches, 29 of 30 and 17 of 20 mutants, with the same four
+  survivors (`build/signoff/mutants`). The whole synthesis counts 138,390
+  cells without buffers and ties against 139,308 before. On the placement
+  of `2931c5c` the rtl check alone passes all 7 items. It proves 40,314
+  of 40,370 registers, and the other 56 (the Huffman builder's `row_base`
+  and `symbol_total`, the packer's `offset` and the walk units' `chunk`
+  among them) rest on 64 random runs of 20,000 cycles with no difference
+  (`build/signoff/rtl`). Detailed placement reads -25.6 ps setup in the
+  stage's own timing. No routing or sign-off timing has been run on it.
 
 ## Layout of the repository
 
