@@ -152,7 +152,9 @@ it.
 
   The outputs, the engines' beats, blocks and tokens match `c74e894`
   cycle for cycle on the ten testbench runs
-  (`scripts/lockstep/run.sh c74e894`). Sign-off's bench group passes at
+  (`scripts/lockstep/run.sh c74e894`). The back-end and engine unit
+  benches, the four-state reset check and the 122 runs of
+  `tb/power_up.sh` pass as well. Sign-off's bench group passes at
   0.3128 byte a cycle, and coverage and mutants read 99.2% of lines,
   97.6% of branches, 29 of 30 and 17 of 20 mutants, with the same four
   survivors (`build/signoff/mutants`). The whole synthesis counts 138,390
