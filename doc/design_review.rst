@@ -233,6 +233,21 @@ Cases that the reviews did not raise and that our own runs showed.
      - Runs 007, 009 and 010 (``runs/007_clock_balance.rst``,
        ``runs/009_port_buffers_and_pins.rst``,
        ``runs/010_engine_rate_and_ready_select.rst``).
+   * - F3
+     - Hold before repair read -116 to -146 ps at SS after the tree, and
+       the hold repair put in 15,000 to 28,000 buffers, four in five of
+       them on scan inputs fed straight from the chain's previous
+       flip-flop. The tree builder gave the registers on the port's own
+       net a tree beside the gated tree, joined only at the port, so hold
+       checks between them got no reconvergence credit. A 10 ps hold
+       margin at FF took run 019 to 202,092 instances and its global
+       route overflowed in the packer.
+     - Partly fixed. The register tree now hangs on the gated tree at
+       its arrival (``9a29e48``), which took the failing endpoints at SS
+       from 10,851 to 9,199, and hold at FF is repaired at 0 ps. The
+       register tree stays deeper than the gated branches, and stitching
+       the chains again after the tree was not tried.
+     - Runs 019 and 020 (``runs/019_fixed_outline_and_tree_roots.rst``).
 
 Mutants
 -------
