@@ -1,4 +1,4 @@
-.PHONY: cts global_route route finish gds eco stage_margins
+.PHONY: cts global_route route finish gds eco stage_margins stage_trace
 
 # LATER STAGES
 # As the stages above, with the shared procedures of the later stages and
@@ -72,6 +72,14 @@ STA_FACTS ?= build/signoff/moco_cmp/timing/func/SS/sta.tsv
 
 stage_margins: $(FLOW)/3_place.odb $(FLOW)/4_4_hold_fast.odb $(FLOW)/5_1_global_route.odb
 	NUM_CORES=$(NUM_CORES) scripts/stage_margins/run.sh $(FLOW) $(STA_FACTS) build/stage_margins
+
+# PATH TRACE
+# The 20 worst setup paths of the same sign-off, split into their parts at
+# each stage and in a sign-off session on its SS parasitics.
+SIGNOFF_DIR ?= build/signoff/moco_cmp
+
+stage_trace: $(FLOW)/3_place.odb $(FLOW)/4_4_hold_fast.odb $(FLOW)/5_1_global_route.odb
+	scripts/stage_margins/trace.sh $(FLOW) $(SIGNOFF_DIR) 20 build/stage_trace
 
 # WHOLE SIGN-OFF
 # Every stage is rebuilt as needed up to the GDS, then the sign-off command

@@ -141,7 +141,7 @@ it.
 | `tests/` | generated test cases, and the unit testbenches of the engine, token writer, Huffman builder and back end |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | technology set-up generated from the installed kit, the layer RC table fitted to OpenRCX (`flow/tech/layer_rc_fitted.tcl`, written by `scripts/layer_rc`), ORFS synthesis settings, and our own Tcl stages from floorplan to ECO |
-| `scripts/` | own checks: four-state reset check, `in_ready` cone, floorplan and scan targets, scan shift simulation through every chain, SLVT share, layer RC against OpenRCX, lockstep comparison against a reference commit, the unit synthesis, cell count and inverter site scripts, and cells and path depth of the engine alone (`scripts/engine_depth`) |
+| `scripts/` | own checks: four-state reset check, `in_ready` cone, floorplan and scan targets, scan shift simulation through every chain, SLVT share, layer RC against OpenRCX, stage margins against sign-off with a trace of the worst paths, lockstep comparison against a reference commit, the unit synthesis, cell count and inverter site scripts, and cells and path depth of the engine alone (`scripts/engine_depth`) |
 
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and records |
@@ -177,6 +177,8 @@ reads it in place at build time.
     make scan_shift         # scan shift simulation through every chain of the stitched placement
     make slvt_share         # SLVT share of the stitched placement
     make layer_rc           # layer RC table against OpenRCX on the final database, and a fitted table
+    make stage_margins      # stage slacks of sign-off's 500 worst setup endpoints against sign-off's, less each stage's margin
+    make stage_trace        # the 20 worst setup paths split into clock, cell, wire, slew, derate and CRPR parts at each stage and in sign-off
 
     python3 scripts/scan_shift/fault_test.py NETLIST.v CHAINS.txt OUTDIR   # shows the scan check failing on broken chains
 
