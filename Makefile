@@ -64,9 +64,10 @@ $(ORFS_RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 synth: $(ORFS_RESULTS)/1_synth.odb
 
 # FLOORPLAN
-# Each stage reads the previous database and writes its own.
+# Each stage reads the previous database and writes its own, with any
+# further inputs in the stamp.
 define stage
-$(eval $(call stamp,$(1),$(2) $(TECH)/tech.tcl $(TECH)/layer_rc.tcl flow/scripts/$(3).tcl $(COMMON) constraints/func.sdc))
+$(eval $(call stamp,$(1),$(2) $(TECH)/tech.tcl $(TECH)/layer_rc.tcl flow/scripts/$(3).tcl $(COMMON) constraints/func.sdc $(4)))
 $(FLOW)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(LOGS)
 	STAGE_IN=$(2) STAGE_OUT=$$@ $(OPENROAD) flow/scripts/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log
@@ -83,7 +84,10 @@ floorplan: $(FLOW)/2_floorplan.odb
 # PLACEMENT
 $(eval $(call stage,3_1_global_place,$(FLOW)/2_floorplan.odb,place))
 $(eval $(call stage,3_global_place,$(FLOW)/3_1_global_place.odb,scan_stitch))
-$(eval $(call stage,3_place,$(FLOW)/3_2_place_repair.odb,detail_place))
+# The setup repairs of detailed placement, the tree and global route aim at
+# their stage's margin.
+MARGINS := flow/stage_margins.tsv
+$(eval $(call stage,3_place,$(FLOW)/3_2_place_repair.odb,detail_place,$(MARGINS)))
 
 place_global: $(FLOW)/3_global_place.odb
 

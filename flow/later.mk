@@ -20,14 +20,14 @@ $(eval $(call late_stage,3_2_place_repair,$(FLOW)/3_global_place.odb,place_repai
 # that a change to the repair does not rebuild the tree. Hold is repaired
 # at SS and then at FF, each corner alone (flow/scripts/hold.tcl).
 $(eval $(call late_stage,4_1_tree,$(FLOW)/3_place.odb,cts))
-$(eval $(call late_stage,4_2_setup,$(FLOW)/4_1_tree.odb,cts_repair))
+$(eval $(call late_stage,4_2_setup,$(FLOW)/4_1_tree.odb,cts_repair,$(MARGINS)))
 $(eval $(call late_stage,4_3_hold_slow,$(FLOW)/4_2_setup.odb,hold))
 $(eval $(call late_stage,4_4_hold_fast,$(FLOW)/4_3_hold_slow.odb,hold))
 
 cts: $(FLOW)/4_4_hold_fast.odb
 
 # ROUTING
-$(eval $(call late_stage,5_1_global_route,$(FLOW)/4_4_hold_fast.odb,global_route))
+$(eval $(call late_stage,5_1_global_route,$(FLOW)/4_4_hold_fast.odb,global_route,$(MARGINS)))
 $(eval $(call late_stage,5_route,$(FLOW)/5_1_global_route.odb,route))
 
 global_route: $(FLOW)/5_1_global_route.odb

@@ -239,5 +239,6 @@ Not done
 - No whole sign-off run on this run.
 - The ECO routing stage had not ended, so the ECO's result is neither
   routed nor signed off.
-- The setup paths' optimism at global route has not been traced to wire
-  or cell delay.
+- The setup paths' optimism at global route was traced afterwards
+  (``runs/014_stage_correlation.rst``): it lies in the capacitance of the
+  critical nets.

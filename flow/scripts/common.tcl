@@ -127,6 +127,40 @@ proc check_slvt_share {} {
   }
 }
 
+# STAGE MARGINS
+# The setup repair of each stage that flow/stage_margins.tsv names aims at
+# that stage's margin, the optimism of its estimate against sign-off, so
+# that sign-off reads about zero where the stage reads the margin. The
+# table is in picoseconds, the kit's Liberty time unit.
+proc stage_margin {stage} {
+  global root
+  if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
+    error "stage margins: the table is in picoseconds, the libraries use [sta::unit_scale_suffix time]"
+  }
+  set stream [open $root/flow/stage_margins.tsv]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  if {[lindex $lines 0] ne "stage\tmargin_ps"} {
+    error "stage margins: flow/stage_margins.tsv does not start with stage<TAB>margin_ps"
+  }
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line "\t"]
+    if {[llength $fields] != 2} {
+      error "stage margins: unparsed line '$line' in flow/stage_margins.tsv"
+    }
+    lassign $fields name margin
+    if {$name ne $stage} {
+      continue
+    }
+    if {![string is double -strict $margin]} {
+      error "stage margins: the $stage margin '$margin' is not a number"
+    }
+    puts "stage margin: $stage $margin ps"
+    return $margin
+  }
+  error "stage margins: flow/stage_margins.tsv has no margin for $stage"
+}
+
 # REPORTS
 proc report_stage {name} {
   puts "== $name"

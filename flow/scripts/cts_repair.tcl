@@ -19,7 +19,8 @@ foreach corner {SS FF} {
 # Setup is repaired here, bounded as at placement because every move
 # retimes the whole design. Hold follows in stages of one corner each.
 repair_design_outside_registers
-repair_timing -setup -repair_tns 0 -max_passes 300 -skip_last_gasp -max_utilization 70 -verbose
+repair_timing -setup -setup_margin [stage_margin cts] -repair_tns 0 -max_passes 300 -skip_last_gasp \
+  -max_utilization 70 -verbose
 
 # LEGALIZATION
 detailed_placement

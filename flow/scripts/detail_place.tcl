@@ -14,7 +14,8 @@ estimate_parasitics -placement
 # instances, and the stock repair of every failing endpoint had not ended
 # after 50 minutes on run 005, so the repair works on the worst endpoint
 # for at most 500 moves. -max_iterations did not bound it.
-repair_timing -setup -repair_tns 0 -max_passes 500 -skip_last_gasp -max_utilization 70 -verbose
+set margin [stage_margin placement]
+repair_timing -setup -setup_margin $margin -repair_tns 0 -max_passes 500 -skip_last_gasp -max_utilization 70 -verbose
 report_stage "placement repair"
 
 # LEGALIZATION
@@ -24,7 +25,7 @@ report_stage "placement repair"
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 0 -max_passes 150 -skip_last_gasp -max_utilization 70 -verbose
+repair_timing -setup -setup_margin $margin -repair_tns 0 -max_passes 150 -skip_last_gasp -max_utilization 70 -verbose
 report_stage "second placement repair"
 detailed_placement
 check_placement -verbose

@@ -48,7 +48,8 @@ report_corners "global route"
 # clock's paths read worse than at either corner alone, and what is left
 # after routing goes to the ECO.
 repair_design_outside_registers
-repair_timing -setup -repair_tns 0 -max_passes 300 -skip_last_gasp -max_utilization 72 -verbose
+repair_timing -setup -setup_margin [stage_margin global_route] -repair_tns 0 -max_passes 300 -skip_last_gasp \
+  -max_utilization 72 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage.congestion_repair.rpt
