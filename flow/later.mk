@@ -1,4 +1,4 @@
-.PHONY: cts global_route route finish gds eco stage_margins
+.PHONY: cts global_route route finish gds eco stage_margins stage_trace
 
 # LATER STAGES
 # As the stages above, with the shared procedures of the later stages and
@@ -20,14 +20,14 @@ $(eval $(call late_stage,3_2_place_repair,$(FLOW)/3_global_place.odb,place_repai
 # that a change to the repair does not rebuild the tree. Hold is repaired
 # at SS and then at FF, each corner alone (flow/scripts/hold.tcl).
 $(eval $(call late_stage,4_1_tree,$(FLOW)/3_place.odb,cts))
-$(eval $(call late_stage,4_2_setup,$(FLOW)/4_1_tree.odb,cts_repair))
+$(eval $(call late_stage,4_2_setup,$(FLOW)/4_1_tree.odb,cts_repair,$(MARGINS)))
 $(eval $(call late_stage,4_3_hold_slow,$(FLOW)/4_2_setup.odb,hold))
 $(eval $(call late_stage,4_4_hold_fast,$(FLOW)/4_3_hold_slow.odb,hold))
 
 cts: $(FLOW)/4_4_hold_fast.odb
 
 # ROUTING
-$(eval $(call late_stage,5_1_global_route,$(FLOW)/4_4_hold_fast.odb,global_route))
+$(eval $(call late_stage,5_1_global_route,$(FLOW)/4_4_hold_fast.odb,global_route,$(MARGINS)))
 $(eval $(call late_stage,5_route,$(FLOW)/5_1_global_route.odb,route))
 
 global_route: $(FLOW)/5_1_global_route.odb
@@ -175,6 +175,13 @@ views: $(VIEW_FILES) $(VIEW_SDC)/func.same $(VIEW_SDC)/shift.same
 .PHONY: clock_insertion
 clock_insertion: $(STAMPS)/views.sha $(VIEW_SDC)/func_undriven.sdc $(TECH)/tech.tcl
 	scripts/clock_insertion/run.sh $(VIEWS_DB) $(VIEWS_SPEF_DIR) $(VIEW_SDC)/func_undriven.sdc build/clock_insertion
+# PATH TRACE
+# The 20 worst setup paths of the same sign-off, split into their parts at
+# each stage and in a sign-off session on its SS parasitics.
+SIGNOFF_DIR ?= build/signoff/moco_cmp
+
+stage_trace: $(FLOW)/3_place.odb $(FLOW)/4_4_hold_fast.odb $(FLOW)/5_1_global_route.odb
+	scripts/stage_margins/trace.sh $(FLOW) $(SIGNOFF_DIR) 20 build/stage_trace
 
 # WHOLE SIGN-OFF
 # Every stage is rebuilt as needed up to the GDS, then the sign-off command,

@@ -59,7 +59,7 @@ rest on the SRAM macros' typical-only views are estimates.
 | static IR drop | 3% per rail | VDD 2.32% (16.2 mV) and VSS 2.67% (18.7 mV) in the whole sign-off run on run 013 | met |
 | DRC | no class of error beyond a stock block's | the whole sign-off run on run 013's GDS passes, on the 186 of 928 windows that its deck draws (88,532 markers in 15 rules that stock blocks break too, not judged); run 010's M6.W.2 and V7.M7.EN.1 at the grid's stacks are gone with the bounded stacks | met on the windows checked |
 | layer RC | within 5% of OpenRCX, M2 to M7 | run 014's routed database against OpenRCX: the flow's table, fitted on run 013, within 0.8% in R and C on every layer (`scripts/layer_rc`, `build/layer_rc014`); run 013 read +46.7% in R on M2 with the platform's table | met |
-| stage margins | 95% of the 500 worst endpoints within 20 ps | run 014 against its sign-off timing: p95 of stage slack less sign-off slack 16.8 ps at placement (margin -62 ps), 32.1 ps after the tree and 57.9 ps at global route, so every stage fails with the margins of `flow/stage_margins.tsv`; the fitted layer RC did not reduce the optimism at global route (run 013: 54.8 ps) | **missed** |
+| stage margins | 95% of the 500 worst endpoints within 20 ps | run 014 against its sign-off timing: stage slack less sign-off slack 45.6 ps at p50 and 57.9 ps at p95 at global route, 16.6 and 32.1 ps after the tree, -5.7 and 16.8 ps at placement; the offset at global route is the capacitance of the packer's critical nets, which OpenRCX reads 13% over the layer table there against 2.8% over the block (`runs/014_stage_correlation.rst`); the margins are now those medians (0, 17 and 46 ps), the setup repairs of those stages aim at them, and the check passes on run 014's own files; no run is built with them yet | not final |
 
 ## RTL freeze
 
@@ -177,7 +177,7 @@ it.
 | `tests/` | generated test cases, and the unit testbenches of the engine, token writer, Huffman builder and back end |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | technology set-up generated from the installed kit, the layer RC table fitted to OpenRCX (`flow/tech/layer_rc_fitted.tcl`, written by `scripts/layer_rc`), ORFS synthesis settings, and our own Tcl stages from floorplan to ECO |
-| `scripts/` | own checks: four-state reset check, `in_ready` cone, floorplan and scan targets, scan shift simulation through every chain, SLVT share, layer RC against OpenRCX, lockstep comparison against a reference commit, the unit synthesis, cell count and inverter site scripts, cells and path depth of the engine alone (`scripts/engine_depth`), the hand-off view checks and pin table (`scripts/views`), and clock insertion at the sinks |
+| `scripts/` | own checks: four-state reset check, `in_ready` cone, floorplan and scan targets, scan shift simulation through every chain, SLVT share, layer RC against OpenRCX, stage margins against sign-off with a trace of the worst paths, lockstep comparison against a reference commit, the unit synthesis, cell count and inverter site scripts, cells and path depth of the engine alone (`scripts/engine_depth`), the hand-off view checks and pin table (`scripts/views`), and clock insertion at the sinks |
 
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and records |
@@ -215,6 +215,8 @@ reads it in place at build time.
     make scan_shift         # scan shift simulation through every chain of the stitched placement
     make slvt_share         # SLVT share of the stitched placement
     make layer_rc           # layer RC table against OpenRCX on the final database, and a fitted table
+    make stage_margins      # stage slacks of sign-off's 500 worst setup endpoints against sign-off's, less each stage's margin
+    make stage_trace        # the 20 worst setup paths split into clock, cell, wire, slew, derate and CRPR parts at each stage and in sign-off
 
     python3 scripts/scan_shift/fault_test.py NETLIST.v CHAINS.txt OUTDIR   # shows the scan check failing on broken chains
 
