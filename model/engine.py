@@ -41,6 +41,10 @@ class _Matcher:
         self.link[position] = self.head[index]
         self.head[index] = position
 
+    def lookup_through(self, position):
+        for inserted in range(self.last + 1, min(position, self.size - MIN_MATCH) + 1):
+            self.lookup(inserted)
+
     # CANDIDATE LENGTH
 
     def length(self, candidate, position, limit):
@@ -86,12 +90,13 @@ def tokenize(data: bytes, candidates: int, nice: int, lazy: bool) -> list[list[t
     position = 0
     pending = None
 
+    # Every position with three bytes left is inserted, in order, whatever the visits do.
+    # Only the walk of a visit reads the table and chain, and it needs the visit inserted.
     while position < size:
+        matcher.lookup_through(position)
 
         # VISIT WITHOUT A PENDING MATCH
         if pending is None:
-            matcher.lookup(position)
-            matcher.lookup(position + 1)
             length, distance = matcher.walk(position, None)
             if length < MIN_MATCH:
                 tokens.append(("lit", data[position]))
@@ -115,12 +120,10 @@ def tokenize(data: bytes, candidates: int, nice: int, lazy: bool) -> list[list[t
                 pending = None
             else:
                 pending = (position, length, distance)
-                matcher.lookup(position + 1)
                 position += 1
         else:
             tokens.append(("match", pending_length, pending_distance))
             position = start + pending_length
-            matcher.lookup(position)
             pending = None
 
     return [tokens[index:index + BLOCK_TOKENS] for index in range(0, len(tokens), BLOCK_TOKENS)]
