@@ -138,7 +138,6 @@ module moco_engine
   logic [8:0]   op_lookahead;
   logic [4:0]   op_limit;
   logic [4:0]   op_tag;
-  logic [16:0]  req_position;
   logic [1:0]   unit_op_valid;
   logic [1:0]   unit_op_free;
   logic [1:0]   unit_op_held;
@@ -150,7 +149,6 @@ module moco_engine
   logic         op_unit;
   logic         walk_unit;
   logic         visit_direct;
-  logic [1:0]   unit_link_held;
   logic [1:0]   unit_link_due;
 
   // A guessed hash read gives way to a held compare and to a link answer that may load one.
@@ -221,27 +219,24 @@ module moco_engine
   );
 
   // HEAD TABLE
-  logic         req_valid;
-  logic         req_pop;
-  logic         req_peek;
-  logic         req_arrived;
+  localparam int AHEAD = 8;
+
+  logic         head_stop;
+  logic [16:0]  head_visit;
+  logic         head_urgent;
   logic         res_valid;
-  logic         res_ready;
-  logic [16:0]  res_position;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0]  res_position;       // the lazy stage takes its low bits
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]  res_candidate;
   logic [7:0]   res_literal;
-  logic         guess_ready;
-  logic         decide_valid;
-  logic         decide_commit;
-  logic         decide_taken;
   logic         link_valid;
   logic [11:0]  link_position;
   logic [15:0]  link_value;
   logic         head_idle;
-  logic         hold_valid;
-  logic [16:0]  hold_position;
+  logic [16:0]  scan_position;
 
-  moco_head u_head (
+  moco_head #(.AHEAD(AHEAD)) u_head (
     .clk           (clk),
     .rst           (rst),
     .tile_start    (tile_start),
@@ -249,31 +244,23 @@ module moco_engine
     .tile_bytes    (tile_bytes),
     .arrive_row    (arrive_row),
     .row_grew      (row_grew),
-    .req_valid     (req_valid),
-    .req_pop       (req_pop),
-    .req_position  (req_position),
-    .req_peek      (req_peek),
-    .req_arrived   (req_arrived),
+    .stop          (head_stop),
+    .visit         (head_visit),
+    .urgent        (head_urgent),
     .la_valid      (head_la_valid),
     .la_guess      (head_la_guess),
     .la_go         (lookup_go),
     .la_position   (head_la_position),
     .la_bytes      (lookahead_head),
     .res_valid     (res_valid),
-    .res_ready     (res_ready),
     .res_position  (res_position),
     .res_candidate (res_candidate),
     .res_literal   (res_literal),
-    .guess_ready   (guess_ready),
-    .decide_valid  (decide_valid),
-    .decide_commit (decide_commit),
-    .decide_taken  (decide_taken),
     .link_valid    (link_valid),
     .link_position (link_position),
     .link_value    (link_value),
     .idle          (head_idle),
-    .hold_valid    (hold_valid),
-    .hold_position (hold_position)
+    .scan_position (scan_position)
   );
 
   // CHAIN
@@ -283,7 +270,7 @@ module moco_engine
   logic         chain_forward;
   logic         pair_open;
   logic [10:0]  pair_word;
-  logic [2:0]   source_forward;
+  logic [1:0]   source_forward;
   logic [3:0]   chain_tag;
   logic         chain_rsp_valid;
   logic [3:0]   chain_rsp_tag;
@@ -292,21 +279,18 @@ module moco_engine
   logic [1:0]   unit_chain_ready;
   logic [11:0]  unit_chain_position [2];
   logic [3:0]   unit_chain_tag [2];
-  logic         fetch_valid;
-  logic [11:0]  fetch_position;
 
-  // The walks' own link reads go first, unit 0 before unit 1, and link fetches take the free cycles.
+  // Unit 0's link reads go before unit 1's.
   assign unit_chain_ready[0] = chain_ready;
   assign unit_chain_ready[1] = chain_ready && !unit_chain_valid[0];
-  assign chain_valid    = (|unit_chain_valid) || fetch_valid;
-  assign chain_position = unit_chain_valid[0] ? unit_chain_position[0] : (unit_chain_valid[1] ? unit_chain_position[1] : fetch_position);
-  assign chain_tag      = unit_chain_valid[0] ? unit_chain_tag[0] : (unit_chain_valid[1] ? unit_chain_tag[1] : 4'b1000);
+  assign chain_valid    = |unit_chain_valid;
+  assign chain_position = unit_chain_valid[0] ? unit_chain_position[0] : unit_chain_position[1];
+  assign chain_tag      = unit_chain_valid[0] ? unit_chain_tag[0] : unit_chain_tag[1];
 
   // The open-pair test is made on each source before the choice, so that it runs beside the arbitration.
   assign source_forward[0] = pair_open && (pair_word == unit_chain_position[0][11:1]);
   assign source_forward[1] = pair_open && (pair_word == unit_chain_position[1][11:1]);
-  assign source_forward[2] = pair_open && (pair_word == fetch_position[11:1]);
-  assign chain_forward  = unit_chain_valid[0] ? source_forward[0] : (unit_chain_valid[1] ? source_forward[1] : source_forward[2]);
+  assign chain_forward  = unit_chain_valid[0] ? source_forward[0] : source_forward[1];
 
   moco_chain u_chain (
     .clk           (clk),
@@ -332,8 +316,6 @@ module moco_engine
   logic         walk_ready;
   logic [16:0]  walk_position;
   logic [15:0]  walk_candidate;
-  logic         walk_link_valid;
-  logic [15:0]  walk_link;
   logic [8:0]   walk_limit;
   logic         walk_pending;
   logic [8:0]   walk_threshold;
@@ -345,8 +327,6 @@ module moco_engine
   logic         spec_ready;
   logic [16:0]  spec_position;
   logic [15:0]  spec_candidate;
-  logic         spec_link_valid;
-  logic [15:0]  spec_link;
   logic [8:0]   spec_limit;
   logic         spec_abort;
   logic [1:0]   unit_start_ready;
@@ -354,7 +334,6 @@ module moco_engine
   logic [8:0]   unit_length [2];
   logic [12:0]  unit_distance [2];
   logic [1:0]   unit_idle;
-  logic [1:0]   unit_took;
 
   // The visit's walk runs in unit walk_unit and the walk of the next position in the other one.
   for (genvar unit = 0; unit < 2; unit++) begin : g_walk
@@ -368,14 +347,10 @@ module moco_engine
       .visit_valid      (walk_valid),
       .visit_position   (walk_position),
       .visit_candidate  (walk_candidate),
-      .visit_link_valid (walk_link_valid),
-      .visit_link       (walk_link),
       .visit_limit      (walk_limit),
       .early_valid      (spec_valid),
       .early_position   (spec_position),
       .early_candidate  (spec_candidate),
-      .early_link_valid (spec_link_valid),
-      .early_link       (spec_link),
       .early_limit      (spec_limit),
       .start_ready      (unit_start_ready[unit]),
       .candidates       (candidates),
@@ -407,15 +382,13 @@ module moco_engine
       .done_ready       (walk_taken && visit_unit),
       .done_length      (unit_length[unit]),
       .done_distance    (unit_distance[unit]),
-      .idle             (unit_idle[unit]),
-      .link_held        (unit_link_held[unit]),
-      .took             (unit_took[unit])
+      .idle             (unit_idle[unit])
     );
   end
 
-  // A link answer is due from the start link register or the chain's response register.
-  assign unit_link_due[0] = unit_link_held[0] || (chain_rsp_valid && !chain_rsp_tag[3] && !chain_rsp_tag[2]);
-  assign unit_link_due[1] = unit_link_held[1] || (chain_rsp_valid && !chain_rsp_tag[3] && chain_rsp_tag[2]);
+  // A link answer is due from the chain's response register.
+  assign unit_link_due[0] = chain_rsp_valid && !chain_rsp_tag[2];
+  assign unit_link_due[1] = chain_rsp_valid && chain_rsp_tag[2];
   assign visit_direct     = walk_valid || unit_link_due[walk_unit];
 
   assign walk_ready    = unit_start_ready[walk_unit];
@@ -435,7 +408,7 @@ module moco_engine
   logic [7:0]   tw_tag;
   logic [16:0]  tw_tile_bytes;
 
-  moco_lazy u_lazy (
+  moco_lazy #(.AHEAD(AHEAD)) u_lazy (
     .clk              (clk),
     .rst              (rst),
     .tile_start       (tile_start),
@@ -453,34 +426,19 @@ module moco_engine
     .visit_low        (visit_low),
     .expect_low       (expect_low),
     .release_row      (release_row),
-    .req_valid        (req_valid),
-    .req_pop          (req_pop),
-    .req_position     (req_position),
-    .req_peek         (req_peek),
-    .req_arrived      (req_arrived),
-    .hold_valid       (hold_valid),
-    .hold_position    (hold_position),
+    .head_stop        (head_stop),
+    .head_visit       (head_visit),
+    .head_urgent      (head_urgent),
+    .scan_position    (scan_position),
     .head_idle        (head_idle),
     .res_valid        (res_valid),
-    .res_ready        (res_ready),
-    .res_position     (res_position),
+    .res_slot         (res_position[$clog2(AHEAD)-1:0]),
     .res_candidate    (res_candidate),
     .res_literal      (res_literal),
-    .guess_ready      (guess_ready),
-    .decide_valid     (decide_valid),
-    .decide_commit    (decide_commit),
-    .decide_taken     (decide_taken),
-    .fetch_valid      (fetch_valid),
-    .fetch_ready      (chain_ready && !(|unit_chain_valid)),
-    .fetch_position   (fetch_position),
-    .fetch_rsp_valid  (chain_rsp_valid && chain_rsp_tag[3]),
-    .fetch_rsp_link   (chain_rsp_link),
     .walk_valid       (walk_valid),
     .walk_ready       (walk_ready),
     .walk_position    (walk_position),
     .walk_candidate   (walk_candidate),
-    .walk_link_valid  (walk_link_valid),
-    .walk_link        (walk_link),
     .walk_limit       (walk_limit),
     .walk_pending     (walk_pending),
     .walk_threshold   (walk_threshold),
@@ -489,13 +447,10 @@ module moco_engine
     .walk_taken       (walk_taken),
     .walk_length      (walk_length),
     .walk_distance    (walk_distance),
-    .walk_took        (unit_took[walk_unit]),
     .spec_valid       (spec_valid),
     .spec_ready       (spec_ready),
     .spec_position    (spec_position),
     .spec_candidate   (spec_candidate),
-    .spec_link_valid  (spec_link_valid),
-    .spec_link        (spec_link),
     .spec_limit       (spec_limit),
     .spec_abort       (spec_abort),
     .walks_idle       (&unit_idle),

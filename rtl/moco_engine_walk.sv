@@ -12,14 +12,10 @@ module moco_engine_walk
   input  logic        visit_valid,
   input  logic [16:0] visit_position,
   input  logic [15:0] visit_candidate,
-  input  logic        visit_link_valid,  // link of visit_candidate already read
-  input  logic [15:0] visit_link,
   input  logic [8:0]  visit_limit,       // min(258, bytes left)
   input  logic        early_valid,
   input  logic [16:0] early_position,
   input  logic [15:0] early_candidate,
-  input  logic        early_link_valid,
-  input  logic [15:0] early_link,
   input  logic [8:0]  early_limit,
   output logic        start_ready,
   input  logic [2:0]  candidates,
@@ -61,9 +57,7 @@ module moco_engine_walk
   input  logic        done_ready,
   output logic [8:0]  done_length,
   output logic [12:0] done_distance,
-  output logic        idle,
-  output logic        link_held,         // the start link is answered in this cycle
-  output logic        took               // done_length was raised by a plain selection in the previous cycle
+  output logic        idle
 );
 
   localparam int MAX_DISTANCE = 3808;
@@ -78,7 +72,6 @@ module moco_engine_walk
   logic [2:0]  retire;              // next candidate to select from
   logic [3:0]  end_index;           // candidates in the walk, lowered at the first invalid one
   logic [8:0]  best_length;
-  logic        best_took;
   logic [12:0] best_distance;
 
   // CANDIDATE SLOTS, candidate i in slot i mod 4
@@ -100,9 +93,6 @@ module moco_engine_walk
   // LINK READ
   logic        link_want;
   logic        link_wait;
-  logic        injected;            // the start link is answered in the cycle after the start
-  logic [15:0] injected_link;
-  logic [15:0] answer_link;
   logic [2:0]  link_index;          // candidate that the awaited link gives
   logic [11:0] link_position;
 
@@ -112,8 +102,6 @@ module moco_engine_walk
   logic        start_valid;
   logic [16:0] start_position;
   logic [15:0] start_candidate;
-  logic        start_link_valid;
-  logic [15:0] start_link;
   logic [8:0]  start_limit;
   logic        start;
   logic        visit_go;
@@ -135,8 +123,6 @@ module moco_engine_walk
   assign start_valid      = direct ? visit_valid : early_valid;
   assign start_position   = direct ? visit_position : early_position;
   assign start_candidate  = direct ? visit_candidate : early_candidate;
-  assign start_link_valid = direct ? visit_link_valid : early_link_valid;
-  assign start_link       = direct ? visit_link : early_link;
   assign start_limit      = direct ? visit_limit : early_limit;
 
   assign start           = start_valid && start_ready;
@@ -156,12 +142,11 @@ module moco_engine_walk
   logic        link_in_window;
   logic [1:0]  link_slot;
 
-  assign link_answer     = (injected || (chain_rsp_valid && (chain_rsp_tag == {1'b0, UNIT, generation}))) && link_wait && active && !done;
-  assign answer_link     = injected ? injected_link : chain_rsp_link;
+  assign link_answer     = chain_rsp_valid && (chain_rsp_tag == {1'b0, UNIT, generation}) && link_wait && active && !done;
   // The link comes from the chain SRAM output late in the cycle, so it meets only comparators whose
   // other side is formed from the walk position.
   assign window_low      = (position > 17'(MAX_DISTANCE)) ? position - 17'(MAX_DISTANCE) : 17'd0;
-  assign link_in_window  = ({1'b0, answer_link} < position) && ({1'b0, answer_link} >= window_low);
+  assign link_in_window  = ({1'b0, chain_rsp_link} < position) && ({1'b0, chain_rsp_link} >= window_low);
   assign link_slot       = link_index[1:0];
 
   // COMPARE ANSWER
@@ -196,7 +181,7 @@ module moco_engine_walk
 
   assign load       = (|want) && (!held || op_free) && !done;
   assign link_load  = link_answer && link_in_window && !(|want) && (!held || op_free);
-  assign link_span  = ((5'd16 - {2'b0, answer_link[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, answer_link[2:0]} : 5'(COMPARE_BYTES);
+  assign link_span  = ((5'd16 - {2'b0, chain_rsp_link[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, chain_rsp_link[2:0]} : 5'(COMPARE_BYTES);
   assign link_chunk = ({4'b0, link_span} < limit) ? link_span : limit[4:0];
   assign load_window = candidate[load_slot] + {3'b0, length[load_slot]};
   assign load_span  = ((5'd16 - {2'b0, load_window[2:0]}) < 5'(COMPARE_BYTES)) ? 5'd16 - {2'b0, load_window[2:0]} : 5'(COMPARE_BYTES);
@@ -218,7 +203,7 @@ module moco_engine_walk
   assign op_first     = !held;
   assign op_held      = held;
   assign op_go        = op_valid && op_free;
-  assign op_window    = held ? held_window : (visit_go ? visit_candidate[11:0] : (early_go ? early_candidate[11:0] : answer_link[11:0]));
+  assign op_window    = held ? held_window : (visit_go ? visit_candidate[11:0] : (early_go ? early_candidate[11:0] : chain_rsp_link[11:0]));
   assign op_lookahead = held_lookahead;
   assign op_limit     = held ? held_limit : (visit_go ? visit_chunk : (early_go ? early_chunk : link_chunk));
   assign op_tag       = held ? held_tag : ((visit_go || early_go) ? {UNIT, generation + 2'd1, 2'd0} : {UNIT, generation, link_slot});
@@ -255,7 +240,6 @@ module moco_engine_walk
       held       <= 1'b0;
       link_want  <= 1'b0;
       link_wait  <= 1'b0;
-      injected   <= 1'b0;
       want       <= '0;
       finished   <= '0;
       if (rst) begin
@@ -266,9 +250,8 @@ module moco_engine_walk
       done       <= !first_exists;
       generation <= generation + 2'd1;
       held       <= first_exists && !op_free;
-      link_want  <= (candidates > 3'd1) && !start_link_valid && !chain_ready;
-      link_wait  <= (candidates > 3'd1) && (start_link_valid || chain_ready);
-      injected   <= (candidates > 3'd1) && start_link_valid;
+      link_want  <= (candidates > 3'd1) && !chain_ready;
+      link_wait  <= (candidates > 3'd1) && chain_ready;
       want       <= '0;
       finished   <= '0;
     end else begin
@@ -289,7 +272,6 @@ module moco_engine_walk
         held <= 1'b0;
       end
 
-      injected <= 1'b0;
       if (chain_valid && chain_ready) begin
         link_want <= 1'b0;
         link_wait <= 1'b1;
@@ -327,11 +309,9 @@ module moco_engine_walk
       retire            <= 3'd0;
       end_index         <= first_exists ? {1'b0, candidates} : 4'd0;
       best_length       <= 9'd2;
-      best_took         <= 1'b0;
       best_distance     <= 13'd0;
       link_index        <= 3'd1;
       link_position     <= start_candidate[11:0];
-      injected_link     <= start_link;
       candidate[0]      <= start_candidate[11:0];
       length[0]         <= 9'd0;
       remaining[0]      <= start_limit;
@@ -348,7 +328,7 @@ module moco_engine_walk
         held_tag           <= {UNIT, generation, load_slot};
         chunk[load_slot]   <= load_chunk;
       end else if (link_load) begin
-        held_window        <= answer_link[11:0];
+        held_window        <= chain_rsp_link[11:0];
         held_lookahead     <= position[8:0];
         held_limit         <= link_chunk;
         held_tag           <= {UNIT, generation, link_slot};
@@ -358,12 +338,12 @@ module moco_engine_walk
 
       if (link_answer) begin
         if (link_in_window) begin
-          candidate[link_slot]      <= answer_link[11:0];
+          candidate[link_slot]      <= chain_rsp_link[11:0];
           length[link_slot]         <= 9'd0;
           remaining[link_slot]      <= limit;
           chunk[link_slot]          <= link_chunk;
           link_index                <= link_index + 3'd1;
-          link_position             <= answer_link[11:0];
+          link_position             <= chain_rsp_link[11:0];
         end else begin
           end_index <= {1'b0, link_index};
         end
@@ -374,7 +354,6 @@ module moco_engine_walk
         remaining[answer_slot]      <= remaining[answer_slot] - {4'b0, result_count};
       end
 
-      best_took <= retire_go && take && !select_pending;
       if (retire_go) begin
         retire <= retire + 3'd1;
         if (take) begin
@@ -390,10 +369,10 @@ module moco_engine_walk
   // The first link is read as the walk starts, before the first candidate is checked, and is dropped if unused.
   always_comb begin
     if (visit_go) begin
-      chain_valid    = (candidates > 3'd1) && !visit_link_valid;
+      chain_valid    = candidates > 3'd1;
       chain_position = visit_candidate[11:0];
     end else if (early_go) begin
-      chain_valid    = (candidates > 3'd1) && !early_link_valid;
+      chain_valid    = candidates > 3'd1;
       chain_position = early_candidate[11:0];
     end else begin
       chain_valid    = link_want && !done && ({1'b0, link_index} < {1'b0, retire} + 4'd4);
@@ -409,7 +388,5 @@ module moco_engine_walk
   assign done_length   = best_length;
   assign done_distance = best_distance;
   assign idle          = !active;
-  assign link_held     = injected;
-  assign took          = best_took;
 
 endmodule

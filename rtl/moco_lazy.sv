@@ -1,5 +1,8 @@
-// Visit order and lazy decisions of a match engine, with its lookup requests and tokens.
-module moco_lazy (
+// Visit order and lazy decisions of a match engine, with its ring of lookup results and tokens.
+module moco_lazy #(
+  parameter int AHEAD = 8              // results held from the visit on, a power of two
+)
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        tile_start,
@@ -20,43 +23,24 @@ module moco_lazy (
   output logic [8:0]  expect_low,
   output logic [12:0] release_row,
 
-  // LOOKUP REQUESTS
-  output logic        req_valid,
-  input  logic        req_pop,
-  output logic [16:0] req_position,
-  output logic        req_peek,
-  output logic        req_arrived,
-  input  logic        hold_valid,
-  input  logic [16:0] hold_position,
+  // HEAD SCAN
+  output logic        head_stop,
+  output logic [16:0] head_visit,
+  output logic        head_urgent,
+  input  logic [16:0] scan_position,
   input  logic        head_idle,
 
-  // LOOKUP RESULTS
+  // LOOKUP RESULTS, one for every position in order
   input  logic        res_valid,
-  output logic        res_ready,
-  input  logic [16:0] res_position,
+  input  logic [$clog2(AHEAD)-1:0] res_slot,   // position of the result, low bits
   input  logic [15:0] res_candidate,
   input  logic [7:0]  res_literal,
-  input  logic        guess_ready,
-
-  // PEEK DECISION
-  output logic        decide_valid,
-  output logic        decide_commit,
-  input  logic        decide_taken,
-
-  // LINK FETCH
-  output logic        fetch_valid,
-  input  logic        fetch_ready,
-  output logic [11:0] fetch_position,
-  input  logic        fetch_rsp_valid,
-  input  logic [15:0] fetch_rsp_link,
 
   // WALK
   output logic        walk_valid,
   input  logic        walk_ready,
   output logic [16:0] walk_position,
   output logic [15:0] walk_candidate,
-  output logic        walk_link_valid,
-  output logic [15:0] walk_link,
   output logic [8:0]  walk_limit,
   output logic        walk_pending,
   output logic [8:0]  walk_threshold,
@@ -65,15 +49,12 @@ module moco_lazy (
   output logic        walk_taken,
   input  logic [8:0]  walk_length,
   input  logic [12:0] walk_distance,
-  input  logic        walk_took,        // walk_length was raised in the previous cycle
 
   // SECOND WALK, the position after the visit walked before the visit is decided
   output logic        spec_valid,
   input  logic        spec_ready,
   output logic [16:0] spec_position,
   output logic [15:0] spec_candidate,
-  output logic        spec_link_valid,
-  output logic [15:0] spec_link,
   output logic [8:0]  spec_limit,
   output logic        spec_abort,
   input  logic        walks_idle,
@@ -91,6 +72,7 @@ module moco_lazy (
 );
 
   localparam int MAX_MATCH = 258;
+  localparam int SLOT_BITS = $clog2(AHEAD);
 
   typedef enum logic [1:0] {
     IDLE, VISIT, WALK, DRAIN
@@ -105,9 +87,9 @@ module moco_lazy (
   } token_t;
 
   typedef struct packed {
-    logic [16:0] position;
-    logic        peek;
-  } request_t;
+    logic [15:0] candidate;
+    logic [7:0]  literal;
+  } result_t;
 
   phase_t      phase;
   logic [16:0] visit;
@@ -115,29 +97,27 @@ module moco_lazy (
   logic [8:0]  pending_length;
   logic [12:0] pending_distance;
   logic [7:0]  pending_literal;
-  logic        a_valid;
-  logic [15:0] a_candidate;
-  logic [7:0]  a_literal;
-  logic        b_valid;
-  logic [15:0] b_candidate;
-  logic [7:0]  b_literal;
-  logic [16:0] b_expect;       // position of the second lookup, and of b while b_valid
+  logic [16:0] b_expect;       // position of the second walk
   logic [8:0]  length;
   logic        no_match;       // the walk length is 2 when no candidate was taken
   logic [12:0] distance;
-  logic        spec;             // the other unit walks visit + 1
+  logic        spec;             // the other unit walks b_expect
   logic        spec_live;
-  logic        keep;             // the decision visits visit + 1, which the other unit already walks
-  logic        result_for_a;     // the head's lookup is the visit, compared a cycle before its result
-  logic        result_for_b;     // the head's lookup is b_expect, compared a cycle before its result
-  logic        a_now;            // a is valid or its result is presented in this cycle
-  logic        b_now;            // b is valid or its result is presented in this cycle
-  logic        guess_ahead;      // the head holds the guess of b after a literal, and b's request will hit it
+  logic        keep;             // the decision visits b_expect, which the other unit already walks
+
+  // RESULT RING, position x in slot x mod AHEAD while it lies from the visit on
+  result_t             ring [AHEAD];
+  logic signed [17:0]  visit_ahead;    // results in the ring from the visit on
+  logic signed [17:0]  expect_ahead;   // and from b_expect on
+  logic [8:0]          expect_offset;  // b_expect less the visit
+  logic                a_now;
+  logic                b_now;
+  result_t             a;
+  logic [15:0]         b_candidate;
 
   // ARRIVAL, registered a cycle ahead
   logic signed [18:0] held;         // bytes in the rows written so far
   logic signed [18:0] walk_room;    // held less 258 and the visit
-  logic signed [18:0] lookup_room;  // held less 3 and the visit
   logic [1:0]  visit_arrival;
   logic [1:0]  expect_arrival;
   logic        visit_arrived;
@@ -150,56 +130,18 @@ module moco_lazy (
   logic [16:0] visit_grown;         // with the row write of this cycle
   logic [16:0] expect_grown;
 
-  // LINK FETCH, first link of each looked-up candidate
-  logic        a_link_valid;
-  logic [15:0] a_link;
-  logic        b_link_valid;
-  logic [15:0] b_link;
-  logic        fetch_want;
-  logic [15:0] fetch_candidate;
-  logic        fetch_flight;
-  logic [15:0] flight_candidate;
-  logic        accept_a;
-  logic        accept_b;
-  logic        a_answer;
-  logic        b_answer;
-
   // DECISION
   logic        decide;
   logic        cur;
   logic [16:0] next_visit;
   logic        next_pending;
-  logic [8:0]  next_pending_length;
-  logic [12:0] next_pending_distance;
-  logic [7:0]  next_pending_literal;
   logic [16:0] next_expect;
-  logic [1:0]  push_count;
-  request_t    push0;
-  request_t    push1;
   logic [1:0]  token_count_new;
   token_t      token0;
   token_t      token1;
-  logic        peek_decide;
-  logic        peek_commit;
   logic [16:0] after_match;
-  logic [8:0]  visit_step;     // next_visit, next_expect and the pushes less the visit
+  logic [8:0]  visit_step;     // next_visit and next_expect less the visit
   logic [8:0]  expect_step;
-  logic [8:0]  push0_step;
-  logic [8:0]  push1_step;
-
-  // EARLY END LOOKUP, the end of the visit's first match requested before the decision
-  logic        early_push;
-  logic        early;             // requested for this visit
-  logic [8:0]  early_length;
-  logic        early_hit;         // the decision makes the requested match pending
-
-  // REQUEST QUEUE
-  request_t    queue [4];
-  logic [1:0]  queue_arrival [4];  // position + 3 against the rows held a cycle before
-  logic [1:0]  queue_read;
-  logic [1:0]  queue_write;
-  logic [2:0]  queue_count;
-  logic [1:0]  queue_push;
 
   // TOKEN QUEUE
   token_t      tokens [2];
@@ -211,14 +153,43 @@ module moco_lazy (
     return (left < 17'(MAX_MATCH)) ? left[8:0] : 9'(MAX_MATCH);
   endfunction
 
+  // RESULT RING
+  // The head hands over one result a position, and holds a position back until it lies less than AHEAD
+  // past the visit, so a slot is rewritten only after the visit has passed its position.
+  assign a           = ring[visit[SLOT_BITS-1:0]];
+  assign b_candidate = ring[b_expect[SLOT_BITS-1:0]].candidate;
+  assign a_now       = visit_ahead > 18'sd0;
+  assign b_now       = (expect_ahead > 18'sd0) && (expect_offset < 9'(AHEAD));
+
+  always_ff @(posedge clk) begin
+    if (res_valid) begin
+      ring[res_slot] <= '{candidate: res_candidate, literal: res_literal};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || tile_start) begin
+      visit_ahead   <= '0;
+      expect_ahead  <= -18'sd1;
+      expect_offset <= 9'd1;
+    end else if (decide) begin
+      visit_ahead   <= visit_ahead + 18'(res_valid) - 18'(visit_step);
+      expect_ahead  <= visit_ahead + 18'(res_valid) - 18'(expect_step);
+      expect_offset <= expect_step - visit_step;
+    end else begin
+      visit_ahead   <= visit_ahead + 18'(res_valid);
+      expect_ahead  <= expect_ahead + 18'(res_valid);
+    end
+  end
+
+  assign head_visit  = visit;
+  assign head_urgent = visit_ahead < 18'sd2;
+  assign head_stop   = (phase == IDLE) || (phase == DRAIN);
+
   // WALK START
-  // The visit's walk may start from the head's result before a takes it, like the second walk.
-  assign a_now          = a_valid || (res_valid && result_for_a);
   assign walk_valid     = (phase == VISIT) && a_now && visit_arrived;
   assign walk_position  = visit;
-  assign walk_candidate = a_valid ? a_candidate : res_candidate;
-  assign walk_link_valid = a_valid && a_link_valid;
-  assign walk_link      = a_link;
+  assign walk_candidate = a.candidate;
   assign walk_limit     = last_known ? limit_of(visit_left) : 9'(MAX_MATCH);
   assign walk_pending   = pending;
   assign walk_threshold = pending_length;
@@ -226,43 +197,29 @@ module moco_lazy (
   assign walk_unit      = cur;
 
   // SECOND WALK START
-  // The second lookup is visit + 1 without a pending match and the end of the pending match with one, and its walk waits for the rule.
-  // The walk may start from the head's result before b takes it, so the candidate is chosen from registers.
-  assign b_now           = b_valid || (res_valid && result_for_b) || guess_ahead;
+  // The second walk is visit + 1 without a pending match and the end of the pending match with one, and it waits for the rule.
   assign spec_valid      = (phase == WALK) && !spec && !spec_abort && b_now && expect_arrived;
   assign spec_position   = b_expect;
-  assign spec_candidate  = b_valid ? b_candidate : res_candidate;
-  assign spec_link_valid = b_valid && b_link_valid;
-  assign spec_link       = b_link;
+  assign spec_candidate  = b_candidate;
   assign spec_limit      = last_known ? limit_of(expect_left) : 9'(MAX_MATCH);
   assign spec_live       = spec || (spec_valid && spec_ready);
 
   // DECISION
-  assign decide      = (phase == WALK) && walk_done && (token_count == 2'd0) && (queue_count <= 3'd2) && !decide_valid;
+  assign decide      = (phase == WALK) && walk_done && (token_count == 2'd0);
   assign length      = walk_length;
   assign no_match    = (length[8:2] == 7'd0) && (length[1:0] != 2'd3);
   assign distance    = walk_distance;
   assign after_match = visit + {8'b0, length};
 
   always_comb begin
-    next_visit            = visit + 17'd1;
-    next_pending          = 1'b0;
-    next_pending_length   = length;
-    next_pending_distance = distance;
-    next_pending_literal  = a_literal;
-    next_expect           = visit + 17'd2;
-    push_count            = 2'd1;
-    push0                 = '{position: visit + 17'd2, peek: 1'b0};
-    push1                 = '{position: after_match + 17'd1, peek: 1'b0};
-    visit_step            = 9'd1;
-    expect_step           = 9'd2;
-    push0_step            = 9'd2;
-    push1_step            = length + 9'd1;
-    token_count_new       = 2'd1;
-    token0                = '{match: 1'b0, literal: a_literal, length: length, distance: distance, tile_end: 1'b0};
-    token1                = '{match: 1'b1, literal: a_literal, length: length, distance: distance, tile_end: 1'b0};
-    peek_decide           = 1'b0;
-    peek_commit           = 1'b0;
+    next_visit      = visit + 17'd1;
+    next_pending    = 1'b0;
+    next_expect     = visit + 17'd2;
+    visit_step      = 9'd1;
+    expect_step     = 9'd2;
+    token_count_new = 2'd1;
+    token0          = '{match: 1'b0, literal: a.literal, length: length, distance: distance, tile_end: 1'b0};
+    token1          = '{match: 1'b1, literal: a.literal, length: length, distance: distance, tile_end: 1'b0};
 
     if (!pending) begin
       if (no_match) begin
@@ -270,80 +227,41 @@ module moco_lazy (
       end else if (cfg_lazy && length < cfg_nice) begin
         next_pending    = 1'b1;
         next_expect     = after_match;
-        push_count      = early_hit ? 2'd0 : 2'd1;
-        push0           = '{position: after_match, peek: 1'b1};
         expect_step     = length;
-        push0_step      = length;
         token_count_new = 2'd0;
       end else begin
-        next_visit     = after_match;
-        next_expect    = after_match + 17'd1;
-        push_count     = 2'd2;
-        push0          = '{position: after_match, peek: 1'b0};
-        visit_step     = length;
-        expect_step    = length + 9'd1;
-        push0_step     = length;
-        token0.match   = 1'b1;
+        next_visit      = after_match;
+        next_expect     = after_match + 17'd1;
+        visit_step      = length;
+        expect_step     = length + 9'd1;
+        token0.match    = 1'b1;
         token0.tile_end = last_known && (after_match >= tile_bytes);
       end
     end else if (!no_match) begin
-      peek_decide   = 1'b1;
-      token0        = '{match: 1'b0, literal: pending_literal, length: length, distance: distance, tile_end: 1'b0};
+      token0 = '{match: 1'b0, literal: pending_literal, length: length, distance: distance, tile_end: 1'b0};
       if (length >= cfg_nice) begin
         next_visit      = after_match;
         next_expect     = after_match + 17'd1;
-        push_count      = 2'd2;
-        push0           = '{position: after_match, peek: 1'b0};
         visit_step      = length;
         expect_step     = length + 9'd1;
-        push0_step      = length;
         token_count_new = 2'd2;
         token1.tile_end = last_known && (after_match >= tile_bytes);
       end else begin
         next_pending    = 1'b1;
         next_expect     = after_match;
-        push_count      = 2'd2;
-        push0           = '{position: visit + 17'd1, peek: 1'b0};
-        push1           = '{position: after_match, peek: 1'b1};
         expect_step     = length;
-        push0_step      = 9'd1;
-        push1_step      = length;
-        token_count_new = 2'd1;
       end
     end else begin
-      peek_decide  = 1'b1;
-      peek_commit  = 1'b1;
-      next_visit   = visit - 17'd1 + {8'b0, pending_length};
-      next_expect  = next_visit + 17'd1;
-      push0        = '{position: next_visit + 17'd1, peek: 1'b0};
-      visit_step   = pending_length - 9'd1;
-      expect_step  = pending_length;
-      push0_step   = pending_length;
-      token0       = '{match: 1'b1, literal: pending_literal, length: pending_length, distance: pending_distance, tile_end: 1'b0};
+      next_visit      = visit - 17'd1 + {8'b0, pending_length};
+      next_expect     = next_visit + 17'd1;
+      visit_step      = pending_length - 9'd1;
+      expect_step     = pending_length;
+      token0          = '{match: 1'b1, literal: pending_literal, length: pending_length, distance: pending_distance, tile_end: 1'b0};
       token0.tile_end = last_known && (next_visit >= tile_bytes);
     end
   end
 
   assign keep = spec_live && (pending ? no_match : (no_match || (cfg_lazy && length < cfg_nice))) && !token0.tile_end;
-
-  // EARLY END LOOKUP
-  // The first match that the visit's walk selects is nearly always the one that becomes pending, so its end
-  // is requested as a held lookup in the cycle after the selection. A decision that makes exactly that
-  // match pending pushes nothing, and any other one releases the held lookup without a write-back.
-  assign early_push = (phase == WALK) && !decide && !early && !pending && cfg_lazy && walk_took && !no_match &&
-                      (length < cfg_nice) && (queue_count != 3'd4);
-  assign early_hit  = early && (length == early_length);
-
-  always_ff @(posedge clk) begin
-    if (rst || tile_start || decide) begin
-      early <= 1'b0;
-    end else if (early_push) begin
-      early <= 1'b1;
-    end
-    if (early_push) begin
-      early_length <= length;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst || tile_start) begin
@@ -372,80 +290,40 @@ module moco_lazy (
         IDLE:   if (tile_start) phase <= VISIT;
         VISIT:  if (walk_valid && walk_ready) phase <= WALK;
         WALK:   if (decide && !keep) phase <= (last_known && next_visit >= tile_bytes) ? DRAIN : VISIT;
-        DRAIN:  if (queue_count == 3'd0 && head_idle && !decide_valid && token_count == 2'd0 && !fetch_want && !fetch_flight && walks_idle && !spec_abort) phase <= IDLE;
+        DRAIN:  if (head_idle && token_count == 2'd0 && walks_idle && !spec_abort) phase <= IDLE;
         default: phase <= IDLE;
       endcase
     end
   end
 
-  assign busy      = phase != IDLE;
+  assign busy       = phase != IDLE;
   assign visit_low  = visit[8:0];
   assign expect_low = b_expect[8:0];
 
   // VISIT STATE
-  assign res_ready = !decide;
-
   always_ff @(posedge clk) begin
     if (rst || tile_start) begin
       visit    <= '0;
       pending  <= 1'b0;
-      a_valid  <= 1'b0;
-      b_valid  <= 1'b0;
       b_expect <= 17'd1;
     end else if (decide) begin
       visit            <= next_visit;
       pending          <= next_pending;
-      pending_length   <= next_pending_length;
-      pending_distance <= next_pending_distance;
-      pending_literal  <= next_pending_literal;
+      pending_length   <= length;
+      pending_distance <= distance;
+      pending_literal  <= a.literal;
       b_expect         <= next_expect;
-      a_valid          <= b_valid && (b_expect == next_visit);
-      a_candidate      <= b_candidate;
-      a_literal        <= b_literal;
-      b_valid          <= 1'b0;
-    end else if (res_valid && res_ready) begin
-      if ((res_position == visit) && !a_valid) begin
-        a_valid     <= 1'b1;
-        a_candidate <= res_candidate;
-        a_literal   <= res_literal;
-      end else if ((res_position != visit) && (res_position == b_expect) && !b_valid) begin
-        b_valid     <= 1'b1;
-        b_candidate <= res_candidate;
-        b_literal   <= res_literal;
-      end
-    end
-  end
-
-  // EARLY RESULT
-  // The head's position is compared with the visit and b_expect a cycle before its result, so either walk
-  // can start from the result register. The compare is dropped when a decision or tile start moves them.
-  always_ff @(posedge clk) begin
-    result_for_a <= (res_position == visit) && !decide && !tile_start;
-    result_for_b <= (res_position == b_expect) && (res_position != visit) && !decide && !tile_start;
-  end
-
-  // GUESS AHEAD
-  // After a literal the head's held guess is visit + 2 when nothing else is queued, and the request pushed
-  // now is the next lookup, so it hits the guess and no write falls between. The second walk then starts
-  // from the held candidate in the cycle after the decision, a cycle before the result.
-  always_ff @(posedge clk) begin
-    if (rst || tile_start) begin
-      guess_ahead <= 1'b0;
-    end else begin
-      guess_ahead <= decide && keep && !pending && no_match && (queue_count == 3'd0) && guess_ready &&
-                     (res_position == visit + 17'd2);
     end
   end
 
   // ARRIVAL
-  // A walk needs 258 bytes from its position and a lookup 3. These tests are made on the next
-  // positions and registered, and the row write of the cycle picks the bit, which keeps adders and
-  // the tile length out of the walk starts and lookup requests. On a decision every next position is
-  // the visit plus a step of at most 259, so the step is compared with room formed from registers.
-  // A tile start is left out because nothing reads the flags in the cycle after it.
-  assign held         = $signed({2'b00, arrive_row, 4'b0000});
-  assign walk_room    = held - 19'sd258 - $signed({2'b00, visit});
-  assign lookup_room  = held - 19'sd3 - $signed({2'b00, visit});
+  // A walk needs 258 bytes from its position. The test is made on the next positions and registered,
+  // and the row write of the cycle picks the bit, which keeps adders and the tile length out of the
+  // walk starts. On a decision every next position is the visit plus a step of at most 259, so the
+  // step is compared with room formed from registers. A tile start is left out because nothing reads
+  // the flags in the cycle after it.
+  assign held      = $signed({2'b00, arrive_row, 4'b0000});
+  assign walk_room = held - 19'sd258 - $signed({2'b00, visit});
 
   always_ff @(posedge clk) begin
     if (decide) begin
@@ -492,131 +370,8 @@ module moco_lazy (
     endcase
   end
 
-  // LINK FETCH
-  // The link of a candidate never changes once written, so an answer is matched to the slots by candidate.
-  // A slot is matched only while it is valid, because an empty slot still holds old or unknown head data.
-  assign accept_a       = res_valid && res_ready && (res_position == visit) && !a_valid;
-  assign accept_b       = res_valid && res_ready && (res_position != visit) && (res_position == b_expect) && !b_valid;
-  assign fetch_valid    = fetch_want && !fetch_flight;
-  assign fetch_position = fetch_candidate[11:0];
-  assign a_answer       = fetch_rsp_valid && (accept_a ? flight_candidate == res_candidate : a_valid && flight_candidate == a_candidate);
-  assign b_answer       = fetch_rsp_valid && (accept_b ? flight_candidate == res_candidate : b_valid && flight_candidate == b_candidate);
-
-  always_ff @(posedge clk) begin
-    if (rst || tile_start) begin
-      fetch_want   <= 1'b0;
-      fetch_flight <= 1'b0;
-    end else begin
-      if (accept_a || accept_b) begin
-        fetch_want <= 1'b1;
-      end else if (fetch_valid && fetch_ready) begin
-        fetch_want <= 1'b0;
-      end
-      if (fetch_valid && fetch_ready) begin
-        fetch_flight <= 1'b1;
-      end else if (fetch_rsp_valid) begin
-        fetch_flight <= 1'b0;
-      end
-    end
-    if (accept_a || accept_b) begin
-      fetch_candidate <= res_candidate;
-    end
-    if (fetch_valid && fetch_ready) begin
-      flight_candidate <= fetch_candidate;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || tile_start) begin
-      a_link_valid <= 1'b0;
-      b_link_valid <= 1'b0;
-    end else if (decide) begin
-      a_link_valid <= b_link_valid || b_answer;
-      a_link       <= b_answer ? fetch_rsp_link : b_link;
-      b_link_valid <= 1'b0;
-    end else begin
-      if (accept_a || a_answer) begin
-        a_link_valid <= a_answer;
-      end
-      if (a_answer) begin
-        a_link <= fetch_rsp_link;
-      end
-      if (accept_b || b_answer) begin
-        b_link_valid <= b_answer;
-      end
-      if (b_answer) begin
-        b_link <= fetch_rsp_link;
-      end
-    end
-  end
-
-  // PEEK DECISION
-  always_ff @(posedge clk) begin
-    if (rst || tile_start) begin
-      decide_valid <= 1'b0;
-    end else if (decide && (peek_decide || (early && !early_hit))) begin
-      decide_valid  <= 1'b1;
-      decide_commit <= peek_commit;
-    end else if (decide_taken) begin
-      decide_valid <= 1'b0;
-    end
-  end
-
-  // REQUEST QUEUE
-  always_comb begin
-    queue_push = 2'd0;
-    if (tile_start) begin
-      queue_push = 2'd2;
-    end else if (decide) begin
-      queue_push = push_count;
-    end else if (early_push) begin
-      queue_push = 2'd1;
-    end
-  end
-
-  // Each entry carries its own arrival test, so that a lookup request waits on a flip-flop.
-  // The two entries of a tile start need 3 and 4 bytes, which arrive with the first row.
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 4; entry++) begin
-      queue_arrival[entry] <= moco_pkg::arrival(held - 19'sd3, queue[entry].position);
-    end
-    if (decide) begin
-      queue[queue_write]                 <= push0;
-      queue[2'(queue_write + 1)]         <= push1;
-      queue_arrival[queue_write]         <= moco_pkg::arrival(lookup_room, 17'(push0_step));
-      queue_arrival[2'(queue_write + 1)] <= moco_pkg::arrival(lookup_room, 17'(push1_step));
-    end
-    if (early_push) begin
-      queue[queue_write]         <= '{position: after_match, peek: 1'b1};
-      queue_arrival[queue_write] <= moco_pkg::arrival(lookup_room, 17'(length));
-    end
-    if (tile_start) begin
-      queue[queue_write]                 <= '{position: 17'd0, peek: 1'b0};
-      queue[2'(queue_write + 1)]         <= '{position: 17'd1, peek: 1'b0};
-      queue_arrival[queue_write]         <= 2'b10;
-      queue_arrival[2'(queue_write + 1)] <= 2'b10;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_read  <= '0;
-      queue_write <= '0;
-      queue_count <= '0;
-    end else begin
-      queue_read  <= queue_read + 2'(req_pop);
-      queue_write <= queue_write + queue_push;
-      queue_count <= queue_count + 3'(queue_push) - 3'(req_pop);
-    end
-  end
-
-  assign req_valid    = queue_count != 3'd0;
-  assign req_position = queue[queue_read].position;
-  assign req_peek     = queue[queue_read].peek;
-  assign req_arrived  = last_known || queue_arrival[queue_read][row_grew];
-
   // BYTES STILL NEEDED
-  assign release_row = (hold_valid && hold_position < visit) ? hold_position[16:4] : visit[16:4];
+  assign release_row = (scan_position < visit) ? scan_position[16:4] : visit[16:4];
 
   // TOKEN QUEUE
   assign token_pop = tw_valid && tw_ready;

@@ -1509,7 +1509,7 @@ module moco_cmp_tb;
 
   function automatic bit all_first_beats_gone();
     for (int t = first_tile; t < end_tile; t++) begin
-      if (tile_sent[t] < 8 * 16) begin
+      if (tile_sent[t] < 12 * 16) begin
         return 1'b0;
       end
     end
@@ -1633,9 +1633,10 @@ module moco_cmp_tb;
       axi_expect(REG_CONTROL, new_value, "CONTROL after a write that met a read");
     end
 
-    // Tiles, with CONTROL changed once the first beat of every tile has left its FIFO.
-    // Eight beats of a tile overfill the two-beat input register and the five-beat FIFO,
-    // so its first beat has been taken by then.
+    // Tiles, with CONTROL changed once the first beat of every tile is in its engine, where the
+    // configuration is stored with it. The dispatcher holds at most 11 beats for one engine (the
+    // two-beat input register, a pool share of 8 and the output register), so the 12th beat of a
+    // tile is taken only after its first beat has left.
     load_case("reset");
     write_case_config();
     gap_percent = 30;

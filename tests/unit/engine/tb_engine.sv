@@ -151,9 +151,9 @@ module tb_engine;
       idle_cycles = 0;
     end
     if (idle_cycles == 200000) begin
-      $display("ERROR no token for 200000 cycles at cycle %0d, token %0d phase %0d head %0d walk %0d tw %0d%0d blk %0d%0d visit %0d rows %0d last %0d queue %0d",
-               cycle, token_index, dut.u_lazy.phase, dut.u_head.state, dut.walk_done, dut.tw_valid, dut.tw_ready,
-               blk_valid, blk_ready, dut.u_lazy.visit, dut.arrive_row, dut.last_known, dut.u_lazy.queue_count);
+      $display("ERROR no token for 200000 cycles at cycle %0d, token %0d phase %0d scan %0d walk %0d tw %0d%0d blk %0d%0d visit %0d rows %0d last %0d ahead %0d",
+               cycle, token_index, dut.u_lazy.phase, dut.u_head.scan, dut.walk_done, dut.tw_valid, dut.tw_ready,
+               blk_valid, blk_ready, dut.u_lazy.visit, dut.arrive_row, dut.last_known, dut.u_lazy.visit_ahead);
       $display("writer tok_busy %b cnt_busy %b need_clear %b clear_half %0d fill_half %0d fill_open %0d releases_due %0d wait %0d blocks %0d released %0d", dut.u_token_writer.tok_busy, dut.u_token_writer.cnt_busy, dut.u_token_writer.need_clear, dut.u_token_writer.clear_half, dut.u_token_writer.fill_half, dut.u_token_writer.fill_open, releases_due, release_wait, blocks_seen, releases_sent);
       $display("RESULT FAIL hang");
       $finish;
