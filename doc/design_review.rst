@@ -181,9 +181,12 @@ the test or rule that shows it.
        stalls.
      - Already handled for the stream. Insertion depends on the data
        alone and every step waits for its data, so the tokens do not
-       depend on timing. The cost is the engine rate (0.2459 byte a
-       cycle on the workload against 0.4 at commit ``6e83b95``), which
-       stays open with the next steps of the engine notes.
+       depend on timing. The cost was the engine rate (0.2459 byte a
+       cycle on the workload against 0.4 at commit ``6e83b95``). Every
+       position with three bytes left is now inserted in order, visited
+       or not, so the head looks positions up ahead of the decisions
+       without a write-back that a decision could undo
+       (``doc/engine.rst``, Head table under Pipeline).
      - Bench runs with random input gaps and output stalls, bit-exact
        against the model, and ``FIGURE engine_bytes_per_cycle``.
 

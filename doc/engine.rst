@@ -6,8 +6,10 @@ Each ``moco_engine`` turns one tile at a time into LZ77 tokens. Beats of
 time into a 4 KB window held in two SRAM banks. Positions are hashed into a
 head table of 1,024 buckets, each bucket's older positions are linked
 through a chain memory, and up to ``cfg_candidates`` candidates are
-compared against the lookahead. A lazy stage defers each match by one
-position and hands tokens to ``moco_token_writer``.
+compared against the lookahead. Every position is looked up and inserted
+in order, ahead of the visits and whatever they decide. A lazy stage
+defers each match by one position and hands tokens to
+``moco_token_writer``.
 
 The tokens depend only on the tile's bytes and the configuration sampled
 at its first beat. ``model/engine.py`` implements the policy below and is
@@ -66,7 +68,12 @@ older tiles cannot reach a lookup.
 
 A lookup of position ``x`` reads the bucket's lane as ``x``'s first
 candidate ``c0``, writes ``x`` into the lane, and writes ``c0`` as the
-chain link of ``x``. This is the only way that a position is inserted.
+chain link of ``x``. Every hashable position of the tile is looked up
+exactly once, in increasing order, so the table and chain depend on the
+tile's bytes alone. A visit of ``v`` reads ``c0`` of ``v``, so every
+position up to ``v`` has been inserted by then, and a walk reads only
+links of positions below ``v``. Positions past the last visit of a tile
+need not be inserted.
 
 Chain
 ~~~~~
@@ -75,9 +82,9 @@ The link of position ``x`` is held in chain word ``x[11:1]``, lane
 ``x[0]`` (bits ``[18:0]`` for lane 0 and ``[37:19]`` for lane 1, bit 38
 zero). A link holds the 16-bit head value in its low bits, and its three
 upper bits are zero. Both links of a word are written together, once the
-lookups have moved past that word. A lane whose position was not inserted
-is written as 0xFFFF and is never read, because only inserted positions
-become candidates.
+lookups have moved past that word. The lane of a position that is not
+hashable is written as 0xFFFF and is never read, because only inserted
+positions become candidates.
 
 Positions are inserted in increasing order, so a link always points to an
 earlier position or is empty.
@@ -109,9 +116,8 @@ Visits and lazy matching
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine visits positions in increasing order, starting at 0. When
-``v`` is visited with no pending match, ``v`` and ``v + 1`` are looked up
-(each only once, and only when hashable) before ``v`` is walked, because
-``v + 1`` is needed whatever ``v``'s walk finds. Then:
+``v`` is visited with no pending match, it is walked with the plain rule.
+Then:
 
 - no match: a literal ``data[v]`` is emitted and ``v + 1`` is visited;
 - a match of length ``L`` with ``cfg_lazy`` set and ``L < cfg_nice``:
@@ -123,32 +129,17 @@ walked with the pending rule:
 
 - a result of length ``L`` (``L > P``): a literal ``data[p]`` is emitted.
   If ``L >= cfg_nice``, the match at ``v`` is emitted and ``v + L`` is
-  visited. Otherwise it becomes the pending match, ``v + 1`` is looked up
-  and visited with it;
-- no result: the match at ``p`` is emitted, ``p + P`` is looked up and
-  visited with no pending match.
+  visited. Otherwise it becomes the pending match and ``v + 1`` is visited
+  with it;
+- no result: the match at ``p`` is emitted and ``p + P`` is visited with
+  no pending match.
 
-Positions inside an emitted match are not inserted, except ``p + 1`` of a
-match at ``p`` that came from a visit without a pending match.
-
-The table below lists every lookup in order for a short example with
-``cfg_lazy`` set (a match of 5 at 10 that loses to a match of 6 at 11).
-
-.. list-table::
-   :header-rows: 1
-
-   * - event
-     - lookups
-   * - visit 10, no pending
-     - 10, 11
-   * - walk of 10 gives 5, pending
-     - none
-   * - walk of 11 gives 6, pending 11
-     - 12
-   * - walk of 12 gives no result, match at 11 emitted
-     - 17
-   * - visit 17, no pending
-     - 18
+Positions inside an emitted match are inserted like any other, but they
+are not visited. Until commit ``423d04e`` they were not inserted either,
+except ``p + 1``, so a lookup waited for the decision that settled its
+position. Inserting every position lets the lookups run ahead of the
+visits, and it makes the workload tiles 0.6% smaller at candidate limit 2
+and nice length 32 and 1.6% smaller at 4 and 258 (see Throughput).
 
 Configuration
 ~~~~~~~~~~~~~
@@ -193,16 +184,16 @@ Units
    * - ``moco_compare``
      - masked byte compare and leading-match count
    * - ``moco_head``
-     - hash and guessed hash, head-table read, first candidate,
-       write-back and link
+     - scan of every position, two hashes from one lookahead read,
+       head-table read and write-back with a forward, first candidate
+       and link
    * - ``moco_chain``
      - paired link writes and link reads with a forward
    * - ``moco_engine_walk``
      - candidate slots, overlapped link reads and chunked compares,
        selection (two instances)
    * - ``moco_lazy``
-     - visit order, lazy decisions, lookup requests, first-link fetches
-       and tokens
+     - ring of lookup results, visit order, lazy decisions and tokens
 
 Arrival tests and limits
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,21 +220,19 @@ equal ``N`` less the position.
    * - ``visit_arrival``, ``expect_arrival``
      - ``moco_lazy``
      - ``v + 258`` and ``b_expect + 258`` have arrived
-   * - ``queue_arrival``, one per entry
-     - ``moco_lazy``
-     - the entry's position plus 3 has arrived
-   * - ``guess_arrival``
+   * - ``scan_arrival``, ``more_arrival``
      - ``moco_head``
-     - the guessed position plus 3 has arrived
+     - the scan position plus 3 and plus 4 have arrived
    * - ``visit_left``, ``expect_left``
      - ``moco_lazy``
      - bytes arrived less ``v`` and less ``b_expect``
 
 On a decision every next position is the visit plus a step of at most
 259, so the arrival test compares the step with a room formed from
-registers alone. Nothing reads the arrival registers in the cycle after a
-tile start, so the start does not set them, except for its two queue
-entries, whose 3 and 4 bytes arrive with the first row. An assertion in
+registers alone. Nothing in ``moco_lazy`` reads its arrival registers in
+the cycle after a tile start, so the start does not set them. The head's
+two registers are set at the start, because the 3 and 4 bytes of
+position 0 arrive with the first row. An assertion in
 ``moco_lazy`` checks that no walk starts in that cycle. The registers give
 the results of the direct comparisons, so the cycle counts are unchanged.
 
@@ -253,7 +242,7 @@ Lookahead and window
 A beat is written into the next free lookahead row and, in the same
 cycle, into both window banks at word address ``row[7:0]`` (bytes 0 to 7
 in the even bank, 8 to 15 in the odd bank). A row is freed when the
-current visit and every queued lookup have moved past it. Because at most
+current visit and the head's scan have moved past it. Because at most
 18 rows are held, a window word is overwritten only after every position
 that could still reach it lies more than ``MAX_DISTANCE`` ahead of it.
 
@@ -309,13 +298,13 @@ issued in cycle 0 and its count is used in cycle 4:
      - count used by the walk
      - count used by the walk
 
-A row write takes both banks for one cycle and a lookup takes the
+A row write takes both banks for one cycle and a head read takes the
 lookahead port for one cycle. Either one delays a compare issue by a
-cycle, except that a guessed lookup (see Head table) gives way to a
-compare that is already held and to a link answer that is due, which
-may load one. The second case is taken from registers (the unit's start
-link register and the chain's response tag), so a link answer outside
-the window also holds the guess back for a cycle.
+cycle, except that a head read (see Head table) gives way to a compare
+that is already held and to a link answer that is due, which may load
+one, unless the visit waits for its result. The link answer is taken
+from the chain's response tag, so a link outside the window also holds
+the head read back for a cycle.
 
 The two walk units (see Walk) share the port. It goes to a unit that
 holds a compare, the visit's walk first. When neither holds one, it goes
@@ -338,98 +327,83 @@ Later compares of a candidate always pass through the register.
 Head table
 ~~~~~~~~~~
 
-A lookup has a front and a back. The front reads ``x`` to ``x + 2`` from
-the lookahead and hashes them, and the back reads the head table, forms
-the first candidate and writes the word back. The front takes its bytes
-from the lookahead's byte lanes, a cycle before the rotated word is
-registered for a compare. When the back is idle, a hashed request reads
-the table in the same cycle, addressed by the hash itself, and the valid
-flag of the word is read with the data a cycle later. When the back is
-about to free, the request goes to its address register and reads in the
-next cycle, and otherwise it waits as hashed. The front of the next
-lookup runs while the back serves the previous one. A read therefore
-always follows the previous write-back, and no forward is needed.
+The head scans the tile's positions in order, apart from the visits, and
+hands one result (first candidate and literal) for each position to the
+lazy stage. It has a front, a queue of four hashed positions and a back.
 
-After each request the front guesses the next position (the request plus
-one) and hashes it while no request waits. A request for exactly that
-position takes the hashed guess and skips the lookahead read, and any
-other request drops the guess. A guess always waits as hashed, so that
-the request compare of a hit stays out of the direct path. While no
-request waits and the back is free, the back reads the table for the
-hashed guess and holds the first candidate and write-back word. The back
-is free when it is idle and also in the cycle of a write-back, so a guess
-is read in the cycle after the previous lookup's result. A hit then gives
-the result in the next cycle, and the write-back follows as for any
-lookup. No other lookup can write the table while the guess is held, so
-the held word stays current, and a dropped guess leaves the table
-untouched. One read before a tile start is discarded.
+The front reads four bytes at the scan position ``s`` from the
+lookahead's byte lanes, a cycle before the rotated word is registered for
+a compare, and hashes ``s`` and ``s + 1`` from them. A read waits until
+``s + 3`` bytes have arrived or the tile is complete, and until the queue
+has room for both positions. It takes ``s + 1`` as well when its fourth
+byte had arrived, or when ``s + 1`` lies in a complete tile, so the scan
+moves on by two positions a read in the body of a tile. Reads are at least
+two cycles apart, which is as fast as the back takes positions. A read
+gives way to a held compare and to a link answer that is due, except
+while the lazy stage holds fewer than two results from the visit on
+(``head_urgent``).
 
-A request that misses does not wait for a guess read in the front. It
-takes the lookahead port in either cycle of the guess read's pipeline,
-and the guess is dropped. A guess that would reach the hash in the cycle
-of the request is not hashed, and one read in the cycle before is marked
-(``front_killed``) and ignored when its bytes arrive. The request is
-then hashed two cycles after it was presented, as with an idle front.
-
-The lookahead read gives four bytes, so one read hashes two positions.
-When the fourth byte had arrived at the read, which is tested in the
-cycle in which the read picks its lanes:
-
-- a request that goes to the table from the front leaves the hash of the
-  position after it as the guess, with no read of its own;
-- a guess read fills the hashed guess and a second guess slot with the
-  position after it.
-
-A guess read also fills the second slot alone while the hashed guess is
-held. A hit moves the second guess up, and the front then reads the
-position after it, so in a run of literals the next two positions are
-hashed ahead and the back reads the next one in the cycle after each
-result. Any request that misses drops both guesses. The second slot
-holds only a hash and a literal, so it never sees the table.
+The back reads the table for the oldest queued position, forms the first
+candidate and the write-back word in the next cycle, and writes the word
+back in the cycle after that, together with the result and the link. The
+port makes one access a cycle, so a read waits while a write-back is due,
+and two lookups in a row take four cycles:
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
-     - step
+     - head port
+     - data
    * - 0
-     - lookahead read of ``x`` to ``x + 2`` (skipped on a guess hit)
+     - read of ``x``
+     -
+   * - 1
+     - read of ``x + 1``
+     - word of ``x``, first candidate, write-back word
    * - 2
-     - hash from the byte lanes, head read addressed by the hash, head
-       address register
+     - write-back of ``x``
+     - word of ``x + 1``, forwarded from ``x`` in the same word; result
+       and link of ``x``
    * - 3
-     - word valid flag read, first candidate and write-back word
+     - write-back of ``x + 1``
+     - result and link of ``x + 1``
    * - 4
-     - result to the lazy stage, write-back and link write
-   * - 5 or later
-     - write-back and link write of a held lookup in the cycle of its
-       commit, which the back may also use to take the next lookup
+     - read of ``x + 2``
+     -
 
-A held lookup (a peek) presents its result while it waits for its
-decision, in ``DECIDE`` as well as in ``RESULT``, because the lookup of
-``p + P`` may now return before the decision that makes ``p + P`` the
-second lookup's position (see Early end lookup). The lazy stage takes a
-result into ``a`` or ``b`` only while that slot is empty.
+The read of ``x + 1`` comes before the write-back of ``x``. When both
+positions lie in one head word, the data of ``x + 1`` is taken from the
+write-back register of ``x`` instead of the SRAM output (``forward``), so
+the lookup of ``x + 1`` sees ``x`` inserted, and its own write-back
+carries both lanes. Every earlier write-back has reached the SRAM and the
+word's valid flag before the read, so no other forward is needed. A word
+whose flag is clear reads as four empty lanes.
 
-The back takes a waiting lookup in the cycle of its result, so lookups
-in a row start every three cycles. A guess hit gives the result one
-cycle after the request when the guess was read ahead, two or three
-cycles after it otherwise, and a miss four cycles after it when the back
-is idle.
+The results wait in a ring of ``AHEAD`` = 8 entries in the lazy stage,
+position ``x`` in slot ``x mod 8``. The back reads the table for ``x``
+only while ``x`` lies less than 8 past the visit, so a slot is written
+again only after the visit has passed its position. The lazy stage counts
+the results held from the visit on (``visit_ahead``) and from the second
+walk's position on (``expect_ahead``), and these counts start the walks,
+so a start is decided from registers.
 
-A committed request that hits a guess held by the back writes the word
-back in the cycle of the hit, and the result follows in the next cycle
-as before. The back is then free in the result cycle, so the table reads
-the next hashed lookup in that cycle, addressed by the hashed slot,
-whether or not the lazy stage takes the result. The read is dropped when
-the result stays, which keeps ``res_ready`` out of the address. In a run
-of literals the next guess therefore has its data two cycles after the
-hit instead of three. The link write of such a hit is made in the result
-cycle, as for any other lookup, so the hit compare stays out of the
-chain inputs and the chain port is free in the cycle in which the next
-walk starts (see Walk). A held peek lookup still writes back in the cycle
-of its commit. The planned alternation of read and write-back with a
-one-cycle forward is not built yet.
+In flight at one time are one lookahead read, four hashed positions, two
+lookups in the back and up to eight results from the visit on. Nothing in
+flight depends on a decision. A decision that moves the visit past
+positions whose results are in the ring drops them, and positions that
+the visit has passed are still looked up, for their insertion alone.
+These are the positions inside an emitted match.
+
+The decision that reaches the tile end puts the lazy stage into
+``DRAIN``, which stops the head (``head_stop``). The front makes no read,
+the queue is emptied, a read on its way is marked dead (``front_dead``),
+and the lookups in the back finish. Positions that the scan had not
+reached are not inserted, which changes no token, because nothing visits
+them. A tile starts only when the head is idle, and the start clears the
+valid flags, the scan, the queue and the ring's counts. A reset in
+mid-tile clears the same state, and the valid flags keep the SRAM
+contents of the lost tile from any lookup.
 
 Chain
 ~~~~~
@@ -437,8 +411,7 @@ Chain
 Links are collected in an open pair register and written as one word when
 a link for another word arrives. A read of the open pair's word takes the
 link from the register. The engine compares each read source (the two
-walk units and the link fetch) with the open pair's word beside the port
-arbitration, and the chain takes the result of the source that wins. A
+walk units) with the open pair's word beside the port arbitration, and the chain takes the result of the source that wins. A
 pair write has priority over a read, which then waits a cycle. The
 chain SRAM is addressed by the request in its own cycle, without an
 address register, and the answer is taken from the SRAM output (or from
@@ -447,12 +420,10 @@ tag of the walk that asked for it. A link read therefore returns in the
 cycle after it is taken. Nothing registers the answer, so the logic
 behind it is kept short (see Walk).
 
-The lazy stage also reads the first link of every candidate that a
-lookup returns, in chain cycles that the walk leaves free, and keeps it
-with the candidate. Answers are matched to the waiting candidates by
-value, because the link of a position never changes within a tile once
-it is written. A tag bit marks these reads, and a tile ends only when
-none is on its way.
+The head writes a link for every hashable position in order, so a pair
+word is written every second lookup. The lazy stage no longer fetches
+first links ahead of a walk, because the walk's own read in its start
+cycle answers in the next cycle.
 
 Walk
 ~~~~
@@ -460,10 +431,9 @@ Walk
 A walk keeps up to four candidates in slots (candidate ``i`` in slot
 ``i mod 4``) and lets their link reads and compares overlap:
 
-- The first candidate's link answers in the cycle after the start,
-  from the lazy stage when it holds the link and otherwise from a chain
-  read in the start cycle. The read is made before the candidate is
-  checked, and the answer is dropped if the walk has no use for it.
+- The first candidate's link answers in the cycle after the start, from
+  a chain read in the start cycle. The read is made before the candidate
+  is checked, and the answer is dropped if the walk has no use for it.
 - The first compare of the first candidate is issued in the start cycle.
 - A link answer is checked in the cycle it arrives and, when no compare
   is held, becomes the candidate's first compare at once. The next link
@@ -491,29 +461,15 @@ goes to the lazy stage in the cycle after the selection that ends it,
 the lazy stage decides in that cycle, and the next walk starts one cycle
 later.
 
-A walk may start from the head's result register in the cycle the
-result is presented, before the lazy stage has taken it. The lazy stage
-compares the head's position with the visit and with the second
-lookup's position a cycle ahead and drops the comparison when a decision
-or a tile start moves them, so the start is decided from registers.
-
-After a literal without a pending match, the second walk may also start
-in the cycle after the decision from a guess that the head holds, a
-cycle before the head presents it as a result. The lazy stage registers
-this in the decision cycle (``guess_ahead``) when the decision keeps the
-other unit, the request queue is empty, the head holds or is reading
-the hashed guess with no request in its front (``guess_ready``), and
-the guess is ``v + 2``. The request for ``v + 2`` that the decision
-pushes is then the next lookup, so it hits the guess, and no write can
-fall between the read and the walk. The head presents the same
-candidate as its result a cycle later, and the lazy stage takes it into
-``b`` as usual.
+A walk starts from the ring slot of its position once the ring holds
+that position's result, which the counts above give from registers.
 
 We run two walk units. Unit ``walk_unit`` walks the visit, and while it
-does, the other unit walks the position of the second lookup once the
-head presents its result. Without a pending match this is ``v + 1``.
-With a pending match ``(p, P)`` it is ``p + P``, whose lookup is read
-ahead and waits for the decision (see Head table). That walk does not
+does, the other unit walks the position that follows the decision when
+the visit's walk finds no match or makes one pending (``b_expect``).
+Without a pending match this is ``v + 1``. With a pending match
+``(p, P)`` it is ``p + P``, which can start only when ``P`` is below 8,
+because the ring holds no result further past the visit. That walk does not
 know its selection rule yet, so it reads links and compares as usual but
 selects nothing, and its lengths stay in its slots. When ``v`` is
 decided:
@@ -548,8 +504,7 @@ For the first two candidates the cycles are:
    * - cycle
      - step
    * - 0
-     - walk start, first compare issued, link read unless the lazy stage
-       holds the link
+     - walk start, first compare issued, link read
    * - 1
      - link answer, second compare issued
    * - 4
@@ -558,38 +513,6 @@ For the first two candidates the cycles are:
      - second count, selection
    * - 6
      - walk result, lazy decision
-
-Each walk unit also flags a selection with the plain rule that raised
-its best length (``took``), for the early end lookup below.
-
-Early end lookup
-~~~~~~~~~~~~~~~~
-
-A visit without a pending match whose walk finds a match shorter than
-``cfg_nice`` makes it pending, and the lookup of its end ``p + P`` was
-pushed by that decision, five cycles before its result. The pending visit
-``p + 1`` was then often decided before the walk of ``p + P`` could
-start. On the workload tiles the first match that the visit's walk
-selects is the one that becomes pending in 10,043 of 10,238 pending
-decisions, and it is selected one to five cycles before the decision.
-
-In the cycle after such a selection (``took``, visit without a pending
-match, lazy matching on, length from 3 to ``cfg_nice`` less one, no
-decision in that cycle, room in the queue) the lazy stage pushes
-``visit + length`` as a held lookup and keeps the length. It does so once
-a visit. At the decision:
-
-- when the decision makes a match of exactly that length pending, it
-  pushes nothing, and the held lookup is decided by the pending visit as
-  before;
-- otherwise it sets ``decide_valid`` with ``decide_commit`` low, so the
-  held lookup is released without a write-back when it reaches
-  ``DECIDE``, and the decision pushes its own lookups behind it.
-
-A later selection can only be longer, so the released position lies
-below the next visit and is never taken into ``a`` or ``b``. The lookups
-stay in increasing order of insertion, because the position after the
-visit is queued before the walk of the visit starts.
 
 Size
 ~~~~

@@ -42,7 +42,11 @@ Normal operation is as follows:
   buffer. A block closes after 1,024 tokens or at the end of the tile. The
   policy (hash, head table, chain, candidate walk, compare, lazy matching)
   is in :doc:`engine`, and the token writer with its shared SRAM ports is
-  in :doc:`token_writer`.
+  in :doc:`token_writer`. Every position of a tile with three bytes left
+  is inserted into the head table in order, whether or not it is visited,
+  so the table, the chain and the tokens depend on the tile's bytes and
+  configuration alone, and the lookups can run ahead of the lazy
+  decisions.
 - The back end takes closed blocks from both engines in arrival order,
   builds three length-limited Huffman codes (:doc:`huffman`), writes one
   dynamic block each, and serializes the 32 lanes in the decoder's read
@@ -131,9 +135,10 @@ nice length that follow from it, are in :doc:`throughput`.
 The budget at the floor is set by dense 2:1 data, which needs about 0.5
 processed positions and 0.4 tokens a byte:
 
-- At 0.5 byte a cycle an engine has 4 cycles a position. A position takes
-  2 head-table cycles (lookup and write-back), so a run of literals is held
-  to exactly 0.5 byte a cycle by the head table.
+- At 0.5 byte a cycle an engine has 4 cycles for each walked position.
+  Every byte of a tile is a position that takes 2 head-table cycles
+  (lookup and write-back), because every position is inserted, so the
+  head table holds an engine to exactly 0.5 byte a cycle at any token mix.
 - The two engines together produce 0.4 tokens a cycle, so a block of 1,024
   tokens closes every 2,560 cycles. The back end is budgeted at 2,000
   cycles for a full block, of which at most 800 are fixed cost (counts,

@@ -410,6 +410,58 @@ buffer's write and back-end read of every token, or to 0.867, set by the
 window banks, with compares that read both banks. The write-backs alone
 hold the head table to 1.589 byte a cycle.
 
+Every position inserted
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Since commit ``fb8c517`` the model inserts every position with three
+bytes left, in order, whether or not it is visited (:doc:`engine`,
+Policy). The figures above were taken with the earlier rule, which
+inserted only the positions that the visits looked up. With every
+position inserted, ``scripts/port_bound.py`` on the regenerated workload
+tiles gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - reads per byte
+     - writes per byte
+     - bound (byte/cycle)
+   * - head table
+     - 0.9782
+     - 0.9995
+     - **0.506**
+   * - chain
+     - 0.5649
+     - 0.4997
+     - 0.939
+   * - window bank, both banks a compare
+     - 1.1332
+     - 0.0626
+     - 0.836
+   * - token buffer
+     - 0.5312
+     - 0.5312
+     - 0.941
+
+The head table's port now holds any schedule to 0.506 byte a cycle, 1.26
+times the floor, because every byte costs a lookup and a write-back. The
+rule gives up the head table's room above that, and in return no lookup
+waits for a decision. A shared read of ``x`` and ``x + 1`` would move the
+head table to 0.669, but the two positions fall in one word in only 530
+of 52,462 pairs.
+
+The estimate above, rerun with every position inserted and lookups
+allowed 8 positions past the visit (``python3 model/throughput.py``,
+which now defaults to ``--ahead 8``), gives 0.500 byte a cycle for an
+engine alone at candidate limits 1 and 2, the head table's rate, and a
+system rate of 0.419 at candidate limit 2 and nice length 32 with 8-byte
+compares. It recommends a candidate limit of 3 (0.442 at 8 bytes), which
+we have not taken, because the test cases and the bench's workload use
+the limit of 2. The estimate does not see that the RTL decides the
+visits in series, so it lies well above the RTL (:doc:`engine`,
+Throughput).
+
 Limits of the estimate
 ----------------------
 

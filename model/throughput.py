@@ -94,9 +94,10 @@ class Timeline:
         self.lookup_at[position] = start
         self.stats["lookups"] += 1
 
-    def wasted_lookup(self, ready):
-        self.head_free = max(self.head_free, ready) + HEAD_CYCLES
-        self.stats["wasted"] += 1
+    def lookup_through(self, position, known):
+        """Every position up to `position` is inserted in order, once the visit that allows it is known."""
+        for inserted in range(self.matcher.last + 1, min(position, self.size - MIN_MATCH) + 1):
+            self.lookup(inserted, known)
 
     def walk(self, position, threshold, ready):
         result, trace, links = self.matcher.walk(position, threshold)
@@ -125,10 +126,6 @@ class Timeline:
         self.stats["links"] += links + writes
         return result, end, self.decided[position]
 
-    def lookup_ready(self, position, known):
-        """Lookups may run `ahead` positions past the last decided visit in a literal run."""
-        return min(known, self.decided.get(position - self.ahead, known))
-
     def run(self):
         """The engine's visit loop, with the cycle of every decision; returns tokens and their cycles."""
         data = self.data
@@ -140,9 +137,8 @@ class Timeline:
         known = 0
         walk_ready = 0
         while position < size:
+            self.lookup_through(position + self.ahead - 1, known)
             if pending is None:
-                self.lookup(position, known)
-                self.lookup(position + 1, self.lookup_ready(position + 1, known))
                 (length, distance), end, decision = self.walk(position, None, walk_ready)
                 if length < MIN_MATCH:
                     tokens.append(("lit", data[position]))
@@ -165,7 +161,6 @@ class Timeline:
             start, pending_length, pending_distance, pending_decision = pending
             (length, distance), end, decision = self.walk(position, pending_length, walk_ready)
             if length > pending_length:
-                self.wasted_lookup(pending_decision)
                 tokens.append(("lit", data[start]))
                 times.append(decision)
                 if length >= self.nice:
@@ -177,14 +172,12 @@ class Timeline:
                     walk_ready = decision
                 else:
                     pending = (position, length, distance, decision)
-                    self.lookup(position + 1, decision)
                     position += 1
                     walk_ready = end
             else:
                 tokens.append(("match", pending_length, pending_distance))
                 times.append(decision)
                 position = start + pending_length
-                self.lookup(position, pending_decision)
                 pending = None
                 known = pending_decision
                 walk_ready = end
@@ -272,7 +265,7 @@ def resources(totals, size):
     """Busy cycles of each resource per input byte."""
     blocks = totals["blocks"]
     return [
-        ("head table (lookups and write-backs)", HEAD_CYCLES * (totals["lookups"] + totals["wasted"]) / size),
+        ("head table (lookups and write-backs)", HEAD_CYCLES * totals["lookups"] / size),
         ("chain port (link reads and pair writes)", totals["links"] / size),
         ("window banks (compares and writes)", totals["window"] / size),
         ("token buffer port (write and read)", 2 * totals["tokens"] / size),
@@ -284,7 +277,7 @@ def resources(totals, size):
 def main():
     global BLOCK_FIXED, BLOCK_FULL
     parser = argparse.ArgumentParser()
-    parser.add_argument("--ahead", type=int, default=2, help="positions that lookups may run past the last decided visit")
+    parser.add_argument("--ahead", type=int, default=8, help="positions from the visit on that the head may look up")
     parser.add_argument("--lazy", type=int, default=1)
     parser.add_argument("--nice", type=int, nargs="*", default=list(NICE_LENGTHS))
     parser.add_argument("--block-fixed", type=int, default=BLOCK_FIXED)
