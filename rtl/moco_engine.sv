@@ -219,7 +219,7 @@ module moco_engine
   );
 
   // HEAD TABLE
-  localparam int AHEAD = 8;
+  localparam int AHEAD = 32;
 
   logic         head_stop;
   logic [16:0]  head_visit;

@@ -1,6 +1,6 @@
 // Head-table scan of a match engine: every position hashed, looked up and inserted in order.
 module moco_head #(
-  parameter int AHEAD = 8              // results held ahead of the visit
+  parameter int AHEAD = 32             // results held from the visit on
 )
 (
   input  logic        clk,

@@ -1,6 +1,6 @@
 // Visit order and lazy decisions of a match engine, with its ring of lookup results and tokens.
 module moco_lazy #(
-  parameter int AHEAD = 8              // results held from the visit on, a power of two
+  parameter int AHEAD = 32             // results held from the visit on, a power of two
 )
 (
   input  logic        clk,
