@@ -411,6 +411,7 @@ module moco_engine
   moco_lazy #(.AHEAD(AHEAD)) u_lazy (
     .clk              (clk),
     .rst              (rst),
+    .test_mode        (test_mode),
     .tile_start       (tile_start),
     .cfg_lazy         (lazy),
     .cfg_nice         (nice),

@@ -5,6 +5,7 @@ module moco_lazy #(
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,        // clock-gate test enable
   input  logic        tile_start,
 
   // TILE STATE
@@ -161,10 +162,23 @@ module moco_lazy #(
   assign a_now       = visit_ahead > 18'sd0;
   assign b_now       = (expect_ahead > 18'sd0) && (expect_offset < 9'(AHEAD));
 
-  always_ff @(posedge clk) begin
-    if (res_valid) begin
-      ring[res_slot] <= '{candidate: res_candidate, literal: res_literal};
+  // Each entry loads through its own clock gate, which saves the hold multiplexer of every ring bit.
+  for (genvar entry = 0; entry < AHEAD; entry++) begin : g_ring
+    logic    entry_clk;
+    result_t stored;
+
+    moco_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (res_valid && res_slot == SLOT_BITS'(entry)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= '{candidate: res_candidate, literal: res_literal};
     end
+
+    assign ring[entry] = stored;
   end
 
   always_ff @(posedge clk) begin
