@@ -380,16 +380,16 @@ carries both lanes. Every earlier write-back has reached the SRAM and the
 word's valid flag before the read, so no other forward is needed. A word
 whose flag is clear reads as four empty lanes.
 
-The results wait in a ring of ``AHEAD`` = 8 entries in the lazy stage,
-position ``x`` in slot ``x mod 8``. The back reads the table for ``x``
-only while ``x`` lies less than 8 past the visit, so a slot is written
+The results wait in a ring of ``AHEAD`` = 32 entries in the lazy stage,
+position ``x`` in slot ``x mod 32``. The back reads the table for ``x``
+only while ``x`` lies less than 32 past the visit, so a slot is written
 again only after the visit has passed its position. The lazy stage counts
 the results held from the visit on (``visit_ahead``) and from the second
 walk's position on (``expect_ahead``), and these counts start the walks,
 so a start is decided from registers.
 
 In flight at one time are one lookahead read, four hashed positions, two
-lookups in the back and up to eight results from the visit on. Nothing in
+lookups in the back and up to 32 results from the visit on. Nothing in
 flight depends on a decision. A decision that moves the visit past
 positions whose results are in the ring drops them, and positions that
 the visit has passed are still looked up, for their insertion alone.
@@ -468,7 +468,7 @@ We run two walk units. Unit ``walk_unit`` walks the visit, and while it
 does, the other unit walks the position that follows the decision when
 the visit's walk finds no match or makes one pending (``b_expect``).
 Without a pending match this is ``v + 1``. With a pending match
-``(p, P)`` it is ``p + P``, which can start only when ``P`` is below 8,
+``(p, P)`` it is ``p + P``, which can start only when ``P`` is below 32,
 because the ring holds no result further past the visit. That walk does not
 know its selection rule yet, so it reads links and compares as usual but
 selects nothing, and its lengths stay in its slots. When ``v`` is
@@ -773,6 +773,19 @@ taken.
      - 0.360
      - 0.402
      - 0.340
+   * - 29
+     - every position inserted and looked up ahead of the visits, ring
+       of 8 results
+     -
+     -
+     - 0.445
+     - 0.341
+   * - 30
+     - ring of 32 results
+     -
+     -
+     - 0.498
+     - 0.386
 
 After step 28 the sustained set reaches 0.402 at candidate limit 2 and
 8-byte compares. The specification's figure comes from the workload
@@ -959,6 +972,20 @@ bench runs, and the mean and lowest figures of seeds 1 to 8.
      - 0.2928
      -
      - 0.330 (317,685 cycles)
+   * - 29
+     - every position looked up ahead of the visits, ring of 8
+     - 0.3329
+     - 0.3319
+     - 0.3253
+     -
+     - 0.354 (296,578 cycles)
+   * - 30
+     - ring of 32
+     - 0.3543
+     - 0.3506
+     - 0.3437
+     -
+     - 0.388 (270,375 cycles)
 
 The specification keeps at least four beats of input for each engine,
 and the share of 10 left the slower engine only two entries of the
@@ -1205,6 +1232,164 @@ before finds the guess of the next position not yet read, because the
 head gives a lookup every three cycles. The walk of that position then
 starts from the head's result a cycle or more later.
 
+Lookups ahead of the visits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Steps 21 to 28 shortened the visit sequence, but a visit's lookup was
+still settled around the decision before it, because the decision chose
+which positions were inserted. On the workload the cycles went to
+literal visits that waited two to four cycles for their own lookup and
+to pending visits whose lookup of ``p + P`` returned after their
+decision. Steps 29 and 30 change the policy so that no lookup depends on
+a decision. Every position with three bytes left is inserted in order
+(see Policy), the head scans the tile at its port's rate, with a forward
+between a read and the previous write-back, and its results wait in a
+ring in the lazy stage until the visit reaches them or passes them (see
+Head table under Pipeline). The two walk units, the compare and the
+decisions are as before. Step 29 has a ring of 8 results (``4769b09``),
+step 30 a ring of 32 (``b66e023``), whose entries load through clock
+gates since ``b825963``.
+
+The new rule changes the tokens, so ``model/make_cases.py`` wrote every
+case again. It also changes the workload tiles themselves, because each
+tile's novelty is tuned to the model's ratio, and 6 of the 11 tiles came
+out with other bytes. We therefore also ran the RTL of ``423d04e`` on the
+new tiles, with its own model's tokens. Figures at candidate limit 2,
+nice length 32, lazy matching and 8-byte compares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``423d04e``, old tiles
+     - ``423d04e``, new tiles
+     - step 29, ring of 8
+     - step 30, ring of 32
+   * - workload, seed 1
+     - 0.3128
+     - 0.3041
+     - 0.3329
+     - 0.3543
+   * - workload, mean of seeds 1 to 8
+     - 0.3058
+     - 0.3044
+     - 0.3319
+     - 0.3506
+   * - workload, lowest of 8
+     - 0.2928
+     - 0.2980
+     - 0.3253
+     - 0.3437
+   * - workload tiles alone, unit bench
+     - 0.330
+     -
+     - 0.354
+     - 0.388
+
+On the same tiles step 30 raises seed 1 by 16.5% and the mean of eight
+seeds by 15.2%, and it still misses the 0.4 that the specification asks
+for. A ring of 16 gave a mean of 0.3346 (seed 1 0.3228). The figures
+come from the bench's ``+test=workload +seed=N`` runs, and the unit
+bench's from its workload set.
+
+The model's compressed size of the 11 workload tiles, from
+``engine.tokenize`` and ``backend.encode_tile``, in bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate limit, nice length
+     - old rule, old tiles
+     - new rule, old tiles
+     - old rule, new tiles
+     - new rule, new tiles
+   * - 2, 32 (default)
+     - 53,052
+     - 52,716
+     - 53,276
+     - 52,932
+   * - 4, 258
+     - 51,872
+     - 51,068
+     - 52,112
+     - 51,300
+   * - 2, 258
+     - 53,044
+     - 52,708
+     - 53,280
+     - 52,924
+   * - 4, 32
+     - 51,892
+     - 51,080
+     - 52,116
+     - 51,308
+
+Inserting the positions inside a match keeps the most recent candidates
+in the chain, so the tiles are 0.6% smaller at 2, 32 and 1.6% smaller at
+4, 258. Every case tile still round-trips through ``model/decode.py``,
+which ``model/make_cases.py`` checks as it writes them.
+
+The decisions of step 30 on the workload tiles alone in the unit bench
+(``decisions.py``, 270,343 cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - decision
+     - count
+     - cycles each
+     - share of the cycles
+   * - literal, kept
+     - 44,078
+     - 3.55
+     - 57.8%
+   * - match made pending, kept
+     - 10,308
+     - 4.50
+     - 17.2%
+   * - pending, no result, kept
+     - 9,921
+     - 3.55
+     - 13.0%
+   * - literal, not kept
+     - 461
+     - 23.13
+     - 3.9%
+   * - match emitted (nice length reached), kept
+     - 262
+     - 34.42
+     - 3.3%
+   * - all others
+     - 1,121
+     -
+     - 4.7%
+
+Nearly every decision now finds the next position already walked, and a
+literal takes 3.55 cycles where it took 3.91 (kept) and 6.92 (not kept)
+at step 28. The visits are now held by the walks. Two units give a run of
+literals half a walk of about seven cycles each. The head needs two
+cycles a byte and the engine takes 2.6 on these tiles, so the head sets
+the pace only after a long match. A match emitted at the nice length
+moves the visit 32 or more positions, and the head inserts each of them
+in two cycles before the next visit has its result. Of the 1,068
+decisions that are not kept (18,965 cycles), 323 follow such a match.
+
+What holds the step back:
+
+- The head table now takes a lookup and a write-back for every byte, so
+  its port holds any schedule to 0.506 byte a cycle (0.808 with the old
+  rule, :doc:`throughput`, Every position inserted). A third walk unit
+  would meet this bound soon after 0.4.
+- The ring costs 768 flip-flops in each engine. With a hold multiplexer
+  on each bit the whole synthesis counted 144,204 cells without buffers
+  and ties (``scripts/cell_count.py``, ``b66e023``) against the 144,000
+  allowed. Each entry now loads through its own clock gate, and the
+  whole synthesis counts 140,871 cells with 623 gates on ``core_clk``
+  (``b825963``), against 139,308 and 559 before the step (``45bcdb7``).
+- The head reads words whose valid flag is clear, and the lazy stage no
+  longer fetches first links, so more of the chain port goes to pair
+  writes (0.50 a byte against 0.36).
+
 Timing
 ~~~~~~
 
@@ -1377,11 +1562,9 @@ or timing.
 
 The next steps, in the order we expect them to pay:
 
-- Alternate head reads and write-backs with the one-cycle forward, which
-  takes a run of lookups from three cycles each to two. With walks of
-  six cycles the head now sets the pace of a run of literals.
-- A third walk unit for ``v + 2``, which pays only together with the
-  head's two-cycle lookups.
+- A third walk unit for ``v + 2``, now that the head has the lookups of
+  the next positions ready (steps 29 and 30 built the two-cycle
+  lookups with a forward).
 - Balance the interleave at the source or deepen the dispatcher's
   pool, because the slower engine still waits for input bytes in 4.7%
   of the window on seed 1 (step 25, not measured since).

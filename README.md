@@ -129,6 +129,22 @@ it.
   last three changes match `00b9159` cycle for cycle on the ten runs
   (`scripts/lockstep/run.sh 00b9159`). No placement or timing has been
   run on it.
+- Lookups ahead of the visits. The engines still read 0.3128 byte a
+  cycle on the workload against the 0.4 required, and the lookups of the
+  visits waited for the decisions that chose which positions to insert
+  (`doc/engine.rst`, Throughput). The policy now inserts every position
+  with three bytes left, in order, and the model and `tests/cases` were
+  regenerated (`fb8c517`). The head scans the tile at two cycles a
+  position with a forward between a read and the previous write-back,
+  and its results wait in a ring of 32 in the lazy stage, whose entries
+  load through clock gates (`4769b09`, `b66e023`, `b825963`). The
+  request queue, held lookups, guesses, early end lookups and first-link
+  fetches are gone. The workload reads 0.3543 on seed 1 and 0.3506 over
+  eight seeds, against 0.3041 and 0.3044 for `423d04e` on the same
+  regenerated tiles, and the model's tiles are 0.6% smaller at the
+  default configuration. The bench's `regs` run now changes CONTROL only
+  after the 12th beat of every tile, because the dispatcher can hold 11
+  beats for one engine and the run had passed by its timing alone.
 
 ## Layout of the repository
 
