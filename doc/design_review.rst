@@ -375,3 +375,40 @@ its second guess slot, on engine 1 for tile 68 and on engine 0 for tile
 so the tiles must be checked again against the third reading after such
 a change. They add about 5 µs of simulated time to the ``directed`` run
 (108 to 113 µs), and on the real RTL every run still passes.
+
+Since ``b825963`` the head has no guess slots, so survivor 91 and the
+third reading of it no longer apply, and the two tiles at the end of
+``directed`` now only end the case on a 3-byte match. The check on
+``b825963`` (``build/signoff/fn``) passed with 28 of 30 mutants caught
+(1 proved equivalent) and 18 of 20 in the control group (2 proved
+equivalent). It left survivors 7, 13, 98 and 100. Survivor 7 is the
+earlier 9 (``pair_open`` at reset and tile start), 98 the earlier 100
+(``held`` in ``link_load``) and 100 the earlier 102, each with the
+reasoning above. Survivor 13 is new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - survivor
+     - mutation
+     - test that kills it, or why none can
+   * - 13
+     - engine 0, ``spec_ready`` taken as 1 when unit 1 is the second
+       walk's unit (``unit_start_ready[1]`` stuck at 1 in
+       ``unit_start_ready[!walk_unit]``)
+     - None. The second walk starts only in ``WALK`` with ``spec`` and
+       ``spec_abort`` low, and then the unit that is not ``walk_unit``
+       is idle. It either finished the visit's walk, whose result the
+       decision took in the cycle before, or was stopped by
+       ``spec_abort`` while the lazy stage left ``WALK``. We applied the
+       mutation to both engines in a copy under ``build/`` and all ten
+       bench runs passed with the same workload figure (0.3543).
+
+The check on ``b66e023``, the step before the clock gates of the ring,
+left survivor 31, the arrival test's one-row term taken as ``room + 24``
+instead of ``room + 16`` in engine 1's ``visit_arrival``. It lets a walk
+start when the last 8 of its 258 bytes have not arrived, and only a
+compare of a match longer than 250 bytes reads them, at least 31
+compares after the start, so the input would have to stop for that
+long. We have not applied it by hand.

@@ -1390,6 +1390,28 @@ What holds the step back:
   longer fetches first links, so more of the chain port goes to pair
   writes (0.50 a byte against 0.36).
 
+We ran the flow through detailed placement on ``b825963`` in our own
+build (``make place NUM_CORES=4``, logs in ``build/flow/logs``). Setup at
+SS reads -42.3 ps after detailed placement (``3_place.log``), against
+the -62 ps that the stage margin allows, and run 016 read -33.2 ps at the
+same stage on the RTL of ``eee6e02``. The worst path runs from the lazy
+stage's ``b_expect`` through the 32-way read of the ring, the second
+walk's start compare and the port choice into the lookahead's
+``word_q``:
+
+.. code-block:: text
+
+   u_engine0/u_lookahead/word_q[2]   1179.27  1221.52  -42.25 (VIOLATED)
+   u_engine1/u_lookahead/word_q[3]   1174.76  1216.27  -41.51 (VIOLATED)
+   u_engine1/u_lookahead/word_q[5]   1188.87  1230.14  -41.27 (VIOLATED)
+
+The path leaves the lazy stage 445 ps after the clock, most of it in the
+fanout of ``b_expect`` and the ring read. Registering the second walk's
+candidate a cycle ahead would take the ring read off it. With hold multiplexers on
+the ring (``b66e023``) the same stage read -46.5 ps, with the packer's
+``lane_residual`` first. No tree, route or sign-off timing has been run
+on the step.
+
 Timing
 ~~~~~~
 
