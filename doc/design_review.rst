@@ -187,6 +187,138 @@ the test or rule that shows it.
      - Bench runs with random input gaps and output stalls, bit-exact
        against the model, and ``FIGURE engine_bytes_per_cycle``.
 
+Third review
+------------
+
+The lookups ahead of the visits (steps 29 and 30) changed the engine's
+architecture, so they were reviewed again against the requirements, the
+plan, the specification and the engine notes. The review read the head,
+the lazy stage, the walk and the chain, and ran the engine's unit bench
+on ``b825963`` with a copy of it under ``build/``. The copy compares
+every head result with the first candidate that the model gives for its
+position, checks that each walk start and decision finds the ring slot
+of its own position, counts the head port's accesses, and can reset the
+engine in mid-tile and offer the first beat again in the first cycle
+after. It ran the directed, workload and sustained sets and a set of 137
+tiles made for the review (pairs of positions in one head word, tiles of
+1 to 23 bytes, tiles that end in a match of 31 to 300 bytes, literal runs
+that fill the ring, pending matches of 29 to 35 bytes), on three seeds
+with input gaps and release delays and once without. Every token was
+bit-exact and every head result was the model's. The faults below lie
+in the documents and in two requirements that the step no longer meets.
+Because of T2 the step was not kept: the design keeps the visits of
+steps 1 to 28, and the step stands in the history at ``b825963``
+(``doc/engine.rst``, Lookups ahead of the visits, not kept). The tests
+marked new in the table were not written for the same reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - medium
+     - The interface notes (Engines and back end, head-table lookup of a
+       bucket written by the previous lookup) still say that a read is
+       issued only after the previous write-back, that lookups start
+       every three cycles and that no forward is needed. The read of
+       ``x + 1`` now comes before the write-back of ``x`` and takes the
+       word from the write-back register when both lie in one word. The
+       bench copy counted 351 such forwards on the workload tiles and
+       36,297 on the directed set, so a testbench written from the
+       interface notes expects other cycles.
+     - Rewrite the row from the engine notes (Head table under
+       Pipeline): two reads, then two write-backs, the second read
+       forwarded from the first write-back in the same word, and
+       insertion in increasing order.
+     - Unit bench ``directed`` (runs of one byte put both positions of a
+       pair in one lane). New: the unit bench compares every head result
+       with the model's first candidate of that position, visited or
+       not.
+   * - T2
+     - medium
+     - The requirements ask for the first candidate compare to complete
+       within five cycles of its head-table lookup. A result now waits in
+       the ring, so its walk starts three cycles after the lookup at the
+       earliest and its first count is used four cycles later. On the
+       workload tiles without gaps, 1,008 of 66,944 walks had their first
+       count 7 cycles after the lookup, and the mean was 67.9 and the
+       largest 128. No document states the change.
+     - None in the RTL, because a visit no longer waits for its own
+       lookup and the start compare counts in the fourth cycle after the
+       walk start. The specification must state the rule as built, from
+       the walk start that reads the ring, and say where it departs from
+       the requirement.
+     - New: an assertion in ``moco_engine_walk`` that a start compare
+       issued in its walk's start cycle returns its count four cycles
+       later.
+   * - T3
+     - low
+     - At 16-byte compares the requirement is 0.5 byte a cycle. The head
+       port makes 1.9996 accesses a byte on the workload tiles, so no
+       schedule of this head passes 0.5001, or 0.506
+       (``scripts/port_bound.py``) with the reads of words whose valid
+       flag is clear left out. With ``COMPARE_BYTES``
+       set to 16 in a copy of ``moco_pkg`` the workload tiles alone ran
+       at 0.400. The specification still offers the 16-byte width.
+     - The specification should state that the insertion rule fixes the
+       compare width at 8 bytes and the floor at 0.4. The RTL needs no
+       change, since it is built with 8-byte compares.
+     - New: the unit bench's ``workload`` set with ``COMPARE_BYTES`` at
+       16, which prints the rate (0.400 on ``b825963``).
+   * - T4
+     - low
+     - The timing rules of the throughput estimate still say that
+       lookups run at most two positions past the last decided visit and
+       that a lazy check discards a lookup. ``model/throughput.py`` now
+       looks up 8 positions ahead by default, the RTL up to 31, and
+       nothing is discarded.
+     - Rewrite the decisions row for the new rule, with the lookahead
+       of 8 positions that the estimate uses.
+     - ``python3 model/throughput.py``, which prints its lookahead.
+
+These cases held. The runs above exercised each of them, and the
+reasons come from the RTL:
+
+- The head port never takes a read and a write-back in one cycle,
+  because a read waits while a write-back is due. Back-to-back lookups
+  into one word, two positions in one lane, and a third lookup after
+  both write-backs all gave the model's candidate.
+- A chain read waits for a pair write in its cycle. A walk reads the
+  link of ``c`` at least two cycles after the head wrote it, and the
+  chain word of ``c`` is written again only by ``c + 4096``, while the
+  head runs at most 31 positions past the visit. Row writes and compares
+  never share the window banks.
+- The last two positions of a tile give a result without an SRAM access.
+  A tile ended in a match with lookups still in flight 48 times in the
+  review's set, and the next tile followed without a gap.
+- The full ring held the head for 58,705 cycles on the workload tiles.
+  A decision stepped past positions whose results had not yet reached
+  the ring 365 times there, and those results, when they came, only
+  brought the count back.
+- Engine resets of 1 and 8 cycles at a forward, with the ring full, at a
+  write-back, with a lookahead read in flight and in ``DRAIN`` with
+  lookups in flight, each followed by a beat in the first cycle after,
+  gave bit-exact tokens for the tiles sent again. The change adds no
+  state to the control or fabric domains. Bench ``reset`` passed.
+- The tokens stayed bit-exact under every input gap, release delay and
+  seed, so rule S5 holds.
+
+The head table's budget under the new rule, from the unit bench's
+workload tiles without gaps on ``b825963``, is 104,962 reads and 104,962
+write-backs for 104,984 bytes, which is 1.9996 accesses a byte. The port
+therefore allows 0.5001 byte a cycle, 1.25 times the 0.4 floor, and at
+the floor it must be busy in 80.0% of the cycles. At the measured 0.388
+it was busy for 209,924 of 270,365 cycles (77.6%), held by the full
+ring for 58,705 and idle for the other 1,736. At 0.4 an engine has 2.5
+cycles a byte, of which the head needs 2.0, so the cycles in which the
+head makes no access must fall from 0.576 a byte in this run (0.559 of
+them held by the full ring) to below 0.500.
+
 Found in our own runs
 ---------------------
 

@@ -1467,3 +1467,58 @@ The next steps, in the order we expect them to pay:
   head, walk and dispatcher logic.
 
 None of these changes the tokens.
+
+Lookups ahead of the visits (not kept)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port bound (``doc/throughput.rst``, Bound from the SRAM ports) left
+room above 0.4, so we built one step of another kind (steps 29 and 30,
+``b825963``). Every position with three bytes left was inserted into the
+head table in order, whatever the decisions, so that lookups no longer
+waited for a visit. The head scanned the tile on its own, alternated
+reads and write-backs on its port with a forward from the write-back
+register, and left its results in a ring of 32 positions in the lazy
+stage, whose decision dropped the results that an emitted match covered.
+The insertion rule still depends on the data alone (design review S5),
+and the model and ``tests/cases`` changed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - steps 1 to 28 (``423d04e``)
+     - step 30, ring of 8
+     - step 30, ring of 32 (``b825963``)
+   * - workload, seed 1 (byte a cycle)
+     - 0.3128
+     - 0.3329
+     - 0.3543
+   * - workload, mean of eight seeds
+     - 0.3058
+     - 0.3319
+     - 0.3506
+   * - workload tiles alone, unit bench
+     - 0.330
+     - 0.354
+     - 0.388
+
+On the new tiles the RTL of ``423d04e`` reads 0.3041 on seed 1 and
+0.3044 over eight seeds, so on the same data the step gained 16.5% and
+15.2%. The model's compressed size of the 11 workload tiles fell from
+53,052 to 52,716 bytes at candidate limit 2 and nice length 32, and from
+51,872 to 51,068 at 4 and 258. The ten testbench runs, the round trip of
+every case tile, the unit benches, coverage (99.1% of lines, 97.7% of
+branches) and mutants (28 of 30 and 18 of 20) passed on ``b825963``, and
+setup at SS after detailed placement read -42.3 ps. The whole synthesis
+counted 140,871 cells.
+
+The third review (``doc/design_review.rst``) found that a result now
+waits in the ring, so the first candidate compare of a position comes 7
+to 128 cycles after its head-table lookup (67.9 on average on the
+workload tiles), where the requirements set five cycles. The step also
+puts two head accesses on every byte, which holds any schedule of that
+head to 0.5001 byte a cycle and closes the 0.5 of 16-byte compares. We
+did not keep it. The decisions of step 30 were held by the two walk
+units (3.55 cycles for each kept literal) and by the head catching up
+after long matches, so even a third walk unit would have met the head's
+bound soon after 0.4.
