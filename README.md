@@ -166,6 +166,14 @@ it.
   (`build/signoff/rtl`). Detailed placement reads -25.6 ps setup in the
   stage's own timing. No routing or sign-off timing has been run on it.
 
+### Second freeze
+
+The RTL is frozen again at commit `2cb3905`, whose `rtl/` is that of
+`2931c5c`. It carries the changes above, and the lookups-ahead engine
+step was not taken into it (`doc/engine.rst`, Lookups ahead of the
+visits, not kept). A later change to `rtl/` needs a reason from a report,
+a review or a failing test, and is listed here with it.
+
 ## Layout of the repository
 
 | path | content |
