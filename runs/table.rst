@@ -178,3 +178,43 @@ commit.
      - not run
      - 48,844 (global route)
      - 186,312 (global route)
+   * - :doc:`019_fixed_outline_and_tree_roots` (run 019)
+     - ``c74e894``, from an empty build folder
+     - global route, stopped at GRT-0116
+     - -19.1 at placement
+     - not measured
+     - hold repaired at SS and at FF with a 10 ps margin: 13,439 and 14,638 buffers
+     - 447 (packer region)
+     - not run
+     - not measured
+     - 202,092 (after the tree)
+   * - :doc:`019_fixed_outline_and_tree_roots` (run 020)
+     - ``9a29e48``, from run 019's placement (RTL before the second freeze)
+     - GDS; sign-off timing started, no result kept
+     - -321.5 at global route before repair, -30.2 after
+     - -0.032 at global route
+     - 12,751 SS and 5,220 FF buffers
+     - 0
+     - 0 router violations
+     - not measured
+     - 192,342 (global route)
+   * - :doc:`019_fixed_outline_and_tree_roots` (run 021)
+     - ``2cb3905`` (second freeze), without the stage margins
+     - detailed route started, no result kept
+     - +9.7 at global route
+     - 0
+     - 9,743 + 296 SS and 5,571 + 20 FF buffers
+     - 0
+     - not run
+     - not measured
+     - 188,602 (global route)
+   * - :doc:`022_release_candidate`
+     - ``bf282df``, from an empty build folder by ``make signoff``
+     - GDS; sign-off groups up to crossings, no verdict
+     - -20.0 at placement; -0.8 after the tree; +33.8 at global route
+     - -1.35; -0.0008; 0
+     - +9.0 SS, -0.4 FF (each alone, after the tree)
+     - 0
+     - 0 router violations; sign-off DRC not reported
+     - 49,075 (design area, final)
+     - 188,656 (global route)

@@ -11,25 +11,23 @@ the block on its own 1 GHz clock through two pipeline stages. The block is
 one flat level, `moco_cmp`, hardened in ASAP7 at 800 MHz with 13 SRAM
 macros.
 
-![Routed moco_cmp, run 014](runs/route_14.png)
+![Routed moco_cmp, run 022](runs/route_22.png)
 
-**The design is not signed off.** The last whole `signoff run` is on
-run 013 (`runs/013_clean_build_to_gds.rst`), which took the RTL frozen at
-`3b8865d` from an empty build folder to GDS. It passed 21 checks, DRC,
-LVS, IR drop, power, gate-level simulation, equivalence with the
-synthesized netlist and the constraint checks among them, and left setup,
-hold, slew, clock slew, the comparison with the RTL and the size open.
-Run 014 (`runs/014_fitted_rc_and_tree_slew.rst`) routed the same RTL with
-the fitted layer RC and the tree's slew changes, and sign-off's timing
-group on it reads setup -47.5 ps and hold -113.4 ps at SS, the hold
-behind a buffer that the placement repair had put on a gated clock. The
-tree stage now removes such buffers. The RTL changes listed under RTL
-freeze bring synthesis to 138,390 cells against the 144,000 allowed and
-the engines to 0.3128 byte a cycle against the required 0.4; run 018 took
-them to global route with no overflow and +2.9 ps setup at SS after
-repair (`runs/016_merged_rtl_and_clock_buffers.rst`), and no run on them
-is routed yet. Every open item is listed in
-`signoff/pending`.
+**The design is not signed off, and release 1.0 is not recorded.** Run
+022 (`runs/022_release_candidate.rst`) ran `make signoff` on a new
+checkout of `bf282df` with an empty build folder: the second freeze's RTL
+(`2cb3905`), the fixed outline and the stage margins. It reached GDS in
+1 h 42 min with no global-route overflow, +33.8 ps setup at SS at global
+route and no router violation. Of sign-off's groups, lock, size,
+structure, design, bench, placement, equiv, coverage and crossings passed;
+timing, clocks, electrical, rtl, gatesim, mutants, drc, routing, macros,
+grid, ir and power had not reported when the run had to stop, so it has
+no verdict, and the views, the own checks and the ECO did not run on it.
+The last whole `signoff run` is still run 013's
+(`runs/013_clean_build_to_gds.rst`, SIGNOFF FAIL on the RTL of
+`3b8865d`). The engines read 0.3128 byte a cycle against the required
+0.4 after three attempts (`doc/throughput.rst`, `doc/engine.rst`). Every
+open item is listed in `signoff/pending`.
 
 ## Targets and results
 
