@@ -121,9 +121,42 @@ Sign-off
    PASS  equiv        6 of 6 items passed, 242 s
    PASS  coverage     3 of 3 items passed, 255 s
    PASS  crossings    4 of 4 items passed, 2244 s
+   OPEN  electrical   1 of 13 items passed, 4251 s
+   PASS  parasitics   3 of 3 items passed, 4254 s
+   PASS  corners      11 of 11 items passed, 4263 s
+   OPEN  slack        29 of 36 items passed, 4264 s
+   PASS  power        4 of 4 items passed, 4567 s
 
-The timing, clocks, electrical, rtl, gatesim, mutants, drc, routing,
-macros, grid, ir and power groups had not reported when the session had
+The open timing items, from sign-off's lines (OPEN: each is on the
+pending list):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - setup, func, SS
+     - -25.4 ps, packer ``released[21]`` to ``g_word[1].data[18]``; 6 of
+       81,803 endpoints miss, 0.088 ns in all (run 014: -47.5 ps)
+   * - hold, func and shift
+     - -61.6 ps at SS (1,071 endpoints, 16.0 ns), -54.2 ps at TT (1,664,
+       19.6 ns), -49.5 ps at FF (3,289, 31.8 ns); the worst path at each
+       corner ends on a scan input (SI)
+   * - slew
+     - 188 pins over at SS, worst ``u_dispatch/g_out[1].u_gate/u_icg/SE``
+       at 517.6 ps against 320 ps; 2 pins at TT and 2 at FF
+   * - capacitance
+     - 3 pins over in every corner, worst ``u_dispatch/_10278_/Y`` at
+       26.2 fF against 23.04 fF
+
+Hold at the flow's stages read +9.0 ps at SS and -0.4 ps at FF, each
+corner alone after the tree, so 50 to 62 ps of hold is lost between the
+tree's repair and sign-off's routed parasitics, mostly on scan inputs.
+We have not traced where. The ECO stage, which repairs hold and slew on
+sign-off's parasitics, did not run on this database.
+
+The timing (clocks), rtl, gatesim, mutants, drc, routing, macros, grid
+and ir groups had not reported when the session had
 to stop, and the run was ended with it, so this run has no verdict, and
 ``make views``, the own checks and the ECO did not run on it. On run 013
 the whole run took 3 h 42 min at six jobs, and the clocks group alone

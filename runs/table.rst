@@ -210,7 +210,7 @@ commit.
      - 188,602 (global route)
    * - :doc:`022_release_candidate`
      - ``bf282df``, from an empty build folder by ``make signoff``
-     - GDS; sign-off groups up to crossings, no verdict
+     - GDS; 15 sign-off groups, no verdict; -25.4 setup, -61.6 hold in sign-off
      - -20.0 at placement; -0.8 after the tree; +33.8 at global route
      - -1.35; -0.0008; 0
      - +9.0 SS, -0.4 FF (each alone, after the tree)

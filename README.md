@@ -19,9 +19,12 @@ checkout of `bf282df` with an empty build folder: the second freeze's RTL
 (`2cb3905`), the fixed outline and the stage margins. It reached GDS in
 1 h 42 min with no global-route overflow, +33.8 ps setup at SS at global
 route and no router violation. Of sign-off's groups, lock, size,
-structure, design, bench, placement, equiv, coverage and crossings passed;
-timing, clocks, electrical, rtl, gatesim, mutants, drc, routing, macros,
-grid, ir and power had not reported when the run had to stop, so it has
+structure, design, bench, placement, equiv, coverage, crossings,
+parasitics, corners and power passed; slack read setup -25.4 ps (6
+endpoints) and hold -61.6 / -54.2 / -49.5 ps at SS / TT / FF, mostly on
+scan inputs, and electrical 188 slew pins at SS and 3 capacitance pins,
+all open; clocks, rtl, gatesim, mutants, drc, routing, macros, grid and
+ir had not reported when the run had to stop, so it has
 no verdict, and the views, the own checks and the ECO did not run on it.
 The last whole `signoff run` is still run 013's
 (`runs/013_clean_build_to_gds.rst`, SIGNOFF FAIL on the RTL of
