@@ -188,6 +188,9 @@ stage_trace: $(FLOW)/3_place.odb $(FLOW)/4_4_hold_fast.odb $(FLOW)/5_1_global_ro
 # the hand-off views and the project's own checks run on the final views.
 # The floorplan check reads the stitched placement, for which its
 # utilization window is set.
+# The own checks read only the flow's files, so they run beside sign-off,
+# one after another, with their output in $(FINAL_CHECKS)/own_checks.log;
+# the views read sign-off's parasitics and follow it.
 # Each check runs even after another has failed, and the target fails if
 # any did.
 FINAL_CHECKS := build/final_checks
@@ -196,11 +199,16 @@ FINAL_CHECKS := build/final_checks
 signoff: $(FLOW)/$(final).odb
 	@mkdir -p $(FINAL_CHECKS)
 	@status=0; \
+	( own=0; \
+	  bash scripts/xcheck/run.sh || own=1; \
+	  bash tb/power_up.sh 60 || own=1; \
+	  scripts/scan_shift/run.sh $(FLOW)/$(final).v $(FLOW)/scan_chains.txt $(FINAL_CHECKS)/scan_shift || own=1; \
+	  python3 scripts/slvt_share.py $(FLOW)/$(final).odb || own=1; \
+	  python3 scripts/check_floorplan.py $(FLOW)/3_global_place.odb || own=1; \
+	  echo "own checks: exit $$own"; exit $$own ) > $(FINAL_CHECKS)/own_checks.log 2>&1 & \
+	own_pid=$$!; \
 	signoff run signoff/moco_cmp.toml -j 4 -D final=$(final) || status=1; \
 	$(MAKE) views || status=1; \
-	bash scripts/xcheck/run.sh || status=1; \
-	bash tb/power_up.sh 60 || status=1; \
-	scripts/scan_shift/run.sh $(FLOW)/$(final).v $(FLOW)/scan_chains.txt $(FINAL_CHECKS)/scan_shift || status=1; \
-	python3 scripts/slvt_share.py $(FLOW)/$(final).odb || status=1; \
-	python3 scripts/check_floorplan.py $(FLOW)/3_global_place.odb || status=1; \
+	wait $$own_pid || status=1; \
+	cat $(FINAL_CHECKS)/own_checks.log; \
 	exit $$status

@@ -47,7 +47,20 @@ report_corners "global route"
 # (flow/scripts/hold.tcl), since with both corners loaded the control
 # clock's paths read worse than at either corner alone, and what is left
 # after routing goes to the ECO.
+#
+# Slew: on run 022 sign-off found 188 pins over Liberty's 320 ps slew
+# limit at SS on the routed wires, the worst a clock gate's test enable
+# (u_dispatch/g_out[1].u_gate/u_icg/SE, 517.6 ps). The repair here aims at
+# 300 ps, 20 ps under the limit, to leave room for what detailed routing
+# and extraction add; the limit is set in this session only, and sign-off
+# judges the SDC's and Liberty's. scan_en and test_mode are constant under
+# the functional SDC, and repair_design leaves constant nets alone, so
+# they are released for the repair as at placement, and the SDC is read
+# again after it.
+set_max_transition 300 [current_design]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_outside_registers
+read_constraints
 repair_timing -setup -setup_margin [stage_margin global_route] -repair_tns 0 -max_passes 300 -skip_last_gasp \
   -max_utilization 72 -verbose
 global_route -start_incremental
