@@ -143,13 +143,13 @@ changes and never on a touched file alone. Logs go to
    * - ``eco``
      - ``7_1_eco_repair.odb``, ``7_eco.odb``
      - ``eco.tcl``, ``eco_route.tcl``
-     - repair on sign-off's parasitics and the changed nets routed again
-       (below)
+     - OpenRCX on the routed database, repair on that SPEF and the
+       changed nets routed again (below)
 
 Every stage that times reads ``constraints/func.sdc``, and from the tree
 on it reads it with the tree built, so that the port budgets count from
 that stage's mean clock arrival. ``make signoff`` builds up to
-``$(final)`` (``6_final`` unless ``final=7_eco`` is given), runs ``signoff
+``$(final)`` (``7_eco`` unless ``final=6_final`` is given), runs ``signoff
 run`` on it, writes the views and runs the project's own checks. Each step of it runs even after
 another has failed.
 
@@ -205,19 +205,23 @@ at p95 optimisms of 16.8, 32.1 and 57.9 ps (``signoff/pending``).
 ECO
 ---
 
-``make eco`` reads ``6_final.odb`` with sign-off's SS, TT and FF
-parasitics (``ECO_SPEF_DIR``, default
-``build/signoff/moco_cmp/parasitics``), so sign-off must have run on
-that database first. ``eco.tcl`` repairs setup by sizing and pin swaps
-only, then puts a hold buffer in front of each endpoint below 3 ps at any
-corner, for up to four passes, and leaves the changed nets without
-wires. ``eco_route.tcl`` routes those nets and every net with a pin
-within 3 um of a changed cell, keeps the rest as routed, fills and writes
-``7_eco`` with its DEF, netlist and GDS. Sign-off and the views then take
-that database with ``final=7_eco``::
+``make eco`` first extracts ``6_final.odb`` with OpenRCX and the
+platform's rules into ``build/flow/6_final.spef``
+(``flow/scripts/extract.tcl``). ASAP7 has one set of extraction rules, so
+sign-off reads the same RC at every corner, and the ECO reads that one
+SPEF at SS, TT and FF (``ECO_SPEF`` may name another, such as sign-off's
+``build/signoff/moco_cmp/parasitics/SS.spef``). ``eco.tcl`` repairs setup
+by sizing and pin swaps only, then puts a hold buffer in front of each
+endpoint below 3 ps at any corner, for up to four passes, and leaves the
+changed nets without wires. ``eco_route.tcl`` routes those nets and every
+routed net whose M1 to M3 wires pass within 0.3 um of a new, moved or
+resized cell, keeps the rest as routed, fills and writes ``7_eco`` with
+its DEF, netlist and GDS. ``make signoff`` takes ``final=7_eco`` by
+default, so the ECO is part of it; ``final=6_final`` signs off the
+finishing stage's database instead::
 
-   signoff run signoff/moco_cmp.toml -D final=7_eco
-   make views final=7_eco
+   make signoff                 # to 7_eco, then sign-off, views and own checks
+   make signoff final=6_final   # without the ECO
 
 On run 014 the ECO read setup -13.1 ps and hold at SS -47.1 ps after
 5,449 hold buffers, and its routing had not ended

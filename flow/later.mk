@@ -44,13 +44,19 @@ finish: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.odb
 
 # ECO
-# The ECO reads the parasitics that sign-off extracted from 6_final, so
-# sign-off must have run on that database first. The repair stage leaves
-# the nets that it changed without wires, and the routing stage routes them.
-ECO_SPEF_DIR ?= build/signoff/moco_cmp/parasitics
-export ECO_SPEF_DIR := $(abspath $(ECO_SPEF_DIR))
+# The routed database is extracted with OpenRCX (flow/scripts/extract.tcl),
+# and the ECO repairs hold, slew and setup on that SPEF at SS, TT and FF.
+# The repair stage leaves the nets that it changed without wires, and the
+# routing stage routes them. ECO_SPEF may name sign-off's SPEF instead.
+$(eval $(call stamp,6_extract,$(FLOW)/6_final.odb flow/scripts/extract.tcl $(COMMON)))
+$(FLOW)/6_final.spef: $(STAMPS)/6_extract.sha
+	@mkdir -p $(LOGS)
+	STAGE_IN=$(FLOW)/6_final.odb STAGE_OUT=$@ $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/6_extract.log
 
-$(eval $(call late_stage,7_1_eco_repair,$(FLOW)/6_final.odb,eco,$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/TT.spef $(ECO_SPEF_DIR)/FF.spef))
+ECO_SPEF ?= $(FLOW)/6_final.spef
+export ECO_SPEF := $(abspath $(ECO_SPEF))
+
+$(eval $(call late_stage,7_1_eco_repair,$(FLOW)/6_final.odb,eco,$(ECO_SPEF)))
 $(eval $(call late_stage,7_eco,$(FLOW)/7_1_eco_repair.odb,eco_route))
 
 eco: $(FLOW)/7_eco.odb
@@ -79,7 +85,7 @@ stage_margins: $(FLOW)/3_place.odb $(FLOW)/4_4_hold_fast.odb $(FLOW)/5_1_global_
 # sign-off's parasitics of it, so sign-off must have run on that database
 # first. The Liberty sessions load one corner each and are the heavy part:
 # run with -j2 at most.
-final ?= 6_final
+final ?= 7_eco
 VIEWS_DB ?= $(FLOW)/$(final).odb
 VIEWS_SPEF_DIR ?= build/signoff/moco_cmp/parasitics
 VIEWS := build/views

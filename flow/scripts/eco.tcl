@@ -55,12 +55,14 @@ set_routing_layers \
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 
-# SIGN-OFF PARASITICS
+# EXTRACTED PARASITICS
+# One SPEF serves every corner, since ASAP7 has one set of extraction
+# rules (flow/scripts/extract.tcl).
+set spef $::env(ECO_SPEF)
+if {![file exists $spef]} {
+  error "eco: $spef is missing"
+}
 foreach corner {SS TT FF} {
-  set spef $::env(ECO_SPEF_DIR)/$corner.spef
-  if {![file exists $spef]} {
-    error "eco: $spef is missing, run sign-off on the routed database first"
-  }
   read_spef -corner $corner $spef
 }
 
@@ -90,7 +92,7 @@ proc report_eco {name} {
   puts "slew and capacitance: [regexp -all -line {\(VIOLATED\)} $report] pins over"
   puts "instances [llength [[ord::get_db_block] getInsts]]"
 }
-report_eco "sign-off parasitics"
+report_eco "extracted parasitics"
 
 # REPAIR
 # Setup is repaired by sizing and pin swaps only. Buffer moves merged and
@@ -153,7 +155,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
   estimate_parasitics -global_routing
   foreach corner {SS TT FF} {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    read_spef -corner $corner $spef
   }
 }
 puts "eco: $mended hold buffers, [llength $skipped] endpoints left for setup reasons"

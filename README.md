@@ -209,11 +209,11 @@ reads it in place at build time.
     make global_route       # global route and repair at global route
     make route              # detailed route
     make gds                # fill, final views and the GDS
-    make eco                # repair on sign-off's parasitics (ECO_SPEF_DIR, default build/signoff/moco_cmp/parasitics), then route the changed nets
-    make signoff            # everything to the GDS, then signoff run, the views and the project's own checks
+    make eco                # OpenRCX on 6_final, repair on that SPEF (ECO_SPEF), then route the changed nets
+    make signoff            # everything to the ECO's GDS (7_eco), then signoff run, the views and the project's own checks
     make -j2 views          # hand-off views of build/flow/$(final).odb in build/views, from sign-off's parasitics (VIEWS_SPEF_DIR)
     make clock_insertion    # insertion delay and skew at every clock sink, one corner a session
-    signoff run signoff/moco_cmp.toml -D final=7_eco   # sign-off on the ECO's routed views instead of the finishing stage's
+    make signoff final=6_final   # sign-off on the finishing stage's views, without the ECO
     bash tb/run.sh          # the ten testbench runs in Verilator
     bash tb/power_up.sh     # directed and reset runs from all-ones and 60 random power-up states (make signoff); CI runs the first 4 states (tb/power_up.sh 4)
     bash tb/probe_tag_reuse.sh    # shows that the bench's tag monitor fails a source that reuses a tag early
