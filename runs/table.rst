@@ -218,3 +218,13 @@ commit.
      - 0 router violations; sign-off DRC not reported
      - 49,075 (design area, final)
      - 188,656 (global route)
+   * - :doc:`023_slew_margin_and_eco_extraction`
+     - ``2e9c043``, new build folder on a replaced machine, by ``make signoff``
+     - GDS; 7 sign-off groups pass, no verdict; -81.0 setup, -40.1 hold (func SS reports)
+     - -25.6 at placement; -0.8 after the tree; +4.5 at global route
+     - -1.91; -0.0008; 0
+     - +9.0 SS, -0.4 FF (each alone, after the tree)
+     - 0
+     - 0 router violations; sign-off DRC not reported
+     - 49,089 (design area, final)
+     - 188,753 (global route)

@@ -11,26 +11,32 @@ the block on its own 1 GHz clock through two pipeline stages. The block is
 one flat level, `moco_cmp`, hardened in ASAP7 at 800 MHz with 13 SRAM
 macros.
 
-![Routed moco_cmp, run 022](runs/route_22.png)
-
 **The design is not signed off, and release 1.0 is not recorded.** Run
-022 (`runs/022_release_candidate.rst`) ran `make signoff` on a new
-checkout of `bf282df` with an empty build folder: the second freeze's RTL
-(`2cb3905`), the fixed outline and the stage margins. It reached GDS in
-1 h 42 min with no global-route overflow, +33.8 ps setup at SS at global
-route and no router violation. Of sign-off's groups, lock, size,
-structure, design, bench, placement, equiv, coverage, crossings,
-parasitics, corners and power passed; slack read setup -25.4 ps (6
-endpoints) and hold -61.6 / -54.2 / -49.5 ps at SS / TT / FF, mostly on
-scan inputs, and electrical 188 slew pins at SS and 3 capacitance pins,
-all open; clocks, rtl, gatesim, mutants, drc, routing, macros, grid and
-ir had not reported when the run had to stop, so it has
-no verdict, and the views, the own checks and the ECO did not run on it.
-The last whole `signoff run` is still run 013's
-(`runs/013_clean_build_to_gds.rst`, SIGNOFF FAIL on the RTL of
-`3b8865d`). The engines read 0.3128 byte a cycle against the required
+023 (`runs/023_slew_margin_and_eco_extraction.rst`) ran `make signoff` on
+`2e9c043` on a replaced, slower machine, with a new build folder: the
+second freeze's RTL (`2cb3905`), the stage margins and a slew repair at
+global route aimed 20 ps under Liberty's limit. It reached GDS with no
+global-route overflow and no router violation, 4 h after synthesis
+began, one stage built twice (detailed routing alone 1 h 29 min). Sign-off's lock, size, structure,
+design, bench, coverage and equiv groups passed on it; its timing reports
+of the functional mode, read before the groups had reported, give setup
+-81.0 ps at SS (packer `released[21]` to `g_word[1].data[18]`, run 022:
+-25.4 ps), hold -40.1 / -34.6 / -44.3 ps at SS / TT / FF, 68 slew pins
+at SS (worst 379.6 ps against 320 ps; run 022: 188 pins, worst 517.6 ps)
+and 3 capacitance pins. The project's own checks passed on it (X check,
+122 power-up runs, scan shift through all eight chains, SLVT share 2.16%,
+floorplan). The rest of sign-off had not reported when the session had
+to land, so there is no verdict. The ECO now extracts the
+routed database with OpenRCX itself, so `make signoff` includes it (ECO
+and sign-off on `7_eco`); its repair on run 023's SPEF read the same
+-81.0 ps setup as sign-off, took setup to +7.5 ps and slew to 3 pins, and
+put 5,349 hold buffers in; its routing has not been run. The flow's layer
+RC table misses OpenRCX by more than 5% in capacitance on M4, M6 and M7
+on run 023. The engines read 0.3128 byte a cycle against the required
 0.4 after three attempts (`doc/throughput.rst`, `doc/engine.rst`). Every
 open item is listed in `signoff/pending`.
+
+![Routed moco_cmp, run 023](runs/route_23.png)
 
 ## Targets and results
 
@@ -48,9 +54,9 @@ rest on the SRAM macros' typical-only views are estimates.
 | engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`); 0.3128 in sign-off's bench group on `eee6e02` (`build/signoff/fn016`) and on `298d4b5`, 0.3058 over eight seeds and 0.2928 on the lowest; 0.357 on the engine unit bench's sustained set on `3b8865d` and 0.402 on `298d4b5`, and 0.330 on the workload tiles alone (`doc/engine.rst`) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
 | size | about 48,000 placed instances | 176,487 cells without buffers and ties (196,037 synthesized) against the 144,000 that sign-off allows in the whole sign-off run on run 013; the RTL changes under RTL freeze synthesize to 138,117 (run 016, `eee6e02`) and 139,308 with small memories mapped before the early passes (`45bcdb7`), and 138,390 with the register changes for the rtl check (`2931c5c`), by `scripts/cell_count.py`, not yet judged by sign-off; 187,895 instances after the hold repair in run 016 | **missed** |
-| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -47.5 ps in sign-off's timing group on run 014 (311 endpoints, 2.46 ns, packer `released[6]` to `word_data[5]`), from -25.4 ps at detailed placement and -3.7 ps at global route after repair; -59.4 ps in the whole sign-off run on run 013; the ECO stage reads +8.0 ps at SS after its setup repair and -13.1 ps after its 5,449 hold buffers, on run 014's sign-off parasitics, and its routing had not ended | **missed** |
+| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -47.5 ps in sign-off's timing group on run 014 (311 endpoints, 2.46 ns, packer `released[6]` to `word_data[5]`), from -25.4 ps at detailed placement and -3.7 ps at global route after repair; -59.4 ps in the whole sign-off run on run 013; the ECO stage reads +8.0 ps at SS after its setup repair and -13.1 ps after its 5,449 hold buffers, on run 014's sign-off parasitics, and its routing had not ended ; run 023: -81.0 ps in sign-off's func SS report (packer `released[21]` to `g_word[1].data[18]`), +4.5 ps at global route, and the ECO's setup repair on the flow's own extraction reads +7.5 ps, not yet routed | **missed** |
 | control and fabric clocks | 400 MHz and 1.0 GHz | sign-off's clock check on run 014 passes 18 of 22 items; 2 clock pins over 60 ps at TT (61.5 ps; run 013: 12 up to 74.8 ps), and port skew of three Huffman builder port registers at 112 ps against 62.5 ps at SS, behind the split row clock that the tree stage now removes (`df3ff24`) | **missed** |
-| hold | at SS and FF | sign-off's timing group on run 014: -113.4 ps at SS (1,119 endpoints), -71.6 ps at TT (1,229), -49.0 ps at FF (1,685), worst behind the split row clock; whole run on run 013: -10.0, -21.0 and -31.6 ps; run 018 with the split buffers removed halves the hold TNS at SS before repair against run 016 (-134.0 against -258.5 ns) | **missed** |
+| hold | at SS and FF | sign-off's timing group on run 014: -113.4 ps at SS (1,119 endpoints), -71.6 ps at TT (1,229), -49.0 ps at FF (1,685), worst behind the split row clock; whole run on run 013: -10.0, -21.0 and -31.6 ps; run 018 with the split buffers removed halves the hold TNS at SS before repair against run 016 (-134.0 against -258.5 ns) ; run 023: -40.1, -34.6 and -44.3 ps at SS, TT and FF in sign-off's func reports; the ECO put 5,349 hold buffers in on the flow's extraction, not yet routed | **missed** |
 | port budgets | 500, 560, 1,100 and 500 ps | in the SDC against the mean clock arrival; `in_ready` now from a register, +132.6 ps at placement (run 011), where the tag compare missed by 78.1 ps at run 010's global route | not final |
 | outline | rectangle, height over width 1.1, 50% starting utilization | core 281.29 x 309.42 um, 1.100, 53.5% at global placement, 58% after the tree and at global route (run 013) | met |
 | pins | streams, AXI4-Lite, clocks on the west; bus in north, out south in bit order | `scripts/check_floorplan.py` passes on run 013 | met |
@@ -59,7 +65,7 @@ rest on the SRAM macros' typical-only views are estimates.
 | scan | eight chains, shift through every chain | `scripts/scan_shift` passes all eight chains on run 013's final netlist (330 s) | met |
 | static IR drop | 3% per rail | VDD 2.32% (16.2 mV) and VSS 2.67% (18.7 mV) in the whole sign-off run on run 013 | met |
 | DRC | no class of error beyond a stock block's | the whole sign-off run on run 013's GDS passes, on the 186 of 928 windows that its deck draws (88,532 markers in 15 rules that stock blocks break too, not judged); run 010's M6.W.2 and V7.M7.EN.1 at the grid's stacks are gone with the bounded stacks | met on the windows checked |
-| layer RC | within 5% of OpenRCX, M2 to M7 | run 014's routed database against OpenRCX: the flow's table, fitted on run 013, within 0.8% in R and C on every layer (`scripts/layer_rc`, `build/layer_rc014`); run 013 read +46.7% in R on M2 with the platform's table | met |
+| layer RC | within 5% of OpenRCX, M2 to M7 | run 023's routed database against OpenRCX (`make layer_rc`): R within 0.7% on every layer, C -5.2% on M4, +6.4% on M6 and -11.8% on M7, the rest within 0.8%; run 014 read 0.8% on every layer with the same table, fitted on run 013 (`scripts/layer_rc`) | **missed** |
 | stage margins | 95% of the 500 worst endpoints within 20 ps | run 014 against its sign-off timing: stage slack less sign-off slack 45.6 ps at p50 and 57.9 ps at p95 at global route, 16.6 and 32.1 ps after the tree, -5.7 and 16.8 ps at placement; the offset at global route is the capacitance of the packer's critical nets, which OpenRCX reads 13% over the layer table there against 2.8% over the block (`runs/014_stage_correlation.rst`); the margins are now those medians (0, 17 and 46 ps), the setup repairs of those stages aim at them, and the check passes on run 014's own files; no run is built with them yet | not final |
 
 ## RTL freeze
