@@ -81,7 +81,7 @@ stage_margins: $(FLOW)/3_place.odb $(FLOW)/4_4_hold_fast.odb $(FLOW)/5_1_global_
 
 # HAND-OFF VIEWS
 # Every view comes from the routed database that sign-off judged, $(final)
-# as in signoff/moco_cmp.toml (make views final=7_eco for the ECO's), with
+# as in signoff/moco_cmp.toml (7_eco unless final=6_final is given), with
 # sign-off's parasitics of it, so sign-off must have run on that database
 # first. The Liberty sessions load one corner each and are the heavy part:
 # run with -j2 at most.
