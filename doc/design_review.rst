@@ -380,6 +380,33 @@ Cases that the reviews did not raise and that our own runs showed.
        register tree stays deeper than the gated branches, and stitching
        the chains again after the tree was not tried.
      - Runs 019 and 020 (``runs/019_fixed_outline_and_tree_roots.rst``).
+   * - F4
+     - Hold after routing. Run 022's hold stages met hold at SS (+9.0 ps)
+       and read -0.4 ps at FF on the placement estimate, and sign-off
+       read -61.6, -54.2 and -49.5 ps at SS, TT and FF on the routed
+       views, the worst paths ending on scan inputs. Releasing
+       ``scan_en`` in the hold stage changed nothing (the same -176,279.7
+       ps of total negative slack before the repair), since OpenSTA
+       times the SI checks with the enable at 0, so the loss comes from
+       routing and extraction.
+     - Open. The ECO now repairs hold on the flow's own extraction of the
+       routed database, and ``make signoff`` includes it. On run 023 it
+       put in 5,349 hold buffers and read -4.4, -18.0 and -24.6 ps on 1,
+       1 and 3 endpoints before its routing, and cost setup 25 ps.
+     - Runs 022 and 023 (``runs/022_release_candidate.rst``,
+       ``runs/023_slew_margin_and_eco_extraction.rst``).
+   * - F5
+     - Slew after routing. The flow repairs slew against Liberty's 320 ps
+       on estimates, and run 022's routed views had 188 pins over at SS,
+       the worst a clock gate's test enable at 517.6 ps, on a net that
+       is constant under case analysis and that the global-route repair
+       therefore skipped.
+     - Partly fixed. Global route repairs against 300 ps with
+       ``scan_en`` and ``test_mode`` released (``2e9c043``). Sign-off's
+       functional SS report on run 023 reads 68 pins over, worst 379.6 ps
+       on a data pin; global-route setup ended 29 ps worse than run
+       022's, not traced.
+     - Run 023 (``runs/023_slew_margin_and_eco_extraction.rst``).
 
 Mutants
 -------
