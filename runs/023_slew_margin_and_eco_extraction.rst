@@ -268,3 +268,49 @@ the list and cut the worst slew by 138 ps, but left 68 pins, and the
 global-route stage ended 29 ps worse in setup than run 022's, and
 sign-off's worst setup path is 56 ps worse, on the same pair of
 registers. Whether the slew buffers cause that was not traced.
+
+Later in the same run
+---------------------
+
+After this record first landed, the run went on, and these groups
+reported (times from the start of ``signoff run``):
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 6568 s
+   PASS  placement    4 of 4 items passed, 6639 s
+   PASS  gatesim      20 of 20 items passed, 6778 s
+   OPEN  electrical   3 of 13 items passed, 7303 s
+   PASS  parasitics   3 of 3 items passed, 7310 s
+   OPEN  slack        29 of 36 items passed, 7323 s
+   PASS  corners      11 of 11 items passed, 7323 s
+   PASS  power        4 of 4 items passed, 7636 s
+
+Slack: setup at SS -81.0 ps on 3 of 81,803 endpoints (0.089 ns in all);
+hold -40.1 ps at SS (154 endpoints, 0.90 ns), -34.6 ps at TT (461) and
+-44.3 ps at FF (2,056), the same in both modes, the worst from
+``scan_in[1]`` and between the packer's slot words on SI. Run 022 had
+1,071, 1,664 and 3,289 hold endpoints. Electrical: 68 slew pins at SS in
+each mode, 1 at TT (``u_clk_div/u_gate/u_icg/SE``, 323.4 ps), and the 3
+capacitance pins in every corner. These rows stood OPEN under the
+pending rows of the checkout that ran, whose text still gave run 014's
+figures; ``signoff/pending`` now gives run 023's.
+
+Stage margins against this run's sign-off
+-----------------------------------------
+
+``scripts/stage_margins/run.sh`` on run 023's stage databases with
+sign-off's func SS facts (500 endpoints from -81.0 to 111.7 ps):
+
+.. code-block:: text
+
+   stage           margin  found     p50     p95  over 20 ps  verdict  smallest margin
+   placement          0.0    500   -36.8    72.2       38.6%     FAIL             52.2
+   cts               17.0    500     6.8    79.2       39.2%     FAIL             59.2
+   global_route      46.0    500     8.4    61.7        3.6%     pass             41.7
+
+Global route passes with its 46 ps. Placement and the tree fail: their
+p95 of 72 and 79 ps against p50 of -37 and 7 ps is spread, not offset,
+and a margin that covers it (52 and 59 ps) would ask the early repairs
+for more than global route then loses. The table is left as it is until
+the spread is traced.

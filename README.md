@@ -25,8 +25,11 @@ of the functional mode, read before the groups had reported, give setup
 at SS (worst 379.6 ps against 320 ps; run 022: 188 pins, worst 517.6 ps)
 and 3 capacitance pins. The project's own checks passed on it (X check,
 122 power-up runs, scan shift through all eight chains, SLVT share 2.16%,
-floorplan). The rest of sign-off had not reported when the session had
-to land, so there is no verdict. The ECO now extracts the
+floorplan). Later in the run, sign-off's grid, placement, gatesim,
+parasitics, corners and power groups passed, and slack (hold on 154,
+461 and 2,056 endpoints at SS, TT and FF) and electrical stood open;
+clocks, rtl, mutants, drc, routing, macros, crossings and ir had not
+reported, so there is no verdict. The ECO now extracts the
 routed database with OpenRCX itself, so `make signoff` includes it (ECO
 and sign-off on `7_eco`); its repair on run 023's SPEF read the same
 -81.0 ps setup as sign-off, took setup to +7.5 ps and slew to 3 pins, and
@@ -66,7 +69,7 @@ rest on the SRAM macros' typical-only views are estimates.
 | static IR drop | 3% per rail | VDD 2.32% (16.2 mV) and VSS 2.67% (18.7 mV) in the whole sign-off run on run 013 | met |
 | DRC | no class of error beyond a stock block's | the whole sign-off run on run 013's GDS passes, on the 186 of 928 windows that its deck draws (88,532 markers in 15 rules that stock blocks break too, not judged); run 010's M6.W.2 and V7.M7.EN.1 at the grid's stacks are gone with the bounded stacks | met on the windows checked |
 | layer RC | within 5% of OpenRCX, M2 to M7 | run 023's routed database against OpenRCX (`make layer_rc`): R within 0.7% on every layer, C -5.2% on M4, +6.4% on M6 and -11.8% on M7, the rest within 0.8%; run 014 read 0.8% on every layer with the same table, fitted on run 013 (`scripts/layer_rc`) | **missed** |
-| stage margins | 95% of the 500 worst endpoints within 20 ps | run 014 against its sign-off timing: stage slack less sign-off slack 45.6 ps at p50 and 57.9 ps at p95 at global route, 16.6 and 32.1 ps after the tree, -5.7 and 16.8 ps at placement; the offset at global route is the capacitance of the packer's critical nets, which OpenRCX reads 13% over the layer table there against 2.8% over the block (`runs/014_stage_correlation.rst`); the margins are now those medians (0, 17 and 46 ps), the setup repairs of those stages aim at them, and the check passes on run 014's own files; no run is built with them yet | not final |
+| stage margins | 95% of the 500 worst endpoints within 20 ps | run 023 against its sign-off's func SS facts: global route passes with 46 ps (3.6% over 20 ps, p50 8.4, p95 61.7 ps); placement and the tree fail with 0 and 17 ps (38.6% and 39.2% over; p95 72.2 and 79.2 ps); run 014 failed every stage | **missed** |
 
 ## RTL freeze
 
