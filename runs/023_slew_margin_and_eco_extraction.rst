@@ -296,6 +296,33 @@ capacitance pins in every corner. These rows stood OPEN under the
 pending rows of the checkout that ran, whose text still gave run 014's
 figures; ``signoff/pending`` now gives run 023's.
 
+The rtl group then failed at 9,114 s:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 9114 s
+     fail registers: 36 of 40304 registers' next states differ from the RTL:
+       u_backend.u_header.op_value[0], u_backend.u_header.op_value[10], ... and 31 more
+     fail macros: 2 of 1100 macro inputs differ from the RTL:
+       u_engine1.u_window.u_even.u_macro/ce_in, u_engine0.u_window.u_even.u_macro/ce_in
+     note: 4 registers of the RTL have no partner: u_backend.u_huff_build.row_base[0],
+       u_backend.u_header.item_symbol[4], u_engine1.u_window.even_ce, u_engine0.u_window.even_ce
+     note: 50 registers of the final netlist have no partner: u_backend.tok_rsp_data_q[0], ...
+
+The unmatched registers are the header's ``op_value`` and ``op_width``,
+the Huffman builder's ``length_symbol`` and ``out_row``, and the
+windows' ``even_ce`` in front of the SRAMs' CE pins. The same check
+passed all its items on a placement of ``2931c5c`` with the previous
+machine's synthesis. The RTL has not changed since, so synthesis on this
+machine's Yosys has merged or renamed these registers. That was not
+traced on this run.
+
+At 00:40 the machine had 0.5 GB of its 48 GB free, with the ECO's router
+at 27.7 GB and sign-off at about 18 GB. The rest of sign-off could not
+end in this session, so we stopped it to let the ECO's route go on. The
+clocks, mutants, drc, routing, macros, crossings and ir groups did not
+report, and ``make views`` did not run.
+
 Stage margins against this run's sign-off
 -----------------------------------------
 

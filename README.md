@@ -27,9 +27,11 @@ and 3 capacitance pins. The project's own checks passed on it (X check,
 122 power-up runs, scan shift through all eight chains, SLVT share 2.16%,
 floorplan). Later in the run, sign-off's grid, placement, gatesim,
 parasitics, corners and power groups passed, and slack (hold on 154,
-461 and 2,056 endpoints at SS, TT and FF) and electrical stood open;
-clocks, rtl, mutants, drc, routing, macros, crossings and ir had not
-reported, so there is no verdict. The ECO now extracts the
+461 and 2,056 endpoints at SS, TT and FF) and electrical stood open,
+and rtl failed on 36 registers that this machine's synthesis merged or
+renamed; clocks, mutants, drc, routing, macros, crossings and ir had not
+reported when sign-off was stopped to free memory, so there is no
+verdict. The ECO now extracts the
 routed database with OpenRCX itself, so `make signoff` includes it (ECO
 and sign-off on `7_eco`); its repair on run 023's SPEF read the same
 -81.0 ps setup as sign-off, took setup to +7.5 ps and slew to 3 pins, and
