@@ -313,9 +313,9 @@ The unmatched registers are the header's ``op_value`` and ``op_width``,
 the Huffman builder's ``length_symbol`` and ``out_row``, and the
 windows' ``even_ce`` in front of the SRAMs' CE pins. The same check
 passed all its items on a placement of ``2931c5c`` with the previous
-machine's synthesis. The RTL has not changed since, so synthesis on this
-machine's Yosys has merged or renamed these registers. That was not
-traced on this run.
+machine's synthesis. The RTL has not changed since, so the likeliest cause is that
+synthesis on this machine's Yosys merged or renamed these registers;
+that was not traced on this run.
 
 At 00:40 the machine had 0.5 GB of its 48 GB free, with the ECO's router
 at 27.7 GB and sign-off at about 18 GB. The rest of sign-off could not

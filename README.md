@@ -28,8 +28,8 @@ and 3 capacitance pins. The project's own checks passed on it (X check,
 floorplan). Later in the run, sign-off's grid, placement, gatesim,
 parasitics, corners and power groups passed, and slack (hold on 154,
 461 and 2,056 endpoints at SS, TT and FF) and electrical stood open,
-and rtl failed on 36 registers that this machine's synthesis merged or
-renamed; clocks, mutants, drc, routing, macros, crossings and ir had not
+and rtl failed on 36 registers that this machine's synthesis most likely
+merged or renamed; clocks, mutants, drc, routing, macros, crossings and ir had not
 reported when sign-off was stopped to free memory, so there is no
 verdict. The ECO now extracts the
 routed database with OpenRCX itself, so `make signoff` includes it (ECO
