@@ -207,14 +207,29 @@ buffer. The hold buffers took setup at SS from +7.5 to -18.0 ps on two
 endpoints and the slew from 3 pins to 42; the second slew repair did not
 bring them back, and why was not traced on this run. The extraction
 agrees with sign-off where both were read: setup at SS was -81.0 ps in
-both. Routing of the ECO (``7_eco``) began at 23:25 beside sign-off and
-had not ended when this record was written.
+both. Routing of the ECO (``7_eco``) began at 23:25 beside sign-off. It
+opened the 10,133 nets without wires and 37,053 routed nets over the
+5,425 changed cells, and kept 135,102 as routed. It stopped at 01:07,
+10 minutes into the router's first optimization iteration (9,365
+violations at 60%), on a pin that it could not reach:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_backend/u_packer/g_residue_tile\[1\].g_residue\[10\].bits\[7\]$_DFF_P_/D does not have access point
+   Error: eco_route.tcl, 110 DRT-1231
+
+This is the trap that 'signoff help closing' (asap7 at size) describes
+for an ECO's route on a routed block. Its remedies are to destroy that
+net's wires too and route again, or to destroy every wire and route
+from the kept guides. Neither was tried in this session.
 
 The extraction stage and the ECO's reading of it are now part of the
 flow, and ``make signoff`` builds ``7_eco`` and signs it off
-(``doc/flow.rst``, ECO). The ECO's routing has not yet been seen to end
-on this design: on run 014 a route of 200 of its buffers took 22 minutes
-at 30 GB, and the whole ECO's route had not ended.
+(``doc/flow.rst``, ECO). The ECO's routing has not yet ended on this
+design: on run 014 a route of 200 of its buffers took 22 minutes at
+30 GB, and here the whole ECO's route stopped on DRT-1231. Until it
+ends, ``make signoff`` stops at ``7_eco``, and ``make signoff
+final=6_final`` is the way to a verdict without the ECO.
 
 Sign-off
 --------

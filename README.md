@@ -35,7 +35,9 @@ verdict. The ECO now extracts the
 routed database with OpenRCX itself, so `make signoff` includes it (ECO
 and sign-off on `7_eco`); its repair on run 023's SPEF read the same
 -81.0 ps setup as sign-off, took setup to +7.5 ps and slew to 3 pins, and
-put 5,349 hold buffers in; its routing has not been run. The flow's layer
+put 5,349 hold buffers in; its routing stopped on a pin without access
+(DRT-1231), so `make signoff` now stops at `7_eco` until that is mended,
+and `make signoff final=6_final` signs off without the ECO. The flow's layer
 RC table misses OpenRCX by more than 5% in capacitance on M4, M6 and M7
 on run 023. The engines read 0.3128 byte a cycle against the required
 0.4 after three attempts (`doc/throughput.rst`, `doc/engine.rst`). Every
