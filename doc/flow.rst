@@ -224,8 +224,7 @@ finishing stage's database instead::
    make signoff final=6_final   # without the ECO
 
 On run 023 the ECO's route stopped on DRT-1231, a pin without an access
-point on a net that it had kept as routed
-(``runs/023_slew_margin_and_eco_extraction.rst``), so ``make signoff``
+point (``runs/023_slew_margin_and_eco_extraction.rst``), so ``make signoff``
 stops at ``7_eco`` until the routing stage mends such nets.
 
 On run 014 the ECO read setup -13.1 ps and hold at SS -47.1 ps after
