@@ -213,19 +213,28 @@ SPEF at SS, TT and FF (``ECO_SPEF`` may name another, such as sign-off's
 ``build/signoff/moco_cmp/parasitics/SS.spef``). ``eco.tcl`` repairs setup
 by sizing and pin swaps only, then puts a hold buffer in front of each
 endpoint below 3 ps at any corner, for up to four passes, and leaves the
-changed nets without wires. ``eco_route.tcl`` routes those nets and every
-routed net whose M1 to M3 wires pass within 0.3 um of a new, moved or
-resized cell, keeps the rest as routed, fills and writes ``7_eco`` with
-its DEF, netlist and GDS. ``make signoff`` takes ``final=7_eco`` by
-default, so the ECO is part of it; ``final=6_final`` signs off the
-finishing stage's database instead::
+changed nets without wires. ``eco_route.tcl`` routes the design again
+globally, destroys every signal wire and routes all nets from those
+guides, then fills and writes ``7_eco`` with its DEF, netlist and GDS.
+``make eco_timing`` extracts ``7_eco`` in the same way and writes the
+worst setup and hold slack at SS, TT and FF and the pins over their slew
+or capacitance limit to ``build/flow/7_eco.timing.rpt``. ``make signoff``
+takes ``final=7_eco`` by default, so the ECO is part of it;
+``final=6_final`` signs off the finishing stage's database instead::
 
    make signoff                 # to 7_eco, then sign-off, views and own checks
    make signoff final=6_final   # without the ECO
+   make eco_timing              # the flow's own reading of 7_eco
 
-On run 023 the ECO's route stopped on DRT-1231, a pin without an access
-point (``runs/023_slew_margin_and_eco_extraction.rst``), so ``make signoff``
-stops at ``7_eco`` until the routing stage mends such nets.
+The route keeps no wire because on run 023 the route of the changed nets
+alone, with every routed net within 0.3 um of a new, moved or resized
+cell opened as well, stopped in its first iteration on DRT-1231: a flop's
+D pin without an access point
+(``runs/023_slew_margin_and_eco_extraction.rst``). The router names only
+the first such pin when it stops, after a whole pin access. That route
+is still available as ``ECO_ROUTE=open`` in the environment, which the
+stage's content stamp does not see, so the stage must be removed by hand
+to rerun it.
 
 On run 014 the ECO read setup -13.1 ps and hold at SS -47.1 ps after
 5,449 hold buffers, and its routing had not ended

@@ -1,4 +1,4 @@
-.PHONY: cts global_route route finish gds eco stage_margins stage_trace
+.PHONY: cts global_route route finish gds eco eco_timing stage_margins stage_trace
 
 # LATER STAGES
 # As the stages above, with the shared procedures of the later stages and
@@ -60,6 +60,21 @@ $(eval $(call late_stage,7_1_eco_repair,$(FLOW)/6_final.odb,eco,$(ECO_SPEF)))
 $(eval $(call late_stage,7_eco,$(FLOW)/7_1_eco_repair.odb,eco_route))
 
 eco: $(FLOW)/7_eco.odb
+
+# The routed ECO is extracted and timed again at SS, TT and FF, so that
+# its result is known before sign-off.
+$(eval $(call stamp,7_extract,$(FLOW)/7_eco.odb flow/scripts/extract.tcl $(COMMON)))
+$(FLOW)/7_eco.spef: $(STAMPS)/7_extract.sha
+	@mkdir -p $(LOGS)
+	STAGE_IN=$(FLOW)/7_eco.odb STAGE_OUT=$@ $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/7_extract.log
+
+$(eval $(call stamp,7_timing,$(FLOW)/7_eco.spef flow/scripts/eco_timing.tcl $(COMMON) constraints/func.sdc))
+$(FLOW)/7_eco.timing.rpt: $(STAMPS)/7_timing.sha
+	@mkdir -p $(LOGS)
+	STAGE_IN=$(FLOW)/7_eco.odb STAGE_SPEF=$(FLOW)/7_eco.spef STAGE_OUT=$@ $(OPENROAD) flow/scripts/eco_timing.tcl > $(LOGS)/7_timing.log 2>&1
+	cat $@
+
+eco_timing: $(FLOW)/7_eco.timing.rpt
 
 # LAYER RC AGAINST OPENRCX
 # OpenRCX runs on the final database and the flow's table is judged on

@@ -88,6 +88,18 @@ proc wire_over_sites {wire sites bin} {
   return 0
 }
 
+# ECO_ROUTE = full destroys every signal wire and routes all nets from the
+# guides of the global route above. On run 023's ECO (5,425 changed cells)
+# the opened route (ECO_ROUTE = open) stopped in its first iteration with
+# DRT-1231 on a flop's D pin, and 'signoff help closing' gives both
+# remedies: destroy those nets' wires as well, or every wire with the
+# guides kept. The pin is named only when the router stops, so the first
+# costs a whole pin access and part of an iteration for each pin; full is
+# the default.
+set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$mode ni {full open}} {
+  error "eco route: ECO_ROUTE is $mode, not full or open"
+}
 set unrouted 0
 set opened 0
 set kept 0
@@ -97,6 +109,9 @@ foreach net [$block getNets] {
     continue
   } elseif {$wire eq "NULL"} {
     incr unrouted
+  } elseif {$mode eq "full"} {
+    odb::dbWire_destroy $wire
+    incr opened
   } elseif {[wire_over_sites $wire $sites $bin]} {
     incr opened
   } else {
@@ -104,7 +119,7 @@ foreach net [$block getNets] {
     incr kept
   }
 }
-puts "eco route: $unrouted nets without wires, $opened routed nets over [llength $changed_cells] changed cells opened, $kept kept as routed"
+puts "eco route ($mode): $unrouted nets without wires, $opened routed nets opened, $kept kept as routed, [llength $changed_cells] changed cells"
 
 # ROUTING
 route_details $stage
