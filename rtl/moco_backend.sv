@@ -49,7 +49,7 @@ module moco_backend
   logic [1:0][7:0]  blk_tag_q;
   logic [1:0][16:0] blk_tile_bytes_q;
   logic [1:0]       tok_rsp_valid_q;
-  logic [1:0][38:0] tok_rsp_data_q;
+  logic [1:0][38:6] tok_rsp_data_q;   // bits 5:0 of a token word are spare
   logic [1:0]       cnt_rsp_valid_q;
   logic [1:0][59:0] cnt_rsp_data_q;
 
@@ -71,7 +71,7 @@ module moco_backend
     blk_final_q      <= blk_final;
     blk_tag_q        <= blk_tag;
     blk_tile_bytes_q <= blk_tile_bytes;
-    tok_rsp_data_q   <= tok_rsp_data;
+    tok_rsp_data_q   <= {tok_rsp_data[1][38:6], tok_rsp_data[0][38:6]};
     cnt_rsp_data_q   <= cnt_rsp_data;
   end
 
@@ -483,7 +483,7 @@ module moco_backend
     .tok_req_ready  (token_issue_ready),
     .tok_req_addr   (token_issue_addr),
     .tok_rsp_valid  (tok_rsp_valid_q[emit_engine]),
-    .tok_rsp_data   (tok_rsp_data_q[emit_engine]),
+    .tok_rsp_data   ({tok_rsp_data_q[emit_engine], 6'd0}),
     .tok_release    (symbol_release),
     .table_ren      (symbols_ren),
     .table_raddr    (symbols_raddr),

@@ -30,12 +30,15 @@ module moco_backend_rle (
   logic       emit;
   logic [4:0] emit_symbol;
   logic [6:0] emit_extra;
-  logic [2:0] emit_extra_bits;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0] emit_extra_bits;         // bit 1 is registered as item_symbol[4]
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] flush_copies;
   logic       flush_emits;
   logic [4:0] flush_symbol;
   logic [6:0] flush_extra;
   logic [2:0] flush_extra_bits;
+  logic [1:0] extra_bits_held;         // bits 2 and 0 of item_extra_bits
 
   assign can_emit  = !item_valid || item_ready;
   assign in_ready  = can_emit && copies == 2'd0 && !start_pending && !ending;
@@ -172,12 +175,17 @@ module moco_backend_rle (
     end
   end
 
+  // Bit 1 of the extra-bit count is set for symbols 16 to 18 only, so it is item_symbol[4].
+  // Synthesis merges a register of its own with item_symbol[4], and the sign-off rtl report
+  // then finds no partner for item_symbol[4].
   always_ff @(posedge clk) begin
     if (can_emit && emit) begin
       item_symbol     <= emit_symbol;
       item_extra      <= emit_extra;
-      item_extra_bits <= emit_extra_bits;
+      extra_bits_held <= {emit_extra_bits[2], emit_extra_bits[0]};
     end
   end
+
+  assign item_extra_bits = {extra_bits_held[1], item_symbol[4], extra_bits_held[0]};
 
 endmodule

@@ -45,7 +45,7 @@ module moco_huff_build (
 
   logic [8:0]  symbol_total;
   logic [3:0]  limit;
-  logic [8:0]  row_base;        // row of symbol 0
+  logic [8:1]  row_base;        // row of symbol 0 above bit 0, which is symbol_total[0]
   logic [8:0]  load_index;
   logic [8:0]  leaves;          // nonzero counts
 
@@ -199,11 +199,14 @@ module moco_huff_build (
     end
   end
 
+  // ROWS is even, so bit 0 of the row of symbol 0 always equals symbols[0]. It is read from
+  // symbol_total, because synthesis merges a register of its own into symbol_total[0] and the
+  // sign-off rtl report then finds no partner for row_base[0].
   always_ff @(posedge clk) begin
     if (start) begin
       symbol_total <= symbols;
       limit        <= max_length;
-      row_base     <= 9'(ROWS) - symbols;
+      row_base     <= 8'((9'(ROWS) - symbols) >> 1);
     end
   end
 
@@ -818,9 +821,9 @@ module moco_huff_build (
   end
 
   always_ff @(posedge clk) begin
-    out_row       <= (state == PAIR) ? pair_symbol + row_base : first_row;
+    out_row       <= (state == PAIR) ? pair_symbol + {row_base, symbol_total[0]} : first_row;
     out_length    <= (state == PAIR) ? 4'd1 : assign_length;
-    length_symbol <= out_row - row_base;
+    length_symbol <= out_row - {row_base, symbol_total[0]};
     length_value  <= out_length;
   end
 

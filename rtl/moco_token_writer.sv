@@ -207,7 +207,9 @@ module moco_token_writer
   logic                  tb_we;
   logic [10:0]           tb_addr;
   logic [TOKEN_BITS-1:0] tb_wdata;
-  logic [TOKEN_BITS-1:0] tb_rdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [TOKEN_BITS-1:0] tb_rdata;      // bits 5:0 are spare
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                  tok_read;
   logic                  tok_waiting;
 
@@ -261,11 +263,18 @@ module moco_token_writer
     end
   end
 
+  // Bits 5:0 of a token word are spare and always written as zero, so the response leaves
+  // them out of its register. Nothing reads them, and the sign-off rtl report found their
+  // flip-flops, which synthesis keeps behind the module port, without a partner in the RTL.
+  logic [TOKEN_BITS-1:TOK_DIST_X_LSB] tok_rsp_fields;
+
   always_ff @(posedge clk) begin
     if (tok_read) begin
-      tok_rsp_data <= tb_rdata;
+      tok_rsp_fields <= tb_rdata[TOKEN_BITS-1:TOK_DIST_X_LSB];
     end
   end
+
+  assign tok_rsp_data = {tok_rsp_fields, TOK_DIST_X_LSB'(0)};
 
   // INCREMENT FIFO
   increment_t inc_fifo [INC_DEPTH];

@@ -15,8 +15,7 @@ module moco_window
   output logic [8*COMPARE_BYTES-1:0]   read_bytes
 );
 
-  logic        even_ce;
-  logic        odd_ce;
+  logic        bank_ce;
   logic        bank_we;
   logic [7:0]  even_addr;
   logic [7:0]  odd_addr;
@@ -35,9 +34,10 @@ module moco_window
   assign first_word = read_position[11:3];
 
   // SRAM INPUTS
+  // One enable register drives both banks. Two equal enable registers were merged by synthesis,
+  // and the sign-off rtl report then found no partner for even_ce and failed the even bank's ce_in.
   always_ff @(posedge clk) begin
-    even_ce    <= write_go || read_go;
-    odd_ce     <= write_go || read_go;
+    bank_ce    <= write_go || read_go;
     bank_we    <= write_go;
     even_wdata <= write_data[63:0];
     odd_wdata  <= write_data[127:64];
@@ -56,7 +56,7 @@ module moco_window
 
   moco_sram_256x64 u_even (
     .clk   (clk),
-    .ce    (even_ce),
+    .ce    (bank_ce),
     .we    (bank_we),
     .addr  (even_addr),
     .wdata (even_wdata),
@@ -65,7 +65,7 @@ module moco_window
 
   moco_sram_256x64 u_odd (
     .clk   (clk),
-    .ce    (odd_ce),
+    .ce    (bank_ce),
     .we    (bank_we),
     .addr  (odd_addr),
     .wdata (odd_wdata),

@@ -188,6 +188,45 @@ step was not taken into it (`doc/engine.rst`, Lookups ahead of the
 visits, not kept). A later change to `rtl/` needs a reason from a report,
 a review or a failing test, and is listed here with it.
 
+- Registers that synthesis merged. Sign-off's rtl group on run 023 failed
+  36 registers and 2 macro inputs, and found no partner for 4 RTL
+  registers (`signoff/pending`, `moco_cmp:rtl`). Each of the 4 always
+  equals another register with the same clock and enable, and Yosys 0.69
+  merged it into that one by `opt_merge`. The windows' `even_ce` went in
+  the first `opt` of the coarse script, and the other two in the `opt`
+  after the fine script's `techmap`. Every difference in the report came
+  through these 4 registers. The RTL now keeps one register of each pair.
+  The report also named 50 registers of the final netlist without a
+  partner. They drive module ports that nothing reads after flattening,
+  so the comparison drops them from the RTL, and hierarchical synthesis
+  keeps them. The 24 of them that carry the token word's spare bits 5:0
+  are gone.
+
+  | module | registers in the report | change | reason |
+  |---|---|---|---|
+  | `moco_window` | `even_ce` of both engines, and the even SRAM's `ce_in` | `bank_ce` drives the CE of both banks, in place of `even_ce` and `odd_ce` | sign-off rtl check report, run 023 |
+  | `moco_huff_build` | `row_base[0]`, and `out_row` and `length_symbol` behind it | `row_base` holds bits 8:1, and bit 0 is read from `symbol_total[0]`, its equal because `ROWS` is even | sign-off rtl check report, run 023 |
+  | `moco_backend_rle` | `item_symbol[4]` of the header, and its `op_value[13:0]` and `op_width[3:0]` behind it | bit 1 of `item_extra_bits` is read from `item_symbol[4]`, which is set for symbols 16 to 18 exactly as that bit is | sign-off rtl check report, run 023 |
+  | `moco_token_writer`, `moco_backend` | `tok_rsp_data[5:0]` of both engines and `tok_rsp_data_q[5:0]` and `[44:39]`, without a partner | the response registers hold bits 38:6, and bits 5:0, always written as zero, are tied to zero | sign-off rtl check report, run 023 |
+
+  The other 26 registers without a partner stay. They are the back end's
+  `op_used` in `u_symbols` and the slice (15), read only by the packer's
+  assertion, the build stage's open `item_extra` and `item_extra_bits`
+  outputs of its `moco_backend_rle` (9), and the compares' `result_tag[4]`
+  (2), which the walk units decode from `result_valid` instead.
+
+  Synthesis of the new RTL has 40,190 flip-flops against 40,214 in run
+  023's, the 24 spare bits less. The other changes only move names
+  (`bank_ce`, and `item_symbol[4]` with `extra_bits_held` in place of
+  `item_extra_bits`), because synthesis had already merged each pair.
+  The outputs, the engines' beats, blocks and tokens match `de7cfca`
+  cycle for cycle on the ten testbench runs
+  (`scripts/lockstep/run.sh de7cfca`). Sign-off's design and bench groups
+  pass (0.3128 byte a cycle, `build/signoff/fn`). The rtl group alone on the synthesized database
+  proves 40,296 of 40,296 registers, 775 outputs and 1,100 macro inputs,
+  with none left to random runs (`build/signoff/rtl_synth`). No layout
+  of this RTL has been built.
+
 ## Layout of the repository
 
 | path | content |
