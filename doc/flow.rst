@@ -165,8 +165,11 @@ Layer RC table
 The placement, tree and global route stages estimate each net from the
 unit R and C of ``build/flow/tech/layer_rc.tcl``. Its M2 to M7 values come
 from ``flow/tech/layer_rc_fitted.tcl``. That table was fitted by
-``scripts/layer_rc`` to OpenRCX on run 013's routed nets, because the
-platform's table read M2 resistance 47% high and M7 capacitance 23% low.
+``scripts/layer_rc`` to OpenRCX on run 023's routed nets. The first fit,
+on run 013, replaced the platform's table, which read M2 resistance 47%
+high and M7 capacitance 23% low. On run 023, routed with the new OpenROAD,
+that fit read the capacitance of M4, M6 and M7 -5.2%, +6.4% and -11.8%
+off, so the table was fitted again.
 M1 and the vias keep the platform's values, and M8 and M9 take the
 extraction rules' values.
 
@@ -181,7 +184,7 @@ The table is regenerated from a routed database:
 #. Every stage from the floorplan on then runs again, since the table is
    in the technology stamp.
 
-On run 014's routed database the fitted table agreed with OpenRCX within
+On run 014's routed database the first fit agreed with OpenRCX within
 0.8% on every layer from M2 to M7 (``scripts/layer_rc/README.rst``).
 
 Stage margin table
@@ -200,7 +203,38 @@ same stage databases in ``build/signoff/moco_cmp/timing/func/SS/sta.tsv``
 (``STA_FACTS``).
 
 Run 014 failed every stage with the margins in use (-62, 0 and 0 ps),
-at p95 optimisms of 16.8, 32.1 and 57.9 ps (``signoff/pending``).
+at p95 optimisms of 16.8, 32.1 and 57.9 ps. On run 023, with margins of
+0, 17 and 46 ps, global route passed and placement and the tree failed,
+with smallest passing margins of 52.2 and 59.2 ps. The table now holds
+53, 60 and 46 ps. Run 023 was built with the previous RC table, so these
+margins are checked again on the first run signed off with the new one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - p50 (ps)
+     - p95 (ps)
+     - margin on run 023 (ps)
+     - smallest passing margin (ps)
+   * - placement
+     - -36.8
+     - 72.2
+     - 0
+     - 52.2
+   * - tree
+     - 6.8
+     - 79.2
+     - 17
+     - 59.2
+   * - global route
+     - 8.4
+     - 61.7
+     - 46
+     - 41.7
+
+The p50 and p95 are of stage slack less sign-off slack, before the
+margin, over the 500 worst endpoints of run 023's sign-off at SS.
 
 ECO
 ---
