@@ -18,6 +18,7 @@ SOURCES := \
 all: run
 
 $(BUILD)/obj/Vtb_token_writer: $(SOURCES)
+	mkdir -p $(BUILD)/obj
 	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_token_writer --Mdir $(BUILD)/obj $(SOURCES)
 
