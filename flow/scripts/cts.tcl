@@ -68,10 +68,18 @@ puts "cts: [llength $sram_pins] SRAM clock pins held off the tree"
 # The tree runs on M5 (set_wire_rc -clock in the layer RC) with BUFx12 below
 # the root. Non-default rules stay off, because repair_timing on a tree with
 # them stops with ODB-0445.
+#
+# Leaves are clusters of at most 10 sinks within 20 um. Left to cluster by
+# the buffer's maximum capacitance, the tree gave each packer slot's 32
+# flops four leaves of 8 to 12 sinks spread over up to 15 x 48 um. On run
+# 023's routed wires, extracted by the flow, 50 slot clock pins then read 60
+# to 74 ps of slew at TT, over the 60 ps that sign-off allows.
 clock_tree_synthesis \
   -root_buf $::tech_cts_root_buffer \
   -buf_list [lsearch -all -inline $::tech_cts_buffers BUFx12_*] \
   -sink_clustering_enable \
+  -sink_clustering_size 10 \
+  -sink_clustering_max_diameter 20 \
   -repair_clock_nets \
   -apply_ndr none
 
