@@ -39,15 +39,15 @@ set report [open $::env(STAGE_OUT) w]
 puts $report "stage [file tail $::env(STAGE_IN)], parasitics [file tail $spef]"
 foreach corner {SS TT FF} {
   foreach {delay label} {max setup min hold} {
+    # A path end lives only until the next search, so it is read at once.
     set path [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1]
     if {![llength $path]} {
       error "eco timing: no $label path at $corner"
     }
-    set failing [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
-    set worst [lindex $path 0]
-    puts $report [format "%s %s worst %.1f ps, %d endpoints failing, %s to %s" $label $corner \
-      [get_property $worst slack] [llength $failing] \
-      [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    set slack [get_property [lindex $path 0] slack]
+    set endpoint [get_full_name [get_property [lindex $path 0] endpoint]]
+    set failing [llength [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+    puts $report [format "%s %s worst %.1f ps, %d endpoints failing, worst at %s" $label $corner $slack $failing $endpoint]
   }
 }
 utl::teeStringBegin
