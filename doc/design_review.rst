@@ -392,9 +392,13 @@ Cases that the reviews did not raise and that our own runs showed.
      - Open. The ECO now repairs hold on the flow's own extraction of the
        routed database, and ``make signoff`` includes it. On run 023 it
        put in 5,349 hold buffers and read -4.4, -18.0 and -24.6 ps on 1,
-       1 and 3 endpoints before its routing, and cost setup 25 ps.
-     - Runs 022 and 023 (``runs/022_release_candidate.rst``,
-       ``runs/023_slew_margin_and_eco_extraction.rst``).
+       1 and 3 endpoints before its routing, and cost setup 25 ps. Routed
+       from its own guides (run 024), the flow's extraction of ``7_eco``
+       reads -1.5, +1.3 and -10.6 ps at SS, TT and FF (9, 0 and 118
+       endpoints), the worst at FF on an SRAM's write data.
+     - Runs 022, 023 and 024 (``runs/022_release_candidate.rst``,
+       ``runs/023_slew_margin_and_eco_extraction.rst``,
+       ``runs/024_eco_route_from_guides.rst``).
    * - F5
      - Slew after routing. The flow repairs slew against Liberty's 320 ps
        on estimates, and run 022's routed views had 188 pins over at SS,
@@ -405,8 +409,22 @@ Cases that the reviews did not raise and that our own runs showed.
        ``scan_en`` and ``test_mode`` released (``2e9c043``). Sign-off's
        functional SS report on run 023 reads 68 pins over, worst 379.6 ps
        on a data pin; global-route setup ended 29 ps worse than run
-       022's, not traced.
+       022's, not traced. After the ECO (run 024) the flow's extraction
+       reads 27 pins, the worst the inputs of the ECO's own hold buffers
+       on the window SRAMs' nets (335.7 ps).
      - Run 023 (``runs/023_slew_margin_and_eco_extraction.rst``).
+   * - F6
+     - Clock slew at the packer slots. Each slot's 32 flops sit behind a
+       clock gate and a two-level H-tree of four leaves. On run 023's
+       routed wires, extracted by the flow, 50 slot clock pins read 60 to
+       74.3 ps of slew at TT, over sign-off's 60 ps, where the leaves
+       held 8 to 12 sinks over up to 15 x 48 um.
+     - Open. The tree builder now clusters at most 10 sinks within 20 um
+       (``276afef``), but the slot trees stop at its 15-sink leaf limit
+       and keep four leaves. On run 025 their sinks were placed closer
+       (slot 87 of tile 1: average sink wire 35.1 um against 42.1), and
+       the routed slew is not yet measured.
+     - Runs 023 and 025 (``runs/025_merged_registers_margins_and_tree_leaves.rst``).
 
 Mutants
 -------

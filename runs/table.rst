@@ -228,3 +228,23 @@ commit.
      - 0 router violations; sign-off DRC not reported
      - 49,089 (design area, final)
      - 188,753 (global route)
+   * - :doc:`024_eco_route_from_guides`
+     - ``583c082``, run 023's folder, ECO route from guides, then ``make signoff``
+     - ECO to GDS; flow's extraction of ``7_eco``: -8.5 setup, -1.5 / +1.3 / -10.6 hold
+     - -81.0 before the ECO; -8.5 after it (flow's extraction)
+     - not read
+     - -1.5 SS, +1.3 TT, -10.6 FF (flow's extraction)
+     - 0
+     - 0 router violations
+     - 49,408 (design area, final)
+     - 194,161 (with the ECO's cells, before fill)
+   * - :doc:`025_merged_registers_margins_and_tree_leaves`
+     - ``276afef``, new build folder, four threads
+     - global route; detailed routing begun
+     - +6.4 at placement; +29.1 after the tree; +39.0 at global route
+     - 0; 0; 0
+     - +9.3 SS, -0.3 FF (each alone, after the tree)
+     - 0
+     - not routed
+     - not measured
+     - 186,102 (global route)
