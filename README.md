@@ -12,38 +12,30 @@ one flat level, `moco_cmp`, hardened in ASAP7 at 800 MHz with 13 SRAM
 macros.
 
 **The design is not signed off, and release 1.0 is not recorded.** Run
-023 (`runs/023_slew_margin_and_eco_extraction.rst`) ran `make signoff` on
-`2e9c043` on a replaced, slower machine, with a new build folder: the
-second freeze's RTL (`2cb3905`), the stage margins and a slew repair at
-global route aimed 20 ps under Liberty's limit. It reached GDS with no
-global-route overflow and no router violation, 4 h after synthesis
-began, one stage built twice (detailed routing alone 1 h 29 min). Sign-off's lock, size, structure,
-design, bench, coverage and equiv groups passed on it; its timing reports
-of the functional mode, read before the groups had reported, give setup
--81.0 ps at SS (packer `released[21]` to `g_word[1].data[18]`, run 022:
--25.4 ps), hold -40.1 / -34.6 / -44.3 ps at SS / TT / FF, 68 slew pins
-at SS (worst 379.6 ps against 320 ps; run 022: 188 pins, worst 517.6 ps)
-and 3 capacitance pins. The project's own checks passed on it (X check,
-122 power-up runs, scan shift through all eight chains, SLVT share 2.16%,
-floorplan). Later in the run, sign-off's grid, placement, gatesim,
-parasitics, corners and power groups passed, and slack (hold on 154,
-461 and 2,056 endpoints at SS, TT and FF) and electrical stood open,
-and rtl failed on 36 registers that this machine's synthesis most likely
-merged or renamed; clocks, mutants, drc, routing, macros, crossings and ir had not
-reported when sign-off was stopped to free memory, so there is no
-verdict. The ECO now extracts the
-routed database with OpenRCX itself, so `make signoff` includes it (ECO
-and sign-off on `7_eco`); its repair on run 023's SPEF read the same
--81.0 ps setup as sign-off, took setup to +7.5 ps and slew to 3 pins, and
-put 5,349 hold buffers in; its routing stopped on a pin without access
-(DRT-1231), so `make signoff` now stops at `7_eco` until that is mended,
-and `make signoff final=6_final` signs off without the ECO. The flow's layer
-RC table misses OpenRCX by more than 5% in capacitance on M4, M6 and M7
-on run 023. The engines read 0.3128 byte a cycle against the required
-0.4 after three attempts (`doc/throughput.rst`, `doc/engine.rst`). Every
-open item is listed in `signoff/pending`.
+023 (`runs/023_slew_margin_and_eco_extraction.rst`) built the second
+freeze's RTL to GDS on a replaced, slower machine. Sign-off on its
+`6_final` read setup -81.0 ps at SS and hold -40.1 / -34.6 / -44.3 ps at
+SS / TT / FF, left slack and electrical open, and failed rtl on
+registers that this machine's synthesis merged. Run 024
+(`runs/024_eco_route_from_guides.rst`) is the ECO on that database. Its
+route now keeps no wire and routes every net from the ECO's own global
+route, since the route of the changed nets alone stopped on a pin without
+an access point (DRT-1231). It routed with no violation in 1 h 37 min,
+and the flow's extraction of `7_eco` reads setup -8.5 ps at SS and hold
+-1.5 / +1.3 / -10.6 ps at SS / TT / FF, with 27 pins over a slew or
+capacitance limit. `make signoff` on `7_eco` was still running when this
+was written; the groups that had reported are in the run record. Run 025
+(`runs/025_merged_registers_margins_and_tree_leaves.rst`) is a new build
+with the RTL that keeps one register of each merged pair (sign-off's rtl
+group, run alone on its synthesized netlist, proves every register and
+SRAM input), the layer RC table fitted
+again, stage margins of 53, 60 and 46 ps, and smaller clock tree leaves.
+It reads +39.0 ps at global route, where run 023 read +4.5 ps, and its
+detailed routing has not finished. The engines read 0.3128 byte a cycle
+against the required 0.4 after three attempts (`doc/throughput.rst`,
+`doc/engine.rst`). Every open item is listed in `signoff/pending`.
 
-![Routed moco_cmp, run 023](runs/route_23.png)
+![Routed moco_cmp after the ECO, run 024](runs/route_24.png)
 
 ## Targets and results
 
@@ -61,9 +53,9 @@ rest on the SRAM macros' typical-only views are estimates.
 | engine throughput | at least 0.4 byte a cycle at 8-byte compares | 0.2455 byte a cycle (`FIGURE engine_bytes_per_cycle`, workload run, `3b8865d`); 0.3128 in sign-off's bench group on `eee6e02` (`build/signoff/fn016`) and on `298d4b5`, 0.3058 over eight seeds and 0.2928 on the lowest; 0.357 on the engine unit bench's sustained set on `3b8865d` and 0.402 on `298d4b5`, and 0.330 on the workload tiles alone (`doc/engine.rst`) | **missed** |
 | compare width | 8 to 16 bytes | 8 | met |
 | size | about 48,000 placed instances | 176,487 cells without buffers and ties (196,037 synthesized) against the 144,000 that sign-off allows in the whole sign-off run on run 013; the RTL changes under RTL freeze synthesize to 138,117 (run 016, `eee6e02`) and 139,308 with small memories mapped before the early passes (`45bcdb7`), and 138,390 with the register changes for the rtl check (`2931c5c`), by `scripts/cell_count.py`, not yet judged by sign-off; 187,895 instances after the hold repair in run 016 | **missed** |
-| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -47.5 ps in sign-off's timing group on run 014 (311 endpoints, 2.46 ns, packer `released[6]` to `word_data[5]`), from -25.4 ps at detailed placement and -3.7 ps at global route after repair; -59.4 ps in the whole sign-off run on run 013; the ECO stage reads +8.0 ps at SS after its setup repair and -13.1 ps after its 5,449 hold buffers, on run 014's sign-off parasitics, and its routing had not ended ; run 023: -81.0 ps in sign-off's func SS report (packer `released[21]` to `g_word[1].data[18]`), +4.5 ps at global route, and the ECO's setup repair on the flow's own extraction reads +7.5 ps, not yet routed | **missed** |
-| control and fabric clocks | 400 MHz and 1.0 GHz | sign-off's clock check on run 014 passes 18 of 22 items; 2 clock pins over 60 ps at TT (61.5 ps; run 013: 12 up to 74.8 ps), and port skew of three Huffman builder port registers at 112 ps against 62.5 ps at SS, behind the split row clock that the tree stage now removes (`df3ff24`) | **missed** |
-| hold | at SS and FF | sign-off's timing group on run 014: -113.4 ps at SS (1,119 endpoints), -71.6 ps at TT (1,229), -49.0 ps at FF (1,685), worst behind the split row clock; whole run on run 013: -10.0, -21.0 and -31.6 ps; run 018 with the split buffers removed halves the hold TNS at SS before repair against run 016 (-134.0 against -258.5 ns) ; run 023: -40.1, -34.6 and -44.3 ps at SS, TT and FF in sign-off's func reports; the ECO put 5,349 hold buffers in on the flow's extraction, not yet routed | **missed** |
+| core clock | 800 MHz, setup at SS with 5% OCV and 38 ps uncertainty | -47.5 ps in sign-off's timing group on run 014 (311 endpoints, 2.46 ns, packer `released[6]` to `word_data[5]`), from -25.4 ps at detailed placement and -3.7 ps at global route after repair; -59.4 ps in the whole sign-off run on run 013; the ECO stage reads +8.0 ps at SS after its setup repair and -13.1 ps after its 5,449 hold buffers, on run 014's sign-off parasitics, and its routing had not ended ; run 023: -81.0 ps in sign-off's func SS report (packer `released[21]` to `g_word[1].data[18]`), +4.5 ps at global route, and the ECO's setup repair on the flow's own extraction reads +7.5 ps, not yet routed ; run 024: the ECO routed, and the flow's extraction of `7_eco` reads -8.5 ps on 3 endpoints (the same `released[21]` to `g_word[1]`); run 025 reads +6.4, +29.1 and +39.0 ps at placement, after the tree and at global route | **missed** |
+| control and fabric clocks | 400 MHz and 1.0 GHz | sign-off's clock check on run 014 passes 18 of 22 items; 2 clock pins over 60 ps at TT (61.5 ps; run 013: 12 up to 74.8 ps), and port skew of three Huffman builder port registers at 112 ps against 62.5 ps at SS, behind the split row clock that the tree stage now removes (`df3ff24`) ; on run 023's routed wires, extracted by the flow and timed at TT by a probe, 50 packer slot clock pins read 60 to 74.3 ps; run 025 builds leaves of at most 10 sinks within 20 um (`276afef`), not yet routed | **missed** |
+| hold | at SS and FF | sign-off's timing group on run 014: -113.4 ps at SS (1,119 endpoints), -71.6 ps at TT (1,229), -49.0 ps at FF (1,685), worst behind the split row clock; whole run on run 013: -10.0, -21.0 and -31.6 ps; run 018 with the split buffers removed halves the hold TNS at SS before repair against run 016 (-134.0 against -258.5 ns) ; run 023: -40.1, -34.6 and -44.3 ps at SS, TT and FF in sign-off's func reports; the ECO put 5,349 hold buffers in on the flow's extraction, not yet routed ; run 024: the flow's extraction of the routed ECO reads -1.5, +1.3 and -10.6 ps at SS, TT and FF (9, 0 and 118 endpoints), and sign-off's TT sessions read +1.3 ps | **missed** |
 | port budgets | 500, 560, 1,100 and 500 ps | in the SDC against the mean clock arrival; `in_ready` now from a register, +132.6 ps at placement (run 011), where the tag compare missed by 78.1 ps at run 010's global route | not final |
 | outline | rectangle, height over width 1.1, 50% starting utilization | core 281.29 x 309.42 um, 1.100, 53.5% at global placement, 58% after the tree and at global route (run 013) | met |
 | pins | streams, AXI4-Lite, clocks on the west; bus in north, out south in bit order | `scripts/check_floorplan.py` passes on run 013 | met |
@@ -72,8 +64,8 @@ rest on the SRAM macros' typical-only views are estimates.
 | scan | eight chains, shift through every chain | `scripts/scan_shift` passes all eight chains on run 013's final netlist (330 s) | met |
 | static IR drop | 3% per rail | VDD 2.32% (16.2 mV) and VSS 2.67% (18.7 mV) in the whole sign-off run on run 013 | met |
 | DRC | no class of error beyond a stock block's | the whole sign-off run on run 013's GDS passes, on the 186 of 928 windows that its deck draws (88,532 markers in 15 rules that stock blocks break too, not judged); run 010's M6.W.2 and V7.M7.EN.1 at the grid's stacks are gone with the bounded stacks | met on the windows checked |
-| layer RC | within 5% of OpenRCX, M2 to M7 | run 023's routed database against OpenRCX (`make layer_rc`): R within 0.7% on every layer, C -5.2% on M4, +6.4% on M6 and -11.8% on M7, the rest within 0.8%; run 014 read 0.8% on every layer with the same table, fitted on run 013 (`scripts/layer_rc`) | **missed** |
-| stage margins | 95% of the 500 worst endpoints within 20 ps | run 023 against its sign-off's func SS facts: global route passes with 46 ps (3.6% over 20 ps, p50 8.4, p95 61.7 ps); placement and the tree fail with 0 and 17 ps (38.6% and 39.2% over; p95 72.2 and 79.2 ps); run 014 failed every stage | **missed** |
+| layer RC | within 5% of OpenRCX, M2 to M7 | run 023's routed database against OpenRCX (`make layer_rc`): R within 0.7% on every layer, C -5.2% on M4, +6.4% on M6 and -11.8% on M7, the rest within 0.8%; run 014 read 0.8% on every layer with the same table, fitted on run 013 (`scripts/layer_rc`) ; the table is fitted again on run 023's nets (`0190152`), and no run has been routed with it yet | **missed** |
+| stage margins | 95% of the 500 worst endpoints within 20 ps | run 023 against its sign-off's func SS facts: global route passes with 46 ps (3.6% over 20 ps, p50 8.4, p95 61.7 ps); placement and the tree fail with 0 and 17 ps (38.6% and 39.2% over; p95 72.2 and 79.2 ps); run 014 failed every stage ; the margins are now 53, 60 and 46 ps (`0190152`), the smallest that pass run 023's facts, rounded up, and no run with them has been signed off | **missed** |
 
 ## RTL freeze
 
@@ -261,7 +253,8 @@ reads it in place at build time.
     make global_route       # global route and repair at global route
     make route              # detailed route
     make gds                # fill, final views and the GDS
-    make eco                # OpenRCX on 6_final, repair on that SPEF (ECO_SPEF), then route the changed nets
+    make eco                # OpenRCX on 6_final, repair on that SPEF (ECO_SPEF), then route every net again from the ECO's global route
+    make eco_timing         # OpenRCX on 7_eco, and its setup, hold and slew at SS, TT and FF in build/flow/7_eco.timing.rpt
     make signoff            # everything to the ECO's GDS (7_eco), then signoff run, the views and the project's own checks
     make -j2 views          # hand-off views of build/flow/$(final).odb in build/views, from sign-off's parasitics (VIEWS_SPEF_DIR)
     make clock_insertion    # insertion delay and skew at every clock sink, one corner a session
