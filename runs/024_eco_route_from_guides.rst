@@ -121,3 +121,74 @@ build that stage again. They were stopped within 20 seconds, before
 either wrote a database. The stamp's content equalled the hash of its
 inputs, and its time was set back so that the stage stood as built. Only
 one make may run in a build folder.
+
+Sign-off
+--------
+
+``make signoff`` began at 04:47 with ``signoff run signoff/moco_cmp.toml
+-j 4 -D final=7_eco`` and the project's own checks beside it. These
+groups had reported by 07:05:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 166 s
+   PASS  size         2 of 2 items passed, 209 s
+   PASS  structure    7 of 7 items passed, 269 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        14 of 14 items passed, 365 s
+   PASS  coverage     3 of 3 items passed, 550 s
+   PASS  placement    4 of 4 items passed, 610 s
+   PASS  equiv        6 of 6 items passed, 706 s
+   PASS  grid         7 of 7 items passed, 4575 s
+   PASS  crossings    4 of 4 items passed, 5352 s
+
+Sign-off extracts the layout again. Its timing sessions at SS and TT
+had written their reports by 06:53, and we read them before the slack
+and electrical groups had judged them. Their setup and hold agree with
+the flow's extraction to the tenth of a picosecond:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup (ps)
+     - hold (ps)
+     - slew pins
+     - capacitance pins
+   * - func SS
+     - -8.5, ``released[21]`` to ``g_word[1].data[26]``
+     - -1.5, out stage ``g_beat[0].g_word[0].data[19]`` SI
+     - 27
+     - 1
+   * - func TT
+     - met
+     - +1.3
+     - 2
+     - 1
+   * - shift SS
+     - met
+     - -1.5
+     - 27
+     - 1
+   * - shift TT
+     - met
+     - +1.3
+     - 2
+     - 1
+
+On run 023's ``6_final`` the same sessions read setup -81.0 ps, hold
+-40.1 ps at SS and -34.6 ps at TT, and 68 slew pins at SS. The worst
+slew pin is now the input of one of the ECO's hold buffers in engine 1's
+input chain (``u_engine1/u_chain/u_chain/eco_hold_126320765/A``, 436.2
+ps at SS against 320 ps), and 12 of the 27 are such inputs in the token
+buffers, window SRAMs and input chains. The ECO places each hold buffer
+at its load pin, so the long wire that fed a macro pin now ends on the
+buffer's input, which has a slew limit. The capacitance pin is
+``u_dispatch/_10088_/Y`` (23.8 fF against 23.04 fF at SS). The FF
+sessions, and the slack, electrical, clocks, rtl, mutants, drc,
+routing, macros, power and ir groups, had not reported when this record
+was written, so the run has no verdict yet. Its rtl group checks the
+second freeze's RTL, whose merged registers failed it on run 023.
