@@ -127,7 +127,7 @@ Sign-off
 
 ``make signoff`` began at 04:47 with ``signoff run signoff/moco_cmp.toml
 -j 4 -D final=7_eco`` and the project's own checks beside it. These
-groups had reported by 07:05:
+groups had reported by 07:20:
 
 .. code-block:: text
 
@@ -144,6 +144,8 @@ groups had reported by 07:05:
    PASS  equiv        6 of 6 items passed, 706 s
    PASS  grid         7 of 7 items passed, 4575 s
    PASS  crossings    4 of 4 items passed, 5352 s
+   PASS  gatesim      20 of 20 items passed, 7743 s
+   PASS  lvs          7 of 7 items passed, 7888 s
 
 Sign-off extracts the layout again. Its timing sessions at SS and TT
 had written their reports by 06:53, and we read them before the slack
@@ -189,6 +191,6 @@ at its load pin, so the long wire that fed a macro pin now ends on the
 buffer's input, which has a slew limit. The capacitance pin is
 ``u_dispatch/_10088_/Y`` (23.8 fF against 23.04 fF at SS). The FF
 sessions, and the slack, electrical, clocks, rtl, mutants, drc,
-routing, macros, power and ir groups, had not reported when this record
+routing, macros, power, corners, parasitics and ir groups, had not reported when this record
 was written, so the run has no verdict yet. Its rtl group checks the
 second freeze's RTL, whose merged registers failed it on run 023.
