@@ -105,14 +105,14 @@ Checks on this RTL
 
 ``.ci/run`` ran at four threads in this build folder on ``2b41459``,
 whose RTL and flow up to global placement are this run's, so the flow
-step reused its stages. Every step had passed by 07:25: the X check, the
+step reused its stages. All 17 steps passed: the X check, the
 tag monitor probe, four power-up states, the ``in_ready`` cone check and
 its probe, sign-off's lock, design, bench, coverage and mutants groups
 (survivors 9, 91, 100 and 102, whose reasoning is in
 ``doc/design_review.rst``), the early sign-off of the placement (lock,
-placement, exceptions, constrained, sdc) and the floorplan targets. The
-scan shift and the remaining steps were still running when this record
-was written. Before it, sign-off's rtl group alone on this RTL's
+placement, exceptions, constrained, sdc), the floorplan targets, the
+scan shift through all eight chains of the stitched placement (457 s),
+the SLVT share and the scripts' self-tests. Before it, sign-off's rtl group alone on this RTL's
 synthesized netlist (``-D final`` naming it) proved 40,296 of 40,296
 registers and 1,100 of 1,100 macro inputs, and the lockstep comparison
 with ``de7cfca`` passed all 10 runs.
