@@ -127,7 +127,7 @@ Sign-off
 
 ``make signoff`` began at 04:47 with ``signoff run signoff/moco_cmp.toml
 -j 4 -D final=7_eco`` and the project's own checks beside it. These
-groups had reported by 07:20:
+groups had reported by 07:41:
 
 .. code-block:: text
 
@@ -146,6 +146,10 @@ groups had reported by 07:20:
    PASS  crossings    4 of 4 items passed, 5352 s
    PASS  gatesim      20 of 20 items passed, 7743 s
    PASS  lvs          7 of 7 items passed, 7888 s
+   OPEN  electrical   3 of 13 items passed, 9703 s
+   PASS  parasitics   3 of 3 items passed, 9718 s
+   OPEN  slack        31 of 36 items passed, 9726 s
+   PASS  corners      11 of 11 items passed, 9726 s
 
 Sign-off extracts the layout again. Its timing sessions at SS and TT
 had written their reports by 06:53, and we read them before the slack
@@ -189,8 +193,12 @@ ps at SS against 320 ps), and 12 of the 27 are such inputs in the token
 buffers, window SRAMs and input chains. The ECO places each hold buffer
 at its load pin, so the long wire that fed a macro pin now ends on the
 buffer's input, which has a slew limit. The capacitance pin is
-``u_dispatch/_10088_/Y`` (23.8 fF against 23.04 fF at SS). The FF
-sessions, and the slack, electrical, clocks, rtl, mutants, drc,
-routing, macros, power, corners, parasitics and ir groups, had not reported when this record
-was written, so the run has no verdict yet. Its rtl group checks the
+``u_dispatch/_10088_/Y`` (23.8 fF against 23.04 fF at SS). The slack group then failed setup at SS (3 endpoints, 12.8 ps in all)
+and hold at SS (9 endpoints) and FF (-10.6 ps on 125 endpoints, the worst
+at ``u_engine0/u_window/u_odd/u_macro/wd_in[52]``, an estimate since the
+SRAM views are typical only), in both modes, and passed TT. The
+electrical group failed the 27 and 2 slew pins above and the one
+capacitance pin in every corner (up to 23.87 fF at FF). The clocks, rtl,
+mutants, drc, routing, macros, power and ir groups had not reported when
+this record was written, so the run has no verdict yet. Its rtl group checks the
 second freeze's RTL, whose merged registers failed it on run 023.

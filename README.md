@@ -23,8 +23,12 @@ route, since the route of the changed nets alone stopped on a pin without
 an access point (DRT-1231). It routed with no violation in 1 h 37 min,
 and the flow's extraction of `7_eco` reads setup -8.5 ps at SS and hold
 -1.5 / +1.3 / -10.6 ps at SS / TT / FF, with 27 pins over a slew or
-capacitance limit. `make signoff` on `7_eco` was still running when this
-was written; the groups that had reported are in the run record. Run 025
+capacitance limit. Sign-off's own extraction agrees: its slack group on
+`7_eco` fails setup at SS by 8.5 ps on 3 endpoints and hold by 1.5 ps at
+SS and 10.6 ps at FF (9 and 125 endpoints), and passes TT; its electrical
+group fails 27 slew pins at SS, most at the ECO's own hold buffers, and
+one capacitance pin. Its clocks, rtl, drc and ir groups had not reported
+when this was written, so there is no verdict. Run 025
 (`runs/025_merged_registers_margins_and_tree_leaves.rst`) is a new build
 with the RTL that keeps one register of each merged pair (sign-off's rtl
 group, run alone on its synthesized netlist, proves every register and
